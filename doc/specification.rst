@@ -1,0 +1,298 @@
+.. ===========================================================================
+.. specification.rst : luma_inter implementation plan and unit contracts
+.. ===========================================================================
+
+====================================
+luma_inter implementation plan
+====================================
+
+1 Design
+========
+
+``luma_inter`` is the luma inter-prediction block of a 1080p30 AVS3 decoder,
+built in sky130hd at 80 MHz with ten SRAM macros. Its ports, formats and
+rules are in the interface specification (doc/interface.rst). This document
+is the plan of the implementation: units, internal interfaces and their
+latencies, memories, clocks, floorplan and budgets.
+
+The design is one flat level. A flat block lays out in minutes at this size
+and keeps the functional ECO a change of one database.
+
+2 Units and data flow
+=====================
+
+Data flows from west to east. Each unit is one module in its own file. The
+units are listed in the following table.
+
+=================== ======================= =================================================
+Unit                Module                  Function
+=================== ======================= =================================================
+Command decoder     ``command_decoder``     command port, PICTURE handling, CU records
+Field builder       ``field_builder``       edge array, gap fill, pruning, subblock motion,
+                                            jobs, neighbour write-back
+Neighbour unit      ``neighbor_unit``       diagonal store of the CTU's edge motion, above row
+                                            in two 512x32 SRAMs
+Fetch unit          ``fetch_unit``          issue queue, lookup loop, miss queue, fill writer,
+                                            read sequencer, line aligner, eight 256x32 banks
+Interpolator        ``interpolator``,       8-tap filters, ``FILTER_COLUMNS`` wide, bi-prediction
+                    ``luma_filter``         average, prediction port
+Motion output       ``motion_output``       motion port
+Register block      ``register_block``      register port, crossing, registers and counters
+=================== ======================= =================================================
+
+Wrappers stand between the logic and every SRAM (``sram_512x32``,
+``sram_256x32``), clock gate (``clock_gate``, on ``sky130_fd_sc_hd__sdlclkp``)
+and synchronizer (``synchronizer``, ``reset_synchronizer``). The records that
+pass between units are defined in ``luma_inter_pkg``.
+
+3 Internal interfaces
+=====================
+
+Every internal interface is valid/ready unless stated, with a transfer at a
+rising edge where both are high, as at the ports. A unit's ``idle`` output is
+high when it holds no work; the AND of all of them is the pipeline idle of
+the PICTURE command.
+
+3.1 Command decoder to field builder
+------------------------------------
+
+``cu_valid``, ``cu_ready``, ``cu`` (``cu_t``). One record per CU, after its
+MOTION beats, with the motion of unused lists zero and the kind already set
+to intra where the interface specification says so. ``picture`` holds the
+current PICTURE fields and changes only while the pipeline is idle.
+``picture_start`` is a one-cycle pulse that empties the cache.
+
+Latency: the record of a CU whose last beat is transferred at edge e is
+offered from edge e on and can be transferred at edge e + 1.
+
+3.2 Field builder and neighbour unit
+------------------------------------
+
+* ``begin``: one transfer for every CU, before any edge read or write-back
+  of that CU, with its position and size. ``begin_gather`` asks for the edge
+  array. The neighbour unit updates its store when the CU is in a new CTU.
+* ``edge``: after a ``begin`` with ``begin_gather``, the neighbour unit sends
+  E[0] to E[N - 1] of the CU as raw motion from its store (no availability
+  marks applied), ``edge_index`` giving i and ``edge_last`` on the last one.
+  There is no ready: the field builder takes every entry.
+* ``wb``: one write per 4x4 position on the CU's bottom row and right
+  column, with absolute coordinates in units of 4 samples. A write is seen by
+  every later ``begin``.
+
+The field builder sends the next CU's ``begin`` only after the last
+write-back of the CU before it has been transferred.
+
+3.3 Field builder to fetch unit and motion output
+-------------------------------------------------
+
+``job`` (``job_t``): one record for each list of each predicted subblock, in
+subblock order, list 0 first. ``bi`` marks a subblock with two lists.
+``buffer`` is already resolved from the reference index.
+
+Latency: for an explicit CU record transferred at edge e, the first job is
+offered from edge e on and can be transferred at edge e + 1.
+
+``sbm`` (``subblock_motion_t``): one record for each subblock of every CU.
+
+3.4 Fetch unit to interpolator
+------------------------------
+
+``seg_valid``, ``seg_samples``, ``seg_info`` (``segment_info_t``), with
+``seg_ready`` as a credit. One segment is one window row r (0 to 14) of one
+column group g of one job: the ``FILTER_COLUMNS`` + 7 clipped samples from
+column xi + g ``FILTER_COLUMNS`` - 3 on, sample 0 in bits 7 to 0. At four
+columns a job gives 30 segments, in the order row 0 group 0, row 0 group 1,
+row 1 group 0 and so on; at eight columns it gives 15.
+
+The read sequencer issues a read in a cycle only when ``seg_ready`` is high
+in that cycle. Its segment appears with ``seg_valid`` high exactly three
+cycles later, and the interpolator must take it.
+
+Latency: a job loaded into the lookup stage at edge L - 1 has its loop
+result registered at edge L. If its lines hit, it issues its first read in
+the cycle after edge L (the banks sample the address at L + 1), its read data
+are captured at L + 2, and its first segment is presented after edge L + 3
+and taken at L + 4.
+
+3.5 Interpolator to prediction port
+-----------------------------------
+
+From the segment transfer at edge L + 4 the horizontal filter result is
+registered at L + 4. The row that completes horizontal row 7 of the last
+column group is registered at L + 19, the vertical result at L + 20 and the
+rounded row in the output register at L + 21, so ``pred_valid`` is sampled
+high at L + 22 with ``pred_ready`` high. That is a hit latency of 23 edges
+from the load of the lookup stage at L - 1.
+
+4 Neighbour unit
+================
+
+The motion field of the interface specification (section 5.1) is kept in a
+diagonal store of flops and in two 512x32 SRAMs, one per list.
+
+In decoding order the processed part of a CTU is closed towards the top and
+the left: a processed 4x4 block has every block above and to its left
+processed. So on each diagonal d = x4 - y4 (CTU-local units of 4 samples)
+exactly one processed block has an unprocessed block below and to its right,
+and every entry that a later CU can read (left, below-left, corner, above,
+above-right) is that block on its diagonal. The store keeps one entry per
+list for each d from -32 to 32: d from -32 to -1 covers the left CTU's right
+column and the CTU's own blocks, d from 1 to 32 the row above the CTU, and
+d = 0 the corner of the CTU.
+
+* The edge array of a CU at CTU-local (x4, y4) with height H4 is the
+  contiguous range E[i] = store[x4 - y4 - 2 H4 + i].
+* A CU's write-back of its bottom row and right column lands on the
+  contiguous range of diagonals from x4 - y4 - H4 + 1 to x4 + W4 - 1 - y4.
+* At the first CU of a new CTU to the right, store[d] takes store[d + 32]
+  for d from -32 to 0, and store[d] for d from 1 to 32 is read from the
+  SRAMs (32 reads of each). The corner d = 0 thus comes from the previous
+  CTU's d = 32, which still holds the row above the CTU, so the corner
+  overwritten in the above row by the left CTU's write-back is kept.
+* Above-right entries beyond the CTU's right edge exist only for a CU on the
+  CTU's top row (d above 32) and are read from the SRAMs.
+* Write-backs of a CTU's bottom row also go to the SRAMs, one entry per
+  cycle, at the absolute column in units of 4 samples (480 entries used).
+
+SRAM port 0 writes and port 1 reads. Read data arrive after the falling edge
+and are captured in the wrapper.
+
+5 Field builder
+===============
+
+The field builder holds the edge array (65 entries of both lists at 64x64)
+in flops with two read ports. It applies the availability marks, fills gaps
+in one pass, prunes the five directions, selects one, and emits the motion
+of two subblocks per cycle into its subblock queue. Explicit CUs bypass the
+array: their record goes straight to the job and motion outputs, which meets
+the front end of three edges. Intra CUs give unavailable motion records and
+no jobs. The write-back of a CU's bottom row and right column follows its
+subblocks.
+
+6 Fetch unit
+============
+
+6.1 Issue queue and lookup stage
+--------------------------------
+
+Jobs enter a queue with a skid entry. From its head the line computation
+(window, clipping, line tags, removal of duplicates) fills the lookup stage
+register, which holds one group of up to four tags.
+
+6.2 Lookup loop
+---------------
+
+In one cycle the loop compares the group with all 32 tags, chooses the
+victims, and updates the tags, states, pin counts, pending count and pointer
+(interface specification, section 8.3). The eight candidates are computed
+from the registered state in parallel with the tag compare, with a hit bit
+for each candidate. The base revision uses these bits to detect a replay;
+stepping B uses them to leave hit candidates out, ranks the rest, and waits
+when fewer remain than misses. The stall is registered before it reaches the
+issue queue, which has a skid entry, so the loop's stall never fans out
+combinationally.
+
+6.3 Miss queue and fill writer
+------------------------------
+
+Misses enter the miss queue in loop order and leave on the fabric request
+port. A record of the outstanding lines' slots, in request order, tells the
+fill writer where each returning line goes. A pending line becomes resident
+at its sixteenth beat.
+
+6.4 Banks
+---------
+
+The 8 KB of line data is held in eight ``sky130_sram_1kbyte_1rw1r_32x256_8``
+banks, four samples per word. Row v of the line in slot s, with line column
+cx, goes to bank group g = v[0] xor cx[0] (banks 4g to 4g + 3, one word
+each) at address 8s + v[3:1]. A window row of ``FILTER_COLUMNS`` + 7 samples
+spans at most two horizontally adjacent lines, whose column parities differ,
+so their words never share a bank. Port 0 writes fills and port 1 serves
+reads, so fills never stall reads.
+
+6.5 Read sequencer and line aligner
+-----------------------------------
+
+Jobs that leave the loop wait in order until all their lines are resident.
+The read sequencer then reads one segment per cycle (both lines of the
+window row, all eight banks) and releases the job's pins after its last
+segment. Read data are captured at each bank's port-1 pins, then the line
+aligner selects the clipped samples.
+
+7 Interpolator
+==============
+
+The horizontal filter processes one segment per cycle. The vertical filter
+keeps the last eight horizontal rows of each column and gives
+``FILTER_COLUMNS`` outputs of one row when a column group of a horizontal row
+from row 7 on arrives. A bi-predicted subblock holds its list-0 intermediate
+results (64 values of 16 bits) until list 1 is filtered, and the rows are
+then averaged. An output queue decouples ``pred_ready``; ``seg_ready`` counts
+the rows that the segments in flight can still produce.
+
+8 Hit-path latency
+==================
+
+The budget of the hit path is given in the following table.
+
+========================================= =========== ===========
+Stage                                     4 columns   8 columns
+========================================= =========== ===========
+Lookup loop                               1           1
+Read issue to the banks                   1           1
+SRAM read and capture at the bank         1           1
+Transport and alignment                   1           1
+Horizontal filter, first result           1           1
+Horizontal rows 0 to 7 of every column    15          7
+Vertical filter                           1           1
+Rounding and output register              1           1
+Total                                     22          14
+========================================= =========== ===========
+
+The port sees one more edge, at which ``pred_valid`` is sampled, so the
+figure of the interface specification is 23 at four columns, against a limit
+of 24.
+
+9 Register block and crossings
+==============================
+
+Every ``reg_*`` input is captured, and ``reg_rdata`` and ``reg_ack`` are
+driven, by ``reg_clk`` flops. The port side captures ``reg_write``,
+``reg_addr`` and ``reg_wdata`` into held words on a new request and then
+raises a request level toward the core. The core synchronizes that level in
+two flops, performs the access on its rising edge with the held words (a
+qualified crossing), captures the read word into a held word and raises its
+acknowledge level. The port side synchronizes the acknowledge in two flops,
+captures the held read word into ``reg_rdata`` and raises ``reg_ack``. The
+core drops its acknowledge after the request level falls.
+
+No ``reg_clk`` flop is reset by ``rst_n``. A core reset clears only the core
+side, whose acknowledge level then falls and reaches the port side through
+its ordinary synchronizer. An asynchronous clear of a flop that running
+``reg_clk`` logic samples would risk a port state that advances without
+``reg_ack``, so that the host and the block wait on each other. The held
+words have no reset.
+
+Every crossing is flop to flop and bounded by ``set_max_delay`` of 12.5 ns.
+
+10 Clocks, resets and modes
+===========================
+
+The clocks are given in the following table.
+
+=========== ========= ============================ ==========
+Clock       Port      Functional                   Shift
+=========== ========= ============================ ==========
+``clk``     ``clk``   12.5 ns (80 MHz)             50 ns
+``reg_clk`` ``reg_clk`` 50 ns (20 MHz), asynchronous 50 ns
+=========== ========= ============================ ==========
+
+The modes are ``func`` and ``shift``. Setup uncertainty is 375 ps and hold
+uncertainty 50 ps in both. Timing is signed off at ss_100C_1v60 (setup and
+hold) and ff_n40C_1v95 (hold), with 5% OCV.
+
+Every flop is a scan flop, in chains that keep to one clock domain and are
+stitched by location after global placement: fifteen chains on ``clk`` and
+one on ``reg_clk``. Clock gates use their test-enable pin, driven by
+``scan_en``; ``scan_mode`` bypasses the reset synchronizers.
