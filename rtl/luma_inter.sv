@@ -116,7 +116,7 @@ module luma_inter
   logic             event_cu;
   logic [2:0]       event_hits;
   logic [2:0]       event_misses;
-  logic             event_replay;
+  logic [2:0]       event_replay;
   logic             event_stall;
   logic [3:0]       error_flags;
   logic             decoder_idle;
