@@ -1,0 +1,145 @@
+.. ===========================================================================
+.. design_review.rst : findings against the plan and their resolution
+.. ===========================================================================
+
+========================
+luma_inter design review
+========================
+
+1 Findings
+==========
+
+The plan was reviewed against the specification's requirements by working
+concrete cases through it: area and pins against the floorplan, timing
+budgets across boundaries and corners, clocks and power, and the design's own
+hazards. Every finding below carries its failing case, its severity, the fix
+now in the plan or the reason for none, and the test or run that covers it.
+
+The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two uni-predicted subblocks that hit are looked up in consecutive
+       cycles. The second one's first row leaves about 47 cycles after its
+       lookup, because it waits 30 cycles behind the first, so a 24-cycle
+       bound on every hit subblock fails in sustained traffic. A whole first
+       row at four columns also needs 16 horizontal cycles, which an earlier
+       18-cycle budget left out.
+     - high
+     - The 24-cycle bound applies to the depth of the hit path: lines hit,
+       no earlier subblock in the fetch and filter path, prediction port
+       ready. Queued subblocks follow at 30 cycles a list. The budget is 22
+       cycles at four columns and 14 at eight (plan, section 8).
+     - Bench figure ``hit_latency_cycles`` and ``list_cycles`` of the
+       workload run.
+   * - R2
+     - Four 8x8 CUs of a quad split, the last angular. Its corner belongs to
+       the first CU, but the third CU's write-back replaced it in the above
+       row and the second CU's replaced it in the left column. The first CU
+       of every CTU loses its corner in the same way.
+     - high
+     - A diagonal store keeps, for every diagonal of the CTU, the one block
+       that a later CU can still name as a neighbour, corners included
+       (plan, section 4).
+     - Split-tree run of the bench, with both cases as directed tests, and
+       the motion-side unit bench.
+   * - R3
+     - The core acknowledges a read and ``rst_n`` is asserted before the
+       acknowledge reaches ``reg_clk``, so ``reg_ack`` rises with a cleared
+       read word. Or ``reg_rst_n`` clears the request after the core's first
+       synchronizer stage saw it, and the core writes cleared address and
+       data.
+     - high
+     - Held address, data and read words have no reset. A request cut by
+       either reset completes or repeats with its own words (interface
+       specification, section 2).
+     - Reset runs of the bench: each reset alone at each of the four
+       handshake phases, in mid-traffic, and an access in the first cycle
+       after each reset ends.
+   * - R4
+     - With address, data and read data wired straight between the
+       ``reg_*`` ports and ``clk`` logic, a 25 ns port budget meets a 12.5 ns
+       crossing bound and setup fails by about 13 ns in both directions.
+     - high
+     - Every ``reg_*`` input is captured, and ``reg_rdata`` and ``reg_ack``
+       are driven, by ``reg_clk`` flops. Crossings are flop to flop.
+     - Sign-off timing and crossings in both modes.
+   * - R5
+     - The group hits candidate 0 and misses twice. With hits masked and no
+       re-ranking, the misses find no victim and stall on the same
+       registered candidates every cycle: a deadlock. Re-ranking after the
+       tag compare costs time and cells inside the frozen loop.
+     - high
+     - The base loop computes a hit bit per candidate in parallel with the
+       32-tag compare. Stepping B ranks the remaining candidates. Its cells
+       and slack were measured on the trial netlist.
+     - Lookup-pipeline model with both rules, directed replay test on both
+       revisions, and the stepping B trial record.
+   * - R6
+     - From a cold cache, three groups of four misses in consecutive cycles
+       allocate twelve lines, because candidates skip only pending lines, so
+       twelve requests leave and an eight-entry fill record overflows.
+     - high
+     - The loop also waits while the outstanding lines plus the group's
+       misses would exceed eight.
+     - Lookup-pipeline model, and the bench's cold-cache check of at most
+       eight outstanding lines.
+   * - R7
+     - A motion SRAM at the north-west corner in R0 has its read data and
+       read clock on the north boundary and its port-0 pins on the west
+       boundary. The cache banks had 40 um gaps, and seven of eight
+       read-address pins sit on each bank's east side.
+     - medium
+     - Motion SRAMs north-west in MX and south-west in R0, read ports toward
+       the centre, channels of 30 um or more on their die-facing sides. 60 um
+       between banks, with the gaps carrying the read address.
+     - Floorplan check in CI (orientation, keep-outs, pin sides) and the
+       placed layout's picture and slack.
+   * - R8
+     - About 8,000 scan flops alone take 0.25 mm2, and with taps the first
+       outline comes to about 46% by the sign-off measure.
+     - medium
+     - The core is sized from the measured cells, taps and macros at the
+       first synthesis and fixed at RTL freeze.
+     - Utilization check in CI on the placed design.
+   * - R9
+     - A picture has one inter CU, which loads line (0, 0) of reference 0.
+       The buffer is then rewritten, or reference index 0 names another
+       picture. The next picture's first CU with zero motion hits the old
+       tag and is predicted from the old samples. No port could empty the
+       cache.
+     - high
+     - The PICTURE command waits for every earlier CU and fill to finish and
+       then empties all 32 lines before the next lookup (interface
+       specification, section 4.3).
+     - Bench run with a rewritten buffer under the same tag.
+   * - R10
+     - A read is finishing and the last acknowledge synchronizer stage is 1.
+       ``rst_n`` falls just before the next ``reg_clk`` edge. If ``rst_n``
+       cleared that flop asynchronously, its output would change inside the
+       setup window of the port logic, which could advance without raising
+       ``reg_ack`` and leave host and block waiting on each other.
+     - high
+     - No ``reg_clk`` flop is reset by ``rst_n``. The core's acknowledge level
+       falls with the core reset and reaches the port side through its
+       ordinary synchronizer (plan, section 9).
+     - Core reset run of the bench at each handshake phase; crossings check.
+   * - R11
+     - In stepping B, pins leave fewer than eight candidates. Nine queued
+       jobs pin 31 lines and only line A is free. The next job hits A and
+       misses X. One candidate and one miss do not stall, but stepping B
+       leaves A out, so the miss has no victim.
+     - high
+     - Stepping B waits while fewer candidates remain than misses, with
+       candidates recomputed every cycle from the registered state
+       (interface specification, section 8.3).
+     - Lookup-pipeline model, with the broken rule shown to fail, and a
+       directed test on stepping B.

@@ -1,0 +1,60 @@
+# ============================================================================
+# luma_inter.toml : sign-off configuration of the base revision
+# ============================================================================
+include = "signoff/luma_inter.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/synth/luma_inter.v"
+def   = "build/layout/final/luma_inter.def"
+gds   = "build/layout/final/luma_inter.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/luma_inter_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/luma_inter_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[macro]]
+name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "asynchronous resets released through reset synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_register_block.request_level", "u_register_block.acknowledge_level"]
+reason = "four-phase request and acknowledge levels of the register port"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_block.held_write*", "u_register_block.held_address*", "u_register_block.held_read_data*"]
+reason = "held words, stable from before the request or acknowledge level that qualifies them"
