@@ -1,0 +1,97 @@
+# ============================================================================
+# luma_inter_shift.sdc : scan shift mode constraints
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+create_clock -name clk     -period 50.0 [get_ports clk]
+create_clock -name reg_clk -period 50.0 [get_ports reg_clk]
+
+set_clock_uncertainty -setup 0.375 [all_clocks]
+set_clock_uncertainty -hold  0.050 [all_clocks]
+
+# Propagated once the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Shift mode: every flop takes its scan input, the clock gates are open and
+# the resets come straight from the ports
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+
+# ----------------------------------------------------------------------------
+# Drivers, loads and derates
+# ----------------------------------------------------------------------------
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The SRAM macros have a typical view only, so their delays are derated by
+# 10% either way
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_*]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */sky130_sram_*]
+
+# The macros' Liberty limits address and mask slew to 0.04 ns, which no cell
+# meets. The run-time copy of that Liberty drops the limit, so these pins are
+# held to the design's limit of 0.75 ns, half the cells' own limit at the
+# slow corner.
+set_max_transition 0.75 [current_design]
+
+# ----------------------------------------------------------------------------
+# clk ports
+# ----------------------------------------------------------------------------
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+set core_inputs  {scan_en scan_mode cmd_valid cmd_data* fabric_req_ready fabric_rsp_valid fabric_rsp_data* pred_ready motion_ready}
+set core_outputs {cmd_ready fabric_req_valid fabric_req_addr* fabric_rsp_ready pred_valid pred_data* pred_x* pred_y* pred_row* pred_last motion_valid motion_data*}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_inputs  "scan_in\[$chain\]"
+  lappend core_outputs "scan_out\[$chain\]"
+}
+
+set_input_delay  {*}$core -max 25.0 [get_ports $core_inputs]
+set_input_delay  {*}$core -min 0.00 [get_ports $core_inputs]
+set_output_delay {*}$core -max 25.0 [get_ports $core_outputs]
+set_output_delay {*}$core -min 0.00 [get_ports $core_outputs]
+
+# ----------------------------------------------------------------------------
+# reg_clk ports
+# ----------------------------------------------------------------------------
+set register_port [at_mean_arrival reg_clk]
+
+set_input_delay  {*}$register_port -max 25.0 [get_ports {reg_req reg_write reg_addr* reg_wdata* scan_in[15]}]
+set_input_delay  {*}$register_port -min 0.00 [get_ports {reg_req reg_write reg_addr* reg_wdata* scan_in[15]}]
+set_output_delay {*}$register_port -max 25.0 [get_ports {reg_rdata* reg_ack scan_out[15]}]
+set_output_delay {*}$register_port -min 0.00 [get_ports {reg_rdata* reg_ack scan_out[15]}]
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+# rst_n and reg_rst_n are asynchronous to both clocks. Scan mode hands them
+# straight to the flops, and the tester holds them still while the chains
+# shift, so the paths keep a bound on their delay and no hold check.
+set_max_delay 12.5 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# ----------------------------------------------------------------------------
+# Register port crossings
+# ----------------------------------------------------------------------------
+set port_to_core [get_cells {u_register_block.request_level* u_register_block.held_write* u_register_block.held_address* u_register_block.held_write_data*}]
+set core_to_port [get_cells {u_register_block.acknowledge_level* u_register_block.held_read_data*}]
+
+# The request level and the held address and write words go from reg_clk to
+# clk. The words are stable from before the level rises until the core has
+# acknowledged, and the level passes a two-flop synchronizer, so each path
+# needs only a bound on its delay.
+set_max_delay 12.5 -ignore_clock_latency -from $port_to_core -to [get_clocks clk]
+set_false_path -hold -from $port_to_core -to [get_clocks clk]
+
+# The acknowledge level and the held read word go back from clk to reg_clk
+# under the same rule
+set_max_delay 12.5 -ignore_clock_latency -from $core_to_port -to [get_clocks reg_clk]
+set_false_path -hold -from $core_to_port -to [get_clocks reg_clk]
