@@ -1,0 +1,48 @@
+# ============================================================================
+# checks.mk : checks, timing and picture of the placed layout
+# ============================================================================
+PLATFORM_LEF_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)/lef
+CHECK_DIR        = $(LAYOUT_DIR)/checks
+FLOORPLAN_CHECK  = TECH_LEF=$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd.tlef \
+                   SC_LEF=$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd_merged.lef \
+                   openroad -no_init -exit $(LAYOUT_ROOT)/scripts/check_floorplan.tcl
+
+.PHONY: check-floorplan check-floorplan-bad layout-picture report-placed-timing core-area
+
+check-floorplan:
+	PLACED_DEF=$(PLACED_DEF) $(FLOORPLAN_CHECK)
+
+# Bank 0 turned to R0 puts its read port on the die edge, which the check
+# must refuse by its read port line and its exit status
+check-floorplan-bad:
+	mkdir -p $(CHECK_DIR)
+	sed '/gen_bank[^0-9]*0[^0-9].*sky130_sram/s/) FS /) N /' $(PLACED_DEF) > $(CHECK_DIR)/bank_turned.def
+	! cmp -s $(PLACED_DEF) $(CHECK_DIR)/bank_turned.def
+	! PLACED_DEF=$(CHECK_DIR)/bank_turned.def $(FLOORPLAN_CHECK) > $(CHECK_DIR)/bank_turned.log 2>&1
+	grep '^FAIL  read_ports .*gen_bank.*0' $(CHECK_DIR)/bank_turned.log
+
+layout-picture:
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(PLACED_DEF) \
+	  TECH_LEF=$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd.tlef \
+	  SC_LEF=$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd_merged.lef \
+	  PICTURE=$(LAYOUT_ROOT)/doc/layout.png \
+	  openroad -no_init -exit $(LAYOUT_ROOT)/scripts/layout_picture.tcl
+
+report-placed-timing:
+	mkdir -p $(CHECK_DIR)
+	PLACED_DEF=$(PLACED_DEF) \
+	  TECH_LEF=$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd.tlef \
+	  SC_LEF=$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd_merged.lef \
+	  TIMING_SDC=$(SDC_FILE) \
+	  SETRC_TCL=$(FLOW_HOME)/platforms/$(PLATFORM)/setRC.tcl \
+	  openroad -no_init -threads $(LAYOUT_THREADS) -exit $(LAYOUT_ROOT)/scripts/report_placed_timing.tcl \
+	  > $(CHECK_DIR)/placed_timing.txt 2>&1
+	grep -A1 '^tns\|^wns\|^worst slack' $(CHECK_DIR)/placed_timing.txt
+
+core-area: $(SYNTH_NETLIST_FILES)
+	mkdir -p $(CHECK_DIR)
+	TECH_LEF=$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd.tlef \
+	  SC_LEF=$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd_merged.lef \
+	  NETLIST=$(SYNTH_NETLIST_FILES) \
+	  openroad -no_init -exit $(LAYOUT_ROOT)/scripts/core_area.tcl > $(CHECK_DIR)/core_area.txt 2>&1
+	grep -A6 '^cells ' $(CHECK_DIR)/core_area.txt

@@ -1,0 +1,65 @@
+# ============================================================================
+# config.mk : flow settings for the luma_inter layout
+# ============================================================================
+FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME     = luma_inter
+export DESIGN_NICKNAME = luma_inter
+export PLATFORM        = sky130hd
+
+# ============================================================================
+# Netlist and constraints
+# ============================================================================
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/luma_inter.v
+export SDC_FILE            ?= $(PROJECT_DIR)/constraints/luma_inter_func.sdc
+
+# ============================================================================
+# Macros and corners
+# ============================================================================
+SRAM_DIR      = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_VIEW_DIR = $(PROJECT_DIR)/build/layout/views
+SRAM_MASTERS  = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+CELL_LIB_DIR  = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS  = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(m).gds)
+SRAM_SLOW_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_VIEW_DIR)/$(m)_TT_1p8V_25C_slow.lib)
+SRAM_FAST_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_VIEW_DIR)/$(m)_TT_1p8V_25C_fast.lib)
+export ADDITIONAL_LIBS = $(SRAM_SLOW_LIBS)
+
+# The SRAMs have a typical view only, which both corners read
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_SLOW_LIBS)
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_FAST_LIBS)
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+# Core of 45% utilization at 2:1, with cells, taps and macros, computed by
+# make core-area from the synthesized netlist and fixed at RTL freeze. Until
+# the full RTL is synthesized these are the plan's 3,500 x 1,750 um.
+export DIE_AREA  = 0 0 3510.00 1760.00
+export CORE_AREA = 4.60 5.44 3504.74 1754.40
+
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export IO_PLACER_H       = met3
+export IO_PLACER_V       = met2
+
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+
+# ============================================================================
+# Macro placement, taps and power grid
+# ============================================================================
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macro_placement.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/blockages.tcl
+export MACRO_PLACE_HALO     = 2 2
+export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+export PLACE_DENSITY                 = 0.50
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl

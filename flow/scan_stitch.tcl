@@ -1,0 +1,224 @@
+# ============================================================================
+# scan_stitch.tcl : scan chains stitched by location in each clock domain
+# ============================================================================
+set block [ord::get_db_block]
+
+# Chains 0 to 14 on clk, chain 15 on reg_clk
+set chain_plan {clk 0 15 reg_clk 15 1}
+
+# ----------------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------------
+# A clock pin is traced back through clock gates and buffers to its port
+proc clock_port {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set iterm [$driver findITerm CLK]
+    if {$iterm eq "NULL"} {
+      set iterm [$driver findITerm A]
+    }
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Serpentine over horizontal bands, upward or downward
+proc band_order {flops upward} {
+  if {[llength $flops] == 0} {
+    return {}
+  }
+  set points {}
+  foreach inst $flops {
+    lappend points [concat [center $inst] [list $inst]]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width  [expr {max(1.0, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
+  set height [expr {max(1.0, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  set bottom [tcl::mathfunc::min {*}$ys]
+  set bands  [expr {max(1, int(sqrt([llength $flops] * $height / $width) / 2))}]
+
+  set keyed {}
+  foreach point $points {
+    lassign $point x y inst
+    set band [expr {min($bands - 1, int(($y - $bottom) * $bands / $height))}]
+    if {!$upward} {
+      set band [expr {$bands - 1 - $band}]
+    }
+    lappend keyed [list $band [expr {$band % 2 == 0 ? $x : -$x}] $inst]
+  }
+  return [lmap item [lsort -index 0 -integer [lsort -index 1 -integer $keyed]] {lindex $item 2}]
+}
+
+proc connect_pin {iterm net} {
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+}
+
+# A net for the output pin of a flop, made when the pin is unloaded
+proc output_net {block inst} {
+  set q [$inst findITerm Q]
+  if {[$q getNet] eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_[$inst getId]_q"]
+    $q connect $net
+  }
+  return [$q getNet]
+}
+
+# The tie driver of a scan output and the buffers behind it go once unloaded
+proc remove_unloaded_driver {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq ""} {
+      return
+    }
+    set input "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Scan flops by clock domain
+# ----------------------------------------------------------------------------
+set domains [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master findMTerm SCD] eq "NULL" || [$master findMTerm SCE] eq "NULL"} {
+    continue
+  }
+  set clock [clock_port [$inst findITerm CLK]]
+  if {$clock ni {clk reg_clk}} {
+    error "scan flop [$inst getName] is clocked from '$clock', which has no chain"
+  }
+  dict lappend domains $clock $inst
+}
+
+# ----------------------------------------------------------------------------
+# Synchronizer first stages
+# ----------------------------------------------------------------------------
+# A first stage is stitched straight into its own second stage, so that its
+# output reaches that flop alone and no chain ends on it
+set leaders [dict create]
+dict for {clock flops} $domains {
+  set kept {}
+  foreach inst $flops {
+    if {![string match "*first_stage*" [$inst getName]]} {
+      lappend kept $inst
+      continue
+    }
+    set second ""
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "D" && [[$iterm getInst] findITerm SCD] ne "NULL"} {
+        set second [$iterm getInst]
+      }
+    }
+    if {$second eq ""} {
+      error "synchronizer first stage [$inst getName] drives no scan flop"
+    }
+    dict set leaders $second $inst
+  }
+  dict set domains $clock $kept
+}
+
+# ----------------------------------------------------------------------------
+# Chain order
+# ----------------------------------------------------------------------------
+# Each chain takes a vertical stripe of equal flop count. It climbs the west
+# half of its stripe and comes back down the east half, so that both of its
+# ends lie near the scan pins on the south edge.
+set chains [dict create]
+foreach {clock first count} $chain_plan {
+  set flops [lmap item [lsort -index 0 -integer [lmap inst [dict get $domains $clock] {
+    list [lindex [center $inst] 0] $inst
+  }]] {lindex $item 1}]
+  set total [llength $flops]
+  for {set stripe 0} {$stripe < $count} {incr stripe} {
+    set start [expr {$total * $stripe / $count}]
+    set end   [expr {$total * ($stripe + 1) / $count - 1}]
+    set members [lrange $flops $start $end]
+    set half [expr {[llength $members] / 2}]
+    set order [concat [band_order [lrange $members 0 [expr {$half - 1}]] 1] \
+                      [band_order [lrange $members $half end] 0]]
+    set chain {}
+    foreach inst $order {
+      if {[dict exists $leaders $inst]} {
+        lappend chain [dict get $leaders $inst]
+      }
+      lappend chain $inst
+    }
+    dict set chains [expr {$first + $stripe}] $chain
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Stitching
+# ----------------------------------------------------------------------------
+dict for {index chain} $chains {
+  set scan_in  [$block findBTerm "scan_in\[$index\]"]
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
+  if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+    error "chain $index has no scan_in or scan_out port"
+  }
+  if {[llength $chain] == 0} {
+    error "chain $index has no flops"
+  }
+
+  set net [$scan_in getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block [$scan_in getName]]
+    $scan_in connect $net
+  }
+  foreach inst $chain {
+    connect_pin [$inst findITerm SCD] $net
+    set net [output_net $block $inst]
+  }
+
+  set tied [$scan_out getNet]
+  if {$tied ne "NULL"} {
+    $scan_out disconnect
+    remove_unloaded_driver $tied
+  }
+  $scan_out connect $net
+
+  puts [format "scan chain %2d  %-7s %5d flops" $index \
+    [clock_port [[lindex $chain 0] findITerm CLK]] [llength $chain]]
+}

@@ -1,0 +1,18 @@
+# ============================================================================
+# layout_picture.tcl : picture of the placed design for the documents
+# ============================================================================
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(PLACED_DEF)
+
+# Cells under a pixel are drawn only in the detailed view. Supply straps and
+# taps would hide the logic, so they are left out.
+save_image -width 1000 \
+  -display_option [list "Misc/Detailed view" true] \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option [list "Instances/Physical/Welltap" false] \
+  $::env(PICTURE)
