@@ -56,6 +56,7 @@ export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macro_placement.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/blockages.tcl
 export MACRO_PLACE_HALO     = 2 2
 export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL         = $(FLOW_DIR)/pdn_check.tcl
 
 # ============================================================================
 # Placement
