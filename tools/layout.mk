@@ -32,7 +32,8 @@ LAYOUT_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
 # to that stage
 HOOK_STAGES = config.mk:2_1_floorplan scan_replace.tcl:2_1_floorplan \
               macro_placement.tcl:2_2_floorplan_macro blockages.tcl:2_2_floorplan_macro \
-              pdn.tcl:2_4_floorplan_pdn scan_stitch.tcl:3_1_place_gp_skip_io \
+              pdn.tcl:2_4_floorplan_pdn pdn_check.tcl:2_4_floorplan_pdn \
+              scan_stitch.tcl:3_1_place_gp_skip_io \
               pins.tcl:3_2_place_iop
 
 layout-stale:
