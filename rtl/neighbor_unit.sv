@@ -1,0 +1,355 @@
+// ============================================================================
+// neighbor_unit.sv : diagonal motion store and above-row SRAMs
+// ============================================================================
+module neighbor_unit
+  import luma_inter_pkg::*;
+(
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       scan_en,
+
+  input  logic       begin_valid,
+  output logic       begin_ready,
+  input  logic [7:0] begin_x8,
+  input  logic [7:0] begin_y8,
+  input  logic [2:0] begin_log2_width,
+  input  logic [2:0] begin_log2_height,
+  input  logic       begin_gather,
+
+  output logic       edge_valid,
+  output logic [6:0] edge_index,
+  output motion_t    edge_entry,
+  output logic       edge_last,
+
+  input  logic       wb_valid,
+  output logic       wb_ready,
+  input  logic [8:0] wb_x4,
+  input  logic [8:0] wb_y4,
+  input  motion_t    wb_entry,
+
+  output logic       idle
+);
+
+  // The store holds diagonals d = -32 to 31 in a ring of 64 entries and
+  // d = 32 in an entry of its own. A new CTU moves the ring by half a turn,
+  // which is the shift by 32, so only the new corner is copied.
+  localparam int RING_ENTRIES = 64;
+  localparam int TOP_SLOT     = RING_ENTRIES;
+
+  typedef enum logic [1:0] {
+    STATE_IDLE,
+    STATE_SEED,
+    STATE_SETTLE,
+    STATE_STREAM
+  } state_t;
+
+  state_t state;
+  state_t state_next;
+  logic   accepting;
+
+  // --------------------------------------------------------------------------
+  // CU start and CTU change
+  // --------------------------------------------------------------------------
+  logic       ctu_known;
+  logic [3:0] ctu_x;
+  logic [3:0] ctu_y;
+  logic       ring_half;
+  logic       gather_pending;
+  logic       begin_fire;
+  logic       new_ctu;
+
+  assign begin_fire = begin_valid & accepting;
+  assign new_ctu    = !ctu_known
+                    | (begin_x8[7:4] != ctu_x)
+                    | (begin_y8[7:4] != ctu_y);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctu_known <= 1'b0;
+      ring_half <= 1'b0;
+    end else if (begin_fire) begin
+      ctu_known <= 1'b1;
+      ring_half <= ring_half ^ new_ctu;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (begin_fire) begin
+      ctu_x          <= begin_x8[7:4];
+      ctu_y          <= begin_y8[7:4];
+      gather_pending <= begin_gather;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Edge stream geometry
+  // --------------------------------------------------------------------------
+  logic signed [7:0] begin_diagonal;
+  logic        [4:0] begin_last_quarter;
+
+  always_comb begin
+    begin_diagonal     = $signed({3'd0, begin_x8[3:0], 1'b0})
+                       - $signed({3'd0, begin_y8[3:0], 1'b0})
+                       - $signed(8'd4 << begin_log2_height);
+    begin_last_quarter = (5'd1 << begin_log2_height) + (5'd1 << begin_log2_width);
+  end
+
+  // --------------------------------------------------------------------------
+  // Control
+  // --------------------------------------------------------------------------
+  logic              stream_active;
+  logic signed [7:0] stream_diagonal;
+  logic        [6:0] stream_index;
+  logic        [4:0] stream_last_quarter;
+  logic              stream_at_last;
+  logic        [4:0] seed_column;
+  logic              seed_valid_1;
+  logic              seed_valid_2;
+  logic        [4:0] seed_column_1;
+  logic        [4:0] seed_column_2;
+
+  assign stream_active  = (state == STATE_STREAM);
+  assign stream_at_last = (stream_index == {stream_last_quarter, 2'b00});
+
+  always_comb begin
+    state_next = state;
+    case (state)
+      STATE_IDLE: begin
+        if (begin_fire && new_ctu) begin
+          state_next = STATE_SEED;
+        end else if (begin_fire && begin_gather) begin
+          state_next = STATE_STREAM;
+        end
+      end
+      STATE_SEED: begin
+        if (seed_column == 5'd31) begin
+          state_next = STATE_SETTLE;
+        end
+      end
+      STATE_SETTLE: begin
+        // Wait for the last seed write, which uses the shared write bus
+        if (!seed_valid_1) begin
+          state_next = gather_pending ? STATE_STREAM : STATE_IDLE;
+        end
+      end
+      STATE_STREAM: begin
+        if (stream_at_last) begin
+          state_next = STATE_IDLE;
+        end
+      end
+      default: state_next = STATE_IDLE;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state        <= STATE_IDLE;
+      accepting    <= 1'b0;
+      seed_column  <= '0;
+      stream_index <= '0;
+    end else begin
+      state     <= state_next;
+      accepting <= (state_next == STATE_IDLE);
+
+      if (state == STATE_SEED) begin
+        seed_column <= seed_column + 5'd1;
+      end
+
+      if (begin_fire) begin
+        stream_index <= '0;
+      end else if (stream_active) begin
+        stream_index <= stream_index + 7'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (begin_fire) begin
+      stream_diagonal     <= begin_diagonal;
+      stream_last_quarter <= begin_last_quarter;
+    end else if (stream_active) begin
+      stream_diagonal <= stream_diagonal + 8'sd1;
+    end
+  end
+
+  assign begin_ready = accepting;
+  assign wb_ready    = accepting;
+
+  // --------------------------------------------------------------------------
+  // Above-row SRAMs
+  // --------------------------------------------------------------------------
+  logic        wb_fire;
+  logic        row_write;
+  logic        row_read;
+  logic [8:0]  row_read_address;
+  logic [31:0] row_read_data_l0;
+  logic [31:0] row_read_data_l1;
+  motion_t     row_motion;
+
+  assign wb_fire   = wb_valid & accepting;
+  assign row_write = wb_fire & (wb_y4[4:0] == 5'd31);
+
+  always_comb begin
+    row_read         = (state == STATE_SEED);
+    row_read_address = {ctu_x, seed_column};
+    if (stream_active) begin
+      row_read         = (stream_diagonal > 8'sd32);
+      row_read_address = {ctu_x, 5'd0} + 9'(stream_diagonal) - 9'd1;
+    end
+  end
+
+  sram_512x32 u_above_l0 (
+    .clk           (clk),
+    .write_enable  (row_write),
+    .write_address (wb_x4),
+    .write_data    ({1'b0, wb_entry.l0}),
+    .read_enable   (row_read),
+    .read_address  (row_read_address),
+    .read_data     (row_read_data_l0)
+  );
+
+  sram_512x32 u_above_l1 (
+    .clk           (clk),
+    .write_enable  (row_write),
+    .write_address (wb_x4),
+    .write_data    ({1'b0, wb_entry.l1}),
+    .read_enable   (row_read),
+    .read_address  (row_read_address),
+    .read_data     (row_read_data_l1)
+  );
+
+  assign row_motion = {row_read_data_l1[30:0], row_read_data_l0[30:0]};
+
+  // --------------------------------------------------------------------------
+  // Seed pipeline
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seed_valid_1 <= 1'b0;
+      seed_valid_2 <= 1'b0;
+    end else begin
+      seed_valid_1 <= (state == STATE_SEED);
+      seed_valid_2 <= seed_valid_1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    seed_column_1 <= seed_column;
+    seed_column_2 <= seed_column_1;
+  end
+
+  // --------------------------------------------------------------------------
+  // Store write bus
+  // --------------------------------------------------------------------------
+  logic signed [5:0]        wb_diagonal;
+  motion_t                  store_write_entry;
+  logic        [6:0]        store_write_slot;
+  logic                     store_write;
+  logic        [TOP_SLOT:0] store_write_enable;
+  logic        [6:0]        store_read_slot;
+  motion_t                  store_read_entry;
+  motion_t                  store_top_entry;
+
+  assign wb_diagonal = $signed({1'b0, wb_x4[4:0]}) - $signed({1'b0, wb_y4[4:0]});
+
+  always_comb begin
+    store_write_entry = wb_entry;
+    store_write_slot  = {1'b0, wb_diagonal[5] ^ ring_half, wb_diagonal[4:0]};
+    store_write       = wb_fire;
+    if (begin_fire && new_ctu) begin
+      // New corner d = 0 takes the old d = 32, in the slot of the new offset
+      store_write_entry = store_top_entry;
+      store_write_slot  = {1'b0, ~ring_half, 5'd0};
+      store_write       = 1'b1;
+    end else if (seed_valid_2) begin
+      store_write_entry = row_motion;
+      store_write       = 1'b1;
+      if (seed_column_2 == 5'd31) begin
+        store_write_slot = 7'(TOP_SLOT);
+      end else begin
+        store_write_slot = {1'b0, ring_half, seed_column_2 + 5'd1};
+      end
+    end
+  end
+
+  always_comb begin
+    store_write_enable = '0;
+    store_write_enable[store_write_slot] = store_write;
+  end
+
+  // --------------------------------------------------------------------------
+  // Store and edge stream
+  // --------------------------------------------------------------------------
+  logic              stream_valid_1;
+  logic        [6:0] stream_index_1;
+  logic              stream_last_1;
+  logic signed [7:0] stream_diagonal_1;
+  logic              stream_above_1;
+  logic              stream_valid_2;
+  logic        [6:0] stream_index_2;
+  logic              stream_last_2;
+  logic              stream_above_2;
+  motion_t           stream_entry_2;
+
+  always_comb begin
+    store_read_slot = {1'b0, stream_diagonal_1[5] ^ ring_half, stream_diagonal_1[4:0]};
+    if (stream_diagonal_1 == 8'sd32) begin
+      store_read_slot = 7'(TOP_SLOT);
+    end
+  end
+
+  // Port 1 reads d = 32 at a fixed index, which costs no logic
+  motion_file #(
+    .ENTRIES    (TOP_SLOT + 1),
+    .READ_PORTS (2),
+    .INDEX_BITS (7)
+  ) u_store (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .write_enable (store_write_enable),
+    .write_entry  (store_write_entry),
+    .read_index   ({7'(TOP_SLOT), store_read_slot}),
+    .read_entry   ({store_top_entry, store_read_entry})
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_valid_1 <= 1'b0;
+      stream_valid_2 <= 1'b0;
+    end else begin
+      stream_valid_1 <= stream_active;
+      stream_valid_2 <= stream_valid_1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stream_index_1    <= stream_index;
+    stream_last_1     <= stream_at_last;
+    stream_diagonal_1 <= stream_diagonal;
+    stream_above_1    <= (stream_diagonal > 8'sd32);
+    stream_index_2    <= stream_index_1;
+    stream_last_2     <= stream_last_1;
+    stream_above_2    <= stream_above_1;
+    stream_entry_2    <= store_read_entry;
+  end
+
+  assign edge_valid = stream_valid_2;
+  assign edge_index = stream_index_2;
+  assign edge_last  = stream_last_2;
+  assign edge_entry = stream_above_2 ? row_motion : stream_entry_2;
+
+  assign idle = (state == STATE_IDLE) & !stream_valid_1 & !stream_valid_2;
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+  always_comb begin
+    if (rst_n && begin_valid) begin
+      begin_apart_from_write_back : assert final (!wb_valid);
+    end
+    if (rst_n && begin_fire && begin_gather) begin
+      gather_within_64 : assert final (begin_log2_width <= 3'd3 && begin_log2_height <= 3'd3);
+    end
+  end
+
+endmodule
