@@ -1,0 +1,314 @@
+// ============================================================================
+// interpolator.sv : luma filters, bi-prediction average and prediction port
+// ============================================================================
+module interpolator
+  import luma_inter_pkg::*;
+#(
+  parameter int FILTER_COLUMNS = 4
+) (
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic                            scan_en,
+
+  input  logic                            seg_valid,
+  input  logic [(FILTER_COLUMNS+7)*8-1:0] seg_samples,
+  input  segment_info_t                   seg_info,
+  output logic                            seg_ready,
+
+  output logic                            pred_valid,
+  input  logic                            pred_ready,
+  output logic [63:0]                     pred_data,
+  output logic [7:0]                      pred_x,
+  output logic [7:0]                      pred_y,
+  output logic [2:0]                      pred_row,
+  output logic                            pred_last,
+
+  output logic                            idle
+);
+
+  localparam int GROUPS        = 8 / FILTER_COLUMNS;
+  localparam int LAST_GROUP    = GROUPS - 1;
+  localparam int HISTORY_DEPTH = 7 * GROUPS + 1;
+  localparam int HOLD_DEPTH    = 8 * GROUPS;
+
+  // The queue has room for the three cycles of read latency, the horizontal,
+  // vertical and output stages and the port, so that seg_ready never falls
+  // while pred_ready is high. At four columns at most two of three segments
+  // in a row complete an output row, so one entry less is enough.
+  localparam int QUEUE_DEPTH    = (GROUPS == 1) ? 7 : 6;
+  localparam int RESERVED_WIDTH = $clog2(QUEUE_DEPTH + 1);
+
+  // q reaches 33150 at half-sample phases, which does not fit 16 bits, so it
+  // is held as q - 8192 and the bias is taken back in the output rounding
+  localparam int Q_BIAS         = 8192;
+  localparam int VERTICAL_ROUND = 32 - Q_BIAS * 64;
+  localparam int OUTPUT_ROUND   = 2 * Q_BIAS + 64;
+
+  // --------------------------------------------------------------------------
+  // Segment credit
+  // --------------------------------------------------------------------------
+  // seg_ready reserves a queue entry for every cycle in which it is high. The
+  // reservation is given back when the segment of that cycle, three cycles
+  // later, is absent or completes no output row, and otherwise when its row
+  // leaves the port.
+  logic [2:0]                ready_history;
+  logic [RESERVED_WIDTH-1:0] reserved;
+  logic [RESERVED_WIDTH-1:0] reserved_next;
+  logic                      completes_row;
+  logic                      release_unused;
+  logic                      pop;
+
+  assign completes_row  = (seg_info.row >= 4'd7) && (seg_info.group == 1'(LAST_GROUP))
+                        && !(seg_info.bi && !seg_info.list);
+  assign release_unused = ready_history[2] & ~(seg_valid & completes_row);
+  assign pop            = pred_valid & pred_ready;
+  assign reserved_next  = reserved + RESERVED_WIDTH'(seg_ready)
+                        - RESERVED_WIDTH'(release_unused) - RESERVED_WIDTH'(pop);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_history <= '0;
+      reserved      <= '0;
+      seg_ready     <= 1'b0;
+    end else begin
+      ready_history <= {ready_history[1:0], seg_ready};
+      reserved      <= reserved_next;
+      seg_ready     <= reserved_next < RESERVED_WIDTH'(QUEUE_DEPTH);
+
+      assert (!seg_valid || ready_history[2]);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Horizontal pass
+  // --------------------------------------------------------------------------
+  logic [FILTER_COLUMNS-1:0][15:0] horizontal;
+
+  for (genvar column = 0; column < FILTER_COLUMNS; column++) begin : g_horizontal
+    luma_filter #(
+      .SAMPLE_WIDTH  (8),
+      .SAMPLE_SIGNED (1'b0),
+      .SUM_WIDTH     (16),
+      .ROUNDING      (0),
+      .SHIFT         (0),
+      .RESULT_WIDTH  (16)
+    ) u_filter (
+      .phase   (seg_info.frac_x),
+      .samples (seg_samples[column*8 +: 64]),
+      .result  (horizontal[column])
+    );
+  end
+
+  // --------------------------------------------------------------------------
+  // Horizontal rows
+  // --------------------------------------------------------------------------
+  // Every taken segment shifts its result in, so the rows of one column group
+  // sit GROUPS entries apart and entry 0 is the newest
+  logic                            history_clk;
+  logic [FILTER_COLUMNS-1:0][15:0] history [HISTORY_DEPTH];
+
+  clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (seg_valid),
+    .test_enable (scan_en),
+    .gated_clk   (history_clk)
+  );
+
+  always_ff @(posedge history_clk) begin
+    history[0] <= horizontal;
+    for (int index = 1; index < HISTORY_DEPTH; index++) begin
+      history[index] <= history[index-1];
+    end
+  end
+
+  logic       horizontal_valid;
+  logic [3:0] horizontal_row;
+  logic       horizontal_group;
+  logic       horizontal_list;
+  logic       horizontal_bi;
+  logic [7:0] horizontal_x8;
+  logic [7:0] horizontal_y8;
+  logic [1:0] horizontal_frac_y;
+  logic       window_open;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      horizontal_valid <= 1'b0;
+      window_open      <= 1'b0;
+    end else begin
+      horizontal_valid <= seg_valid;
+      if (seg_valid) begin
+        window_open <= (seg_info.row != 4'd14) || (seg_info.group != 1'(LAST_GROUP));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    horizontal_row    <= seg_info.row;
+    horizontal_list   <= seg_info.list;
+    horizontal_bi     <= seg_info.bi;
+    horizontal_x8     <= seg_info.x8;
+    horizontal_y8     <= seg_info.y8;
+    horizontal_frac_y <= seg_info.frac_y;
+  end
+
+  // --------------------------------------------------------------------------
+  // Vertical pass
+  // --------------------------------------------------------------------------
+  logic [FILTER_COLUMNS-1:0][15:0] vertical;
+
+  for (genvar column = 0; column < FILTER_COLUMNS; column++) begin : g_vertical
+    logic [7:0][15:0] column_rows;
+
+    for (genvar tap = 0; tap < 8; tap++) begin : g_tap
+      assign column_rows[tap] = history[(7 - tap) * GROUPS][column];
+    end
+
+    luma_filter #(
+      .SAMPLE_WIDTH  (16),
+      .SAMPLE_SIGNED (1'b1),
+      .SUM_WIDTH     (22),
+      .ROUNDING      (VERTICAL_ROUND),
+      .SHIFT         (6),
+      .RESULT_WIDTH  (16)
+    ) u_filter (
+      .phase   (horizontal_frac_y),
+      .samples (column_rows),
+      .result  (vertical[column])
+    );
+  end
+
+  logic                            vertical_valid;
+  logic [FILTER_COLUMNS-1:0][15:0] vertical_q;
+  logic [2:0]                      vertical_row;
+  logic                            vertical_group;
+  logic                            vertical_list;
+  logic                            vertical_bi;
+  logic [7:0]                      vertical_x8;
+  logic [7:0]                      vertical_y8;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vertical_valid <= 1'b0;
+    end else begin
+      vertical_valid <= horizontal_valid & (horizontal_row >= 4'd7);
+    end
+  end
+
+  // Window row 7 + n gives output row n
+  always_ff @(posedge clk) begin
+    vertical_q    <= vertical;
+    vertical_row  <= horizontal_row[2:0] + 3'd1;
+    vertical_list <= horizontal_list;
+    vertical_bi   <= horizontal_bi;
+    vertical_x8   <= horizontal_x8;
+    vertical_y8   <= horizontal_y8;
+  end
+
+  // The group bit is carried only where a row has two groups
+  if (GROUPS > 1) begin : g_group_pipeline
+    always_ff @(posedge clk) begin
+      horizontal_group <= seg_info.group;
+      vertical_group   <= horizontal_group;
+    end
+  end else begin : g_single_group
+    assign horizontal_group = 1'b0;
+    assign vertical_group   = 1'b0;
+  end
+
+  // --------------------------------------------------------------------------
+  // List 0 hold
+  // --------------------------------------------------------------------------
+  // Both lists of a bi-predicted subblock shift their results in, in the same
+  // order, so the last entry holds the list-0 partner of the list-1 value in
+  // the vertical register
+  logic                            hold_clk;
+  logic                            hold_shift;
+  logic [FILTER_COLUMNS-1:0][15:0] hold [HOLD_DEPTH];
+  logic                            hold_full;
+  logic                            queue_write;
+
+  assign hold_shift  = vertical_valid & vertical_bi;
+  assign queue_write = vertical_valid & ~(vertical_bi & ~vertical_list);
+
+  clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (hold_shift),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold[0] <= vertical_q;
+    for (int index = 1; index < HOLD_DEPTH; index++) begin
+      hold[index] <= hold[index-1];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_full <= 1'b0;
+    end else begin
+      if (hold_shift && vertical_row == 3'd7 && vertical_group == 1'(LAST_GROUP)) begin
+        hold_full <= ~vertical_list;
+      end
+
+      assert (!(queue_write && vertical_bi) || hold_full);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Rounding and bi-prediction average
+  // --------------------------------------------------------------------------
+  logic [FILTER_COLUMNS*8-1:0] rounded;
+
+  always_comb begin
+    for (int column = 0; column < FILTER_COLUMNS; column++) begin
+      logic signed [15:0] partner;
+      logic signed [17:0] total;
+      logic signed [10:0] scaled;
+
+      partner = vertical_bi ? hold[HOLD_DEPTH-1][column] : vertical_q[column];
+      total   = 18'(partner) + 18'(signed'(vertical_q[column])) + 18'(OUTPUT_ROUND);
+      scaled  = total[17:7];
+
+      if (scaled < 0) begin
+        rounded[column*8 +: 8] = 8'd0;
+      end else if (scaled > 255) begin
+        rounded[column*8 +: 8] = 8'd255;
+      end else begin
+        rounded[column*8 +: 8] = scaled[7:0];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Output queue
+  // --------------------------------------------------------------------------
+  logic queue_empty;
+
+  prediction_queue #(
+    .FILTER_COLUMNS (FILTER_COLUMNS),
+    .DEPTH          (QUEUE_DEPTH)
+  ) u_queue (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .write_valid   (queue_write),
+    .write_group   (vertical_group),
+    .write_samples (rounded),
+    .write_x8      (vertical_x8),
+    .write_y8      (vertical_y8),
+    .write_row     (vertical_row),
+    .pred_valid    (pred_valid),
+    .pred_ready    (pred_ready),
+    .pred_data     (pred_data),
+    .pred_x        (pred_x),
+    .pred_y        (pred_y),
+    .pred_row      (pred_row),
+    .pred_last     (pred_last),
+    .empty         (queue_empty)
+  );
+
+  assign idle = ~window_open & ~horizontal_valid & ~vertical_valid & queue_empty & ~hold_full;
+
+endmodule
