@@ -364,7 +364,7 @@ gives h(r, c) = sum over k of tap(px, k) S(xi + c + k - 3, yi + r - 3), kept
 exactly (16 bits, two's complement). For rows n and columns c from 0 to 7 the
 vertical pass gives v(n, c) = sum over k of tap(py, k) h(n + k, c), also
 exact. The list's intermediate result is q(n, c) = (v(n, c) + 32) >> 6, with
-an arithmetic shift; it fits 16 bits.
+an arithmetic shift. It lies between -16830 and 33150, so it needs 17 bits.
 
 7.3 Output
 ----------
