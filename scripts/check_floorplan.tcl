@@ -383,7 +383,7 @@ if {[info exists clock_offset]} {
 # Nets are followed through buffers and inverters, which placement and
 # repair may add on any of them
 proc is_buffer {inst} {
-  return [regexp {__(buf|bufinv|clkbuf|inv|clkinv|dlygate|dlymetal)_} [[$inst getMaster] getName]]
+  return [regexp {__(buf|bufbuf|bufinv|clkbuf|clkdlybuf[0-9a-z]*|inv|clkinv|clkinvlp|dlygate[0-9a-z]*|dlymetal[0-9a-z]*)_} [[$inst getMaster] getName]]
 }
 
 proc output_of {inst} {

@@ -37,5 +37,5 @@ report_wns
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} -digits 3
-report_checks -path_delay min -group_path_count 5 -digits 3
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -fields {fanout cap slew} -digits 3
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 3
