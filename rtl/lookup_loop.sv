@@ -1,0 +1,444 @@
+// ============================================================================
+// lookup_loop.sv : one-cycle lookup of a group against the 32 lines
+// ============================================================================
+module lookup_loop
+  import fetch_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+
+  input  logic                group_valid,
+  input  lookup_group_t       group,
+  output logic                lookup_free,
+  input  logic                picture_start,
+
+  input  logic                read_full,
+  output logic                read_push,
+  output read_job_t           read_job,
+  input  logic [LINES-1:0]    release_lines,
+
+  input  logic                fill_done,
+  input  logic [4:0]          fill_slot,
+  output logic [3:0]          miss_valid,
+  output line_request_t [3:0] miss,
+  output logic [LINES-1:0]    line_pending,
+
+  output logic [2:0]          event_hits,
+  output logic [2:0]          event_misses,
+  output logic [2:0]          event_replay,
+  output logic                event_stall,
+  output logic                idle
+);
+
+  // --------------------------------------------------------------------------
+  // Lines
+  // --------------------------------------------------------------------------
+  logic [LINES-1:0]      line_valid;
+  logic [LINES-1:0][3:0] line_buffer;
+  logic [LINES-1:0][6:0] line_x;
+  logic [LINES-1:0][6:0] line_y;
+  logic [LINES-1:0][3:0] pins;
+  logic [LINES-1:0]      replaceable;
+  logic [LINES-1:0]      pointer;
+  logic [3:0]            pending_count;
+
+  // --------------------------------------------------------------------------
+  // Lookup stage
+  // --------------------------------------------------------------------------
+  // The stage holds the group being compared. After a replay it keeps the
+  // job, with the slots of its resolved lookups, and the next job waits
+  // behind it, so the replay is looked up ahead of that job.
+  logic            stage_valid;
+  lookup_group_t   stage;
+  logic [3:0]      remaining;
+  logic [3:0][4:0] resolved_slot;
+  logic            replaying;
+  logic            waiting_valid;
+  lookup_group_t   waiting;
+  logic [3:0]      active;
+  logic [3:0][6:0] lookup_x;
+  logic [3:0][6:0] lookup_y;
+
+  assign active = stage_valid ? remaining : 4'b0000;
+
+  always_comb begin
+    for (int lookup = 0; lookup < 4; lookup++) begin
+      lookup_x[lookup] = lookup[0] ? stage.right_line : stage.left_line;
+      lookup_y[lookup] = lookup[1] ? stage.bottom_line : stage.top_line;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Tag compare
+  // --------------------------------------------------------------------------
+  // Columns and rows are compared once per line and then combined
+  logic [3:0][LINES-1:0] slot_hit;
+  logic [3:0]            hit;
+  logic [3:0]            missed;
+
+  always_comb begin
+    for (int line = 0; line < LINES; line++) begin
+      logic same_buffer;
+      logic left_match;
+      logic right_match;
+      logic top_match;
+      logic bottom_match;
+      same_buffer  = line_valid[line] & (line_buffer[line] == stage.buffer);
+      left_match   = (line_x[line] == stage.left_line);
+      right_match  = (line_x[line] == stage.right_line);
+      top_match    = (line_y[line] == stage.top_line);
+      bottom_match = (line_y[line] == stage.bottom_line);
+      slot_hit[0][line] = active[0] & same_buffer & left_match & top_match;
+      slot_hit[1][line] = active[1] & same_buffer & right_match & top_match;
+      slot_hit[2][line] = active[2] & same_buffer & left_match & bottom_match;
+      slot_hit[3][line] = active[3] & same_buffer & right_match & bottom_match;
+    end
+    for (int lookup = 0; lookup < 4; lookup++) begin
+      hit[lookup]    = |slot_hit[lookup];
+      missed[lookup] = active[lookup] & ~hit[lookup];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Miss order
+  // --------------------------------------------------------------------------
+  logic [3:0][1:0] miss_order;
+  logic [2:0]      miss_total;
+  logic [4:1]      misses_at_least;
+
+  always_comb begin
+    miss_order[0] = 2'd0;
+    miss_order[1] = 2'(missed[0]);
+    miss_order[2] = 2'(missed[0]) + 2'(missed[1]);
+    miss_order[3] = 2'(missed[0]) + 2'(missed[1]) + 2'(missed[2]);
+    miss_total    = 3'(missed[0]) + 3'(missed[1]) + 3'(missed[2]) + 3'(missed[3]);
+    for (int count = 1; count <= 4; count++) begin
+      misses_at_least[count] = (miss_total >= 3'(count));
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Candidates, in parallel with the tag compare
+  // --------------------------------------------------------------------------
+  logic [LINES-1:0]                 ranked;
+  logic [LINES-1:0][1:0]            rank;
+  logic [4:1]                       available;
+  logic [CANDIDATES-1:0][LINES-1:0] candidate;
+  logic [CANDIDATES-1:0][4:0]       candidate_slot;
+  logic [CANDIDATES-1:0][3:0]       candidate_hit;
+
+  candidate_ranker u_candidate_ranker (
+    .replaceable (replaceable),
+    .pointer     (pointer),
+    .ranked      (ranked),
+    .rank        (rank),
+    .available   (available)
+  );
+
+  always_comb begin
+    for (int index = 0; index < CANDIDATES; index++) begin
+      candidate_slot[index] = 5'd0;
+      for (int line = 0; line < LINES; line++) begin
+        candidate[index][line] = ranked[line] & (rank[line] == 2'(index));
+        candidate_slot[index]  = candidate_slot[index] | ({5{candidate[index][line]}} & 5'(line));
+      end
+      for (int lookup = 0; lookup < 4; lookup++) begin
+        candidate_hit[index][lookup] = |(candidate[index] & slot_hit[lookup]);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Victims: miss m takes candidate m
+  // --------------------------------------------------------------------------
+  logic [3:0][CANDIDATES-1:0] miss_candidate;
+  logic [CANDIDATES-1:0]      taken;
+  logic                       victims_short;
+
+  always_comb begin
+    for (int order = 0; order < 4; order++) begin
+      miss_candidate[order] = CANDIDATES'(1) << order;
+    end
+    victims_short = 1'b0;
+    for (int count = 1; count <= 4; count++) begin
+      victims_short = victims_short | (misses_at_least[count] & ~available[count]);
+    end
+  end
+
+  always_comb begin
+    taken = '0;
+    for (int order = 0; order < 4; order++) begin
+      if (misses_at_least[order + 1]) begin
+        taken = taken | miss_candidate[order];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Replays: a hit on a line that a miss of the group takes
+  // --------------------------------------------------------------------------
+  logic [3:0] replayed;
+  logic       replay_any;
+
+  always_comb begin
+    for (int lookup = 0; lookup < 4; lookup++) begin
+      replayed[lookup] = 1'b0;
+      for (int index = 0; index < CANDIDATES; index++) begin
+        replayed[lookup] = replayed[lookup] | (taken[index] & candidate_hit[index][lookup]);
+      end
+    end
+  end
+
+  assign replay_any = |replayed;
+
+  // --------------------------------------------------------------------------
+  // Victim of each lookup
+  // --------------------------------------------------------------------------
+  logic [3:0][CANDIDATES-1:0] lookup_candidate;
+  logic [3:0][LINES-1:0]      victim_of;
+  logic [LINES-1:0]           victim;
+  logic [LINES-1:0]           last_victim;
+
+  always_comb begin
+    last_victim = '0;
+    for (int lookup = 0; lookup < 4; lookup++) begin
+      lookup_candidate[lookup] = missed[lookup] ? miss_candidate[miss_order[lookup]] : '0;
+      victim_of[lookup]        = '0;
+      for (int index = 0; index < CANDIDATES; index++) begin
+        victim_of[lookup] = victim_of[lookup] | ({LINES{lookup_candidate[lookup][index]}}
+                                                 & candidate[index]);
+      end
+      if (missed[lookup] && 3'(miss_order[lookup]) + 3'd1 == miss_total) begin
+        last_victim = victim_of[lookup];
+      end
+    end
+    victim = victim_of[0] | victim_of[1] | victim_of[2] | victim_of[3];
+  end
+
+  // --------------------------------------------------------------------------
+  // Waits
+  // --------------------------------------------------------------------------
+  logic pending_short;
+  logic fire;
+
+  always_comb begin
+    pending_short = 1'b0;
+    for (int count = 1; count <= 4; count++) begin
+      pending_short = pending_short
+                    | (misses_at_least[count] & (pending_count > 4'(PENDING_LIMIT - count)));
+    end
+  end
+
+  assign fire = stage_valid & ~victims_short & ~pending_short & ~read_full;
+
+  // --------------------------------------------------------------------------
+  // Slots of this cycle's lookups
+  // --------------------------------------------------------------------------
+  logic [3:0][4:0] lookup_slot;
+  logic [3:0]      resolved;
+
+  always_comb begin
+    for (int lookup = 0; lookup < 4; lookup++) begin
+      lookup_slot[lookup] = 5'd0;
+      for (int line = 0; line < LINES; line++) begin
+        lookup_slot[lookup] = lookup_slot[lookup] | ({5{slot_hit[lookup][line]}} & 5'(line));
+      end
+      for (int index = 0; index < CANDIDATES; index++) begin
+        lookup_slot[lookup] = lookup_slot[lookup]
+                            | ({5{lookup_candidate[lookup][index]}} & candidate_slot[index]);
+      end
+      resolved[lookup] = active[lookup] & ~replayed[lookup];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage and waiting job
+  // --------------------------------------------------------------------------
+  logic advance;
+  logic take;
+  logic from_waiting;
+
+  assign advance      = ~stage_valid | (fire & ~replay_any);
+  assign from_waiting = replaying & waiting_valid;
+  assign lookup_free  = replaying ? ~waiting_valid : (~stage_valid | fire);
+  assign take         = lookup_free & group_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid   <= 1'b0;
+      remaining     <= 4'b0000;
+      replaying     <= 1'b0;
+      waiting_valid <= 1'b0;
+    end else begin
+      if (advance) begin
+        stage_valid <= from_waiting | take;
+        remaining   <= from_waiting ? waiting.needed : group.needed;
+        replaying   <= 1'b0;
+      end else if (fire) begin
+        remaining <= replayed;
+        replaying <= 1'b1;
+      end
+      waiting_valid <= (waiting_valid & ~(advance & from_waiting)) | (take & ~advance);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      stage <= from_waiting ? waiting : group;
+    end
+    if (take && !advance) begin
+      waiting <= group;
+    end
+    for (int lookup = 0; lookup < 4; lookup++) begin
+      if (fire && resolved[lookup]) begin
+        resolved_slot[lookup] <= lookup_slot[lookup];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Looked-up job to the read queue
+  // --------------------------------------------------------------------------
+  assign read_push = fire & ~replay_any;
+
+  always_comb begin
+    read_job.needed        = stage.needed;
+    read_job.left_line     = stage.left_line;
+    read_job.start_offset  = stage.start_offset;
+    read_job.start_row     = stage.start_row;
+    read_job.top_clip_rows = stage.top_clip_rows;
+    read_job.info          = stage.info;
+    for (int lookup = 0; lookup < 4; lookup++) begin
+      read_job.slot[lookup] = active[lookup] ? lookup_slot[lookup] : resolved_slot[lookup];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Line requests in lookup order
+  // --------------------------------------------------------------------------
+  always_comb begin
+    for (int order = 0; order < 4; order++) begin
+      miss_valid[order] = fire & misses_at_least[order + 1];
+      miss[order]       = '0;
+      for (int index = 0; index < CANDIDATES; index++) begin
+        if (miss_candidate[order][index]) begin
+          miss[order].slot = miss[order].slot | candidate_slot[index];
+        end
+      end
+      for (int lookup = 0; lookup < 4; lookup++) begin
+        if (missed[lookup] && miss_order[lookup] == 2'(order)) begin
+          miss[order].buffer = stage.buffer;
+          miss[order].line_x = lookup_x[lookup];
+          miss[order].line_y = lookup_y[lookup];
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Line state
+  // --------------------------------------------------------------------------
+  logic [LINES-1:0] pin_add;
+  logic [LINES-1:0] filled;
+  logic [LINES-1:0] to_right;
+  logic [LINES-1:0] to_bottom;
+
+  always_comb begin
+    for (int line = 0; line < LINES; line++) begin
+      pin_add[line]   = fire & (victim[line]
+                      | (resolved[0] & slot_hit[0][line]) | (resolved[1] & slot_hit[1][line])
+                      | (resolved[2] & slot_hit[2][line]) | (resolved[3] & slot_hit[3][line]));
+      filled[line]    = fill_done & (fill_slot == 5'(line));
+      to_right[line]  = victim_of[1][line] | victim_of[3][line];
+      to_bottom[line] = victim_of[2][line] | victim_of[3][line];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_valid    <= '0;
+      line_pending  <= '0;
+      pins          <= '0;
+      replaceable   <= '1;
+      pointer       <= LINES'(1);
+      pending_count <= 4'd0;
+    end else begin
+      for (int line = 0; line < LINES; line++) begin
+        logic       pending_next;
+        logic [3:0] pins_next;
+        pending_next = (line_pending[line] & ~filled[line]) | (fire & victim[line]);
+        pins_next    = pins[line] + 4'(pin_add[line]) - 4'(release_lines[line]);
+        if (picture_start) begin
+          line_valid[line] <= 1'b0;
+        end else if (fire && victim[line]) begin
+          line_valid[line] <= 1'b1;
+        end
+        line_pending[line] <= pending_next;
+        pins[line]         <= pins_next;
+        replaceable[line]  <= ~pending_next & (pins_next == 4'd0);
+      end
+      if (fire && miss_total != 3'd0) begin
+        pointer <= {last_victim[LINES-2:0], last_victim[LINES-1]};
+      end
+      pending_count <= pending_count + (fire ? 4'(miss_total) : 4'd0) - 4'(fill_done);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int line = 0; line < LINES; line++) begin
+      if (fire && victim[line]) begin
+        line_buffer[line] <= stage.buffer;
+        line_x[line]      <= to_right[line] ? stage.right_line : stage.left_line;
+        line_y[line]      <= to_bottom[line] ? stage.bottom_line : stage.top_line;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Counter events
+  // --------------------------------------------------------------------------
+  logic [3:0] counted_hit;
+  logic [2:0] replay_count;
+
+  assign counted_hit  = hit & ~replayed;
+  assign replay_count = 3'(replayed[0]) + 3'(replayed[1]) + 3'(replayed[2]) + 3'(replayed[3]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_hits   <= 3'd0;
+      event_misses <= 3'd0;
+      event_replay <= 3'd0;
+      event_stall  <= 1'b0;
+    end else begin
+      event_hits   <= fire ? 3'(counted_hit[0]) + 3'(counted_hit[1]) + 3'(counted_hit[2])
+                           + 3'(counted_hit[3]) : 3'd0;
+      event_misses <= fire ? miss_total : 3'd0;
+      event_replay <= fire ? replay_count : 3'd0;
+      event_stall  <= stage_valid & (victims_short | pending_short);
+    end
+  end
+
+  assign idle = ~stage_valid & ~waiting_valid & (pending_count == 4'd0);
+
+  // --------------------------------------------------------------------------
+  // Invariants
+  // --------------------------------------------------------------------------
+  logic [LINES-1:0] pinned;
+
+  always_comb begin
+    for (int line = 0; line < LINES; line++) begin
+      pinned[line] = (pins[line] != 4'd0);
+    end
+  end
+
+  always_comb begin
+    if (rst_n) begin
+      pending_within_limit : assert final (pending_count <= 4'(PENDING_LIMIT));
+      victims_replaceable  : assert final (!fire || (victim & ~replaceable) == '0);
+      pins_released        : assert final ((release_lines & ~pinned) == '0);
+      replay_never_replays : assert final (!(fire && replaying && replay_any));
+      two_replays_at_most  : assert final (replay_count <= 3'd2);
+    end
+  end
+
+endmodule
