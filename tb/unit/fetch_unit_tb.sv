@@ -7,6 +7,7 @@ module fetch_unit_tb;
   import luma_inter_pkg::*;
 
   parameter int FILTER_COLUMNS = 4;
+  parameter bit STEPPING_B     = 1'b0;
 
   localparam int GROUPS       = 8 / FILTER_COLUMNS;
   localparam int SEGMENTS     = 15 * GROUPS;
@@ -494,6 +495,15 @@ module fetch_unit_tb;
     return make_job(buffer, 2 * column + 1, 2 * row + 1, 4 * 5, 4 * 5);
   endfunction
 
+  // All 32 lines of a 64x48 picture in pointer order: buffer 0 at line rows
+  // 1 and 2, buffers 1 to 3 at line rows 0 and 1
+  task automatic queue_all_lines();
+    for (int buffer = 0; buffer < 4; buffer++) begin
+      job_queue.push_back(quad_job(buffer, 0, buffer == 0 ? 1 : 0));
+      job_queue.push_back(quad_job(buffer, 2, buffer == 0 ? 1 : 0));
+    end
+  endtask
+
   // --------------------------------------------------------------------------
   // Test
   // --------------------------------------------------------------------------
@@ -566,16 +576,12 @@ module fetch_unit_tb;
           $sformatf("four lists took %0d cycles", last_segment_edge - first_segment_edge + 1));
 
     // Replay: fill all 32 lines in pointer order, then a group that misses
-    // twice while it hits the lines in candidates 0 and 1
+    // twice while it hits the lines in candidates 0 and 1. Stepping B leaves
+    // those two out and takes candidates 2 and 3.
     start_picture(64, 48);
     set_traffic(0, 100, 10, 100, 10, 20);
     stalls_before = stall_events;
-    job_queue.push_back(quad_job(0, 0, 1));
-    job_queue.push_back(quad_job(0, 2, 1));
-    for (int buffer = 1; buffer < 4; buffer++) begin
-      job_queue.push_back(quad_job(buffer, 0, 0));
-      job_queue.push_back(quad_job(buffer, 2, 0));
-    end
+    queue_all_lines();
     wait_drained();
     check(stall_events > stalls_before, "no stall at the pending limit");
 
@@ -584,11 +590,41 @@ module fetch_unit_tb;
     replays_before = replay_events;
     job_queue.push_back(quad_job(0, 0, 0));
     wait_drained();
-    check(replay_events - replays_before == 2,
-          $sformatf("%0d replays, expected 2", replay_events - replays_before));
-    check(miss_events - misses_before == 4,
-          $sformatf("%0d misses, expected 4", miss_events - misses_before));
-    check(hit_events == hits_before, "replayed hits counted as hits");
+    check(replay_events - replays_before == (STEPPING_B ? 0 : 2),
+          $sformatf("%0d replays", replay_events - replays_before));
+    check(miss_events - misses_before == (STEPPING_B ? 2 : 4),
+          $sformatf("%0d misses", miss_events - misses_before));
+    check(hit_events - hits_before == (STEPPING_B ? 2 : 0),
+          $sformatf("%0d hits", hit_events - hits_before));
+
+    // Pins leave two lines free, and a group hits both and misses twice.
+    // The base revision takes them and replays both hits; stepping B has no
+    // candidate left and waits until reads release pins.
+    start_picture(64, 48);
+    queue_all_lines();
+    wait_drained();
+    seg_ready_percent = 0;
+    for (int buffer = 0; buffer < 4; buffer++) begin
+      if (buffer != 1) begin
+        job_queue.push_back(quad_job(buffer, 0, buffer == 0 ? 1 : 0));
+      end
+      job_queue.push_back(quad_job(buffer, 2, buffer == 0 ? 1 : 0));
+    end
+    job_queue.push_back(make_job(1, 1, 0, 4 * 5, 0));
+    repeat (40) @(posedge clk);
+    hits_before    = hit_events;
+    misses_before  = miss_events;
+    replays_before = replay_events;
+    stalls_before  = stall_events;
+    job_queue.push_back(quad_job(1, 0, 1));
+    repeat (40) @(posedge clk);
+    check(stall_events - stalls_before > 30, "no wait for a victim");
+    set_traffic(0, 100, 10, 100, 10, 20);
+    wait_drained();
+    check(replay_events - replays_before == (STEPPING_B ? 0 : 2),
+          $sformatf("%0d replays with two lines free", replay_events - replays_before));
+    check(hit_events - hits_before == (STEPPING_B ? 2 : 0),
+          $sformatf("%0d hits with two lines free", hit_events - hits_before));
 
     // A new picture empties the cache
     misses_before = miss_events;
