@@ -1,0 +1,72 @@
+.. ===========================================================================
+.. stepping_b_trial.rst : synthesis trial of the stepping B victim choice
+.. ===========================================================================
+
+=====================================
+Stepping B trial of the lookup loop
+=====================================
+
+1 Design
+========
+
+Stepping B changes only the victim choice of the lookup loop, as the patch
+``eco/stepping_b.patch`` does (``patch -p1`` at the repository root).
+Candidates that hold a line that the group hits are left out, miss m takes
+the m-th remaining candidate, and the group waits while fewer candidates
+remain than it has misses (interface specification, section 8.3). The hit
+bit of each candidate, which the base revision computes beside the tag
+compare, supplies the survivors. Since no taken candidate is then a hit, the
+replay logic of the base revision never acts, and it is left as it is.
+
+Both revisions pass the fetch unit testbench at four and eight filter
+columns. Its directed cases give two replays in the base revision and none in
+stepping B, and a group that hits the only two free lines waits in stepping
+B until a read releases a pin. A stepping B loop without the survivor wait,
+or without the rank select, fails the testbench.
+
+2 Runs
+======
+
+The fetch unit was synthesized alone at ss_100C_1v60, with the typical
+views of the SRAM macros, at four filter columns, with four threads, every
+register kept and the lookup loop kept as a module so that its paths are
+reported apart. The unit clock is 11.5 ns, which is the 12.5 ns period less
+1 ns of margin. Each revision was also built without a clock, for area
+alone, and with an 8.0 ns clock, which the loop misses, so that the length
+of its path shows.
+
+3 Results
+=========
+
+The figures of both revisions are given in the following table. Slacks are
+the synthesis estimate of the layout, which counts the buffers of wide nets
+as built. The loop's worst slack is that of the latest path that starts and
+ends in the loop.
+
+=============================== ========== ========== ==========
+Figure                          Base       Stepping B Change
+=============================== ========== ========== ==========
+Unit cells, 11.5 ns clock       13,290     14,198     +908
+Loop cells, 11.5 ns clock       7,969      8,819      +850
+Unit cells, area build          11,840     11,925     +85
+Loop cells, area build          6,928      7,048      +120
+Loop worst slack, 11.5 ns       +0.04 ns   +0.04 ns   0.00 ns
+Loop worst slack, 8.0 ns        -1.73 ns   -2.48 ns   -0.75 ns
+=============================== ========== ========== ==========
+
+4 Cause of the differences
+==========================
+
+The rank select adds about 120 cells of logic to the loop. It sits behind
+the tag compare, because a survivor needs the hit bit of its candidate, its
+rank needs the survivors ahead of it, and the victim of a miss needs the
+ranks. In the base revision miss m takes candidate m, so a victim depends
+only on the miss order. The loop's latest path therefore grows by about
+0.75 ns, from the pointer through the ranks and the hit bits to the tag
+enables and the replaceable flags.
+
+At 11.5 ns both revisions meet the clock with almost no slack left, since
+synthesis gives spare time back as area. Stepping B holds the same slack by
+restructuring and upsizing the longer path, which costs about 850 cells in
+the loop beyond the logic itself. At an 8.0 ns clock, where both miss, the
+base loop could close at about 9.7 ns and stepping B at about 10.5 ns.
