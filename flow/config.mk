@@ -37,10 +37,9 @@ export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM
 # Floorplan
 # ============================================================================
 # Core of 45% utilization at 2:1, with cells, taps and macros, computed by
-# make core-area from the synthesized netlist and fixed at RTL freeze. Until
-# the full RTL is synthesized these are the plan's 3,500 x 1,750 um.
-export DIE_AREA  = 0 0 3510.00 1760.00
-export CORE_AREA = 4.60 5.44 3504.74 1754.40
+# make core-area from the synthesized netlist and fixed at RTL freeze
+export DIE_AREA  = 0 0 3552.58 1781.60
+export CORE_AREA = 4.60 5.44 3547.98 1776.16
 
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4

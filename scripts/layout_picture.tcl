@@ -8,11 +8,13 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(PLACED_DEF)
 
-# Cells under a pixel are drawn only in the detailed view. Supply straps and
-# taps would hide the logic, so they are left out.
-save_image -width 1000 \
+# Cells under a pixel are drawn only in the detailed view. Supply straps,
+# taps and names would hide the logic, so they are left out, and a width of
+# 800 pixels keeps the file under 300 KB.
+save_image -width 800 \
   -display_option [list "Misc/Detailed view" true] \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option [list "Instances/Physical/Welltap" false] \
+  -display_option [list "Misc/Instances/Names" false] \
   $::env(PICTURE)

@@ -39,3 +39,7 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -fields {fanout cap slew} -digits 3
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 3
+
+# Port paths
+report_checks -path_delay max -from [all_inputs] -group_path_count 3 -sort_by_slack -digits 3
+report_checks -path_delay max -to [all_outputs] -group_path_count 3 -sort_by_slack -digits 3
