@@ -53,7 +53,7 @@ which takes utilization from the 45% of the sizing to 46.5%.
 The twenty worst setup paths all lie in the lookup loop, from the
 replacement pointer through the candidate choice to the pin counts and the
 replaceable flags. The worst of them takes 11.18 ns against 11.44 ns
-required, through 48 cells. The next path classes are given in the
+required, through 50 cells. The next path classes are given in the
 following table.
 
 ============================================================= ===========
@@ -76,8 +76,8 @@ SDC holds ``scan_en`` at 0 by case analysis, and repair skips a constant
 net. The placement repair must buffer ``scan_en`` under an SDC that leaves it
 free, or the shift mode will fail its slew limit.
 
-Synthesis maps 3,136 registers with an enable to ``edfxtp``, whose scan twin
-``sedfxtp`` is larger and slower than a multiplexer in front of ``sdfxtp``.
+Synthesis maps 3,136 registers with an enable to ``edfxtp``, which scan
+replacement turns into ``sedfxtp``.
 
 The placer packs the logic into the channel between the bank rows and the
 west region. The east region, which the plan gives to the interpolator,
