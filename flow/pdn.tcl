@@ -29,7 +29,8 @@ add_pdn_connect -grid core_grid -layers {met4 met5}
 # ----------------------------------------------------------------------------
 # SRAM grid
 # ----------------------------------------------------------------------------
-# met5 straps cross every SRAM and drop vias onto its met4 supply pins
+# The core grid's met5 straps cross every SRAM, and this grid drops vias
+# from them onto the SRAM's met4 supply pins
 define_pdn_grid -name sram_grid -voltage_domains CORE -macro \
   -cells {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8} \
   -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
