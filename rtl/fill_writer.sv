@@ -31,17 +31,18 @@ module fill_writer
   // Beat capture
   // --------------------------------------------------------------------------
   // Beats arrive late in the cycle, so they are registered at the port and
-  // written to the banks one cycle later
+  // written to the banks one cycle later. Every beat is taken from the first
+  // edge at which the core is out of reset.
   logic         beat_valid;
   logic [127:0] beat_data;
 
+  assign fabric_rsp_ready = rst_n;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fabric_rsp_ready <= 1'b0;
-      beat_valid       <= 1'b0;
+      beat_valid <= 1'b0;
     end else begin
-      fabric_rsp_ready <= 1'b1;
-      beat_valid       <= fabric_rsp_valid & fabric_rsp_ready;
+      beat_valid <= fabric_rsp_valid;
     end
   end
 
