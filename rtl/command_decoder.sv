@@ -29,7 +29,6 @@ module command_decoder
   // --------------------------------------------------------------------------
   // State
   // --------------------------------------------------------------------------
-  logic     running;
   logic     picture_wait;
   picture_t picture_next;
   logic     motion_expected;
@@ -46,7 +45,9 @@ module command_decoder
   cu_t        cu_with_motion;
   list_motion_t beat_motion;
 
-  assign cmd_ready = running & ~picture_wait & ~cu_valid;
+  // The synchronized reset gates the ready, so a beat can transfer at the
+  // first edge after the release
+  assign cmd_ready = rst_n & ~picture_wait & ~cu_valid;
   assign transfer  = cmd_valid & cmd_ready;
   assign opcode    = cmd_data[63:62];
 
@@ -113,7 +114,6 @@ module command_decoder
   // --------------------------------------------------------------------------
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      running         <= 1'b0;
       picture_wait    <= 1'b0;
       picture_start   <= 1'b0;
       motion_expected <= 1'b0;
@@ -122,7 +122,6 @@ module command_decoder
       cu_valid        <= 1'b0;
       picture         <= '0;
     end else begin
-      running       <= 1'b1;
       picture_start <= 1'b0;
 
       if (take_picture) begin
