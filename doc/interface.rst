@@ -57,8 +57,13 @@ the reset. The first command after the reset must be a PICTURE command.
 running and holds a request until the core can serve it, as follows.
 
 * A request whose ``reg_ack`` has not risen when ``rst_n`` is asserted is
-  performed after the core leaves reset, and is then acknowledged. A read
-  returns the values after the reset.
+  acknowledged once, without a retry by the host. The core may have
+  performed it just before the reset, with its acknowledge still crossing to
+  ``reg_clk``, or performs it after the core leaves reset. In the first case
+  a write is undone by the reset and a read returns the values before it; in
+  the second a write takes effect and a read returns the values after the
+  reset. A verifier must accept both outcomes. Software writes its
+  configuration again after a core reset.
 * A request whose ``reg_ack`` has already risen is complete. Its effect on a
   core register is undone by the reset. If ``reg_req`` is still high when the
   core leaves reset, the core may perform the access once more, so a write
