@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : checks, timing and picture of the placed layout
+# checks.mk : checks, timing, clock figures and picture of the layout
 # ============================================================================
 PLATFORM_LEF_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)/lef
 CHECK_DIR        = $(LAYOUT_DIR)/checks
@@ -7,7 +7,7 @@ FLOORPLAN_CHECK  = TECH_LEF=$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd.tlef \
                    SC_LEF=$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd_merged.lef \
                    openroad -no_init -exit $(LAYOUT_ROOT)/scripts/check_floorplan.tcl
 
-.PHONY: check-floorplan check-floorplan-bad layout-picture report-placed-timing core-area
+.PHONY: check-floorplan check-floorplan-bad layout-picture report-placed-timing core-area report-clock-tree report-clock-tree-bad
 
 check-floorplan:
 	PLACED_DEF=$(PLACED_DEF) $(FLOORPLAN_CHECK)
@@ -21,8 +21,11 @@ check-floorplan-bad:
 	! PLACED_DEF=$(CHECK_DIR)/bank_turned.def $(FLOORPLAN_CHECK) > $(CHECK_DIR)/bank_turned.log 2>&1
 	grep '^FAIL  read_ports .*gen_bank.*0' $(CHECK_DIR)/bank_turned.log
 
+# The picture shows the routed design once it exists
+PICTURE_DEF ?= $(LAYOUT_FINAL)/luma_inter.def
+
 layout-picture:
-	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(PLACED_DEF) \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) \
 	  TECH_LEF=$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd.tlef \
 	  SC_LEF=$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd_merged.lef \
 	  PICTURE=$(LAYOUT_ROOT)/doc/layout.png \
@@ -46,3 +49,36 @@ core-area: $(SYNTH_NETLIST_FILES)
 	  NETLIST=$(SYNTH_NETLIST_FILES) \
 	  openroad -no_init -exit $(LAYOUT_ROOT)/scripts/core_area.tcl > $(CHECK_DIR)/core_area.txt 2>&1
 	grep -A6 '^cells ' $(CHECK_DIR)/core_area.txt
+
+# Clock tree figures at both corners, from the tree stage by default, or
+# from the routed design with CLOCK_DEF and its SPEF as CLOCK_PARASITICS
+CLOCK_DEF        ?= $(CTS_DEF)
+CLOCK_PARASITICS ?= placement
+
+report-clock-tree:
+	mkdir -p $(CHECK_DIR)
+	for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(SLOW_LIB_FILES)"; else libs="$(FAST_LIB_FILES)"; fi; \
+	  CORNER=$$corner CORNER_LIBS="$$libs" LAYOUT_DEF=$(CLOCK_DEF) PARASITICS=$(CLOCK_PARASITICS) \
+	    TECH_LEF=$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd.tlef \
+	    SC_LEF=$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd_merged.lef \
+	    TIMING_SDC=$(SDC_FILE) \
+	    SETRC_TCL=$(FLOW_HOME)/platforms/$(PLATFORM)/setRC.tcl \
+	    openroad -no_init -threads $(LAYOUT_THREADS) -exit $(LAYOUT_ROOT)/scripts/report_clock_tree.tcl \
+	    > $(CHECK_DIR)/clock_tree_$$corner.txt 2>&1; status=$$?; \
+	  grep '^corner\|^clock \|^ports\|^sram\|^FAIL\|^clock tree report' $(CHECK_DIR)/clock_tree_$$corner.txt; \
+	  test $$status -eq 0 || exit 1; \
+	done
+
+# The placed design has no tree, which the report must refuse by its tree
+# line and its exit status
+report-clock-tree-bad:
+	mkdir -p $(CHECK_DIR)
+	! CORNER=slow CORNER_LIBS="$(SLOW_LIB_FILES)" LAYOUT_DEF=$(PLACED_DEF) PARASITICS=placement \
+	    TECH_LEF=$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd.tlef \
+	    SC_LEF=$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd_merged.lef \
+	    TIMING_SDC=$(SDC_FILE) \
+	    SETRC_TCL=$(FLOW_HOME)/platforms/$(PLATFORM)/setRC.tcl \
+	    openroad -no_init -threads $(LAYOUT_THREADS) -exit $(LAYOUT_ROOT)/scripts/report_clock_tree.tcl \
+	    > $(CHECK_DIR)/clock_tree_untreed.txt 2>&1
+	grep '^FAIL  clock clk has no tree' $(CHECK_DIR)/clock_tree_untreed.txt

@@ -14,18 +14,25 @@ export PLATFORM        = sky130hd
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/luma_inter.v
 export SDC_FILE            ?= $(PROJECT_DIR)/constraints/luma_inter_func.sdc
 
+# Run-time copy of the functional SDC with scan_en free, which the flow
+# reads at every step and again once the clock tree is built
+export LAYOUT_SDC_FILE = $(PROJECT_DIR)/build/layout/views/luma_inter_flow.sdc
+
 # ============================================================================
 # Macros and corners
 # ============================================================================
-SRAM_DIR      = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
-SRAM_VIEW_DIR = $(PROJECT_DIR)/build/layout/views
-SRAM_MASTERS  = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
-CELL_LIB_DIR  = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-
-export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(m).lef)
-export ADDITIONAL_GDS  = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(m).gds)
+SRAM_DIR       = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_VIEW_DIR  = $(PROJECT_DIR)/build/layout/views
+SRAM_MASTERS   = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+CELL_LIB_DIR   = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_LEFS      = $(foreach m,$(SRAM_MASTERS),$(SRAM_VIEW_DIR)/$(m).lef)
 SRAM_SLOW_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_VIEW_DIR)/$(m)_TT_1p8V_25C_slow.lib)
 SRAM_FAST_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_VIEW_DIR)/$(m)_TT_1p8V_25C_fast.lib)
+
+# The SRAM LEFs are run-time copies with antenna gate areas, and the GDS
+# step merges the kit's SRAM layouts
+export ADDITIONAL_LEFS = $(SRAM_LEFS)
+export ADDITIONAL_GDS  = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(m).gds)
 export ADDITIONAL_LIBS = $(SRAM_SLOW_LIBS)
 
 # The SRAMs have a typical view only, which both corners read
@@ -63,3 +70,16 @@ export POST_PDN_TCL         = $(FLOW_DIR)/pdn_check.tcl
 export PLACE_DENSITY                 = 0.50
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
+export PRE_DETAIL_PLACE_TCL          = $(FLOW_DIR)/padding.tcl
+
+# ============================================================================
+# Clock tree and timing repair
+# ============================================================================
+# The trunk is built before the tree, and timing is repaired after it under
+# the SDC read again, whose port budgets then follow the built tree. Hold is
+# repaired at both corners with margin.
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 0.10
+

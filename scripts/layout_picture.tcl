@@ -1,20 +1,21 @@
 # ============================================================================
-# layout_picture.tcl : picture of the placed design for the documents
+# layout_picture.tcl : picture of the layout for the documents
 # ============================================================================
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
-read_def $::env(PLACED_DEF)
+read_def $::env(PICTURE_DEF)
 
 # Cells under a pixel are drawn only in the detailed view. Supply straps,
-# taps and names would hide the logic, so they are left out, and a width of
-# 800 pixels keeps the file under 300 KB.
+# taps, fill and names would hide the logic, so they are left out, and a
+# width of 800 pixels keeps the file under 300 KB.
 save_image -width 800 \
   -display_option [list "Misc/Detailed view" true] \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option [list "Instances/Physical/Welltap" false] \
+  -display_option [list "Instances/Physical/Fill cell" false] \
   -display_option [list "Misc/Instances/Names" false] \
   $::env(PICTURE)

@@ -1,0 +1,197 @@
+# ============================================================================
+# report_clock_tree.tcl : skew, insertion delay, port and SRAM clock arrivals
+# ============================================================================
+foreach name {TECH_LEF SC_LEF ADDITIONAL_LEFS CORNER CORNER_LIBS LAYOUT_DEF TIMING_SDC SETRC_TCL PARASITICS} {
+  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+    puts "FAIL  clock inputs: $name not given"
+    exit 1
+  }
+}
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(CORNER_LIBS) {
+  read_liberty $lib
+}
+read_def $::env(LAYOUT_DEF)
+
+set ::clock_tree_built 1
+read_sdc $::env(TIMING_SDC)
+source $::env(SETRC_TCL)
+
+# Estimates from the placement at the tree stage, or the routed design's
+# extracted SPEF
+if {$::env(PARASITICS) eq "placement"} {
+  estimate_parasitics -placement
+} elseif {[file exists $::env(PARASITICS)]} {
+  read_spef $::env(PARASITICS)
+} else {
+  puts "FAIL  clock inputs: parasitics '$::env(PARASITICS)' is neither placement nor a SPEF file"
+  exit 1
+}
+
+set failures 0
+proc fail {message} {
+  global failures
+  puts "FAIL  $message"
+  incr failures
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Latest rising clock arrival at a clock pin, in ns
+proc clock_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+proc pin_clocks {pin} {
+  return [lmap clock [get_property $pin clocks] {get_name $clock}]
+}
+
+puts "corner  $::env(CORNER)"
+puts "design  $::env(LAYOUT_DEF)"
+
+# ----------------------------------------------------------------------------
+# Skew and insertion delay by clock
+# ----------------------------------------------------------------------------
+set arrivals [dict create]
+foreach clock {clk reg_clk} {
+  # A built tree leaves only buffers or inverters on the port's net
+  set direct {}
+  set port_net [[[ord::get_db_block] findBTerm $clock] getNet]
+  foreach pin [get_pins -quiet -of_objects [get_nets [$port_net getName]] -filter "direction == input"] {
+    set master [get_lib_cells -of_objects [get_cells -of_objects $pin]]
+    if {![get_property $master is_buffer] && ![get_property $master is_inverter]} {
+      lappend direct [get_full_name $pin]
+    }
+  }
+  if {[llength $direct] > 0} {
+    fail "clock $clock has no tree: its port drives [llength $direct] pins such as [lindex $direct 0]"
+  }
+
+  set pins {}
+  foreach pin [get_pins -hierarchical * -filter "is_register_clock"] {
+    if {$clock ni [pin_clocks $pin]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[string match sky130_sram_* [get_property $cell ref_name]]} {
+      continue
+    }
+    lappend pins $pin
+  }
+  if {[llength $pins] == 0} {
+    fail "clock $clock reaches no register"
+    continue
+  }
+  set values {}
+  foreach pin $pins {
+    set value [clock_arrival $pin]
+    dict set arrivals [get_full_name $pin] $value
+    lappend values $value
+  }
+  set low  [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  puts [format "clock   %-8s registers %6d  insertion min %6.3f mean %6.3f max %6.3f  skew %6.3f ns" \
+    $clock [llength $pins] $low [mean $values] $high [expr {$high - $low}]]
+  dict set clock_mean $clock [mean $values]
+  dict set clock_pins $clock $pins
+}
+
+# ----------------------------------------------------------------------------
+# Registers on port paths
+# ----------------------------------------------------------------------------
+# Sign-off holds these within 2% of the period or 300 ps of their clock's
+# mean arrival. The tighter of the two is checked here.
+proc clock_pins_of {pins clock} {
+  set result {}
+  foreach pin $pins {
+    set cell [get_cells -of_objects $pin]
+    if {[string match sky130_sram_* [get_property $cell ref_name]]} {
+      continue
+    }
+    foreach clock_pin [get_pins -of_objects $cell -filter "is_register_clock"] {
+      if {$clock in [pin_clocks $clock_pin]} {
+        lappend result [get_full_name $clock_pin]
+      }
+    }
+  }
+  return [lsort -unique $result]
+}
+
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {clk reg_clk rst_n reg_rst_n}} {
+    lappend data_inputs $port
+  }
+}
+set input_ends    [get_fanout -from $data_inputs -endpoints_only -flat -trace_arcs enabled]
+set output_starts [get_fanin -to [all_outputs] -startpoints_only -flat -trace_arcs enabled]
+
+foreach clock {clk reg_clk} {
+  if {![dict exists $clock_mean $clock]} {
+    continue
+  }
+  set period [get_property [get_clocks $clock] period]
+  set limit  [expr {min(0.02 * $period, 0.300)}]
+  set names  [lsort -unique [concat [clock_pins_of $input_ends $clock] [clock_pins_of $output_starts $clock]]]
+  if {[llength $names] == 0} {
+    fail "no port path reaches a register of $clock"
+    continue
+  }
+  set mean_arrival [dict get $clock_mean $clock]
+  set offsets {}
+  set outside 0
+  foreach name $names {
+    set offset [expr {[dict get $arrivals $name] - $mean_arrival}]
+    lappend offsets $offset
+    if {abs($offset) > $limit} {
+      incr outside
+    }
+  }
+  set line [format "ports   %-8s registers %6d  from mean %+6.3f to %+6.3f ns, limit %5.3f, outside %d" \
+    $clock [llength $names] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $limit $outside]
+  if {$outside > 0} {
+    fail $line
+  } else {
+    puts $line
+  }
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clocks against their registers
+# ----------------------------------------------------------------------------
+# Port 1 of each SRAM only reads, so its registers are those that capture
+# dout1. Port 0 only writes here, so its registers are those that launch its
+# address, data and controls.
+foreach cell [get_cells -hierarchical * -filter "ref_name =~ sky130_sram_*"] {
+  set name [get_full_name $cell]
+  foreach port {0 1} {
+    set clock_pin [get_pins $name/clk$port]
+    set arrival [clock_arrival $clock_pin]
+    set capture [clock_pins_of [get_fanout -from [get_pins $name/dout$port*] -endpoints_only -flat -trace_arcs enabled] clk]
+    set inputs  [get_pins -quiet [lmap pin {din addr csb web wmask} {string cat $name/$pin$port*}]]
+    set launch  [clock_pins_of [get_fanin -to $inputs -startpoints_only -flat -trace_arcs enabled] clk]
+    set registers [expr {[llength $capture] > 0 ? $capture : $launch}]
+    set kind      [expr {[llength $capture] > 0 ? "capture" : "launch"}]
+    if {[llength $registers] == 0} {
+      fail "SRAM $name port $port has no registers on clk"
+      continue
+    }
+    set values [lmap register $registers {dict get $arrivals $register}]
+    puts [format "sram    %-44s clk%d %6.3f  %-7s %4d registers %6.3f to %6.3f, mean %6.3f, SRAM %+6.3f ns" \
+      $name $port $arrival $kind [llength $registers] [tcl::mathfunc::min {*}$values] \
+      [tcl::mathfunc::max {*}$values] [mean $values] [expr {$arrival - [mean $values]}]]
+  }
+}
+
+if {$failures > 0} {
+  puts "clock tree report: $failures failed"
+  exit 1
+}
+puts "clock tree report: passed"
