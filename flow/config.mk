@@ -83,3 +83,16 @@ export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 0.10
 
+# ============================================================================
+# Routing and finishing
+# ============================================================================
+# Antenna repair runs in the hook after global routing, with a margin that
+# the stock repair has no setting for
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
+export SKIP_ANTENNA_REPAIR   = 1
+
+# Filler cells close every row. Metal density fill is left out, since the
+# sign-off decks do not check density and the stream-out would put the fill
+# shapes on the wrong layers.
+export USE_FILL = 0
