@@ -1,7 +1,8 @@
 # ============================================================================
-# layout.mk : floorplan and placement targets run by laypnr
+# layout.mk : layout targets from floorplan to GDS, run by laypnr
 # ============================================================================
 LAYOUT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+SHELL       := /bin/bash
 
 include $(LAYOUT_ROOT)/flow/config.mk
 include $(LAYOUT_ROOT)/flow/views.mk
@@ -11,55 +12,118 @@ OPENROAD_EXE   ?= $(shell command -v $(LAYPNR))
 LAYOUT_DIR     ?= $(LAYOUT_ROOT)/build/layout
 LAYOUT_THREADS ?= 4
 LAYOUT_RESULTS  = $(LAYOUT_DIR)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+LAYOUT_FINAL    = $(LAYOUT_DIR)/final
 PLACED_DEF      = $(LAYOUT_DIR)/luma_inter_placed.def
+CTS_DEF         = $(LAYOUT_DIR)/luma_inter_cts.def
 
 include $(LAYOUT_ROOT)/flow/checks.mk
 
-# The netlist and SDC are copied in by hand and marked old, because the flow
-# would otherwise rerun its synthesis steps on every call
+# ----------------------------------------------------------------------------
+# Inputs of each stage
+# ----------------------------------------------------------------------------
+# A stage is redone when the content of its inputs changes, whatever their
+# dates. Each database has a checksum of its inputs beside it.
+LAYOUT_STAGES = 1_synth 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn \
+                3_1_place_gp_skip_io 3_2_place_iop 3_5_place_dp 4_1_cts 5_1_grt
+
+STAGE_INPUTS_1_synth              = $(SYNTH_NETLIST_FILES) $(LAYOUT_SDC_FILE) $(SRAM_LEFS) \
+                                    $(SRAM_SLOW_LIBS) $(SRAM_FAST_LIBS)
+STAGE_INPUTS_2_1_floorplan        = $(FLOW_DIR)/config.mk $(FLOW_DIR)/scan_replace.tcl
+STAGE_INPUTS_2_2_floorplan_macro  = $(FLOW_DIR)/macro_placement.tcl $(FLOW_DIR)/blockages.tcl
+STAGE_INPUTS_2_4_floorplan_pdn    = $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/pdn_check.tcl
+STAGE_INPUTS_3_1_place_gp_skip_io = $(FLOW_DIR)/scan_stitch.tcl
+STAGE_INPUTS_3_2_place_iop        = $(FLOW_DIR)/pins.tcl
+STAGE_INPUTS_3_5_place_dp         = $(FLOW_DIR)/padding.tcl
+STAGE_INPUTS_4_1_cts              = $(FLOW_DIR)/padding.tcl $(FLOW_DIR)/cts_prepare.tcl $(FLOW_DIR)/cts_repair.tcl
+STAGE_INPUTS_5_1_grt              = $(FLOW_DIR)/padding.tcl $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/antennas.tcl
+
+LAYOUT_INPUTS = $(sort $(foreach stage,$(LAYOUT_STAGES),$(STAGE_INPUTS_$(stage))))
+
+# Settings given on the command line count with the inputs of their stage
+STAGE_SETTINGS_4_1_cts = $(LAYPNR_CTS_ARGS)
+
+stage-sum = (sha256sum $(STAGE_INPUTS_$(1)) | cut -c1-64 && echo '$(STAGE_SETTINGS_$(1))') | sha256sum | cut -c1-64
+
+# ----------------------------------------------------------------------------
+# Tree options of laypnr's own
+# ----------------------------------------------------------------------------
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it,
+# and the port budgets count from the mean arrival, so the bound is tight.
+# -no_tree_balance keeps reg_clk's tree from waiting 1.8 ns for clk's, which
+# it does for hold on crossings that the SDC already exempts.
+LAYPNR_CTS_ARGS = -max_skew 0.15 -no_tree_balance
+
+# make is told that every input and the netlist and SDC copies are old, so
+# that it redoes a stage only when the checksum rule below removes its
+# database, or when an earlier database is newer
 LAYOUT_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/config.mk \
                 WORK_HOME=$(LAYOUT_DIR) \
                 OPENROAD_EXE=$(OPENROAD_EXE) \
                 YOSYS_EXE=$(shell command -v yosys) \
                 NUM_CORES=$(LAYOUT_THREADS) \
+                CTS_ARGS="$(LAYPNR_CTS_ARGS)" \
                 -o $(LAYOUT_RESULTS)/1_2_yosys.v \
-                -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
+                -o $(LAYOUT_RESULTS)/1_2_yosys.sdc \
+                $(addprefix -o ,$(LAYOUT_INPUTS))
 
-.PHONY: layout-inputs layout-stale floorplan place
+# Checksums of the stages whose databases now stand
+define write-stage-sums
+	@set -o pipefail; $(foreach stage,$(LAYOUT_STAGES),\
+	  if [ -f $(LAYOUT_RESULTS)/$(stage).odb ]; then \
+	    $(call stage-sum,$(stage)) > $(LAYOUT_RESULTS)/$(stage).sha256 || exit 1; \
+	  fi;)
+endef
 
-# A hook or setting newer than the database of its stage sends the flow back
-# to that stage
-HOOK_STAGES = config.mk:2_1_floorplan scan_replace.tcl:2_1_floorplan \
-              macro_placement.tcl:2_2_floorplan_macro blockages.tcl:2_2_floorplan_macro \
-              pdn.tcl:2_4_floorplan_pdn pdn_check.tcl:2_4_floorplan_pdn \
-              scan_stitch.tcl:3_1_place_gp_skip_io \
-              pins.tcl:3_2_place_iop
+.PHONY: layout-inputs floorplan place cts global-route route final
 
-layout-stale:
-	@for pair in $(HOOK_STAGES); do \
-	  hook=$(FLOW_DIR)/$${pair%%:*}; database=$(LAYOUT_RESULTS)/$${pair##*:}.odb; \
-	  if [ -f $$database ] && [ $$hook -nt $$database ]; then \
-	    echo "$${pair%%:*} changed, redo from $${pair##*:}"; rm -f $$database; \
-	  fi; \
-	done
+layout-inputs: layout-views
+	mkdir -p $(LAYOUT_RESULTS)
+	cmp -s $(SYNTH_NETLIST_FILES) $(LAYOUT_RESULTS)/1_2_yosys.v || cp $(SYNTH_NETLIST_FILES) $(LAYOUT_RESULTS)/1_2_yosys.v
+	cmp -s $(LAYOUT_SDC_FILE) $(LAYOUT_RESULTS)/1_2_yosys.sdc || cp $(LAYOUT_SDC_FILE) $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	@set -o pipefail; $(foreach stage,$(LAYOUT_STAGES),\
+	  sum=$$($(call stage-sum,$(stage))) || exit 1; \
+	  if [ -f $(LAYOUT_RESULTS)/$(stage).odb ] && \
+	     [ "$$sum" != "$$(cat $(LAYOUT_RESULTS)/$(stage).sha256 2>/dev/null)" ]; then \
+	    echo "inputs of $(stage) changed, redo from it"; rm -f $(LAYOUT_RESULTS)/$(stage).odb; \
+	  fi;)
 
-$(LAYOUT_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST_FILES)
-	mkdir -p $(@D)
-	cp -p $< $@
-	rm -f $(LAYOUT_RESULTS)/1_synth.odb
-
-$(LAYOUT_RESULTS)/1_2_yosys.sdc: $(SDC_FILE)
-	mkdir -p $(@D)
-	cp -p $< $@
-	rm -f $(LAYOUT_RESULTS)/1_synth.odb
-
-layout-inputs: layout-stale layout-views $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
-
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
 floorplan: layout-inputs
 	$(LAYOUT_FLOW) floorplan
+	$(write-stage-sums)
 
 place: floorplan
 	$(LAYOUT_FLOW) 3_3_place_gp
+	$(write-stage-sums)
 	ODB_FILE=$(LAYOUT_RESULTS)/3_3_place_gp.odb DEF_FILE=$(PLACED_DEF) \
 	  $(OPENROAD_EXE) -no_init -exit $(FLOW_HOME)/scripts/write_def.tcl
+
+cts: place
+	$(LAYOUT_FLOW) cts
+	$(write-stage-sums)
+	ODB_FILE=$(LAYOUT_RESULTS)/4_cts.odb DEF_FILE=$(CTS_DEF) \
+	  $(OPENROAD_EXE) -no_init -exit $(FLOW_HOME)/scripts/write_def.tcl
+
+# Global routing alone, to judge a change before detailed routing
+global-route: cts
+	$(LAYOUT_FLOW) grt
+	$(write-stage-sums)
+
+route: global-route
+	$(LAYOUT_FLOW) route
+	$(write-stage-sums)
+
+# The flow's GDS has pin shapes on datatype 16 alone, which are copied to
+# the drawing datatype 20 for the DRC deck
+final: route
+	$(LAYOUT_FLOW) final
+	$(write-stage-sums)
+	mkdir -p $(LAYOUT_FINAL)
+	cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_FINAL)/luma_inter.def
+	cp $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_FINAL)/luma_inter.v
+	cp $(LAYOUT_RESULTS)/6_final.spef $(LAYOUT_FINAL)/luma_inter.spef
+	GDS_IN=$(LAYOUT_RESULTS)/6_final.gds GDS_OUT=$(LAYOUT_FINAL)/luma_inter.gds \
+	  $(PYTHON_EXE) $(LAYOUT_ROOT)/scripts/copy_pin_shapes.py
