@@ -42,7 +42,11 @@ LAYOUT_INPUTS = $(sort $(foreach stage,$(LAYOUT_STAGES),$(STAGE_INPUTS_$(stage))
 # Settings given on the command line count with the inputs of their stage
 STAGE_SETTINGS_4_1_cts = $(LAYPNR_CTS_ARGS)
 
-stage-sum = (sha256sum $(STAGE_INPUTS_$(1)) | cut -c1-64 && echo '$(STAGE_SETTINGS_$(1))') | sha256sum | cut -c1-64
+# Comment lines and blank lines count for nothing, so that a reworded
+# comment redoes no stage
+stage-sum = (for file in $(STAGE_INPUTS_$(1)); do \
+               sed '/^[[:space:]]*\#/d; /^[[:space:]]*$$/d' $$file | sha256sum || exit 1; \
+             done; echo '$(STAGE_SETTINGS_$(1))') | sha256sum | cut -c1-64
 
 # ----------------------------------------------------------------------------
 # Tree options of laypnr's own
