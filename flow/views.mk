@@ -35,15 +35,17 @@ $(SRAM_VIEW_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef $(FLOW_DIR)/views.mk
 # ----------------------------------------------------------------------------
 # The flow times scan_en free, so that repair buffers the scan_en tree and
 # pads the shift paths for hold. Sign-off's modes hold it by case analysis.
-# scan_mode stays held at 0, because its muxes before the output ports would
-# otherwise form input to output paths of 13.05 ns in a 12.5 ns cycle, which
-# no mode times.
+# scan_mode is free as well, so that repair sizes its nets, whose slew
+# sign-off checks although they are constant in both modes. Its paths are
+# false in the flow, since the muxes before the output ports would
+# otherwise form input to output paths of 13.05 ns in a 12.5 ns cycle.
 $(LAYOUT_SDC_FILE): $(SDC_FILE) $(FLOW_DIR)/views.mk
 	mkdir -p $(@D)
 	grep -q 'set_case_analysis .*get_ports scan_en\]' $<
-	sed '/set_case_analysis .*get_ports scan_en\]/d' $< > $@.tmp
-	! grep -q 'set_case_analysis .*get_ports scan_en\]' $@.tmp
-	grep -q 'set_case_analysis 0 .*get_ports scan_mode\]' $@.tmp
+	grep -q '^set_case_analysis 0 \[get_ports scan_mode\]$$' $<
+	sed -e '/set_case_analysis .*get_ports scan_en\]/d' \
+	    -e 's/^set_case_analysis 0 \[get_ports scan_mode\]$$/set_false_path -from [get_ports scan_mode]/' $< > $@.tmp
+	! grep -q 'set_case_analysis .*get_ports scan_' $@.tmp
 	mv $@.tmp $@
 
 .PHONY: layout-views
