@@ -66,7 +66,7 @@ report-clock-tree:
 	    SETRC_TCL=$(FLOW_HOME)/platforms/$(PLATFORM)/setRC.tcl \
 	    openroad -no_init -threads $(LAYOUT_THREADS) -exit $(LAYOUT_ROOT)/scripts/report_clock_tree.tcl \
 	    > $(CHECK_DIR)/clock_tree_$$corner.txt 2>&1; status=$$?; \
-	  grep '^corner\|^clock \|^ports\|^sram\|^FAIL\|^clock tree report' $(CHECK_DIR)/clock_tree_$$corner.txt; \
+	  grep '^corner\|^clock \|^gated\|^ports\|^sram\|^FAIL\|^clock tree report' $(CHECK_DIR)/clock_tree_$$corner.txt; \
 	  test $$status -eq 0 || exit 1; \
 	done
 

@@ -104,6 +104,35 @@ foreach clock {clk reg_clk} {
 }
 
 # ----------------------------------------------------------------------------
+# Registers behind clock gates
+# ----------------------------------------------------------------------------
+# The gated branches are balanced when their registers arrive with the
+# others, though the gates themselves are clocked earlier
+set gated [dict create]
+foreach gate [get_cells -hierarchical * -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*"] {
+  foreach pin [get_fanout -from [get_pins [get_full_name $gate]/GCLK] -flat] {
+    set name [get_full_name $pin]
+    if {[dict exists $arrivals $name]} {
+      dict set gated $name 1
+    }
+  }
+}
+if {[dict exists $clock_pins clk] && [dict size $gated] > 0} {
+  set inside {}
+  set outside {}
+  foreach pin [dict get $clock_pins clk] {
+    set name [get_full_name $pin]
+    if {[dict exists $gated $name]} {
+      lappend inside [dict get $arrivals $name]
+    } else {
+      lappend outside [dict get $arrivals $name]
+    }
+  }
+  puts [format "gated   %-8s registers %6d  mean %6.3f, ungated %6d mean %6.3f, difference %+6.3f ns" \
+    clk [llength $inside] [mean $inside] [llength $outside] [mean $outside] [expr {[mean $inside] - [mean $outside]}]]
+}
+
+# ----------------------------------------------------------------------------
 # Registers on port paths
 # ----------------------------------------------------------------------------
 # Sign-off holds these within 2% of the period or 300 ps of their clock's
