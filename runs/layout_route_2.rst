@@ -1,0 +1,86 @@
+.. ===========================================================================
+.. layout_route_2.rst : routed layout of the base revision
+.. ===========================================================================
+
+====================================
+Routed layout of the base revision
+====================================
+
+1 Design
+========
+
+The netlist of ``layout_place_1`` was laid out from the floorplan to the
+GDS with ``make final`` on eight threads in about five minutes. The clock
+enters at the centre of the south edge, where one clkbuf_16 drives an
+880 um trunk to a second one at the die centre, and the tree is built
+from there. The SRAM clock pins are sinks of the register tree. Timing is
+repaired after the tree under the SDC read again, at ss_100C_1v60 and
+ff_n40C_1v95 with a hold margin of 0.10 ns, and again at global routing.
+Signals are routed on met1 to met4, and met5 carries the supply straps
+alone. Antennas are repaired on the global routes with a 30% margin and
+again by the detailed router, and filler cells close the rows. The GDS is
+merged with the SRAMs' GDS, and the top-level pin shapes are copied to the
+drawing datatype.
+
+2 Results
+=========
+
+The routed design is given in the following table. Timing comes from the
+flow's final report, which reads the flow's own extraction, with the flow
+SDC (scan_en free, 5% OCV and 10% on the SRAMs).
+
+=============================== =============================================
+Figure                          Routed
+=============================== =============================================
+Worst setup slack (ss)          +0.72 ns, ``u_interpolator.horizontal_frac_y``
+                                to ``u_interpolator.vertical_q``
+Total negative slack            0.00 ns
+Worst hold slack                +0.11 ns at ff_n40C_1v95
+Shortest clk period             11.78 ns
+Slew, load and fanout           no violation
+Global routing                  no edge short of tracks; 334 tracks over the
+                                held-back capacity on 298 edges
+Detailed routing                0 violations after 5 of 64 iterations
+Antennas                        227 repaired on the global routes (65 diodes,
+                                27 repeaters, 15 load gates); 708 on the
+                                detailed routes (660 jumpers, 95 diodes,
+                                43 load gates, 1 repeater); 0 left
+Wire                            4.61 m, 609,063 vias
+Cells and taps                  884,237 um2, 47.5% with the SRAMs
+Hold buffers                    237 after the tree, 1,085 at global routing
+=============================== =============================================
+
+3 Clock tree
+============
+
+The clock figures of the routed design are given in the following table,
+from ``make report-clock-tree`` on the final DEF and SPEF. Arrivals are
+the late ones, derates included. Port registers are those on paths to or
+from data ports.
+
+=============================== ===================== =====================
+Figure                          ss_100C_1v60          ff_n40C_1v95
+=============================== ===================== =====================
+clk insertion delay             3.37 to 3.67 ns       1.33 to 1.48 ns
+clk skew at the registers       0.30 ns               0.14 ns
+Gated against ungated registers +0.034 ns             +0.005 ns
+clk port registers (1,189)      -0.15 to +0.10 ns     -0.07 to +0.05 ns
+                                of the mean           of the mean
+reg_clk insertion delay         0.57 to 0.58 ns       0.23 ns
+reg_clk port registers (53)     within 2 ps           within 2 ps
+SRAM clocks against the mean    -0.22 to +0.03 ns     -0.11 to +0.02 ns
+of their registers
+=============================== ===================== =====================
+
+The tree has 2,472 buffers and inverters on clk and 5 on reg_clk. Port
+registers lie well within the 0.25 ns of 2% of the period. Every SRAM
+clock is within 0.22 ns of the registers that capture its read data or
+launch its write port.
+
+4 Not checked
+=============
+
+Sign-off's slack and electrical groups were run on ``layout_route_1``
+only. Its electrical check fails the SRAM address pins against the kit's
+0.04 ns limit until the configuration lists them as macro pins. DRC, LVS,
+power and IR drop are left to sign-off.
