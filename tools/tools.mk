@@ -97,15 +97,16 @@ eqcheck-synth: build/synth/luma_inter.v
 	cd $(EQCHECK_SYNTH) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	  tail -5 eqcheck.log; echo "eqcheck exit $$status"; exit $$status
 
-# The same job on a copy of the netlist with one AND gate turned into an OR
-# gate must end as not equivalent (exit 1)
+# The same job on a copy of the netlist whose cmd_ready is tied low must end
+# as not equivalent (exit 1)
 EQCHECK_ALTERED := $(EQCHECK_SYNTH)/altered
 
 eqcheck-synth-bad: eqcheck-synth
 	rm -rf $(EQCHECK_ALTERED)
 	mkdir -p $(EQCHECK_ALTERED)
 	cp -r $(EQCHECK_SYNTH)/in $(EQCHECK_SYNTH)/job.yaml $(EQCHECK_ALTERED)/
-	sed -i '0,/sky130_fd_sc_hd__and2_1 /s//sky130_fd_sc_hd__or2_1 /' $(EQCHECK_ALTERED)/in/luma_inter.v
-	! cmp -s $(EQCHECK_SYNTH)/in/luma_inter.v $(EQCHECK_ALTERED)/in/luma_inter.v
+	sed -i -e 's/\.\([XY]\)(cmd_ready)/.\1(cmd_ready_cut)/' -e '0,/^  wire /s//  wire cmd_ready_cut;\n  wire /' \
+	  -e 's/^endmodule/  sky130_fd_sc_hd__conb_1 altered_tie (.LO(cmd_ready));\nendmodule/' $(EQCHECK_ALTERED)/in/luma_inter.v
+	grep -q 'cmd_ready_cut)' $(EQCHECK_ALTERED)/in/luma_inter.v
 	cd $(EQCHECK_ALTERED) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	  tail -1 eqcheck.log; echo "eqcheck exit $$status on the altered netlist"; test $$status -eq 1
