@@ -102,11 +102,14 @@ set_output_delay {*}$register_port -min 0.00 [get_ports {scan_out[15]}]
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
+set resets       [get_ports {rst_n reg_rst_n}]
+set cleared_pins [all_registers -async_pins]
+
 # rst_n and reg_rst_n are asynchronous to both clocks. They clear the reset
 # synchronizers, which release on their own clock edge, so the paths keep a
 # bound on their delay and no hold check.
-set_max_delay 12.5 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
-set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+set_max_delay 12.5 -ignore_clock_latency -from $resets -to $cleared_pins
+set_false_path -hold -from $resets -to $cleared_pins
 
 # ----------------------------------------------------------------------------
 # Register port crossings

@@ -72,11 +72,16 @@ set_output_delay {*}$register_port -min 0.00 [get_ports {reg_rdata* reg_ack scan
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
+set resets       [get_ports {rst_n reg_rst_n}]
+set cleared_pins [all_registers -async_pins]
+
 # rst_n and reg_rst_n are asynchronous to both clocks. Scan mode hands them
 # straight to the flops, and the tester holds them still while the chains
-# shift, so the paths keep a bound on their delay and no hold check.
-set_max_delay 12.5 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
-set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+# shift, so the paths to the flops keep a bound on their delay and no hold
+# check. rst_n also reaches fabric_rsp_ready here, a path from port to port
+# that the bound leaves out.
+set_max_delay 12.5 -ignore_clock_latency -from $resets -to $cleared_pins
+set_false_path -hold -from $resets -to $cleared_pins
 
 # ----------------------------------------------------------------------------
 # Register port crossings
