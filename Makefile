@@ -1,0 +1,36 @@
+# ============================================================================
+# Makefile : builds, checks and sign-off of luma_inter
+# ============================================================================
+SHELL         := /bin/bash
+.DEFAULT_GOAL := place
+
+include tools/tools.mk
+include tools/layout.mk
+include tools/eqcheck.mk
+include tools/sim.mk
+include tb/bench.mk
+include model/model.mk
+
+SIGNOFF ?= signoff
+CONFIG  := signoff/luma_inter.toml
+
+# RTL of the trial netlist, against which every later base-revision RTL is
+# run in lockstep, and an older RTL that must mismatch it
+CYCLE_REFERENCE        := a443050
+LOCKSTEP_BAD_REFERENCE := aa56d90
+
+.PHONY: test signoff-function early ci
+
+# ----------------------------------------------------------------------------
+# Sign-off groups run at every landing
+# ----------------------------------------------------------------------------
+signoff-function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
+
+early: place
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF)
+
+# ----------------------------------------------------------------------------
+# The test command
+# ----------------------------------------------------------------------------
+ci: signoff-function lockstep lockstep-bad synth eqcheck-synth place eqcheck-place early check-floorplan check-floorplan-bad
