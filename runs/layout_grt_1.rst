@@ -13,7 +13,7 @@ The flow reads a run-time copy of the functional SDC. In this run both
 scan_en and scan_mode were left free in that copy, so that repair would
 buffer their nets, as sign-off's two modes hold them at different values.
 The run went through global routing with the settings of
-``layout_cts_2``.
+``layout_cts_2``, on the netlist of ``make synth`` at commit ``a443050``.
 
 2 Worst path
 ============

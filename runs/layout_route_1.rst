@@ -9,9 +9,9 @@ First routed design and the scan_mode nets
 1 Design
 ========
 
-The first run to GDS used the tree of ``layout_cts_2``, the routing
-settings of the base revision and a flow SDC with scan_en free and
-scan_mode held at 0. Global routing left no edge short of tracks, and
+The first run to GDS took the netlist of ``make synth`` at commit
+``a443050``, the tree of ``layout_cts_2``, the routing settings of the
+base revision and a flow SDC with scan_en free and scan_mode held at 0. Global routing left no edge short of tracks, and
 detailed routing ended with no violation. The flow's final report gave
 +0.63 ns of setup slack and +0.09 ns of hold slack. Sign-off's slack and
 electrical groups were run once on this design.

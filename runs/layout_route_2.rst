@@ -9,8 +9,9 @@ Routed layout of the base revision
 1 Design
 ========
 
-The netlist of ``layout_place_1`` was laid out from the floorplan to the
-GDS with ``make final`` on eight threads in about five minutes. The clock
+The netlist of ``make synth`` at commit ``a443050``, with 44,240 cells,
+was laid out from the floorplan to the GDS with ``make final`` on eight
+threads in about five minutes. The clock
 enters at the centre of the south edge, where one clkbuf_16 drives an
 880 um trunk to a second one at the die centre, and the tree is built
 from there. The SRAM clock pins are sinks of the register tree. Timing is
@@ -82,5 +83,13 @@ launch its write port.
 
 Sign-off's slack and electrical groups were run on ``layout_route_1``
 only. Its electrical check fails the SRAM address pins against the kit's
-0.04 ns limit until the configuration lists them as macro pins. DRC, LVS,
-power and IR drop are left to sign-off.
+0.04 ns limit until the configuration lists them as macro pins. Under the
+functional SDC with the flow's extraction, this design has no slew,
+capacitance or fanout violation at ss_100C_1v60, +0.72 ns of setup and
++0.37 ns of hold slack there.
+
+The kit's KLayout deck (front end, back end and grid, SRAMs excluded) ran
+once by hand on the final GDS, in 65 minutes on eight threads. All 239 of
+its rule outputs were empty in its log, but its marker file was not
+written, so sign-off's DRC remains the judge. LVS, power and IR drop are
+left to sign-off.

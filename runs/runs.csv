@@ -1,9 +1,9 @@
 run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 layout_place_1,2026-12-21,3_3_place_gp,0.25,0.00,0.32,,,824498,"netlist of aa56d90; PLACE_DENSITY 0.50; ss_100C_1v60 with 5% OCV and ideal clocks; area is cells and taps; routing and DRC not run at this stage"
 layout_place_2,2026-12-21,3_3_place_gp,0.28,0.00,0.36,,,833637,"PLACE_DENSITY 0.40 trial on the same netlist; not kept; routing and DRC not run at this stage"
-layout_cts_0,2026-12-21,4_1_cts,,,,,,,"stock tree from the clock pin, stopped during repair; latency 2.79 to 3.01 ns, skew 226 ps, 4832 buffers; reg_clk held back 1.8 ns"
+layout_cts_0,2026-12-21,4_1_cts,,,,,,,"netlist of aa56d90; stock tree from the clock pin, stopped during repair; latency 2.79 to 3.01 ns, skew 226 ps, 4832 buffers; reg_clk held back 1.8 ns"
 layout_cts_1,2026-12-21,4_1_cts,,,,,,878153,"trunk of four buffers; SRAM clock pins hung on the nearest leaf after the tree, bank 1 clk0 1.05 ns late; repair not run; area before repair; not kept"
 layout_cts_2,2026-12-21,4_1_cts,0.26,0.00,0.10,,,864832,"trunk of two buffers; SRAM clock pins as tree sinks; repair under the tree's port budgets; placement estimates; area before repair"
-layout_grt_1,2026-12-21,5_1_grt,-3.52,-5.40,0.10,0,,885632,"scan_mode free in the flow SDC: scan_mode to fabric_rsp_ready cannot meet its port budgets; overflow counts edges short of tracks; not kept"
-layout_route_1,2026-12-21,6_report,0.63,0.00,0.09,0,0,884280,"scan_mode held in the flow SDC; DRC is the router's count; sign-off slack passed (+0.79 setup, +0.09 hold), electrical failed on SRAM address pins and scan_mode's inverter net"
-layout_route_2,2026-12-21,6_report,0.72,0.00,0.11,0,0,884237,"base revision layout; scan_mode free with its paths false; DRC is the router's count; area is cells and taps"
+layout_grt_1,2026-12-21,5_1_grt,-3.52,-5.40,0.10,0,,885632,"netlist of a443050; scan_mode free in the flow SDC: scan_mode to fabric_rsp_ready cannot meet its port budgets; overflow counts edges short of tracks; not kept"
+layout_route_1,2026-12-21,6_report,0.63,0.00,0.09,0,0,884280,"netlist of a443050; scan_mode held in the flow SDC; DRC is the router's count; sign-off slack passed (+0.79 setup, +0.09 hold), electrical failed on SRAM address pins and scan_mode's inverter net"
+layout_route_2,2026-12-21,6_report,0.72,0.00,0.11,0,0,884237,"netlist of a443050; base revision layout; scan_mode free with its paths false; DRC is the router's count; area is cells and taps"
