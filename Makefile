@@ -33,4 +33,4 @@ early: place
 # ----------------------------------------------------------------------------
 # The test command
 # ----------------------------------------------------------------------------
-ci: signoff-function lockstep lockstep-bad synth eqcheck-synth place eqcheck-place early check-floorplan check-floorplan-bad
+ci: synth eqcheck-synth place eqcheck-place early check-floorplan check-floorplan-bad signoff-function lockstep lockstep-bad

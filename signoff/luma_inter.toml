@@ -23,13 +23,22 @@ sdc  = ["constraints/luma_inter_shift.sdc"]
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
+# The layout reads run-time copies of the kit's LEFs with antenna gate areas
+# on the input pins, so that antenna repair sees the macros' gates
 [[macro]]
 name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef   = "build/layout/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef   = "build/layout/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[timing.macro_pin]]
+name   = ["u_fetch_unit.gen_bank*.u_bank.u_macro/addr0*", "u_fetch_unit.gen_bank*.u_bank.u_macro/addr1*",
+          "u_neighbor_unit.u_above_l*.u_macro/addr0*", "u_neighbor_unit.u_above_l*.u_macro/addr1*"]
+reason = "the SRAM views set a 0.04 ns slew limit on address pins that no cell meets; the constraints hold them to 0.75 ns"
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -48,6 +57,12 @@ scheme = "reset"
 from   = ["rst_n", "reg_rst_n"]
 modes  = ["func"]
 reason = "asynchronous resets released through reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["shift"]
+reason = "scan mode passes both resets straight from the ports, which the tester holds static while it shifts"
 
 [[crossing]]
 scheme = "synchroniser"
