@@ -64,6 +64,7 @@ Figure                          ss_100C_1v60          ff_n40C_1v95
 =============================== ===================== =====================
 clk insertion delay             3.37 to 3.67 ns       1.33 to 1.48 ns
 clk skew at the registers       0.30 ns               0.14 ns
+clk slew at register clock pins 0.19 ns at most       0.09 ns at most
 Gated against ungated registers +0.034 ns             +0.005 ns
 clk port registers (1,189)      -0.15 to +0.10 ns     -0.07 to +0.05 ns
                                 of the mean           of the mean
@@ -76,7 +77,8 @@ of their registers
 The tree has 2,472 buffers and inverters on clk and 5 on reg_clk. Port
 registers lie well within the 0.25 ns of 2% of the period. Every SRAM
 clock is within 0.22 ns of the registers that capture its read data or
-launch its write port.
+launch its write port. At tt_025C_1v80 the slowest register clock pin has
+0.12 ns of slew, against sign-off's 0.15 ns.
 
 4 Not checked
 =============

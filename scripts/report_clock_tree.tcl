@@ -90,15 +90,17 @@ foreach clock {clk reg_clk} {
     continue
   }
   set values {}
+  set slews {}
   foreach pin $pins {
     set value [clock_arrival $pin]
     dict set arrivals [get_full_name $pin] $value
     lappend values $value
+    lappend slews [get_property $pin slew_max]
   }
   set low  [tcl::mathfunc::min {*}$values]
   set high [tcl::mathfunc::max {*}$values]
-  puts [format "clock   %-8s registers %6d  insertion min %6.3f mean %6.3f max %6.3f  skew %6.3f ns" \
-    $clock [llength $pins] $low [mean $values] $high [expr {$high - $low}]]
+  puts [format "clock   %-8s registers %6d  insertion min %6.3f mean %6.3f max %6.3f  skew %6.3f ns, slew at most %5.3f ns" \
+    $clock [llength $pins] $low [mean $values] $high [expr {$high - $low}] [tcl::mathfunc::max {*}$slews]]
   dict set clock_mean $clock [mean $values]
   dict set clock_pins $clock $pins
 }
