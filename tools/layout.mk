@@ -59,7 +59,8 @@ LAYPNR_CTS_ARGS = -max_skew 0.15 -no_tree_balance
 
 # make is told that every input and the netlist and SDC copies are old, so
 # that it redoes a stage only when the checksum rule below removes its
-# database, or when an earlier database is newer
+# database, or when an earlier database is newer. The flow's KLayout check
+# is a phony target that would merge the GDS again on every call.
 LAYOUT_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/config.mk \
                 WORK_HOME=$(LAYOUT_DIR) \
@@ -69,6 +70,7 @@ LAYOUT_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
                 CTS_ARGS="$(LAYPNR_CTS_ARGS)" \
                 -o $(LAYOUT_RESULTS)/1_2_yosys.v \
                 -o $(LAYOUT_RESULTS)/1_2_yosys.sdc \
+                -o check-klayout \
                 $(addprefix -o ,$(LAYOUT_INPUTS))
 
 # Checksums of the stages whose databases now stand
@@ -99,16 +101,20 @@ floorplan: layout-inputs
 	$(LAYOUT_FLOW) floorplan
 	$(write-stage-sums)
 
+# The DEFs and final copies are written again only when their database is
+# newer than they are
 place: floorplan
 	$(LAYOUT_FLOW) 3_3_place_gp
 	$(write-stage-sums)
-	ODB_FILE=$(LAYOUT_RESULTS)/3_3_place_gp.odb DEF_FILE=$(PLACED_DEF) \
+	[ $(PLACED_DEF) -nt $(LAYOUT_RESULTS)/3_3_place_gp.odb ] || \
+	  ODB_FILE=$(LAYOUT_RESULTS)/3_3_place_gp.odb DEF_FILE=$(PLACED_DEF) \
 	  $(OPENROAD_EXE) -no_init -exit $(FLOW_HOME)/scripts/write_def.tcl
 
 cts: place
 	$(LAYOUT_FLOW) cts
 	$(write-stage-sums)
-	ODB_FILE=$(LAYOUT_RESULTS)/4_cts.odb DEF_FILE=$(CTS_DEF) \
+	[ $(CTS_DEF) -nt $(LAYOUT_RESULTS)/4_cts.odb ] || \
+	  ODB_FILE=$(LAYOUT_RESULTS)/4_cts.odb DEF_FILE=$(CTS_DEF) \
 	  $(OPENROAD_EXE) -no_init -exit $(FLOW_HOME)/scripts/write_def.tcl
 
 # Global routing alone, to judge a change before detailed routing
@@ -126,8 +132,9 @@ final: route
 	$(LAYOUT_FLOW) final
 	$(write-stage-sums)
 	mkdir -p $(LAYOUT_FINAL)
-	cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_FINAL)/luma_inter.def
-	cp $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_FINAL)/luma_inter.v
-	cp $(LAYOUT_RESULTS)/6_final.spef $(LAYOUT_FINAL)/luma_inter.spef
-	GDS_IN=$(LAYOUT_RESULTS)/6_final.gds GDS_OUT=$(LAYOUT_FINAL)/luma_inter.gds \
-	  $(PYTHON_EXE) $(LAYOUT_ROOT)/scripts/copy_pin_shapes.py
+	[ $(LAYOUT_FINAL)/luma_inter.gds -nt $(LAYOUT_RESULTS)/6_final.gds ] || ( \
+	  cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_FINAL)/luma_inter.def && \
+	  cp $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_FINAL)/luma_inter.v && \
+	  cp $(LAYOUT_RESULTS)/6_final.spef $(LAYOUT_FINAL)/luma_inter.spef && \
+	  GDS_IN=$(LAYOUT_RESULTS)/6_final.gds GDS_OUT=$(LAYOUT_FINAL)/luma_inter.gds \
+	    $(PYTHON_EXE) $(LAYOUT_ROOT)/scripts/copy_pin_shapes.py )
