@@ -58,13 +58,23 @@
     "top": "luma_inter_tb",
     "files": [
       "tb/luma_inter_model_pkg.sv",
+      "tb/luma_inter_stimulus_pkg.sv",
       "tb/luma_inter_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=bipred",
+      "+test=misses",
+      "+test=outside",
+      "+test=cache",
+      "+test=trees",
+      "+test=rewrite",
+      "+test=errors",
+      "+test=core_reset",
+      "+test=port_reset"
     ]
   },
   "spec": "doc/interface.rst",

@@ -4,6 +4,7 @@
 `timescale 1ns/1ps
 module luma_inter_tb;
   import luma_inter_model_pkg::*;
+  import luma_inter_stimulus_pkg::*;
 
   // ==========================================================================
   // Run options
@@ -124,22 +125,24 @@ module luma_inter_tb;
   luma_inter_model model = new();
 
   // Core domain
+  bit           next_cmd_valid      = 1'b0;
+  bit [63:0]    next_cmd_data       = '0;
+  bit           next_request_ready  = 1'b0;
+  bit           next_response_valid = 1'b0;
+  bit [127:0]   next_response_data  = '0;
+  bit           next_pred_ready     = 1'b0;
+  bit           next_motion_ready   = 1'b0;
   longint cycle            = 0;
   longint last_progress    = 0;
   int     core_edge        = 0;
   bit     core_reset_acted = 1'b0;
 
   // Command port
-  typedef struct {
-    bit [63:0] beat;
-    int        tag;
-  } command_t;
-
-  command_t command_queue [$];
-  int       cmd_gap_percent      = 0;
-  bit       command_taken        = 1'b0;
-  bit       picture_closing      = 1'b0;
-  bit       expect_command_at_e3 = 1'b0;
+  command_generator stimulus             = new();
+  int               cmd_gap_percent      = 0;
+  bit               command_taken        = 1'b0;
+  bit               picture_closing      = 1'b0;
+  bit               expect_command_at_e3 = 1'b0;
 
   // Fabric
   typedef struct {
@@ -162,7 +165,6 @@ module luma_inter_tb;
   int        requests_per_key [int];
   int        picture_requested [int];
   int        closing_needed [int];
-  bit        capturing             = 1'b0;
   int        max_outstanding_seen  = 0;
 
   // Output ports
@@ -199,9 +201,14 @@ module luma_inter_tb;
 
   // Register port
   int        port_edge          = 0;
-  int        port_edge_settled  = 0;
   bit        port_reset_acted   = 1'b0;
   bit        host_abandon       = 1'b0;
+  bit        host_busy          = 1'b0;
+  bit        host_done          = 1'b0;
+  bit        host_write         = 1'b0;
+  bit [7:0]  host_address       = '0;
+  bit [31:0] host_data          = '0;
+  bit [31:0] host_read_data     = '0;
   int        host_hold_after_ack = 0;
   int        access_edges       = 0;
   int        access_edges_max   = 0;
@@ -216,12 +223,14 @@ module luma_inter_tb;
   // Failure report
   // ==========================================================================
   function automatic void fail(string reason, string detail = "");
+    /*verilator no_inline_task*/
     if (detail != "") $display("[%0t] error: %s", $time, detail);
     $display("BENCH FAIL %s", reason);
     $fatal(1, reason);
   endfunction
 
   function automatic string row_text(bit [7:0] x8, bit [7:0] y8, bit [2:0] row, bit last, bit [63:0] data);
+    /*verilator no_inline_task*/
     return $sformatf("x8=%0d y8=%0d row=%0d last=%0d data=%016h", x8, y8, row, last, data);
   endfunction
 
@@ -385,7 +394,7 @@ module luma_inter_tb;
     end
     if (!command_taken) return;
     last_progress = cycle;
-    entry         = command_queue.pop_front();
+    entry         = stimulus.commands.pop_front();
     if (entry.beat !== cmd_data) fail("bench command queue out of step", $sformatf("%016h", cmd_data));
 
     if (picture_closing) begin
@@ -431,60 +440,72 @@ module luma_inter_tb;
 
     // Command port
     if (!rst_n || !core_reset_acted) begin
-      cmd_valid <= 1'b0;
+      next_cmd_valid = 1'b0;
     end else if (cmd_valid && !command_taken) begin
-      cmd_valid <= 1'b1;
-    end else if (command_queue.size() > 0 && (core_edge < 3 || $urandom_range(99) >= cmd_gap_percent)) begin
-      cmd_valid <= 1'b1;
-      cmd_data  <= command_queue[0].beat;
+      next_cmd_valid = 1'b1;
+    end else if (stimulus.commands.size() > 0 && (core_edge < 3 || $urandom_range(99) >= cmd_gap_percent)) begin
+      next_cmd_valid = 1'b1;
+      next_cmd_data  = stimulus.commands[0].beat;
     end else begin
-      cmd_valid <= 1'b0;
-      cmd_data  <= {$urandom, $urandom};
+      next_cmd_valid = 1'b0;
+      next_cmd_data  = {$urandom, $urandom};
     end
 
     // Fabric request port
-    fabric_req_ready <= $urandom_range(99) < request_ready_percent;
+    next_request_ready = $urandom_range(99) < request_ready_percent;
 
     // Fabric return port
     if (!rst_n || !core_reset_acted) begin
-      fabric_rsp_valid <= 1'b0;
+      next_response_valid = 1'b0;
     end else if (fabric_rsp_valid && !response_taken) begin
-      fabric_rsp_valid <= 1'b1;
+      next_response_valid = 1'b1;
     end else if (stray_beat_wanted && outstanding.size() == 0) begin
-      stray_beat_wanted = 1'b0;
-      stray_beat_driven = 1'b1;
-      fabric_rsp_valid <= 1'b1;
-      fabric_rsp_data  <= {$urandom, $urandom, $urandom, $urandom};
+      stray_beat_wanted   = 1'b0;
+      stray_beat_driven   = 1'b1;
+      next_response_valid = 1'b1;
+      next_response_data  = {$urandom, $urandom, $urandom, $urandom};
     end else if (outstanding.size() > 0 && outstanding[0].due <= cycle && $urandom_range(99) >= response_gap_percent) begin
-      fabric_rsp_valid <= 1'b1;
-      fabric_rsp_data  <= line_beat(key_buffer(outstanding[0].key), model.generation[key_buffer(outstanding[0].key)],
-                                    key_cx(outstanding[0].key), key_cy(outstanding[0].key), outstanding[0].beats);
+      next_response_valid = 1'b1;
+      next_response_data  = line_beat(key_buffer(outstanding[0].key), model.generation[key_buffer(outstanding[0].key)],
+                                      key_cx(outstanding[0].key), key_cy(outstanding[0].key), outstanding[0].beats);
     end else begin
-      fabric_rsp_valid <= 1'b0;
-      fabric_rsp_data  <= {$urandom, $urandom, $urandom, $urandom};
+      next_response_valid = 1'b0;
+      next_response_data  = {$urandom, $urandom, $urandom, $urandom};
     end
 
     // Prediction port
     if (pred_stall_left > 0) begin
       pred_stall_left--;
-      pred_ready <= 1'b0;
+      next_pred_ready = 1'b0;
     end else if (pred_stall_permille > 0 && $urandom_range(999) < pred_stall_permille) begin
       pred_stall_left = $urandom_range(stall_length_max, 8);
-      pred_ready <= 1'b0;
+      next_pred_ready = 1'b0;
     end else begin
-      pred_ready <= $urandom_range(99) < pred_ready_percent;
+      next_pred_ready = $urandom_range(99) < pred_ready_percent;
     end
 
     // Motion port
     if (motion_stall_left > 0) begin
       motion_stall_left--;
-      motion_ready <= 1'b0;
+      next_motion_ready = 1'b0;
     end else if (motion_stall_permille > 0 && $urandom_range(999) < motion_stall_permille) begin
       motion_stall_left = $urandom_range(stall_length_max, 8);
-      motion_ready <= 1'b0;
+      next_motion_ready = 1'b0;
     end else begin
-      motion_ready <= $urandom_range(99) < motion_ready_percent;
+      next_motion_ready = $urandom_range(99) < motion_ready_percent;
     end
+  end
+
+  // Inputs change half a period away from the sampling edge, so every
+  // simulator and netlist sees them the same way.
+  always @(negedge clk) begin
+    cmd_valid        = next_cmd_valid;
+    cmd_data         = next_cmd_data;
+    fabric_req_ready = next_request_ready;
+    fabric_rsp_valid = next_response_valid;
+    fabric_rsp_data  = next_response_data;
+    pred_ready       = next_pred_ready;
+    motion_ready     = next_motion_ready;
   end
 
   // ==========================================================================
@@ -516,45 +537,70 @@ module luma_inter_tb;
     previous_rdata = reg_rdata;
   end
 
-  always @(negedge reg_clk) port_edge_settled = port_edge;
-
   // ==========================================================================
   // Register host
   // ==========================================================================
+  // The host samples reg_ack at the falling edge of reg_clk and changes its
+  // outputs 1 ns later, so a reset placed 0.7 ns after that edge lands in a
+  // known handshake phase. One process drives the port, which keeps every
+  // call site of an access small.
+  initial begin : register_host
+    int waited;
+    forever begin
+      wait (host_busy);
+      host_done      = 1'b0;
+      host_read_data = '0;
+      waited         = 0;
+
+      forever begin
+        @(negedge reg_clk);
+        if (reg_rst_n && port_edge >= 2 && !reg_ack && !host_abandon) break;
+      end
+      #1.0;
+
+      if (!host_abandon) begin
+        reg_write = host_write;
+        reg_addr  = host_address;
+        reg_wdata = host_data;
+        reg_req   = 1'b1;
+        forever begin
+          @(negedge reg_clk);
+          if (host_abandon) break;
+          waited++;
+          if (reg_ack) break;
+          if (waited > 4000) fail("register access not acknowledged", $sformatf("address %02h", host_address));
+        end
+      end
+
+      if (!host_abandon) begin
+        access_edges   = waited;
+        host_read_data = reg_rdata;
+        repeat (host_hold_after_ack) @(negedge reg_clk);
+        #1.0;
+      end
+
+      if (!host_abandon) begin
+        reg_req = 1'b0;
+        forever begin
+          @(negedge reg_clk);
+          if (host_abandon || !reg_ack) break;
+        end
+        host_done = 1'b1;
+      end
+      host_busy = 1'b0;
+    end
+  end
+
   task automatic register_access(input bit write, input bit [7:0] address, input bit [31:0] data,
                                  output bit [31:0] read_data, output bit done);
-    int waited;
-    done      = 1'b0;
-    read_data = '0;
-    waited    = 0;
-
-    forever begin
-      @(posedge reg_clk);
-      if (reg_rst_n && port_edge_settled >= 1 && !reg_ack && !host_abandon) break;
-    end
-    reg_write <= write;
-    reg_addr  <= address;
-    reg_wdata <= data;
-    reg_req   <= 1'b1;
-
-    forever begin
-      @(posedge reg_clk);
-      if (host_abandon) return;
-      waited++;
-      if (reg_ack) break;
-      if (waited > 4000) fail("register access not acknowledged", $sformatf("address %02h", address));
-    end
-    access_edges = waited;
-    read_data    = reg_rdata;
-    repeat (host_hold_after_ack) @(posedge reg_clk);
-    reg_req <= 1'b0;
-
-    forever begin
-      @(posedge reg_clk);
-      if (host_abandon) break;
-      if (!reg_ack) break;
-    end
-    done = 1'b1;
+    wait (!host_busy);
+    host_write   = write;
+    host_address = address;
+    host_data    = data;
+    host_busy    = 1'b1;
+    wait (!host_busy);
+    read_data = host_read_data;
+    done      = host_done;
   endtask
 
   task automatic register_read(input bit [7:0] address, output bit [31:0] value);
@@ -579,407 +625,10 @@ module luma_inter_tb;
   endtask
 
   // ==========================================================================
-  // Command generation
-  // ==========================================================================
-  typedef struct {
-    int x;
-    int y;
-    int w;
-    int h;
-  } region_t;
-
-  typedef struct {
-    int intra;
-    int explicit_uni;
-    int explicit_bi;
-    int angular;
-    int list1_percent;
-    int leaf_percent [5];
-    int border_leaf_percent [5];
-    bit inter_on_border_only;
-    int quad;
-    int binary;
-    int eqt;
-    int mv_local;
-    int mv_palette;
-    int mv_wide;
-    int mv_outside;
-    int local_range;
-    int drop_percent;
-    int refidx_max;
-    bit noise;
-  } policy_t;
-
-  policy_t       policy;
-  bit            coded [FIELD_ROWS][FIELD_COLUMNS];
-  int            picture_width  = 8;
-  int            picture_height = 8;
-  region_t       leaves [$];
-  model_motion_t palette [4];
-  int            base_mvx [2];
-  int            base_mvy [2];
-
-  function automatic policy_t realistic_policy();
-    policy_t p;
-    p.intra                = 10;
-    p.explicit_uni         = 40;
-    p.explicit_bi          = 20;
-    p.angular              = 30;
-    p.list1_percent        = 30;
-    p.leaf_percent         = '{100, 45, 35, 30, 10};
-    p.border_leaf_percent  = '{100, 45, 35, 30, 10};
-    p.inter_on_border_only = 1'b0;
-    p.quad                 = 40;
-    p.binary               = 40;
-    p.eqt                  = 20;
-    p.mv_local             = 70;
-    p.mv_palette           = 20;
-    p.mv_wide              = 10;
-    p.mv_outside           = 0;
-    p.local_range          = 24;
-    p.drop_percent         = 15;
-    p.refidx_max           = 3;
-    p.noise                = 1'b1;
-    return p;
-  endfunction
-
-  command_t captured [$];
-
-  function automatic void send(bit [63:0] beat, int tag = 0);
-    command_t entry;
-    entry.beat = beat;
-    entry.tag  = tag;
-    command_queue.push_back(entry);
-    if (capturing) captured.push_back(entry);
-  endfunction
-
-  function automatic bit [31:0] noise32();
-    return policy.noise ? $urandom : 32'h0;
-  endfunction
-
-  function automatic int random_range(int low, int high);
-    return low + int'($urandom_range(high - low));
-  endfunction
-
-  function automatic int pick(int weights [4]);
-    int total;
-    int draw;
-    total = weights[0] + weights[1] + weights[2] + weights[3];
-    draw  = random_range(0, total - 1);
-    for (int k = 0; k < 4; k++) begin
-      if (draw < weights[k]) return k;
-      draw -= weights[k];
-    end
-    return 3;
-  endfunction
-
-  // --------------------------------------------------------------------------
-  // Pictures
-  // --------------------------------------------------------------------------
-  function automatic void new_picture(int width, int height, int l0_buffer [4], int l1_buffer [4]);
-    send(picture_beat(width, height, l0_buffer, l1_buffer, 8'(noise32())));
-    picture_width  = width;
-    picture_height = height;
-    foreach (coded[r, c]) coded[r][c] = 1'b0;
-    for (int list = 0; list < 2; list++) begin
-      base_mvx[list] = random_range(-64, 64) * 4;
-      base_mvy[list] = random_range(-32, 32) * 4;
-    end
-    foreach (palette[k]) begin
-      palette[k]    = MOTION_NONE;
-      palette[k].l0 = local_list(0);
-      palette[k].l1 = local_list(1);
-    end
-  endfunction
-
-  function automatic void random_buffers(output int l0_buffer [4], output int l1_buffer [4]);
-    for (int k = 0; k < 4; k++) begin
-      l0_buffer[k] = random_range(0, 15);
-      l1_buffer[k] = random_range(0, 15);
-    end
-  endfunction
-
-  function automatic void new_random_picture(int width, int height);
-    int l0_buffer [4];
-    int l1_buffer [4];
-    random_buffers(l0_buffer, l1_buffer);
-    new_picture(width, height, l0_buffer, l1_buffer);
-  endfunction
-
-  // --------------------------------------------------------------------------
-  // Motion vectors
-  // --------------------------------------------------------------------------
-  function automatic model_list_t make_list(int mvx, int mvy, int refidx);
-    model_list_t list;
-    list.avail  = 1'b1;
-    list.refidx = 2'(refidx);
-    list.mvx    = 14'(clip(mvx, -8192, 8191));
-    list.mvy    = 14'(clip(mvy, -8192, 8191));
-    return list;
-  endfunction
-
-  function automatic model_list_t local_list(int list);
-    return make_list(base_mvx[list] + random_range(-4 * policy.local_range, 4 * policy.local_range),
-                     base_mvy[list] + random_range(-4 * policy.local_range, 4 * policy.local_range),
-                     random_range(0, policy.refidx_max));
-  endfunction
-
-  // A window far outside the nearest edge, in one or both directions
-  function automatic model_list_t outside_list(int x8, int y8);
-    int target_x;
-    int target_y;
-    int sides;
-    sides    = random_range(1, 3);
-    target_x = random_range(0, picture_width - 1);
-    target_y = random_range(0, picture_height - 1);
-    if (sides[0]) target_x = 8 * x8 < picture_width / 2 ? -random_range(16, 2000) : picture_width + random_range(16, 2000);
-    if (sides[1]) target_y = 8 * y8 < picture_height / 2 ? -random_range(16, 2000) : picture_height + random_range(16, 2000);
-    return make_list(4 * (target_x - 8 * x8) + random_range(0, 3), 4 * (target_y - 8 * y8) + random_range(0, 3),
-                     random_range(0, policy.refidx_max));
-  endfunction
-
-  function automatic model_list_t random_list(int list, int x8, int y8);
-    int mode;
-    mode = pick('{policy.mv_local, policy.mv_palette, policy.mv_wide, policy.mv_outside});
-    case (mode)
-      0: return local_list(list);
-      1: return list == 0 ? palette[random_range(0, 3)].l0 : palette[random_range(0, 3)].l1;
-      2: return make_list(random_range(-8192, 8191), random_range(-8192, 8191), random_range(0, policy.refidx_max));
-      default: return outside_list(x8, y8);
-    endcase
-  endfunction
-
-  // --------------------------------------------------------------------------
-  // Coding units
-  // --------------------------------------------------------------------------
-  function automatic bit is_coded(int x, int y);
-    if (x < 0 || y < 0 || x >= picture_width || y >= picture_height) return 1'b0;
-    return coded[y / 4][x / 4];
-  endfunction
-
-  function automatic int log2_of(int value);
-    int result;
-    result = 0;
-    while ((1 << result) < value) result++;
-    return result;
-  endfunction
-
-  // Availability as the parser gives it, with some marks dropped at random
-  function automatic void angular_marks(region_t r, ref cu_fields_t cu);
-    int w4;
-    int h4;
-    bit left;
-    bit above;
-    w4    = r.w / 4;
-    h4    = r.h / 4;
-    left  = 1'b1;
-    above = 1'b1;
-    for (int k = 0; k < h4; k++) left &= is_coded(r.x - 4, r.y + 4 * k);
-    for (int k = 0; k < w4; k++) above &= is_coded(r.x + 4 * k, r.y - 4);
-    cu.left_avail        = left;
-    cu.above_avail       = above;
-    cu.corner_avail      = is_coded(r.x - 4, r.y - 4);
-    cu.below_left_count  = 0;
-    cu.above_right_count = 0;
-    while (cu.below_left_count < h4 && is_coded(r.x - 4, r.y + 4 * (h4 + cu.below_left_count))) cu.below_left_count++;
-    while (cu.above_right_count < w4 && is_coded(r.x + 4 * (w4 + cu.above_right_count), r.y - 4)) cu.above_right_count++;
-    if (random_range(0, 99) < policy.drop_percent) cu.left_avail = 1'b0;
-    if (random_range(0, 99) < policy.drop_percent) cu.above_avail = 1'b0;
-    if (random_range(0, 99) < policy.drop_percent) cu.corner_avail = 1'b0;
-    if (random_range(0, 99) < policy.drop_percent) cu.below_left_count = random_range(0, cu.below_left_count);
-    if (random_range(0, 99) < policy.drop_percent) cu.above_right_count = random_range(0, cu.above_right_count);
-  endfunction
-
-  function automatic void mark_coded(region_t r);
-    for (int y = r.y; y < r.y + r.h; y += 4)
-      for (int x = r.x; x < r.x + r.w; x += 4)
-        if (x < picture_width && y < picture_height) coded[y / 4][x / 4] = 1'b1;
-  endfunction
-
-  function automatic cu_fields_t cu_fields(region_t r, int kind);
-    cu_fields_t cu;
-    bit [31:0]  spare;
-    spare                = noise32();
-    cu.x8                = r.x / 8;
-    cu.y8                = r.y / 8;
-    cu.log2_width        = log2_of(r.w) - 3;
-    cu.log2_height       = log2_of(r.h) - 3;
-    cu.kind              = kind;
-    cu.lists             = int'(spare[1:0]);
-    cu.angular_index     = int'(spare[4:2]);
-    cu.left_avail        = spare[5];
-    cu.above_avail       = spare[6];
-    cu.corner_avail      = spare[7];
-    cu.below_left_count  = int'(spare[12:8]);
-    cu.above_right_count = int'(spare[17:13]);
-    return cu;
-  endfunction
-
-  // Explicit CU with its MOTION beats; tag marks the last beat
-  function automatic void send_explicit(region_t r, model_motion_t motion, int tag = 0);
-    cu_fields_t cu;
-    cu       = cu_fields(r, KIND_EXPLICIT);
-    cu.lists = {motion.l1.avail, motion.l0.avail};
-    send(cu_beat(cu, 20'(noise32())), cu.lists == 0 ? tag : 0);
-    if (motion.l0.avail)
-      send(motion_beat(motion.l0.mvx, motion.l0.mvy, motion.l0.refidx, noise32()), motion.l1.avail ? 0 : tag);
-    if (motion.l1.avail)
-      send(motion_beat(motion.l1.mvx, motion.l1.mvy, motion.l1.refidx, noise32()), tag);
-    mark_coded(r);
-  endfunction
-
-  function automatic void send_angular(region_t r, int angular_index = -1);
-    cu_fields_t cu;
-    cu = cu_fields(r, KIND_ANGULAR);
-    angular_marks(r, cu);
-    cu.angular_index = angular_index >= 0 ? angular_index : random_range(0, 7);
-    send(cu_beat(cu, 20'(noise32())));
-    mark_coded(r);
-  endfunction
-
-  function automatic void send_plain(region_t r, int kind);
-    cu_fields_t cu;
-    cu = cu_fields(r, kind);
-    if (kind == KIND_EXPLICIT) cu.lists = 0;
-    send(cu_beat(cu, 20'(noise32())));
-    mark_coded(r);
-  endfunction
-
-  function automatic bit touches_border(region_t r);
-    return r.x == 0 || r.y == 0 || r.x + r.w >= picture_width || r.y + r.h >= picture_height;
-  endfunction
-
-  function automatic void send_leaf(region_t r);
-    int            kind;
-    model_motion_t motion;
-    kind = pick('{policy.intra, policy.explicit_uni, policy.explicit_bi, policy.angular});
-    if (policy.inter_on_border_only && !touches_border(r)) kind = 0;
-    if (kind == 3 && (r.w > 64 || r.h > 64)) kind = 1;
-    if (kind == 0) begin
-      send_plain(r, KIND_INTRA);
-      return;
-    end
-    if (kind == 3) begin
-      send_angular(r);
-      return;
-    end
-    motion = MOTION_NONE;
-    if (kind == 2 || random_range(0, 99) >= policy.list1_percent) motion.l0 = random_list(0, r.x / 8, r.y / 8);
-    if (kind == 2 || !motion.l0.avail) motion.l1 = random_list(1, r.x / 8, r.y / 8);
-    send_explicit(r, motion);
-  endfunction
-
-  // --------------------------------------------------------------------------
-  // Coding trees
-  // --------------------------------------------------------------------------
-  localparam int SPLIT_QUAD         = 0;
-  localparam int SPLIT_HORIZONTAL   = 1;
-  localparam int SPLIT_VERTICAL     = 2;
-  localparam int SPLIT_EQT_HORIZONTAL = 3;
-  localparam int SPLIT_EQT_VERTICAL = 4;
-
-  function automatic int choose_split(region_t r, bit fits);
-    int options [$];
-    bit right_out;
-    bit bottom_out;
-    right_out  = r.x + r.w > picture_width;
-    bottom_out = r.y + r.h > picture_height;
-    if (!fits) begin
-      if (r.w >= 16 && r.h >= 16) options.push_back(SPLIT_QUAD);
-      if (bottom_out && r.h >= 16) options.push_back(SPLIT_HORIZONTAL);
-      if (right_out && r.w >= 16) options.push_back(SPLIT_VERTICAL);
-      if (right_out && bottom_out && r.w >= 16 && r.h >= 16) return SPLIT_QUAD;
-      return options[random_range(0, options.size() - 1)];
-    end
-    for (int k = 0; k < policy.quad; k++)
-      if (r.w >= 16 && r.h >= 16) options.push_back(SPLIT_QUAD);
-    for (int k = 0; k < policy.binary; k++) begin
-      if (r.h >= 16) options.push_back(SPLIT_HORIZONTAL);
-      if (r.w >= 16) options.push_back(SPLIT_VERTICAL);
-    end
-    for (int k = 0; k < policy.eqt; k++) begin
-      if (r.h >= 32 && r.w >= 16) options.push_back(SPLIT_EQT_HORIZONTAL);
-      if (r.w >= 32 && r.h >= 16) options.push_back(SPLIT_EQT_VERTICAL);
-    end
-    if (options.size() == 0) return -1;
-    return options[random_range(0, options.size() - 1)];
-  endfunction
-
-  function automatic region_t region(int x, int y, int w, int h);
-    region_t r;
-    r.x = x;
-    r.y = y;
-    r.w = w;
-    r.h = h;
-    return r;
-  endfunction
-
-  function automatic void plan_picture();
-    region_t stack [$];
-    leaves.delete();
-    for (int ctu_y = 0; ctu_y < (picture_height + CTU_SIZE - 1) / CTU_SIZE; ctu_y++)
-      for (int ctu_x = 0; ctu_x < (picture_width + CTU_SIZE - 1) / CTU_SIZE; ctu_x++) begin
-        stack.push_back(region(CTU_SIZE * ctu_x, CTU_SIZE * ctu_y, CTU_SIZE, CTU_SIZE));
-        while (stack.size() > 0) begin
-          region_t r;
-          region_t children [$];
-          bit      fits;
-          int      split;
-          int      size_index;
-          children.delete();
-          r = stack.pop_back();
-          if (r.x >= picture_width || r.y >= picture_height) continue;
-          fits     = r.x + r.w <= picture_width && r.y + r.h <= picture_height;
-          size_index = log2_of(r.w > r.h ? r.w : r.h) - 3;
-          split      = -1;
-          if (!fits) split = choose_split(r, 1'b0);
-          else if (random_range(0, 99) >= (touches_border(r) ? policy.border_leaf_percent[size_index]
-                                                               : policy.leaf_percent[size_index]))
-            split = choose_split(r, 1'b1);
-          case (split)
-            SPLIT_QUAD: begin
-              children.push_back(region(r.x, r.y, r.w / 2, r.h / 2));
-              children.push_back(region(r.x + r.w / 2, r.y, r.w / 2, r.h / 2));
-              children.push_back(region(r.x, r.y + r.h / 2, r.w / 2, r.h / 2));
-              children.push_back(region(r.x + r.w / 2, r.y + r.h / 2, r.w / 2, r.h / 2));
-            end
-            SPLIT_HORIZONTAL: begin
-              children.push_back(region(r.x, r.y, r.w, r.h / 2));
-              children.push_back(region(r.x, r.y + r.h / 2, r.w, r.h / 2));
-            end
-            SPLIT_VERTICAL: begin
-              children.push_back(region(r.x, r.y, r.w / 2, r.h));
-              children.push_back(region(r.x + r.w / 2, r.y, r.w / 2, r.h));
-            end
-            SPLIT_EQT_HORIZONTAL: begin
-              children.push_back(region(r.x, r.y, r.w, r.h / 4));
-              children.push_back(region(r.x, r.y + r.h / 4, r.w / 2, r.h / 2));
-              children.push_back(region(r.x + r.w / 2, r.y + r.h / 4, r.w / 2, r.h / 2));
-              children.push_back(region(r.x, r.y + 3 * r.h / 4, r.w, r.h / 4));
-            end
-            SPLIT_EQT_VERTICAL: begin
-              children.push_back(region(r.x, r.y, r.w / 4, r.h));
-              children.push_back(region(r.x + r.w / 4, r.y, r.w / 2, r.h / 2));
-              children.push_back(region(r.x + r.w / 4, r.y + r.h / 2, r.w / 2, r.h / 2));
-              children.push_back(region(r.x + 3 * r.w / 4, r.y, r.w / 4, r.h));
-            end
-            default: leaves.push_back(r);
-          endcase
-          for (int k = children.size() - 1; k >= 0; k--) stack.push_back(children[k]);
-        end
-      end
-  endfunction
-
-  function automatic void code_picture();
-    plan_picture();
-    foreach (leaves[k]) send_leaf(leaves[k]);
-  endfunction
-
-  // ==========================================================================
   // Sequencing
   // ==========================================================================
   function automatic bit work_pending();
-    return command_queue.size() != 0 || cmd_valid || !model.idle() || outstanding.size() != 0 || fabric_rsp_valid;
+    return stimulus.commands.size() != 0 || cmd_valid || !model.idle() || outstanding.size() != 0 || fabric_rsp_valid;
   endfunction
 
   task automatic wait_quiet(input int settle = 64);
@@ -1013,7 +662,7 @@ module luma_inter_tb;
   endfunction
 
   function automatic void flush_core();
-    command_queue.delete();
+    stimulus.commands.delete();
     outstanding.delete();
     model.reset();
     stray_beat_wanted    = 1'b0;
@@ -1031,18 +680,20 @@ module luma_inter_tb;
 
   // Reset asserted and released between clock edges; the parser and the
   // fabric share rst_n, so their own state is dropped with the block's.
-  task automatic core_reset(input int hold_cycles, input bit offer_picture);
+  task automatic core_reset(input int hold_cycles, input bit offer_picture, input bit at_once = 1'b0);
     int l0_buffer [4];
     int l1_buffer [4];
-    @(negedge clk);
-    #1.1;
+    if (!at_once) begin
+      @(negedge clk);
+      #1.1;
+    end
     rst_n            = 1'b0;
     core_reset_acted = 1'b1;
     flush_core();
     repeat (hold_cycles) @(negedge clk);
     if (offer_picture) begin
       random_buffers(l0_buffer, l1_buffer);
-      new_picture(random_range(2, 24) * 8, random_range(2, 16) * 8, l0_buffer, l1_buffer);
+      stimulus.new_picture(random_range(2, 24) * 8, random_range(2, 16) * 8, l0_buffer, l1_buffer);
       expect_command_at_e3 = 1'b1;
     end
     #1.7;
@@ -1050,9 +701,11 @@ module luma_inter_tb;
     while (core_edge < 3) @(negedge clk);
   endtask
 
-  task automatic port_reset(input int hold_cycles);
-    @(negedge reg_clk);
-    #0.9;
+  task automatic port_reset(input int hold_cycles, input bit at_once = 1'b0);
+    if (!at_once) begin
+      @(negedge reg_clk);
+      #0.9;
+    end
     reg_rst_n        = 1'b0;
     port_reset_acted = 1'b1;
     host_abandon     = 1'b1;
@@ -1076,7 +729,7 @@ module luma_inter_tb;
     @(negedge clk);
     #1.7;
     rst_n = 1'b1;
-    while (core_edge < 3 || port_edge_settled < 3) @(negedge clk);
+    while (core_edge < 3 || port_edge < 3) @(negedge clk);
   endtask
 
   // ==========================================================================
@@ -1143,42 +796,6 @@ module luma_inter_tb;
     set_fabric(8, 40, 90, 10);
   endfunction
 
-  function automatic void fixed_buffers(int l0, int l1, output int l0_buffer [4], output int l1_buffer [4]);
-    for (int k = 0; k < 4; k++) begin
-      l0_buffer[k] = (l0 + k) % BUFFERS;
-      l1_buffer[k] = (l1 + k) % BUFFERS;
-    end
-  endfunction
-
-  // Every CTU of the picture split into 8x8 CUs by quad splits
-  function automatic void plan_small_leaves();
-    policy_t saved;
-    saved                 = policy;
-    policy.leaf_percent   = '{100, 0, 0, 0, 0};
-    policy.border_leaf_percent = '{100, 0, 0, 0, 0};
-    policy.quad           = 1;
-    policy.binary         = 0;
-    policy.eqt            = 0;
-    plan_picture();
-    policy = saved;
-  endfunction
-
-  // Uni-predicted list 0 motion that puts the window of subblock (0, 0)
-  // at (window_x, window_y), with a random phase
-  function automatic model_motion_t window_motion(region_t r, int window_x, int window_y, int refidx = 0);
-    model_motion_t motion;
-    motion    = MOTION_NONE;
-    motion.l0 = make_list(4 * (window_x + 3 - r.x) + random_range(0, 3), 4 * (window_y + 3 - r.y) + random_range(0, 3), refidx);
-    return motion;
-  endfunction
-
-  function automatic model_motion_t window_motion_bi(region_t r, int window_x, int window_y);
-    model_motion_t motion;
-    motion    = window_motion(r, window_x, window_y);
-    motion.l1 = make_list(4 * (window_x + 3 - r.x) + random_range(0, 3), 4 * (window_y + 3 - r.y) + random_range(0, 3), 0);
-    return motion;
-  endfunction
-
   // --------------------------------------------------------------------------
   // workload: sustained traffic and the timing figures
   // --------------------------------------------------------------------------
@@ -1197,14 +814,14 @@ module luma_inter_tb;
     cmd_gap_percent = 0;
     set_fabric(8, 24, 100, 0);
     random_buffers(l0_buffer, l1_buffer);
-    new_picture(128, 64, l0_buffer, l1_buffer);
+    stimulus.new_picture(128, 64, l0_buffer, l1_buffer);
     x_origin = random_range(3, 60);
     y_origin = random_range(3, 28);
 
     // Warm-up CU whose windows hold every line used below
     motion    = MOTION_NONE;
     motion.l0 = make_list(4 * x_origin + random_range(0, 3), 4 * y_origin + random_range(0, 3), 0);
-    send_explicit(region(0, 0, 32, 32), motion);
+    stimulus.send_explicit(region(0, 0, 32, 32), motion);
     wait_quiet();
 
     // Burst of hits
@@ -1220,7 +837,7 @@ module luma_inter_tb;
     expect_no_requests = 1'b1;
     foreach (burst[k]) begin
       motion.l0 = make_list(4 * (x_origin - burst[k].x) + random_range(0, 3), 4 * (y_origin - burst[k].y) + random_range(0, 3), 0);
-      send_explicit(burst[k], motion);
+      stimulus.send_explicit(burst[k], motion);
     end
     wait_quiet();
     if (burst_active) fail("hit burst did not complete", $sformatf("%0d of %0d subblocks", burst_count, burst_expected));
@@ -1243,7 +860,7 @@ module luma_inter_tb;
       latency_start  = -1;
       latency_seen   = 1'b0;
       latency_armed  = 1'b1;
-      send_explicit(r, motion, TAG_LATENCY);
+      stimulus.send_explicit(r, motion, TAG_LATENCY);
       wait_quiet();
       if (!latency_seen) fail("hit latency not measured", $sformatf("CU at x8=%0d y8=%0d", r.x / 8, r.y / 8));
       if (latency_result < latency_low) latency_low = latency_result;
@@ -1260,9 +877,9 @@ module luma_inter_tb;
     int heights [3] = '{256, 192, 256};
     for (int round = 0; round < 3; round++) begin
       traffic_knobs();
-      policy = realistic_policy();
-      new_random_picture(widths[round], heights[round]);
-      code_picture();
+      stimulus.policy = realistic_policy();
+      stimulus.new_random_picture(widths[round], heights[round]);
+      stimulus.code_picture();
       wait_quiet();
       measure_figures();
     end
@@ -1279,7 +896,7 @@ module luma_inter_tb;
     wait_quiet();
     model.generation[15] = PATTERN_GENERATION;
     buffers = '{15, 15, 15, 15};
-    new_picture(64, 64, buffers, buffers);
+    stimulus.new_picture(64, 64, buffers, buffers);
     for (int k = 0; k < 4; k++) begin
       region_t r;
       int      low_x;
@@ -1290,21 +907,21 @@ module luma_inter_tb;
       motion = MOTION_NONE;
       if (k != 2) motion.l0 = make_list(4 * random_range(low_x, low_x + 25) + 2, 4 * random_range(low_y, low_y + 25) + 2, random_range(0, 3));
       if (k != 0) motion.l1 = make_list(4 * random_range(low_x, low_x + 25) + 2, 4 * random_range(low_y, low_y + 25) + 2, random_range(0, 3));
-      send_explicit(r, motion);
+      stimulus.send_explicit(r, motion);
     end
     wait_quiet();
     model.generation[15] = 1;
   endtask
 
   task automatic test_bipred();
-    policy              = realistic_policy();
-    policy.intra        = 10;
-    policy.explicit_uni = 10;
-    policy.explicit_bi  = 50;
-    policy.angular      = 30;
-    policy.mv_local     = 60;
-    policy.mv_palette   = 40;
-    policy.mv_wide      = 0;
+    stimulus.policy              = realistic_policy();
+    stimulus.policy.intra        = 10;
+    stimulus.policy.explicit_uni = 10;
+    stimulus.policy.explicit_bi  = 50;
+    stimulus.policy.angular      = 30;
+    stimulus.policy.mv_local     = 60;
+    stimulus.policy.mv_palette   = 40;
+    stimulus.policy.mv_wide      = 0;
     cmd_gap_percent       = 20;
     pred_ready_percent    = 70;
     motion_ready_percent  = 60;
@@ -1312,10 +929,10 @@ module luma_inter_tb;
     motion_stall_permille = 8;
     stall_length_max      = 150;
     set_fabric(4, 60, 80, 15);
-    new_random_picture(256, 128);
-    code_picture();
-    new_random_picture(200, 120);
-    code_picture();
+    stimulus.new_random_picture(256, 128);
+    stimulus.code_picture();
+    stimulus.new_random_picture(200, 120);
+    stimulus.code_picture();
     wait_quiet();
     extreme_intermediates();
   endtask
@@ -1324,16 +941,16 @@ module luma_inter_tb;
   // misses: scattered windows, slow and irregular fabric
   // --------------------------------------------------------------------------
   task automatic test_misses();
-    policy              = realistic_policy();
-    policy.intra        = 15;
-    policy.explicit_uni = 35;
-    policy.explicit_bi  = 25;
-    policy.angular      = 25;
-    policy.mv_local     = 30;
-    policy.mv_palette   = 10;
-    policy.mv_wide      = 45;
-    policy.mv_outside   = 15;
-    policy.local_range  = 64;
+    stimulus.policy              = realistic_policy();
+    stimulus.policy.intra        = 15;
+    stimulus.policy.explicit_uni = 35;
+    stimulus.policy.explicit_bi  = 25;
+    stimulus.policy.angular      = 25;
+    stimulus.policy.mv_local     = 30;
+    stimulus.policy.mv_palette   = 10;
+    stimulus.policy.mv_wide      = 45;
+    stimulus.policy.mv_outside   = 15;
+    stimulus.policy.local_range  = 64;
     cmd_gap_percent       = 30;
     pred_ready_percent    = 85;
     motion_ready_percent  = 85;
@@ -1341,11 +958,11 @@ module luma_inter_tb;
     motion_stall_permille = 3;
     stall_length_max      = 80;
     set_fabric(0, 150, 40, 30);
-    new_random_picture(256, 192);
-    code_picture();
+    stimulus.new_random_picture(256, 192);
+    stimulus.code_picture();
     set_fabric(0, 20, 70, 50);
-    new_random_picture(192, 128);
-    code_picture();
+    stimulus.new_random_picture(192, 128);
+    stimulus.code_picture();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1358,45 +975,45 @@ module luma_inter_tb;
     traffic_knobs();
 
     // Full-size picture, inter CUs along its border
-    policy                      = realistic_policy();
-    policy.inter_on_border_only = 1'b1;
-    policy.leaf_percent         = '{100, 100, 100, 100, 100};
-    policy.border_leaf_percent  = '{100, 100, 100, 0, 0};
-    policy.intra                = 78;
-    policy.explicit_uni         = 10;
-    policy.explicit_bi          = 4;
-    policy.angular              = 8;
-    policy.mv_local             = 0;
-    policy.mv_palette           = 0;
-    policy.mv_wide              = 20;
-    policy.mv_outside           = 80;
-    new_random_picture(1920, 1080);
-    code_picture();
+    stimulus.policy                      = realistic_policy();
+    stimulus.policy.inter_on_border_only = 1'b1;
+    stimulus.policy.leaf_percent         = '{100, 100, 100, 100, 100};
+    stimulus.policy.border_leaf_percent  = '{100, 100, 100, 0, 0};
+    stimulus.policy.intra                = 78;
+    stimulus.policy.explicit_uni         = 10;
+    stimulus.policy.explicit_bi          = 4;
+    stimulus.policy.angular              = 8;
+    stimulus.policy.mv_local             = 0;
+    stimulus.policy.mv_palette           = 0;
+    stimulus.policy.mv_wide              = 20;
+    stimulus.policy.mv_outside           = 80;
+    stimulus.new_random_picture(1920, 1080);
+    stimulus.code_picture();
 
     // Small pictures, every CU predicted
-    policy                      = realistic_policy();
-    policy.intra                = 0;
-    policy.explicit_uni         = 50;
-    policy.explicit_bi          = 25;
-    policy.angular              = 25;
-    policy.mv_local             = 0;
-    policy.mv_palette           = 0;
-    policy.mv_wide              = 30;
-    policy.mv_outside           = 70;
+    stimulus.policy                      = realistic_policy();
+    stimulus.policy.intra                = 0;
+    stimulus.policy.explicit_uni         = 50;
+    stimulus.policy.explicit_bi          = 25;
+    stimulus.policy.angular              = 25;
+    stimulus.policy.mv_local             = 0;
+    stimulus.policy.mv_palette           = 0;
+    stimulus.policy.mv_wide              = 30;
+    stimulus.policy.mv_outside           = 70;
     foreach (small_widths[k]) begin
-      if (small_widths[k] > 64) policy.intra = 60;
-      new_random_picture(small_widths[k], small_heights[k]);
-      code_picture();
+      if (small_widths[k] > 64) stimulus.policy.intra = 60;
+      stimulus.new_random_picture(small_widths[k], small_heights[k]);
+      stimulus.code_picture();
     end
 
     // One 8x8 picture for each corner and side, at the motion limits
     for (int side = 0; side < 9; side++) begin
       if (side == 4) continue;
-      new_random_picture(8, 8);
+      stimulus.new_random_picture(8, 8);
       motion    = MOTION_NONE;
       motion.l0 = make_list((side % 3 - 1) * 8192, (side / 3 - 1) * 8192, random_range(0, 3));
       motion.l1 = make_list((1 - side % 3) * 8192, (side / 3 - 1) * 8192, random_range(0, 3));
-      send_explicit(region(0, 0, 8, 8), motion);
+      stimulus.send_explicit(region(0, 0, 8, 8), motion);
     end
   endtask
 
@@ -1414,11 +1031,11 @@ module luma_inter_tb;
     set_fabric(150, 200, 100, 0);
     read_stall_count(stalls_before);
     fixed_buffers(1, 2, l0_buffer, l1_buffer);
-    new_picture(256, 128, l0_buffer, l1_buffer);
-    plan_small_leaves();
-    foreach (leaves[k]) begin
-      if (k < 12) send_explicit(leaves[k], window_motion_bi(leaves[k], 32 * (k % 4) + 8, 32 * (k / 4) + 8));
-      else send_plain(leaves[k], KIND_INTRA);
+    stimulus.new_picture(256, 128, l0_buffer, l1_buffer);
+    stimulus.plan_small_leaves();
+    foreach (stimulus.leaves[k]) begin
+      if (k < 12) stimulus.send_explicit(stimulus.leaves[k], stimulus.window_motion_bi(stimulus.leaves[k], 32 * (k % 4) + 8, 32 * (k / 4) + 8));
+      else stimulus.send_plain(stimulus.leaves[k], KIND_INTRA);
     end
     wait_quiet();
     read_stall_count(stalls_after);
@@ -1439,49 +1056,49 @@ module luma_inter_tb;
     set_fabric(150, 200, 100, 0);
     read_stall_count(stalls_before);
     buffers = '{3, 3, 3, 3};
-    new_picture(256, 256, buffers, buffers);
+    stimulus.new_picture(256, 256, buffers, buffers);
 
     // CTUs of the first row in 8x8 CUs
-    plan_small_leaves();
+    stimulus.plan_small_leaves();
     evictions = 0;
-    foreach (leaves[k]) begin
+    foreach (stimulus.leaves[k]) begin
       region_t r;
-      r = leaves[k];
+      r = stimulus.leaves[k];
       if (r.y >= CTU_SIZE) break;
       if (r.x < 64 && r.y == 120) begin
-        above[r.x / 8] = window_motion(r, 32 * ((r.x / 8) % 4) + 8, 32 * ((r.x / 8) / 4) + 16);
-        send_explicit(r, above[r.x / 8]);
+        above[r.x / 8] = stimulus.window_motion(r, 32 * ((r.x / 8) % 4) + 8, 32 * ((r.x / 8) / 4) + 16);
+        stimulus.send_explicit(r, above[r.x / 8]);
       end else if (r.x >= CTU_SIZE && evictions < 32) begin
-        send_explicit(r, window_motion(r, 32 * (evictions % 8) + 8, 32 * (evictions / 8) + 136));
+        stimulus.send_explicit(r, stimulus.window_motion(r, 32 * (evictions % 8) + 8, 32 * (evictions / 8) + 136));
         evictions++;
       end else begin
-        send_plain(r, KIND_INTRA);
+        stimulus.send_plain(r, KIND_INTRA);
       end
     end
 
     // Second CTU row by binary splits, the angular CU first
     begin
       cu_fields_t cu;
-      cu                   = cu_fields(region(0, 128, 64, 8), KIND_ANGULAR);
+      cu                   = stimulus.cu_fields(region(0, 128, 64, 8), KIND_ANGULAR);
       cu.left_avail        = 1'b0;
       cu.above_avail       = 1'b1;
       cu.corner_avail      = 1'b0;
       cu.below_left_count  = 0;
       cu.above_right_count = 0;
       cu.angular_index     = 0;
-      send(cu_beat(cu, 20'(noise32())));
-      mark_coded(region(0, 128, 64, 8));
+      stimulus.send(cu_beat(cu, 20'(stimulus.noise32())));
+      stimulus.mark_coded(region(0, 128, 64, 8));
     end
-    while (command_queue.size() != 0) @(negedge clk);
+    while (stimulus.commands.size() != 0) @(negedge clk);
     for (int i = 0; i < 8; i++)
       if (model.subblock[0][i] !== above[i])
         fail("bench set-up: angular cold-cache CU does not take the motion above", $sformatf("subblock %0d", i));
-    send_plain(region(64, 128, 64, 8), KIND_INTRA);
-    send_plain(region(0, 136, 128, 8), KIND_INTRA);
-    send_plain(region(0, 144, 128, 16), KIND_INTRA);
-    send_plain(region(0, 160, 128, 32), KIND_INTRA);
-    send_plain(region(0, 192, 128, 64), KIND_INTRA);
-    send_plain(region(128, 128, 128, 128), KIND_INTRA);
+    stimulus.send_plain(region(64, 128, 64, 8), KIND_INTRA);
+    stimulus.send_plain(region(0, 136, 128, 8), KIND_INTRA);
+    stimulus.send_plain(region(0, 144, 128, 16), KIND_INTRA);
+    stimulus.send_plain(region(0, 160, 128, 32), KIND_INTRA);
+    stimulus.send_plain(region(0, 192, 128, 64), KIND_INTRA);
+    stimulus.send_plain(region(128, 128, 128, 128), KIND_INTRA);
     wait_quiet();
     read_stall_count(stalls_after);
     if (stalls_after == stalls_before) fail("the angular cold-cache groups never waited");
@@ -1498,12 +1115,12 @@ module luma_inter_tb;
     set_fabric(60, 120, 100, 0);
     read_stall_count(stalls_before);
     fixed_buffers(5, 9, l0_buffer, l1_buffer);
-    new_picture(256, 128, l0_buffer, l1_buffer);
-    plan_small_leaves();
+    stimulus.new_picture(256, 128, l0_buffer, l1_buffer);
+    stimulus.plan_small_leaves();
     pred_ready_percent = 0;
-    foreach (leaves[k]) begin
-      if (k < 24) send_explicit(leaves[k], window_motion_bi(leaves[k], 32 * (k % 8) + 8, 32 * (k / 8) + 8));
-      else send_plain(leaves[k], KIND_INTRA);
+    foreach (stimulus.leaves[k]) begin
+      if (k < 24) stimulus.send_explicit(stimulus.leaves[k], stimulus.window_motion_bi(stimulus.leaves[k], 32 * (k % 8) + 8, 32 * (k / 8) + 8));
+      else stimulus.send_plain(stimulus.leaves[k], KIND_INTRA);
     end
     wait_cycles(3000);
     expect_register(ADDRESS_STATUS, 32'h0, "busy while the prediction port is held off");
@@ -1527,16 +1144,16 @@ module luma_inter_tb;
     cmd_gap_percent = 0;
     set_fabric(4, 12, 100, 0);
     fixed_buffers(random_range(0, 15), 0, l0_buffer, l1_buffer);
-    new_picture(256, 128, l0_buffer, l1_buffer);
+    stimulus.new_picture(256, 128, l0_buffer, l1_buffer);
     requests_per_key.delete();
-    plan_small_leaves();
+    stimulus.plan_small_leaves();
     hit_x   = random_range(1, 14);
     hit_y   = random_range(0, 7);
     hit_key = line_key(l0_buffer[0], hit_x, hit_y);
     filler  = 0;
-    foreach (leaves[k]) begin
+    foreach (stimulus.leaves[k]) begin
       if (k == 0) begin
-        send_explicit(leaves[k], window_motion(leaves[k], 16 * hit_x + random_range(0, 1), 16 * hit_y + random_range(0, 1)));
+        stimulus.send_explicit(stimulus.leaves[k], stimulus.window_motion(stimulus.leaves[k], 16 * hit_x + random_range(0, 1), 16 * hit_y + random_range(0, 1)));
       end else if (k < 32) begin
         int line_x;
         int line_y;
@@ -1545,15 +1162,15 @@ module luma_inter_tb;
           line_y = filler / 16;
           filler++;
         end while (line_y == hit_y && line_x >= hit_x - 1 && line_x <= hit_x + 1);
-        send_explicit(leaves[k], window_motion(leaves[k], 16 * line_x + random_range(0, 1), 16 * line_y + random_range(0, 1)));
+        stimulus.send_explicit(stimulus.leaves[k], stimulus.window_motion(stimulus.leaves[k], 16 * line_x + random_range(0, 1), 16 * line_y + random_range(0, 1)));
       end else if (k == 32) begin
         wait_quiet();
         if (requests_per_key[hit_key] != 1) fail("replay set-up fetched the hit line more than once");
-        send_explicit(leaves[k], window_motion(leaves[k], 16 * hit_x + (miss_on_left ? -8 : 8), 16 * hit_y + random_range(0, 1)));
+        stimulus.send_explicit(stimulus.leaves[k], stimulus.window_motion(stimulus.leaves[k], 16 * hit_x + (miss_on_left ? -8 : 8), 16 * hit_y + random_range(0, 1)));
         wait_quiet();
         $display("luma_inter_tb: replay case, hit line %s requested %0d times", key_text(hit_key), requests_per_key[hit_key]);
       end else begin
-        send_plain(leaves[k], KIND_INTRA);
+        stimulus.send_plain(stimulus.leaves[k], KIND_INTRA);
       end
     end
   endtask
@@ -1571,7 +1188,7 @@ module luma_inter_tb;
   // --------------------------------------------------------------------------
   // Four 8x8 CUs of a quad split, the last angular: its corner is the first
   task automatic expect_model_motion(input model_motion_t expected, input string what);
-    while (command_queue.size() != 0) @(negedge clk);
+    while (stimulus.commands.size() != 0) @(negedge clk);
     if (model.subblock[0][0] !== expected)
       fail("bench set-up: directed case does not take the intended motion",
            $sformatf("%s: model gives %s, intended %s", what, motion_text(model.subblock[0][0]), motion_text(expected)));
@@ -1580,19 +1197,19 @@ module luma_inter_tb;
   task automatic quad_corner_case();
     model_motion_t first;
     model_motion_t motion;
-    new_random_picture(16, 16);
+    stimulus.new_random_picture(16, 16);
     first    = MOTION_NONE;
-    first.l0 = local_list(0);
-    first.l1 = local_list(1);
-    send_explicit(region(0, 0, 8, 8), first);
+    first.l0 = stimulus.local_list(0);
+    first.l1 = stimulus.local_list(1);
+    stimulus.send_explicit(region(0, 0, 8, 8), first);
     motion    = MOTION_NONE;
-    motion.l0 = local_list(0);
-    send_explicit(region(8, 0, 8, 8), motion);
+    motion.l0 = stimulus.local_list(0);
+    stimulus.send_explicit(region(8, 0, 8, 8), motion);
     motion    = MOTION_NONE;
-    motion.l1 = local_list(1);
-    send_explicit(region(0, 8, 8, 8), motion);
-    policy.drop_percent = 0;
-    send_angular(region(8, 8, 8, 8));
+    motion.l1 = stimulus.local_list(1);
+    stimulus.send_explicit(region(0, 8, 8, 8), motion);
+    stimulus.policy.drop_percent = 0;
+    stimulus.send_angular(region(8, 8, 8, 8));
     expect_model_motion(first, "quad split corner");
     wait_quiet();
   endtask
@@ -1601,31 +1218,31 @@ module luma_inter_tb;
   task automatic ctu_corner_case(input int size);
     model_motion_t corner;
     model_motion_t motion;
-    new_random_picture(128 + size, 128 + size);
-    send_plain(region(0, 0, 64, 64), KIND_INTRA);
-    send_plain(region(64, 0, 64, 64), KIND_INTRA);
-    send_plain(region(0, 64, 64, 64), KIND_INTRA);
-    send_plain(region(64, 64, 32, 32), KIND_INTRA);
-    send_plain(region(96, 64, 32, 32), KIND_INTRA);
-    send_plain(region(64, 96, 32, 32), KIND_INTRA);
-    send_plain(region(96, 96, 16, 16), KIND_INTRA);
-    send_plain(region(112, 96, 16, 16), KIND_INTRA);
-    send_plain(region(96, 112, 16, 16), KIND_INTRA);
-    send_plain(region(112, 112, 8, 8), KIND_INTRA);
-    send_plain(region(120, 112, 8, 8), KIND_INTRA);
-    send_plain(region(112, 120, 8, 8), KIND_INTRA);
+    stimulus.new_random_picture(128 + size, 128 + size);
+    stimulus.send_plain(region(0, 0, 64, 64), KIND_INTRA);
+    stimulus.send_plain(region(64, 0, 64, 64), KIND_INTRA);
+    stimulus.send_plain(region(0, 64, 64, 64), KIND_INTRA);
+    stimulus.send_plain(region(64, 64, 32, 32), KIND_INTRA);
+    stimulus.send_plain(region(96, 64, 32, 32), KIND_INTRA);
+    stimulus.send_plain(region(64, 96, 32, 32), KIND_INTRA);
+    stimulus.send_plain(region(96, 96, 16, 16), KIND_INTRA);
+    stimulus.send_plain(region(112, 96, 16, 16), KIND_INTRA);
+    stimulus.send_plain(region(96, 112, 16, 16), KIND_INTRA);
+    stimulus.send_plain(region(112, 112, 8, 8), KIND_INTRA);
+    stimulus.send_plain(region(120, 112, 8, 8), KIND_INTRA);
+    stimulus.send_plain(region(112, 120, 8, 8), KIND_INTRA);
     corner    = MOTION_NONE;
-    corner.l0 = local_list(0);
-    corner.l1 = local_list(1);
-    send_explicit(region(120, 120, 8, 8), corner);
+    corner.l0 = stimulus.local_list(0);
+    corner.l1 = stimulus.local_list(1);
+    stimulus.send_explicit(region(120, 120, 8, 8), corner);
     motion    = MOTION_NONE;
-    motion.l0 = local_list(0);
-    send_explicit(region(128, 0, size, 128), motion);
+    motion.l0 = stimulus.local_list(0);
+    stimulus.send_explicit(region(128, 0, size, 128), motion);
     motion    = MOTION_NONE;
-    motion.l1 = local_list(1);
-    send_explicit(region(0, 128, 128, size), motion);
-    policy.drop_percent = 0;
-    send_angular(region(128, 128, size, size));
+    motion.l1 = stimulus.local_list(1);
+    stimulus.send_explicit(region(0, 128, 128, size), motion);
+    stimulus.policy.drop_percent = 0;
+    stimulus.send_angular(region(128, 128, size, size));
     if (size == 8) expect_model_motion(corner, "CTU corner");
     wait_quiet();
   endtask
@@ -1635,25 +1252,25 @@ module luma_inter_tb;
     int heights [3] = '{192, 136, 72};
     traffic_knobs();
     foreach (widths[k]) begin
-      policy              = realistic_policy();
-      policy.intra        = 15;
-      policy.explicit_uni = 25;
-      policy.explicit_bi  = 15;
-      policy.angular      = 45;
-      policy.mv_local     = 50;
-      policy.mv_palette   = 45;
-      policy.mv_wide      = 5;
-      policy.local_range  = 6;
-      policy.drop_percent = 10 * k;
-      new_random_picture(widths[k], heights[k]);
-      code_picture();
+      stimulus.policy              = realistic_policy();
+      stimulus.policy.intra        = 15;
+      stimulus.policy.explicit_uni = 25;
+      stimulus.policy.explicit_bi  = 15;
+      stimulus.policy.angular      = 45;
+      stimulus.policy.mv_local     = 50;
+      stimulus.policy.mv_palette   = 45;
+      stimulus.policy.mv_wide      = 5;
+      stimulus.policy.local_range  = 6;
+      stimulus.policy.drop_percent = 10 * k;
+      stimulus.new_random_picture(widths[k], heights[k]);
+      stimulus.code_picture();
     end
     wait_quiet();
-    policy = realistic_policy();
+    stimulus.policy = realistic_policy();
     quad_corner_case();
-    policy = realistic_policy();
+    stimulus.policy = realistic_policy();
     ctu_corner_case(8);
-    policy = realistic_policy();
+    stimulus.policy = realistic_policy();
     ctu_corner_case(16);
   endtask
 
@@ -1661,7 +1278,7 @@ module luma_inter_tb;
   // rewrite: a new PICTURE after a buffer is rewritten under the same tag
   // --------------------------------------------------------------------------
   task automatic replay_captured();
-    foreach (captured[k]) send(captured[k].beat, captured[k].tag);
+    foreach (stimulus.captured[k]) stimulus.send(stimulus.captured[k].beat, stimulus.captured[k].tag);
   endtask
 
   task automatic test_rewrite();
@@ -1669,29 +1286,29 @@ module luma_inter_tb;
     int l1_buffer [4];
     int swapped [4];
     traffic_knobs();
-    policy = realistic_policy();
+    stimulus.policy = realistic_policy();
     fixed_buffers(6, 10, l0_buffer, l1_buffer);
-    new_picture(128, 64, l0_buffer, l1_buffer);
-    captured.delete();
-    capturing = 1'b1;
-    code_picture();
-    capturing = 1'b0;
+    stimulus.new_picture(128, 64, l0_buffer, l1_buffer);
+    stimulus.captured.delete();
+    stimulus.capturing = 1'b1;
+    stimulus.code_picture();
+    stimulus.capturing = 1'b0;
     wait_quiet();
 
     // Same buffers rewritten, same line addresses
     for (int b = 6; b < 14; b++) model.generation[b]++;
-    new_picture(128, 64, l0_buffer, l1_buffer);
+    stimulus.new_picture(128, 64, l0_buffer, l1_buffer);
     replay_captured();
     wait_quiet();
 
     // Same buffers unchanged: the cache must still start empty
-    new_picture(128, 64, l0_buffer, l1_buffer);
+    stimulus.new_picture(128, 64, l0_buffer, l1_buffer);
     replay_captured();
     wait_quiet();
 
     // Reference indices naming other buffers
     swapped = '{l0_buffer[1], l0_buffer[0], l0_buffer[3], l0_buffer[2]};
-    new_picture(128, 64, swapped, l0_buffer);
+    stimulus.new_picture(128, 64, swapped, l0_buffer);
     replay_captured();
     wait_quiet();
   endtask
@@ -1743,58 +1360,58 @@ module luma_inter_tb;
     model_motion_t motion;
     cu_fields_t    cu;
     traffic_knobs();
-    policy = realistic_policy();
+    stimulus.policy = realistic_policy();
     check_register_map();
 
     // Picture with one error event between CUs at a time
-    new_random_picture(128, 64);
-    plan_small_leaves();
-    foreach (leaves[k]) begin
+    stimulus.new_random_picture(128, 64);
+    stimulus.plan_small_leaves();
+    foreach (stimulus.leaves[k]) begin
       case (k)
         1: begin
-          send({OPCODE_RESERVED, 62'($urandom) << 30 | 62'($urandom)});
+          stimulus.send({OPCODE_RESERVED, 62'($urandom) << 30 | 62'($urandom)});
           expect_error(4'b0001, "reserved opcode");
           clear_errors(4'b0001);
           expect_error(4'b0000, "ERROR bit 0 cleared");
-          send_leaf(leaves[k]);
+          stimulus.send_leaf(stimulus.leaves[k]);
         end
         2: begin
-          send(motion_beat(random_range(-8192, 8191), random_range(-8192, 8191), random_range(0, 3), noise32()));
+          stimulus.send(motion_beat(random_range(-8192, 8191), random_range(-8192, 8191), random_range(0, 3), stimulus.noise32()));
           expect_error(4'b0010, "MOTION beat that no CU expects");
           clear_errors(4'b0010);
-          send_leaf(leaves[k]);
+          stimulus.send_leaf(stimulus.leaves[k]);
         end
         3: begin
-          send_plain(leaves[k], KIND_RESERVED);
+          stimulus.send_plain(stimulus.leaves[k], KIND_RESERVED);
           expect_error(4'b0001, "CU of kind 3");
           clear_errors(4'b0001);
         end
         4: begin
-          cu       = cu_fields(leaves[k], KIND_EXPLICIT);
+          cu       = stimulus.cu_fields(stimulus.leaves[k], KIND_EXPLICIT);
           cu.lists = 2'b01;
-          send(cu_beat(cu, 20'(noise32())));
-          cu       = cu_fields(leaves[k], random_range(0, 3));
-          send(cu_beat(cu, 20'(noise32())));
-          mark_coded(leaves[k]);
+          stimulus.send(cu_beat(cu, 20'(stimulus.noise32())));
+          cu       = stimulus.cu_fields(stimulus.leaves[k], random_range(0, 3));
+          stimulus.send(cu_beat(cu, 20'(stimulus.noise32())));
+          stimulus.mark_coded(stimulus.leaves[k]);
           expect_error(4'b0010, "CU beat in the motion slot");
           clear_errors(4'b0010);
         end
-        5: send_plain(leaves[k], KIND_EXPLICIT);
-        default: send_leaf(leaves[k]);
+        5: stimulus.send_plain(stimulus.leaves[k], KIND_EXPLICIT);
+        default: stimulus.send_leaf(stimulus.leaves[k]);
       endcase
     end
     wait_quiet();
 
     // Angular CUs beyond 64 samples
-    new_random_picture(256, 128);
-    send_angular(region(0, 0, 128, 128));
+    stimulus.new_random_picture(256, 128);
+    stimulus.send_angular(region(0, 0, 128, 128));
     expect_error(4'b0100, "angular CU of 128x128");
     clear_errors(4'b0100);
-    send_angular(region(128, 0, 64, 128));
+    stimulus.send_angular(region(128, 0, 64, 128));
     expect_error(4'b0100, "angular CU of 64x128");
     clear_errors(4'b0100);
-    send_angular(region(192, 0, 64, 64));
-    send_angular(region(192, 64, 64, 64));
+    stimulus.send_angular(region(192, 0, 64, 64));
+    stimulus.send_angular(region(192, 64, 64, 64));
     expect_error(4'b0000, "angular CU of 64x64");
 
     // Return beat with no line outstanding
@@ -1803,13 +1420,13 @@ module luma_inter_tb;
     expect_error(4'b1000, "return beat with no line outstanding");
 
     // Every bit at once, then partial clears
-    new_random_picture(64, 64);
-    send({OPCODE_RESERVED, 62'($urandom)});
-    send(motion_beat(0, 0, 0, noise32()));
-    send_angular(region(0, 0, 64, 64));
+    stimulus.new_random_picture(64, 64);
+    stimulus.send({OPCODE_RESERVED, 62'($urandom)});
+    stimulus.send(motion_beat(0, 0, 0, stimulus.noise32()));
+    stimulus.send_angular(region(0, 0, 64, 64));
     expect_error(4'b1011, "three events");
-    new_random_picture(128, 128);
-    send_angular(region(0, 0, 128, 128));
+    stimulus.new_random_picture(128, 128);
+    stimulus.send_angular(region(0, 0, 128, 128));
     expect_error(4'b1111, "all events");
     clear_errors(4'b0101);
     expect_error(4'b1010, "bits 0 and 2 cleared");
@@ -1817,15 +1434,15 @@ module luma_inter_tb;
     expect_error(4'b0000, "all bits cleared");
 
     // Counter clear after traffic
-    new_random_picture(128, 64);
-    code_picture();
+    stimulus.new_random_picture(128, 64);
+    stimulus.code_picture();
     wait_quiet();
     check_counters("before the counter clear");
     clear_counters();
     for (bit [7:0] address = ADDRESS_CU_COUNT; address <= ADDRESS_STALL_COUNT; address += 4)
       expect_register(address, 32'h0, "counter cleared");
-    new_random_picture(64, 64);
-    code_picture();
+    stimulus.new_random_picture(64, 64);
+    stimulus.code_picture();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1836,13 +1453,16 @@ module luma_inter_tb;
     return reg_req ? (reg_ack ? 2 : 1) : (reg_ack ? 3 : 4);
   endfunction
 
+  // Phase 3 is reached 1.5 ns after the edge at which the host sees reg_ack
   task automatic wait_phase(input int phase, input int delay);
-    do @(negedge reg_clk); while (handshake_phase() != phase);
+    do @(negedge reg_clk); while (handshake_phase() != (phase == 3 ? 2 : phase));
     repeat (delay) begin
       @(negedge reg_clk);
       if (handshake_phase() != phase) fail("bench set-up: handshake left its phase early", $sformatf("phase %0d", phase));
     end
-    #0.7;
+    if (phase == 3) #1.5;
+    else #0.7;
+    if (handshake_phase() != phase) fail("bench set-up: handshake not in its phase", $sformatf("phase %0d", phase));
   endtask
 
   function automatic bit [31:0] new_base(bit [31:0] old);
@@ -1858,11 +1478,11 @@ module luma_inter_tb;
     bit [31:0] value;
     bit        done;
     traffic_knobs();
-    policy = realistic_policy();
+    stimulus.policy = realistic_policy();
     base_before = new_base(32'h1);
     set_fabric_base(base_before);
-    new_random_picture(192, 128);
-    code_picture();
+    stimulus.new_random_picture(192, 128);
+    stimulus.code_picture();
     wait_cycles(random_range(150, 600));
 
     base_after = new_base(base_before);
@@ -1879,9 +1499,9 @@ module luma_inter_tb;
       wait_cycles(random_range(1, 40));
     end
 
-    core_reset(random_range(4, 16), 1'b1);
+    core_reset(random_range(4, 16), 1'b1, phase != 4);
     allowed_bases = 64'h1 | (write && (phase == 1 || hold) ? 64'h1 << base_after[31:26] : 64'h0);
-    code_picture();
+    stimulus.code_picture();
     if (phase != 4) wait (done);
     host_hold_after_ack = 0;
     ack_fall_free       = 1'b0;
@@ -1938,8 +1558,7 @@ module luma_inter_tb;
     join_none
     if (phase == 4) wait (done);
     wait_phase(phase, late ? (access_edges_max > 3 ? access_edges_max - 3 : 0) : 0);
-    port_reset(random_range(2, 5));
-    repeat (4) @(posedge reg_clk);
+    port_reset(random_range(2, 5), 1'b1);
     register_read(ADDRESS_FABRIC_BASE, value);
     if (phase == 1 && value !== base_before && value !== base_after)
       fail("abandoned write left a third value", $sformatf("FABRIC_BASE %08h, before %08h, written %08h", value, base_before, base_after));
@@ -1948,38 +1567,20 @@ module luma_inter_tb;
     allowed_bases = 64'h1 << value[31:26];
   endtask
 
-  // A request raised so that the port samples it at edge e3
+  // The host raises its request after edge e2, so the port samples it at e3
   task automatic port_reset_e3_access(input bit write);
     bit [31:0] value;
     bit [31:0] written;
-    int        edges;
+    bit        done;
     written = $urandom & FABRIC_BASE_MASK;
-    @(negedge reg_clk);
-    #0.9;
-    reg_rst_n        = 1'b0;
-    port_reset_acted = 1'b1;
-    repeat (3) @(negedge reg_clk);
-    #1.3;
-    reg_rst_n = 1'b1;
-    @(posedge reg_clk);
-    @(posedge reg_clk);
     if (write) allowed_bases |= 64'h1 << written[31:26];
-    reg_write <= write;
-    reg_addr  <= write ? ADDRESS_FABRIC_BASE : ADDRESS_ID;
-    reg_wdata <= written;
-    reg_req   <= 1'b1;
-    edges = 0;
-    do begin
-      @(posedge reg_clk);
-      edges++;
-      if (edges > 4000) fail("access at e3 after reg_rst_n not acknowledged");
-    end while (!reg_ack);
-    value = reg_rdata;
-    reg_req <= 1'b0;
-    while (reg_ack) @(posedge reg_clk);
+    port_reset(random_range(2, 5));
+    register_access(write, write ? ADDRESS_FABRIC_BASE : ADDRESS_ID, written, value, done);
+    if (!done) fail("access at e3 after reg_rst_n not completed");
     if (!write && value !== ID_VALUE) fail("read at e3 after reg_rst_n returned a wrong value", $sformatf("%08h", value));
-    if (edges > access_edges_max)
-      fail("access at e3 after reg_rst_n was not sampled at e3", $sformatf("%0d edges to reg_ack, at most %0d otherwise", edges, access_edges_max));
+    if (access_edges > access_edges_max)
+      fail("access at e3 after reg_rst_n was not sampled at e3",
+           $sformatf("%0d edges to reg_ack, at most %0d otherwise", access_edges, access_edges_max));
     if (write) begin
       expect_register(ADDRESS_FABRIC_BASE, written, "write at e3 after reg_rst_n");
       allowed_bases = 64'h1 << written[31:26];
@@ -1989,10 +1590,10 @@ module luma_inter_tb;
   task automatic test_port_reset();
     bit [31:0] value;
     traffic_knobs();
-    policy = realistic_policy();
+    stimulus.policy = realistic_policy();
     for (int k = 0; k < 4; k++) register_read(ADDRESS_ID, value);
-    new_random_picture(256, 192);
-    code_picture();
+    stimulus.new_random_picture(256, 192);
+    stimulus.code_picture();
     wait_cycles(300);
     port_reset_case(1, 1'b0);
     port_reset_case(1, 1'b1);
@@ -2011,7 +1612,7 @@ module luma_inter_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    policy = realistic_policy();
+    stimulus.policy = realistic_policy();
     $display("luma_inter_tb: test %s, seed %0d, clk %0.3f ns", test_name, seed, period_ns);
 
     initial_reset();
