@@ -13,12 +13,16 @@ module luma_inter_tb;
   int    seed      = 1;
   real   period_ns = 12.5;
 
-  localparam real    REG_PERIOD_NS   = 50.0;
-  localparam real    REG_PHASE_NS    = 3.1;
-  localparam int     FRONT_END_EDGES = 3;
-  localparam int     HANG_CYCLES     = 20000;
-  localparam longint RUN_CYCLES      = 400000;
-  localparam int     TAG_LATENCY     = 1;
+  localparam real    REG_PERIOD_NS     = 50.0;
+  localparam real    REG_PHASE_NS      = 3.1;
+  localparam int     FRONT_END_EDGES   = 3;
+  localparam int     HANG_CYCLES       = 20000;
+  localparam longint RUN_CYCLES        = 400000;
+  localparam int     TAG_LATENCY       = 1;
+  localparam int     LIST_CYCLES_FOUR  = 30;
+  localparam int     LIST_CYCLES_EIGHT = 15;
+  localparam int     HIT_LATENCY_FOUR  = 23;
+  localparam int     HIT_LATENCY_EIGHT = 24;
 
   // ==========================================================================
   // Clocks
@@ -166,6 +170,10 @@ module luma_inter_tb;
   int        picture_requested [int];
   int        closing_needed [int];
   int        max_outstanding_seen  = 0;
+  longint    lines_completed       = 0;
+  longint    ninth_request_base    = 0;
+  longint    ninth_lines_base      = 0;
+  int        ninth_completed       = 0;
 
   // Output ports
   int     pred_ready_percent    = 100;
@@ -283,7 +291,10 @@ module luma_inter_tb;
       return;
     end
     outstanding[0].beats++;
-    if (outstanding[0].beats == LINE_BEATS) void'(outstanding.pop_front());
+    if (outstanding[0].beats == LINE_BEATS) begin
+      void'(outstanding.pop_front());
+      lines_completed++;
+    end
   endfunction
 
   // --------------------------------------------------------------------------
@@ -318,6 +329,7 @@ module luma_inter_tb;
     outstanding.push_back(line);
     if (outstanding.size() > max_outstanding_seen) max_outstanding_seen = outstanding.size();
     requests_seen++;
+    if (ninth_completed < 0 && requests_seen - ninth_request_base == 9) ninth_completed = int'(lines_completed - ninth_lines_base);
     picture_requested[key] = 1;
     if (requests_per_key.exists(key)) requests_per_key[key]++;
     else requests_per_key[key] = 1;
@@ -764,6 +776,11 @@ module luma_inter_tb;
       fail($sformatf("ERROR reads %08h", error), $sformatf("%s: expected %08h", when, model.error_bits));
   endtask
 
+  task automatic expect_counters_clear(input string when);
+    for (bit [7:0] address = ADDRESS_ERROR; address <= ADDRESS_STALL_COUNT; address += 4)
+      expect_register(address, 32'h0, when);
+  endtask
+
   task automatic read_stall_count(output bit [31:0] value);
     register_read(ADDRESS_STALL_COUNT, value);
   endtask
@@ -868,6 +885,13 @@ module luma_inter_tb;
     end
     expect_no_requests = 1'b0;
     if (latency_high > hit_latency_worst) hit_latency_worst = latency_high;
+
+    // A list takes 30 cycles at four filter columns and 15 at eight
+    if (cycles > LIST_CYCLES_FOUR)
+      fail($sformatf("a list takes %0.2f cycles", cycles), $sformatf("at most %0d", LIST_CYCLES_FOUR));
+    if (latency_high > (cycles > LIST_CYCLES_EIGHT ? HIT_LATENCY_FOUR : HIT_LATENCY_EIGHT))
+      fail($sformatf("hit latency of %0d edges", latency_high),
+           $sformatf("at most %0d at %0.2f cycles a list", cycles > LIST_CYCLES_EIGHT ? HIT_LATENCY_FOUR : HIT_LATENCY_EIGHT, cycles));
     $display("luma_inter_tb: list cycles %0.2f over %0d subblocks, hit latency %0d to %0d", cycles, burst_expected,
              latency_low, latency_high);
   endtask
@@ -1175,7 +1199,72 @@ module luma_inter_tb;
     end
   endtask
 
+  // The cache holds 32 lines: after a reset line k of the fill lands in
+  // slot k, and a second pass over the same lines must not reach the fabric.
+  // Then every line is pinned or pending while a later group waits for a
+  // victim. The blocker misses four lines into slots 0 to 3 and holds the
+  // read queue, seven jobs pin slots 4 to 31 through all four lookups, and
+  // the last group must wait until the blocker has been read.
+  task automatic pin_hold_case();
+    int        l0_buffer [4];
+    int        l1_buffer [4];
+    int        fill_x [32];
+    int        fill_y [32];
+    int        leaf;
+    bit [31:0] stalls_before;
+    bit [31:0] stalls_after;
+    set_ports_ready();
+    cmd_gap_percent = 0;
+    set_fabric(2, 6, 100, 0);
+    read_stall_count(stalls_before);
+    fixed_buffers(random_range(0, 15), 0, l0_buffer, l1_buffer);
+    stimulus.new_picture(256, 128, l0_buffer, l1_buffer);
+    stimulus.plan_small_leaves();
+
+    // Fill order: four spare lines, then each 2x2 block as TL, TR, BL, BR
+    for (int k = 0; k < 4; k++) begin
+      fill_x[k] = k;
+      fill_y[k] = 7;
+    end
+    for (int block = 0; block < 7; block++)
+      for (int lookup = 0; lookup < 4; lookup++) begin
+        fill_x[4 + 4 * block + lookup] = 2 * block + lookup % 2;
+        fill_y[4 + 4 * block + lookup] = 2 + lookup / 2;
+      end
+
+    // Fill and second pass
+    leaf = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int k = 0; k < 32; k++) begin
+        region_t r;
+        r = stimulus.leaves[leaf++];
+        stimulus.send_explicit(r, stimulus.window_motion(r, 16 * fill_x[k] + random_range(0, 1), 16 * fill_y[k] + random_range(0, 1)));
+      end
+      wait_quiet();
+      expect_no_requests = 1'b1;
+    end
+    expect_no_requests = 1'b0;
+
+    // Blocker, seven pinning jobs and the waiting group
+    set_fabric(500, 600, 100, 0);
+    stimulus.send_explicit(stimulus.leaves[leaf], stimulus.window_motion(stimulus.leaves[leaf], 16 * 10 + 8, 16 * 5 + 2));
+    leaf++;
+    for (int block = 0; block < 7; block++) begin
+      stimulus.send_explicit(stimulus.leaves[leaf], stimulus.window_motion(stimulus.leaves[leaf], 32 * block + 8, 16 * 2 + 2));
+      leaf++;
+    end
+    stimulus.send_explicit(stimulus.leaves[leaf], stimulus.window_motion(stimulus.leaves[leaf], 16 * 14 + random_range(0, 1), 16 * 5 + random_range(0, 1)));
+    leaf++;
+    while (leaf < stimulus.leaves.size()) stimulus.send_plain(stimulus.leaves[leaf++], KIND_INTRA);
+    wait_quiet();
+
+    read_stall_count(stalls_after);
+    if (stalls_after - stalls_before < 200)
+      fail("the last group of the pin case did not wait for a victim", $sformatf("%0d stall cycles", stalls_after - stalls_before));
+  endtask
+
   task automatic test_cache();
+    pin_hold_case();
     cold_cache_explicit();
     cold_cache_angular();
     full_cache();
@@ -1500,6 +1589,7 @@ module luma_inter_tb;
     end
 
     core_reset(random_range(4, 16), 1'b1, phase != 4);
+    expect_counters_clear($sformatf("right after rst_n in phase %0d", phase));
     allowed_bases = 64'h1 | (write && (phase == 1 || hold) ? 64'h1 << base_after[31:26] : 64'h0);
     stimulus.code_picture();
     if (phase != 4) wait (done);
@@ -1605,6 +1695,123 @@ module luma_inter_tb;
     if (!work_pending()) fail("bench set-up: traffic ended before the register port resets");
   endtask
 
+  // --------------------------------------------------------------------------
+  // scenarios: cases found by the lookup-pipeline model
+  // --------------------------------------------------------------------------
+  int scenario_leaf = 0;
+
+  function automatic region_t next_leaf();
+    scenario_leaf++;
+    return stimulus.leaves[scenario_leaf - 1];
+  endfunction
+
+  task automatic scenario_picture(output int buffer);
+    int l0_buffer [4];
+    int l1_buffer [4];
+    set_ports_ready();
+    cmd_gap_percent = 0;
+    set_fabric(4, 12, 100, 0);
+    buffer = random_range(0, 15);
+    fixed_buffers(buffer, buffer + 4, l0_buffer, l1_buffer);
+    stimulus.new_picture(256, 128, l0_buffer, l1_buffer);
+    stimulus.plan_small_leaves();
+    requests_per_key.delete();
+    scenario_leaf = 0;
+  endtask
+
+  task automatic finish_picture();
+    while (scenario_leaf < stimulus.leaves.size()) stimulus.send_plain(next_leaf(), KIND_INTRA);
+    wait_quiet();
+  endtask
+
+  // One uni-predicted 8x8 CU whose window holds lines first_x to last_x of
+  // line row y, or the 2x2 lines from (first_x, y) when block is set
+  task automatic send_line_job(input int first_x, input int last_x, input int y, input bit block = 1'b0);
+    region_t r;
+    int      window_x;
+    int      window_y;
+    r        = next_leaf();
+    window_x = first_x == last_x ? 16 * first_x + random_range(0, 1) : 16 * first_x + 8;
+    window_y = block ? 16 * y + 8 : 16 * y + random_range(0, 1);
+    stimulus.send_explicit(r, stimulus.window_motion(r, window_x, window_y));
+  endtask
+
+  // Mask-only deadlock: jobs A B, A, D, then C A with A at the pointer
+  task automatic scenario_mask_only();
+    int buffer;
+    scenario_picture(buffer);
+    send_line_job(5, 6, 2);
+    send_line_job(5, 5, 2);
+    send_line_job(9, 9, 2);
+    wait_quiet();
+    send_line_job(4, 5, 2);
+    finish_picture();
+    replay_case(random_range(0, 1));
+  endtask
+
+  // Pending limit: twelve new lines from an empty cache with the fabric
+  // holding its returns, so the third group must wait for four lines
+  task automatic scenario_pending_stall();
+    int     buffer;
+    longint requests_before;
+    region_t r;
+    scenario_picture(buffer);
+    set_fabric(400, 400, 100, 0);
+    send_line_job(3, 3, 1);
+    send_line_job(6, 7, 1);
+    finish_picture();
+
+    scenario_picture(buffer);
+    set_fabric(600, 600, 100, 40);
+    requests_before    = requests_seen;
+    ninth_request_base = requests_seen;
+    ninth_lines_base   = lines_completed;
+    ninth_completed    = -1;
+    r = next_leaf();
+    stimulus.send_explicit(r, stimulus.window_motion_bi(r, 8, 8));
+    send_line_job(4, 5, 0, 1'b1);
+    finish_picture();
+    if (requests_seen - requests_before != 12)
+      fail("pending-limit scenario did not request twelve lines", $sformatf("%0d requests", requests_seen - requests_before));
+    if (ninth_completed < 4)
+      fail("third group of four misses looked up before four lines returned",
+           $sformatf("%0d lines complete at the ninth request", ninth_completed));
+  endtask
+
+  // Stepping B with no surviving candidate: 31 lines pinned or pending and
+  // the only free line hit by the group that misses
+  task automatic scenario_no_survivor();
+    int buffer;
+    int x_key;
+    scenario_picture(buffer);
+    set_fabric(200, 200, 100, 0);
+    send_line_job(5, 6, 3);
+    send_line_job(4, 5, 3);
+    send_line_job(6, 7, 3);
+    finish_picture();
+
+    scenario_picture(buffer);
+    for (int k = 9; k < 16; k++) send_line_job(k, k, 7);
+    for (int block = 0; block < 6; block++)
+      for (int k = 0; k < 4; k++) send_line_job(2 * block + k % 2, 2 * block + k % 2, k / 2);
+    send_line_job(13, 13, 4);
+    wait_quiet();
+    set_fabric(1500, 1500, 100, 0);
+    send_line_job(0, 1, 5, 1'b1);
+    send_line_job(1, 2, 6, 1'b1);
+    for (int block = 0; block < 6; block++) send_line_job(2 * block, 2 * block + 1, 0, 1'b1);
+    send_line_job(13, 14, 4);
+    finish_picture();
+    x_key = line_key(buffer, 14, 4);
+    $display("luma_inter_tb: no-survivor scenario, line %s requested %0d times", key_text(x_key), requests_per_key[x_key]);
+  endtask
+
+  task automatic test_scenarios();
+    scenario_mask_only();
+    scenario_pending_stall();
+    scenario_no_survivor();
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -1616,6 +1823,7 @@ module luma_inter_tb;
     $display("luma_inter_tb: test %s, seed %0d, clk %0.3f ns", test_name, seed, period_ns);
 
     initial_reset();
+    expect_counters_clear("after the first reset");
     case (test_name)
       "workload":   test_workload();
       "bipred":     test_bipred();
@@ -1627,6 +1835,7 @@ module luma_inter_tb;
       "errors":     test_errors();
       "core_reset": test_core_reset();
       "port_reset": test_port_reset();
+      "scenarios":  test_scenarios();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 
