@@ -74,7 +74,8 @@
       "+test=rewrite",
       "+test=errors",
       "+test=core_reset",
-      "+test=port_reset"
+      "+test=port_reset",
+      "+test=scenarios"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2,7 +2,7 @@
 # bench.mk : top-level testbench runs in Verilator
 # ============================================================================
 BENCH_DIR     ?= build/bench
-BENCH_TESTS   ?= workload bipred misses outside cache trees rewrite errors core_reset port_reset
+BENCH_TESTS   ?= $(shell python3 -c 'import json; print(" ".join(p.split("=")[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
 BENCH_SEED    ?= 1
 BENCH_PERIOD  ?= 12.5
 BENCH_THREADS ?= 4
