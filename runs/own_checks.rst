@@ -1,0 +1,151 @@
+.. ===========================================================================
+.. own_checks.rst : scan shift and reset X checks of the base revision
+.. ===========================================================================
+
+==============================================
+Scan shift and reset X checks, base revision
+==============================================
+
+1 Design
+========
+
+The sign-off run neither traces the scan chains nor looks for unknown values
+after reset, so both are checked by two benches of the project in
+``tb/scan/``. The scan shift bench runs the final netlist of the routed base
+revision (RTL at commit ``a443050``), and the reset X bench runs the RTL and
+the same netlist. Both run in the four-state simulator, and the targets are
+in the checks make include of ``tools/`` (``make -f tools/checks.mk
+TARGET``). Each run takes under ten seconds on four threads.
+
+The netlist runs with the kit's functional cell models, without timing, and
+with the SRAM models of ``tb/models/``. Every flop model is given a 1 ns
+clock-to-output delay, so that no flop samples the new value of its
+neighbour across the zero-delay clock tree. A run with no flop delay gave
+the same chain lengths.
+
+2 Scan shift
+============
+
+2.1 Method
+----------
+
+``tb/scan/scan_chains.py`` traces each chain in the routed DEF, from
+``scan_out[k]`` back through buffers and inverters to a scan flop, then from
+its SCD pin to the flop before it, until ``scan_in[k]`` is reached. It
+fails on a chain that starts at another port, passes through a logic cell,
+repeats a flop or holds flops of the wrong clock, and on a scan flop that is
+on no chain. It writes the lengths and polarities as an include file of the
+bench.
+
+The bench holds ``scan_mode`` and ``scan_en`` high, asserts ``rst_n`` and
+``reg_rst_n`` for four cycles and releases them, and clocks at a 50 ns shift
+period. The steps are as follows:
+
+1. Zeros are shifted into every chain with both clocks running.
+2. With ``clk`` alone, chains 0 to 14 each take a 400-bit sequence from a
+   16-bit LFSR seeded per chain, followed by zeros.
+3. With ``reg_clk`` alone, chain 15 takes its own sequence.
+
+``scan_out`` is sampled before every rising edge. The measured length is the
+first shift at which the whole sequence appears, and it must equal the
+traced length. A chain whose clock is stopped must hold its output. A chain
+with a flop of the other clock stalls the sequence at that flop, so it never
+appears.
+
+2.2 Results
+-----------
+
+All 15,665 scan flops lie on the 16 chains, no chain inverts, and the
+measured length of every chain equals the traced one, as given in the
+following table. Buffers counts the buffers and inverters on the shift path
+of the chain.
+
+======== ========= ======== ======== ========= =======
+Chain    Clock     Traced   Measured Buffers   Verdict
+======== ========= ======== ======== ========= =======
+0        clk       1,040    1,040    279       pass
+1        clk       1,040    1,040    256       pass
+2        clk       1,041    1,041    277       pass
+3        clk       1,040    1,040    301       pass
+4        clk       1,040    1,040    125       pass
+5        clk       1,041    1,041    93        pass
+6        clk       1,040    1,040    75        pass
+7        clk       1,040    1,040    179       pass
+8        clk       1,041    1,041    53        pass
+9        clk       1,041    1,041    92        pass
+10       clk       1,041    1,041    197       pass
+11       clk       1,041    1,041    120       pass
+12       clk       1,040    1,040    291       pass
+13       clk       1,040    1,040    169       pass
+14       clk       1,041    1,041    50        pass
+15       reg_clk   58       58       5         pass
+======== ========= ======== ======== ========= =======
+
+3 Reset X check
+===============
+
+3.1 Method
+----------
+
+Both resets start unknown and fall at 1 ns, stay low for four ``reg_clk``
+cycles and are released at a falling edge of their own clock. Clocks run at
+12.5 ns (``clk``) and 50 ns (``reg_clk``), with ``scan_en`` and
+``scan_mode`` low. Every other input is X until shortly before release. It
+is then driven as follows:
+
+* ``cmd_valid`` is random and is held until accepted, and ``cmd_data`` is
+  random while it is high and X otherwise.
+* ``fabric_req_ready``, ``pred_ready`` and ``motion_ready`` are random every
+  cycle.
+* Requests on the register port are random four-phase accesses to the first
+  16 addresses, and the address, data and direction are X between them.
+* ``fabric_rsp_valid`` is low, because no request is accepted in the run,
+  and ``fabric_rsp_data`` and ``scan_in`` stay X.
+
+From the third rising edge after release, for 400 ``clk`` cycles, the
+outputs ``cmd_ready``, ``fabric_req_valid``, ``fabric_rsp_ready``,
+``pred_valid``, ``motion_valid`` and ``scan_out`` are checked before every
+``clk`` edge and ``reg_ack`` before every ``reg_clk`` edge. Each must be 0
+or 1.
+
+3.2 Results
+-----------
+
+The verdicts are given in the following table.
+
+=============== ======== ===================================================
+Design          Seeds    Verdict
+=============== ======== ===================================================
+RTL             1, 2, 3  pass, no unknown value in 400 ``clk`` and 98
+                         ``reg_clk`` edges; 12 register accesses and a few
+                         commands accepted at seed 1
+Final netlist   1        fail, listed miss: ``scan_out`` bits 0 to 7, 9 and
+                         11 to 14 are X at every edge, while every other
+                         control output is known
+=============== ======== ===================================================
+
+In the netlist each ``scan_out[k]`` is the output of the last flop of its
+chain, also in the functional mode. Where that flop has no reset and is not
+loaded after reset, the output stays unknown. The interface specification
+(section 11, Scan) requires ``scan_out`` to be low in the functional mode,
+which the RTL meets with a constant and the netlist does not. The run stays
+in as ``make -f tools/checks.mk reset-xcheck-netlist`` and fails until the
+scan outputs are gated in the functional mode or the specification is
+changed.
+
+4 Bad inputs
+============
+
+Each check was run once on a faulty input, and each failed as required, as
+given in the following table. Both targets pass only when the bench fails
+with the expected message.
+
+===================== ========================================= ==========================================
+Target                Fault                                     Outcome
+===================== ========================================= ==========================================
+``scan-shift-bad``    copy of the netlist with the SCD pin of   chain 7 fails (the sequence never
+                      ``u_command_decoder.cu[0]`` tied low      appears), the other 15 pass, BENCH FAIL
+``reset-xcheck-bad``  copy of the RTL whose two entry valid     ``motion_valid`` is X at all 400 edges,
+                      flags of ``motion_output`` lose their     BENCH FAIL
+                      reset
+===================== ========================================= ==========================================
