@@ -158,6 +158,8 @@ def trace_chain(netlist, index):
             fail(f"chain {index} loops")
         flops.append(inst)
         net = netlist.pin_nets.get((inst, "SCD"))
+        if net is None:
+            fail(f"chain {index} is open at the SCD pin of {inst}, {len(flops)} flops from scan_out")
     flops.reverse()
     return flops, inverted, buffers
 
