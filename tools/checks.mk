@@ -61,7 +61,8 @@ scan-shift: $(CHECKS_DIR)/scan_chains.svh
 	$(call check-passed,$(SCAN_DIR)/run.log)
 
 # The first scan flop of the netlist copy has its scan input tied low, so
-# its chain must never show the pattern
+# its chain must never show the pattern. The same pin left open in a copy
+# of the DEF must stop the trace.
 scan-shift-bad: $(CHECKS_DIR)/scan_chains.svh
 	mkdir -p $(SCAN_DIR)_bad
 	sed '0,/\.SCD(/{s/\.SCD([^)]*)/.SCD(1'"'"'b0)/}' $(FINAL_NETLIST) > $(SCAN_DIR)_bad/luma_inter.v
@@ -70,6 +71,10 @@ scan-shift-bad: $(CHECKS_DIR)/scan_chains.svh
 	$(call poppy-check,$(SCAN_DIR)_bad/files.f,scan_shift_tb,$(SCAN_DIR)_bad/run.log)
 	$(call check-failed,$(SCAN_DIR)_bad/run.log)
 	grep -q 'measured none' $(SCAN_DIR)_bad/run.log
+	sed '0,/ SCD )/{s/ ( [^ ()]* SCD )//}' $(FINAL_DEF) > $(SCAN_DIR)_bad/luma_inter.def
+	! python3 tb/scan/scan_chains.py $(SCAN_DIR)_bad/luma_inter.def --include $(SCAN_DIR)_bad/scan_chains.svh \
+	  > $(SCAN_DIR)_bad/scan_chains.txt
+	grep 'SCAN TRACE FAIL' $(SCAN_DIR)_bad/scan_chains.txt
 
 # ============================================================================
 # Reset X check
