@@ -137,14 +137,17 @@ changed.
 ============
 
 Each check was run once on a faulty input, and each failed as required, as
-given in the following table. Both targets pass only when the bench fails
-with the expected message.
+given in the following table. Both targets pass only when every check of
+the target fails with the expected message.
 
 ===================== ========================================= ==========================================
 Target                Fault                                     Outcome
 ===================== ========================================= ==========================================
 ``scan-shift-bad``    copy of the netlist with the SCD pin of   chain 7 fails (the sequence never
                       ``u_command_decoder.cu[0]`` tied low      appears), the other 15 pass, BENCH FAIL
+``scan-shift-bad``    copy of the DEF with the SCD pin of       the trace stops in chain 12, 145 flops
+                      ``u_fetch_unit.u_lookup_loop``            from ``scan_out[12]``, and fails
+                      ``.replaceable[9]`` left open
 ``reset-xcheck-bad``  copy of the RTL whose two entry valid     ``motion_valid`` is X at all 400 edges,
                       flags of ``motion_output`` lose their     BENCH FAIL
                       reset
