@@ -8,6 +8,7 @@ include tools/tools.mk
 include tools/layout.mk
 include tools/eqcheck.mk
 include tools/sim.mk
+include tools/checks.mk
 include tb/bench.mk
 include model/model.mk
 
@@ -19,7 +20,7 @@ CONFIG  := signoff/luma_inter.toml
 CYCLE_REFERENCE        := a443050
 LOCKSTEP_BAD_REFERENCE := aa56d90
 
-.PHONY: test signoff-function early ci
+.PHONY: signoff-function early ci signoff own-checks
 
 # ----------------------------------------------------------------------------
 # Sign-off groups run at every landing
@@ -31,6 +32,15 @@ early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF)
 
 # ----------------------------------------------------------------------------
+# Whole sign-off, from a clean checkout to GDS, with the project's own checks
+# ----------------------------------------------------------------------------
+own-checks: check-floorplan lockstep scan-shift reset-xcheck reset-xcheck-netlist
+
+signoff: final
+	$(SIGNOFF) run $(CONFIG)
+	$(MAKE) own-checks
+
+# ----------------------------------------------------------------------------
 # The test command
 # ----------------------------------------------------------------------------
-ci: synth eqcheck-synth place eqcheck-place early check-floorplan check-floorplan-bad signoff-function lockstep lockstep-bad
+ci: synth eqcheck-synth place eqcheck-place early check-floorplan check-floorplan-bad signoff-function lockstep lockstep-bad reset-xcheck reset-xcheck-bad

@@ -50,6 +50,24 @@ stage  = "layout"
 reason = "scan flops and chains are inserted after the floorplan and stitched after global placement"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["cmd_data[54]", "cmd_data[55]", "cmd_data[56]", "cmd_data[57]", "cmd_data[58]", "cmd_data[59]", "cmd_data[60]", "cmd_data[61]"]
+reason = "bits 61 to 54 are reserved in every command beat and ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]"]
+reason = "no register has a writable bit between 25 and 4"
+
+[[allow]]
+what   = "constant_output"
+names  = ["fabric_req_addr[0]", "fabric_req_addr[1]", "fabric_req_addr[2]", "fabric_req_addr[3]", "fabric_req_addr[4]", "fabric_req_addr[5]", "fabric_req_addr[6]", "fabric_req_addr[7]"]
+reason = "a line is 256 bytes, so the low byte of every line address is zero"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 [[crossing]]
