@@ -70,3 +70,31 @@ synthesis gives spare time back as area. Stepping B holds the same slack by
 restructuring and upsizing the longer path, which costs about 850 cells in
 the loop beyond the logic itself. At an 8.0 ns clock, where both miss, the
 base loop could close at about 9.7 ns and stepping B at about 10.5 ns.
+
+5 Placement trial
+=================
+
+The whole design with the stepping B patch applied was synthesized and
+placed through global placement in a separate checkout of commit
+``ee150ac``, with the base revision's flow, floorplan and settings
+(``make synth place``, then ``make report-placed-timing``, four threads).
+The base revision's figures come from run ``layout_place_1``. Timing is at
+ss_100C_1v60 with 5% OCV and ideal clocks.
+
+=============================== ========== ========== ==========
+Figure                          Base       Stepping B Change
+=============================== ========== ========== ==========
+Synthesized cells, whole design 44,240     45,536     +1,296
+Worst setup slack, placed       +0.25 ns   +0.13 ns   -0.12 ns
+Worst hold slack, placed (ss)   +0.32 ns   +0.29 ns   -0.03 ns
+=============================== ========== ========== ==========
+
+The worst placed path of stepping B runs inside the loop, from the
+replacement pointer (``pointer[19]``) to a pin count (``pins[111]``), as in
+the base revision, and still meets the clock. Resynthesis of the whole
+design adds 1,296 cells, four times the ECO's limit of 300, because
+synthesis rebuilds and upsizes the loop around the longer rank select. The
+ECO therefore cannot take the resynthesized netlist as it stands. It must
+copy only the changed cones of the loop into the frozen database, as the
+ECO plan of the sign-off notes describes, and size them in place. The
+logic of the rank select itself is about 120 cells (section 3).
