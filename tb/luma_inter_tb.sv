@@ -1336,6 +1336,28 @@ module luma_inter_tb;
     wait_quiet();
   endtask
 
+  // A 64x64 angular CU below two 64x64 areas of 8x8 CUs, so that every above
+  // and above-right entry of its edge array holds its own motion
+  task automatic large_angular_case(input int angular_index);
+    model_motion_t motion;
+    stimulus.new_random_picture(128, 128);
+    for (int area = 0; area < 2; area++)
+      for (int index = 0; index < 64; index++) begin
+        int column;
+        int row;
+        column = {index[4], index[2], index[0]};
+        row    = {index[5], index[3], index[1]};
+        motion    = MOTION_NONE;
+        motion.l0 = stimulus.local_list(0);
+        if (index[0] ^ index[3]) motion.l1 = stimulus.local_list(1);
+        stimulus.send_explicit(region(64 * area + 8 * column, 8 * row, 8, 8), motion);
+      end
+    stimulus.policy.drop_percent = 0;
+    stimulus.send_angular(region(0, 64, 64, 64), angular_index);
+    stimulus.send_plain(region(64, 64, 64, 64), KIND_INTRA);
+    wait_quiet();
+  endtask
+
   task automatic test_trees();
     int widths [3]  = '{256, 200, 136};
     int heights [3] = '{192, 136, 72};
@@ -1361,6 +1383,10 @@ module luma_inter_tb;
     ctu_corner_case(8);
     stimulus.policy = realistic_policy();
     ctu_corner_case(16);
+    stimulus.policy = realistic_policy();
+    large_angular_case(random_range(0, 4));
+    stimulus.policy = realistic_policy();
+    large_angular_case(7);
   endtask
 
   // --------------------------------------------------------------------------
