@@ -26,7 +26,7 @@ LOCKSTEP_BAD_REFERENCE := aa56d90
 # Sign-off groups run at every landing
 # ----------------------------------------------------------------------------
 signoff-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
 
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF)
