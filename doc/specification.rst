@@ -192,6 +192,25 @@ when fewer remain than misses. The stall is registered before it reaches the
 issue queue, which has a skid entry, so the loop's stall never fans out
 combinationally.
 
+A group has at most four lines, so no victim is ever taken past the fourth
+candidate and no wait depends on the others. The loop therefore ranks the
+first four candidates, which gives the same victims and waits as eight in
+both revisions.
+
+The Murphi models of the lookup pipeline (Lookup protocol models, section 6)
+fixed the remaining rules, which the RTL follows:
+
+* A replayed hit is not pinned. The job keeps its other pins in the lookup
+  stage, is looked up again in the next cycle ahead of the next job, and
+  enters the read queue only after the replay. A replay never replays.
+* The loop also waits while the read queue is full. The read queue holds
+  nine jobs, and a pin count has four bits.
+* Hits, candidates and the pending count come from the registered state. A
+  pin released, or a line made resident, at an edge counts from the next
+  cycle.
+* A line counts as pending from its lookup until its last beat, so the miss
+  queue and the record of outstanding slots have exactly eight entries.
+
 6.3 Miss queue and fill writer
 ------------------------------
 
