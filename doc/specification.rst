@@ -315,3 +315,39 @@ Every flop is a scan flop, in chains that keep to one clock domain and are
 stitched by location after global placement: fifteen chains on ``clk`` and
 one on ``reg_clk``. Clock gates use their test-enable pin, driven by
 ``scan_en``; ``scan_mode`` bypasses the reset synchronizers.
+
+11 Floorplan
+============
+
+The outline is derived from the synthesized netlist of the full design at
+four filter columns. Its cells take 562,977 um2 (15,667 flops), the scan
+twins of the flops add 98,083 um2, and the ten SRAMs take 2,094,777 um2. At
+45% utilization these need 6.12 mm2. The core is a rectangle of 7,703 sites
+by 651 rows (3,543.4 x 1,770.7 um, 6.27 mm2, 2.00:1), in a die of 3,552.6 x
+1,781.6 um, so taps and repair land the placed design near 45%. The
+outline is held by the flow settings and fixed at RTL freeze.
+
+The regions of the core are given in the following table.
+
+=========== ================= ==============================================
+Region      x (um)            Contents
+=========== ================= ==============================================
+West        0 to 780          motion SRAMs at the north-west (MX) and
+                              south-west (R0) corners, read ports toward the
+                              centre; command decoder, neighbour unit, field
+                              builder; lookup loop, miss queue and fill
+                              writer at the mouth of the bank channel
+Banks       780 to 2,880      banks 0 to 3 along the north edge (MX) and 4 to
+                              7 along the south edge (R0), read ports facing
+                              the central channel, 60 um between banks,
+                              write ports facing 80 um strips along the edges
+East        2,880 to 3,543    interpolator, prediction and motion outputs
+=========== ================= ==============================================
+
+Pins are placed by interface on their edges: command and fabric on the west,
+prediction and motion on the east, and the register port, clocks and scan on
+the south. Signals route on met1 to met4. met5 carries the supply straps,
+which are the block's power pins, and its straps cross every SRAM with vias
+to the SRAM's met4 supply pins. The clock enters at the centre of the south
+edge, and a trunk carries it to the middle of the die before the tree fans
+out. The SRAM clock pins are sinks of the register tree.
