@@ -11,10 +11,9 @@ Routed layout of the base revision
 
 The netlist of ``make synth`` at commit ``a443050``, with 44,240 cells,
 was laid out from the floorplan to the GDS with ``make final`` on eight
-threads in about five minutes. The clock
-enters at the centre of the south edge, where one clkbuf_16 drives an
-880 um trunk to a second one at the die centre, and the tree is built
-from there. The SRAM clock pins are sinks of the register tree. Timing is
+threads in about five minutes. The clock enters at the centre of the south
+edge, where one clkbuf_16 drives an 880 um trunk to a second one at the
+die centre, and the tree is built from there. The SRAM clock pins are sinks of the register tree. Timing is
 repaired after the tree under the SDC read again, at ss_100C_1v60 and
 ff_n40C_1v95 with a hold margin of 0.10 ns, and again at global routing.
 Signals are routed on met1 to met4, and met5 carries the supply straps
@@ -30,9 +29,9 @@ The routed design is given in the following table. Timing comes from the
 flow's final report, which reads the flow's own extraction, with the flow
 SDC (scan_en free, 5% OCV and 10% on the SRAMs).
 
-=============================== =============================================
+=============================== ================================================
 Figure                          Routed
-=============================== =============================================
+=============================== ================================================
 Worst setup slack (ss)          +0.72 ns, ``u_interpolator.horizontal_frac_y``
                                 to ``u_interpolator.vertical_q``
 Total negative slack            0.00 ns
@@ -49,7 +48,7 @@ Antennas                        227 repaired on the global routes (65 diodes,
 Wire                            4.61 m, 609,063 vias
 Cells and taps                  884,237 um2, 47.5% with the SRAMs
 Hold buffers                    237 after the tree, 1,085 at global routing
-=============================== =============================================
+=============================== ================================================
 
 3 Clock tree
 ============
@@ -91,7 +90,6 @@ capacitance or fanout violation at ss_100C_1v60, +0.72 ns of setup and
 +0.37 ns of hold slack there.
 
 The kit's KLayout deck (front end, back end and grid, SRAMs excluded) ran
-once by hand on the final GDS, in 65 minutes on eight threads. All 239 of
-its rule outputs were empty in its log, but its marker file was not
-written, so sign-off's DRC remains the judge. LVS, power and IR drop are
-left to sign-off.
+by hand on the final GDS, in 68 minutes on eight threads, and wrote no
+marker in any of its 236 rule categories. Sign-off's own DRC, LVS, power
+and IR drop are still to be run.
