@@ -87,3 +87,12 @@ What has been run, and its verdict, is given in the following table.
 | Floorplan and scan targets of the placed design | pass | CI |
 
 The functional ECO (stepping B) has its RTL patch, [eco/stepping_b.patch](eco/stepping_b.patch), and its synthesis and placement trial ([runs/stepping_b_trial.rst](runs/stepping_b_trial.rst)); its ECO script, sign-off configuration and hand-off views are not written yet, nor are the hand-off views of the base revision.
+
+Known weaknesses, found by the runs and their reviews:
+
+- The east region is nearly empty: the placer puts the interpolator in the channel between the bank rows, and no fence holds it east. Timing is met, but the outline carries unused area.
+- Hold slack at ff_n40C_1v95 is thin (+0.086 ns against a flow margin of 0.10 ns), and the clock tree's mean insertion delay moved by 0.5 ns between two routed runs.
+- Metal density fill is not inserted; filler cells close the rows.
+- Slack through the SRAMs, power and IR drop rest on typical-only SRAM views and are estimates. The IR drop is fed over every met5 pin shape of each rail.
+- Resynthesizing stepping B's RTL adds 1,296 cells, so the ECO must copy only the changed cones of the lookup loop into the frozen database.
+- Three mutants survive, each argued to change no output in tb/README.rst; one of them shows that `neighbor_idle` is redundant in the pipeline idle.
