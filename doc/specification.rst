@@ -11,7 +11,7 @@ luma_inter implementation plan
 
 ``luma_inter`` is the luma inter-prediction block of a 1080p30 AVS3 decoder,
 built in sky130hd at 80 MHz with ten SRAM macros. Its ports, formats and
-rules are in the interface specification (doc/interface.rst). This document
+rules are in the luma_inter interface specification. This document
 is the plan of the implementation: units, internal interfaces and their
 latencies, memories, clocks, floorplan and budgets.
 
@@ -197,7 +197,8 @@ candidate and no wait depends on the others. The loop therefore ranks the
 first four candidates, which gives the same victims and waits as eight in
 both revisions.
 
-The Murphi models of the lookup pipeline (Lookup protocol models, section 6)
+The Murphi models of the lookup pipeline (luma_inter fetch unit protocol
+models, section 6)
 fixed the remaining rules, which the RTL follows:
 
 * A replayed hit is not pinned. The job keeps its other pins in the lookup

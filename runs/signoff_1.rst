@@ -75,4 +75,5 @@ with. The
 next whole run, on one unchanged bench, is to give every verdict in a single
 report and be recorded with ``--record``. The project's own reset check on
 the final netlist finds ``scan_out`` unknown after reset in the functional
-mode (runs/own_checks.rst), which the scan stitch must mend.
+mode (Scan shift and reset X checks, base revision), which the scan stitch
+must mend.
