@@ -192,6 +192,16 @@ foreach {clock first count} $chain_plan {
 # ----------------------------------------------------------------------------
 # Stitching
 # ----------------------------------------------------------------------------
+set output_gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__and2_2]
+if {$output_gate_master eq "NULL"} {
+  error "the scan output gate's cell sky130_fd_sc_hd__and2_2 is not in the libraries"
+}
+set scan_mode_port [$block findBTerm scan_mode]
+if {$scan_mode_port eq "NULL" || [$scan_mode_port getNet] eq "NULL"} {
+  error "the scan_mode port is missing or unconnected"
+}
+set scan_mode_net [$scan_mode_port getNet]
+
 dict for {index chain} $chains {
   set scan_in  [$block findBTerm "scan_in\[$index\]"]
   set scan_out [$block findBTerm "scan_out\[$index\]"]
@@ -217,6 +227,15 @@ dict for {index chain} $chains {
     $scan_out disconnect
     remove_unloaded_driver $tied
   }
+
+  # The chain's last flop reaches its scan_out port through an AND gate with
+  # scan_mode, so that the port is low in the functional mode (interface
+  # specification, section 11) and not the last flop's state
+  set gate [odb::dbInst_create $block $output_gate_master "scan_out_gate_$index"]
+  connect_pin [$gate findITerm A] $net
+  connect_pin [$gate findITerm B] $scan_mode_net
+  set net [odb::dbNet_create $block "scan_out_gated_$index"]
+  [$gate findITerm X] connect $net
   $scan_out connect $net
 
   puts [format "scan chain %2d  %-7s %5d flops" $index \

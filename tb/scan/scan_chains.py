@@ -9,6 +9,8 @@ import sys
 CHAINS = 16
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "HI", "LO", "COUT", "SUM"}
 INVERTING = re.compile(r"^sky130_fd_sc_hd__(inv|clkinv|clkinvlp|bufinv|clkdlyinv\w*)_\d+$")
+SEQUENTIAL = re.compile(r"^sky130_fd_sc_hd__(s?e?df\w*|dl\w*latch\w*|dlx\w*|dlr\w*|sdlclkp|dlclkp)_\d+$")
+MAX_CONE_GATES = 16
 PASSING = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|bufbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
 
 
@@ -93,6 +95,36 @@ class Netlist:
         self.masters = masters
         self.drivers = drivers
         self.pin_nets = pin_nets
+        self.inputs = {}
+        for inst, pin in pin_nets:
+            if inst != "PIN" and pin not in OUTPUT_PINS and not pin.startswith("dout"):
+                self.inputs.setdefault(inst, []).append(pin)
+
+    # Leaves of the combinational cone that drives a net: ports and the
+    # outputs of sequential cells and macros
+    def cone_leaves(self, net, index):
+        leaves = set()
+        gates = 0
+        stack = [net]
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            driver = self.drivers.get(net)
+            if driver is None:
+                fail(f"the cone of scan_out[{index}] holds the undriven net {net}")
+            inst, pin = driver
+            master = self.masters.get(inst, "")
+            if inst == "PIN" or SEQUENTIAL.match(master) or not master.startswith("sky130_fd_sc_hd__"):
+                leaves.add(driver)
+                continue
+            gates += 1
+            if gates > MAX_CONE_GATES:
+                fail(f"the cone of scan_out[{index}] has more than {MAX_CONE_GATES} gates")
+            stack.extend(self.pin_nets[(inst, input_pin)] for input_pin in self.inputs.get(inst, ()))
+        return leaves
 
     def is_scan_flop(self, inst):
         return (inst, "SCD") in self.pin_nets or re.search(r"__s(e)?df", self.masters.get(inst, ""))
@@ -141,6 +173,20 @@ def trace_chain(netlist, index):
     flops = []
     inverted = False
     buffers = 0
+
+    # The port is driven by a gate of the last flop and scan_mode, which
+    # timing repair may have remapped into several cells: its cone must
+    # reach scan_mode and one scan flop's Q alone. The scan shift and reset
+    # X simulations check its function.
+    leaves = netlist.cone_leaves(net, index)
+    flops_in_cone = [leaf for leaf in leaves if leaf[0] != "PIN"]
+    if ("PIN", "scan_mode") not in leaves or len(flops_in_cone) != 1 or len(leaves) != 2:
+        fail(f"the cone of scan_out[{index}] reaches {sorted(leaves)}, not scan_mode and one scan flop")
+    last, pin = flops_in_cone[0]
+    if pin != "Q" or not netlist.is_scan_flop(last):
+        fail(f"the cone of scan_out[{index}] ends at {last} ({netlist.masters.get(last)}) pin {pin}")
+    net = netlist.pin_nets[(last, "Q")]
+
     while True:
         driver, flipped, count = netlist.source(net)
         inverted ^= flipped
