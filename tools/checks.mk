@@ -46,14 +46,15 @@ endef
 check-passed = test "$$(cat $(1).code)" -eq 0 && grep -qx 'BENCH PASS' $(1)
 check-failed = test "$$(cat $(1).code)" -ne 0 && grep -qx 'BENCH FAIL' $(1)
 
-.PHONY: scan-shift scan-shift-bad reset-xcheck reset-xcheck-netlist reset-xcheck-bad
+.PHONY: scan-shift scan-shift-bad reset-xcheck reset-xcheck-netlist reset-xcheck-netlist-bad reset-xcheck-bad
 
 # ============================================================================
 # Scan shift
 # ============================================================================
 $(CHECKS_DIR)/scan_chains.svh: $(FINAL_DEF) tb/scan/scan_chains.py
 	mkdir -p $(CHECKS_DIR)
-	python3 tb/scan/scan_chains.py $(FINAL_DEF) --include $@ | tee $(CHECKS_DIR)/scan_chains.txt
+	set -o pipefail; python3 tb/scan/scan_chains.py $(FINAL_DEF) --include $@ | tee $(CHECKS_DIR)/scan_chains.txt \
+	  || (rm -f $@; exit 1)
 
 scan-shift: $(CHECKS_DIR)/scan_chains.svh
 	$(call netlist-list,$(FINAL_NETLIST),$(SCAN_DIR)/files.f,tb/scan/scan_shift_tb.sv)
@@ -62,7 +63,8 @@ scan-shift: $(CHECKS_DIR)/scan_chains.svh
 
 # The first scan flop of the netlist copy has its scan input tied low, so
 # its chain must never show the pattern. The same pin left open in a copy
-# of the DEF must stop the trace.
+# of the DEF must stop the trace, and so must a scan output gate whose
+# scan_mode input is left open.
 scan-shift-bad: $(CHECKS_DIR)/scan_chains.svh
 	mkdir -p $(SCAN_DIR)_bad
 	sed '0,/\.SCD(/{s/\.SCD([^)]*)/.SCD(1'"'"'b0)/}' $(FINAL_NETLIST) > $(SCAN_DIR)_bad/luma_inter.v
@@ -75,6 +77,10 @@ scan-shift-bad: $(CHECKS_DIR)/scan_chains.svh
 	! python3 tb/scan/scan_chains.py $(SCAN_DIR)_bad/luma_inter.def --include $(SCAN_DIR)_bad/scan_chains.svh \
 	  > $(SCAN_DIR)_bad/scan_chains.txt
 	grep 'SCAN TRACE FAIL' $(SCAN_DIR)_bad/scan_chains.txt
+	sed '0,/ ( scan_out_gate_[0-9]* B )/{s/ ( scan_out_gate_[0-9]* B )//}' $(FINAL_DEF) > $(SCAN_DIR)_bad/ungated.def
+	! python3 tb/scan/scan_chains.py $(SCAN_DIR)_bad/ungated.def --include $(SCAN_DIR)_bad/ungated.svh \
+	  > $(SCAN_DIR)_bad/ungated.txt
+	grep 'SCAN TRACE FAIL: the cone of scan_out.* not scan_mode and one scan flop' $(SCAN_DIR)_bad/ungated.txt
 
 # ============================================================================
 # Reset X check
@@ -88,6 +94,21 @@ reset-xcheck-netlist:
 	$(call netlist-list,$(FINAL_NETLIST),$(XCHECK_DIR)/netlist.f,tb/scan/reset_xcheck_tb.sv)
 	$(call poppy-check,$(XCHECK_DIR)/netlist.f,reset_xcheck_tb,$(XCHECK_DIR)/netlist.log)
 	$(call check-passed,$(XCHECK_DIR)/netlist.log)
+
+# A copy of the final netlist whose scan output gates are held open by a
+# constant in place of scan_mode must leave their scan outputs unknown.
+# Timing repair may have remapped some gates into other cells, which keep
+# their scan_mode input.
+reset-xcheck-netlist-bad:
+	rm -rf $(XCHECK_DIR)_netlist_bad
+	mkdir -p $(XCHECK_DIR)_netlist_bad
+	sed '/sky130_fd_sc_hd__and2_[0-9]* scan_out_gate_/,/;/{s/\.B([^)]*)/.B(1'"'"'b1)/}' \
+	  $(FINAL_NETLIST) > $(XCHECK_DIR)_netlist_bad/luma_inter.v
+	test "$$(grep -c "B(1'b1)" $(XCHECK_DIR)_netlist_bad/luma_inter.v)" -ge 1
+	$(call netlist-list,$(XCHECK_DIR)_netlist_bad/luma_inter.v,$(XCHECK_DIR)_netlist_bad/netlist.f,tb/scan/reset_xcheck_tb.sv)
+	$(call poppy-check,$(XCHECK_DIR)_netlist_bad/netlist.f,reset_xcheck_tb,$(XCHECK_DIR)_netlist_bad/netlist.log)
+	$(call check-failed,$(XCHECK_DIR)_netlist_bad/netlist.log)
+	grep -q '^scan_out\[[0-9]*\] unknown' $(XCHECK_DIR)_netlist_bad/netlist.log
 
 # A copy of the RTL whose motion output entries keep no reset must leave
 # motion_valid unknown
