@@ -34,7 +34,7 @@ early: place
 # ----------------------------------------------------------------------------
 # Whole sign-off, from a clean checkout to GDS, with the project's own checks
 # ----------------------------------------------------------------------------
-own-checks: check-floorplan lockstep scan-shift reset-xcheck reset-xcheck-netlist
+own-checks: check-floorplan check-floorplan-bad lockstep lockstep-bad scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad reset-xcheck-netlist reset-xcheck-netlist-bad
 
 signoff: final
 	$(SIGNOFF) run $(CONFIG)
