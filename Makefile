@@ -11,6 +11,7 @@ include tools/sim.mk
 include tools/checks.mk
 include tb/bench.mk
 include model/model.mk
+include eco/stepping_b.mk
 
 SIGNOFF ?= signoff
 CONFIG  := signoff/luma_inter.toml
