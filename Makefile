@@ -9,6 +9,7 @@ include tools/layout.mk
 include tools/eqcheck.mk
 include tools/sim.mk
 include tools/checks.mk
+include tools/handoff.mk
 include tb/bench.mk
 include model/model.mk
 include eco/stepping_b.mk
