@@ -1,0 +1,74 @@
+# ============================================================================
+# eco.mk : stepping B synthesis, ECO, and its equivalence check
+# ============================================================================
+ECO_DIR := $(STEPPING_B_DIR)
+
+# ----------------------------------------------------------------------------
+# Synthesis of the stepping B RTL
+# ----------------------------------------------------------------------------
+# The base script runs unchanged on the patched copy, so that register names
+# match those of the base netlist
+ECO_SYNTH_NETLIST := $(ECO_DIR)/synth/luma_inter.v
+
+.PHONY: stepping-b-synth
+
+stepping-b-synth: $(ECO_SYNTH_NETLIST)
+
+$(ECO_SYNTH_NETLIST): RTL_FILES := $(STEPPING_B_RTL)
+$(ECO_SYNTH_NETLIST): $(STEPPING_B_DIR)/rtl.stamp $(SYNTH_SDC) tools/synth.tcl $(SRAM_LIBS)
+	$(call run-synthesis,$(ECO_DIR)/synth/run,$(FILTER_COLUMNS))
+	cp $(ECO_DIR)/synth/run/luma_inter.v $@
+
+# ----------------------------------------------------------------------------
+# Changed cones against the routed base revision
+# ----------------------------------------------------------------------------
+# The ECO is laid out only from a patch within the limit of 300 cells. The
+# cones of the resynthesized netlist are 2,715 cells, so make eco stops here
+# until the patch is cut at internal points of the base netlist.
+ECO_CONES_DIR := $(ECO_DIR)/cones
+ECO_MAX_CELLS := 300
+
+.PHONY: eco-cones eco
+
+eco-cones: $(ECO_SYNTH_NETLIST) $(LAYOUT_FINAL)/luma_inter.v scripts/eco_cones.py
+	mkdir -p $(ECO_CONES_DIR)
+	python3 scripts/eco_cones.py --liberty $(SLOW_LIB) --base $(LAYOUT_FINAL)/luma_inter.v \
+	  --changed $(ECO_SYNTH_NETLIST) --max-cells $(ECO_MAX_CELLS) --report $(ECO_CONES_DIR)/report.txt \
+	  > $(ECO_CONES_DIR)/run.log 2>&1; status=$$?; tail -n 1 $(ECO_CONES_DIR)/run.log; exit $$status
+
+eco: eco-cones
+
+# ----------------------------------------------------------------------------
+# Equivalence of a netlist with the stepping B RTL
+# ----------------------------------------------------------------------------
+# The job of the placed netlist: scan held off, scan outputs taken off both
+# sides, and the stepping B stages as hints. $(1) netlist, $(2) real folder.
+define eco-eqcheck
+	rm -rf $(2)
+	mkdir -p $(2)/in
+	python3 scripts/remove_output_port.py $(1) scan_out $(2)/in/luma_inter.v
+	cp $(SLOW_LIB) $(SRAM_LIBS) $(2)/in/
+	cp -r $(ECO_DIR)/synth/run/stages $(2)/in/stages
+	$(GATESYN) ref --top luma_inter -G FILTER_COLUMNS=$(FILTER_COLUMNS) --lib $(SLOW_LIB) $(addprefix --lib ,$(SRAM_LIBS)) \
+	  --remove-port scan_out --threads $(THREADS) -o $(2)/in/reference.v --findings $(2)/in/reference.findings \
+	  $(STEPPING_B_RTL) > $(2)/reference.log 2>&1 || (cat $(2)/reference.log; exit 1)
+	cp tools/eqcheck_synth.yaml $(2)/job.yaml
+	cd $(2) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; echo $$? > status; \
+	  tail -5 eqcheck.log; echo "eqcheck exit $$(cat status)"
+endef
+
+ECO_FINAL_NETLIST := $(ECO_DIR)/layout/final/luma_inter.v
+EQCHECK_ECO       := $(BUILD_DIR)/stepping_b/eqcheck_eco
+EQCHECK_ECO_BAD   := $(BUILD_DIR)/stepping_b/eqcheck_eco_bad
+
+.PHONY: eqcheck-eco eqcheck-eco-bad
+
+eqcheck-eco: $(ECO_FINAL_NETLIST) $(ECO_SYNTH_NETLIST)
+	$(call eco-eqcheck,$(ECO_FINAL_NETLIST),$(EQCHECK_ECO))
+	test "$$(cat $(EQCHECK_ECO)/status)" -eq 0
+
+# The base revision's final netlist must be found not equal (exit 1) to the
+# stepping B RTL
+eqcheck-eco-bad: $(LAYOUT_FINAL)/luma_inter.v $(ECO_SYNTH_NETLIST)
+	$(call eco-eqcheck,$(LAYOUT_FINAL)/luma_inter.v,$(EQCHECK_ECO_BAD))
+	test "$$(cat $(EQCHECK_ECO_BAD)/status)" -eq 1
