@@ -13,6 +13,7 @@ include tools/handoff.mk
 include tb/bench.mk
 include model/model.mk
 include eco/stepping_b.mk
+include tools/eco.mk
 
 SIGNOFF ?= signoff
 CONFIG  := signoff/luma_inter.toml
