@@ -41,7 +41,7 @@ own-checks: check-floorplan check-floorplan-bad lockstep lockstep-bad scan-shift
 
 signoff: final
 	$(SIGNOFF) run $(CONFIG)
-	$(MAKE) own-checks
+	$(MAKE) own-checks handoff handoff-bad
 
 # ----------------------------------------------------------------------------
 # The test command
