@@ -11,3 +11,4 @@ signoff_1,2026-12-21,signoff,0.83,0.00,0.086,0,0,884237,"whole sign-off of layou
 layout_stitch_1,2026-12-21,3_1_place_gp_skip_io,,,,,,,"scan output gates held do-not-touch; the stitch stopped with ODB-0369 on connecting them; not kept"
 layout_route_3,2026-12-21,6_report,0.50,0.00,0.10,0,0,869020,"netlist of a443050; scan_out gated by scan_mode; flow WNS from the flow's extraction; hold is sign-off's at ff (+0.097); area is cells and taps"
 handoff_base_1,2026-12-21,handoff,0.68,,0.04,,,,"views of layout_route_3; slacks are the view sessions' own, without the input driving cell; hold at ff on an input path; parasitics from OpenROAD's extraction"
+eco_stepping_b_1,2026-12-21,eco,,,,,,,"cone check only: 1,641 of 17,205 compare points changed, patch cone 2,715 cells against a limit of 300; no layout made; eqcheck of the base final netlist against the stepping B RTL stopped undecided after 31 minutes"
