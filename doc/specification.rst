@@ -315,7 +315,10 @@ hold) and ff_n40C_1v95 (hold), with 5% OCV.
 Every flop is a scan flop, in chains that keep to one clock domain and are
 stitched by location after global placement: fifteen chains on ``clk`` and
 one on ``reg_clk``. Clock gates use their test-enable pin, driven by
-``scan_en``; ``scan_mode`` bypasses the reset synchronizers.
+``scan_en``; ``scan_mode`` bypasses the reset synchronizers. Each chain's
+last flop reaches its ``scan_out`` port through an AND gate with
+``scan_mode``, so that the port is low in the functional mode, whatever the
+flop holds after reset.
 
 11 Floorplan
 ============
