@@ -10,6 +10,9 @@ module luma_inter_tb;
   // Run options
   // ==========================================================================
   string test_name = "workload";
+
+  // Runs named *_stepping_b expect the victim choice of stepping B
+  bit stepping_b_rule;
   int    seed      = 1;
   real   period_ns = 12.5;
 
@@ -1193,6 +1196,9 @@ module luma_inter_tb;
         stimulus.send_explicit(stimulus.leaves[k], stimulus.window_motion(stimulus.leaves[k], 16 * hit_x + (miss_on_left ? -8 : 8), 16 * hit_y + random_range(0, 1)));
         wait_quiet();
         $display("luma_inter_tb: replay case, hit line %s requested %0d times", key_text(hit_key), requests_per_key[hit_key]);
+        if (requests_per_key[hit_key] != (stepping_b_rule ? 1 : 2))
+          fail("replay case: the group's own hit line is not fetched as its revision's victim rule gives",
+               $sformatf("requested %0d times, expected %0d", requests_per_key[hit_key], stepping_b_rule ? 1 : 2));
       end else begin
         stimulus.send_plain(stimulus.leaves[k], KIND_INTRA);
       end
@@ -1843,6 +1849,10 @@ module luma_inter_tb;
   // ==========================================================================
   initial begin : run
     void'($value$plusargs("test=%s", test_name));
+    if (test_name == "cache_stepping_b") begin
+      stepping_b_rule = 1'b1;
+      test_name       = "cache";
+    end
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     stimulus.policy = realistic_policy();
