@@ -427,7 +427,19 @@ proc source_port {net {through_gates 0}} {
   return ""
 }
 
-# Scan data loads and scan outputs reached from a net through buffers
+# The AND gate of a chain's last flop and scan_mode before its scan output
+proc is_output_gate {inst} {
+  if {![string match "scan_out_gate_*" [$inst getName]]} {
+    return 0
+  }
+  if {![string match "sky130_fd_sc_hd__and2_*" [[$inst getMaster] getName]]} {
+    return 0
+  }
+  return [expr {[source_port [[$inst findITerm B] getNet]] eq "scan_mode"}]
+}
+
+# Scan data loads and scan outputs reached from a net through buffers and
+# the scan output gates
 proc scan_successors {net} {
   set loads {}
   set ports {}
@@ -447,6 +459,8 @@ proc scan_successors {net} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SCD"} {
         lappend loads $inst
+      } elseif {[is_output_gate $inst] && [[$iterm getMTerm] getName] eq "A"} {
+        lappend pending [[$inst findITerm X] getNet]
       } elseif {[is_buffer $inst]} {
         set next [output_of $inst]
         if {$next ne "NULL"} {
