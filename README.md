@@ -4,26 +4,28 @@
 
 ![Routed layout of the base revision](doc/layout.png)
 
-**The design is not signed off.** The sign-off command has run whole on the routed base revision ([runs/signoff_1.rst](runs/signoff_1.rst)): 24 checks passed, five that the testbench's last changes had upset passed when run again, and `record` fails until a clean whole run is recorded. One of the project's own checks still misses. Every open item stands in [signoff/pending](signoff/pending) with its figure.
+**The base revision is signed off; stepping B is not.** The recorded whole sign-off run of the routed base revision ended SIGNOFF PASS with 29 checks passed ([runs/signoff_2.rst](runs/signoff_2.rst)), and the project's own checks pass on the same layout. The functional ECO of stepping B is not laid out, because no patch within its limit of 300 cells has been found yet ([runs/eco_stepping_b_1.rst](runs/eco_stepping_b_1.rst)). The locked planned size is listed in [signoff/pending](signoff/pending), because it misstates the specification's estimate.
 
 ## Targets and results
 
-The targets of the specification's requirements are compared with the measured results in the following table. Figures come from the routed base revision (layout run `layout_route_2`, netlist of commit `a443050`) unless the run column says otherwise; the runs are recorded in [runs/](runs/).
+The targets of the specification's requirements are compared with the measured results in the following table. Figures come from the routed base revision (layout run `layout_route_3`, netlist of commit `a443050`) and its recorded sign-off run `signoff_2`, unless the run column says otherwise; the runs are recorded in [runs/](runs/).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Setup at ss_100C_1v60, 5% OCV, 375 ps uncertainty | 12.5 ns, slack >= 0 | +0.83 ns (func), +4.47 ns (shift) | sign-off `slack`, both modes |
-| Hold at ss_100C_1v60 and ff_n40C_1v95, 50 ps uncertainty | slack >= 0 | +0.086 ns at ff_n40C_1v95 (both modes) | sign-off `slack`, both modes |
-| Port budgets and skew at port registers | locked limits | met | sign-off `sdc`, `clocks` |
-| Slew, capacitance, fanout | Liberty and SDC limits | no violation | sign-off `electrical` |
-| Cycles per list, lines hitting | at most 30 | 30 | bench `workload` |
-| Hit-path latency | at most 24 cycles | 23 | bench `workload` |
+| Setup at ss_100C_1v60, 5% OCV, 375 ps uncertainty | 12.5 ns, slack >= 0 | +0.685 ns (func), +3.957 ns (shift) | `signoff_2`, `slack` |
+| Hold at ss_100C_1v60 and ff_n40C_1v95, 50 ps uncertainty | slack >= 0 | +0.097 ns at ff_n40C_1v95 (both modes) | `signoff_2`, `slack` |
+| Port budgets and skew at port registers | locked limits | met, port register skew 0.157 ns at ss | `signoff_2`, `sdc`, `clocks` |
+| Slew, capacitance, fanout | Liberty and SDC limits | no violation | `signoff_2`, `electrical` |
+| Cycles per list, lines hitting | at most 30 | 30 | `signoff_2`, `goals` |
+| Hit-path latency | at most 24 cycles | 23 | `signoff_2`, `goals` |
 | Cells (planned about 38,000) | filter columns 4 to 8 | 44,240 at 4 columns, 50,288 at 8 | [runs/synthesis.rst](runs/synthesis.rst) |
 | Utilization | 45% | 46.6% placed (cells, taps and macros over the core) | CI floorplan check |
 | Outline | about 2:1, long west to east | die 3,552.6 x 1,781.6 um, 1.99:1 | CI floorplan check |
-| Static IR drop per rail | at most 3% | 0.034% (0.61 mV) at 127.5 mW, estimate | sign-off `ir` (`signoff_rerun`) |
-| Signal layers | met1 to met4 | met1 to met4, met5 supply only | sign-off `routing` |
-| DRC and LVS | clean | DRC clean (kit deck, 0 markers); LVS clean | sign-off `drc`, `lvs` |
+| Static IR drop per rail | at most 3% | 0.034% (0.61 mV) at 127.7 mW, estimate | `signoff_2`, `ir` |
+| Signal layers | met1 to met4 | met1 to met4, met5 supply only | `signoff_2`, `routing` |
+| DRC and LVS | clean | DRC clean (kit deck, 0 markers); LVS clean | `signoff_2`, `drc`, `lvs` |
+| Coverage | 90% of lines and branches | 99.9% lines, 99.6% branches | `signoff_2`, `coverage` |
+| Stepping B ECO | at most 300 cells added or moved, equivalent to the changed RTL | not met: 2,715 cells when the resynthesized cones are copied | [runs/eco_stepping_b_1.rst](runs/eco_stepping_b_1.rst) |
 
 Figures that involve the SRAMs rest on their typical-only Liberty views, so slack through the SRAMs, power and IR drop are estimates.
 
@@ -44,7 +46,11 @@ Other targets are listed in the following table.
 | `make synth` | netlist in build/synth/ |
 | `make place` | placed DEF in build/layout/ |
 | `make final` | routed DEF, GDS and netlist in build/layout/final/ |
-| `make signoff` | every stage from a clean checkout to GDS, the whole sign-off run and the project's own checks |
+| `make signoff` | every stage from a clean checkout to GDS, the whole sign-off run, the project's own checks and the hand-off views |
+| `make own-checks` | floorplan, lockstep, scan shift and reset X checks, each with its bad-input run |
+| `make handoff` | hand-off views of the base revision in build/handoff/base/: GDS, LEF abstract, netlist, SPEF and Liberty for ss, tt and ff, and SDC |
+| `make stepping-b-rtl`, `make stepping-b-synth` | the stepping B RTL (the base RTL with [eco/stepping_b.patch](eco/stepping_b.patch)) and its netlist in build/stepping_b/ |
+| `make eco-cones` | the size of the stepping B logic against the routed base netlist, which must stay within 300 cells |
 | `make model` | the Murphi models of the fill protocol and the lookup pipeline (outside CI, about five minutes) |
 | `make lockstep` | every bench run on the current RTL beside the cycle reference |
 | `make scan-shift` | shift through every scan chain of the final netlist |
@@ -77,22 +83,24 @@ What has been run, and its verdict, is given in the following table.
 | Check | Verdict | Where |
 |---|---|---|
 | Sign-off groups of CI (lock, design, bench, coverage, mutants) | pass | CI |
-| Sign-off, whole run on the routed design | 24 pass, 5 pass on rerun, `record` open | [runs/signoff_1.rst](runs/signoff_1.rst) |
+| Sign-off, recorded whole run on the routed base revision | SIGNOFF PASS, 29 checks | [runs/signoff_2.rst](runs/signoff_2.rst) |
 | Equivalence, synthesized and placed netlists against the RTL | pass | CI |
 | Lockstep against the cycle reference, all eleven bench runs | pass | CI |
 | Murphi models, both replacement rules and three broken variants | pass | `make model` |
-| Scan shift through all 16 chains of the final netlist | pass | [runs/own_checks.rst](runs/own_checks.rst) |
-| Four-state reset check, RTL | pass | CI |
-| Four-state reset check, final netlist | miss: `scan_out` unknown in functional mode | signoff/pending |
+| Scan shift through all 16 chains of the final netlist | pass | [runs/layout_route_3.rst](runs/layout_route_3.rst) |
+| Four-state reset check, RTL and final netlist | pass | CI (RTL), [runs/layout_route_3.rst](runs/layout_route_3.rst) (netlist) |
 | Floorplan and scan targets of the placed design | pass | CI |
+| Hand-off views of the base revision against the final DEF | pass | [runs/handoff_base_1.rst](runs/handoff_base_1.rst) |
+| Stepping B ECO within 300 cells | not met, no layout | [runs/eco_stepping_b_1.rst](runs/eco_stepping_b_1.rst) |
+| Equivalence of the base final netlist against the stepping B RTL (bad input of the ECO check) | undecided after 1,860 s, a miss | [runs/eco_stepping_b_1.rst](runs/eco_stepping_b_1.rst) |
 
-The functional ECO (stepping B) has its RTL patch, [eco/stepping_b.patch](eco/stepping_b.patch), and its synthesis and placement trial ([runs/stepping_b_trial.rst](runs/stepping_b_trial.rst)); its ECO script, sign-off configuration and hand-off views are not written yet, nor are the hand-off views of the base revision.
+The stepping B RTL passes every top-level testbench run, including `cache_stepping_b`, which checks its victim choice, and has a sign-off configuration ([signoff/luma_inter_eco.toml](signoff/luma_inter_eco.toml)) with the frozen base layout as its start. Copying the resynthesized register cones into the routed base database needs 2,715 cells, and the cut points found in the base netlist are listed in its run record. The stepping B layout, its equivalence proof, its sign-off and its hand-off views are not done.
 
 Known weaknesses, found by the runs and their reviews:
 
 - The east region is nearly empty: the placer puts the interpolator in the channel between the bank rows, and no fence holds it east. Timing is met, but the outline carries unused area.
-- Hold slack at ff_n40C_1v95 is thin (+0.086 ns against a flow margin of 0.10 ns), and the clock tree's mean insertion delay moved by 0.5 ns between two routed runs.
-- Metal density fill is not inserted; filler cells close the rows.
+- Hold slack at ff_n40C_1v95 is thin (+0.097 ns, on `reg_addr[6]` into the held address register), and gating the scan outputs moved the clock tree's insertion delay by 0.3 ns between two routed runs.
+- Metal density fill is not inserted, and the DRC deck did not check density; filler cells close the rows.
 - Slack through the SRAMs, power and IR drop rest on typical-only SRAM views and are estimates. The IR drop is fed over every met5 pin shape of each rail.
-- Resynthesizing stepping B's RTL adds 1,296 cells, so the ECO must copy only the changed cones of the lookup loop into the frozen database.
+- The layout tool's own extraction gives 0.33 ns less setup slack than sign-off's on the worst path, so the hand-off parasitics come from OpenROAD's extractor (see [tools/README.rst](tools/README.rst)).
 - Three mutants survive, each argued to change no output in tb/README.rst; one of them shows that `neighbor_idle` is redundant in the pipeline idle.
