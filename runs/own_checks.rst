@@ -12,10 +12,10 @@ Scan shift and reset X checks, base revision
 The sign-off run neither traces the scan chains nor looks for unknown values
 after reset, so both are checked by two benches of the project in
 ``tb/scan/``. The scan shift bench runs the final netlist of the routed base
-revision (RTL at commit ``a443050``), and the reset X bench runs the RTL and
-the same netlist. Both run in the four-state simulator, and the targets are
-in the checks make include of ``tools/`` (``make -f tools/checks.mk
-TARGET``). Each run takes under ten seconds on four threads.
+revision (layout ``layout_route_3``, RTL at commit ``a443050``), and the
+reset X bench runs the RTL and the same netlist. Both run in the four-state
+simulator, and the targets are in the checks make include of ``tools/``
+(``make TARGET``). Each run takes under ten seconds on four threads.
 
 The netlist runs with the kit's functional cell models, without timing, and
 with the SRAM models of ``tb/models/``. Every flop model is given a 1 ns
@@ -30,9 +30,12 @@ the same chain lengths.
 ----------
 
 ``tb/scan/scan_chains.py`` traces each chain in the routed DEF, from
-``scan_out[k]`` back through buffers and inverters to a scan flop, then from
-its SCD pin to the flop before it, until ``scan_in[k]`` is reached. It
-fails on a chain that starts at another port, passes through a logic cell,
+``scan_out[k]`` back through the port's output gate to a scan flop, then from
+its SCD pin to the flop before it, through buffers and inverters, until
+``scan_in[k]`` is reached. The combinational cone behind each port must
+reach ``scan_mode`` and exactly one scan flop, since timing repair may remap
+the AND gate into other cells. The trace fails on a chain that starts at
+another port, passes through a logic cell,
 repeats a flop or holds flops of the wrong clock, and on a scan flop that is
 on no chain. It writes the lengths and polarities as an include file of the
 bench.
@@ -63,22 +66,22 @@ of the chain.
 ======== ========= ======== ======== ========= =======
 Chain    Clock     Traced   Measured Buffers   Verdict
 ======== ========= ======== ======== ========= =======
-0        clk       1,040    1,040    279       pass
-1        clk       1,040    1,040    256       pass
-2        clk       1,041    1,041    277       pass
-3        clk       1,040    1,040    301       pass
-4        clk       1,040    1,040    125       pass
-5        clk       1,041    1,041    93        pass
-6        clk       1,040    1,040    75        pass
-7        clk       1,040    1,040    179       pass
-8        clk       1,041    1,041    53        pass
-9        clk       1,041    1,041    92        pass
-10       clk       1,041    1,041    197       pass
-11       clk       1,041    1,041    120       pass
-12       clk       1,040    1,040    291       pass
-13       clk       1,040    1,040    169       pass
-14       clk       1,041    1,041    50        pass
-15       reg_clk   58       58       5         pass
+0        clk       1,040    1,040    178       pass
+1        clk       1,040    1,040    180       pass
+2        clk       1,041    1,041    182       pass
+3        clk       1,040    1,040    180       pass
+4        clk       1,040    1,040    99        pass
+5        clk       1,041    1,041    335       pass
+6        clk       1,040    1,040    221       pass
+7        clk       1,040    1,040    72        pass
+8        clk       1,041    1,041    110       pass
+9        clk       1,041    1,041    114       pass
+10       clk       1,041    1,041    219       pass
+11       clk       1,041    1,041    103       pass
+12       clk       1,040    1,040    263       pass
+13       clk       1,040    1,040    141       pass
+14       clk       1,041    1,041    42        pass
+15       reg_clk   58       58       3         pass
 ======== ========= ======== ======== ========= =======
 
 3 Reset X check
@@ -119,19 +122,17 @@ Design          Seeds    Verdict
 RTL             1, 2, 3  pass, no unknown value in 400 ``clk`` and 98
                          ``reg_clk`` edges; 12 register accesses and a few
                          commands accepted at seed 1
-Final netlist   1        fail, listed miss: ``scan_out`` bits 0 to 7, 9 and
-                         11 to 14 are X at every edge, while every other
-                         control output is known
+Final netlist   1        pass, no unknown value in 400 ``clk`` and 98
+                         ``reg_clk`` edges
 =============== ======== ===================================================
 
-In the netlist each ``scan_out[k]`` is the output of the last flop of its
-chain, also in the functional mode. Where that flop has no reset and is not
-loaded after reset, the output stays unknown. The interface specification
-(section 11, Scan) requires ``scan_out`` to be low in the functional mode,
-which the RTL meets with a constant and the netlist does not. The run stays
-in as ``make -f tools/checks.mk reset-xcheck-netlist`` and fails until the
-scan outputs are gated in the functional mode or the specification is
-changed.
+The final netlist of the earlier layout ``layout_route_2`` failed here:
+``scan_out`` bits 0 to 7, 9 and 11 to 14 were unknown at every edge,
+because the scan stitch wired each port straight to the last flop of its
+chain, which holds no reset. The interface specification (section 11, Scan)
+requires ``scan_out`` to be low in the functional mode. The stitch now
+drives each port through an AND gate with ``scan_mode`` (run record
+``layout_route_3``).
 
 4 Bad inputs
 ============
@@ -145,10 +146,16 @@ Target                Fault                                     Outcome
 ===================== ========================================= ==========================================
 ``scan-shift-bad``    copy of the netlist with the SCD pin of   chain 7 fails (the sequence never
                       ``u_command_decoder.cu[0]`` tied low      appears), the other 15 pass, BENCH FAIL
-``scan-shift-bad``    copy of the DEF with the SCD pin of       the trace stops in chain 12, 145 flops
+``scan-shift-bad``    copy of the DEF with the SCD pin of       the trace stops in chain 12, 118 flops
                       ``u_fetch_unit.u_lookup_loop``            from ``scan_out[12]``, and fails
-                      ``.replaceable[9]`` left open
+                      ``.pointer[27]`` left open
+``scan-shift-bad``    copy of the DEF with the ``scan_mode``    the cone of ``scan_out[7]`` reaches a
+                      input of the first scan output gate left  single flop, and the trace fails
+                      open
 ``reset-xcheck-bad``  copy of the RTL whose two entry valid     ``motion_valid`` is X at all 400 edges,
                       flags of ``motion_output`` lose their     BENCH FAIL
                       reset
+``reset-xcheck-``     copy of the final netlist whose scan      13 ``scan_out`` bits are X at all 400
+``netlist-bad``       output gates have their ``scan_mode``     edges, BENCH FAIL
+                      input tied high
 ===================== ========================================= ==========================================
