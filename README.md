@@ -69,6 +69,7 @@ The RTL is frozen at commit `a443050`, whose netlist is the trial netlist of the
 | [doc/specification.rst](doc/specification.rst) | the plan: units, internal interfaces, memories, clocks, floorplan, budgets |
 | [doc/interface.rst](doc/interface.rst) | ports, command and beat formats, registers, reset rules |
 | [doc/design_review.rst](doc/design_review.rst) | findings against the plan and their resolution |
+| [doc/integration.rst](doc/integration.rst) | integration notes: outline, pins, supplies, hand-off views, clocks, test |
 | [doc/models.rst](doc/models.rst) | the Murphi models of the lookup protocol |
 | [tb/README.rst](tb/README.rst) | the testbench runs |
 | [runs/](runs/) | the run table and the records of the runs that decided something |
