@@ -1,7 +1,8 @@
 # ============================================================================
 # eco.mk : stepping B synthesis, ECO, and its equivalence check
 # ============================================================================
-ECO_DIR := $(STEPPING_B_DIR)
+ECO_DIR       := $(STEPPING_B_DIR)
+ECO_MAX_CELLS := 300
 
 # ----------------------------------------------------------------------------
 # Synthesis of the stepping B RTL
@@ -20,13 +21,39 @@ $(ECO_SYNTH_NETLIST): $(STEPPING_B_DIR)/rtl.stamp $(SYNTH_SDC) tools/synth.tcl $
 	cp $(ECO_DIR)/synth/run/luma_inter.v $@
 
 # ----------------------------------------------------------------------------
+# Netlist patch of the routed base revision
+# ----------------------------------------------------------------------------
+# The victim select block is synthesized on its own, for area, and the patch
+# script joins it to the base netlist with the line and slot multiplexers
+ECO_PATCH_DIR     := $(ECO_DIR)/patch
+ECO_SELECT        := $(ECO_PATCH_DIR)/select/select.v
+ECO_PATCH_NETLIST := $(ECO_PATCH_DIR)/luma_inter.v
+ECO_CHANGES       := $(ECO_PATCH_DIR)/changes.tcl
+
+.PHONY: eco-patch
+
+$(ECO_SELECT): eco/stepping_b_select.sv $(SLOW_LIB)
+	mkdir -p $(dir $@)
+	$(GATESYN) --top stepping_b_select --lib $(SLOW_LIB) --dont-use 'sky130_fd_sc_hd__probe*' \
+	  --dont-use 'sky130_fd_sc_hd__lpflow_*' --threads $(THREADS) -o $@ $< > $(dir $@)synth.log 2>&1 \
+	  || (tail -20 $(dir $@)synth.log; exit 1)
+	grep FLOW-040 $(dir $@)synth.log
+
+eco-patch: $(ECO_PATCH_NETLIST)
+
+$(ECO_PATCH_NETLIST): $(ECO_SELECT) $(ECO_SYNTH_NETLIST) $(LAYOUT_FINAL)/luma_inter.v scripts/eco_patch.py scripts/eco_cones.py
+	python3 scripts/eco_patch.py --liberty $(SLOW_LIB) --base $(LAYOUT_FINAL)/luma_inter.v --select $(ECO_SELECT) \
+	  --changed $(ECO_SYNTH_NETLIST) --netlist $@.tmp --changes $(ECO_CHANGES) --max-cells $(ECO_MAX_CELLS) \
+	  --report $(ECO_PATCH_DIR)/report.txt > $(ECO_PATCH_DIR)/run.log 2>&1; status=$$?; tail -n 1 $(ECO_PATCH_DIR)/run.log; \
+	  test $$status -eq 0 && mv $@.tmp $@
+
+# ----------------------------------------------------------------------------
 # Changed cones against the routed base revision
 # ----------------------------------------------------------------------------
 # The ECO is laid out only from a patch within the limit of 300 cells. The
 # cones of the resynthesized netlist are 2,715 cells, so make eco stops here
 # until the patch is cut at internal points of the base netlist.
 ECO_CONES_DIR := $(ECO_DIR)/cones
-ECO_MAX_CELLS := 300
 
 .PHONY: eco-cones eco
 
@@ -52,20 +79,26 @@ define eco-eqcheck
 	$(GATESYN) ref --top luma_inter -G FILTER_COLUMNS=$(FILTER_COLUMNS) --lib $(SLOW_LIB) $(addprefix --lib ,$(SRAM_LIBS)) \
 	  --remove-port scan_out --threads $(THREADS) -o $(2)/in/reference.v --findings $(2)/in/reference.findings \
 	  $(STEPPING_B_RTL) > $(2)/reference.log 2>&1 || (cat $(2)/reference.log; exit 1)
-	cp tools/eqcheck_synth.yaml $(2)/job.yaml
+	sed 's/^budget_wall_s: .*/budget_wall_s: $(ECO_EQCHECK_BUDGET)/' tools/eqcheck_synth.yaml > $(2)/job.yaml
 	cd $(2) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; echo $$? > status; \
 	  tail -5 eqcheck.log; echo "eqcheck exit $$(cat status)"
 endef
 
-ECO_FINAL_NETLIST := $(ECO_DIR)/layout/final/luma_inter.v
+ECO_EQCHECK_BUDGET := 10800
+ECO_FINAL_NETLIST  := $(ECO_DIR)/layout/final/luma_inter.v
+EQCHECK_ECO_PATCH  := $(BUILD_DIR)/stepping_b/eqcheck_eco_patch
 EQCHECK_ECO       := $(BUILD_DIR)/stepping_b/eqcheck_eco
 EQCHECK_ECO_BAD   := $(BUILD_DIR)/stepping_b/eqcheck_eco_bad
 
-.PHONY: eqcheck-eco eqcheck-eco-bad
+.PHONY: eqcheck-eco eqcheck-eco-patch eqcheck-eco-bad
 
 eqcheck-eco: $(ECO_FINAL_NETLIST) $(ECO_SYNTH_NETLIST)
 	$(call eco-eqcheck,$(ECO_FINAL_NETLIST),$(EQCHECK_ECO))
 	test "$$(cat $(EQCHECK_ECO)/status)" -eq 0
+
+eqcheck-eco-patch: $(ECO_PATCH_NETLIST) $(ECO_SYNTH_NETLIST)
+	$(call eco-eqcheck,$(ECO_PATCH_NETLIST),$(EQCHECK_ECO_PATCH))
+	test "$$(cat $(EQCHECK_ECO_PATCH)/status)" -eq 0
 
 # The base revision's final netlist must be found not equal (exit 1) to the
 # stepping B RTL
