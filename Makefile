@@ -23,13 +23,18 @@ CONFIG  := signoff/luma_inter.toml
 CYCLE_REFERENCE        := a443050
 LOCKSTEP_BAD_REFERENCE := aa56d90
 
-.PHONY: signoff-function early ci signoff own-checks
+.PHONY: signoff-function early ci signoff own-checks power-sources
 
 # ----------------------------------------------------------------------------
 # Sign-off groups run at every landing
 # ----------------------------------------------------------------------------
 signoff-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
+
+# The supplies' feed points for the IR drop, at the ends of the met5 straps
+# of the final layout, written again after each layout change
+power-sources: final
+	python3 scripts/power_sources.py $(LAYOUT_FINAL)/luma_inter.def > signoff/luma_inter_power.toml
 
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF)

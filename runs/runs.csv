@@ -13,3 +13,4 @@ layout_route_3,2026-12-21,6_report,0.50,0.00,0.10,0,0,869020,"netlist of a443050
 handoff_base_1,2026-12-21,handoff,0.68,,0.04,,,,"views of layout_route_3; slacks are the view sessions' own, without the input driving cell; hold at ff on an input path; parasitics from OpenROAD's extraction"
 eco_stepping_b_1,2026-12-21,eco,,,,,,,"cone check only: 1,641 of 17,205 compare points changed, patch cone 2,715 cells against a limit of 300; no layout made; eqcheck of the base final netlist against the stepping B RTL stopped undecided after 31 minutes"
 signoff_2,2026-12-21,signoff,0.685,0.00,0.097,0,0,869020,"whole sign-off of layout_route_3 with --record: SIGNOFF PASS, 29 checks passed; setup and hold are sign-off's worst over both modes"
+signoff_ir_1,2026-12-21,signoff,,,,,,,"power and ir of layout_route_3 with each supply fed at both ends of its met5 straps: 0.465% (8.38 mV) on VDD, 0.461% on VSS"

@@ -1,7 +1,7 @@
 # ============================================================================
 # luma_inter.toml : sign-off configuration of the base revision
 # ============================================================================
-include = "signoff/luma_inter.limits.toml"
+include = ["signoff/luma_inter.limits.toml", "signoff/luma_inter_power.toml"]
 design  = "design.json"
 
 [files]

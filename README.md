@@ -21,7 +21,7 @@ The targets of the specification's requirements are compared with the measured r
 | Cells (planned about 38,000) | filter columns 4 to 8 | 44,240 at 4 columns, 50,288 at 8 | [runs/synthesis.rst](runs/synthesis.rst) |
 | Utilization | 45% | 46.6% placed (cells, taps and macros over the core) | CI floorplan check |
 | Outline | about 2:1, long west to east | die 3,552.6 x 1,781.6 um, 1.99:1 | CI floorplan check |
-| Static IR drop per rail | at most 3% | 0.034% (0.61 mV) at 127.7 mW, estimate | `signoff_2`, `ir` |
+| Static IR drop per rail | at most 3% | 0.47% (8.4 mV) at 127.7 mW fed at the met5 strap ends, estimate | [runs/signoff_ir_1.rst](runs/signoff_ir_1.rst) |
 | Signal layers | met1 to met4 | met1 to met4, met5 supply only | `signoff_2`, `routing` |
 | DRC and LVS | clean | DRC clean (kit deck, 0 markers); LVS clean | `signoff_2`, `drc`, `lvs` |
 | Coverage | 90% of lines and branches | 99.9% lines, 99.6% branches | `signoff_2`, `coverage` |
@@ -102,6 +102,6 @@ Known weaknesses, found by the runs and their reviews:
 - The east region is nearly empty: the placer puts the interpolator in the channel between the bank rows, and no fence holds it east. Timing is met, but the outline carries unused area.
 - Hold slack at ff_n40C_1v95 is thin (+0.097 ns, on `reg_addr[6]` into the held address register), and gating the scan outputs moved the clock tree's insertion delay by 0.3 ns between two routed runs.
 - Metal density fill is not inserted, and the DRC deck did not check density; filler cells close the rows.
-- Slack through the SRAMs, power and IR drop rest on typical-only SRAM views and are estimates. The IR drop is fed over every met5 pin shape of each rail.
+- Slack through the SRAMs, power and IR drop rest on typical-only SRAM views and are estimates. The IR drop is fed at both ends of each met5 strap, where the decoder's grid joins the block; the whole run `signoff_2` fed it over the whole straps (0.034%).
 - The layout tool's own extraction gives 0.33 ns less setup slack than sign-off's on the worst path, so the hand-off parasitics come from OpenROAD's extractor (see [tools/README.rst](tools/README.rst)).
 - Three mutants survive, each argued to change no output in tb/README.rst; one of them shows that `neighbor_idle` is redundant in the pipeline idle.
