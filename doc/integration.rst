@@ -34,6 +34,8 @@ Obstructions                every layer up to met5 over the whole die, the
 Cells                       44,240 after synthesis, 15,665 flops, 10 SRAMs
 Power (typical workload)    127.7 mW at tt_025C_1v80, an estimate for the
                             SRAMs
+Static IR drop              0.47% (8.4 mV) with each met5 strap fed at both
+                            ends
 =========================== =================================================
 
 The top level joins ``VDD`` and ``VSS`` at the ends of the block's met5
