@@ -400,7 +400,7 @@ def pick(nets, loads):
 # ============================================================================
 # Build
 # ============================================================================
-def build(patch, signatures, select_netlist):
+def build(patch, signatures, select_netlist, hit_logic):
     _, loads = patch.maps()
 
     def existing(name, polarity="+"):
@@ -430,11 +430,28 @@ def build(patch, signatures, select_netlist):
     hit_free = []
     for index in range(4):
         name = f"eco_hit_free_{index}"
-        first = [mux4(patch, f"{name}_a{group}", line_free[4 * group:4 * group + 4],
-                      (slot_select(index, 0), slot_select(index, 1))) for group in range(8)]
-        second = [mux4(patch, f"{name}_b{half}", first[4 * half:4 * half + 4],
-                       (slot_select(index, 2), slot_select(index, 3))) for half in range(2)]
-        hit_free.append(mux2(patch, f"{name}_c", second, slot_select(index, 4)))
+        if hit_logic == "slot":
+            first = [mux4(patch, f"{name}_a{group}", line_free[4 * group:4 * group + 4],
+                          (slot_select(index, 0), slot_select(index, 1))) for group in range(8)]
+            second = [mux4(patch, f"{name}_b{half}", first[4 * half:4 * half + 4],
+                           (slot_select(index, 2), slot_select(index, 3))) for half in range(2)]
+            hit_free.append(mux2(patch, f"{name}_c", second, slot_select(index, 4)))
+            continue
+        # The hit bit as the RTL builds it, an OR over the candidate's lines
+        pairs = []
+        for line in range(0, LINES, 2):
+            pins = {}
+            for pin, position in (("A", line), ("B", line + 1)):
+                other = existing(f"candidate[{index}][{position}]", "-")
+                if other is None:
+                    other = patch.inverse(existing(f"candidate[{index}][{position}]", "+"))
+                pins[pin + "1"] = other
+                pins[pin + "2"] = line_free[position]
+            pairs.append(patch.cell("o22ai_1", f"{name}_pair_{line}", pins, "Y"))
+        quads = [patch.cell("nor4_1", f"{name}_quad_{group}", dict(zip("ABCD", pairs[4 * group:4 * group + 4])), "Y")
+                 for group in range(4)]
+        hit = patch.cell("nand4_1", f"{name}_any", dict(zip("ABCD", quads)), "Y")
+        hit_free.append(patch.inverse(hit))
 
     # Victim select block
     inputs = {f"missed[{lookup}]": either(f"missed[{lookup}]") for lookup in range(4)}
@@ -757,9 +774,12 @@ def write_changes(patch, removed, path, header):
     lines.append("")
     lines.append("# Rewired pins of base cells")
     added = set(patch.added)
-    for instance, pin, old, new in patch.connections:
-        if instance not in added and instance not in removed:
-            lines.append(f"eco_pin_move {quote(instance)} {pin} {quote(new)}")
+    moved = []
+    for instance, pin, _, _ in patch.connections:
+        if instance not in added and instance not in removed and (instance, pin) not in moved:
+            moved.append((instance, pin))
+    for instance, pin in moved:
+        lines.append(f"eco_pin_move {quote(instance)} {pin} {quote(patch.cells[instance][1][pin][0])}")
     lines.append("")
     lines.append("# Pins of new cells")
     for instance in patch.added:
@@ -794,6 +814,7 @@ def main():
     parser.add_argument("--report")
     parser.add_argument("--patterns", type=int, default=4096)
     parser.add_argument("--max-cells", type=int, default=300)
+    parser.add_argument("--hit-logic", choices=("slot", "lines"), default="slot")
     arguments = parser.parse_args()
 
     library = read_liberty(arguments.liberty)
@@ -807,7 +828,7 @@ def main():
     signatures = Signatures(simulation.values, signals, simulation.ones)
 
     patch = Patch(base, library)
-    build(patch, signatures, Netlist(arguments.select))
+    build(patch, signatures, Netlist(arguments.select), arguments.hit_logic)
     removed = patch.sweep()
     unused = [name for name in patch.added if name not in patch.cells]
     if unused:
