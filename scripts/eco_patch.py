@@ -787,7 +787,7 @@ def write_changes(patch, removed, path, header):
             lines.append(f"eco_pin_move {quote(instance)} {pin} {quote(bits[0])}")
     lines.append("")
     lines.append("# Dead cells")
-    for instance in removed:
+    for instance in sorted(removed):
         lines.append(f"eco_cell_remove {quote(instance)}")
     open(path, "w").write("\n".join(lines) + "\n")
 

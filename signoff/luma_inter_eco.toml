@@ -13,10 +13,22 @@ gds   = "build/stepping_b/layout/final/luma_inter.gds"
 # Frozen base revision
 # ----------------------------------------------------------------------------
 # The ECO starts from the routed base revision. Macros, the clock tree, the
-# placement of every base cell, the pins and the outline stay as they are.
+# placement of every base cell, the pins and the outline stay as they are,
+# except for the dead gates that the patch removes.
 [frozen]
-start = "build/layout/final/luma_inter.def"
-keep  = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+start  = "build/layout/final/luma_inter.def"
+keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+except = ["_34345_", "_34493_", "_34791_", "_34793_", "_34794_", "_34796_", "_34797_", "_34798_", "_34799_",
+          "_34800_", "_34801_", "_34802_", "_34803_", "_34804_", "_35583_", "_35794_", "_38432_", "_38526_",
+          "rebuffer12533", "rebuffer12558", "rebuffer12596", "rebuffer12601", "rebuffer12602",
+          "rebuffer12606", "rebuffer12668", "rebuffer17028", "rebuffer17030", "rebuffer17032",
+          "rebuffer19357", "rebuffer19372", "rebuffer19373", "rebuffer19376", "rebuffer19387",
+          "rebuffer19401", "rebuffer19416", "rebuffer19888", "rebuffer22051", "rebuffer22056",
+          "rebuffer22057", "rebuffer22058", "rebuffer22059", "rebuffer22060", "rebuffer22095",
+          "rebuffer22096", "rebuffer22097", "rebuffer22101", "rebuffer22103", "rebuffer22105",
+          "rebuffer22121", "rebuffer22122", "remap24140", "remap24272", "remap24273", "remap24274",
+          "remap25633", "remap25634", "remap25635", "remap25687", "remap25688", "remap25722", "remap25723"]
+reason = "the ECO sweeps the base gates that only the old lookup-candidate selects and the replay roots read"
 
 [[goal]]
 figure = "eco_cells"
