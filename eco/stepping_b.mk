@@ -21,12 +21,12 @@ $(STEPPING_B_DIR)/rtl.stamp: $(RTL_FILES) $(STEPPING_B_PATCH)
 
 $(STEPPING_B_RTL): $(STEPPING_B_DIR)/rtl.stamp
 
-# The base design file with the RTL paths moved to the copy, and the cache
-# run expecting the stepping B victim choice
+# The base design file with the RTL paths moved to the copy, and every
+# bench run expecting the stepping B victim choice
 $(STEPPING_B_JSON): design.json $(STEPPING_B_DIR)/rtl.stamp eco/stepping_b.mk
 	python3 -c 'import json, sys; design = json.load(open("design.json")); \
 	  design["files"] = ["$(STEPPING_B_DIR)/" + name for name in design["files"]]; \
 	  runs = design["bench"]["plusargs"]; \
-	  assert "+test=cache" in runs; \
-	  design["bench"]["plusargs"] = ["+test=cache_stepping_b" if run == "+test=cache" else run for run in runs]; \
+	  assert all(run.startswith("+test=") for run in runs); \
+	  design["bench"]["plusargs"] = [run + "_stepping_b" for run in runs]; \
 	  json.dump(design, open(sys.argv[1], "w"), indent=2)' $@

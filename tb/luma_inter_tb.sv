@@ -1849,9 +1849,9 @@ module luma_inter_tb;
   // ==========================================================================
   initial begin : run
     void'($value$plusargs("test=%s", test_name));
-    if (test_name == "cache_stepping_b") begin
+    if (test_name.len() > 11 && test_name.substr(test_name.len() - 11, test_name.len() - 1) == "_stepping_b") begin
       stepping_b_rule = 1'b1;
-      test_name       = "cache";
+      test_name       = test_name.substr(0, test_name.len() - 12);
     end
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));

@@ -4,7 +4,7 @@
 
 ![Routed layout of the base revision](doc/layout.png)
 
-**The base revision is signed off; stepping B is not.** The recorded whole sign-off run of the routed base revision ended SIGNOFF PASS with 29 checks passed ([runs/signoff_2.rst](runs/signoff_2.rst)), and the project's own checks pass on the same layout. The functional ECO of stepping B is not laid out, because no patch within its limit of 300 cells has been found yet ([runs/eco_stepping_b_1.rst](runs/eco_stepping_b_1.rst)). The locked planned size is listed in [signoff/pending](signoff/pending), because it misstates the specification's estimate.
+**The base revision is signed off; stepping B is not.** The recorded whole sign-off run of the routed base revision ended SIGNOFF PASS with 29 checks passed ([runs/signoff_2.rst](runs/signoff_2.rst)), and the project's own checks pass on the same layout. The functional ECO of stepping B has missed its targets in three attempts ([runs/eco_stepping_b_1.rst](runs/eco_stepping_b_1.rst), [runs/eco_stepping_b_2.rst](runs/eco_stepping_b_2.rst)): its best layout adds 292 cells and moves none, but misses setup by 21.7 ns and is not yet proven equal to the stepping B RTL. Every open item stands in [signoff/pending](signoff/pending) with its figure, as does the locked planned size, which misstates the specification's estimate.
 
 ## Targets and results
 
@@ -25,7 +25,8 @@ The targets of the specification's requirements are compared with the measured r
 | Signal layers | met1 to met4 | met1 to met4, met5 supply only | `signoff_2`, `routing` |
 | DRC and LVS | clean | DRC clean (kit deck, 0 markers); LVS clean | `signoff_2`, `drc`, `lvs` |
 | Coverage | 90% of lines and branches | 99.9% lines, 99.6% branches | `signoff_2`, `coverage` |
-| Stepping B ECO | at most 300 cells added or moved, equivalent to the changed RTL | not met: 2,715 cells when the resynthesized cones are copied | [runs/eco_stepping_b_1.rst](runs/eco_stepping_b_1.rst) |
+| Stepping B ECO, size | at most 300 cells added or moved | 292 added, none moved (2,715 when the resynthesized cones are copied) | [runs/eco_stepping_b_2.rst](runs/eco_stepping_b_2.rst) |
+| Stepping B ECO, targets | equivalent to the changed RTL, every target kept | not met: setup -21.7 ns at ss, 1,039 slew pins over, equivalence undecided | [runs/eco_stepping_b_2.rst](runs/eco_stepping_b_2.rst) |
 
 Figures that involve the SRAMs rest on their typical-only Liberty views, so slack through the SRAMs, power and IR drop are estimates.
 
@@ -50,7 +51,9 @@ Other targets are listed in the following table.
 | `make own-checks` | floorplan, lockstep, scan shift and reset X checks, each with its bad-input run |
 | `make handoff` | hand-off views of the base revision in build/handoff/base/: GDS, LEF abstract, netlist, SPEF and Liberty for ss, tt and ff, and SDC |
 | `make stepping-b-rtl`, `make stepping-b-synth` | the stepping B RTL (the base RTL with [eco/stepping_b.patch](eco/stepping_b.patch)) and its netlist in build/stepping_b/ |
-| `make eco-cones` | the size of the stepping B logic against the routed base netlist, which must stay within 300 cells |
+| `make eco-cones` | the size of the resynthesized stepping B cones against the routed base netlist |
+| `make eco-patch`, `make eco` | the stepping B netlist patch of the routed base netlist, and its layout on the base database in build/stepping_b/layout/ |
+| `make eqcheck-eco-patch`, `make eqcheck-eco` | equivalence of the patched netlist and of the ECO's final netlist with the stepping B RTL |
 | `make model` | the Murphi models of the fill protocol and the lookup pipeline (outside CI, about five minutes) |
 | `make lockstep` | every bench run on the current RTL beside the cycle reference |
 | `make scan-shift` | shift through every scan chain of the final netlist |
@@ -92,10 +95,12 @@ What has been run, and its verdict, is given in the following table.
 | Four-state reset check, RTL and final netlist | pass | CI (RTL), [runs/layout_route_3.rst](runs/layout_route_3.rst) (netlist) |
 | Floorplan and scan targets of the placed design | pass | CI |
 | Hand-off views of the base revision against the final DEF | pass | [runs/handoff_base_1.rst](runs/handoff_base_1.rst) |
-| Stepping B ECO within 300 cells | not met, no layout | [runs/eco_stepping_b_1.rst](runs/eco_stepping_b_1.rst) |
-| Equivalence of the base final netlist against the stepping B RTL (bad input of the ECO check) | undecided after 1,860 s, a miss | [runs/eco_stepping_b_1.rst](runs/eco_stepping_b_1.rst) |
+| Stepping B ECO: patch size, frozen base, routing, antennas | pass (292 of 300 cells, no base cell moved) | [runs/eco_stepping_b_2.rst](runs/eco_stepping_b_2.rst) |
+| Stepping B ECO: setup and electrical | fail: -21.7 ns at ss, 1,039 slew and 67 capacitance pins | signoff/pending |
+| Stepping B ECO: equivalence with the stepping B RTL | undecided (exit 2) on the wait's cone | signoff/pending |
+| Equivalence of the base final netlist against the stepping B RTL (bad input of the ECO check) | undecided after 1,860 s, a miss | signoff/pending |
 
-The stepping B RTL passes every top-level testbench run, including `cache_stepping_b`, which checks its victim choice, and has a sign-off configuration ([signoff/luma_inter_eco.toml](signoff/luma_inter_eco.toml)) with the frozen base layout as its start. Copying the resynthesized register cones into the routed base database needs 2,715 cells, and the cut points found in the base netlist are listed in its run record. The stepping B layout, its equivalence proof, its sign-off and its hand-off views are not done.
+The stepping B RTL passes every top-level testbench run in the simulator, including `cache_stepping_b`, which checks its victim choice. The netlist patch cuts the routed base netlist at its own nets of the lookup loop and adds 292 cells, and it agrees with the resynthesized stepping B netlist on 8,192 simulated states. Its layout is frozen-clean and router-clean, but the survivor select follows the candidate slots, which the ranker gives about 11 ns after the clock edge, so setup fails by 21.7 ns before any repair. The synthesis trial adds 0.75 ns to the loop even when it is rebuilt whole, against +0.69 ns of slack in the base layout, so stepping B at 80 MHz may need more than the ECO's 300 cells. Stepping B's sign-off and hand-off views are not done.
 
 Known weaknesses, found by the runs and their reviews:
 
