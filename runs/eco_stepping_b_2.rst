@@ -165,14 +165,17 @@ relaxed clock for the stepping B revision.
 ==============
 
 - The equivalence proof. Both netlists agree with the stepping B netlist in
-  simulation, and no run found a difference, but eqcheck left the wait's
-  cone open. A check of the lookup loop at its own level, with the loop
+  simulation, and no run found a difference, but the equivalence checker
+  left the wait's cone open. A check of the lookup loop at its own level, with the loop
   kept as a module in both designs, or hints that pair the tag compare and
   ranker nets of the two designs, would shrink the open cone.
 - Setup timing (section 5), which decides whether stepping B can be an ECO
   at all at 80 MHz.
 - ``make eqcheck-eco`` on the ECO's final netlist ended as the patch check
-  did: exit 2 after 13 min, with the same open point and no difference, and ``make eqcheck-eco-bad`` was not run again,
-  so it still has not been seen to fail as it must.
-- The whole sign-off of the ECO and the top-level testbench on the stepping
-  B copy, which were not run.
+  did: exit 2 after 13 min, with the same open point and no difference,
+  and ``make eqcheck-eco-bad`` was not run again, so it still has not been
+  seen to fail as it must.
+- The whole sign-off of the ECO, which was not run. The top-level
+  testbench passes all eleven runs on the stepping B RTL in the simulator,
+  each with the stepping B victim rule; it was not run on the ECO's
+  netlist.

@@ -11,10 +11,10 @@ signoff_1,2026-12-21,signoff,0.83,0.00,0.086,0,0,884237,"whole sign-off of layou
 layout_stitch_1,2026-12-21,3_1_place_gp_skip_io,,,,,,,"scan output gates held do-not-touch; the stitch stopped with ODB-0369 on connecting them; not kept"
 layout_route_3,2026-12-21,6_report,0.50,0.00,0.10,0,0,869020,"netlist of a443050; scan_out gated by scan_mode; flow WNS from the flow's extraction; hold is sign-off's at ff (+0.097); area is cells and taps"
 handoff_base_1,2026-12-21,handoff,0.68,,0.04,,,,"views of layout_route_3; slacks are the view sessions' own, without the input driving cell; hold at ff on an input path; parasitics from OpenROAD's extraction"
-eco_stepping_b_1,2026-12-21,eco,,,,,,,"cone check only: 1,641 of 17,205 compare points changed, patch cone 2,715 cells against a limit of 300; no layout made; eqcheck of the base final netlist against the stepping B RTL stopped undecided after 31 minutes"
+eco_stepping_b_1,2026-12-21,eco,,,,,,,"cone check only: 1,641 of 17,205 compare points changed, patch cone 2,715 cells against a limit of 300; no layout made; equivalence of the base final netlist against the stepping B RTL stopped undecided after 31 minutes"
 signoff_2,2026-12-21,signoff,0.685,0.00,0.097,0,0,869020,"whole sign-off of layout_route_3 with --record: SIGNOFF PASS, 29 checks passed; setup and hold are sign-off's worst over both modes"
 signoff_ir_1,2026-12-21,signoff,,,,,,,"power and ir of layout_route_3 with each supply fed at both ends of its met5 straps: 0.465% (8.38 mV) on VDD, 0.461% on VSS"
-eco_stepping_b_2,2026-12-21,eco_patch,,,,,,,"netlist patch cut at internal nets of the routed base netlist: 292 cells added, 61 removed; equal to the stepping B netlist on 8,192 simulated states; eqcheck exit 2 after 17 min (event_misses cone open, no difference found), and exit 2 again with the resets named (32 min)"
-eco_stepping_b_3,2026-12-21,eco_patch,,,,,,,"variant with the candidate hit bits as an OR over the candidate's lines, as the RTL builds them: 332 cells, over the limit; eqcheck exit 2 after 17 min on the same open point"
+eco_stepping_b_2,2026-12-21,eco_patch,,,,,,,"netlist patch cut at internal nets of the routed base netlist: 292 cells added, 61 removed; equal to the stepping B netlist on 8,192 simulated states; equivalence check exit 2 after 17 min (event_misses cone open, no difference found), and exit 2 again with the resets named (32 min)"
+eco_stepping_b_3,2026-12-21,eco_patch,,,,,,,"variant with the candidate hit bits as an OR over the candidate's lines, as the RTL builds them: 332 cells, over the limit; equivalence check exit 2 after 17 min on the same open point"
 eco_stepping_b_4,2026-12-21,eco,-21.738,-45950,0.097,,0,,"make eco on the base 6_final.odb: 292 cells added, none moved, 3,345 nets rerouted, router clean after four calls, no antenna violation; setup from sign-off (func, ss) and hold (shift, ff); frozen, placement, routing, antenna and eco_cells (292 of 300) pass, slack and electrical fail (1,039 slew pins); not kept"
-eco_stepping_b_5,2026-12-21,eqcheck,,,,,,,"make eqcheck-eco on the final netlist of eco_stepping_b_4 with a 900 s budget: exit 2 after 13 min, event_misses cone open, no difference found"
+eco_stepping_b_5,2026-12-21,equivalence,,,,,,,"make eqcheck-eco on the final netlist of eco_stepping_b_4 with a 900 s budget: exit 2 after 13 min, event_misses cone open, no difference found"
