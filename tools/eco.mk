@@ -83,7 +83,7 @@ $(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/inputs.sha256
 	mkdir -p $(ECO_LAYOUT)/reports
 	LAYOUT_THREADS=$(LAYOUT_THREADS) BASE_ODB=$(LAYOUT_RESULTS)/6_final.odb BASE_SDC=$(LAYOUT_RESULTS)/6_final.sdc \
 	PLATFORM_DIR=$(ECO_PLATFORM) RCX_RULES=$(ECO_PLATFORM)/rcx_patterns.rules FLOW_DIR=$(FLOW_DIR) \
-	ECO_CHANGES=$(ECO_CHANGES) ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_LAYOUT)/reports \
+	ECO_CHANGES=$(ECO_CHANGES) ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_LAYOUT)/reports ECO_MAX_CELLS=$(ECO_MAX_CELLS) \
 	  $(OPENROAD_EXE) -no_init -exit flow/eco_stepping_b.tcl > $(ECO_LAYOUT)/eco.log 2>&1 \
 	  || (tail -30 $(ECO_LAYOUT)/eco.log; exit 1)
 	grep -E '^ECO:|^worst slack|^tns' $(ECO_LAYOUT)/eco.log
