@@ -155,6 +155,105 @@ foreach inst [$block getInsts] {
 
 source $::env(FLOW_DIR)/padding.tcl
 detailed_placement
+
+# ----------------------------------------------------------------------------
+# Repair of the new cells
+# ----------------------------------------------------------------------------
+# Every base cell and every net without a new cell on it is dont_touch, so
+# that only the new cells are sized and only their nets are buffered
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+
+set eco_nets [dict create]
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set eco_nets [$net getName] $net
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $base_status [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if {![dict exists $eco_nets [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+
+# Sizing and pin swaps add no cell
+repair_timing -setup -sequence size,swap -skip_buffering -skip_gate_cloning -max_passes 50
+report_worst_slack -max -digits 3
+
+# The nets with the worst slew or load are buffered one at a time, while
+# the limit of added cells leaves room for two more buffers, because a net
+# can take two
+proc eco_worst_nets {} {
+  set report $::env(ECO_REPORTS)/repair_limits.rpt
+  report_check_types -max_slew -max_capacitance -violators -digits 3 > $report
+  set worst [dict create]
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+(-[0-9.]+) \(VIOLATED\)} $line -> inst_name pin slack]} {
+      continue
+    }
+    set inst [$::block findInst $inst_name]
+    if {$inst eq "NULL" || [set iterm [$inst findITerm $pin]] eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set name [[$iterm getNet] getName]
+    if {[dict exists $::eco_nets $name] && (![dict exists $worst $name] || $slack < [dict get $worst $name])} {
+      dict set worst $name $slack
+    }
+  }
+  close $file
+  return [dict keys [lsort -stride 2 -index 1 -real $worst]]
+}
+
+set eco_limit [expr {$::env(ECO_MAX_CELLS) - [llength $new_cells]}]
+set base_count [expr {[llength [$block getInsts]] - [llength $new_cells]}]
+dict for {name net} $eco_nets {
+  $net setDoNotTouch 1
+}
+foreach name [eco_worst_nets] {
+  set added [expr {[llength [$block getInsts]] - $base_count - [llength $new_cells]}]
+  if {$eco_limit - $added < 2} {
+    break
+  }
+  set net [$block findNet $name]
+  $net setDoNotTouch 0
+  repair_design
+  $net setDoNotTouch 1
+}
+dict for {name net} $eco_nets {
+  $net setDoNotTouch 0
+}
+repair_timing -setup -sequence size,swap -skip_buffering -skip_gate_cloning -max_passes 50
+
+foreach inst [$block getInsts] {
+  if {![dict exists $base_status [$inst getName]] && ![dict exists $new_names [$inst getName]]} {
+    lappend new_cells $inst
+    dict set new_names [$inst getName] 1
+  }
+}
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+puts "ECO: [llength $new_cells] cells added after repair"
+report_worst_slack -max -digits 3
+report_check_types -max_slew -max_capacitance -violators -digits 3 > $::env(ECO_REPORTS)/repair_limits.rpt
+if {[llength $new_cells] > $::env(ECO_MAX_CELLS)} {
+  error "ECO: [llength $new_cells] cells added, over the limit of $::env(ECO_MAX_CELLS)"
+}
+
+detailed_placement
 check_placement -verbose
 
 foreach inst [$block getInsts] {
