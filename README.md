@@ -4,7 +4,7 @@
 
 ![Routed layout of the base revision](doc/layout.png)
 
-**The base revision is signed off; stepping B is not.** The recorded whole sign-off run of the routed base revision ended SIGNOFF PASS with 29 checks passed ([runs/signoff_2.rst](runs/signoff_2.rst)), and the project's own checks pass on the same layout. The functional ECO of stepping B has missed its targets in three attempts ([runs/eco_stepping_b_1.rst](runs/eco_stepping_b_1.rst), [runs/eco_stepping_b_2.rst](runs/eco_stepping_b_2.rst)): its best layout adds 292 cells and moves none, but misses setup by 21.7 ns and is not yet proven equal to the stepping B RTL. Every open item stands in [signoff/pending](signoff/pending) with its figure, as does the locked planned size, which misstates the specification's estimate.
+**The base revision is signed off; stepping B is not.** The recorded whole sign-off run of the routed base revision ended SIGNOFF PASS with 29 checks passed ([runs/signoff_2.rst](runs/signoff_2.rst)), and the project's own checks pass on the same layout. The functional ECO of stepping B has missed its targets in three attempts ([runs/eco_stepping_b_1.rst](runs/eco_stepping_b_1.rst), [runs/eco_stepping_b_2.rst](runs/eco_stepping_b_2.rst), [runs/eco_stepping_b_3.rst](runs/eco_stepping_b_3.rst)): its best routed layout adds 292 cells and moves none, but misses setup by 21.7 ns, repair of its new cells within 300 cells still leaves -10.1 ns at placement, and it is not yet proven equal to the stepping B RTL. Every open item stands in [signoff/pending](signoff/pending) with its figure, as does the locked planned size, which misstates the specification's estimate.
 
 ## Targets and results
 
@@ -26,7 +26,7 @@ The targets of the specification's requirements are compared with the measured r
 | DRC and LVS | clean | DRC clean (kit deck, 0 markers); LVS clean | `signoff_2`, `drc`, `lvs` |
 | Coverage | 90% of lines and branches | 99.9% lines, 99.6% branches | `signoff_2`, `coverage` |
 | Stepping B ECO, size | at most 300 cells added or moved | 292 added, none moved (2,715 when the resynthesized cones are copied) | [runs/eco_stepping_b_2.rst](runs/eco_stepping_b_2.rst) |
-| Stepping B ECO, targets | equivalent to the changed RTL, every target kept | not met: setup -21.7 ns at ss, 1,039 slew pins over, equivalence undecided | [runs/eco_stepping_b_2.rst](runs/eco_stepping_b_2.rst) |
+| Stepping B ECO, targets | equivalent to the changed RTL, every target kept | not met: setup -21.7 ns at ss routed (-10.1 ns placed after repair of the new cells), slew pins over, equivalence undecided | [runs/eco_stepping_b_2.rst](runs/eco_stepping_b_2.rst), [runs/eco_stepping_b_3.rst](runs/eco_stepping_b_3.rst) |
 
 Figures that involve the SRAMs rest on their typical-only Liberty views, so slack through the SRAMs, power and IR drop are estimates.
 
@@ -96,11 +96,11 @@ What has been run, and its verdict, is given in the following table.
 | Floorplan and scan targets of the placed design | pass | CI |
 | Hand-off views of the base revision against the final DEF | pass | [runs/handoff_base_1.rst](runs/handoff_base_1.rst) |
 | Stepping B ECO: patch size, frozen base, routing, antennas | pass (292 of 300 cells, no base cell moved) | [runs/eco_stepping_b_2.rst](runs/eco_stepping_b_2.rst) |
-| Stepping B ECO: setup and electrical | fail: -21.7 ns at ss, 1,039 slew and 67 capacitance pins | signoff/pending |
+| Stepping B ECO: setup and electrical | fail: -21.7 ns at ss, 1,039 slew and 67 capacitance pins; after repair of the new cells -10.1 ns and 336 slew pins at placement, and the router did not converge | signoff/pending |
 | Stepping B ECO: equivalence with the stepping B RTL | undecided (exit 2) on the wait's cone | signoff/pending |
 | Equivalence of the base final netlist against the stepping B RTL (bad input of the ECO check) | undecided after 1,860 s, a miss | signoff/pending |
 
-The stepping B RTL passes every top-level testbench run in the simulator, including `cache_stepping_b`, which checks its victim choice. The netlist patch cuts the routed base netlist at its own nets of the lookup loop and adds 292 cells, and it agrees with the resynthesized stepping B netlist on 8,192 simulated states. Its layout is frozen-clean and router-clean, but the survivor select follows the candidate slots, which the ranker gives about 11 ns after the clock edge, so setup fails by 21.7 ns before any repair. The synthesis trial adds 0.75 ns to the loop even when it is rebuilt whole, against +0.69 ns of slack in the base layout, so stepping B at 80 MHz may need more than the ECO's 300 cells. Stepping B's sign-off and hand-off views are not done.
+The stepping B RTL passes every top-level testbench run in the simulator, including `cache_stepping_b`, which checks its victim choice. The netlist patch cuts the routed base netlist at its own nets of the lookup loop and adds 292 cells, and it agrees with the resynthesized stepping B netlist on 8,192 simulated states. Its first layout is frozen-clean and router-clean, but the survivor select follows the candidate slots, which the ranker gives about 11 ns after the clock edge, so setup fails by 21.7 ns before any repair. Sizing and buffering the new cells within the limit gives -10.1 ns at placement. The select's inputs arrive at 11.7 to 12.7 ns, while the base logic behind the lookup terms needs its result by 10.6 to 11.9 ns, so no sizing of this cut closes setup. Stepping B at 80 MHz needs the select moved into the loop's base logic, which is more than 300 cells, or a relaxed clock for that revision. Stepping B's sign-off and hand-off views are not done.
 
 Known weaknesses, found by the runs and their reviews:
 
