@@ -95,3 +95,9 @@ max = 30
 [[goal]]
 figure = "bench_max_hit_latency_cycles"
 max = 24
+
+# Outline fixed at RTL freeze: die 3,552.58 x 1,781.60 um, 45% utilization at 2:1
+[[goal]]
+figure = "die_area_um2"
+min = 6320000
+max = 6340000
