@@ -16,7 +16,17 @@ is the plan of the implementation: units, internal interfaces and their
 latencies, memories, clocks, floorplan and budgets.
 
 The design is one flat level. A flat block lays out in minutes at this size
-and keeps the functional ECO a change of one database.
+and keeps the functional ECO a change of one database. Synthesis keeps the
+border of the lookup loop's candidate ranker and writes the netlist flat
+with the ranker's cells named by path, so that the ranker's inputs stand as
+nets that stepping B's patch can cut (section 6.2).
+
+The planned size is 44,240 cells at four filter columns, the count of the
+synthesis run that fixed the outline (Synthesis runs and the filter width,
+section 1). It replaces the earlier estimate of about 38,000 cells, with
+neither padding nor a cut in function. The locked ceiling of 76,000 cells is
+twice the earlier estimate, because synthesis settings alone move the count
+by half, and is not the planned size.
 
 2 Units and data flow
 =====================
@@ -184,13 +194,44 @@ register, which holds one group of up to four tags.
 
 In one cycle the loop compares the group with all 32 tags, chooses the
 victims, and updates the tags, states, pin counts, pending count and pointer
-(interface specification, section 8.3). The eight candidates are computed
-from the registered state in parallel with the tag compare, with a hit bit
-for each candidate. The base revision uses these bits to detect a replay;
-stepping B uses them to leave hit candidates out, ranks the rest, and waits
-when fewer remain than misses. The stall is registered before it reaches the
-issue queue, which has a skid entry, so the loop's stall never fans out
+(interface specification, section 8.3). The candidates are computed from the
+registered state in parallel with the tag compare. The pointer is held as a
+mask of the lines at or after it, and the ranker gives, besides the first
+four candidates, the mask that follows each of them, so the pointer's next
+value is chosen by the miss count alone. A replay is a hit on a line that a
+miss of the group takes. The stall is registered before it reaches the issue
+queue, which has a skid entry, so the loop's stall never fans out
 combinationally.
+
+The hits of each line, over the group's active lookups, are held in a
+register that is computed a cycle ahead: from the group that the stage takes
+next, compared with the line tags as this cycle's victims leave them. A
+stage that holds its job keeps its hits, and after a replay no lookup left
+hits, since each replayed lookup's line has gone to another tag. A line is
+pinned when a lookup hits it or a miss takes it. Each lookup hits at most
+one line, so this equals pinning the resolved hits and the victims. The
+per-line hits and the ranker's inputs are kept as nets for stepping B.
+
+Stepping B removes the lines that any active lookup of the group hits from
+the replaceable set at the ranker's input, with one gate per line on the
+registered per-line hits, so its ranker starts from registers as the base
+revision's does. The
+candidates are then the first lines from the pointer that are neither
+pending, pinned nor hit. Miss m takes candidate m, and the group waits while
+it has more misses than candidates, as in the base revision.
+
+This gives the victims and waits of the interface specification's rule
+(section 8.3). Removing the hit lines keeps the order of the others, so the
+candidates that survive among the first eight are the first candidates of
+the filtered order. A group with k misses hits at most 4 - k lines, because
+its lookups are for distinct lines and no two lines hold the same tag. The
+k-th filtered candidate therefore lies within the first four unfiltered
+candidates whenever it exists, so k candidates survive there exactly when
+the filtered order has k candidates. Both rules take the same k victims in
+the same order and wait in the same cycles, and the pointer moves past the
+same last victim. No victim holds a line that the group hits, so stepping B
+never replays. The lookup pipeline model checks that both forms agree in
+every reachable state (luma_inter fetch unit protocol models, section 4).
 
 A group has at most four lines, so no victim is ever taken past the fourth
 candidate and no wait depends on the others. The loop therefore ranks the

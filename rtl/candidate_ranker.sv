@@ -1,14 +1,16 @@
 // ============================================================================
 // candidate_ranker.sv : round-robin rank of the replaceable lines
 // ============================================================================
+// Synthesis keeps this module's border, so that its replaceable inputs exist
+// as nets of the netlist.
 module candidate_ranker
   import fetch_pkg::*;
 (
-  input  logic [LINES-1:0]      replaceable,
-  input  logic [LINES-1:0]      pointer,
-  output logic [LINES-1:0]      ranked,
-  output logic [LINES-1:0][1:0] rank,
-  output logic [4:1]            available
+  input  logic [LINES-1:0]                 replaceable,
+  input  logic [LINES-1:0]                 at_or_after,
+  output logic [CANDIDATES-1:0][LINES-1:0] candidate,
+  output logic [4:1]                       available,
+  output logic [CANDIDATES-1:0][LINES-1:0] after
 );
 
   localparam int BLOCKS = 2 * LINES / 4;
@@ -17,18 +19,9 @@ module candidate_ranker
   // Order from the pointer
   // --------------------------------------------------------------------------
   // Lines from the pointer up come first (order entries 0 to 31), then the
-  // lines below the pointer (entries 32 to 63)
-  logic [LINES-1:0]   at_or_after;
+  // lines below the pointer (entries 32 to 63). The pointer arrives as its
+  // mask, one bit for each line at or after it.
   logic [2*LINES-1:0] order;
-
-  always_comb begin
-    for (int line = 0; line < LINES; line++) begin
-      at_or_after[line] = 1'b0;
-      for (int earlier = 0; earlier <= line; earlier++) begin
-        at_or_after[line] = at_or_after[line] | pointer[earlier];
-      end
-    end
-  end
 
   assign order = {replaceable & ~at_or_after, replaceable & at_or_after};
 
@@ -82,16 +75,18 @@ module candidate_ranker
   end
 
   // --------------------------------------------------------------------------
-  // Rank of each entry
+  // Rank of each entry, and the count of entries ahead of it
   // --------------------------------------------------------------------------
   logic [2*LINES-1:0]      entry_ranked;
   logic [2*LINES-1:0][1:0] entry_rank;
+  logic [2*LINES-1:0][4:1] entry_behind;
 
   always_comb begin
     for (int entry = 0; entry < 2 * LINES; entry++) begin
       logic [4:1] earlier;
       logic [1:0] base;
       logic [1:0] local_count;
+      logic [4:1] local_at_least;
       earlier     = ahead[entry / 4];
       base[0]     = (earlier[1] & ~earlier[2]) | (earlier[3] & ~earlier[4]);
       base[1]     = earlier[2] & ~earlier[4];
@@ -101,13 +96,47 @@ module candidate_ranker
       end
       entry_ranked[entry] = order[entry] & ~earlier[4 - 32'(local_count)];
       entry_rank[entry]   = base + local_count;
+      // entry_behind[count]: at least count entries come before this one
+      for (int count = 1; count <= 4; count++) begin
+        local_at_least[count] = (32'(local_count) >= count);
+      end
+      entry_behind[entry] = add_saturated(earlier, local_at_least);
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Candidates, first to fourth
+  // --------------------------------------------------------------------------
   always_comb begin
-    for (int line = 0; line < LINES; line++) begin
-      ranked[line] = entry_ranked[line] | entry_ranked[line + LINES];
-      rank[line]   = entry_ranked[line] ? entry_rank[line] : entry_rank[line + LINES];
+    for (int index = 0; index < CANDIDATES; index++) begin
+      for (int line = 0; line < LINES; line++) begin
+        candidate[index][line] = (entry_ranked[line] & (entry_rank[line] == 2'(index)))
+                               | (entry_ranked[line + LINES]
+                                  & (entry_rank[line + LINES] == 2'(index)));
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Pointer mask after each candidate
+  // --------------------------------------------------------------------------
+  // after[index] marks the lines above candidate index, the mask of the
+  // pointer that follows it. Where the candidate lies in the first half of
+  // the order (at or after the pointer), a line is above it when more than
+  // index entries come before the line's first-half entry, else when more
+  // than index entries come before its second-half entry. The line after
+  // line 31 is line 0, whose mask is all ones; no line is above line 31, and
+  // an empty mask ranks as the full one does.
+  logic [4:1] first_half;
+
+  assign first_half = through[BLOCKS/2 - 1];
+
+  always_comb begin
+    for (int index = 0; index < CANDIDATES; index++) begin
+      for (int line = 0; line < LINES; line++) begin
+        after[index][line] = first_half[index + 1] ? entry_behind[line][index + 1]
+                                                   : entry_behind[line + LINES][index + 1];
+      end
     end
   end
 

@@ -39,7 +39,7 @@ module lookup_loop
   logic [LINES-1:0][6:0] line_y;
   logic [LINES-1:0][3:0] pins;
   logic [LINES-1:0]      replaceable;
-  logic [LINES-1:0]      pointer;
+  logic [LINES-1:0]      at_or_after;
   logic [3:0]            pending_count;
 
   // --------------------------------------------------------------------------
@@ -71,8 +71,8 @@ module lookup_loop
   // --------------------------------------------------------------------------
   // Tag compare
   // --------------------------------------------------------------------------
-  // Columns and rows are compared once per line and then combined
   logic [3:0][LINES-1:0] slot_hit;
+  logic [LINES-1:0]      line_hit;
   logic [3:0]            hit;
   logic [3:0]            missed;
 
@@ -93,6 +93,9 @@ module lookup_loop
       slot_hit[2][line] = active[2] & same_buffer & left_match & bottom_match;
       slot_hit[3][line] = active[3] & same_buffer & right_match & bottom_match;
     end
+  end
+
+  always_comb begin
     for (int lookup = 0; lookup < 4; lookup++) begin
       hit[lookup]    = |slot_hit[lookup];
       missed[lookup] = active[lookup] & ~hit[lookup];
@@ -120,30 +123,24 @@ module lookup_loop
   // --------------------------------------------------------------------------
   // Candidates, in parallel with the tag compare
   // --------------------------------------------------------------------------
-  logic [LINES-1:0]                 ranked;
-  logic [LINES-1:0][1:0]            rank;
   logic [4:1]                       available;
   logic [CANDIDATES-1:0][LINES-1:0] candidate;
+  logic [CANDIDATES-1:0][LINES-1:0] after;
   logic [CANDIDATES-1:0][4:0]       candidate_slot;
-  logic [CANDIDATES-1:0][3:0]       candidate_hit;
 
   candidate_ranker u_candidate_ranker (
     .replaceable (replaceable),
-    .pointer     (pointer),
-    .ranked      (ranked),
-    .rank        (rank),
-    .available   (available)
+    .at_or_after (at_or_after),
+    .candidate   (candidate),
+    .available   (available),
+    .after       (after)
   );
 
   always_comb begin
     for (int index = 0; index < CANDIDATES; index++) begin
       candidate_slot[index] = 5'd0;
       for (int line = 0; line < LINES; line++) begin
-        candidate[index][line] = ranked[line] & (rank[line] == 2'(index));
-        candidate_slot[index]  = candidate_slot[index] | ({5{candidate[index][line]}} & 5'(line));
-      end
-      for (int lookup = 0; lookup < 4; lookup++) begin
-        candidate_hit[index][lookup] = |(candidate[index] & slot_hit[lookup]);
+        candidate_slot[index] = candidate_slot[index] | ({5{candidate[index][line]}} & 5'(line));
       end
     end
   end
@@ -175,32 +172,18 @@ module lookup_loop
   end
 
   // --------------------------------------------------------------------------
-  // Replays: a hit on a line that a miss of the group takes
+  // Victims of the group and of each lookup
   // --------------------------------------------------------------------------
-  logic [3:0] replayed;
-  logic       replay_any;
-
-  always_comb begin
-    for (int lookup = 0; lookup < 4; lookup++) begin
-      replayed[lookup] = 1'b0;
-      for (int index = 0; index < CANDIDATES; index++) begin
-        replayed[lookup] = replayed[lookup] | (taken[index] & candidate_hit[index][lookup]);
-      end
-    end
-  end
-
-  assign replay_any = |replayed;
-
-  // --------------------------------------------------------------------------
-  // Victim of each lookup
-  // --------------------------------------------------------------------------
+  // The group's victims are the candidates that its misses take
   logic [3:0][CANDIDATES-1:0] lookup_candidate;
   logic [3:0][LINES-1:0]      victim_of;
   logic [LINES-1:0]           victim;
-  logic [LINES-1:0]           last_victim;
 
   always_comb begin
-    last_victim = '0;
+    victim = '0;
+    for (int index = 0; index < CANDIDATES; index++) begin
+      victim = victim | ({LINES{taken[index]}} & candidate[index]);
+    end
     for (int lookup = 0; lookup < 4; lookup++) begin
       lookup_candidate[lookup] = missed[lookup] ? miss_candidate[miss_order[lookup]] : '0;
       victim_of[lookup]        = '0;
@@ -208,12 +191,22 @@ module lookup_loop
         victim_of[lookup] = victim_of[lookup] | ({LINES{lookup_candidate[lookup][index]}}
                                                  & candidate[index]);
       end
-      if (missed[lookup] && 3'(miss_order[lookup]) + 3'd1 == miss_total) begin
-        last_victim = victim_of[lookup];
-      end
     end
-    victim = victim_of[0] | victim_of[1] | victim_of[2] | victim_of[3];
   end
+
+  // --------------------------------------------------------------------------
+  // Replays: a hit on a line that a miss of the group takes
+  // --------------------------------------------------------------------------
+  logic [3:0] replayed;
+  logic       replay_any;
+
+  always_comb begin
+    for (int lookup = 0; lookup < 4; lookup++) begin
+      replayed[lookup] = |(slot_hit[lookup] & victim);
+    end
+  end
+
+  assign replay_any = |replayed;
 
   // --------------------------------------------------------------------------
   // Waits
@@ -263,6 +256,11 @@ module lookup_loop
   assign lookup_free  = replaying ? ~waiting_valid : (~stage_valid | fire);
   assign take         = lookup_free & group_valid;
 
+  // The group that the stage takes when it advances
+  lookup_group_t next_group;
+
+  assign next_group = from_waiting ? waiting : group;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid   <= 1'b0;
@@ -284,7 +282,7 @@ module lookup_loop
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      stage <= from_waiting ? waiting : group;
+      stage <= next_group;
     end
     if (take && !advance) begin
       waiting <= group;
@@ -343,11 +341,14 @@ module lookup_loop
   logic [LINES-1:0] to_right;
   logic [LINES-1:0] to_bottom;
 
+  // A line that a lookup hits is pinned unless a miss takes it, in which case
+  // the miss pins it. Each lookup hits one line at most (the assertion
+  // line_hit_unique below), so a resolved hit pins the line that it hits and
+  // a line hit by a replayed lookup is a victim, and no term for the
+  // resolved lookups is needed.
   always_comb begin
     for (int line = 0; line < LINES; line++) begin
-      pin_add[line]   = fire & (victim[line]
-                      | (resolved[0] & slot_hit[0][line]) | (resolved[1] & slot_hit[1][line])
-                      | (resolved[2] & slot_hit[2][line]) | (resolved[3] & slot_hit[3][line]));
+      pin_add[line]   = fire & (victim[line] | line_hit[line]);
       filled[line]    = fill_done & (fill_slot == 5'(line));
       to_right[line]  = victim_of[1][line] | victim_of[3][line];
       to_bottom[line] = victim_of[2][line] | victim_of[3][line];
@@ -360,7 +361,7 @@ module lookup_loop
       line_pending  <= '0;
       pins          <= '0;
       replaceable   <= '1;
-      pointer       <= LINES'(1);
+      at_or_after   <= '1;
       pending_count <= 4'd0;
     end else begin
       for (int line = 0; line < LINES; line++) begin
@@ -377,8 +378,9 @@ module lookup_loop
         pins[line]         <= pins_next;
         replaceable[line]  <= ~pending_next & (pins_next == 4'd0);
       end
+      // The pointer moves to the line after the last victim
       if (fire && miss_total != 3'd0) begin
-        pointer <= {last_victim[LINES-2:0], last_victim[LINES-1]};
+        at_or_after <= after[2'(miss_total - 3'd1)];
       end
       pending_count <= pending_count + (fire ? 4'(miss_total) : 4'd0) - 4'(fill_done);
     end
@@ -391,6 +393,91 @@ module lookup_loop
         line_x[line]      <= to_right[line] ? stage.right_line : stage.left_line;
         line_y[line]      <= to_bottom[line] ? stage.bottom_line : stage.top_line;
       end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Hits of the next cycle
+  // --------------------------------------------------------------------------
+  // line_hit holds, from a register, whether any active lookup hits each line
+  // in this cycle. It is found a cycle ahead from the group that the stage
+  // takes next and from the line tags after this cycle's victims. A stage
+  // that holds its job keeps its hits. After a replay every lookup left
+  // misses, because each replayed lookup's line goes to another tag and line
+  // tags are unique.
+  logic [LINES-1:0] next_hit;
+  logic [LINES-1:0] line_hit_next;
+
+  // Hits of a job on the lines, with the tags as they will stand. Columns
+  // and rows are compared once per line, as in the tag compare.
+  function automatic logic [LINES-1:0] hits_of(
+    input lookup_group_t         job,
+    input logic [LINES-1:0]      valid,
+    input logic [LINES-1:0][3:0] buffers,
+    input logic [LINES-1:0][6:0] columns,
+    input logic [LINES-1:0][6:0] rows,
+    input logic [3:0]            buffer,
+    input logic [3:0][6:0]       new_x,
+    input logic [3:0][6:0]       new_y,
+    input logic [3:0][LINES-1:0] taken_by,
+    input logic                  write
+  );
+    logic [LINES-1:0] hits;
+    logic [3:0]       new_hit;
+    for (int target = 0; target < 4; target++) begin
+      new_hit[target] = (buffer == job.buffer)
+                      & ((job.needed[0] & (new_x[target] == job.left_line)
+                                        & (new_y[target] == job.top_line))
+                       | (job.needed[1] & (new_x[target] == job.right_line)
+                                        & (new_y[target] == job.top_line))
+                       | (job.needed[2] & (new_x[target] == job.left_line)
+                                        & (new_y[target] == job.bottom_line))
+                       | (job.needed[3] & (new_x[target] == job.right_line)
+                                        & (new_y[target] == job.bottom_line)));
+    end
+    for (int line = 0; line < LINES; line++) begin
+      logic left_match;
+      logic right_match;
+      logic top_match;
+      logic bottom_match;
+      logic old_hit;
+      left_match   = (columns[line] == job.left_line);
+      right_match  = (columns[line] == job.right_line);
+      top_match    = (rows[line] == job.top_line);
+      bottom_match = (rows[line] == job.bottom_line);
+      old_hit      = valid[line] & (buffers[line] == job.buffer)
+                   & ((job.needed[0] & left_match & top_match)
+                    | (job.needed[1] & right_match & top_match)
+                    | (job.needed[2] & left_match & bottom_match)
+                    | (job.needed[3] & right_match & bottom_match));
+      if (write && (taken_by[0][line] | taken_by[1][line] | taken_by[2][line] | taken_by[3][line])) begin
+        hits[line] = (taken_by[0][line] & new_hit[0]) | (taken_by[1][line] & new_hit[1])
+                   | (taken_by[2][line] & new_hit[2]) | (taken_by[3][line] & new_hit[3]);
+      end else begin
+        hits[line] = old_hit;
+      end
+    end
+    return hits;
+  endfunction
+
+  assign next_hit   = hits_of(next_group, line_valid, line_buffer, line_x, line_y, stage.buffer,
+                              lookup_x, lookup_y, victim_of, fire);
+
+  always_comb begin
+    if (picture_start) begin
+      line_hit_next = '0;
+    end else if (advance) begin
+      line_hit_next = (from_waiting | take) ? next_hit : '0;
+    end else begin
+      line_hit_next = fire ? '0 : line_hit;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_hit <= '0;
+    end else begin
+      line_hit <= line_hit_next;
     end
   end
 
@@ -438,6 +525,10 @@ module lookup_loop
       pins_released        : assert final ((release_lines & ~pinned) == '0);
       replay_never_replays : assert final (!(fire && replaying && replay_any));
       two_replays_at_most  : assert final (replay_count <= 3'd2);
+      line_hit_unique      : assert final ($onehot0(slot_hit[0]) && $onehot0(slot_hit[1])
+                                           && $onehot0(slot_hit[2]) && $onehot0(slot_hit[3]));
+      line_hit_ahead       : assert final (line_hit == (slot_hit[0] | slot_hit[1]
+                                                        | slot_hit[2] | slot_hit[3]));
     end
   end
 
