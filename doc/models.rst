@@ -67,9 +67,14 @@ because the issue queue and skid entry pass jobs on unchanged. The line
 computation, banks, aligner, interpolator, reset, PICTURE and counters are
 left out.
 
-Constants select the variant. ``STEPPING_B`` chooses the replacement rule,
-and ``RANK_SELECT``, ``SURVIVOR_STALL`` and ``PENDING_STALL`` remove one
-mechanism each to show that it is needed.
+Constants select the variant. ``STEPPING_B`` chooses the replacement rule.
+Stepping B is modelled in two forms. With ``RANK_SELECT`` at 1 the hit
+candidates are left out and the rest are ranked, as the interface
+specification states the rule. With ``RANK_SELECT`` at 2 the lines that the
+group hits leave the replaceable set before the ranking and miss m takes
+candidate m, which is the form of the RTL (luma_inter implementation plan,
+section 6.2). ``RANK_SELECT`` at 0, ``SURVIVOR_STALL``, ``PENDING_STALL``
+and ``HIT_FILTER`` each remove one mechanism to show that it is needed.
 
 4 Properties
 ============
@@ -96,13 +101,17 @@ Limit     line requested while outstanding             F, L  no line is requeste
 Limit     return beat with no line outstanding         F, L  no beat without a request
 Limit     miss without a victim                        L     every miss has its own victim
 Limit     hit replayed in stepping B                   L     stepping B never replays
+Rule      restated stepping B differs from the         L     both stepping B forms take the
+          survivor rule                                      same victims and wait together
 Progress  deadlock                                     F, L  some input changes the state
 Progress  fills and reads drain, jobs finish           F, L  the oldest job can always finish
 ========= ============================================ ===== =================================
 
 The deadlock check fails a state that every rule leaves unchanged. The
 liveness properties require that from every reachable state the work can
-drain (F), or the oldest job can reach its last read (L).
+drain (F), or the oldest job can reach its last read (L). The two stepping B
+forms are both computed in every state of a stepping B variant, whichever
+form drives the loop, and are compared before the clock edge.
 
 Cover points, each of which fails the run if never reached, confirm every
 stall, the skid entry, hits on pending lines, replays and left-out hits.
@@ -113,26 +122,33 @@ stall, the skid entry, hits on pending lines, replays and left-out hits.
 The results of ``make model`` are given in the following table. It runs the
 rumur verifiers with four threads on the shared build machine. A broken
 variant passes when it fails with the expected message (``miss without a
-victim``, ``more than PENDING_LIMIT lines outstanding`` or ``deadlock``), and
-its state count is taken at the first error, so it varies between runs.
+victim``, ``more than PENDING_LIMIT lines outstanding``, ``deadlock`` or
+``restated stepping B differs from the survivor rule``), and its state count
+is taken at the first error, so it varies between runs.
 
-===================================== ============ ========= ============ =========
-Variant                               Expected     States    Rules fired  Run time
-===================================== ============ ========= ============ =========
-fill_protocol                         no error     8,704     25,695       1 s
-lookup_base                           no error     326,658   6,630,448    115 s
-lookup_stepping_b                     no error     285,888   5,800,744    101 s
-lookup_stepping_b_no_survivor_stall   no victim    26,802    299,728      2 s
-lookup_base_no_pending_stall          outstanding  11,262    83,628       below 1 s
-lookup_stepping_b_mask_only           deadlock     116,002   1,625,304    11 s
-===================================== ============ ========= ============ =========
+============================================ ============ ========= ============ =========
+Variant                                      Expected     States    Rules fired  Run time
+============================================ ============ ========= ============ =========
+fill_protocol                                no error     8,704     25,695       1 s
+lookup_base                                  no error     326,658   6,630,448    159 s
+lookup_stepping_b                            no error     285,888   5,800,744    141 s
+lookup_stepping_b_restated                   no error     285,888   5,800,744    133 s
+lookup_stepping_b_no_survivor_stall          no victim    11,691    137,888      1 s
+lookup_stepping_b_restated_no_survivor_stall no victim    24,213    265,120      2 s
+lookup_base_no_pending_stall                 outstanding  12,957    109,148      1 s
+lookup_stepping_b_mask_only                  deadlock     12,368    135,200      1 s
+lookup_stepping_b_restated_first_hit_only    forms differ 7,740     60,584       below 1 s
+============================================ ============ ========= ============ =========
+
+Both stepping B forms reach the same 285,888 states, and the comparison of
+their victims and waits holds in each of them.
 
 6 Rules for the specification
 =============================
 
 The models needed the following rules. Rule 9 confirms the interface
-specification (section 8.3), and the others are not yet stated there or in
-the plan.
+specification (section 8.3) and rule 10 the implementation plan (section
+6.2). The others are not yet stated there or in the plan.
 
 1. A hit whose line becomes a victim of the same group (base revision) is
    not pinned. The job keeps the pins of its first lookup in the replay
@@ -162,13 +178,19 @@ the plan.
    are left out, than the group has misses. The candidates are recomputed
    every cycle from the registered state, so the group proceeds once a pin
    is released.
+10. Stepping B can take the lines that the group hits out of the
+    replaceable set before the ranking. Miss m then takes candidate m, and
+    the group waits while it has more misses than candidates. This gives the
+    victims and waits of rule 9 whenever there are at least as many
+    candidates as lines in a group, because a group with k misses hits at
+    most its size less k lines.
 
 7 Counterexamples
 =================
 
-No error was found in the fill protocol or in either replacement rule. Each
-broken variant gives a counterexample, replayed by a directed test in
-``tests/cases``.
+No error was found in the fill protocol, in either replacement rule or in
+either form of stepping B. Each broken variant gives a counterexample,
+replayed by a directed test in ``tests/cases``.
 
 7.1 Stepping B without the survivor stall
 -----------------------------------------
@@ -178,7 +200,10 @@ and B resident and unpinned in line 1. Job (D, B) then hits B and misses D.
 Line 1 is the only candidate and holds the hit, so no candidate survives,
 yet the count of candidates equals the count of misses and the loop
 proceeds with no victim. With rule 9 the group waits until job (A, C)
-releases line 0, and D takes it. Test: ``model_stepping_b_no_survivor_stall.txt``.
+releases line 0, and D takes it. The restated form with its wait taken from
+the count of replaceable lines before the hits are removed fails in the same
+state, where no replaceable line is left once B is taken out. Test:
+``model_stepping_b_no_survivor_stall.txt``.
 
 7.2 Loop without the pending-limit stall
 ----------------------------------------
@@ -197,3 +222,13 @@ A and misses C. Candidate 0 holds the hit, so the masked miss has no victim
 and the group waits. Nothing else changes the registered candidates, so it
 waits for ever. Ranking the surviving candidates gives C line 1. Test:
 ``model_mask_only_deadlock.txt``.
+
+7.4 Restated stepping B with the first lookup's hit only
+--------------------------------------------------------
+
+Jobs (A), (A) and (B, C) leave A resident and unpinned in line 0, and B and
+C pending and pinned in lines 1 and 2, with the pointer at line 0. Job (D, A)
+then misses D and hits A with its second lookup. The survivor rule finds no
+candidate that survives and waits, but a restated form that takes out only
+the first lookup's hit ranks line 0 and gives it to D, so the hit on A would
+be replayed. Test: ``model_stepping_b_restated_first_hit_only.txt``.

@@ -22,11 +22,15 @@ const
   -- that a missing stall shows at the fabric rather than as an overflow.
   MISS_DEPTH     : 3;
 
-  -- Replacement rule (0 base revision, 1 stepping B) and stalls
+  -- Replacement rule (0 base revision, 1 stepping B) and stalls. Stepping B
+  -- ranks the survivors of the candidates (RANK_SELECT 1) or ranks the lines
+  -- that the group does not hit (RANK_SELECT 2), which is its restated form.
+  -- HIT_FILTER 0 takes only the first member's hit out of the restated form.
   STEPPING_B     : 0;
   RANK_SELECT    : 1;
   SURVIVOR_STALL : 1;
   PENDING_STALL  : 1;
+  HIT_FILTER     : 1;
 
 type
   Slot      : 0 .. LINES - 1;
@@ -91,6 +95,7 @@ type
     replays     : 0 .. GROUP_SIZE;
     hitLeftOut  : boolean;
     victimStall : boolean;
+    formsAgree  : boolean;
     fire        : boolean;
   end;
 
@@ -210,7 +215,12 @@ var
   candidates   : 0 .. CANDIDATES;
   survivor     : array [Rank] of Slot;
   survivors    : 0 .. CANDIDATES;
+  restated     : array [Rank] of Slot;
+  restatedSize : 0 .. CANDIDATES;
   slot         : Slot;
+  replaceable  : boolean;
+  slotHit      : boolean;
+  filtered     : boolean;
   stall        : boolean;
 begin
   undefine decision;
@@ -241,27 +251,57 @@ begin
   end;
 
   -- Candidates from the pointer
-  candidates := 0;
-  survivors  := 0;
+  candidates   := 0;
+  survivors    := 0;
+  restatedSize := 0;
   undefine candidate;
   undefine survivor;
+  undefine restated;
   for r : Rank do
     candidateHit[r] := false;
   end;
   for k := 0 to LINES - 1 do
-    slot := (pointer + k) % LINES;
-    if candidates < CANDIDATES & line[slot].state != PENDING & line[slot].pins = 0 then
-      candidate[candidates] := slot;
-      for m : Member do
-        if decision.hit[m] & decision.hitSlot[m] = slot then
-          candidateHit[candidates] := true;
-        end;
+    slot        := (pointer + k) % LINES;
+    replaceable := line[slot].state != PENDING & line[slot].pins = 0;
+    slotHit     := false;
+    for m : Member do
+      if decision.hit[m] & decision.hitSlot[m] = slot then
+        slotHit := true;
       end;
-      if !candidateHit[candidates] then
+    end;
+    if candidates < CANDIDATES & replaceable then
+      candidate[candidates]    := slot;
+      candidateHit[candidates] := slotHit;
+      if !slotHit then
         survivor[survivors] := slot;
         survivors := survivors + 1;
       end;
       candidates := candidates + 1;
+    end;
+
+    -- Restated form: hit lines leave the replaceable set before the ranking
+    if HIT_FILTER = 1 then
+      filtered := slotHit;
+    else
+      filtered := decision.hit[0] & decision.hitSlot[0] = slot;
+    end;
+    if restatedSize < CANDIDATES & replaceable & !filtered then
+      restated[restatedSize] := slot;
+      restatedSize := restatedSize + 1;
+    end;
+  end;
+
+  -- Victims and wait of both stepping B forms compared
+  decision.formsAgree := (decision.misses > survivors) = (decision.misses > restatedSize);
+  for m : Member do
+    if m < decision.misses then
+      if (m < survivors) != (m < restatedSize) then
+        decision.formsAgree := false;
+      elsif m < survivors then
+        if survivor[m] != restated[m] then
+          decision.formsAgree := false;
+        end;
+      end;
     end;
   end;
 
@@ -278,6 +318,11 @@ begin
       elsif RANK_SELECT = 1 then
         if m < survivors then
           decision.victim[m]      := survivor[m];
+          decision.victimValid[m] := true;
+        end;
+      elsif RANK_SELECT = 2 then
+        if m < restatedSize then
+          decision.victim[m]      := restated[m];
           decision.victimValid[m] := true;
         end;
       else
@@ -297,10 +342,12 @@ begin
     stall := decision.misses > candidates;
   elsif RANK_SELECT = 0 then
     stall := decision.victims < decision.misses;
-  elsif SURVIVOR_STALL = 1 then
+  elsif SURVIVOR_STALL = 0 then
+    stall := decision.misses > candidates;
+  elsif RANK_SELECT = 1 then
     stall := decision.misses > survivors;
   else
-    stall := decision.misses > candidates;
+    stall := decision.misses > restatedSize;
   end;
   decision.victimStall := stall;
   decision.hitLeftOut  := decision.misses > 0 & survivors < candidates;
@@ -428,6 +475,7 @@ begin
   -- Lookup loop
   -- ==========================================================================
   Evaluate(decision);
+  assert STEPPING_B = 0 | decision.formsAgree "restated stepping B differs from the survivor rule";
   if decision.fire then
     assert decision.victims = decision.misses "miss without a victim";
     assert STEPPING_B = 0 | decision.replays = 0 "hit replayed in stepping B";

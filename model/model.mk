@@ -15,9 +15,11 @@ MODEL_CFLAGS  := -std=gnu11 -O2 -mcx16 -pthread
 # ----------------------------------------------------------------------------
 # A broken variant passes only when its model fails with the message given.
 
-MODEL_VARIANTS := fill_protocol lookup_base lookup_stepping_b \
-                  lookup_stepping_b_no_survivor_stall lookup_base_no_pending_stall \
-                  lookup_stepping_b_mask_only
+MODEL_VARIANTS := fill_protocol lookup_base lookup_stepping_b lookup_stepping_b_restated \
+                  lookup_stepping_b_no_survivor_stall \
+                  lookup_stepping_b_restated_no_survivor_stall \
+                  lookup_base_no_pending_stall lookup_stepping_b_mask_only \
+                  lookup_stepping_b_restated_first_hit_only
 
 fill_protocol.source                       := fill_protocol
 fill_protocol.constants                    :=
@@ -31,9 +33,17 @@ lookup_stepping_b.source                   := lookup_pipeline
 lookup_stepping_b.constants                := STEPPING_B=1
 lookup_stepping_b.expect                   := pass
 
+lookup_stepping_b_restated.source          := lookup_pipeline
+lookup_stepping_b_restated.constants       := STEPPING_B=1 RANK_SELECT=2
+lookup_stepping_b_restated.expect          := pass
+
 lookup_stepping_b_no_survivor_stall.source    := lookup_pipeline
 lookup_stepping_b_no_survivor_stall.constants := STEPPING_B=1 SURVIVOR_STALL=0
 lookup_stepping_b_no_survivor_stall.expect    := miss without a victim
+
+lookup_stepping_b_restated_no_survivor_stall.source    := lookup_pipeline
+lookup_stepping_b_restated_no_survivor_stall.constants := STEPPING_B=1 RANK_SELECT=2 SURVIVOR_STALL=0
+lookup_stepping_b_restated_no_survivor_stall.expect    := miss without a victim
 
 lookup_base_no_pending_stall.source        := lookup_pipeline
 lookup_base_no_pending_stall.constants     := STEPPING_B=0 PENDING_STALL=0
@@ -42,6 +52,10 @@ lookup_base_no_pending_stall.expect        := more than PENDING_LIMIT lines outs
 lookup_stepping_b_mask_only.source         := lookup_pipeline
 lookup_stepping_b_mask_only.constants      := STEPPING_B=1 RANK_SELECT=0
 lookup_stepping_b_mask_only.expect         := deadlock
+
+lookup_stepping_b_restated_first_hit_only.source    := lookup_pipeline
+lookup_stepping_b_restated_first_hit_only.constants := STEPPING_B=1 RANK_SELECT=2 HIT_FILTER=0
+lookup_stepping_b_restated_first_hit_only.expect    := restated stepping B differs from the survivor rule
 
 # ----------------------------------------------------------------------------
 # Targets

@@ -2,48 +2,77 @@
 # ============================================================================
 # prepare_lockstep.sh : current RTL and cycle reference side by side
 # ============================================================================
-# Usage: prepare_lockstep.sh REFERENCE_COMMIT OUT_DIR
+# Usage: prepare_lockstep.sh REFERENCE_COMMIT OUT_DIR [REFERENCE_PATCH [CURRENT_PATCH]]
 # Writes OUT_DIR/files.f, which lists the reference RTL with every module and
 # package renamed reference_*, the current RTL with its top renamed
 # luma_inter_current, and the lockstep top that takes the name luma_inter.
+# REFERENCE_PATCH is a path in the reference commit and is read from that
+# commit, never from the working tree. CURRENT_PATCH is a file applied to the
+# working tree's RTL. An empty argument applies no patch.
 set -euo pipefail
 
 reference=$1
 out=$2
+reference_patch=${3:-}
+current_patch=${4:-}
 
 rm -rf "$out"
 mkdir -p "$out/reference" "$out/current"
 
+# ----------------------------------------------------------------------------
 # Reference sources from the recorded commit
+# ----------------------------------------------------------------------------
 git cat-file -e "$reference^{commit}"
-files=$(git show "$reference:design.json" | python3 -c 'import json,sys; print(" ".join(json.load(sys.stdin)["files"]))')
-for file in $files; do
-  git show "$reference:$file" > "$out/reference/$(basename "$file")"
+reference_files=$(git show "$reference:design.json" | python3 -c 'import json,sys; print(" ".join(json.load(sys.stdin)["files"]))')
+for file in $reference_files; do
+  mkdir -p "$out/reference/$(dirname "$file")"
+  git show "$reference:$file" > "$out/reference/$file"
 done
 
+if [ -n "$reference_patch" ]; then
+  git show "$reference:$reference_patch" > "$out/reference.patch"
+  patch -p1 --no-backup-if-mismatch --batch -d "$out/reference" < "$out/reference.patch"
+fi
+
 # Every module and package of the reference gets the prefix
-names=$(cat "$out"/reference/*.sv | sed -n -E 's/^\s*(module|package)\s+([A-Za-z_][A-Za-z0-9_]*).*/\2/p' | sort -u)
+names=$(for file in $reference_files; do cat "$out/reference/$file"; done \
+        | sed -n -E 's/^\s*(module|package)\s+([A-Za-z_][A-Za-z0-9_]*).*/\2/p' | sort -u)
 expression=""
 for name in $names; do
   expression="$expression -e s/\\b$name\\b/reference_$name/g"
 done
-for file in "$out"/reference/*.sv; do
-  sed -E -i $expression "$file"
+for file in $reference_files; do
+  sed -E -i $expression "$out/reference/$file"
 done
 
-# The current sources, with only the top renamed
+# ----------------------------------------------------------------------------
+# Current sources, with only the top renamed
+# ----------------------------------------------------------------------------
 files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 for file in $files; do
-  sed -E 's/^module luma_inter\b/module luma_inter_current/' "$file" > "$out/current/$(basename "$file")"
+  mkdir -p "$out/current/$(dirname "$file")"
+  cp "$file" "$out/current/$file"
 done
 
+if [ -n "$current_patch" ]; then
+  cp "$current_patch" "$out/current.patch"
+  patch -p1 --no-backup-if-mismatch --batch -d "$out/current" < "$out/current.patch"
+fi
+
+for file in $files; do
+  sed -E -i 's/^module luma_inter\b/module luma_inter_current/' "$out/current/$file"
+done
+
+# ----------------------------------------------------------------------------
+# File list
+# ----------------------------------------------------------------------------
 {
   ls tb/models/*.v
-  for file in $(git show "$reference:design.json" | python3 -c 'import json,sys; print(" ".join(json.load(sys.stdin)["files"]))'); do
-    echo "$out/reference/$(basename "$file")"
+  for file in $reference_files; do
+    echo "$out/reference/$file"
   done
   for file in $files; do
-    echo "$out/current/$(basename "$file")"
+    echo "$out/current/$file"
   done
   echo tb/lockstep/luma_inter_lockstep.sv
   python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))'
