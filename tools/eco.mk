@@ -140,18 +140,18 @@ EQCHECK_ECO_PATCH  := $(BUILD_DIR)/stepping_b/eqcheck_eco_patch
 EQCHECK_ECO       := $(BUILD_DIR)/stepping_b/eqcheck_eco
 EQCHECK_ECO_BAD   := $(BUILD_DIR)/stepping_b/eqcheck_eco_bad
 
-.PHONY: eqcheck-eco eqcheck-eco-patch eqcheck-eco-bad
+.PHONY: equivalence-eco equivalence-eco-patch equivalence-eco-bad
 
-eqcheck-eco: $(ECO_FINAL_NETLIST) $(ECO_SYNTH_NETLIST)
+equivalence-eco: $(ECO_FINAL_NETLIST) $(ECO_SYNTH_NETLIST)
 	$(call eco-eqcheck,$(ECO_FINAL_NETLIST),$(EQCHECK_ECO))
 	test "$$(cat $(EQCHECK_ECO)/status)" -eq 0
 
-eqcheck-eco-patch: $(ECO_PATCH_NETLIST) $(ECO_SYNTH_NETLIST)
+equivalence-eco-patch: $(ECO_PATCH_NETLIST) $(ECO_SYNTH_NETLIST)
 	$(call eco-eqcheck,$(ECO_PATCH_NETLIST),$(EQCHECK_ECO_PATCH))
 	test "$$(cat $(EQCHECK_ECO_PATCH)/status)" -eq 0
 
 # The base revision's final netlist must be found not equal (exit 1) to the
 # stepping B RTL
-eqcheck-eco-bad: $(LAYOUT_FINAL)/luma_inter.v $(ECO_SYNTH_NETLIST)
+equivalence-eco-bad: $(LAYOUT_FINAL)/luma_inter.v $(ECO_SYNTH_NETLIST)
 	$(call eco-eqcheck,$(LAYOUT_FINAL)/luma_inter.v,$(EQCHECK_ECO_BAD))
 	test "$$(cat $(EQCHECK_ECO_BAD)/status)" -eq 1

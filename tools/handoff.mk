@@ -1,13 +1,15 @@
 # ============================================================================
-# handoff.mk : hand-off views of a routed revision, written by laypnr
+# handoff.mk : hand-off views and constraints of a routed revision
 # ============================================================================
 HANDOFF_DIR     ?= build/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES   := func shift
 RC_RULES_DIR    := $(PDK_ROOT)/sky130A/libs.tech/openlane
 
 # Each revision's views come from its routed database and final files
-HANDOFF_BASE_DB  := $(LAYOUT_RESULTS)/6_final.odb
-HANDOFF_BASE_DIR := $(HANDOFF_DIR)/base
+HANDOFF_BASE_DB    ?= $(LAYOUT_RESULTS)/6_final.odb
+HANDOFF_BASE_FINAL ?= $(LAYOUT_FINAL)
+HANDOFF_BASE_DIR   := $(HANDOFF_DIR)/base
 
 HANDOFF_LIBS_ss_100C_1v60 = $(SLOW_LIB_FILES)
 HANDOFF_LIBS_ff_n40C_1v95 = $(FAST_LIB_FILES)
@@ -21,46 +23,82 @@ HANDOFF_RC_ff_n40C_1v95   = $(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre
 
 handoff: handoff-base
 
-# $(1) database, $(2) view folder, $(3) final folder. The parasitics are
-# extracted by OpenROAD from the final DEF, because laypnr's own extraction
-# gave 0.33 ns less setup slack than sign-off's on the same layout. The
-# timing views are written by laypnr one corner a session, because with
-# several corners loaded the fast view gets the slow clock-to-output.
+HANDOFF_LEFS = $(PLATFORM_LEF_DIR)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF_DIR)/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)
+
+# $(1) corner, $(2) mode, $(3) view folder, $(4) final folder. Each mode's
+# SDC is read as sign-off reads it, in an OpenROAD session of its own on the
+# routed layout, and written out with every port budget resolved. The copy
+# is then read alone on the delivered netlist, which must give the same
+# constraints and slacks.
+define handoff-mode-sdc
+	VIEW_LEFS="$(HANDOFF_LEFS)" VIEW_DEF=$(4)/luma_inter.def VIEW_LIBS="$(HANDOFF_LIBS_$(1))" \
+	  VIEW_SPEF=$(3)/luma_inter_$(1).spef VIEW_SDC=constraints/luma_inter_$(2).sdc \
+	  VIEW_SDC_OUT=$(3)/luma_inter_$(2)_$(1).sdc VIEW_SLACK=$(3)/work/sdc_$(2)_$(1).source.txt \
+	  openroad -no_init -threads $(LAYOUT_THREADS) -exit scripts/write_mode_sdc.tcl > $(3)/work/sdc_$(2)_$(1).source.log 2>&1 \
+	  || (tail -20 $(3)/work/sdc_$(2)_$(1).source.log; exit 1)
+	VIEW_LEFS="$(HANDOFF_LEFS)" VIEW_NETLIST=$(3)/luma_inter.v VIEW_LIBS="$(HANDOFF_LIBS_$(1))" \
+	  VIEW_SPEF=$(3)/luma_inter_$(1).spef VIEW_SDC=$(3)/luma_inter_$(2)_$(1).sdc \
+	  VIEW_SDC_OUT=$(3)/work/luma_inter_$(2)_$(1).readback.sdc VIEW_SLACK=$(3)/work/sdc_$(2)_$(1).readback.txt \
+	  openroad -no_init -threads $(LAYOUT_THREADS) -exit scripts/write_mode_sdc.tcl > $(3)/work/sdc_$(2)_$(1).readback.log 2>&1 \
+	  || (tail -20 $(3)/work/sdc_$(2)_$(1).readback.log; exit 1)
+
+endef
+
+# $(1) corner, $(2) database, $(3) view folder, $(4) final folder. The
+# parasitics are extracted by OpenROAD from the final DEF, because laypnr's
+# own extraction gave 0.33 ns less setup slack than sign-off's on the same
+# layout. The timing views are written by laypnr one corner a session,
+# because with several corners loaded the fast view gets the slow
+# clock-to-output. They are written from the resolved functional SDC
+# without its input driving cell.
+define handoff-corner
+	TECH_LEF=$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd.tlef SC_LEF=$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd_merged.lef \
+	  MACRO_LEFS="$(SRAM_LEFS)" VIEW_DEF=$(4)/luma_inter.def VIEW_CORNER=$(1) \
+	  VIEW_RC_RULES=$(HANDOFF_RC_$(1)) VIEW_SPEF=$(3)/luma_inter_$(1).spef \
+	  openroad -no_init -threads $(LAYOUT_THREADS) -exit scripts/extract_views.tcl > $(3)/extract_$(1).log 2>&1 \
+	  || (tail -20 $(3)/extract_$(1).log; exit 1)
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff-mode-sdc,$(1),$(mode),$(3),$(4)))
+	sed '/^set_driving_cell/d' $(3)/luma_inter_func_$(1).sdc > $(3)/work/luma_inter_func_views_$(1).sdc
+	! grep -q set_driving_cell $(3)/work/luma_inter_func_views_$(1).sdc
+	VIEW_DB=$(2) VIEW_DIR=$(3) VIEW_CORNER=$(1) VIEW_LIBS="$(HANDOFF_LIBS_$(1))" \
+	  VIEW_SDC=$(3)/work/luma_inter_func_views_$(1).sdc \
+	  $(OPENROAD_EXE) -no_init -threads $(LAYOUT_THREADS) -exit scripts/write_views.tcl > $(3)/views_$(1).log 2>&1 \
+	  || (tail -20 $(3)/views_$(1).log; exit 1)
+
+endef
+
+# $(1) database, $(2) view folder, $(3) final folder
 define handoff-views
 	rm -rf $(2)
-	mkdir -p $(2)
-	sed '/^set_driving_cell/d' constraints/luma_inter_func.sdc > $(2)/luma_inter_func_views.sdc
-	! grep -q set_driving_cell $(2)/luma_inter_func_views.sdc
+	mkdir -p $(2)/work
 	VIEW_DB=$(1) VIEW_DIR=$(2) $(OPENROAD_EXE) -no_init -exit scripts/write_abstract.tcl > $(2)/abstract.log 2>&1 \
 	  || (tail -20 $(2)/abstract.log; exit 1)
-	$(foreach corner,$(HANDOFF_CORNERS),\
-	  TECH_LEF=$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd.tlef SC_LEF=$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd_merged.lef \
-	  MACRO_LEFS="$(SRAM_LEFS)" VIEW_DEF=$(3)/luma_inter.def VIEW_CORNER=$(corner) \
-	  VIEW_RC_RULES=$(HANDOFF_RC_$(corner)) VIEW_SPEF=$(2)/luma_inter_$(corner).spef \
-	  openroad -no_init -threads $(LAYOUT_THREADS) -exit scripts/extract_views.tcl > $(2)/extract_$(corner).log 2>&1 \
-	  || (tail -20 $(2)/extract_$(corner).log; exit 1);\
-	  VIEW_DB=$(1) VIEW_DIR=$(2) VIEW_CORNER=$(corner) VIEW_LIBS="$(HANDOFF_LIBS_$(corner))" \
-	  VIEW_SDC=$(2)/luma_inter_func_views.sdc \
-	  $(OPENROAD_EXE) -no_init -threads $(LAYOUT_THREADS) -exit scripts/write_views.tcl > $(2)/views_$(corner).log 2>&1 \
-	  || (tail -20 $(2)/views_$(corner).log; exit 1);)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff-corner,$(corner),$(1),$(2),$(3)))
 	cp $(3)/luma_inter.gds $(2)/luma_inter.gds
-	cp constraints/luma_inter_func.sdc constraints/luma_inter_shift.sdc $(2)/
 	python3 scripts/check_views.py $(2) $(3)/luma_inter.def
 endef
 
 handoff-base: final
-	$(call handoff-views,$(HANDOFF_BASE_DB),$(HANDOFF_BASE_DIR),$(LAYOUT_FINAL))
+	$(call handoff-views,$(HANDOFF_BASE_DB),$(HANDOFF_BASE_DIR),$(HANDOFF_BASE_FINAL))
 
-# A fast view written with the slow corner's delays, and an abstract that
-# lost a pin, must each fail the view check
+# A fast view written with the slow corner's delays, an abstract that lost
+# a pin and a mode's SDC that sources the sign-off helper must each fail the
+# view check
+HANDOFF_BAD_CASES = bad_corner bad_pin bad_sdc
+
 handoff-bad:
-	rm -rf $(HANDOFF_DIR)/bad_corner $(HANDOFF_DIR)/bad_pin
+	rm -rf $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_BAD_CASES))
 	cp -r $(HANDOFF_BASE_DIR) $(HANDOFF_DIR)/bad_corner
 	sed 's/^library (luma_inter_ss_100C_1v60)/library (luma_inter_ff_n40C_1v95)/' \
 	  $(HANDOFF_BASE_DIR)/luma_inter_ss_100C_1v60.lib > $(HANDOFF_DIR)/bad_corner/luma_inter_ff_n40C_1v95.lib
-	! python3 scripts/check_views.py $(HANDOFF_DIR)/bad_corner $(LAYOUT_FINAL)/luma_inter.def > $(HANDOFF_DIR)/bad_corner.txt
+	! python3 scripts/check_views.py $(HANDOFF_DIR)/bad_corner $(HANDOFF_BASE_FINAL)/luma_inter.def > $(HANDOFF_DIR)/bad_corner.txt
 	grep 'FAIL clock-to-output of pred_valid is not ordered' $(HANDOFF_DIR)/bad_corner.txt
 	cp -r $(HANDOFF_BASE_DIR) $(HANDOFF_DIR)/bad_pin
 	sed '/^  PIN pred_last$$/,/^  END pred_last$$/d' $(HANDOFF_BASE_DIR)/luma_inter.lef > $(HANDOFF_DIR)/bad_pin/luma_inter.lef
-	! python3 scripts/check_views.py $(HANDOFF_DIR)/bad_pin $(LAYOUT_FINAL)/luma_inter.def > $(HANDOFF_DIR)/bad_pin.txt
+	! python3 scripts/check_views.py $(HANDOFF_DIR)/bad_pin $(HANDOFF_BASE_FINAL)/luma_inter.def > $(HANDOFF_DIR)/bad_pin.txt
 	grep 'FAIL the LEF pins differ' $(HANDOFF_DIR)/bad_pin.txt
+	cp -r $(HANDOFF_BASE_DIR) $(HANDOFF_DIR)/bad_sdc
+	cp constraints/luma_inter_shift.sdc $(HANDOFF_DIR)/bad_sdc/luma_inter_shift_tt_025C_1v80.sdc
+	! python3 scripts/check_views.py $(HANDOFF_DIR)/bad_sdc $(HANDOFF_BASE_FINAL)/luma_inter.def > $(HANDOFF_DIR)/bad_sdc.txt
+	grep 'FAIL luma_inter_shift_tt_025C_1v80.sdc line [0-9]* sources or opens a file (source)' $(HANDOFF_DIR)/bad_sdc.txt
+	grep 'FAIL luma_inter_shift_tt_025C_1v80.sdc line [0-9]* names the path /opt/signoff/sdc.tcl, outside' $(HANDOFF_DIR)/bad_sdc.txt

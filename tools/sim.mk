@@ -14,15 +14,14 @@ define poppy-run
 	  $(subst |, ,$(2)) +period_ns=$(LOCKSTEP_PERIOD) > $(3) 2>&1
 endef
 
-.PHONY: lockstep lockstep-bad
+.PHONY: lockstep lockstep-bad lockstep-stepping-b lockstep-stepping-b-bad
 
-# Every bench run on the current RTL beside the cycle reference
-lockstep:
-	scripts/prepare_lockstep.sh $(CYCLE_REFERENCE) $(LOCKSTEP_DIR)
+# Lockstep runs: $(1) folder with files.f, $(2) runs
+define lockstep-runs
 	@status=0; \
-	for run in $(BENCH_RUNS); do \
-	  log=$(LOCKSTEP_DIR)/$$(echo $$run | tr -c 'a-z0-9_\n' '_').log; \
-	  $(call poppy-run,$(LOCKSTEP_DIR)/files.f,$$run,$$log); code=$$?; \
+	for run in $(2); do \
+	  log=$(1)/$$(echo $$run | tr -c 'a-z0-9_\n' '_').log; \
+	  $(call poppy-run,$(1)/files.f,$$run,$$log); code=$$?; \
 	  if [ $$code -eq 0 ] && ! grep -q 'LOCKSTEP MISMATCH' $$log && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
 	    echo "lockstep $$run pass"; \
 	  else \
@@ -30,6 +29,12 @@ lockstep:
 	  fi; \
 	done; \
 	exit $$status
+endef
+
+# Every bench run on the current RTL beside the cycle reference
+lockstep:
+	scripts/prepare_lockstep.sh $(CYCLE_REFERENCE) $(LOCKSTEP_DIR)
+	$(call lockstep-runs,$(LOCKSTEP_DIR),$(BENCH_RUNS))
 
 # A reference from before the command port's reset timing changed must
 # mismatch at the first edges after reset
@@ -38,3 +43,26 @@ lockstep-bad:
 	$(call poppy-run,$(LOCKSTEP_DIR)_bad/files.f,+test=workload,$(LOCKSTEP_DIR)_bad/workload.log); \
 	  code=$$?; test $$code -ne 0
 	grep -m 1 'LOCKSTEP MISMATCH' $(LOCKSTEP_DIR)_bad/workload.log
+
+# ----------------------------------------------------------------------------
+# Stepping B in its restated form beside the survivor rule
+# ----------------------------------------------------------------------------
+# The reference is the committed RTL with that commit's own stepping B patch,
+# and the current side is the working tree's RTL with eco/stepping_b.patch
+STEPPING_B_REFERENCE := 2947710ede338d989163b33929dcee881db265b3
+STEPPING_B_RUNS      := $(addsuffix _stepping_b,$(BENCH_RUNS))
+STEPPING_B_BAD_PATCH := tests/cases/stepping_b_first_lookup_hits.patch
+
+lockstep-stepping-b:
+	scripts/prepare_lockstep.sh $(STEPPING_B_REFERENCE) $(LOCKSTEP_DIR)_stepping_b \
+	  eco/stepping_b.patch eco/stepping_b.patch
+	$(call lockstep-runs,$(LOCKSTEP_DIR)_stepping_b,$(STEPPING_B_RUNS))
+
+# A restated patch that takes out only the first lookup's hits must mismatch
+# in the cache run's second replay case, whose right lookup hits candidate 0
+lockstep-stepping-b-bad:
+	scripts/prepare_lockstep.sh $(STEPPING_B_REFERENCE) $(LOCKSTEP_DIR)_stepping_b_bad \
+	  eco/stepping_b.patch $(STEPPING_B_BAD_PATCH)
+	$(call poppy-run,$(LOCKSTEP_DIR)_stepping_b_bad/files.f,+test=cache_stepping_b,$(LOCKSTEP_DIR)_stepping_b_bad/cache_stepping_b.log); \
+	  code=$$?; test $$code -ne 0
+	grep -m 1 'LOCKSTEP MISMATCH' $(LOCKSTEP_DIR)_stepping_b_bad/cache_stepping_b.log

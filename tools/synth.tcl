@@ -29,6 +29,10 @@ set_dont_use {sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*}
 # ----------------------------------------------------------------------------
 read_rtl -top $top -parameter FILTER_COLUMNS=$columns {*}$rtl_files
 
+# The lookup loop's candidate ranker keeps its border, built where it stands,
+# so that its inputs stay nets of the netlist for a later revision's patch
+set_keep_hierarchy -in_place candidate_ranker
+
 # Registers keep their names, and constant or equal ones are not merged away,
 # because the sign-off comparison of the layout with the RTL cannot follow
 # merged registers
@@ -63,7 +67,8 @@ report_estimate -path_count 4   > $out_dir/estimate.txt
 report_check_types -violators   > $out_dir/electrical.txt
 report_self_check               > $out_dir/self_check.txt
 
-write_netlist $out_dir/$top.v
+# One flat module for layout; cells of the kept modules keep their path
+write_netlist -flat -paths $out_dir/$top.v
 
 # Figures for the run record: buffers and ties are counted apart, as layout
 # replaces them

@@ -53,7 +53,7 @@ define run-synthesis
 	cat $(1)/summary.txt
 endef
 
-.PHONY: synth synth-columns lint eqcheck-synth eqcheck-synth-bad
+.PHONY: synth synth-columns lint equivalence-synth equivalence-synth-bad
 
 synth: build/synth/luma_inter.v
 
@@ -85,7 +85,7 @@ lint: $(RTL_FILES) $(LINT_CELLS)
 # ----------------------------------------------------------------------------
 EQCHECK_SYNTH := $(BUILD_DIR)/eqcheck_synth
 
-eqcheck-synth: build/synth/luma_inter.v
+equivalence-synth: build/synth/luma_inter.v
 	rm -rf $(EQCHECK_SYNTH)
 	mkdir -p $(EQCHECK_SYNTH)/in
 	cp build/synth/luma_inter.v $(SLOW_LIB) $(SRAM_LIBS) $(EQCHECK_SYNTH)/in/
@@ -101,7 +101,7 @@ eqcheck-synth: build/synth/luma_inter.v
 # as not equivalent (exit 1)
 EQCHECK_ALTERED := $(EQCHECK_SYNTH)/altered
 
-eqcheck-synth-bad: eqcheck-synth
+equivalence-synth-bad: equivalence-synth
 	rm -rf $(EQCHECK_ALTERED)
 	mkdir -p $(EQCHECK_ALTERED)
 	cp -r $(EQCHECK_SYNTH)/in $(EQCHECK_SYNTH)/job.yaml $(EQCHECK_ALTERED)/

@@ -1,10 +1,10 @@
 # ============================================================================
-# eqcheck.mk : equivalence of the placed netlist with the RTL
+# equivalence.mk : equivalence of the placed netlist with the RTL
 # ============================================================================
 EQCHECK_PLACE   := $(BUILD_DIR)/eqcheck_place
 PLACED_NETLIST  := build/layout/luma_inter_placed.v
 
-.PHONY: eqcheck-place
+.PHONY: equivalence-place
 
 $(PLACED_NETLIST): $(LAYOUT_RESULTS)/3_3_place_gp.odb
 	echo "read_db $<; write_verilog $@" > build/layout/write_placed_netlist.tcl
@@ -13,7 +13,7 @@ $(PLACED_NETLIST): $(LAYOUT_RESULTS)/3_3_place_gp.odb
 
 # Scan is held off and the scan outputs, which only the netlist drives, are
 # taken off both sides
-eqcheck-place: $(PLACED_NETLIST) build/synth/luma_inter.v
+equivalence-place: $(PLACED_NETLIST) build/synth/luma_inter.v
 	rm -rf $(EQCHECK_PLACE)
 	mkdir -p $(EQCHECK_PLACE)/in
 	python3 scripts/remove_output_port.py $(PLACED_NETLIST) scan_out $(EQCHECK_PLACE)/in/luma_inter.v
