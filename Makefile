@@ -6,7 +6,7 @@ SHELL         := /bin/bash
 
 include tools/tools.mk
 include tools/layout.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tools/sim.mk
 include tools/checks.mk
 include tools/handoff.mk
@@ -51,4 +51,4 @@ signoff: final
 # ----------------------------------------------------------------------------
 # The test command
 # ----------------------------------------------------------------------------
-ci: synth eqcheck-synth place eqcheck-place early check-floorplan check-floorplan-bad signoff-function lockstep lockstep-bad reset-xcheck reset-xcheck-bad
+ci: synth equivalence-synth place equivalence-place early check-floorplan check-floorplan-bad signoff-function lockstep lockstep-bad reset-xcheck reset-xcheck-bad

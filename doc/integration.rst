@@ -60,10 +60,10 @@ File                                Contents
                                     ff_n40C_1v95
 ``luma_inter_CORNER.lib``           timing model of the functional mode, one
                                     per corner
-``luma_inter_func_CORNER.sdc``      functional constraints as resolved at
-                                    that corner
-``luma_inter_func.sdc``,            the constraints by mode as the block is
-``luma_inter_shift.sdc``            signed off
+``luma_inter_func_CORNER.sdc``      functional constraints, resolved at that
+                                    corner
+``luma_inter_shift_CORNER.sdc``     shift constraints, resolved at that
+                                    corner
 =================================== =========================================
 
 Each timing model is written in a session with its own corner alone, from
@@ -75,10 +75,20 @@ ff_n40C_1v95 on ``fabric_rsp_data``. The SRAMs
 have typical views only, and their delays carry a derate of 10% either way
 at every corner.
 
-The constraints by mode read a helper for port budgets from the sign-off
-installation (``/opt/signoff/sdc.tcl``), which places each port delay
-against the mean clock arrival at the port registers. The resolved copies
-per corner need no helper.
+The constraints are plain SDC and are read as they are, with no script or
+file besides them. Each file is written from the block's own SDC of its mode
+as sign-off reads it, in a timing session of that mode and corner alone on
+the routed layout. The port delays count from the mean clock arrival at the
+port registers, so each one names the register nearest that mean as its
+reference pin (``-reference_pin``). That register differs between corners,
+which is why every corner has its own file. The clocks are propagated, and
+the SRAM derates name the macro cells under any library, so that the top
+level's own names for the SRAM Liberty serve. The port drivers and loads
+are those of the block's sign-off, which the top level replaces with its
+own. Times are in ns and capacitances in pF, the units of the kit's
+Liberty. Each file reads into OpenROAD's timer on the delivered netlist without
+a warning, and gives the same constraints and worst slacks as the block's
+own SDC of that mode.
 
 3 Clocks and resets
 ===================

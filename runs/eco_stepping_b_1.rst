@@ -41,7 +41,7 @@ Changed compare points              1,641
 Patch cone of the stepping B cells  2,715 cells, limit 300
 Cone check, stepping B netlist      fail (exit 1), as the limit asks
 Cone check, base netlist twice      exit 2, no compare point changed
-``eqcheck-eco-bad``                 undecided, stopped after 31 minutes
+``equivalence-eco-bad``             undecided, stopped after 31 minutes
 Cells added, removed, moved         none, no layout was made
 Setup, hold, DRC of the ECO         not run
 =================================== ===================================
@@ -80,9 +80,9 @@ matched against a model of the loop's signals, with these findings.
 4 Equivalence
 =============
 
-``make eqcheck-eco-bad`` compares the routed base netlist with the stepping
-B RTL, in the job of the placed netlist (scan outputs taken off, scan_en
-held at 0). It must end as not equal (exit code 1).
+``make equivalence-eco-bad`` compares the routed base netlist with the
+stepping B RTL, in the job of the placed netlist (scan outputs taken off,
+scan_en held at 0). It must end as not equal (exit code 1).
 
 The run had not decided after 1,860 s of its 3,600 s budget, where the same
 job on the base RTL with a tied-off output ends as not equal in about nine
@@ -91,12 +91,12 @@ been seen to fail as it must, and it counts as a miss. A changed victim
 choice is found only from states with a hit candidate, which is a likely
 reason for the longer search.
 
-``make eqcheck-eco`` has no netlist to compare, so it fails.
+``make equivalence-eco`` has no netlist to compare, so it fails.
 
 5 What is left
 ==============
 
 The layout part of ``make eco`` (``flow/`` script, incremental routing,
-antenna repair, fill and the final copies), ``eqcheck-eco`` and the partial
-sign-off runs of ``signoff/luma_inter_eco.toml`` wait for a patch within the
-limit. The two cut points of section 3 are the starting points.
+antenna repair, fill and the final copies), ``equivalence-eco`` and the
+partial sign-off runs of ``signoff/luma_inter_eco.toml`` wait for a patch
+within the limit. The two cut points of section 3 are the starting points.

@@ -68,10 +68,10 @@ The patched netlist agrees with the stepping B netlist on every one of
 3 Equivalence
 =============
 
-``make eqcheck-eco-patch`` compares the patched netlist with the stepping B
-RTL in the job of the placed netlist (scan outputs taken off, scan_en held
-at 0), with the stages of both syntheses as hints. Only exit code 0 passes.
-The runs are given in the following table.
+``make equivalence-eco-patch`` compares the patched netlist with the
+stepping B RTL in the job of the placed netlist (scan outputs taken off,
+scan_en held at 0), with the stages of both syntheses as hints. Only exit
+code 0 passes. The runs are given in the following table.
 
 =================================== ========= ======================================
 Run                                 Wall time Result
@@ -171,10 +171,10 @@ relaxed clock for the stepping B revision.
   ranker nets of the two designs, would shrink the open cone.
 - Setup timing (section 5), which decides whether stepping B can be an ECO
   at all at 80 MHz.
-- ``make eqcheck-eco`` on the ECO's final netlist ended as the patch check
-  did: exit 2 after 13 min, with the same open point and no difference,
-  and ``make eqcheck-eco-bad`` was not run again, so it still has not been
-  seen to fail as it must.
+- ``make equivalence-eco`` on the ECO's final netlist ended as the patch
+  check did: exit 2 after 13 min, with the same open point and no
+  difference, and ``make equivalence-eco-bad`` was not run again, so it
+  still has not been seen to fail as it must.
 - The whole sign-off of the ECO, which was not run. The top-level
   testbench passes all eleven runs on the stepping B RTL in the simulator,
   each with the stepping B victim rule; it was not run on the ECO's

@@ -127,5 +127,5 @@ sign-off once routed.
 - The slew and capacitance pins left over (336 and 3 on the placed
   netlist), for which the limit leaves no further buffers.
 - Equivalence of the repaired netlist was not run. Sizing, pin swaps and
-  buffers keep the logic, and ``make eqcheck-eco`` left the wait's cone
+  buffers keep the logic, and ``make equivalence-eco`` left the wait's cone
   open on the netlist before repair.

@@ -2,9 +2,9 @@
 .. handoff_base_1.rst : hand-off views of the routed base revision
 .. ===========================================================================
 
-=========================================
+==========================================
 Hand-off views of the routed base revision
-=========================================
+==========================================
 
 1 Run
 =====
@@ -63,3 +63,46 @@ fast view that holds the slow delays and on an abstract without the
 The timing models were not compared with flat timing at a top level, since
 the block has no top level in this repository. The views hold the
 functional mode only. The shift mode is given by its SDC.
+
+5 Standalone constraints
+========================
+
+The views of this run carried the two modes' own SDC files, which source
+the sign-off helper for port budgets from its installed path, and a
+functional copy for each corner that the layout tool wrote with its own
+reading of that helper. That reading picked other reference registers than
+sign-off's timer, for example ``g_entry[63].value[12]`` of the edge array
+for ``clk`` at ss_100C_1v60, where sign-off uses ``g_entry[57].value[25]``.
+The hand-off now writes a standalone SDC for each mode and corner. OpenROAD
+reads the mode's SDC as sign-off does, one session for each mode and
+corner, and writes it out with ``write_sdc``. A fresh session then reads
+the written file alone on the hand-off netlist. The timing models are
+written from the functional file of their corner.
+
+The views were written again on the same layout, from copies of its final
+database and files, into ``build/handoff_try/base/`` in 19 min 38 s. The
+results of the constraint step are given in the following table. Both
+sessions of every file gave the same worst slacks and the same
+``write_sdc`` output, and neither printed a warning while reading.
+
+======= ============== ============ ========== ===========================
+Mode    Corner         Setup slack  Hold slack Reference register of clk
+======= ============== ============ ========== ===========================
+func    ss_100C_1v60   +0.6852 ns   +0.4654 ns ``g_entry[57].value[25]``
+func    tt_025C_1v80   +3.2901 ns   +0.2015 ns ``g_entry[58].value[8]``
+func    ff_n40C_1v95   +4.0590 ns   +0.0968 ns ``g_entry[58].value[46]``
+shift   ss_100C_1v60   +3.9573 ns   +0.4654 ns ``g_entry[57].value[25]``
+shift   tt_025C_1v80   +7.8554 ns   +0.2015 ns ``g_entry[58].value[8]``
+shift   ff_n40C_1v95   +9.4456 ns   +0.0968 ns ``g_entry[58].value[46]``
+======= ============== ============ ========== ===========================
+
+The files of one mode differ between corners only in the reference pins of
+the 1,010 port delays, which is why each corner keeps its own file. Every
+file matches the constraints that the recorded sign-off run read for that
+mode and corner line for line, once numbers are rounded to four places,
+loads are stated in pF and the SRAM library names are replaced by ``*``.
+The timing models are unchanged, byte for byte. The ff_n40C_1v95 model's
+own session reports +3.95 ns of setup, where it gave +3.97 ns with the
+layout tool's reference register. The view check passed, and ``make
+handoff-bad`` saw it fail on the shift SDC as it was delivered before,
+which sources ``/opt/signoff/sdc.tcl``, besides the two earlier cases.

@@ -17,6 +17,6 @@ signoff_ir_1,2026-12-21,signoff,,,,,,,"power and ir of layout_route_3 with each 
 eco_stepping_b_2,2026-12-21,eco_patch,,,,,,,"netlist patch cut at internal nets of the routed base netlist: 292 cells added, 61 removed; equal to the stepping B netlist on 8,192 simulated states; equivalence check exit 2 after 17 min (event_misses cone open, no difference found), and exit 2 again with the resets named (32 min)"
 eco_stepping_b_3,2026-12-21,eco_patch,,,,,,,"variant with the candidate hit bits as an OR over the candidate's lines, as the RTL builds them: 332 cells, over the limit; equivalence check exit 2 after 17 min on the same open point"
 eco_stepping_b_4,2026-12-21,eco,-21.738,-45950,0.097,,0,,"make eco on the base 6_final.odb: 292 cells added, none moved, 3,345 nets rerouted, router clean after four calls, no antenna violation; setup from sign-off (func, ss) and hold (shift, ff); frozen, placement, routing, antenna and eco_cells (292 of 300) pass, slack and electrical fail (1,039 slew pins); not kept"
-eco_stepping_b_5,2026-12-21,equivalence,,,,,,,"make eqcheck-eco on the final netlist of eco_stepping_b_4 with a 900 s budget: exit 2 after 13 min, event_misses cone open, no difference found"
+eco_stepping_b_5,2026-12-21,equivalence,,,,,,,"make equivalence-eco on the final netlist of eco_stepping_b_4 with a 900 s budget: exit 2 after 13 min, event_misses cone open, no difference found"
 eco_stepping_b_6,2026-12-21,eco_repair,-10.062,-20822,0.103,,,,"repair of the stepping B patch's new cells on the placed netlist (placement parasitics, ss, propagated clock), base cells and nets dont_touch: sizing alone -10.48 ns at 292 cells, sizing and 8 buffers -10.06 ns at 300 cells with 336 slew and 3 cap pins, from -16.31 ns and 635/42; every new net buffered (375 cells) -8.68 ns; only 3 of 16 candidate hit terms exist as base nets"
 eco_stepping_b_7,2026-12-21,eco,-13.316,,0.101,,3658,,"make eco with the repair of eco_stepping_b_6: 300 cells added, none moved, no base cell resized, 3,536 nets rerouted; setup and hold from global routes; router did not converge (144 after call 1, 48 best, 3,658 after call 12), stopped at 53 min in the third antenna round; no database written, sign-off not run"

@@ -8,6 +8,7 @@ import sys
 from pathlib import Path
 
 CORNERS = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
+MODES = ["func", "shift"]
 CLOCKS = {"clk", "reg_clk"}
 SUPPLIES = {"VPWR", "VGND"}
 
@@ -16,6 +17,27 @@ CLOCKED_OUTPUTS = ["cmd_ready", "fabric_req_valid", "fabric_rsp_ready", "pred_va
                    "motion_valid", "reg_ack", "reg_rdata[0]"]
 CHECKED_INPUTS = ["cmd_valid", "cmd_data[0]", "fabric_req_ready", "fabric_rsp_valid", "fabric_rsp_data[0]",
                   "pred_ready", "motion_ready", "reg_req", "reg_write", "reg_addr[0]"]
+
+# A standalone SDC holds these commands alone, with object queries inside
+SDC_COMMANDS = {
+    "current_design", "create_clock", "create_generated_clock", "group_path", "set_case_analysis",
+    "set_clock_gating_check", "set_clock_groups", "set_clock_latency", "set_clock_sense", "set_clock_transition",
+    "set_clock_uncertainty", "set_data_check", "set_disable_timing", "set_drive", "set_driving_cell",
+    "set_false_path", "set_fanout_load", "set_ideal_latency", "set_ideal_network", "set_ideal_transition",
+    "set_input_delay", "set_input_transition", "set_load", "set_logic_dc", "set_logic_one", "set_logic_zero",
+    "set_max_area", "set_max_capacitance", "set_max_delay", "set_max_fanout", "set_max_time_borrow",
+    "set_max_transition", "set_min_capacitance", "set_min_delay", "set_min_pulse_width", "set_multicycle_path",
+    "set_operating_conditions", "set_output_delay", "set_port_fanout_number", "set_propagated_clock",
+    "set_resistance", "set_sense", "set_timing_derate", "set_units", "set_wire_load_min_block_size",
+    "set_wire_load_mode", "set_wire_load_model", "set_wire_load_selection_group",
+}
+SDC_QUERIES = {
+    "all_clocks", "all_inputs", "all_outputs", "all_registers", "current_design", "get_cells", "get_clocks",
+    "get_lib_cells", "get_lib_pins", "get_libs", "get_nets", "get_pins", "get_ports", "list",
+}
+FILE_COMMANDS = {"source", "read_sdc", "read_liberty", "read_verilog", "read_spef", "open", "load", "exec",
+                 "package", "file", "cd", "include"}
+HELPER_NAMES = re.compile(r"\b(at_mean_arrival|mean_clock_arrival|clock_arrival)\b")
 
 failures = []
 
@@ -78,6 +100,107 @@ def read_spef(path):
     return design, nets, total
 
 
+def read_sdc_commands(path):
+    """Commands of an SDC file as (line number, text), continuations joined"""
+    commands = []
+    pending, start = "", 0
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not pending:
+            start = number
+            if line.lstrip().startswith("#") or not line.strip():
+                continue
+        if line.endswith("\\"):
+            pending += line[:-1] + " "
+            continue
+        commands.append((start, pending + line))
+        pending = ""
+    if pending:
+        commands.append((start, pending))
+    return commands
+
+
+def split_braces(text):
+    """The text outside braces, and every word with braces and brackets taken as separators"""
+    outside, depth, escaped = [], 0, False
+    for char in text:
+        if escaped:
+            escaped = False
+        elif char == "\\":
+            escaped = True
+        elif char == "{":
+            depth += 1
+            continue
+        elif char == "}":
+            depth -= 1
+            continue
+        if depth == 0:
+            outside.append(char)
+    words = re.split(r"[\s{}\[\]\"]+", text)
+    return "".join(outside), [word for word in words if word]
+
+
+def check_standalone_sdc(path, views):
+    """Fails an SDC that sources a file, names a path outside the hand-off or calls a helper"""
+    name = path.name
+    found = 0
+    for number, text in read_sdc_commands(path):
+        outside, words = split_braces(text)
+        command = words[0] if words else text.strip()
+        where = f"{name} line {number}"
+        if command in FILE_COMMANDS:
+            fail(f"{where} sources or opens a file ({command})")
+            found += 1
+        elif command not in SDC_COMMANDS:
+            fail(f"{where} runs {command}, which is no SDC command")
+            found += 1
+        for query in re.findall(r"\[\s*([^\s\]]+)", outside):
+            if query not in SDC_QUERIES:
+                fail(f"{where} calls {query} inside brackets")
+                found += 1
+        if re.search(r";\s*[^#\s]", outside):
+            fail(f"{where} holds more than one command")
+            found += 1
+        if "$" in outside or "{*}" in text:
+            fail(f"{where} substitutes a Tcl variable")
+            found += 1
+        if HELPER_NAMES.search(text):
+            fail(f"{where} names the port budget helper")
+            found += 1
+        for word in words[1:]:
+            if word.startswith(("/", "~", "$env(", "$::env(")):
+                fail(f"{where} names the path {word}, outside the hand-off")
+                found += 1
+            elif word.startswith(("./", "../")) and not (views / word).resolve().is_relative_to(views.resolve()):
+                fail(f"{where} names the path {word}, outside the hand-off")
+                found += 1
+    return found
+
+
+def read_sdc_facts(path):
+    """Clock periods and case analysis values of an SDC, as plain lines give them"""
+    text = Path(path).read_text()
+    periods = {name: float(period) for name, period in re.findall(
+        r"^create_clock -name (\S+)\s+-period ([\d.]+)", text, re.M)}
+    cases = {port: int(value) for value, port in re.findall(
+        r"^set_case_analysis (\d) \[get_ports \{?([\w\[\]]+)\}?\]", text, re.M)}
+    propagated = set(re.findall(r"^set_propagated_clock \[get_clocks \{(\S+)\}\]", text, re.M))
+    return periods, cases, propagated
+
+
+def read_slack(path):
+    text = Path(path).read_text()
+    return {side: float(value) for side, value in re.findall(r"worst slack (max|min) (-?[\d.]+)", text)}
+
+
+def read_sdc_messages(path):
+    """Warnings and errors printed while the SDC was read, between the script's markers"""
+    text = Path(path).read_text()
+    match = re.search(r"^SDC READ START .*?$(.*?)^SDC READ END$", text, re.M | re.S)
+    if not match:
+        return None
+    return [line for line in match.group(1).splitlines() if re.search(r"\b(WARNING|ERROR|Error)\b", line)]
+
+
 def read_netlist_ports(path):
     with open(path) as stream:
         head = ""
@@ -98,16 +221,18 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("view_dir")
     parser.add_argument("def_file")
+    parser.add_argument("--constraints", default="constraints")
     arguments = parser.parse_args()
     views = Path(arguments.view_dir)
+    work = views / "work"
 
     die, def_pins = read_def(arguments.def_file)
     signal_pins = {name for name, use in def_pins.items() if use not in ("POWER", "GROUND")}
     buses = {re.sub(r"\[\d+\]$", "", name) for name in signal_pins}
 
-    expected = ["luma_inter.lef", "luma_inter.v", "luma_inter.gds", "luma_inter_func.sdc", "luma_inter_shift.sdc"]
+    expected = ["luma_inter.lef", "luma_inter.v", "luma_inter.gds"]
     expected += [f"luma_inter_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
-    expected += [f"luma_inter_func_{corner}.sdc" for corner in CORNERS]
+    expected += [f"luma_inter_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]
     for name in expected:
         if not (views / name).is_file() or (views / name).stat().st_size == 0:
             fail(f"{name} is missing or empty")
@@ -176,6 +301,52 @@ def main():
         capacitance[corner] = total
         print(f"{corner}  {len(pins)} pins, pred_valid clock-to-output at most {output_delay[corner]} ns, "
               f"{nets} nets, {total:.1f} pF of wire and pin capacitance")
+
+    # Constraints, each mode's as sign-off reads it and as read back alone
+    for path in sorted(views.rglob("*.sdc")):
+        check_standalone_sdc(path, views)
+    for mode in MODES:
+        periods, cases, _ = read_sdc_facts(Path(arguments.constraints) / f"luma_inter_{mode}.sdc")
+        texts = []
+        for corner in CORNERS:
+            name = f"luma_inter_{mode}_{corner}.sdc"
+            texts.append((views / name).read_text().splitlines())
+            given_periods, given_cases, propagated = read_sdc_facts(views / name)
+            if given_periods != periods or set(periods) != CLOCKS:
+                fail(f"{name} clocks {given_periods} differ from the mode's {periods}")
+            if given_cases != cases:
+                fail(f"{name} case analysis {given_cases} differs from the mode's {cases}")
+            if propagated != CLOCKS:
+                fail(f"{name} propagates {sorted(propagated)}, not every clock")
+
+            readback = work / f"luma_inter_{mode}_{corner}.readback.sdc"
+            slacks = {}
+            for role in ("source", "readback"):
+                log = work / f"sdc_{mode}_{corner}.{role}.log"
+                slack = work / f"sdc_{mode}_{corner}.{role}.txt"
+                if not log.is_file() or not slack.is_file():
+                    fail(f"{name}: the {role} session left no log or slack report")
+                    continue
+                messages = read_sdc_messages(log)
+                if messages is None:
+                    fail(f"{name}: the {role} session did not finish reading its SDC")
+                elif messages:
+                    fail(f"{name}: the {role} session printed {len(messages)} warnings or errors "
+                         f"reading its SDC, for example {messages[0].strip()}")
+                slacks[role] = read_slack(slack)
+                if set(slacks[role]) != {"max", "min"}:
+                    fail(f"{name}: the {role} session reported no worst setup and hold slack")
+            if not readback.is_file():
+                fail(f"{name} was not read back")
+            elif readback.read_text() != (views / name).read_text():
+                fail(f"{name} reads back as different constraints")
+            if len(slacks) == 2 and slacks["source"] != slacks["readback"]:
+                fail(f"{name} times otherwise than the mode's SDC: {slacks['readback']} against {slacks['source']}")
+            source = slacks.get("source", {})
+            print(f"{mode:5} {corner}  clocks {given_periods}, case {given_cases}, "
+                  f"setup {source.get('max')} ns, hold {source.get('min')} ns")
+        varying = sum(1 for lines in zip(*texts) if len(set(lines)) > 1)
+        print(f"{mode:5} corner files differ in {varying} lines")
 
     # The slow view must be slower than the typical and fast ones, which a
     # view written with several corners loaded is not

@@ -14,10 +14,9 @@ read_spef $out_dir/luma_inter_$corner.spef
 # ----------------------------------------------------------------------------
 # Timing model
 # ----------------------------------------------------------------------------
-# The views are written from a copy of the functional SDC without its input
+# The views are written from the resolved functional SDC without its input
 # driving cell, since the model would count that cell into every arc from
 # an input and hide hold at the top level
-set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 
 report_checks -path_delay max -format end -group_path_count 1 > $out_dir/luma_inter_$corner.setup.txt
@@ -26,4 +25,3 @@ report_worst_slack -max
 report_worst_slack -min
 
 write_timing_model -library_name luma_inter_$corner $out_dir/luma_inter_$corner.lib
-write_sdc -no_timestamp $out_dir/luma_inter_func_$corner.sdc

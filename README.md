@@ -49,11 +49,11 @@ Other targets are listed in the following table.
 | `make final` | routed DEF, GDS and netlist in build/layout/final/ |
 | `make signoff` | every stage from a clean checkout to GDS, the whole sign-off run, the project's own checks and the hand-off views |
 | `make own-checks` | floorplan, lockstep, scan shift and reset X checks, each with its bad-input run |
-| `make handoff` | hand-off views of the base revision in build/handoff/base/: GDS, LEF abstract, netlist, SPEF and Liberty for ss, tt and ff, and SDC |
+| `make handoff` | hand-off views of the base revision in build/handoff/base/: GDS, LEF abstract, netlist, and SPEF, Liberty and a standalone SDC of each mode for ss, tt and ff |
 | `make stepping-b-rtl`, `make stepping-b-synth` | the stepping B RTL (the base RTL with [eco/stepping_b.patch](eco/stepping_b.patch)) and its netlist in build/stepping_b/ |
 | `make eco-cones` | the size of the resynthesized stepping B cones against the routed base netlist |
 | `make eco-patch`, `make eco` | the stepping B netlist patch of the routed base netlist, and its layout on the base database in build/stepping_b/layout/ |
-| `make eqcheck-eco-patch`, `make eqcheck-eco` | equivalence of the patched netlist and of the ECO's final netlist with the stepping B RTL |
+| `make equivalence-eco-patch`, `make equivalence-eco` | equivalence of the patched netlist and of the ECO's final netlist with the stepping B RTL |
 | `make model` | the Murphi models of the fill protocol and the lookup pipeline (outside CI, about five minutes) |
 | `make lockstep` | every bench run on the current RTL beside the cycle reference |
 | `make scan-shift` | shift through every scan chain of the final netlist |
