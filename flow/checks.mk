@@ -12,14 +12,20 @@ FLOORPLAN_CHECK  = TECH_LEF=$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd.tlef \
 check-floorplan:
 	PLACED_DEF=$(PLACED_DEF) $(FLOORPLAN_CHECK)
 
-# Bank 0 turned to R0 puts its read port on the die edge, which the check
-# must refuse by its read port line and its exit status
+# Bank 0 turned to R0 puts its read port on the die edge, and an
+# interpolator register moved to x = 1,500 um lies in the bank channel. The
+# check must refuse each by its own line and its exit status.
 check-floorplan-bad:
 	mkdir -p $(CHECK_DIR)
 	sed '/gen_bank[^0-9]*0[^0-9].*sky130_sram/s/) FS /) N /' $(PLACED_DEF) > $(CHECK_DIR)/bank_turned.def
 	! cmp -s $(PLACED_DEF) $(CHECK_DIR)/bank_turned.def
 	! PLACED_DEF=$(CHECK_DIR)/bank_turned.def $(FLOORPLAN_CHECK) > $(CHECK_DIR)/bank_turned.log 2>&1
 	grep '^FAIL  read_ports .*gen_bank.*0' $(CHECK_DIR)/bank_turned.log
+	sed '0,/^ *- u_interpolator\./s/^\( *- u_interpolator\.[^ ]* [^ ]* + PLACED ( \)[0-9]*/\11500000/' \
+	  $(PLACED_DEF) > $(CHECK_DIR)/interpolator_west.def
+	! cmp -s $(PLACED_DEF) $(CHECK_DIR)/interpolator_west.def
+	! PLACED_DEF=$(CHECK_DIR)/interpolator_west.def $(FLOORPLAN_CHECK) > $(CHECK_DIR)/interpolator_west.log 2>&1
+	grep '^FAIL  east_units .*cells west of it 1, members outside the region 1 u_interpolator' $(CHECK_DIR)/interpolator_west.log
 
 # The picture shows the routed design once it exists
 PICTURE_DEF ?= $(LAYOUT_FINAL)/luma_inter.def

@@ -68,6 +68,7 @@ export POST_PDN_TCL         = $(FLOW_DIR)/pdn_check.tcl
 # Placement
 # ============================================================================
 export PLACE_DENSITY                 = 0.50
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
 export PRE_DETAIL_PLACE_TCL          = $(FLOW_DIR)/padding.tcl

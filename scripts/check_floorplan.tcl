@@ -288,6 +288,82 @@ if {[llength $srams] == 10} {
 }
 
 # ============================================================================
+# East units
+# ============================================================================
+# The registers and clock gates of the interpolator and the motion output
+# keep their unit names in the flat netlist. They must lie east of the bank
+# row, and every member of the east_units group must have its centre within
+# the outline of the region. Global placement leaves some members in the
+# channels between the region's stripes, which legalization then clears.
+set east_patterns {u_interpolator.* u_motion_output.*}
+set bank_east ""
+foreach inst [dict values $banks] {
+  set x2 [lindex [box_of $inst] 2]
+  if {$bank_east eq "" || $x2 > $bank_east} {
+    set bank_east $x2
+  }
+}
+
+set east_count 0
+set west_cells {}
+if {$bank_east ne ""} {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    foreach pattern $east_patterns {
+      if {[string match $pattern $name]} {
+        incr east_count
+        if {[lindex [box_of $inst] 0] < $bank_east - 0.005} {
+          lappend west_cells [format "%s at x %.1f" $name [lindex [box_of $inst] 0]]
+        }
+        break
+      }
+    }
+  }
+}
+
+set region_faults {}
+set member_count 0
+set outside 0
+set group [$block findGroup east_units]
+if {$group eq "NULL" || [$group getRegion] eq "NULL" || [llength [[$group getRegion] getBoundaries]] == 0} {
+  lappend region_faults "no east_units region"
+} else {
+  set hull {}
+  foreach box [[$group getRegion] getBoundaries] {
+    set corners [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+    if {$hull eq ""} {
+      set hull $corners
+    } else {
+      set hull [list [expr {min([lindex $hull 0], [lindex $corners 0])}] [expr {min([lindex $hull 1], [lindex $corners 1])}] \
+                     [expr {max([lindex $hull 2], [lindex $corners 2])}] [expr {max([lindex $hull 3], [lindex $corners 3])}]]
+    }
+  }
+  lassign $hull hx1 hy1 hx2 hy2
+  if {$bank_east ne "" && $hx1 < $bank_east - 0.005} {
+    lappend region_faults [format "region starts at x %.1f, west of the bank row" $hx1]
+  }
+  foreach inst [$group getInsts] {
+    incr member_count
+    lassign [box_of $inst] x1 y1 x2 y2
+    set x [expr {($x1 + $x2) / 2}]
+    set y [expr {($y1 + $y2) / 2}]
+    if {$x < $hx1 || $x > $hx2 || $y < $hy1 || $y > $hy2} {
+      incr outside
+      lappend region_faults [format "member %s centred at %.1f %.1f outside the region" [$inst getName] $x $y]
+    }
+  }
+}
+
+if {$bank_east eq ""} {
+  report east_units 0 "not judged without the cache banks"
+} else {
+  report east_units [expr {$east_count > 0 && [llength $west_cells] == 0 && [llength $region_faults] == 0}] \
+    [format "%d cells of %s and %d group members against the bank row at x %.1f um; cells west of it %d, members outside the region %d %s" \
+      $east_count [join $east_patterns {, }] $member_count $bank_east [llength $west_cells] $outside \
+      [join [concat [lrange $west_cells 0 2] [lrange $region_faults 0 2]] {, }]]
+}
+
+# ============================================================================
 # Pins and layers
 # ============================================================================
 set tech [[ord::get_db] getTech]
