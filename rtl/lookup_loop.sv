@@ -366,9 +366,17 @@ module lookup_loop
     end else begin
       for (int line = 0; line < LINES; line++) begin
         logic       pending_next;
+        logic [3:0] pins_kept;
+        logic [3:0] pins_added;
         logic [3:0] pins_next;
-        pending_next = (line_pending[line] & ~filled[line]) | (fire & victim[line]);
-        pins_next    = pins[line] + 4'(pin_add[line]) - 4'(release_lines[line]);
+        logic       unpinned_next;
+        // The pin count and its zero test are ready for either value of the
+        // late pin_add, which only selects
+        pending_next  = (line_pending[line] & ~filled[line]) | (fire & victim[line]);
+        pins_kept     = pins[line] - 4'(release_lines[line]);
+        pins_added    = pins[line] + 4'd1 - 4'(release_lines[line]);
+        pins_next     = pin_add[line] ? pins_added : pins_kept;
+        unpinned_next = pin_add[line] ? (pins_added == 4'd0) : (pins_kept == 4'd0);
         if (picture_start) begin
           line_valid[line] <= 1'b0;
         end else if (fire && victim[line]) begin
@@ -376,7 +384,7 @@ module lookup_loop
         end
         line_pending[line] <= pending_next;
         pins[line]         <= pins_next;
-        replaceable[line]  <= ~pending_next & (pins_next == 4'd0);
+        replaceable[line]  <= ~pending_next & unpinned_next;
       end
       // The pointer moves to the line after the last victim
       if (fire && miss_total != 3'd0) begin
