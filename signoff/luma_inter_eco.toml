@@ -1,7 +1,7 @@
 # ============================================================================
 # luma_inter_eco.toml : sign-off configuration of the stepping B ECO
 # ============================================================================
-include = "signoff/luma_inter.limits.toml"
+include = ["signoff/luma_inter.limits.toml", "signoff/luma_inter_power.toml"]
 design  = "build/stepping_b/design.json"
 
 [files]
@@ -14,21 +14,73 @@ gds   = "build/stepping_b/layout/final/luma_inter.gds"
 # ----------------------------------------------------------------------------
 # The ECO starts from the routed base revision. Macros, the clock tree, the
 # placement of every base cell, the pins and the outline stay as they are,
-# except for the dead gates that the patch removes.
+# except for the ranker gates that the patch replaces with wider ones. The
+# except list is written by scripts/frozen_except.py from the ECO's run.
 [frozen]
 start  = "build/layout/final/luma_inter.def"
 keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["_34345_", "_34493_", "_34791_", "_34793_", "_34794_", "_34796_", "_34797_", "_34798_", "_34799_",
-          "_34800_", "_34801_", "_34802_", "_34803_", "_34804_", "_35583_", "_35794_", "_38432_", "_38526_",
-          "rebuffer12533", "rebuffer12558", "rebuffer12596", "rebuffer12601", "rebuffer12602",
-          "rebuffer12606", "rebuffer12668", "rebuffer17028", "rebuffer17030", "rebuffer17032",
-          "rebuffer19357", "rebuffer19372", "rebuffer19373", "rebuffer19376", "rebuffer19387",
-          "rebuffer19401", "rebuffer19416", "rebuffer19888", "rebuffer22051", "rebuffer22056",
-          "rebuffer22057", "rebuffer22058", "rebuffer22059", "rebuffer22060", "rebuffer22095",
-          "rebuffer22096", "rebuffer22097", "rebuffer22101", "rebuffer22103", "rebuffer22105",
-          "rebuffer22121", "rebuffer22122", "remap24140", "remap24272", "remap24273", "remap24274",
-          "remap25633", "remap25634", "remap25635", "remap25687", "remap25688", "remap25722", "remap25723"]
-reason = "the ECO sweeps the base gates that only the old lookup-candidate selects and the replay roots read"
+except = ["u_fetch_unit.u_lookup_loop.u_candidate_ranker._1688_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1691_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1692_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1695_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1696_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1698_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1699_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1706_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1707_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1745_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1746_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1769_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1770_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1772_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1773_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1776_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1777_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1779_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1780_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1787_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1788_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1790_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1791_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1820_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1821_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1822_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1823_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1827_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1829_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1834_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1835_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1840_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1904_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1917_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1918_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1920_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1921_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1939_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1940_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1944_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1945_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1947_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1948_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1953_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1954_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1956_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2038_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2079_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2080_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2082_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2087_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2088_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2089_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2090_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2092_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2093_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2095_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2096_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2452_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2808_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2839_"]
+reason = "the patch replaces each two-input ranker gate that reads a replaceable flag with a three-input gate that also reads the line's hit"
 
 [[goal]]
 figure = "eco_cells"

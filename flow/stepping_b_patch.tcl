@@ -1,0 +1,189 @@
+# ============================================================================
+# stepping_b_patch.tcl : stepping B change to the base netlist
+# ============================================================================
+# Stepping B takes the lines that the group hits out of the ranker's
+# replaceable set: the ranker reads replaceable and not hit in place of the
+# replaceable flag. The caller provides $block and the lists new_cells and
+# removed_cells, and places the new cells that have no place.
+set eco_loop   u_fetch_unit.u_lookup_loop
+set eco_ranker $eco_loop.u_candidate_ranker.
+
+# Bits of the netlist's escaped names keep their brackets escaped
+proc eco_net {name} {
+  set net [$::block findNet [string map {[ \\[ ] \\]} $name]]
+  if {$net eq "NULL"} {
+    set net [$::block findNet $name]
+  }
+  if {$net eq "NULL"} {
+    error "stepping B patch: no net $name"
+  }
+  return $net
+}
+
+proc eco_kind {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match sky130_fd_sc_hd__*buf_* $master]} {
+    return buffer
+  } elseif {[string match sky130_fd_sc_hd__*inv_* $master]} {
+    return inverter
+  }
+  return other
+}
+
+# Ranker pins that a net reaches, directly or through the buffers and
+# inverters of repair, grouped by the net they sit on and its polarity
+proc eco_ranker_loads {net inverted} {
+  set groups {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set kind [eco_kind $inst]
+    if {[string first $::eco_ranker [$inst getName]] == 0} {
+      dict lappend groups [list $net $inverted] $iterm
+    } elseif {$kind ne "other"} {
+      set output [[$inst findITerm [expr {$kind eq "buffer" ? "X" : "Y"}]] getNet]
+      set flip [expr {$kind eq "inverter" ? !$inverted : $inverted}]
+      dict for {key pins} [eco_ranker_loads $output $flip] {
+        dict lappend groups $key {*}$pins
+      }
+    }
+  }
+  return $groups
+}
+
+# ----------------------------------------------------------------------------
+# Ranker gates widened by the hit
+# ----------------------------------------------------------------------------
+# A two-input ranker gate that reads the flag takes the hit as a third,
+# inverted input, one cell in place of one, at the old cell's place. The
+# table gives the wider cell and, for each of its pins, the old pin, the hit
+# or its complement. The flag must sit on a pin that the old cell does not
+# invert.
+set eco_widened {
+  nand2  {nand3b {A_N hit B A C B}       {A B}}
+  and2   {and3b  {A_N hit B A C B}       {A B}}
+  nand2b {nand3b {A_N A_N B B C hit_not} {B}}
+  and2b  {and3b  {A_N A_N B B C hit_not} {B}}
+  inv    {nand2b {A_N hit B A}           {A}}
+}
+set eco_outputs {nand3b Y and3b X nand2b Y}
+
+# A gate whose inverted pin is taken reads the hit through one inverter a
+# line
+proc eco_hit_not {line hit} {
+  set name "eco_rank_hit_not_$line"
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster sky130_fd_sc_hd__inv_2] $name]
+    set net  [odb::dbNet_create $::block "eco_rank_hit_not_$line"]
+    [$inst findITerm A] connect $hit
+    [$inst findITerm Y] connect $net
+    lappend ::new_cells $inst
+  }
+  return [[$inst findITerm Y] getNet]
+}
+
+proc eco_widen {inst flag hit line} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^sky130_fd_sc_hd__([a-z0-9]+)_([0-9]+)$} $master -> kind size]
+      || ![dict exists $::eco_widened $kind]} {
+    return 0
+  }
+  lassign [dict get $::eco_widened $kind] wide pins flag_pins
+  set wide_master [[ord::get_db] findMaster sky130_fd_sc_hd__${wide}_$size]
+  if {$wide_master eq "NULL"} {
+    return 0
+  }
+  set on_flag {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] eq $flag} {
+      lappend on_flag [[$iterm getMTerm] getName]
+    }
+  }
+  if {[llength $on_flag] != 1 || [lindex $on_flag 0] ni $flag_pins} {
+    return 0
+  }
+
+  set nets [dict create]
+  foreach {pin from} $pins {
+    switch -- $from {
+      hit     { dict set nets $pin $hit }
+      hit_not { dict set nets $pin [eco_hit_not $line $hit] }
+      default { dict set nets $pin [[$inst findITerm $from] getNet] }
+    }
+  }
+  set old_output [expr {[$inst findITerm Y] ne "NULL" ? "Y" : "X"}]
+  dict set nets [dict get $::eco_outputs $wide] [[$inst findITerm $old_output] getNet]
+
+  set name [$inst getName]
+  lassign [$inst getLocation] x y
+  set orient [$inst getOrient]
+  lappend ::removed_cells $name
+  odb::dbInst_destroy $inst
+
+  set cell [odb::dbInst_create $::block $wide_master "${name}_eco"]
+  $cell setOrient $orient
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  dict for {pin net} $nets {
+    [$cell findITerm $pin] connect $net
+  }
+  lappend ::new_cells $cell
+  return 1
+}
+
+# ----------------------------------------------------------------------------
+# Ranker inputs
+# ----------------------------------------------------------------------------
+# Ranker gates on the flag itself are widened. Pins that cannot be, or that
+# read the flag through repair buffers and inverters, get a gate in front:
+# a nor2b gives replaceable and not hit, and where the flag arrives
+# inverted, an or2 gives the complement, hit or not replaceable.
+set db [ord::get_db]
+for {set line 0} {$line < 32} {incr line} {
+  set replaceable [eco_net "$eco_loop.replaceable\[$line\]"]
+  set hit         [eco_net "$eco_loop.line_hit\[$line\]"]
+  set groups      [eco_ranker_loads $replaceable 0]
+  if {[dict size $groups] == 0} {
+    error "stepping B patch: replaceable\[$line\] reaches no ranker pin"
+  }
+
+  set index 0
+  dict for {key pins} $groups {
+    lassign $key source inverted
+    if {$source eq $replaceable && !$inverted} {
+      set left {}
+      foreach pin $pins {
+        if {![eco_widen [$pin getInst] $replaceable $hit $line]} {
+          lappend left $pin
+        }
+      }
+      set pins $left
+    }
+    if {[llength $pins] == 0} {
+      continue
+    }
+    set suffix [expr {$index ? "_$index" : ""}]
+    set net    [odb::dbNet_create $block "eco_rank_replaceable_$line$suffix"]
+    if {$inverted} {
+      set gate [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__or2_1] "eco_rank_gate_$line$suffix"]
+      [$gate findITerm A] connect $hit
+      [$gate findITerm B] connect $source
+      [$gate findITerm X] connect $net
+    } else {
+      set gate [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__nor2b_1] "eco_rank_gate_$line$suffix"]
+      [$gate findITerm A]   connect $hit
+      [$gate findITerm B_N] connect $source
+      [$gate findITerm Y]   connect $net
+    }
+    lappend new_cells $gate
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $net
+    }
+    incr index
+  }
+}
+puts "stepping B patch: [llength $new_cells] cells added, [llength $removed_cells] removed"
