@@ -1,92 +1,77 @@
 # ============================================================================
-# eco.mk : stepping B synthesis, ECO, and its equivalence check
+# eco.mk : stepping B synthesis, ECO layout and its equivalence check
 # ============================================================================
 ECO_DIR       := $(STEPPING_B_DIR)
 ECO_MAX_CELLS := 300
+ECO_PLATFORM  := $(FLOW_HOME)/platforms/$(PLATFORM)
+ECO_PATCH     := flow/stepping_b_patch.tcl flow/eco_place.tcl flow/eco_repair.tcl flow/padding.tcl
+
+# One laypnr run of an ECO script: $(1) script, $(2) base database, $(3)
+# base SDC, $(4) log; the variables before it go to the script
+define eco-layout
+	LAYOUT_THREADS=$(LAYOUT_THREADS) BASE_ODB=$(2) BASE_SDC=$(3) ECO_MAX_CELLS=$(ECO_MAX_CELLS) \
+	PLATFORM_DIR=$(ECO_PLATFORM) FLOW_DIR=$(FLOW_DIR) SLOW_LIB_FILES="$(SLOW_LIB_FILES)" \
+	FAST_LIB_FILES="$(FAST_LIB_FILES)" \
+	  $(OPENROAD_EXE) -no_init -exit $(1) > $(4) 2>&1 || (tail -30 $(4); exit 1)
+endef
 
 # ----------------------------------------------------------------------------
 # Synthesis of the stepping B RTL
 # ----------------------------------------------------------------------------
-# The base script runs unchanged on the patched copy, so that register names
-# match those of the base netlist
+# The base script runs unchanged on the patched copy, built like the base
+# netlist, so that register names and structure match those of the base
 ECO_SYNTH_NETLIST := $(ECO_DIR)/synth/luma_inter.v
 
-.PHONY: stepping-b-synth
+.PHONY: stepping-b-synth eco-trial eco
 
 stepping-b-synth: $(ECO_SYNTH_NETLIST)
 
 $(ECO_SYNTH_NETLIST): RTL_FILES := $(STEPPING_B_RTL)
-$(ECO_SYNTH_NETLIST): $(STEPPING_B_DIR)/rtl.stamp $(SYNTH_SDC) tools/synth.tcl $(SRAM_LIBS)
+$(ECO_SYNTH_NETLIST): export SYNTH_LIKE := build/synth/run/choices.txt
+$(ECO_SYNTH_NETLIST): $(STEPPING_B_DIR)/rtl.stamp $(SYNTH_SDC) tools/synth.tcl $(SRAM_LIBS) build/synth/luma_inter.v
 	$(call run-synthesis,$(ECO_DIR)/synth/run,$(FILTER_COLUMNS))
 	cp $(ECO_DIR)/synth/run/luma_inter.v $@
 
 # ----------------------------------------------------------------------------
-# Netlist patch of the routed base revision
+# Trial of the patch on the base's clock-tree database
 # ----------------------------------------------------------------------------
-# The victim select block is synthesized on its own, for area, and the patch
-# script joins it to the base netlist with the line and slot multiplexers
-ECO_PATCH_DIR     := $(ECO_DIR)/patch
-ECO_SELECT        := $(ECO_PATCH_DIR)/select/select.v
-ECO_PATCH_NETLIST := $(ECO_PATCH_DIR)/luma_inter.v
-ECO_CHANGES       := $(ECO_PATCH_DIR)/changes.tcl
+ECO_TRIAL := $(ECO_DIR)/trial
 
-.PHONY: eco-patch
-
-$(ECO_SELECT): eco/stepping_b_select.sv $(SLOW_LIB)
-	mkdir -p $(dir $@)
-	$(GATESYN) --top stepping_b_select --lib $(SLOW_LIB) --dont-use 'sky130_fd_sc_hd__probe*' \
-	  --dont-use 'sky130_fd_sc_hd__lpflow_*' --threads $(THREADS) -o $@ $< > $(dir $@)synth.log 2>&1 \
-	  || (tail -20 $(dir $@)synth.log; exit 1)
-	grep FLOW-040 $(dir $@)synth.log
-
-eco-patch: $(ECO_PATCH_NETLIST)
-
-$(ECO_PATCH_NETLIST): $(ECO_SELECT) $(ECO_SYNTH_NETLIST) $(LAYOUT_FINAL)/luma_inter.v scripts/eco_patch.py scripts/eco_cones.py
-	python3 scripts/eco_patch.py --liberty $(SLOW_LIB) --base $(LAYOUT_FINAL)/luma_inter.v --select $(ECO_SELECT) \
-	  --changed $(ECO_SYNTH_NETLIST) --netlist $@.tmp --changes $(ECO_CHANGES) --max-cells $(ECO_MAX_CELLS) \
-	  --report $(ECO_PATCH_DIR)/report.txt > $(ECO_PATCH_DIR)/run.log 2>&1; status=$$?; tail -n 1 $(ECO_PATCH_DIR)/run.log; \
-	  test $$status -eq 0 && mv $@.tmp $@
+eco-trial: cts
+	rm -rf $(ECO_TRIAL)
+	mkdir -p $(ECO_TRIAL)
+	TRIAL_REPORTS=$(ECO_TRIAL)/reports \
+	$(call eco-layout,flow/eco_trial.tcl,$(LAYOUT_RESULTS)/4_cts.odb,$(LAYOUT_RESULTS)/4_cts.sdc,$(ECO_TRIAL)/trial.log)
+	grep '^TRIAL:' $(ECO_TRIAL)/trial.log
 
 # ----------------------------------------------------------------------------
-# Changed cones against the routed base revision
-# ----------------------------------------------------------------------------
-# The resynthesized cones are 2,715 cells, against the limit of 300, which
-# is why the ECO takes the netlist patch instead
-ECO_CONES_DIR := $(ECO_DIR)/cones
-
-.PHONY: eco-cones eco
-
-eco-cones: $(ECO_SYNTH_NETLIST) $(LAYOUT_FINAL)/luma_inter.v scripts/eco_cones.py
-	mkdir -p $(ECO_CONES_DIR)
-	python3 scripts/eco_cones.py --liberty $(SLOW_LIB) --base $(LAYOUT_FINAL)/luma_inter.v \
-	  --changed $(ECO_SYNTH_NETLIST) --max-cells $(ECO_MAX_CELLS) --report $(ECO_CONES_DIR)/report.txt \
-	  > $(ECO_CONES_DIR)/run.log 2>&1; status=$$?; tail -n 1 $(ECO_CONES_DIR)/run.log; exit $$status
-
-# ----------------------------------------------------------------------------
-# Layout of the patch on the routed base database, run by laypnr
+# Layout of the patch on the routed base database
 # ----------------------------------------------------------------------------
 # The run is redone only when the content of its inputs changes, whatever
 # their dates
 ECO_LAYOUT      := $(ECO_DIR)/layout
 ECO_RESULTS     := $(ECO_LAYOUT)/results
 ECO_FINAL       := $(ECO_LAYOUT)/final
-ECO_PLATFORM    := $(FLOW_HOME)/platforms/$(PLATFORM)
-ECO_LAYOUT_SUMS := $(ECO_CHANGES) flow/eco_stepping_b.tcl flow/padding.tcl \
-                   $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final.sdc
+ECO_FROZEN      := $(ECO_LAYOUT)/removed.txt
+ECO_LAYOUT_SUMS := $(ECO_PATCH) flow/eco_stepping_b.tcl $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final.sdc
 
-$(ECO_RESULTS)/inputs.sha256: $(ECO_PATCH_NETLIST) FORCE
+$(ECO_RESULTS)/inputs.sha256: FORCE
 	mkdir -p $(ECO_RESULTS)
 	(for file in $(ECO_LAYOUT_SUMS); do sha256sum < $$file; done) > $@.new
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/inputs.sha256
 	mkdir -p $(ECO_LAYOUT)/reports
-	LAYOUT_THREADS=$(LAYOUT_THREADS) BASE_ODB=$(LAYOUT_RESULTS)/6_final.odb BASE_SDC=$(LAYOUT_RESULTS)/6_final.sdc \
-	PLATFORM_DIR=$(ECO_PLATFORM) RCX_RULES=$(ECO_PLATFORM)/rcx_patterns.rules FLOW_DIR=$(FLOW_DIR) \
-	ECO_CHANGES=$(ECO_CHANGES) ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_LAYOUT)/reports ECO_MAX_CELLS=$(ECO_MAX_CELLS) \
-	  $(OPENROAD_EXE) -no_init -exit flow/eco_stepping_b.tcl > $(ECO_LAYOUT)/eco.log 2>&1 \
-	  || (tail -30 $(ECO_LAYOUT)/eco.log; exit 1)
-	grep -E '^ECO:|^worst slack|^tns' $(ECO_LAYOUT)/eco.log
+	ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_LAYOUT)/reports RCX_RULES=$(ECO_PLATFORM)/rcx_patterns.rules \
+	$(call eco-layout,flow/eco_stepping_b.tcl,$(LAYOUT_RESULTS)/6_final.odb,$(LAYOUT_RESULTS)/6_final.sdc,$(ECO_LAYOUT)/eco.log)
+	grep -E '^ECO:|^stepping B patch:|^worst slack|^tns' $(ECO_LAYOUT)/eco.log
+
+# The frozen check's exceptions are the cells that the patch removed, written
+# into the ECO's sign-off configuration
+$(ECO_FROZEN): $(ECO_RESULTS)/6_final.def scripts/frozen_except.py
+	python3 scripts/frozen_except.py --config signoff/luma_inter_eco.toml \
+	  --start $(LAYOUT_FINAL)/luma_inter.def --removed $(ECO_RESULTS)/removed.txt
+	cp $(ECO_RESULTS)/removed.txt $@
 
 # The flow's layer properties name their LEFs relative to the base results,
 # so the copy names them by full path
@@ -94,7 +79,7 @@ $(ECO_LAYOUT)/klayout.lyt: $(LAYOUT_DIR)/objects/$(PLATFORM)/$(DESIGN_NICKNAME)/
 	sed -e 's|\(\.\./\)*opt/|/opt/|g' -e 's|\(\.\./\)*objects/|$(LAYOUT_DIR)/objects/|g' \
 	    -e 's|\(\.\./\)*views/|$(LAYOUT_DIR)/views/|g' $< > $@
 
-$(ECO_FINAL)/luma_inter.gds: $(ECO_RESULTS)/6_final.def $(ECO_LAYOUT)/klayout.lyt
+$(ECO_FINAL)/luma_inter.gds: $(ECO_RESULTS)/6_final.def $(ECO_LAYOUT)/klayout.lyt $(ECO_FROZEN)
 	mkdir -p $(ECO_FINAL)
 	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(ECO_RESULTS)/6_final.def \
 	  -rd in_files="$(wildcard $(ECO_PLATFORM)/gds/*.gds) $(ADDITIONAL_GDS)" -rd seal_file= \
@@ -113,11 +98,11 @@ FORCE:
 eco: $(ECO_FINAL)/luma_inter.gds
 
 # ----------------------------------------------------------------------------
-# Equivalence of a netlist with the stepping B RTL
+# Equivalence of the ECO's netlist with the stepping B RTL
 # ----------------------------------------------------------------------------
-# The job of the placed netlist: scan held off, scan outputs taken off both
-# sides, and the stages of both syntheses as hints, since a patched netlist
-# keeps most of the base structure. $(1) netlist, $(2) real folder.
+# Scan held off, scan outputs taken off both sides, and the stages of both
+# syntheses as hints, since the ECO's netlist keeps the base structure.
+# $(1) netlist, $(2) real folder.
 define eco-eqcheck
 	rm -rf $(2)
 	mkdir -p $(2)/in
@@ -134,24 +119,22 @@ define eco-eqcheck
 	  tail -5 eqcheck.log; echo "eqcheck exit $$(cat status)"
 endef
 
-ECO_EQCHECK_BUDGET := 10800
-ECO_FINAL_NETLIST  := $(ECO_DIR)/layout/final/luma_inter.v
-EQCHECK_ECO_PATCH  := $(BUILD_DIR)/stepping_b/eqcheck_eco_patch
-EQCHECK_ECO       := $(BUILD_DIR)/stepping_b/eqcheck_eco
-EQCHECK_ECO_BAD   := $(BUILD_DIR)/stepping_b/eqcheck_eco_bad
+ECO_EQCHECK_BUDGET := 3600
+ECO_FINAL_NETLIST  := $(ECO_FINAL)/luma_inter.v
+EQCHECK_ECO        := $(BUILD_DIR)/stepping_b/eqcheck_eco
+EQCHECK_ECO_BAD    := $(BUILD_DIR)/stepping_b/eqcheck_eco_bad
 
-.PHONY: equivalence-eco equivalence-eco-patch equivalence-eco-bad
+.PHONY: equivalence-eco equivalence-eco-bad
 
 equivalence-eco: $(ECO_FINAL_NETLIST) $(ECO_SYNTH_NETLIST)
 	$(call eco-eqcheck,$(ECO_FINAL_NETLIST),$(EQCHECK_ECO))
 	test "$$(cat $(EQCHECK_ECO)/status)" -eq 0
 
-equivalence-eco-patch: $(ECO_PATCH_NETLIST) $(ECO_SYNTH_NETLIST)
-	$(call eco-eqcheck,$(ECO_PATCH_NETLIST),$(EQCHECK_ECO_PATCH))
-	test "$$(cat $(EQCHECK_ECO_PATCH)/status)" -eq 0
-
-# The base revision's final netlist must be found not equal (exit 1) to the
-# stepping B RTL
-equivalence-eco-bad: $(LAYOUT_FINAL)/luma_inter.v $(ECO_SYNTH_NETLIST)
-	$(call eco-eqcheck,$(LAYOUT_FINAL)/luma_inter.v,$(EQCHECK_ECO_BAD))
+# A copy of the ECO's netlist with one patch gate's hit input tied low,
+# which lets that line's hits through to the ranker as in the base
+# revision, must be found not equal (exit 1)
+equivalence-eco-bad: $(ECO_FINAL_NETLIST) $(ECO_SYNTH_NETLIST)
+	mkdir -p $(ECO_DIR)/bad
+	python3 scripts/tie_eco_input.py $(ECO_FINAL_NETLIST) $(ECO_DIR)/bad/luma_inter.v
+	$(call eco-eqcheck,$(ECO_DIR)/bad/luma_inter.v,$(EQCHECK_ECO_BAD))
 	test "$$(cat $(EQCHECK_ECO_BAD)/status)" -eq 1

@@ -57,7 +57,14 @@ if {[llength $clock_gates]} {
 # ----------------------------------------------------------------------------
 # Synthesis and results
 # ----------------------------------------------------------------------------
-synthesize -stages $out_dir/stages
+# A later revision is built like the base, so that its netlist can serve as
+# a hint for the check of the base layout's patch
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+  synthesize -stages $out_dir/stages -like $::env(SYNTH_LIKE)
+} else {
+  synthesize -stages $out_dir/stages
+}
+report_choices                  > $out_dir/choices.txt
 
 report_results                  > $out_dir/results.txt
 report_cell_usage               > $out_dir/cells.txt
