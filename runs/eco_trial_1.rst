@@ -10,7 +10,7 @@ Stepping B trials on the placed base
 ========
 
 Each trial applies the stepping B patch to the base revision's clock-tree
-database with every base cell held (``make eco-trial``, laypnr, four
+database with every base cell held (``make eco-trial``, four
 threads). The patch's new cells are legalized with the base cells LOCKED,
 then sized and buffered with every base cell and untouched net dont_touch.
 Setup is read at ss_100C_1v60 with placement parasitics and on global
