@@ -16,14 +16,15 @@ include eco/stepping_b.mk
 include tools/eco.mk
 
 SIGNOFF ?= signoff
-CONFIG  := signoff/luma_inter.toml
+CONFIG     := signoff/luma_inter.toml
+ECO_CONFIG := signoff/luma_inter_eco.toml
 
 # RTL of the trial netlist, against which every later base-revision RTL is
 # run in lockstep, and an older RTL that must mismatch it
 CYCLE_REFERENCE        := a443050
 LOCKSTEP_BAD_REFERENCE := aa56d90
 
-.PHONY: signoff-function early ci signoff own-checks power-sources
+.PHONY: signoff-function early ci signoff own-checks own-checks-stepping-b power-sources
 
 # ----------------------------------------------------------------------------
 # Sign-off groups run at every landing
@@ -42,13 +43,25 @@ early: place
 # ----------------------------------------------------------------------------
 # Whole sign-off, from a clean checkout to GDS, with the project's own checks
 # ----------------------------------------------------------------------------
-own-checks: check-floorplan check-floorplan-bad lockstep lockstep-bad scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad reset-xcheck-netlist reset-xcheck-netlist-bad
+own-checks: check-floorplan check-floorplan-bad lockstep lockstep-bad lockstep-stepping-b lockstep-stepping-b-bad scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad reset-xcheck-netlist reset-xcheck-netlist-bad
+
+# Stepping B's layout gets the floorplan, scan shift and netlist reset
+# checks; their bad-input runs are those of the base revision
+ECO_CHECKS = CHECKS_DIR=build/own_checks_stepping_b FINAL_NETLIST=$(ECO_FINAL)/luma_inter.v \
+             FINAL_DEF=$(ECO_FINAL)/luma_inter.def PLACED_DEF=$(ECO_FINAL)/luma_inter.def \
+             FLOORPLAN_STAGE=routed
+
+own-checks-stepping-b: eco
+	$(MAKE) $(ECO_CHECKS) check-floorplan scan-shift reset-xcheck-netlist
 
 signoff: final
 	$(SIGNOFF) run $(CONFIG)
-	$(MAKE) own-checks handoff handoff-bad
+	$(MAKE) own-checks handoff-base
+	$(MAKE) eco stepping-b-synth
+	$(SIGNOFF) run $(ECO_CONFIG)
+	$(MAKE) own-checks-stepping-b handoff-stepping-b handoff-bad
 
 # ----------------------------------------------------------------------------
 # The test command
 # ----------------------------------------------------------------------------
-ci: synth equivalence-synth place equivalence-place early check-floorplan check-floorplan-bad signoff-function lockstep lockstep-bad reset-xcheck reset-xcheck-bad
+ci: synth equivalence-synth place equivalence-place early check-floorplan check-floorplan-bad signoff-function lockstep lockstep-bad lockstep-stepping-b lockstep-stepping-b-bad reset-xcheck reset-xcheck-bad

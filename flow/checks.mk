@@ -3,7 +3,8 @@
 # ============================================================================
 PLATFORM_LEF_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)/lef
 CHECK_DIR        = $(LAYOUT_DIR)/checks
-FLOORPLAN_CHECK  = TECH_LEF=$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd.tlef \
+FLOORPLAN_STAGE ?= placed
+FLOORPLAN_CHECK  = FLOORPLAN_STAGE=$(FLOORPLAN_STAGE) TECH_LEF=$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd.tlef \
                    SC_LEF=$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd_merged.lef \
                    openroad -no_init -exit $(LAYOUT_ROOT)/scripts/check_floorplan.tcl
 

@@ -70,9 +70,15 @@ set middle_y   [microns [expr {([$die yMin] + [$die yMax]) / 2}]]
 # Outline and utilization
 # ============================================================================
 # The core is sized for 45% with cells, taps and macros, before the clock
-# tree and timing repair, which add about one point
+# tree and timing repair, which add about one point. A routed DEF is held
+# to that point more.
 set utilization_target    45.0
 set utilization_tolerance 2.0
+if {[info exists ::env(FLOORPLAN_STAGE)] && $::env(FLOORPLAN_STAGE) eq "routed"} {
+  set utilization_target 46.0
+} elseif {[info exists ::env(FLOORPLAN_STAGE)] && $::env(FLOORPLAN_STAGE) ne "placed"} {
+  error "FLOORPLAN_STAGE must be placed or routed, not $::env(FLOORPLAN_STAGE)"
+}
 
 set ratio [expr {$die_width / $die_height}]
 report outline [expr {$ratio >= 1.8 && $ratio <= 2.2}] \

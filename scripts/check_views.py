@@ -201,6 +201,27 @@ def read_sdc_messages(path):
     return [line for line in match.group(1).splitlines() if re.search(r"\b(WARNING|ERROR|Error)\b", line)]
 
 
+def read_netlist_instances(path):
+    """Instance names of the netlist, with the escapes taken off"""
+    pattern = re.compile(r"^\s*(sky130_\w+)\s+(\S+)\s*\(", re.M)
+    return {name.replace("\\", "") for _, name in pattern.findall(Path(path).read_text())}
+
+
+def read_def_components(path):
+    """Component names of the DEF, with the escapes taken off"""
+    names = set()
+    with open(path) as stream:
+        inside = False
+        for line in stream:
+            if line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside and line.lstrip().startswith("- "):
+                names.add(line.split()[1].replace("\\", ""))
+    return names
+
+
 def read_netlist_ports(path):
     with open(path) as stream:
         head = ""
@@ -256,6 +277,12 @@ def main():
     if module != "luma_inter" or not ports <= buses | signal_pins or not buses <= ports:
         fail(f"the netlist's module {module} has ports that differ from the DEF's")
     print(f"netlist  module {module}, {len(ports)} ports and buses")
+    instances = read_netlist_instances(views / "luma_inter.v")
+    components = read_def_components(arguments.def_file)
+    if instances != components:
+        fail(f"the netlist's cells differ from the DEF's components: {len(components - instances)} missing, "
+             f"{len(instances - components)} extra, for example {sorted(components ^ instances)[:3]}")
+    print(f"netlist  {len(instances)} cells, as the DEF's components")
 
     # Layout
     try:
