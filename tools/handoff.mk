@@ -19,9 +19,9 @@ HANDOFF_RC_ss_100C_1v60   = $(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre
 HANDOFF_RC_tt_025C_1v80   = $(RC_RULES_DIR)/rules.openrcx.sky130A.nom.calibre
 HANDOFF_RC_ff_n40C_1v95   = $(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre
 
-.PHONY: handoff handoff-base handoff-bad
+.PHONY: handoff handoff-base handoff-stepping-b handoff-bad
 
-handoff: handoff-base
+handoff: handoff-base handoff-stepping-b
 
 HANDOFF_LEFS = $(PLATFORM_LEF_DIR)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF_DIR)/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)
 
@@ -81,10 +81,16 @@ endef
 handoff-base: final
 	$(call handoff-views,$(HANDOFF_BASE_DB),$(HANDOFF_BASE_DIR),$(HANDOFF_BASE_FINAL))
 
+# Stepping B's views come from the ECO's routed database
+HANDOFF_STEPPING_B_DIR := $(HANDOFF_DIR)/stepping_b
+
+handoff-stepping-b: eco
+	$(call handoff-views,$(ECO_RESULTS)/6_final.odb,$(HANDOFF_STEPPING_B_DIR),$(ECO_FINAL))
+
 # A fast view written with the slow corner's delays, an abstract that lost
-# a pin and a mode's SDC that sources the sign-off helper must each fail the
-# view check
-HANDOFF_BAD_CASES = bad_corner bad_pin bad_sdc
+# a pin, a mode's SDC that sources the sign-off helper, and stepping B's
+# views with the base revision's netlist must each fail the view check
+HANDOFF_BAD_CASES = bad_corner bad_pin bad_sdc bad_revision
 
 handoff-bad:
 	rm -rf $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_BAD_CASES))
@@ -102,3 +108,7 @@ handoff-bad:
 	! python3 scripts/check_views.py $(HANDOFF_DIR)/bad_sdc $(HANDOFF_BASE_FINAL)/luma_inter.def > $(HANDOFF_DIR)/bad_sdc.txt
 	grep 'FAIL luma_inter_shift_tt_025C_1v80.sdc line [0-9]* sources or opens a file (source)' $(HANDOFF_DIR)/bad_sdc.txt
 	grep 'FAIL luma_inter_shift_tt_025C_1v80.sdc line [0-9]* names the path /opt/signoff/sdc.tcl, outside' $(HANDOFF_DIR)/bad_sdc.txt
+	cp -r $(HANDOFF_STEPPING_B_DIR) $(HANDOFF_DIR)/bad_revision
+	cp $(HANDOFF_BASE_DIR)/luma_inter.v $(HANDOFF_DIR)/bad_revision/luma_inter.v
+	! python3 scripts/check_views.py $(HANDOFF_DIR)/bad_revision $(ECO_FINAL)/luma_inter.def > $(HANDOFF_DIR)/bad_revision.txt
+	grep 'FAIL' $(HANDOFF_DIR)/bad_revision.txt
