@@ -3,7 +3,7 @@
 # ============================================================================
 --- a/rtl/lookup_loop.sv
 +++ b/rtl/lookup_loop.sv
-@@ -119,15 +119,18 @@
+@@ -121,15 +121,19 @@
    end
  
    // --------------------------------------------------------------------------
@@ -12,7 +12,8 @@
    // --------------------------------------------------------------------------
 +  // The hit lines leave the replaceable set before the ranker, so that miss m
 +  // takes candidate m as in the base revision and no hit is ever replayed.
-+  // The ranker then follows the tag compare rather than running beside it.
++  // The hits come from the register of the per-line hits, so the ranker
++  // still starts from registers.
    logic [4:1]                       available;
    logic [CANDIDATES-1:0][LINES-1:0] candidate;
    logic [CANDIDATES-1:0][LINES-1:0] after;

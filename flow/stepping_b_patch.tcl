@@ -31,7 +31,10 @@ proc eco_kind {inst} {
 }
 
 # Ranker pins that a net reaches, directly or through the buffers and
-# inverters of repair, grouped by the net they sit on and its polarity
+# inverters of repair, grouped by the net they sit on and its polarity. The
+# RTL reads the replaceable flags in the ranker alone, so every logic pin
+# on them but the next scan flop's scan input is the ranker's, also in the
+# cells that timing repair remapped under names of its own.
 proc eco_ranker_loads {net inverted} {
   set groups {}
   foreach iterm [$net getITerms] {
@@ -40,9 +43,13 @@ proc eco_ranker_loads {net inverted} {
     }
     set inst [$iterm getInst]
     set kind [eco_kind $inst]
-    if {[string first $::eco_ranker [$inst getName]] == 0} {
+    set pin  [[$iterm getMTerm] getName]
+    if {$pin eq "SCD" && [string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[string first $::eco_ranker [$inst getName]] == 0 || $kind eq "other"} {
       dict lappend groups [list $net $inverted] $iterm
-    } elseif {$kind ne "other"} {
+    } else {
       set output [[$inst findITerm [expr {$kind eq "buffer" ? "X" : "Y"}]] getNet]
       set flip [expr {$kind eq "inverter" ? !$inverted : $inverted}]
       dict for {key pins} [eco_ranker_loads $output $flip] {
@@ -184,6 +191,18 @@ for {set line 0} {$line < 32} {incr line} {
       $pin connect $net
     }
     incr index
+  }
+}
+# Every pin that reads a flag now belongs to a cell of the patch
+for {set line 0} {$line < 32} {incr line} {
+  set replaceable [eco_net "$eco_loop.replaceable\[$line\]"]
+  dict for {key pins} [eco_ranker_loads $replaceable 0] {
+    foreach pin $pins {
+      set name [[$pin getInst] getName]
+      if {![string match *_eco $name] && ![string match eco_rank_* $name]} {
+        error "stepping B patch: $name still reads replaceable\[$line\]"
+      }
+    }
   }
 }
 puts "stepping B patch: [llength $new_cells] cells added, [llength $removed_cells] removed"
