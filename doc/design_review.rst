@@ -143,3 +143,93 @@ The findings are listed in the following table.
        (interface specification, section 8.3).
      - Lookup-pipeline model, with the broken rule shown to fail, and a
        directed test on stepping B.
+
+2 Review of the lookup loop rework
+==================================
+
+The rework of the lookup loop for stepping B (plan, section 6.2) changes the
+architecture, so it was reviewed again against the specification's
+requirements and the changed plan. The review worked six groups of cases
+through the RTL and the restated stepping B rule: pins, the pending limit,
+picture start, reset and the pointer mask, the replay state, and the
+restated rule at its limits. It used a unit bench of the lookup loop in
+Verilator, which runs the reworked loop beside the cycle reference and
+stepping B beside its survivor-rule form, each against a model of the
+interface specification's rule (section 8.3), over 24 seeds of 200,000 to
+1,000,000 cycles with asynchronous resets. Five deliberately broken copies
+of the loop failed that bench. The bench stays outside the repository, and
+what covers each case in the project is given in the table.
+
+The cases and their results are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Case
+     - Result
+     - Reason
+     - Covered by
+   * - L1
+     - A line hit by one lookup of a group and released in the same cycle;
+       pin counts near their limit; a hit on a line that a miss of the same
+       group takes.
+     - holds
+     - A group adds at most one pin a line and the read side releases at
+       most one; at most nine jobs can pin a line, within four bits. The
+       base revision replays the hit, and stepping B leaves the line out of
+       the ranker's input.
+     - Lockstep against the cycle reference; cache run of the bench, both
+       revisions.
+   * - L2
+     - Groups of one to four misses at the pending limit of eight, with a
+       fill at the same edge.
+     - holds
+     - The wait is pending + k > 8 for each k, and a fill counts from the
+       next cycle.
+     - Lookup-pipeline model; misses run of the bench.
+   * - L3
+     - Picture start in the same cycle as a fire, a replay, a stall or a new
+       group.
+     - holds
+     - Picture start waits for an idle pipeline, so none of these coincide
+       in the block; forced at the loop's ports, the registered hits are
+       zero in the next cycle, as the cleared tags are.
+     - Assertion ``line_hit_ahead``; rewrite run of the bench.
+   * - L4
+     - The first cycles after reset; a victim at line 31, after which the
+       pointer mask is empty.
+     - holds
+     - The mask resets to all ones, the pointer at line 0, and an empty mask
+       ranks as the full one does.
+     - Lockstep against the cycle reference.
+   * - L5
+     - A replay with and without a waiting job, the waiting job taken, and a
+       replay that stalls.
+     - holds
+     - The registered hits are zero during and after a replay and follow
+       the next group otherwise.
+     - Assertion ``line_hit_ahead``; cache run of the bench.
+   * - L6
+     - The restated stepping B rule with k misses and 0 to 4 - k hits among
+       the first candidates, fewer than four replaceable lines, no
+       survivor, every line pinned.
+     - holds
+     - The first k filtered candidates lie within the first four unfiltered
+       ones, so victims, waits and pointer moves are those of the survivor
+       rule.
+     - Model variant ``lookup_stepping_b_restated`` and its broken forms;
+       lockstep of the two stepping B forms.
+   * - L7
+     - The comment of the stepping B patch said that the ranker follows the
+       tag compare.
+     - minor
+     - The patch reads the registered hits, as the plan says; the comment is
+       corrected.
+     - None needed; the RTL was right.
+
+The review did not prove the rework equal to the cycle reference formally.
+A bounded proof of the loop beside the reference reached three cycles in
+six minutes and was stopped, so the evidence is simulation and the
+arguments above.

@@ -26,7 +26,10 @@ synthesis run that fixed the outline (Synthesis runs and the filter width,
 section 1). It replaces the earlier estimate of about 38,000 cells, with
 neither padding nor a cut in function. The locked ceiling of 76,000 cells is
 twice the earlier estimate, because synthesis settings alone move the count
-by half, and is not the planned size.
+by half, and is not the planned size. The rework of the lookup loop for
+stepping B (section 6.2) adds 2,467 cells, mostly the compare of the next
+group with the line tags, for 46,707 in all (Lookup loop rework for stepping
+B, section 4).
 
 2 Units and data flow
 =====================
@@ -370,7 +373,10 @@ twins of the flops add 98,083 um2, and the ten SRAMs take 2,094,777 um2. At
 45% utilization these need 6.12 mm2. The core is a rectangle of 7,703 sites
 by 651 rows (3,543.4 x 1,770.7 um, 6.27 mm2, 2.00:1), in a die of 3,552.6 x
 1,781.6 um, so taps and repair land the placed design near 45%. The
-outline is held by the flow settings and fixed at RTL freeze.
+outline is held by the flow settings and fixed at RTL freeze. With the 2,467
+cells of the lookup loop's rework, the placed design fills 46.9% of the core
+and the routed one 47.8%, within the floorplan check's window of 2 points
+(one more once the clock tree and repair are in).
 
 The regions of the core are given in the following table.
 
