@@ -170,6 +170,7 @@ module luma_inter_tb;
   bit        response_taken        = 1'b0;
   longint    requests_seen         = 0;
   int        requests_per_key [int];
+  int        pinned_key            = -1;
   int        picture_requested [int];
   int        closing_needed [int];
   int        max_outstanding_seen  = 0;
@@ -318,6 +319,8 @@ module luma_inter_tb;
       fail("fabric request base bits differ from FABRIC_BASE", $sformatf("address %08h, allowed bases %016h", address, allowed_bases));
     if (expect_no_requests)
       fail("fabric request while every needed line is resident", $sformatf("line %s", key_text(key)));
+    if (key == pinned_key)
+      fail("fabric request for a line that is pinned and resident", $sformatf("line %s", key_text(key)));
     if (!model.line_needed(key))
       fail("fabric request for a line that no accepted job needs", $sformatf("line %s address %08h", key_text(key), address));
     foreach (outstanding[k])
@@ -1269,6 +1272,105 @@ module luma_inter_tb;
       fail("the last group of the pin case did not wait for a victim", $sformatf("%0d stall cycles", stalls_after - stalls_before));
   endtask
 
+  // After a PICTURE, 32 single-line jobs over line rows 0 and 1 fill every
+  // line once and bring the replacement pointer back to where it started, so
+  // fill line k sits k lines after the pointer.
+  task automatic fill_rows(input int buffer, output int slot_key [32]);
+    for (int k = 0; k < 32; k++) begin
+      send_line_job(k % 16, k % 16, k / 16);
+      slot_key[k] = line_key(buffer, k % 16, k / 16);
+    end
+    wait_quiet();
+  endtask
+
+  // Pointer order: groups of two, three and four new misses start at every
+  // line offset modulo 4 from the pointer. A small model of the rule moves
+  // the pointer past each group's victims, and afterwards every line that it
+  // still holds must hit.
+  function automatic bit model_holds(input int slot_key [32], input int key);
+    foreach (slot_key[k]) if (slot_key[k] == key) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic pointer_group(input int buffer, input int first_x, input int last_x, input int y,
+                               input bit block, inout int slot_key [32], inout int pointer);
+    send_line_job(first_x, last_x, y, block);
+    for (int lookup = 0; lookup < 4; lookup++) begin
+      int key;
+      if ((!block && lookup >= 2) || (first_x == last_x && lookup % 2 == 1)) continue;
+      key = line_key(buffer, first_x + lookup % 2, y + lookup / 2);
+      if (model_holds(slot_key, key)) continue;
+      slot_key[pointer % 32] = key;
+      pointer++;
+    end
+  endtask
+
+  task automatic pointer_case(input bit four_line_groups);
+    int buffer;
+    int slot_key [32];
+    int pointer;
+    int missing;
+    scenario_picture(buffer);
+    fill_rows(buffer, slot_key);
+    pointer = 0;
+
+    // Groups of 2 and 3 misses, or of 4 and 1, 20 or 19 misses in all
+    for (int i = 0; i < 4; i++) begin
+      if (!four_line_groups) begin
+        pointer_group(buffer, 4 * i, 4 * i + 1, 2, 1'b0, slot_key, pointer);
+        pointer_group(buffer, 4 * i + 1, 4 * i + 2, 2, 1'b1, slot_key, pointer);
+      end else begin
+        pointer_group(buffer, 3 * i, 3 * i + 1, 2, 1'b1, slot_key, pointer);
+        if (i < 3) pointer_group(buffer, 3 * i + 2, 3 * i + 2, 5, 1'b0, slot_key, pointer);
+      end
+    end
+    wait_quiet();
+
+    // Every line that the rule keeps must hit
+    foreach (slot_key[k]) send_line_job(key_cx(slot_key[k]), key_cx(slot_key[k]), key_cy(slot_key[k]));
+    finish_picture();
+
+    missing = 0;
+    foreach (requests_per_key[key]) if (requests_per_key[key] != 1) missing++;
+    $display("luma_inter_tb: pointer case with %0d-line groups, %0d victims, %0d lines requested more than once",
+             four_line_groups ? 4 : 2, pointer, missing);
+    if (missing != 0) fail("pointer case: a line was requested again although the pointer rule kept it");
+  endtask
+
+  // A pinned line at the pointer. The blocker misses into the pointer's line
+  // and holds the read queue behind its slow fetch, so line (1, 0) is next by
+  // pointer order and stays pinned by every later job that hits it. With
+  // four_pins, four jobs hit it and a later miss comes after idle cycles,
+  // else a bi-predicted CU hits it in list 0 and misses in list 1, so the
+  // miss is looked up in the cycle after the hit. A last job needs the line
+  // again, and it must still be resident, so a request for it fails at once.
+  task automatic pinned_line_case(input bit four_pins);
+    int      buffer;
+    int      slot_key [32];
+    region_t r;
+    scenario_picture(buffer);
+    fill_rows(buffer, slot_key);
+    pinned_key = slot_key[1];
+
+    set_fabric(500, 600, 100, 0);
+    send_line_job(0, 0, 4);
+    if (four_pins) begin
+      for (int k = 0; k < 4; k++) send_line_job(1, 1, 0);
+      while (stimulus.commands.size() != 0) @(negedge clk);
+      wait_cycles(40);
+      send_line_job(2, 2, 4);
+    end else begin
+      r = next_leaf();
+      stimulus.send_explicit(r, stimulus.window_motion_bi(r, 16 + random_range(0, 1), random_range(0, 1)));
+    end
+    send_line_job(1, 1, 0);
+    finish_picture();
+
+    $display("luma_inter_tb: pinned line case%s, line %s requested %0d times",
+             four_pins ? " with four pins" : " after a hit", key_text(pinned_key), requests_per_key[pinned_key]);
+    pinned_key = -1;
+  endtask
+
   task automatic test_cache();
     pin_hold_case();
     cold_cache_explicit();
@@ -1276,6 +1378,10 @@ module luma_inter_tb;
     full_cache();
     replay_case(1'b0);
     replay_case(1'b1);
+    pointer_case(1'b0);
+    pointer_case(1'b1);
+    pinned_line_case(1'b1);
+    pinned_line_case(1'b0);
   endtask
 
   // --------------------------------------------------------------------------
