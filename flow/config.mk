@@ -93,6 +93,10 @@ export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
 export SKIP_ANTENNA_REPAIR   = 1
 
+# Antenna repair after detailed routing legalizes its repeaters in the same
+# session, so the tie cells' padding is set there too
+export PRE_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/padding.tcl
+
 # Filler cells close every row. Metal density fill is left out, since the
 # sign-off decks do not check density and the stream-out would put the fill
 # shapes on the wrong layers.
