@@ -38,7 +38,23 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+# A LOCKED tie cell cannot move away from a new cell to keep its padding,
+# so a site on either side of each one is blocked while the new cells are
+# legalized
 source $::env(FLOW_DIR)/padding.tcl
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set tie_blockages {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+    set box [$inst getBBox]
+    lappend tie_blockages \
+      [odb::dbBlockage_create $block [expr {[$box xMin] - $site_width}] [$box yMin] [$box xMin] [$box yMax]] \
+      [odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $site_width}] [$box yMax]]
+  }
+}
 detailed_placement
-check_placement
+foreach blockage $tie_blockages {
+  odb::dbBlockage_destroy $blockage
+}
+check_placement -verbose
 

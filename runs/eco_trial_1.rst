@@ -40,6 +40,8 @@ Trial Patch and base                         Added Replaced Base, placed Patched
 3a    ranker gates widened by the hit (steps 119   64       +0.382       +0.060          +0.382           +0.38        +0.149
       1 to 4, east region)
 3b    as 3a, on the final base (step 5)      140   61       +0.646       -0.549          +0.526           +0.252       -0.178
+3c    as 3b, every pin on a flag patched;    156   63       +0.592       -0.714          +0.345           +0.092       -0.261
+      SRAM input buffers in the base
 ===== ====================================== ===== ======== ============ =============== ================ ============ ================
 
 Base figures on global routes come from the flow's own global routing, which
@@ -84,19 +86,27 @@ to the hit counters and the read queue:
 The patch costs 0.4 to 0.45 ns on these paths, against 0.25 ns that the base
 leaves on global routes.
 
+Trial 3c patches every logic pin on the replaceable flags, also those of
+cells that timing repair had remapped under its own names, which trials 3a
+and 3b missed (Stepping B ECO on the routed base, section 3). Its base also
+buffers the SRAM inputs of long nets, and its own global routes leave the
+base only +0.092 ns.
+
 4 Result
 ========
 
-The aim is not met on the final base: the best trial there is -0.178 ns on
-global routes with 140 cells added and 61 replaced. A second repair of the
-new cells on global routes reached +0.031 ns, but with 298 cells added, at
-the limit, so it is not part of the trial. On the base netlist before step
-5, trial 3a met setup with +0.149 ns.
+The aim is not met: the trial on the final base ends at -0.261 ns on global
+routes with 156 cells added and 63 replaced, against +0.092 ns for the base
+on the same routes. A second repair of the new cells on global routes
+(trial 3b) reached +0.031 ns, but with 298 cells added, at the limit, so it
+is not part of the trial. On the base netlist before step 5, trial 3a met
+setup with +0.149 ns.
 
-The ECO on the routed base (Stepping B ECO on the routed base) reads setup
-after extraction, where the same patch gave +0.253 ns, because the
-global-route estimate of these paths is pessimistic. Sign-off of that layout
-decides.
+The ECO on the routed base database keeps the base's own routes and repair,
+and its layout reads +0.441 ns after extraction (Stepping B ECO on the
+routed base). The global-route estimate of a fresh route of the whole
+design is pessimistic by 0.3 to 0.7 ns on these paths. Sign-off of the ECO's
+layout decides.
 
 5 Not checked
 =============

@@ -19,7 +19,10 @@ gds   = "build/stepping_b/layout/final/luma_inter.gds"
 [frozen]
 start  = "build/layout/final/luma_inter.def"
 keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["u_fetch_unit.u_lookup_loop.u_candidate_ranker._1688_",
+except = ["remap26730", "remap26737", "remap26738", "remap26739", "remap26754", "remap26755",
+          "remap26757", "remap26759", "remap26760", "remap30069", "remap30076",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1688_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1689_",
           "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1691_",
           "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1692_",
           "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1695_",
@@ -41,7 +44,6 @@ except = ["u_fetch_unit.u_lookup_loop.u_candidate_ranker._1688_",
           "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1787_",
           "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1788_",
           "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1790_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1791_",
           "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1820_",
           "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1821_",
           "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1822_",
@@ -65,6 +67,7 @@ except = ["u_fetch_unit.u_lookup_loop.u_candidate_ranker._1688_",
           "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1953_",
           "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1954_",
           "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1956_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2034_",
           "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2038_",
           "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2079_",
           "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2080_",

@@ -1,0 +1,88 @@
+.. ===========================================================================
+.. eco_stepping_b_4.rst : stepping B ECO on the reworked routed base
+.. ===========================================================================
+
+======================================
+Stepping B ECO on the routed base
+======================================
+
+1 Patch
+=======
+
+Stepping B's rule, restated (plan, section 6.2), takes the lines that the
+group hits out of the ranker's replaceable set. On the reworked base the
+per-line hits are registers (``line_hit``), so the patch reads them from
+registers, as the ranker reads the replaceable flags. ``make eco`` applies
+it to the routed base database (``flow/stepping_b_patch.tcl``) in four
+steps:
+
+- each two-input gate that reads a flag becomes a three-input gate that also
+  reads the line's hit, at the old cell's place (nand2 and and2 to nand3b
+  and and3b with the hit on the inverted input, nand2b and and2b to nand3b
+  and and3b with the hit's complement from one inverter a line, an inverter
+  to nand2b);
+- a pin that cannot be widened, or that reads a flag through repair buffers
+  or inverters, gets a gate in front (nor2b, or or2 on an inverted flag);
+- the new cells are legalized with every base cell LOCKED, then sized and
+  buffered with every base cell and untouched net dont_touch;
+- the touched nets and those within 10 um of a new cell are routed again,
+  antennas are checked, fill is placed.
+
+The patch stops if any logic pin on a flag, other than the next scan flop's
+scan input, is left outside it.
+
+2 Result
+========
+
+The run on the final base is given in the following table (eight threads,
+1 min 56 s).
+
+=============================== ===========================================
+Figure                          Value
+=============================== ===========================================
+Cells replaced (removed)        73 ranker gates
+Cells added by the patch        115: 73 widened gates, 25 inverters, 16
+                                nor2b, 1 or2
+Cells added after repair        155 (limit 300)
+Base cells moved or resized     none
+Nets routed again               2,416
+Routing violations              0 after the first call
+Setup after extraction (ss)     +0.441 ns (ECO script's own extraction)
+Hold after extraction           +0.085 ns
+=============================== ===========================================
+
+The floorplan check on the routed DEF (20 of 20), the scan shift through all
+16 chains and the netlist reset check pass on the ECO's layout (``make
+own-checks-stepping-b``). The ECO's netlist passes ``cache_stepping_b`` in
+gate-level simulation (62,570 cycles, every hit line requested once), which
+is the run whose cases fix the victim choice.
+
+3 A pin the first patch missed
+==============================
+
+The first version of the patch found the ranker's pins by the cells' path
+names. Its layout passed ``cache_stepping_b`` at gate level, but the
+equivalence check ended undecided (exit 2) after 19 minutes:
+
+.. code-block:: text
+
+   diagnosis: points that differ, with registers paired by name or
+   behaviour (117): _16559_[1]:data, _16563_[97]:data, ...
+   diagnosis: suspect: u_fetch_unit.u_lookup_loop.event_misses[1]$_DFF_PP0_
+   diagnosis: no trace: no run was found that reaches a case in which the
+   designs part; 79 registers of the golden stayed unknown
+
+The unproven points (the miss count, the line tags, the miss queue) share
+the ranker's cone and nothing else, so the cause lay in the ranker's
+inputs. A trace of every pin on the replaceable flags in the patched
+database found five cells that timing repair had remapped under names of its
+own (``remap23008``, ``remap23001``, ``remap25112``, ``remap25120`` and the
+a22oi ``remap26577`` on lines 28 and 29), still reading the unfiltered
+flags. The patch now takes every logic pin on a flag as the ranker's, since
+the RTL reads the flags in the ranker alone, and checks that none is left.
+
+4 Not yet done
+==============
+
+The equivalence check of this layout's netlist, the whole sign-off run of
+stepping B and its hand-off views are recorded where they were run.
