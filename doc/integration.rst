@@ -31,7 +31,7 @@ Supply pins                 ``VDD`` and ``VSS``, 65 met5 straps each, 1.60 um
                             east across the core
 Obstructions                every layer up to met5 over the whole die, the
                             met5 straps being pins
-Cells                       44,240 after synthesis, 15,665 flops, 10 SRAMs
+Cells                       46,707 after synthesis, 15,707 flops, 10 SRAMs
 Power (typical workload)    127.7 mW at tt_025C_1v80, an estimate for the
                             SRAMs
 Static IR drop              0.47% (8.4 mV) with each met5 strap fed at both
@@ -117,7 +117,7 @@ top level needs no release timing. They are timed only by a bound of one
 4 Test
 ======
 
-Scan has 16 chains of muxed scan flops, 15 on ``clk`` (1,040 or 1,041
+Scan has 16 chains of muxed scan flops, 15 on ``clk`` (1,042 to 1,044
 flops each) and one on ``reg_clk`` (58 flops), entered at ``scan_in[k]``
 and left at ``scan_out[k]``. In the shift mode ``scan_mode`` and
 ``scan_en`` are high, both resets pass straight from their ports, and
@@ -129,8 +129,34 @@ netlist.
 5 Revisions
 ===========
 
-Two revisions are delivered. The base revision is signed off. Stepping B
-changes the victim choice of the cache (interface specification, section
-8.3) by an ECO on the base layout, with the same pins, outline and clock
-tree. Its views are written to ``build/handoff/stepping_b/`` once its ECO is
-laid out and signed off.
+Two revisions are delivered, with the same pins, outline, supply straps,
+clock tree and scan chains. The base revision is the block as designed.
+Stepping B changes the victim choice of the line cache (interface
+specification, section 8.3) by an ECO on the base layout: the ranker of the
+lookup loop leaves out the lines that the group hits. No other function
+changes, and the register map, formats and port protocols are the same.
+
+The differences are given in the following table.
+
+=============================== ================== ========================
+Figure                          Base               Stepping B
+=============================== ================== ========================
+Views                           ``build/handoff/   ``build/handoff/
+                                base/``            stepping_b/``
+Cells of the layout             the routed base    the base, 73 gates
+                                                   replaced, 155 added
+Replays in the lookup loop      on a hit to a line none
+                                that a miss takes
+Line requests on the fabric     a replayed line is each needed line once
+                                requested twice    per stay in the cache
+=============================== ================== ========================
+
+At the fabric request port, a group whose hit line would be taken by one of
+its own misses makes the base revision request that line again after the
+replay, while stepping B keeps it and takes the next candidate. The order of
+requests therefore differs between the revisions on such groups, and the
+number of requests falls in stepping B. The request protocol itself is the
+same in both (interface specification, section 8). Each revision's views go with
+its own GDS and netlist only; its Liberty models, SPEF and SDC are written
+from its own routed database, and a view set is checked against its own
+final DEF.

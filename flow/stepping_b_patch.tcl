@@ -80,7 +80,7 @@ set eco_outputs {nand3b Y and3b X nand2b Y}
 # A gate whose inverted pin is taken reads the hit through one inverter a
 # line
 proc eco_hit_not {line hit} {
-  set name "eco_rank_hit_not_$line"
+  set name "eco_rank_hit_inverter_$line"
   set inst [$::block findInst $name]
   if {$inst eq "NULL"} {
     set inst [odb::dbInst_create $::block [[ord::get_db] findMaster sky130_fd_sc_hd__inv_2] $name]
