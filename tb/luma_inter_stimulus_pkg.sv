@@ -461,6 +461,15 @@ package luma_inter_stimulus_pkg;
       return motion;
     endfunction
 
+    // Bi-predicted motion with a window and reference of its own in each list
+    function model_motion_t window_motion_pair(region_t r, int l0_x, int l0_y, int l0_refidx,
+                                               int l1_x, int l1_y, int l1_refidx);
+      model_motion_t motion;
+      motion    = window_motion(r, l0_x, l0_y, l0_refidx);
+      motion.l1 = make_list(4 * (l1_x + 3 - r.x) + random_range(0, 3), 4 * (l1_y + 3 - r.y) + random_range(0, 3), l1_refidx);
+      return motion;
+    endfunction
+
   endclass
 
 endpackage

@@ -171,6 +171,7 @@ module luma_inter_tb;
   longint    requests_seen         = 0;
   int        requests_per_key [int];
   int        pinned_key            = -1;
+  int        kept_key              = -1;
   int        picture_requested [int];
   int        closing_needed [int];
   int        max_outstanding_seen  = 0;
@@ -321,6 +322,8 @@ module luma_inter_tb;
       fail("fabric request while every needed line is resident", $sformatf("line %s", key_text(key)));
     if (key == pinned_key)
       fail("fabric request for a line that is pinned and resident", $sformatf("line %s", key_text(key)));
+    if (key == kept_key)
+      fail("fabric request for the line that the replacement rule takes next", $sformatf("line %s", key_text(key)));
     if (!model.line_needed(key))
       fail("fabric request for a line that no accepted job needs", $sformatf("line %s address %08h", key_text(key), address));
     foreach (outstanding[k])
@@ -1272,103 +1275,200 @@ module luma_inter_tb;
       fail("the last group of the pin case did not wait for a victim", $sformatf("%0d stall cycles", stalls_after - stalls_before));
   endtask
 
-  // After a PICTURE, 32 single-line jobs over line rows 0 and 1 fill every
-  // line once and bring the replacement pointer back to where it started, so
-  // fill line k sits k lines after the pointer.
-  task automatic fill_rows(input int buffer, output int slot_key [32]);
-    for (int k = 0; k < 32; k++) begin
-      send_line_job(k % 16, k % 16, k / 16);
-      slot_key[k] = line_key(buffer, k % 16, k / 16);
-    end
-    wait_quiet();
-  endtask
+  // --------------------------------------------------------------------------
+  // cache: replacement order from a known pointer
+  // --------------------------------------------------------------------------
+  // After a PICTURE, 32 single-line jobs over line rows 0 and 1 of reference
+  // 0 fill every line once and bring the replacement pointer back to where it
+  // started. The cases below keep a small model of the replacement rule from
+  // there: slot k is the line k places after that start, and a miss takes
+  // the first slot from the pointer that holds no pinned line.
+  int slot_key [32];
+  int slot_pointer;
+  int picture_buffer;
 
-  // Pointer order: groups of two, three and four new misses start at every
-  // line offset modulo 4 from the pointer. A small model of the rule moves
-  // the pointer past each group's victims, and afterwards every line that it
-  // still holds must hit.
-  function automatic bit model_holds(input int slot_key [32], input int key);
+  function automatic bit model_holds(input int key);
     foreach (slot_key[k]) if (slot_key[k] == key) return 1'b1;
     return 1'b0;
   endfunction
 
-  task automatic pointer_group(input int buffer, input int first_x, input int last_x, input int y,
-                               input bit block, inout int slot_key [32], inout int pointer);
-    send_line_job(first_x, last_x, y, block);
+  function automatic void model_lookup(input int key);
+    if (model_holds(key)) return;
+    while (pinned_key >= 0 && slot_key[slot_pointer] == pinned_key) slot_pointer = (slot_pointer + 1) % 32;
+    slot_key[slot_pointer] = key;
+    slot_pointer = (slot_pointer + 1) % 32;
+  endfunction
+
+  function automatic int reference_of(input int key);
+    return (key_buffer(key) - picture_buffer + BUFFERS) % BUFFERS;
+  endfunction
+
+  function automatic int slot_after_pointer(input int places);
+    return slot_key[(slot_pointer + places) % 32];
+  endfunction
+
+  // One job on reference 'reference', looked up as TL, TR, BL, BR
+  task automatic line_group(input int reference, input int first_x, input int last_x, input int y,
+                            input bit block = 1'b0);
+    send_line_job(first_x, last_x, y, block, reference);
     for (int lookup = 0; lookup < 4; lookup++) begin
-      int key;
       if ((!block && lookup >= 2) || (first_x == last_x && lookup % 2 == 1)) continue;
-      key = line_key(buffer, first_x + lookup % 2, y + lookup / 2);
-      if (model_holds(slot_key, key)) continue;
-      slot_key[pointer % 32] = key;
-      pointer++;
+      model_lookup(line_key((picture_buffer + reference) % BUFFERS, first_x + lookup % 2, y + lookup / 2));
     end
   endtask
 
-  task automatic pointer_case(input bit four_line_groups);
-    int buffer;
-    int slot_key [32];
-    int pointer;
-    int missing;
-    scenario_picture(buffer);
-    fill_rows(buffer, slot_key);
-    pointer = 0;
+  task automatic hit_line(input int key);
+    if (!model_holds(key)) fail("bench set-up: a pinning job names a line that the model does not hold", key_text(key));
+    send_line_job(key_cx(key), key_cx(key), key_cy(key), 1'b0, reference_of(key));
+  endtask
 
-    // Groups of 2 and 3 misses, or of 4 and 1, 20 or 19 misses in all
-    for (int i = 0; i < 4; i++) begin
-      if (!four_line_groups) begin
-        pointer_group(buffer, 4 * i, 4 * i + 1, 2, 1'b0, slot_key, pointer);
-        pointer_group(buffer, 4 * i + 1, 4 * i + 2, 2, 1'b1, slot_key, pointer);
-      end else begin
-        pointer_group(buffer, 3 * i, 3 * i + 1, 2, 1'b1, slot_key, pointer);
-        if (i < 3) pointer_group(buffer, 3 * i + 2, 3 * i + 2, 5, 1'b0, slot_key, pointer);
-      end
+  task automatic model_picture(input int list1_offset = 4);
+    scenario_picture(picture_buffer, list1_offset);
+    for (int k = 0; k < 32; k++) begin
+      send_line_job(k % 16, k % 16, k / 16);
+      slot_key[k] = line_key(picture_buffer, k % 16, k / 16);
     end
+    slot_pointer = 0;
     wait_quiet();
-
-    // Every line that the rule keeps must hit
-    foreach (slot_key[k]) send_line_job(key_cx(slot_key[k]), key_cx(slot_key[k]), key_cy(slot_key[k]));
-    finish_picture();
-
-    missing = 0;
-    foreach (requests_per_key[key]) if (requests_per_key[key] != 1) missing++;
-    $display("luma_inter_tb: pointer case with %0d-line groups, %0d victims, %0d lines requested more than once",
-             four_line_groups ? 4 : 2, pointer, missing);
-    if (missing != 0) fail("pointer case: a line was requested again although the pointer rule kept it");
   endtask
 
-  // A pinned line at the pointer. The blocker misses into the pointer's line
-  // and holds the read queue behind its slow fetch, so line (1, 0) is next by
-  // pointer order and stays pinned by every later job that hits it. With
-  // four_pins, four jobs hit it and a later miss comes after idle cycles,
-  // else a bi-predicted CU hits it in list 0 and misses in list 1, so the
-  // miss is looked up in the cycle after the hit. A last job needs the line
-  // again, and it must still be resident, so a request for it fails at once.
-  task automatic pinned_line_case(input bit four_pins);
-    int      buffer;
-    int      slot_key [32];
-    region_t r;
-    scenario_picture(buffer);
-    fill_rows(buffer, slot_key);
-    pinned_key = slot_key[1];
+  // The line that the model takes next must still hit. A pointer that has
+  // skipped a line has already evicted it. The check is made after every
+  // step, because a cache that takes its victims in turn holds the same last
+  // 32 lines again after 32 misses, wherever its pointer stands.
+  task automatic check_next_victim();
+    wait_quiet();
+    kept_key = slot_after_pointer(0);
+    hit_line(kept_key);
+    wait_quiet();
+    kept_key = -1;
+  endtask
 
-    set_fabric(500, 600, 100, 0);
-    send_line_job(0, 0, 4);
-    if (four_pins) begin
-      for (int k = 0; k < 4; k++) send_line_job(1, 1, 0);
-      while (stimulus.commands.size() != 0) @(negedge clk);
-      wait_cycles(40);
-      send_line_job(2, 2, 4);
-    end else begin
-      r = next_leaf();
-      stimulus.send_explicit(r, stimulus.window_motion_bi(r, 16 + random_range(0, 1), random_range(0, 1)));
-    end
-    send_line_job(1, 1, 0);
-    finish_picture();
+  // A last miss on a line that no case uses moves the pointer once more, so
+  // that the pointer left by the last step is checked too
+  task automatic last_step_check();
+    set_fabric(4, 12, 100, 0);
+    line_group(3, 0, 0, 0);
+    check_next_victim();
+  endtask
 
-    $display("luma_inter_tb: pinned line case%s, line %s requested %0d times",
-             four_pins ? " with four pins" : " after a hit", key_text(pinned_key), requests_per_key[pinned_key]);
+  // Every line that the model holds must still hit, and no line of the
+  // picture may be fetched twice
+  task automatic check_model_picture(input string what);
+    int again;
     pinned_key = -1;
+    foreach (slot_key[k]) hit_line(slot_key[k]);
+    finish_picture();
+    again = 0;
+    foreach (requests_per_key[key]) if (requests_per_key[key] != 1) again++;
+    $display("luma_inter_tb: %s, %0d lines requested, %0d more than once", what, requests_per_key.size(), again);
+    if (again != 0) fail($sformatf("%s: a line was requested again although the replacement rule kept it", what));
+  endtask
+
+  // Pointer order: groups of two and three new misses, or of four and one,
+  // advance the pointer by five lines a pair, so in 32 pairs each group size
+  // starts at every line. A group of three is a 2x2 block whose top left line
+  // the group before has just fetched.
+  task automatic pointer_case(input bit four_line_groups);
+    int reference;
+    int x;
+    int y;
+    model_picture();
+    for (int pair = 0; pair < 32; pair++) begin
+      if (!four_line_groups) begin
+        reference = 1 + pair / 16;
+        x         = 4 * (pair % 4);
+        y         = 2 * ((pair / 4) % 4);
+        line_group(reference, x, x + 1, y);
+        line_group(reference, x + 1, x + 2, y, 1'b1);
+      end else begin
+        reference = 1 + pair / 20;
+        x         = 3 * (pair % 5);
+        y         = 2 * ((pair / 5) % 4);
+        line_group(reference, x, x + 1, y, 1'b1);
+        line_group(reference, x + 2, x + 2, y);
+      end
+      check_next_victim();
+    end
+    last_step_check();
+    check_model_picture($sformatf("pointer case with groups of %s", four_line_groups ? "4 and 1" : "2 and 3"));
+  endtask
+
+  // Pinned lines. In each turn a blocker misses into the pointer's line and
+  // holds the read queue behind its slow fetch, and the line after it is
+  // pinned by later jobs that hit it. With four_pins, four jobs hit it and a
+  // miss follows after idle cycles. Otherwise a bi-predicted CU hits it in
+  // list 0 and misses in list 1, so the miss is looked up in the cycle after
+  // the hit. A last job needs the pinned line again, and a request for it
+  // fails at once. A turn moves the pointer three lines, so in 32 turns every
+  // line is the pinned first candidate once. List 1 reference k reads the
+  // buffer of list 0 reference k + 1, so that every line of the picture can
+  // be pinned from list 0.
+  task automatic pinned_line_case(input bit four_pins);
+    region_t r;
+    int      x;
+    int      y;
+    model_picture(1);
+    for (int turn = 0; turn < 32; turn++) begin
+      x = 2 * (turn % 8);
+      y = turn / 8;
+      set_fabric(300, 350, 100, 0);
+      line_group(1, x, x, y);
+      pinned_key = slot_after_pointer(0);
+      if (four_pins) begin
+        for (int k = 0; k < 4; k++) hit_line(pinned_key);
+        while (stimulus.commands.size() != 0) @(negedge clk);
+        wait_cycles(40);
+        line_group(1, x + 1, x + 1, y);
+      end else begin
+        r = next_leaf();
+        stimulus.send_explicit(r, stimulus.window_motion_pair(r, 16 * key_cx(pinned_key) + random_range(0, 1),
+                                                              16 * key_cy(pinned_key) + random_range(0, 1), reference_of(pinned_key),
+                                                              16 * (x + 1) + random_range(0, 1), 16 * y + random_range(0, 1), 0));
+        model_lookup(line_key((picture_buffer + 1) % BUFFERS, x + 1, y));
+      end
+      hit_line(pinned_key);
+      wait_quiet();
+      pinned_key = -1;
+      check_next_victim();
+    end
+    last_step_check();
+    check_model_picture($sformatf("pinned line case %s", four_pins ? "with four pins" : "after a hit"));
+  endtask
+
+  // A pinned line just after the pointer. The blocker misses into the
+  // pointer's line, one job pins the line after the next, and a group of
+  // 'size' new misses must skip it. A group of three is a 2x2 block whose top
+  // left line is the blocker's. A turn moves the pointer by an odd count,
+  // with a single miss added where needed, so in 32 turns the pinned line
+  // sits at every line once.
+  task automatic pinned_gap_case(input int size);
+    int reference;
+    int x;
+    int y;
+    model_picture();
+    for (int turn = 0; turn < 32; turn++) begin
+      reference = 1 + turn / 16;
+      x         = 2 * (turn % 8);
+      y         = 4 * ((turn / 8) % 2);
+      set_fabric(300, 350, 100, 0);
+      line_group(reference, x, x, y);
+      pinned_key = slot_after_pointer(1);
+      hit_line(pinned_key);
+      case (size)
+        1: line_group(reference, x + 1, x + 1, y);
+        2: line_group(reference, x, x + 1, y + 1);
+        3: line_group(reference, x, x + 1, y, 1'b1);
+        4: line_group(reference, x, x + 1, y + 2, 1'b1);
+      endcase
+      hit_line(pinned_key);
+      if (size % 2 == 0) line_group(reference, x + 1, x + 1, y);
+      wait_quiet();
+      pinned_key = -1;
+      check_next_victim();
+    end
+    last_step_check();
+    check_model_picture($sformatf("pinned gap case with groups of %0d", size));
   endtask
 
   task automatic test_cache();
@@ -1382,6 +1482,7 @@ module luma_inter_tb;
     pointer_case(1'b1);
     pinned_line_case(1'b1);
     pinned_line_case(1'b0);
+    for (int size = 1; size <= 4; size++) pinned_gap_case(size);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1843,14 +1944,14 @@ module luma_inter_tb;
     return stimulus.leaves[scenario_leaf - 1];
   endfunction
 
-  task automatic scenario_picture(output int buffer);
+  task automatic scenario_picture(output int buffer, input int list1_offset = 4);
     int l0_buffer [4];
     int l1_buffer [4];
     set_ports_ready();
     cmd_gap_percent = 0;
     set_fabric(4, 12, 100, 0);
     buffer = random_range(0, 15);
-    fixed_buffers(buffer, buffer + 4, l0_buffer, l1_buffer);
+    fixed_buffers(buffer, buffer + list1_offset, l0_buffer, l1_buffer);
     stimulus.new_picture(256, 128, l0_buffer, l1_buffer);
     stimulus.plan_small_leaves();
     requests_per_key.delete();
@@ -1864,14 +1965,15 @@ module luma_inter_tb;
 
   // One uni-predicted 8x8 CU whose window holds lines first_x to last_x of
   // line row y, or the 2x2 lines from (first_x, y) when block is set
-  task automatic send_line_job(input int first_x, input int last_x, input int y, input bit block = 1'b0);
+  task automatic send_line_job(input int first_x, input int last_x, input int y, input bit block = 1'b0,
+                               input int reference = 0);
     region_t r;
     int      window_x;
     int      window_y;
     r        = next_leaf();
     window_x = first_x == last_x ? 16 * first_x + random_range(0, 1) : 16 * first_x + 8;
     window_y = block ? 16 * y + 8 : 16 * y + random_range(0, 1);
-    stimulus.send_explicit(r, stimulus.window_motion(r, window_x, window_y));
+    stimulus.send_explicit(r, stimulus.window_motion(r, window_x, window_y, reference));
   endtask
 
   // Mask-only deadlock: jobs A B, A, D, then C A with A at the pointer
