@@ -84,6 +84,12 @@ export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 0.10
 
+# Sign-off's extraction gave up to 8% more slew than the flow's own on long
+# nets (0.807 ns on a 0.75 ns limit), so slew and load are repaired with
+# margin
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
+
 # ============================================================================
 # Routing and finishing
 # ============================================================================
