@@ -95,7 +95,7 @@ export CAP_MARGIN  = 20
 # ============================================================================
 # Antenna repair runs in the hook after global routing, with a margin that
 # the stock repair has no setting for
-export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
 export SKIP_ANTENNA_REPAIR   = 1
 

@@ -34,8 +34,3 @@ global clock_tree_root
 set clock_tree_root [[[$block findInst [get_name $centre]] findITerm X] getNet]
 puts [format "cts  trunk from %.2f %.2f to %.2f %.2f, tree from net %s" \
   $trunk_x $trunk_south $trunk_x $trunk_north [$clock_tree_root getName]]
-
-# ----------------------------------------------------------------------------
-# SRAM inputs
-# ----------------------------------------------------------------------------
-source [file join [file dirname [info script]] sram_inputs.tcl]

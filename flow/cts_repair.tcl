@@ -35,7 +35,11 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Limits, then setup and hold at both corners
 # ----------------------------------------------------------------------------
+# A wire of 1.5 mm from the fabric port's side into the bank channel, with
+# one load, passed the flow's estimate and gave 0.83 ns of slew against
+# 0.75 ns at sign-off, so wires longer than 800 um are buffered as well
 repair_design_helper
+repair_design -max_wire_length 800 -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing_helper
 detailed_placement
 check_placement -verbose

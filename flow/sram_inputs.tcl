@@ -6,7 +6,9 @@
 # din pin driven from 635 um away did, on met4. Each SRAM input whose driver
 # is farther than the limit gets a buffer beside the pin, so that the long
 # wire ends on a cell's gate, which antenna repair sees, and the SRAM pin
-# gets a short stub.
+# gets a short stub. It runs after the last timing repair before routing,
+# which had driven a pin from 485 um away again, and the buffers and their
+# stubs are dont_touch.
 set block       [ord::get_db_block]
 set dbu         [$block getDbUnitsPerMicron]
 set far_limit   200.0
@@ -53,6 +55,10 @@ foreach cell [get_cells -filter "ref_name =~ sky130_sram_*"] {
 
     insert_buffer -load_pins $pin -buffer_cell $input_cell -location [list $x $y] \
       -buffer_name sram_input_$count -net_name sram_input_$count
+
+    # Later repair would take the buffer out again
+    set_dont_touch [get_cells sram_input_$count]
+    set_dont_touch [get_nets sram_input_$count]
     incr count
   }
 }
