@@ -147,6 +147,81 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 }
 check_antennas -report_file $::env(ECO_REPORTS)/antennas.log
 
+# ----------------------------------------------------------------------------
+# Repair on the routed wires
+# ----------------------------------------------------------------------------
+# The routed wires cost the new cells about 0.5 ns against the placement
+# estimate, so they are repaired once more on extracted parasitics, with
+# every base cell and untouched net dont_touch. The changed cells are
+# legalized with the base LOCKED and their nets routed again.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(ECO_RESULTS)/routed.spef
+read_spef $::env(ECO_RESULTS)/routed.spef
+report_worst_slack -max -digits 3
+
+global_route -start_incremental
+set new_cell_names [lmap inst $new_cells {$inst getName}]
+set eco_nets [dict create]
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set eco_nets [$net getName] 1
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $base_status [$inst getName]]} {
+    $inst setDoNotTouch 1
+    $inst setPlacementStatus LOCKED
+  }
+}
+foreach net [$block getNets] {
+  if {![dict exists $eco_nets [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+remove_fillers
+repair_timing -setup -setup_margin 0.1 -skip_gate_cloning -max_passes 50
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+  if {![dict exists $base_status [$inst getName]] && [lsearch -exact $new_cell_names [$inst getName]] < 0} {
+    lappend new_cell_names [$inst getName]
+  }
+}
+set new_cells [lmap name $new_cell_names {$block findInst $name}]
+puts "ECO: [llength $new_cells] cells added after sizing on the routed wires"
+if {[llength $new_cells] > $::env(ECO_MAX_CELLS)} {
+  error "ECO: [llength $new_cells] cells added, over the limit of $::env(ECO_MAX_CELLS)"
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $base_status $name]} {
+    $inst setPlacementStatus [dict get $base_status $name]
+  }
+}
+check_placement -verbose
+set touched [dict create]
+foreach name $new_cell_names {
+  foreach iterm [[$block findInst $name] getITerms] {
+    eco_touch [$iterm getNet]
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+eco_route
+check_antennas -report_file $::env(ECO_REPORTS)/antennas_sized.log
+
 filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 global_connect
 check_placement -verbose

@@ -19,9 +19,7 @@ gds   = "build/stepping_b/layout/final/luma_inter.gds"
 [frozen]
 start  = "build/layout/final/luma_inter.def"
 keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["remap26730", "remap26737", "remap26738", "remap26739", "remap26754", "remap26755",
-          "remap26757", "remap26759", "remap26760", "remap30069", "remap30076",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1688_",
+except = ["remap23394", "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1688_",
           "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1689_",
           "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1691_",
           "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1692_",
@@ -44,6 +42,7 @@ except = ["remap26730", "remap26737", "remap26738", "remap26739", "remap26754", 
           "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1787_",
           "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1788_",
           "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1790_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1791_",
           "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1820_",
           "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1821_",
           "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1822_",
