@@ -23,7 +23,7 @@ foreach net [$block getNets] {
   }
 }
 repair_design
-repair_timing -setup -skip_gate_cloning -max_passes 50
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -max_passes 50
 set new_cells {}
 foreach inst [$block getInsts] {
   if {![dict exists $base_status [$inst getName]]} {
