@@ -34,28 +34,61 @@ scan input, is left outside it.
 2 Result
 ========
 
-The run on the final base is given in the following table (eight threads,
-1 min 56 s).
+The run on the final base (layout ``layout_route_4``) is given in the
+following table (``make eco``, four threads, about 2 minutes; six threads
+gave the same cell counts). After the first routing the script's own
+extraction read -0.029 ns, so the new cells are repaired once more on the
+routed wires, with every base cell and untouched net dont_touch, and their
+nets are routed again.
 
 =============================== ===========================================
 Figure                          Value
 =============================== ===========================================
-Cells replaced (removed)        73 ranker gates
-Cells added by the patch        115: 73 widened gates, 25 inverters, 16
-                                nor2b, 1 or2
-Cells added after repair        155 (limit 300)
+Cells replaced (removed)        64 ranker gates
+Cells added by the patch        100: 64 widened gates, 22 hit inverters, 14
+                                gates in front of pins behind buffers
+Cells added after repair        192 on placement, 219 on routed wires
+                                (limit 300)
 Base cells moved or resized     none
-Nets routed again               2,416
-Routing violations              0 after the first call
-Setup after extraction (ss)     +0.441 ns (ECO script's own extraction)
-Hold after extraction           +0.085 ns
+Nets routed again               2,318, then the changed cells' nets
+Routing violations              0 after the first call of each round
+Setup, sign-off (ss)            +0.046 ns (``signoff_eco_quick3``)
+Hold, sign-off (ff)             +0.075 ns
+Frozen, placement, routing,     pass (``signoff_eco_quick3``)
+antenna, electrical
 =============================== ===========================================
+
+The repair on placement parasitics keeps a margin of 0.5 ns, which the
+routed wires take up: without the second repair the layout read -0.184 ns
+on global routes and -0.029 ns after extraction, with a margin of 0.8 ns no
+better.
 
 The floorplan check on the routed DEF (20 of 20), the scan shift through all
 16 chains and the netlist reset check pass on the ECO's layout (``make
 own-checks-stepping-b``). The ECO's netlist passes ``cache_stepping_b`` in
-gate-level simulation (62,570 cycles, every hit line requested once), which
-is the run whose cases fix the victim choice.
+gate-level simulation, the run whose cases fix the victim choice.
+
+The equivalence check proves the layout's netlist equal to the stepping B
+RTL (``make equivalence-eco``, 2 min 8 s):
+
+.. code-block:: text
+
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of
+   mode replace, with registers free (not paired one to one), assuming inputs
+   held at constants: scan_en=0
+
+It needs the stages of the stepping B synthesis, built like the base netlist,
+as hints. With the base synthesis' stages, whose reference names differ, the
+interpolator's arithmetic points stayed undecided after 3,600 s. A copy with
+the input of one hit inverter tied low (``make equivalence-eco-bad``) fails
+after 14 min (exit 2), with the difference traced to that inverter:
+
+.. code-block:: text
+
+   diagnosis: points that differ, with registers paired by name or
+   behaviour (12): _16554_[0]:data, _16556_[0]:data, ...
+   diagnosis: suspect: eco_rank_hit_inverter_10 (sky130_fd_sc_hd__inv_2)
+   net eco_rank_hit_not_10
 
 3 A pin the first patch missed
 ==============================
@@ -84,5 +117,6 @@ the RTL reads the flags in the ranker alone, and checks that none is left.
 4 Not yet done
 ==============
 
-The equivalence check of this layout's netlist, the whole sign-off run of
-stepping B and its hand-off views are recorded where they were run.
+The whole sign-off run of stepping B (DRC, LVS, IR drop, power, the bench,
+coverage and mutants on the stepping B RTL, gate-level runs) has not been
+run on this layout.

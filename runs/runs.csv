@@ -20,3 +20,10 @@ eco_stepping_b_4,2026-12-21,eco,-21.738,-45950,0.097,,0,,"make eco on the base 6
 eco_stepping_b_5,2026-12-21,equivalence,,,,,,,"make equivalence-eco on the final netlist of eco_stepping_b_4 with a 900 s budget: exit 2 after 13 min, event_misses cone open, no difference found"
 eco_stepping_b_6,2026-12-21,eco_repair,-10.062,-20822,0.103,,,,"repair of the stepping B patch's new cells on the placed netlist (placement parasitics, ss, propagated clock), base cells and nets dont_touch: sizing alone -10.48 ns at 292 cells, sizing and 8 buffers -10.06 ns at 300 cells with 336 slew and 3 cap pins, from -16.31 ns and 635/42; every new net buffered (375 cells) -8.68 ns; only 3 of 16 candidate hit terms exist as base nets"
 eco_stepping_b_7,2026-12-21,eco,-13.316,,0.101,,3658,,"make eco with the repair of eco_stepping_b_6: 300 cells added, none moved, no base cell resized, 3,536 nets rerouted; setup and hold from global routes; router did not converge (144 after call 1, 48 best, 3,658 after call 12), stopped at 53 min in the third antenna round; no database written, sign-off not run"
+synthesis_rework,2026-12-21,synthesis,,,,,,2677853,"reworked lookup loop (runs/rtl_rework_1.rst): 46,707 cells, 15,707 registers; proven equal to the RTL; lockstep with a443050 passes 11 of 11"
+layout_floorplan_east,2026-12-21,5_1_grt,0.56,0.00,,191,,,"east region fence of five stripes on a snapshot netlist; overflow from 495 to 191 tracks; see runs/layout_floorplan_east.rst"
+eco_trial_1,2026-12-21,eco_trial,-0.261,-13.945,0.043,,,,"stepping B patch on the final base's clock-tree database: 156 cells added, 63 replaced; fresh global routes; base alone +0.092 ns on the same routes; aim of +0.2 ns not met (runs/eco_trial_1.rst)"
+layout_route_4,2026-12-21,6_final,0.31,0.00,,961,0,,"reworked base with east region, SRAM input buffers (404) before global routing, wires over 800 um buffered, slew and load repaired with 20% margin, tie padding in routing; flow's own slack; overflow is adjusted capacity only, router clean"
+signoff_3,2026-12-21,signoff,0.546,,0.083,,,,"whole run on the first reworked layout: SIGNOFF FAIL, antenna (SRAM din pin, ratio 6,183) and mutants (25 of 30) failed (runs/signoff_3.rst)"
+signoff_4,2026-12-21,signoff,,,,,,,"whole run after the SRAM buffers before the tree and the first bench cases: SIGNOFF FAIL, electrical (4 slew pins at 0.807 ns) and mutants (25 of 30, cases on one line only); not kept"
+eco_stepping_b_8,2026-12-21,eco,0.046,,0.075,,0,,"make eco on layout_route_4: 64 ranker gates widened, 219 cells added after repair on placement and on routed wires; router clean at the first call; setup and hold from the partial sign-off run signoff_eco_quick3, with frozen, placement, routing and antenna passing"
