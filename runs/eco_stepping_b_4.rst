@@ -114,9 +114,8 @@ a22oi ``remap26577`` on lines 28 and 29), still reading the unfiltered
 flags. The patch now takes every logic pin on a flag as the ranker's, since
 the RTL reads the flags in the ranker alone, and checks that none is left.
 
-4 Not yet done
-==============
+4 Sign-off
+==========
 
-The whole sign-off run of stepping B (DRC, LVS, IR drop, power, the bench,
-coverage and mutants on the stepping B RTL, gate-level runs) has not been
-run on this layout.
+The whole sign-off run of this layout ended SIGNOFF PASS (Recorded whole
+sign-off run of stepping B).

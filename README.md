@@ -4,7 +4,7 @@
 
 ![Routed layout of the base revision](doc/layout.png)
 
-**The base revision is signed off; stepping B is laid out, proven equal to its RTL, and not yet signed off by a whole run.** The base revision's recorded whole sign-off run ended SIGNOFF PASS (run `signoff_5`, [runs/signoff_5.rst](runs/signoff_5.rst)), and the project's own checks pass on the same layout. The stepping B ECO replaces 64 ranker gates and adds 219 cells within the limit of 300; its layout passes sign-off's setup, hold, electrical, frozen, placement, routing and antenna checks in a partial run, and its netlist is proven equal to the stepping B RTL. The whole sign-off run of stepping B and release 1.0 are open. Every open item stands in [signoff/pending](signoff/pending) or under *Open* below.
+**Both revisions are signed off.** The base revision's recorded whole sign-off run ended SIGNOFF PASS with 29 checks (run `signoff_5`, [runs/signoff_5.rst](runs/signoff_5.rst)), and stepping B's with 30 (run `signoff_eco_2`, [runs/signoff_eco_2.rst](runs/signoff_eco_2.rst)). The stepping B ECO replaces 64 ranker gates and adds 219 cells within the limit of 300, moves no base cell, and its netlist is proven equal to the stepping B RTL. The project's own checks pass on both layouts, and both revisions' hand-off views are built and checked. Release 1.0 (a clean-checkout `make signoff` run, the release record and its tag) is open.
 
 ## Targets and results
 
@@ -31,21 +31,23 @@ The base revision's figures come from its recorded whole sign-off run `signoff_5
 | Cycle match with the cycle reference `a443050` | every port, every cycle, every bench run | 11 of 11 runs match | `make lockstep` (CI) |
 | Hand-off views | GDS, LEF, netlist, Liberty and SPEF at three corners, SDC per mode | built and checked against the final DEF; three bad inputs fail | `make handoff-base`, `make handoff-bad` |
 
-Stepping B's figures come from the ECO's layout of commit `9a42f3c` on that base (`eco_stepping_b_4`) and the partial sign-off run `signoff_eco_quick3`, unless the run column says otherwise.
+Stepping B's figures come from its recorded whole sign-off run `signoff_eco_2` on the ECO's layout of commit `9a42f3c` (`eco_stepping_b_8`), unless the run column says otherwise.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Function | the stepping B victim rule (interface specification, section 8.3), cycle by cycle | the restated rule agrees with the survivor rule in every model state; both stepping B RTL forms run in lockstep over all 11 bench runs; all 11 `_stepping_b` bench runs pass | `make model`, `make lockstep-stepping-b`, [runs/rtl_rework_1.rst](runs/rtl_rework_1.rst) |
-| Equivalence of the layout's netlist with the stepping B RTL | proven | EQUIVALENT (exit 0, 2 min); a copy with one hit inverter tied low fails and is traced to that inverter | `make equivalence-eco`, `make equivalence-eco-bad` |
-| ECO size | at most 300 cells added or moved | 219 added (64 replaced), no base cell moved | `signoff_eco_quick3`, `goals` and `frozen` |
-| Frozen base | macros, clock tree, placement, pins, outline kept | pass | `signoff_eco_quick3`, `frozen` |
-| Setup at ss_100C_1v60 | slack >= 0 | +0.046 ns | `signoff_eco_quick3`, `slack` |
-| Hold | slack >= 0 | +0.075 ns at ff_n40C_1v95 | `signoff_eco_quick3`, `slack` |
-| Slew, capacitance, fanout | Liberty and SDC limits | no violation | `signoff_eco_quick3`, `electrical` |
-| Routing, antennas | met1 to met4, kit rules | pass | `signoff_eco_quick3`, `routing`, `antenna` |
+| Function | the stepping B victim rule (interface specification, section 8.3), cycle by cycle | the restated rule agrees with the survivor rule in every model state; both stepping B RTL forms run in lockstep over all 11 bench runs; all 11 `_stepping_b` bench runs pass | `make model`, `make lockstep-stepping-b`, `signoff_eco_2`, `bench` |
+| Equivalence of the layout's netlist with the stepping B RTL | proven | EQUIVALENT (exit 0, 2 min); a copy with one hit inverter tied low fails and is traced to that inverter; sign-off's `equiv` and `rtl` pass | `make equivalence-eco`, `make equivalence-eco-bad`, `signoff_eco_2` |
+| ECO size | at most 300 cells added or moved | 219 added (64 replaced), no base cell moved | `signoff_eco_2`, `goals`, `frozen` |
+| Frozen base | macros, clock tree, placement, pins, outline kept | pass | `signoff_eco_2`, `frozen` |
+| Setup at ss_100C_1v60 | slack >= 0 | +0.046 ns (func), +4.478 ns (shift) | `signoff_eco_2`, `slack` |
+| Hold | slack >= 0 | +0.075 ns at ff_n40C_1v95 | `signoff_eco_2`, `slack` |
+| Slew, capacitance, fanout | Liberty and SDC limits | no violation | `signoff_eco_2`, `electrical` |
+| Static IR drop, power | at most 3% | 0.45% (8.2 mV) at 129.4 mW, estimate | `signoff_eco_2`, `ir`, `power` |
+| DRC, LVS, routing, antennas | clean, met1 to met4 | DRC clean (density not checked), LVS clean, 0 router violations | `signoff_eco_2` |
+| Coverage, mutants | 90%; 85% and 70% | 99.5% lines, 98.5% branches; 93.3% and 90% | `signoff_eco_2` |
 | ECO trial before routing | setup met with 0.2 ns on global routes | not met: -0.261 ns on fresh global routes of the whole design | [runs/eco_trial_1.rst](runs/eco_trial_1.rst) |
 | Floorplan, scan shift through 16 chains, reset X on the netlist | pass | pass | `make own-checks-stepping-b` |
-| DRC, LVS, IR drop, power, bench, coverage, mutants on the ECO's layout | sign-off | not yet run | whole run of `signoff/luma_inter_eco.toml` |
+| Hand-off views | as the base revision's | built and checked against the ECO's final DEF | [runs/handoff_2.rst](runs/handoff_2.rst) |
 
 Figures that involve the SRAMs rest on their typical-only Liberty views, so slack through the SRAMs, power and IR drop are estimates.
 
@@ -55,11 +57,12 @@ Closed:
 - The lookup loop was reworked, cycle-exactly, so that stepping B's change is a gate per line at the ranker's input: the pointer is held as a mask, the per-line hits are held in a register found a cycle ahead, and a line is pinned when hit or taken ([runs/rtl_rework_1.rst](runs/rtl_rework_1.rst)). Every bench run matches the cycle reference `a443050` in lockstep. A review worked six groups of cases through the rework and found no functional fault ([doc/design_review.rst](doc/design_review.rst), section 2).
 - Stepping B's rule is restated as the base rule on the lines that the group does not hit, with its argument in the plan (section 6.2), a model proof that both forms agree, and a lockstep of both RTL forms.
 - The interpolator and the motion output are held in the east region by a fence ([runs/layout_floorplan_east.rst](runs/layout_floorplan_east.rst)).
-- The base revision is signed off by a recorded whole run, and its hand-off views are built and checked.
+- Both revisions are signed off by recorded whole runs, and both revisions' hand-off views are built and checked ([runs/handoff_2.rst](runs/handoff_2.rst)).
+- The stepping B ECO on the routed base: 64 ranker gates widened by the hit, 219 cells added, repair on placement and on the routed wires, proven equal to the stepping B RTL ([runs/eco_stepping_b_4.rst](runs/eco_stepping_b_4.rst)).
 - Equivalence targets are named by the step, the hand-off SDC is standalone for each mode, and the locked limits hold the outline.
 
 Open:
-- Stepping B's whole sign-off run, its hand-off views in a checked set, the clean-checkout `make signoff` run and release 1.0.
+- The clean-checkout `make signoff` run, doc/release.rst and the tag v1.0, and a style pass over scripts and documents.
 - The ECO trial on the placed base missed its aim of +0.2 ns on global routes ([runs/eco_trial_1.rst](runs/eco_trial_1.rst)); the routed ECO meets setup after repair on the routed wires, by 0.046 ns.
 - One mutant of the ranker (entry 50 of the count ahead, reached only with 29 lines unavailable) survives the bench; the check passes with 28 of 30.
 
