@@ -54,11 +54,14 @@ ECO_CHECKS = CHECKS_DIR=build/own_checks_stepping_b FINAL_NETLIST=$(ECO_FINAL)/l
 own-checks-stepping-b: eco
 	$(MAKE) $(ECO_CHECKS) check-floorplan scan-shift reset-xcheck-netlist
 
+# A release run sets SIGNOFF_FLAGS=--release, under which an open item fails
+SIGNOFF_FLAGS ?=
+
 signoff: final
-	$(SIGNOFF) run $(CONFIG)
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks handoff-base
 	$(MAKE) eco stepping-b-synth
-	$(SIGNOFF) run $(ECO_CONFIG)
+	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks-stepping-b handoff-stepping-b handoff-bad
 
 # ----------------------------------------------------------------------------
