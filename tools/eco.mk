@@ -60,7 +60,7 @@ ECO_FINAL       := $(ECO_LAYOUT)/final
 ECO_FROZEN      := $(ECO_LAYOUT)/removed.txt
 ECO_LAYOUT_SUMS := $(ECO_PATCH) flow/eco_stepping_b.tcl tools/eco.mk $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final.sdc
 
-$(ECO_RESULTS)/inputs.sha256: FORCE
+$(ECO_RESULTS)/inputs.sha256: final FORCE
 	mkdir -p $(ECO_RESULTS)
 	(for file in $(ECO_LAYOUT_SUMS); do sha256sum < $$file; done) > $@.new
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@

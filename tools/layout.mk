@@ -84,7 +84,10 @@ endef
 
 .PHONY: layout-inputs floorplan place cts global-route route final
 
-layout-inputs: layout-views
+# The flow names the netlist by its full path, synthesis by the project's
+$(LAYOUT_ROOT)/build/synth/luma_inter.v: build/synth/luma_inter.v
+
+layout-inputs: layout-views $(SYNTH_NETLIST_FILES)
 	mkdir -p $(LAYOUT_RESULTS)
 	cmp -s $(SYNTH_NETLIST_FILES) $(LAYOUT_RESULTS)/1_2_yosys.v || cp $(SYNTH_NETLIST_FILES) $(LAYOUT_RESULTS)/1_2_yosys.v
 	cmp -s $(LAYOUT_SDC_FILE) $(LAYOUT_RESULTS)/1_2_yosys.sdc || cp $(LAYOUT_SDC_FILE) $(LAYOUT_RESULTS)/1_2_yosys.sdc
