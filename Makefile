@@ -62,7 +62,7 @@ signoff: final
 	$(MAKE) own-checks handoff-base
 	$(MAKE) eco stepping-b-synth
 	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) own-checks-stepping-b handoff-stepping-b handoff-bad
+	$(MAKE) own-checks-stepping-b equivalence-eco equivalence-eco-bad handoff-stepping-b handoff-bad
 
 # ----------------------------------------------------------------------------
 # The test command
