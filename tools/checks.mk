@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : Poppy runs of the scan shift and reset X checks
+# checks.mk : scan shift and reset X checks in Poppy
 # ============================================================================
 POPPY          ?= poppy
 CHECKS_DIR     ?= build/own_checks
@@ -12,15 +12,15 @@ CELL_MODEL_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SRAM_MODELS    := tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
 CHECKS_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
+# Check folders
 SCAN_DIR   := $(CHECKS_DIR)/scan_shift
 XCHECK_DIR := $(CHECKS_DIR)/reset_xcheck
 
 # ============================================================================
 # Helpers
 # ============================================================================
-# Functional cell models without timing. Each flop gets a delay of 1 ns, so
-# that no register samples its neighbour's new value across the zero-delay
-# clock tree.
+# Give every flop of the functional models a 1 ns delay, so that no register
+# samples its neighbour's new value across the zero-delay clock tree
 define netlist-list
 	mkdir -p $(dir $(2))
 	printf '%s\n' -DFUNCTIONAL '-DUNIT_DELAY=#1' -nospecify +incdir+$(CHECKS_DIR) \
@@ -28,21 +28,21 @@ define netlist-list
 	  $(SRAM_MODELS) $(1) $(3) > $(2)
 endef
 
-# RTL of the folder $(1) with the team's cell and SRAM models
+# RTL list of folder $(1)
 define rtl-list
 	mkdir -p $(dir $(2))
 	printf '%s\n' tb/models/sky130_fd_sc_hd__sdlclkp_4.v $(SRAM_MODELS) \
 	  $(addprefix $(1)/,$(notdir $(CHECKS_RTL))) $(3) > $(2)
 endef
 
-# One four-state run: $(1) file list, $(2) top, $(3) log. It passes on exit
-# code 0 with BENCH PASS in the log.
+# Four-state run: $(1) file list, $(2) top, $(3) log
 define poppy-check
 	$(POPPY) sim -f $(1) --top $(2) --seed $(CHECKS_SEED) --timescale 1ns/1ps \
 	  --threads $(CHECKS_THREADS) > $(3) 2>&1; echo $$? > $(3).code
 	grep -v 'default_nettype none\|more like' $(3) | grep -v '^ *Time:' | tail -n 24
 endef
 
+# Run verdicts
 check-passed = test "$$(cat $(1).code)" -eq 0 && grep -qx 'BENCH PASS' $(1)
 check-failed = test "$$(cat $(1).code)" -ne 0 && grep -qx 'BENCH FAIL' $(1)
 
@@ -51,20 +51,19 @@ check-failed = test "$$(cat $(1).code)" -ne 0 && grep -qx 'BENCH FAIL' $(1)
 # ============================================================================
 # Scan shift
 # ============================================================================
+# Chains traced in the DEF
 $(CHECKS_DIR)/scan_chains.svh: $(FINAL_DEF) tb/scan/scan_chains.py
 	mkdir -p $(CHECKS_DIR)
 	set -o pipefail; python3 tb/scan/scan_chains.py $(FINAL_DEF) --include $@ | tee $(CHECKS_DIR)/scan_chains.txt \
 	  || (rm -f $@; exit 1)
 
+# Shift through the traced chains
 scan-shift: $(CHECKS_DIR)/scan_chains.svh
 	$(call netlist-list,$(FINAL_NETLIST),$(SCAN_DIR)/files.f,tb/scan/scan_shift_tb.sv)
 	$(call poppy-check,$(SCAN_DIR)/files.f,scan_shift_tb,$(SCAN_DIR)/run.log)
 	$(call check-passed,$(SCAN_DIR)/run.log)
 
-# The first scan flop of the netlist copy has its scan input tied low, so
-# its chain must never show the pattern. The same pin left open in a copy
-# of the DEF must stop the trace, and so must a scan output gate whose
-# scan_mode input is left open.
+# Tied and open scan pins
 scan-shift-bad: $(CHECKS_DIR)/scan_chains.svh
 	mkdir -p $(SCAN_DIR)_bad
 	sed '0,/\.SCD(/{s/\.SCD([^)]*)/.SCD(1'"'"'b0)/}' $(FINAL_NETLIST) > $(SCAN_DIR)_bad/luma_inter.v
@@ -85,6 +84,7 @@ scan-shift-bad: $(CHECKS_DIR)/scan_chains.svh
 # ============================================================================
 # Reset X check
 # ============================================================================
+# RTL and netlist after reset
 reset-xcheck:
 	$(call rtl-list,rtl,$(XCHECK_DIR)/rtl.f,tb/scan/reset_xcheck_tb.sv)
 	$(call poppy-check,$(XCHECK_DIR)/rtl.f,reset_xcheck_tb,$(XCHECK_DIR)/rtl.log)
@@ -95,10 +95,8 @@ reset-xcheck-netlist:
 	$(call poppy-check,$(XCHECK_DIR)/netlist.f,reset_xcheck_tb,$(XCHECK_DIR)/netlist.log)
 	$(call check-passed,$(XCHECK_DIR)/netlist.log)
 
-# A copy of the final netlist whose scan output gates are held open by a
-# constant in place of scan_mode must leave their scan outputs unknown.
-# Timing repair may have remapped some gates into other cells, which keep
-# their scan_mode input.
+# Bad input with the scan output gates held open. Gates that timing repair
+# remapped into other cells keep scan_mode, so one opened gate is enough.
 reset-xcheck-netlist-bad:
 	rm -rf $(XCHECK_DIR)_netlist_bad
 	mkdir -p $(XCHECK_DIR)_netlist_bad
@@ -110,8 +108,7 @@ reset-xcheck-netlist-bad:
 	$(call check-failed,$(XCHECK_DIR)_netlist_bad/netlist.log)
 	grep -q '^scan_out\[[0-9]*\] unknown' $(XCHECK_DIR)_netlist_bad/netlist.log
 
-# A copy of the RTL whose motion output entries keep no reset must leave
-# motion_valid unknown
+# Unreset motion entries
 reset-xcheck-bad:
 	rm -rf $(XCHECK_DIR)_bad
 	mkdir -p $(XCHECK_DIR)_bad/rtl

@@ -4,14 +4,14 @@
 ECO_DIR       := $(STEPPING_B_DIR)
 ECO_MAX_CELLS := 300
 
-# The new cells are repaired on placement parasitics with this margin, which
-# the routed layout's wires then take up
+# Setup margin for repair on placement parasitics, which the routed wires
+# then take up
 ECO_SETUP_MARGIN := 0.5
 ECO_PLATFORM  := $(FLOW_HOME)/platforms/$(PLATFORM)
 ECO_PATCH     := flow/stepping_b_patch.tcl flow/eco_place.tcl flow/eco_repair.tcl flow/padding.tcl
 
-# One laypnr run of an ECO script: $(1) script, $(2) base database, $(3)
-# base SDC, $(4) log; the variables before it go to the script
+# laypnr run: $(1) script, $(2) base database, $(3) base SDC, $(4) log.
+# Variables set just before the call reach the script.
 define eco-layout
 	LAYOUT_THREADS=$(LAYOUT_THREADS) BASE_ODB=$(2) BASE_SDC=$(3) ECO_MAX_CELLS=$(ECO_MAX_CELLS) \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
@@ -23,8 +23,8 @@ endef
 # ----------------------------------------------------------------------------
 # Synthesis of the stepping B RTL
 # ----------------------------------------------------------------------------
-# The base script runs unchanged on the patched copy, built like the base
-# netlist, so that register names and structure match those of the base
+# Build like the base netlist, so that register names and structure match
+# the base
 ECO_SYNTH_NETLIST := $(ECO_DIR)/synth/luma_inter.v
 
 .PHONY: stepping-b-synth eco-trial eco
@@ -52,8 +52,7 @@ eco-trial: cts
 # ----------------------------------------------------------------------------
 # Layout of the patch on the routed base database
 # ----------------------------------------------------------------------------
-# The run is redone only when the content of its inputs changes, whatever
-# their dates
+# Folders and checksummed inputs
 ECO_LAYOUT      := $(ECO_DIR)/layout
 ECO_RESULTS     := $(ECO_LAYOUT)/results
 ECO_FINAL       := $(ECO_LAYOUT)/final
@@ -71,19 +70,20 @@ $(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/inputs.sha256
 	$(call eco-layout,flow/eco_stepping_b.tcl,$(LAYOUT_RESULTS)/6_final.odb,$(LAYOUT_RESULTS)/6_final.sdc,$(ECO_LAYOUT)/eco.log)
 	grep -E '^ECO:|^stepping B patch:|^worst slack|^tns' $(ECO_LAYOUT)/eco.log
 
-# The frozen check's exceptions are the cells that the patch removed, written
-# into the ECO's sign-off configuration
+# Write the removed cells into the ECO's sign-off configuration as the
+# frozen check's exceptions
 $(ECO_FROZEN): $(ECO_RESULTS)/6_final.def scripts/frozen_except.py
 	python3 scripts/frozen_except.py --config signoff/luma_inter_eco.toml \
 	  --start $(LAYOUT_FINAL)/luma_inter.def --removed $(ECO_RESULTS)/removed.txt
 	cp $(ECO_RESULTS)/removed.txt $@
 
-# The flow's layer properties name their LEFs relative to the base results,
-# so the copy names them by full path
+# Name the LEFs by full path, since the flow's layer properties name them
+# relative to the base results
 $(ECO_LAYOUT)/klayout.lyt: $(LAYOUT_DIR)/objects/$(PLATFORM)/$(DESIGN_NICKNAME)/base/klayout.lyt
 	sed -e 's|\(\.\./\)*opt/|/opt/|g' -e 's|\(\.\./\)*objects/|$(LAYOUT_DIR)/objects/|g' \
 	    -e 's|\(\.\./\)*views/|$(LAYOUT_DIR)/views/|g' $< > $@
 
+# GDS merge and final copies
 $(ECO_FINAL)/luma_inter.gds: $(ECO_RESULTS)/6_final.def $(ECO_LAYOUT)/klayout.lyt $(ECO_FROZEN)
 	mkdir -p $(ECO_FINAL)
 	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(ECO_RESULTS)/6_final.def \
@@ -105,11 +105,9 @@ eco: $(ECO_FINAL)/luma_inter.gds
 # ----------------------------------------------------------------------------
 # Equivalence of the ECO's netlist with the stepping B RTL
 # ----------------------------------------------------------------------------
-# Scan held off, scan outputs taken off both sides, and the stages of the
-# stepping B synthesis as hints. That synthesis is built like the base
-# netlist, so its stages fit the ECO's netlist, which keeps the base
-# structure; the base synthesis' own stages name another reference and left
-# the interpolator's points undecided. $(1) netlist, $(2) real folder.
+# $(1) netlist, $(2) real folder. Take the hints from the stepping B
+# synthesis, which keeps the base structure, since the base synthesis' own
+# stages left the interpolator's points undecided.
 define eco-eqcheck
 	rm -rf $(2)
 	mkdir -p $(2)/in
@@ -125,6 +123,7 @@ define eco-eqcheck
 	  tail -5 eqcheck.log; echo "eqcheck exit $$(cat status)"
 endef
 
+# Equivalence run settings
 ECO_EQCHECK_BUDGET := 3600
 ECO_FINAL_NETLIST  := $(ECO_FINAL)/luma_inter.v
 EQCHECK_ECO        := $(BUILD_DIR)/stepping_b/eqcheck_eco
@@ -136,11 +135,8 @@ equivalence-eco: $(ECO_FINAL_NETLIST) $(ECO_SYNTH_NETLIST)
 	$(call eco-eqcheck,$(ECO_FINAL_NETLIST),$(EQCHECK_ECO))
 	test "$$(cat $(EQCHECK_ECO)/status)" -eq 0
 
-# A copy of the ECO's netlist with one hit inverter's input tied low, which
-# ranks that line as the base revision does, must fail the check, and the
-# diagnosis must name the planted inverter. eqcheck finds the difference in
-# minutes but no run that reaches it from its free start, so it ends with
-# exit 2 rather than 1.
+# Bad input with one hit inverter tied low. Expect exit 2 rather than 1,
+# since eqcheck finds the difference but no run to it from its free start.
 equivalence-eco-bad: $(ECO_FINAL_NETLIST) $(ECO_SYNTH_NETLIST)
 	mkdir -p $(ECO_DIR)/bad
 	python3 scripts/tie_eco_input.py $(ECO_FINAL_NETLIST) $(ECO_DIR)/bad/luma_inter.v

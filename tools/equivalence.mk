@@ -6,13 +6,14 @@ PLACED_NETLIST  := build/layout/luma_inter_placed.v
 
 .PHONY: equivalence-place
 
+# Placed netlist
 $(PLACED_NETLIST): $(LAYOUT_RESULTS)/3_3_place_gp.odb
 	echo "read_db $<; write_verilog $@" > build/layout/write_placed_netlist.tcl
 	$(OPENROAD_EXE) -no_init -exit build/layout/write_placed_netlist.tcl > build/layout/write_placed_netlist.log 2>&1 \
 	  || (cat build/layout/write_placed_netlist.log; exit 1)
 
-# Scan is held off and the scan outputs, which only the netlist drives, are
-# taken off both sides
+# Take scan_out off both sides, since only the netlist drives it, and hold
+# scan off
 equivalence-place: $(PLACED_NETLIST) build/synth/luma_inter.v
 	rm -rf $(EQCHECK_PLACE)
 	mkdir -p $(EQCHECK_PLACE)/in

@@ -6,11 +6,12 @@ HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES   := func shift
 RC_RULES_DIR    := $(PDK_ROOT)/sky130A/libs.tech/openlane
 
-# Each revision's views come from its routed database and final files
+# Base revision sources
 HANDOFF_BASE_DB    ?= $(LAYOUT_RESULTS)/6_final.odb
 HANDOFF_BASE_FINAL ?= $(LAYOUT_FINAL)
 HANDOFF_BASE_DIR   := $(HANDOFF_DIR)/base
 
+# Corner libraries and RC rules
 HANDOFF_LIBS_ss_100C_1v60 = $(SLOW_LIB_FILES)
 HANDOFF_LIBS_ff_n40C_1v95 = $(FAST_LIB_FILES)
 HANDOFF_LIBS_tt_025C_1v80 = $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib \
@@ -23,12 +24,11 @@ HANDOFF_RC_ff_n40C_1v95   = $(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre
 
 handoff: handoff-base handoff-stepping-b
 
+# Hand-off LEFs
 HANDOFF_LEFS = $(PLATFORM_LEF_DIR)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF_DIR)/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)
 
-# $(1) corner, $(2) mode, $(3) view folder, $(4) final folder. Each mode's
-# SDC is read as sign-off reads it, in an OpenROAD session of its own on the
-# routed layout, and written out with every port budget resolved. The copy
-# is then read alone on the delivered netlist, which must give the same
+# $(1) corner, $(2) mode, $(3) view folder, $(4) final folder. The resolved
+# SDC is read back alone on the delivered netlist, which must give the same
 # constraints and slacks.
 define handoff-mode-sdc
 	VIEW_LEFS="$(HANDOFF_LEFS)" VIEW_DEF=$(4)/luma_inter.def VIEW_LIBS="$(HANDOFF_LIBS_$(1))" \
@@ -44,13 +44,10 @@ define handoff-mode-sdc
 
 endef
 
-# $(1) corner, $(2) database, $(3) view folder, $(4) final folder. The
-# parasitics are extracted by OpenROAD from the final DEF, because laypnr's
-# own extraction gave 0.33 ns less setup slack than sign-off's on the same
-# layout. The timing views are written by laypnr one corner a session,
-# because with several corners loaded the fast view gets the slow
-# clock-to-output. They are written from the resolved functional SDC
-# without its input driving cell.
+# $(1) corner, $(2) database, $(3) view folder, $(4) final folder. Extract
+# with OpenROAD, because laypnr's own extraction gave 0.33 ns less setup
+# slack than sign-off's. Write one corner a session, because with several
+# corners loaded the fast view gets the slow clock-to-output.
 define handoff-corner
 	TECH_LEF=$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd.tlef SC_LEF=$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd_merged.lef \
 	  MACRO_LEFS="$(SRAM_LEFS)" VIEW_DEF=$(4)/luma_inter.def VIEW_CORNER=$(1) \
@@ -78,18 +75,17 @@ define handoff-views
 	python3 scripts/check_views.py $(2) $(3)/luma_inter.def
 endef
 
+# Base revision views
 handoff-base: final
 	$(call handoff-views,$(HANDOFF_BASE_DB),$(HANDOFF_BASE_DIR),$(HANDOFF_BASE_FINAL))
 
-# Stepping B's views come from the ECO's routed database
+# Stepping B views
 HANDOFF_STEPPING_B_DIR := $(HANDOFF_DIR)/stepping_b
 
 handoff-stepping-b: eco
 	$(call handoff-views,$(ECO_RESULTS)/6_final.odb,$(HANDOFF_STEPPING_B_DIR),$(ECO_FINAL))
 
-# A fast view written with the slow corner's delays, an abstract that lost
-# a pin, a mode's SDC that sources the sign-off helper, and stepping B's
-# views with the base revision's netlist must each fail the view check
+# Four bad view sets
 HANDOFF_BAD_CASES = bad_corner bad_pin bad_sdc bad_revision
 
 handoff-bad:

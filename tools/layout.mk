@@ -21,8 +21,7 @@ include $(LAYOUT_ROOT)/flow/checks.mk
 # ----------------------------------------------------------------------------
 # Inputs of each stage
 # ----------------------------------------------------------------------------
-# A stage is redone when the content of its inputs changes, whatever their
-# dates. Each database has a checksum of its inputs beside it.
+# Stage inputs, checked by content
 LAYOUT_STAGES = 1_synth 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn \
                 3_1_place_gp_skip_io 3_2_place_iop 3_5_place_dp 4_1_cts 5_1_grt
 
@@ -40,28 +39,27 @@ STAGE_INPUTS_5_1_grt              = $(FLOW_DIR)/padding.tcl $(FLOW_DIR)/pre_glob
 
 LAYOUT_INPUTS = $(sort $(foreach stage,$(LAYOUT_STAGES),$(STAGE_INPUTS_$(stage))))
 
-# Settings given on the command line count with the inputs of their stage
+# Command-line settings by stage
 STAGE_SETTINGS_4_1_cts = $(LAYPNR_CTS_ARGS)
 
-# Comment lines and blank lines count for nothing, so that a reworded
-# comment redoes no stage
+# Leave comment and blank lines out of the sum, so that a reworded comment
+# redoes no stage
 stage-sum = (for file in $(STAGE_INPUTS_$(1)); do \
                sed '/^[[:space:]]*\#/d; /^[[:space:]]*$$/d' $$file | sha256sum || exit 1; \
              done; echo '$(STAGE_SETTINGS_$(1))') | sha256sum | cut -c1-64
 
 # ----------------------------------------------------------------------------
-# Tree options of laypnr's own
+# laypnr tree options
 # ----------------------------------------------------------------------------
-# laypnr's tree builder spends skew on timing unless -max_skew bounds it,
-# and the port budgets count from the mean arrival, so the bound is tight.
-# -no_tree_balance keeps reg_clk's tree from waiting 1.8 ns for clk's, which
-# it does for hold on crossings that the SDC already exempts.
+# Bound the skew tightly, since laypnr's tree builder otherwise spends it on
+# timing and the port budgets count from the mean arrival. -no_tree_balance
+# stops reg_clk's tree from waiting 1.8 ns for clk's over crossings that the
+# SDC already exempts.
 LAYPNR_CTS_ARGS = -max_skew 0.15 -no_tree_balance
 
-# make is told that every input and the netlist and SDC copies are old, so
-# that it redoes a stage only when the checksum rule below removes its
-# database, or when an earlier database is newer. The flow's KLayout check
-# is a phony target that would merge the GDS again on every call.
+# Mark the inputs and the netlist and SDC copies old (-o), so that a stage is
+# redone only when its database is removed or an earlier one is newer. The
+# flow's check-klayout is phony and would merge the GDS on every call.
 LAYOUT_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/config.mk \
                 WORK_HOME=$(LAYOUT_DIR) \
@@ -74,7 +72,7 @@ LAYOUT_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
                 -o check-klayout \
                 $(addprefix -o ,$(LAYOUT_INPUTS))
 
-# Checksums of the stages whose databases now stand
+# Checksums of finished stages
 define write-stage-sums
 	@set -o pipefail; $(foreach stage,$(LAYOUT_STAGES),\
 	  if [ -f $(LAYOUT_RESULTS)/$(stage).odb ]; then \
@@ -87,6 +85,7 @@ endef
 # The flow names the netlist by its full path, synthesis by the project's
 $(LAYOUT_ROOT)/build/synth/luma_inter.v: build/synth/luma_inter.v
 
+# Netlist, SDC and stale stages
 layout-inputs: layout-views $(SYNTH_NETLIST_FILES)
 	mkdir -p $(LAYOUT_RESULTS)
 	cmp -s $(SYNTH_NETLIST_FILES) $(LAYOUT_RESULTS)/1_2_yosys.v || cp $(SYNTH_NETLIST_FILES) $(LAYOUT_RESULTS)/1_2_yosys.v
@@ -105,8 +104,7 @@ floorplan: layout-inputs
 	$(LAYOUT_FLOW) floorplan
 	$(write-stage-sums)
 
-# The DEFs and final copies are written again only when their database is
-# newer than they are
+# Stage DEFs refreshed when stale
 place: floorplan
 	$(LAYOUT_FLOW) 3_3_place_gp
 	$(write-stage-sums)
@@ -121,7 +119,7 @@ cts: place
 	  ODB_FILE=$(LAYOUT_RESULTS)/4_cts.odb DEF_FILE=$(CTS_DEF) \
 	  $(OPENROAD_EXE) -no_init -exit $(FLOW_HOME)/scripts/write_def.tcl
 
-# Global routing alone, to judge a change before detailed routing
+# Global routing alone
 global-route: cts
 	$(LAYOUT_FLOW) grt
 	$(write-stage-sums)
@@ -130,8 +128,8 @@ route: global-route
 	$(LAYOUT_FLOW) route
 	$(write-stage-sums)
 
-# The flow's GDS has pin shapes on datatype 16 alone, which are copied to
-# the drawing datatype 20 for the DRC deck
+# Copy the pin shapes from datatype 16 to the drawing datatype 20, since the
+# DRC deck reads drawn metal only
 final: route
 	$(LAYOUT_FLOW) final
 	$(write-stage-sums)

@@ -1,14 +1,14 @@
 # ============================================================================
-# sim.mk : Poppy runs of the bench, lockstep against the cycle reference
+# sim.mk : Poppy lockstep runs against the cycle reference
 # ============================================================================
 POPPY_THREADS   ?= 4
 LOCKSTEP_DIR    := build/lockstep
 LOCKSTEP_PERIOD := 12.5
 
-# Each plusargs entry of design.json is one run; spaces become '|' here
+# Bench runs, spaces as '|'
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(p.replace(" ", "|") for p in json.load(open("design.json"))["bench"]["plusargs"]))')
 
-# One Poppy run: $(1) file list, $(2) plusargs with '|', $(3) log
+# Poppy run: $(1) file list, $(2) plusargs, $(3) log
 define poppy-run
 	poppy sim -f $(1) --top luma_inter_tb --seed 1 --timescale 1ns/1ps --threads $(POPPY_THREADS) \
 	  $(subst |, ,$(2)) +period_ns=$(LOCKSTEP_PERIOD) > $(3) 2>&1
@@ -31,13 +31,12 @@ define lockstep-runs
 	exit $$status
 endef
 
-# Every bench run on the current RTL beside the cycle reference
+# Lockstep on every bench run
 lockstep:
 	scripts/prepare_lockstep.sh $(CYCLE_REFERENCE) $(LOCKSTEP_DIR)
 	$(call lockstep-runs,$(LOCKSTEP_DIR),$(BENCH_RUNS))
 
-# A reference from before the command port's reset timing changed must
-# mismatch at the first edges after reset
+# Bad input, older reset timing
 lockstep-bad:
 	scripts/prepare_lockstep.sh $(LOCKSTEP_BAD_REFERENCE) $(LOCKSTEP_DIR)_bad
 	$(call poppy-run,$(LOCKSTEP_DIR)_bad/files.f,+test=workload,$(LOCKSTEP_DIR)_bad/workload.log); \
@@ -47,8 +46,8 @@ lockstep-bad:
 # ----------------------------------------------------------------------------
 # Stepping B in its restated form beside the survivor rule
 # ----------------------------------------------------------------------------
-# The reference is the committed RTL with that commit's own stepping B patch,
-# and the current side is the working tree's RTL with eco/stepping_b.patch
+# The reference side takes the stepping B patch of its own commit, and the
+# current side takes eco/stepping_b.patch
 STEPPING_B_REFERENCE := 2947710ede338d989163b33929dcee881db265b3
 STEPPING_B_RUNS      := $(addsuffix _stepping_b,$(BENCH_RUNS))
 STEPPING_B_BAD_PATCH := tests/cases/stepping_b_first_lookup_hits.patch
@@ -58,8 +57,7 @@ lockstep-stepping-b:
 	  eco/stepping_b.patch eco/stepping_b.patch
 	$(call lockstep-runs,$(LOCKSTEP_DIR)_stepping_b,$(STEPPING_B_RUNS))
 
-# A restated patch that takes out only the first lookup's hits must mismatch
-# in the cache run's second replay case, whose right lookup hits candidate 0
+# Bad input, first-lookup hits only
 lockstep-stepping-b-bad:
 	scripts/prepare_lockstep.sh $(STEPPING_B_REFERENCE) $(LOCKSTEP_DIR)_stepping_b_bad \
 	  eco/stepping_b.patch $(STEPPING_B_BAD_PATCH)

@@ -12,16 +12,16 @@ set_thread_count 4
 # ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------
-# The standard cells come first, since the first library sets the units
+# Standard cells first, since the first library sets the units
 read_liberty $::env(SLOW_LIB)
 read_liberty {*}$::env(SRAM_LIBS)
 read_lef $::env(TECH_LEF)
 
-# Cells left out of every sky130hd layout (probe points, power domains)
+# No probe or power-domain cells
 set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
 
-# Scan flops are kept for scan insertion, which swaps every flop after the
-# floorplan, so synthesis must not use them as multiplexed flops
+# Forbid scan flops as muxed flops, since scan insertion after the floorplan
+# swaps every flop for its scan twin
 set_dont_use {sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*}
 
 # ----------------------------------------------------------------------------
@@ -29,20 +29,19 @@ set_dont_use {sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*}
 # ----------------------------------------------------------------------------
 read_rtl -top $top -parameter FILTER_COLUMNS=$columns {*}$rtl_files
 
-# The lookup loop's candidate ranker keeps its border, built where it stands,
-# so that its inputs stay nets of the netlist for a later revision's patch
+# Keep the candidate ranker's border, so that its inputs stay nets of the
+# netlist for the stepping B patch
 set_keep_hierarchy -in_place candidate_ranker
 
-# Registers keep their names, and constant or equal ones are not merged away,
-# because the sign-off comparison of the layout with the RTL cannot follow
-# merged registers
+# Keep register names and merge no constant or equal registers, because
+# sign-off's layout against RTL comparison cannot follow merged ones
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-# Instantiated clock gates stay, also one that is always enabled
+# Keep instantiated clock gates, even one that is always enabled
 set clock_gates {}
 foreach cell [get_cells -hierarchical *] {
   set master [get_property $cell liberty_cell]
@@ -57,8 +56,8 @@ if {[llength $clock_gates]} {
 # ----------------------------------------------------------------------------
 # Synthesis and results
 # ----------------------------------------------------------------------------
-# A later revision is built like the base, so that its netlist can serve as
-# a hint for the check of the base layout's patch
+# Build a later revision like the base, so that its stages can serve as
+# hints for the equivalence check of the patched layout
 if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
   synthesize -stages $out_dir/stages -like $::env(SYNTH_LIKE)
 } else {
@@ -66,6 +65,7 @@ if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
 }
 report_choices                  > $out_dir/choices.txt
 
+# Synthesis reports
 report_results                  > $out_dir/results.txt
 report_cell_usage               > $out_dir/cells.txt
 report_design_area              > $out_dir/area.txt
@@ -74,11 +74,10 @@ report_estimate -path_count 4   > $out_dir/estimate.txt
 report_check_types -violators   > $out_dir/electrical.txt
 report_self_check               > $out_dir/self_check.txt
 
-# One flat module for layout; cells of the kept modules keep their path
+# Flat netlist with path names
 write_netlist -flat -paths $out_dir/$top.v
 
-# Figures for the run record: buffers and ties are counted apart, as layout
-# replaces them
+# Run record figures
 set buffers 0
 set ties    0
 set area    0.0

@@ -7,13 +7,13 @@ LAYPNR  ?= laypnr
 POPPY   ?= poppy
 EQCHECK ?= eqcheck
 
-# The layout flow takes the router by its full path
+# Router path for the flow
 OPENROAD_EXE ?= $(shell command -v $(LAYPNR))
 
 THREADS        ?= 4
 FILTER_COLUMNS ?= 4
 
-# eqcheck refuses paths through the build link, so its folder is resolved
+# Resolve the build link, since eqcheck refuses paths through it
 BUILD_DIR := $(shell mkdir -p build && cd build && pwd -P)
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -29,8 +29,8 @@ FAST_LIB    := $(SKY130HD_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 TECH_LEF    := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 SRAM_MACROS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 
-# Run-time copies of the SRAM Liberty without the 0.04 ns slew limit on the
-# address and mask pins, for synthesis and layout alike
+# Drop the SRAM Liberty's 0.04 ns slew limit on the address and mask pins,
+# which no driver meets
 SRAM_LIBS := $(foreach macro,$(SRAM_MACROS),build/synth/lib/$(macro)_TT_1p8V_25C.lib)
 
 build/synth/lib/%.lib: $(SRAM_LIB_DIR)/%.lib
@@ -42,7 +42,7 @@ build/synth/lib/%.lib: $(SRAM_LIB_DIR)/%.lib
 # ----------------------------------------------------------------------------
 SYNTH_SDC := constraints/luma_inter_func.sdc
 
-# One run of tools/synth.tcl into the folder $(1) at $(2) filter columns
+# Synthesis run: $(1) folder, $(2) filter columns
 define run-synthesis
 	rm -rf $(1)
 	mkdir -p $(1)
@@ -55,13 +55,14 @@ endef
 
 .PHONY: synth synth-columns lint equivalence-synth equivalence-synth-bad
 
+# Base netlist
 synth: build/synth/luma_inter.v
 
 build/synth/luma_inter.v: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl $(SRAM_LIBS)
 	$(call run-synthesis,build/synth/run,$(FILTER_COLUMNS))
 	cp build/synth/run/luma_inter.v $@
 
-# Both widths of the interpolator, for the choice of FILTER_COLUMNS
+# Both interpolator widths
 synth-columns: $(SRAM_LIBS)
 	$(call run-synthesis,build/synth/columns_4,4)
 	$(call run-synthesis,build/synth/columns_8,8)
@@ -69,8 +70,7 @@ synth-columns: $(SRAM_LIBS)
 # ----------------------------------------------------------------------------
 # Lint
 # ----------------------------------------------------------------------------
-# The library cells and macros that the RTL instantiates are declared by the
-# port lists of their simulation models
+# Black boxes from cell models
 LINT_CELLS := $(wildcard tb/models/*.v)
 
 lint: $(RTL_FILES) $(LINT_CELLS)
@@ -97,8 +97,7 @@ equivalence-synth: build/synth/luma_inter.v
 	cd $(EQCHECK_SYNTH) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	  tail -5 eqcheck.log; echo "eqcheck exit $$status"; exit $$status
 
-# The same job on a copy of the netlist whose cmd_ready is tied low must end
-# as not equivalent (exit 1)
+# Bad input, cmd_ready tied low
 EQCHECK_ALTERED := $(EQCHECK_SYNTH)/altered
 
 equivalence-synth-bad: equivalence-synth
