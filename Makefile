@@ -15,12 +15,12 @@ include model/model.mk
 include eco/stepping_b.mk
 include tools/eco.mk
 
+# Sign-off configurations
 SIGNOFF ?= signoff
 CONFIG     := signoff/luma_inter.toml
 ECO_CONFIG := signoff/luma_inter_eco.toml
 
-# RTL of the trial netlist, against which every later base-revision RTL is
-# run in lockstep, and an older RTL that must mismatch it
+# Lockstep references, good and bad
 CYCLE_REFERENCE        := a443050
 LOCKSTEP_BAD_REFERENCE := aa56d90
 
@@ -32,21 +32,22 @@ LOCKSTEP_BAD_REFERENCE := aa56d90
 signoff-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
 
-# The supplies' feed points for the IR drop, at the ends of the met5 straps
-# of the final layout, written again after each layout change
+# Run again after every layout change, since the IR drop feed points sit at
+# the ends of the met5 straps
 power-sources: final
 	python3 scripts/power_sources.py $(LAYOUT_FINAL)/luma_inter.def > signoff/luma_inter_power.toml
 
+# Early check on placement
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF)
 
 # ----------------------------------------------------------------------------
-# Whole sign-off, from a clean checkout to GDS, with the project's own checks
+# Whole sign-off with own checks
 # ----------------------------------------------------------------------------
+# Own checks of the base
 own-checks: check-floorplan check-floorplan-bad lockstep lockstep-bad lockstep-stepping-b lockstep-stepping-b-bad scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad reset-xcheck-netlist reset-xcheck-netlist-bad
 
-# Stepping B's layout gets the floorplan, scan shift and netlist reset
-# checks; their bad-input runs are those of the base revision
+# Stepping B layout checks
 ECO_CHECKS = CHECKS_DIR=build/own_checks_stepping_b FINAL_NETLIST=$(ECO_FINAL)/luma_inter.v \
              FINAL_DEF=$(ECO_FINAL)/luma_inter.def PLACED_DEF=$(ECO_FINAL)/luma_inter.def \
              FLOORPLAN_STAGE=routed
@@ -57,6 +58,7 @@ own-checks-stepping-b: eco
 # A release run sets SIGNOFF_FLAGS=--release, under which an open item fails
 SIGNOFF_FLAGS ?=
 
+# Both revisions with hand-off views
 signoff: final
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks handoff-base
@@ -65,6 +67,6 @@ signoff: final
 	$(MAKE) own-checks-stepping-b equivalence-eco equivalence-eco-bad handoff-stepping-b handoff-bad
 
 # ----------------------------------------------------------------------------
-# The test command
+# Continuous integration
 # ----------------------------------------------------------------------------
 ci: synth equivalence-synth place equivalence-place early check-floorplan check-floorplan-bad signoff-function lockstep lockstep-bad lockstep-stepping-b lockstep-stepping-b-bad reset-xcheck reset-xcheck-bad

@@ -10,7 +10,7 @@ STEPPING_B_PATCH := eco/stepping_b.patch
 
 stepping-b-rtl: $(STEPPING_B_JSON)
 
-# The base revision's RTL stays frozen, so the patch is applied to a copy
+# Patched copy of the RTL
 $(STEPPING_B_DIR)/rtl.stamp: $(RTL_FILES) $(STEPPING_B_PATCH)
 	rm -rf $(STEPPING_B_DIR)/rtl
 	mkdir -p $(STEPPING_B_DIR)
@@ -21,8 +21,7 @@ $(STEPPING_B_DIR)/rtl.stamp: $(RTL_FILES) $(STEPPING_B_PATCH)
 
 $(STEPPING_B_RTL): $(STEPPING_B_DIR)/rtl.stamp
 
-# The base design file with the RTL paths moved to the copy, and every
-# bench run expecting the stepping B victim choice
+# Stepping B design file
 $(STEPPING_B_JSON): design.json $(STEPPING_B_DIR)/rtl.stamp eco/stepping_b.mk
 	python3 -c 'import json, sys; design = json.load(open("design.json")); \
 	  design["files"] = ["$(STEPPING_B_DIR)/" + name for name in design["files"]]; \

@@ -1,14 +1,14 @@
 # ============================================================================
 # blockages.tcl : soft placement blockages over the SRAM channels
 # ============================================================================
-# The placer otherwise fills the channels between the SRAMs and along the die
-# edges with logic, and global routing then overflows at their mouths. Soft
-# blockages keep the placer out and still let repair put buffers there.
+# Keep the placer out of the SRAM channels, where global routing otherwise
+# overflows at their mouths. Soft blockages still let repair put buffers there.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 set channel_limit [expr {round(100.0 * $dbu)}]
 
+# SRAM instances
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK"} {
@@ -16,6 +16,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Soft blockage of a box
 proc add_soft_blockage {block x1 y1 x2 y2} {
   if {$x2 <= $x1 || $y2 <= $y1} {
     return

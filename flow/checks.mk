@@ -10,12 +10,11 @@ FLOORPLAN_CHECK  = FLOORPLAN_STAGE=$(FLOORPLAN_STAGE) TECH_LEF=$(PLATFORM_LEF_DI
 
 .PHONY: check-floorplan check-floorplan-bad layout-picture report-placed-timing core-area report-clock-tree report-clock-tree-bad
 
+# Floorplan check
 check-floorplan:
 	PLACED_DEF=$(PLACED_DEF) $(FLOORPLAN_CHECK)
 
-# Bank 0 turned to R0 puts its read port on the die edge, and an
-# interpolator register moved to x = 1,500 um lies in the bank channel. The
-# check must refuse each by its own line and its exit status.
+# Bad bank and register placements
 check-floorplan-bad:
 	mkdir -p $(CHECK_DIR)
 	sed '/gen_bank[^0-9]*0[^0-9].*sky130_sram/s/) FS /) N /' $(PLACED_DEF) > $(CHECK_DIR)/bank_turned.def
@@ -28,7 +27,7 @@ check-floorplan-bad:
 	! PLACED_DEF=$(CHECK_DIR)/interpolator_west.def $(FLOORPLAN_CHECK) > $(CHECK_DIR)/interpolator_west.log 2>&1
 	grep '^FAIL  east_units .*cells west of it 1, members outside the region 1 u_interpolator' $(CHECK_DIR)/interpolator_west.log
 
-# The picture shows the routed design once it exists
+# Picture of the routed design
 PICTURE_DEF ?= $(LAYOUT_FINAL)/luma_inter.def
 
 layout-picture:
@@ -38,6 +37,7 @@ layout-picture:
 	  PICTURE=$(LAYOUT_ROOT)/doc/layout.png \
 	  openroad -no_init -exit $(LAYOUT_ROOT)/scripts/layout_picture.tcl
 
+# Slow-corner timing after placement
 report-placed-timing:
 	mkdir -p $(CHECK_DIR)
 	PLACED_DEF=$(PLACED_DEF) \
@@ -49,6 +49,7 @@ report-placed-timing:
 	  > $(CHECK_DIR)/placed_timing.txt 2>&1
 	grep -A1 '^tns\|^wns\|^worst slack' $(CHECK_DIR)/placed_timing.txt
 
+# Die and core sizing
 core-area: $(SYNTH_NETLIST_FILES)
 	mkdir -p $(CHECK_DIR)
 	TECH_LEF=$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd.tlef \
@@ -57,8 +58,7 @@ core-area: $(SYNTH_NETLIST_FILES)
 	  openroad -no_init -exit $(LAYOUT_ROOT)/scripts/core_area.tcl > $(CHECK_DIR)/core_area.txt 2>&1
 	grep -A6 '^cells ' $(CHECK_DIR)/core_area.txt
 
-# Clock tree figures at both corners, from the tree stage by default, or
-# from the routed design with CLOCK_DEF and its SPEF as CLOCK_PARASITICS
+# Clock tree figures
 CLOCK_DEF        ?= $(CTS_DEF)
 CLOCK_PARASITICS ?= placement
 
@@ -77,8 +77,7 @@ report-clock-tree:
 	  test $$status -eq 0 || exit 1; \
 	done
 
-# The placed design has no tree, which the report must refuse by its tree
-# line and its exit status
+# Bad input without a tree
 report-clock-tree-bad:
 	mkdir -p $(CHECK_DIR)
 	! CORNER=slow CORNER_LIBS="$(SLOW_LIB_FILES)" LAYOUT_DEF=$(PLACED_DEF) PARASITICS=placement \

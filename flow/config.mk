@@ -14,8 +14,7 @@ export PLATFORM        = sky130hd
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/luma_inter.v
 export SDC_FILE            ?= $(PROJECT_DIR)/constraints/luma_inter_func.sdc
 
-# Run-time copy of the functional SDC with scan_en free, which the flow
-# reads at every step and again once the clock tree is built
+# Flow SDC with scan_en free
 export LAYOUT_SDC_FILE = $(PROJECT_DIR)/build/layout/views/luma_inter_flow.sdc
 
 # ============================================================================
@@ -29,13 +28,12 @@ SRAM_LEFS      = $(foreach m,$(SRAM_MASTERS),$(SRAM_VIEW_DIR)/$(m).lef)
 SRAM_SLOW_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_VIEW_DIR)/$(m)_TT_1p8V_25C_slow.lib)
 SRAM_FAST_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_VIEW_DIR)/$(m)_TT_1p8V_25C_fast.lib)
 
-# The SRAM LEFs are run-time copies with antenna gate areas, and the GDS
-# step merges the kit's SRAM layouts
+# SRAM views and layouts
 export ADDITIONAL_LEFS = $(SRAM_LEFS)
 export ADDITIONAL_GDS  = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(m).gds)
 export ADDITIONAL_LIBS = $(SRAM_SLOW_LIBS)
 
-# The SRAMs have a typical view only, which both corners read
+# Both corners read the SRAMs' typical view, the only one they have
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_SLOW_LIBS)
 export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_FAST_LIBS)
@@ -43,16 +41,17 @@ export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM
 # ============================================================================
 # Floorplan
 # ============================================================================
-# Core of 45% utilization at 2:1, with cells, taps and macros, computed by
-# make core-area from the synthesized netlist and fixed at RTL freeze
+# 45% utilization at 2:1 from make core-area, fixed at RTL freeze
 export DIE_AREA  = 0 0 3552.58 1781.60
 export CORE_AREA = 4.60 5.44 3547.98 1776.16
 
+# Routing and pin layers
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export IO_PLACER_H       = met3
 export IO_PLACER_V       = met2
 
+# Scan replacement
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 
 # ============================================================================
@@ -76,34 +75,31 @@ export PRE_DETAIL_PLACE_TCL          = $(FLOW_DIR)/padding.tcl
 # ============================================================================
 # Clock tree and timing repair
 # ============================================================================
-# The trunk is built before the tree, and timing is repaired after it under
-# the SDC read again, whose port budgets then follow the built tree. Hold is
-# repaired at both corners with margin.
+# Skip the stock repair after the tree, since cts_repair.tcl repairs under
+# the SDC read again with the built tree's port budgets
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 0.10
 
-# Sign-off's extraction gave up to 8% more slew than the flow's own on long
-# nets (0.807 ns on a 0.75 ns limit), so slew and load are repaired with
-# margin
+# Repair slew and load with margin, since sign-off's extraction gave up to 8%
+# more slew on long nets (0.807 ns on a 0.75 ns limit)
 export SLEW_MARGIN = 20
 export CAP_MARGIN  = 20
 
 # ============================================================================
 # Routing and finishing
 # ============================================================================
-# Antenna repair runs in the hook after global routing, with a margin that
-# the stock repair has no setting for
+# Repair antennas in the hook after global routing, with a margin that the
+# stock repair has no setting for
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
 export SKIP_ANTENNA_REPAIR   = 1
 
-# Antenna repair after detailed routing legalizes its repeaters in the same
-# session, so the tie cells' padding is set there too
+# Set the tie cells' padding before detailed routing too, since antenna
+# repair legalizes its repeaters in that session
 export PRE_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/padding.tcl
 
-# Filler cells close every row. Metal density fill is left out, since the
-# sign-off decks do not check density and the stream-out would put the fill
-# shapes on the wrong layers.
+# No metal density fill, since the sign-off decks do not check density and
+# the stream-out would put the fill shapes on the wrong layers
 export USE_FILL = 0

@@ -1,5 +1,5 @@
 # ============================================================================
-# cts_repair.tcl : timing repair with the port budgets of the built tree
+# cts_repair.tcl : timing repair under the built tree's port budgets
 # ============================================================================
 source [file join [file dirname [info script]] padding.tcl]
 
@@ -8,8 +8,8 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # reg_clk tree
 # ----------------------------------------------------------------------------
-# The tree builder can leave a clock with few registers without a tree. A
-# buffer then goes between the port and the registers.
+# Put a buffer between reg_clk and its registers, since the tree builder can
+# leave a clock with few registers without a tree
 set register_clock [[$block findBTerm reg_clk] getNet]
 set direct 0
 foreach iterm [$register_clock getITerms] {
@@ -26,8 +26,7 @@ if {$direct > 0} {
 # ----------------------------------------------------------------------------
 # Constraints of the built tree
 # ----------------------------------------------------------------------------
-# The port delays count from the mean clock arrival at the registers, which
-# the SDC finds only once the tree stands
+# SDC with the built tree
 set ::clock_tree_built 1
 source $::env(LAYOUT_SDC_FILE)
 estimate_parasitics -placement
@@ -35,9 +34,9 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Limits, then setup and hold at both corners
 # ----------------------------------------------------------------------------
-# A wire of 1.5 mm from the fabric port's side into the bank channel, with
-# one load, passed the flow's estimate and gave 0.83 ns of slew against
-# 0.75 ns at sign-off, so wires longer than 800 um are buffered as well
+# Buffer wires over 800 um as well, since a 1.5 mm wire with one load into
+# the bank channel passed the flow's estimate and gave 0.83 ns of slew
+# against 0.75 ns at sign-off
 repair_design_helper
 repair_design -max_wire_length 800 -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing_helper
@@ -45,6 +44,7 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
+# Worst slack and limits
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -1,8 +1,7 @@
 # ============================================================================
 # eco_place.tcl : legalization of the stepping B patch's new cells
 # ============================================================================
-# A new cell without a place starts at the middle of the cells it connects
-# to, and every base cell is LOCKED while the new cells are legalized
+# Start places of new cells
 set new_names [dict create]
 foreach inst $new_cells {
   dict set new_names [$inst getName] 1
@@ -31,6 +30,7 @@ foreach inst $new_cells {
   $inst setPlacementStatus PLACED
 }
 
+# Base cells locked
 set base_status [dict create]
 foreach inst [$block getInsts] {
   if {![dict exists $new_names [$inst getName]]} {
@@ -38,9 +38,8 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-# A LOCKED tie cell cannot move away from a new cell to keep its padding,
-# so a site on either side of each one is blocked while the new cells are
-# legalized
+# Block a site on either side of every tie cell, since a LOCKED tie cannot
+# move away from a new cell to keep its padding
 source $::env(FLOW_DIR)/padding.tcl
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set tie_blockages {}

@@ -1,8 +1,7 @@
 # ============================================================================
 # eco_repair.tcl : repair of the stepping B patch's new cells
 # ============================================================================
-# Only the new cells and the nets on their pins may change: every other cell
-# and net is dont_touch. Slew and load are repaired first, then setup.
+# Nets of the new cells
 set eco_nets [dict create]
 foreach inst $new_cells {
   foreach iterm [$inst getITerms] {
@@ -12,6 +11,7 @@ foreach inst $new_cells {
     }
   }
 }
+# Everything else dont_touch
 foreach inst [$block getInsts] {
   if {![dict exists $new_names [$inst getName]]} {
     $inst setDoNotTouch 1
@@ -22,8 +22,10 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
   }
 }
+# Slew and load, then setup
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -max_passes 50
+# Cells added by repair
 set new_cells {}
 foreach inst [$block getInsts] {
   if {![dict exists $base_status [$inst getName]]} {
@@ -38,7 +40,7 @@ foreach net [$block getNets] {
 detailed_placement
 check_placement
 
-# Every base cell gets its status back
+# Base placement status restored
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $base_status $name]} {

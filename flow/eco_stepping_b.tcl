@@ -32,6 +32,7 @@ global_route -start_incremental
 source $::env(FLOW_DIR)/stepping_b_patch.tcl
 source $::env(FLOW_DIR)/eco_place.tcl
 
+# Repair on placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
@@ -40,7 +41,7 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 3
 check_placement -verbose
 
-# The removed cells, for the frozen check of sign-off
+# Removed cells for sign-off
 set file [open $::env(ECO_RESULTS)/removed.txt w]
 puts $file [join [lsort $removed_cells] \n]
 close $file
@@ -48,11 +49,13 @@ close $file
 # ----------------------------------------------------------------------------
 # Routing of the touched nets
 # ----------------------------------------------------------------------------
+# Base layers and capacity
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
+# Nets of the new cells
 set touched [dict create]
 proc eco_touch {net} {
   if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
@@ -65,9 +68,9 @@ foreach inst $new_cells {
   }
 }
 
-# The patch lands in the densest part of the lookup loop, where the old
-# wires leave the new ones no room, so every signal net with a pin within
-# 10 um of a new cell is rerouted as well. Clock nets keep their wires.
+# Reroute every signal net with a pin within 10 um of a new cell as well,
+# since the old wires in the dense lookup loop leave the new ones no room.
+# Clock nets keep their wires.
 set margin [expr {10 * [$block getDefUnits]}]
 set boxes {}
 foreach inst $new_cells {
@@ -75,6 +78,7 @@ foreach inst $new_cells {
   lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
                       [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
 }
+# Point near a new cell
 proc eco_near {x y} {
   foreach box $::boxes {
     lassign $box x0 y0 x1 y1
@@ -110,6 +114,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO: [dict size $touched] nets rerouted"
+# Old wires removed
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -122,8 +127,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# A further call of the router goes on from the wires of the last one, so
-# it is called again while violations are left
+# Router calls until clean
 proc eco_route {} {
   set report $::env(ECO_REPORTS)/route_drc.rpt
   for {set call 0} {$call < 4} {incr call} {
@@ -140,7 +144,7 @@ proc eco_route {} {
 
 eco_route
 
-# Rerouted nets can break antenna rules again
+# Antenna repair after rerouting
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas -iterations 5 -ratio_margin 30
   eco_route
@@ -150,16 +154,15 @@ check_antennas -report_file $::env(ECO_REPORTS)/antennas.log
 # ----------------------------------------------------------------------------
 # Repair on the routed wires
 # ----------------------------------------------------------------------------
-# The routed wires cost the new cells about 0.5 ns against the placement
-# estimate, so they are repaired once more on extracted parasitics, with
-# every base cell and untouched net dont_touch. The changed cells are
-# legalized with the base LOCKED and their nets routed again.
+# Repair the new cells once more on extracted parasitics, since the routed
+# wires cost them about 0.5 ns against the placement estimate
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(ECO_RESULTS)/routed.spef
 read_spef $::env(ECO_RESULTS)/routed.spef
 report_worst_slack -max -digits 3
 
+# Base held, new cells free
 global_route -start_incremental
 set new_cell_names [lmap inst $new_cells {$inst getName}]
 set eco_nets [dict create]
@@ -182,6 +185,7 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
   }
 }
+# Setup repair and legalization
 remove_fillers
 repair_timing -setup -setup_margin 0.1 -skip_gate_cloning -max_passes 50
 foreach inst [$block getInsts] {
@@ -206,6 +210,7 @@ foreach inst [$block getInsts] {
   }
 }
 check_placement -verbose
+# Changed nets routed again
 set touched [dict create]
 foreach name $new_cell_names {
   foreach iterm [[$block findInst $name] getITerms] {
@@ -222,6 +227,7 @@ global_route -end_incremental
 eco_route
 check_antennas -report_file $::env(ECO_REPORTS)/antennas_sized.log
 
+# Fill and supply connections
 filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 global_connect
 check_placement -verbose
@@ -232,6 +238,7 @@ check_placement -verbose
 write_db $::env(ECO_RESULTS)/6_final.odb
 write_def $::env(ECO_RESULTS)/6_final.def
 
+# Netlist without physical cells
 set physical {}
 foreach lib [$db getLibs] {
   foreach master [$lib getMasters] {
@@ -243,6 +250,7 @@ foreach lib [$db getLibs] {
 }
 write_verilog -remove_cells $physical $::env(ECO_RESULTS)/6_final.v
 
+# Final parasitics and timing
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(ECO_RESULTS)/6_final.spef

@@ -1,11 +1,9 @@
 # ============================================================================
 # eco_trial.tcl : stepping B patch on the base's clock-tree database
 # ============================================================================
-# Judges the patch before the base is routed: every base cell is held, the
-# new cells are placed and repaired, and setup is read at the slow corner on
-# placement parasitics and on global routes.
 set_thread_count $::env(LAYOUT_THREADS)
 
+# Base database
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty -corner slow $lib
@@ -22,6 +20,7 @@ set block   [ord::get_db_block]
 set reports $::env(TRIAL_REPORTS)
 file mkdir $reports
 
+# Slack figures and path reports
 proc trial_figures {stage} {
   set setup [sta::worst_slack -max]
   set hold  [sta::worst_slack -min]
@@ -57,8 +56,7 @@ trial_paths base_grt {}
 # ----------------------------------------------------------------------------
 # Patch, placement and repair of the new cells
 # ----------------------------------------------------------------------------
-# The base keeps its global routes, and only the nets that the patch and
-# its repair touch are routed again, as on the routed database
+# Touched nets routed again
 global_route -start_incremental
 set new_cells     {}
 set removed_cells {}
@@ -69,6 +67,7 @@ estimate_parasitics -placement
 trial_figures "patched, placed"
 trial_paths patched_placed [get_pins -of_objects $new_cells -filter "direction == output"]
 
+# Repair and global routes
 source $::env(FLOW_DIR)/eco_repair.tcl
 estimate_parasitics -placement
 trial_figures "repaired, placed"

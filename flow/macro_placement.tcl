@@ -30,6 +30,7 @@ foreach inst [$block getInsts] {
     dict set motion $list $inst
   }
 }
+# All ten SRAMs found
 if {[lsort -integer [dict keys $banks]] ne {0 1 2 3 4 5 6 7}} {
   error "expected cache banks 0 to 7, found [lsort -integer [dict keys $banks]]"
 }
@@ -45,11 +46,12 @@ set fill_strip     80.0
 set sram_spacing   60.0
 set bank_row_west  780.0
 
-# Top edges go 0.8 um above a multiple of 6.9 um, an offset at which the
+# Put top edges 0.8 um above a multiple of 6.9 um, an offset at which the
 # router reaches the SRAM pins
 set top_pitch  6.9
 set top_offset 0.8
 
+# Snapping and placement helpers
 proc snap_top {top pitch offset direction} {
   set steps [expr {($top - $offset) / $pitch}]
   if {$direction eq "down"} {
@@ -73,8 +75,7 @@ proc place_sram {inst x y orient dbu} {
 # ----------------------------------------------------------------------------
 # Motion SRAMs, list 0 north-west and list 1 south-west
 # ----------------------------------------------------------------------------
-# Mirrored or not, port 1 (read) faces the die centre and port 0 faces the
-# west and the nearer die edge, across its channel
+# Read ports toward the centre
 set north_motion [dict get $motion 0]
 set south_motion [dict get $motion 1]
 set motion_width  [expr {[[$north_motion getMaster] getWidth] / double($dbu)}]
@@ -90,11 +91,13 @@ place_sram $south_motion $motion_x [expr {$top - $motion_height}] R0 $dbu
 # ----------------------------------------------------------------------------
 # Cache banks, group 0 north and group 1 south, in index order from the west
 # ----------------------------------------------------------------------------
+# Bank size and top edges
 set bank_width  [expr {[[[dict get $banks 0] getMaster] getWidth] / double($dbu)}]
 set bank_height [expr {[[[dict get $banks 0] getMaster] getHeight] / double($dbu)}]
 set north_top   [snap_top [expr {$core_ury - $fill_strip}] $top_pitch $top_offset down]
 set south_top   [snap_top [expr {$core_lly + $fill_strip + $bank_height}] $top_pitch $top_offset up]
 
+# Bank row, west to east
 set x [snap_site [expr {$core_llx + $bank_row_west}] $core_llx $site_width]
 if {$x < $motion_x + $motion_width + $sram_spacing} {
   error "bank row at x = $x um leaves less than $sram_spacing um to the motion SRAMs"
@@ -108,6 +111,7 @@ if {$x - $sram_spacing > $core_urx} {
   error "the bank row ends beyond the east core edge"
 }
 
+# SRAM placement report
 foreach inst [concat [dict values $motion] [dict values $banks]] {
   set box [$inst getBBox]
   puts [format "sram  %-48s %-3s  %9.2f %9.2f %9.2f %9.2f" [$inst getName] [$inst getOrient] \

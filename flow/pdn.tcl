@@ -18,7 +18,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # Standard cell grid
 # ----------------------------------------------------------------------------
-# met5 carries the straps only, and they are the block's power pins
+# met5 straps as power pins
 define_pdn_grid -name core_grid -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core_grid -layer met1 -width 0.48 -followpins
 add_pdn_stripe -grid core_grid -layer met4 -width 1.60 -pitch 27.14 -offset 13.57
@@ -29,8 +29,7 @@ add_pdn_connect -grid core_grid -layers {met4 met5}
 # ----------------------------------------------------------------------------
 # SRAM grid
 # ----------------------------------------------------------------------------
-# The core grid's met5 straps cross every SRAM, and this grid drops vias
-# from them onto the SRAM's met4 supply pins
+# Vias onto SRAM met4 pins
 define_pdn_grid -name sram_grid -voltage_domains CORE -macro \
   -cells {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8} \
   -halo {1.0 1.0 1.0 1.0} -grid_over_boundary

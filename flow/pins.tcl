@@ -1,18 +1,16 @@
 # ============================================================================
-# pins.tcl : pin regions by interface, centred on the logic they serve
+# pins.tcl : pin regions by interface, centred on their logic
 # ============================================================================
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 
-# Pitches along the edge, four met3 tracks on the sides and six met2 tracks
-# on the south edge. A region spans 30 um at least, so that neighbouring
-# small groups can share it. Pins keep clear of the motion SRAMs, whose
-# narrow channels along the die edge serve their own pins.
+# Pin pitches and corner keep-out
 set side_pitch  [expr {round(2.72 * $dbu)}]
 set south_pitch [expr {round(2.76 * $dbu)}]
 set corner_keep [expr {round(40.0 * $dbu)}]
 
+# Ports by pattern
 proc ports_matching {block patterns} {
   set names {}
   foreach bterm [$block getBTerms] {
@@ -26,7 +24,7 @@ proc ports_matching {block patterns} {
   return $names
 }
 
-# Mean position along the edge of the placed cells on the ports' nets
+# Mean position of served cells
 proc served_position {block names axis} {
   set sum 0.0
   set count 0
@@ -55,8 +53,7 @@ proc served_position {block names axis} {
   return [expr {round($sum / $count)}]
 }
 
-# The stretch of an edge that is free of SRAMs lying within the channel
-# width of it, long enough and nearest to the given position
+# Edge stretch clear of SRAMs
 proc free_stretch {block edge position low high length} {
   set die [$block getDieArea]
   set reach [expr {round(50.0 * [$block getDbUnitsPerMicron])}]
@@ -113,6 +110,7 @@ proc free_stretch {block edge position low high length} {
   return $best
 }
 
+# Pin region of one interface
 proc constrain_interface {block edge patterns pitch low high {center ""}} {
   set minimum_length [expr {round(30.0 * [$block getDbUnitsPerMicron])}]
   set names [ports_matching $block $patterns]
@@ -132,6 +130,7 @@ proc constrain_interface {block edge patterns pitch low high {center ""}} {
     [ord::dbu_to_microns $start] [ord::dbu_to_microns $end]]
 }
 
+# Usable edge ranges
 set bottom_low  [expr {[$die xMin] + $corner_keep}]
 set bottom_high [expr {[$die xMax] - $corner_keep}]
 set side_low    [expr {[$die yMin] + $corner_keep}]
@@ -153,8 +152,7 @@ constrain_interface $block right {motion_*}      $side_pitch $side_low $side_hig
 # ----------------------------------------------------------------------------
 # South: clocks, resets, register port and scan
 # ----------------------------------------------------------------------------
-# The clock enters at the centre of the south edge, under the trunk that
-# carries it to the middle of the die
+# clk under the clock trunk
 set die_center [expr {([$die xMin] + [$die xMax]) / 2}]
 constrain_interface $block bottom {clk}          $south_pitch $bottom_low $bottom_high $die_center
 constrain_interface $block bottom {rst_n}        $south_pitch $bottom_low $bottom_high

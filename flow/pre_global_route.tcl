@@ -3,7 +3,7 @@
 # ============================================================================
 source [file join [file dirname [info script]] global_route.tcl]
 
-# SRAM inputs are buffered once timing repair has placed its last drivers
+# SRAM input buffers
 source [file join [file dirname [info script]] sram_inputs.tcl]
 detailed_placement
 check_placement -verbose

@@ -8,11 +8,9 @@ set core  [$block getCoreArea]
 # ----------------------------------------------------------------------------
 # Region boxes
 # ----------------------------------------------------------------------------
-# The region spans the full core height from the bank row to the east pins.
-# Clock buffers, port buffers and repair buffers on nets that leave the
-# region join no group, and legalization moved them up to 650 um out of a
-# single box. The region is therefore cut into stripes with channels between
-# them, and a strip along the east edge stays free for the port buffers.
+# Cut the region into stripes with channels between them and leave an east
+# strip for the port buffers, since legalization moved buffers outside the
+# group up to 650 um out of a single box
 set region_type   EXCLUSIVE
 set bank_margin   10.0
 set edge_strip    20.0
@@ -21,6 +19,7 @@ set stripe_count  5
 set site_width    0.46
 set fill_limit    0.40
 
+# West edge at the banks
 set bank_east 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sky130_sram_1kbyte_1rw1r_32x256_8"} {
@@ -41,6 +40,7 @@ if {$stripe < 50 * $dbu} {
   error "east region stripes of [expr {$stripe / double($dbu)}] um are too narrow"
 }
 
+# Stripe boxes
 set boxes {}
 for {set index 0} {$index < $stripe_count} {incr index} {
   set x1 [expr {$west + $index * ($stripe + $gap)}]
@@ -50,9 +50,8 @@ for {set index 0} {$index < $stripe_count} {incr index} {
 # ----------------------------------------------------------------------------
 # Members
 # ----------------------------------------------------------------------------
-# The netlist is flat, so only registers and clock gates keep the names of
-# their units. Unnamed logic joins when its fan-out ends at east registers
-# or east ports alone. Logic shared with other units stays free.
+# Only registers and clock gates keep unit names in the flat netlist, so
+# unnamed logic joins when its fan-out ends at east registers or ports alone
 set east_units {u_interpolator.* u_motion_output.*}
 set east_ports {pred_* motion_*}
 
@@ -62,6 +61,7 @@ set reach   [dict create]
 set pending {}
 set members {}
 
+# Named members and their inputs
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set named  [string match "*.*" [$inst getName]]
@@ -84,6 +84,7 @@ foreach inst [$block getInsts] {
 }
 set named_count [llength $members]
 
+# Output ports by side
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
     continue
@@ -98,7 +99,7 @@ foreach bterm [$block getBTerms] {
   lappend pending [list [$bterm getNet] $bit]
 }
 
-# Backward through the unnamed logic, each cell marked once for each side
+# Backward trace of unnamed logic
 while {[llength $pending] > 0} {
   set next {}
   foreach item $pending {
@@ -127,6 +128,7 @@ while {[llength $pending] > 0} {
   set pending $next
 }
 
+# East-only cells join
 dict for {inst bits} $reach {
   if {$bits == $east_bit} {
     lappend members $inst
@@ -153,8 +155,8 @@ foreach inst $members {
   set member_area [expr {$member_area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
 }
 
-# The members must fit well under the placement density of 0.50, since
-# timing repair adds about 17% to them
+# Keep the members well under the placement density of 0.50, since timing
+# repair adds about 17% to them
 set fill [expr {$member_area / $region_area}]
 if {$named_count == 0 || $fill > $fill_limit} {
   error [format "east region: %d named members, cells %.0f um2 fill %.2f of the boxes" $named_count $member_area $fill]

@@ -13,9 +13,9 @@ set scan_enable [$scan_enable_port getNet]
 # ----------------------------------------------------------------------------
 # Flops
 # ----------------------------------------------------------------------------
-# The twin has the same pins plus SCD and SCE, so it cannot take the flop's
-# place by swapMaster. Each flop is rebuilt under its own name instead, and
-# SCD stays open until the chains are stitched after global placement.
+# Rebuild each flop as its twin under the same name, since swapMaster cannot
+# add the twin's SCD and SCE pins. SCD stays open until the chains are
+# stitched after global placement.
 proc replace_by_twin {block inst twin scan_enable} {
   set name [$inst getName]
   set connections {}
@@ -33,6 +33,7 @@ proc replace_by_twin {block inst twin scan_enable} {
   [$scan_flop findITerm SCE] connect $scan_enable
 }
 
+# Flops and their twins
 set flops {}
 foreach inst [$block getInsts] {
   if {[regexp {^sky130_fd_sc_hd__(e?df[a-z]+)_([0-9]+)$} [[$inst getMaster] getName] -> kind drive]} {
@@ -40,6 +41,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Swap every flop
 set replaced [dict create]
 foreach {inst twin_name} $flops {
   set twin [$db findMaster $twin_name]
@@ -53,8 +55,7 @@ foreach {inst twin_name} $flops {
 # ----------------------------------------------------------------------------
 # Clock gates
 # ----------------------------------------------------------------------------
-# Gates instantiated in the RTL already take scan_en. A gate that synthesis
-# inferred with its test enable tied gets it here.
+# Clock gate enables to scan_en
 set gates 0
 set gates_moved 0
 foreach inst [$block getInsts] {
@@ -82,6 +83,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Replacement report
 dict for {twin count} $replaced {
   puts [format "scan replace  %-28s %6d" $twin $count]
 }

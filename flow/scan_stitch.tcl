@@ -3,13 +3,13 @@
 # ============================================================================
 set block [ord::get_db_block]
 
-# Chains 0 to 14 on clk, chain 15 on reg_clk
+# Clock, first chain, chain count
 set chain_plan {clk 0 15 reg_clk 15 1}
 
 # ----------------------------------------------------------------------------
 # Helpers
 # ----------------------------------------------------------------------------
-# A clock pin is traced back through clock gates and buffers to its port
+# Clock pin to its port
 proc clock_port {iterm} {
   for {set depth 0} {$depth < 32} {incr depth} {
     set net [$iterm getNet]
@@ -39,12 +39,13 @@ proc clock_port {iterm} {
   return ""
 }
 
+# Centre of an instance
 proc center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Serpentine over horizontal bands, upward or downward
+# Serpentine over horizontal bands
 proc band_order {flops upward} {
   if {[llength $flops] == 0} {
     return {}
@@ -72,6 +73,7 @@ proc band_order {flops upward} {
   return [lmap item [lsort -index 0 -integer [lsort -index 1 -integer $keyed]] {lindex $item 2}]
 }
 
+# Pin moved to a net
 proc connect_pin {iterm net} {
   if {[$iterm getNet] ne "NULL"} {
     $iterm disconnect
@@ -79,7 +81,7 @@ proc connect_pin {iterm net} {
   $iterm connect $net
 }
 
-# A net for the output pin of a flop, made when the pin is unloaded
+# Output net of a flop
 proc output_net {block inst} {
   set q [$inst findITerm Q]
   if {[$q getNet] eq "NULL"} {
@@ -89,7 +91,7 @@ proc output_net {block inst} {
   return [$q getNet]
 }
 
-# The tie driver of a scan output and the buffers behind it go once unloaded
+# Old scan output drivers removed
 proc remove_unloaded_driver {net} {
   while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
     set driver ""
@@ -135,7 +137,7 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Synchronizer first stages
 # ----------------------------------------------------------------------------
-# A first stage is stitched straight into its own second stage, so that its
+# Stitch a first stage straight into its own second stage, so that its
 # output reaches that flop alone and no chain ends on it
 set leaders [dict create]
 dict for {clock flops} $domains {
@@ -162,9 +164,8 @@ dict for {clock flops} $domains {
 # ----------------------------------------------------------------------------
 # Chain order
 # ----------------------------------------------------------------------------
-# Each chain takes a vertical stripe of equal flop count. It climbs the west
-# half of its stripe and comes back down the east half, so that both of its
-# ends lie near the scan pins on the south edge.
+# Give each chain a vertical stripe of equal flop count, up its west half and
+# down its east half, so that both ends lie near the south scan pins
 set chains [dict create]
 foreach {clock first count} $chain_plan {
   set flops [lmap item [lsort -index 0 -integer [lmap inst [dict get $domains $clock] {
@@ -192,6 +193,7 @@ foreach {clock first count} $chain_plan {
 # ----------------------------------------------------------------------------
 # Stitching
 # ----------------------------------------------------------------------------
+# Output gate cell and scan_mode
 set output_gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__and2_2]
 if {$output_gate_master eq "NULL"} {
   error "the scan output gate's cell sky130_fd_sc_hd__and2_2 is not in the libraries"
@@ -212,6 +214,7 @@ dict for {index chain} $chains {
     error "chain $index has no flops"
   }
 
+  # Scan data through the chain
   set net [$scan_in getNet]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block [$scan_in getName]]
@@ -228,9 +231,8 @@ dict for {index chain} $chains {
     remove_unloaded_driver $tied
   }
 
-  # The chain's last flop reaches its scan_out port through an AND gate with
-  # scan_mode, so that the port is low in the functional mode (interface
-  # specification, section 11) and not the last flop's state
+  # Gate the last flop with scan_mode, so that scan_out is low in the
+  # functional mode
   set gate [odb::dbInst_create $block $output_gate_master "scan_out_gate_$index"]
   connect_pin [$gate findITerm A] $net
   connect_pin [$gate findITerm B] $scan_mode_net

@@ -1,20 +1,17 @@
 # ============================================================================
 # sram_inputs.tcl : buffers beside the SRAM inputs of long nets
 # ============================================================================
-# The layout tool's antenna check does not count the SRAMs' input pins as
-# gates, so a long net into an SRAM can break the antenna rule unseen: one
-# din pin driven from 635 um away did, on met4. Each SRAM input whose driver
-# is farther than the limit gets a buffer beside the pin, so that the long
-# wire ends on a cell's gate, which antenna repair sees, and the SRAM pin
-# gets a short stub. It runs after the last timing repair before routing,
-# which had driven a pin from 485 um away again, and the buffers and their
-# stubs are dont_touch.
+# Buffer every SRAM input driven from more than 200 um away beside its pin,
+# since the antenna check does not count SRAM inputs as gates and a din pin
+# driven from 635 um broke the rule on met4 unseen. This must follow the last
+# timing repair, which had again driven a pin from 485 um away.
 set block       [ord::get_db_block]
 set dbu         [$block getDbUnitsPerMicron]
 set far_limit   200.0
 set pin_offset  4.0
 set input_cell  sky130_fd_sc_hd__buf_2
 
+# Every SRAM input pin
 set count 0
 foreach cell [get_cells -filter "ref_name =~ sky130_sram_*"] {
   set inst [sta::sta_to_db_inst $cell]
@@ -25,6 +22,7 @@ foreach cell [get_cells -filter "ref_name =~ sky130_sram_*"] {
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match clk* [[$iterm getMTerm] getName]]} {
       continue
     }
+    # Far drivers only
     set driver ""
     foreach other [$net getITerms] {
       if {[$other isOutputSignal]} {
@@ -40,7 +38,7 @@ foreach cell [get_cells -filter "ref_name =~ sky130_sram_*"] {
       continue
     }
 
-    # Beside the pin, outside the macro on the nearest edge
+    # Outside the nearest macro edge
     set x [expr {$pin_x / double($dbu)}]
     set y [expr {$pin_y / double($dbu)}]
     set edges [list [expr {$pin_y - [$box yMin]}] south [expr {[$box yMax] - $pin_y}] north \
@@ -56,7 +54,7 @@ foreach cell [get_cells -filter "ref_name =~ sky130_sram_*"] {
     insert_buffer -load_pins $pin -buffer_cell $input_cell -location [list $x $y] \
       -buffer_name sram_input_$count -net_name sram_input_$count
 
-    # Later repair would take the buffer out again
+    # dont_touch, since later repair would take the buffer out
     set_dont_touch [get_cells sram_input_$count]
     set_dont_touch [get_nets sram_input_$count]
     incr count

@@ -1,14 +1,13 @@
 # ============================================================================
 # stepping_b_patch.tcl : stepping B change to the base netlist
 # ============================================================================
-# Stepping B takes the lines that the group hits out of the ranker's
-# replaceable set: the ranker reads replaceable and not hit in place of the
-# replaceable flag. The caller provides $block and the lists new_cells and
-# removed_cells, and places the new cells that have no place.
+# The ranker reads replaceable and not hit in place of the replaceable flag.
+# The caller provides block, new_cells and removed_cells, and places the new
+# cells that have no place.
 set eco_loop   u_fetch_unit.u_lookup_loop
 set eco_ranker $eco_loop.u_candidate_ranker.
 
-# Bits of the netlist's escaped names keep their brackets escaped
+# Net lookup with escaped brackets
 proc eco_net {name} {
   set net [$::block findNet [string map {[ \\[ ] \\]} $name]]
   if {$net eq "NULL"} {
@@ -20,6 +19,7 @@ proc eco_net {name} {
   return $net
 }
 
+# Buffer, inverter or other
 proc eco_kind {inst} {
   set master [[$inst getMaster] getName]
   if {[string match sky130_fd_sc_hd__*buf_* $master]} {
@@ -30,11 +30,9 @@ proc eco_kind {inst} {
   return other
 }
 
-# Ranker pins that a net reaches, directly or through the buffers and
-# inverters of repair, grouped by the net they sit on and its polarity. The
-# RTL reads the replaceable flags in the ranker alone, so every logic pin
-# on them but the next scan flop's scan input is the ranker's, also in the
-# cells that timing repair remapped under names of its own.
+# Ranker pins that a net reaches through repair buffers and inverters, by net
+# and polarity. The RTL reads the flags in the ranker alone, so every logic
+# pin but the next flop's SCD counts, also in cells that repair renamed.
 proc eco_ranker_loads {net inverted} {
   set groups {}
   foreach iterm [$net getITerms] {
@@ -63,11 +61,8 @@ proc eco_ranker_loads {net inverted} {
 # ----------------------------------------------------------------------------
 # Ranker gates widened by the hit
 # ----------------------------------------------------------------------------
-# A two-input ranker gate that reads the flag takes the hit as a third,
-# inverted input, one cell in place of one, at the old cell's place. The
-# table gives the wider cell and, for each of its pins, the old pin, the hit
-# or its complement. The flag must sit on a pin that the old cell does not
-# invert.
+# Old cell, wider cell, the wider cell's pins with their sources, and the
+# old pins that may carry the flag (those that the old cell does not invert)
 set eco_widened {
   nand2  {nand3b {A_N hit B A C B}       {A B}}
   and2   {and3b  {A_N hit B A C B}       {A B}}
@@ -77,8 +72,7 @@ set eco_widened {
 }
 set eco_outputs {nand3b Y and3b X nand2b Y}
 
-# A gate whose inverted pin is taken reads the hit through one inverter a
-# line
+# Hit inverter, one per line
 proc eco_hit_not {line hit} {
   set name "eco_rank_hit_inverter_$line"
   set inst [$::block findInst $name]
@@ -92,6 +86,7 @@ proc eco_hit_not {line hit} {
   return [[$inst findITerm Y] getNet]
 }
 
+# Widen one ranker gate
 proc eco_widen {inst flag hit line} {
   set master [[$inst getMaster] getName]
   if {![regexp {^sky130_fd_sc_hd__([a-z0-9]+)_([0-9]+)$} $master -> kind size]
@@ -103,6 +98,7 @@ proc eco_widen {inst flag hit line} {
   if {$wide_master eq "NULL"} {
     return 0
   }
+  # Flag on an allowed pin
   set on_flag {}
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] eq $flag} {
@@ -113,6 +109,7 @@ proc eco_widen {inst flag hit line} {
     return 0
   }
 
+  # Wider cell's pin nets
   set nets [dict create]
   foreach {pin from} $pins {
     switch -- $from {
@@ -124,6 +121,7 @@ proc eco_widen {inst flag hit line} {
   set old_output [expr {[$inst findITerm Y] ne "NULL" ? "Y" : "X"}]
   dict set nets [dict get $::eco_outputs $wide] [[$inst findITerm $old_output] getNet]
 
+  # Old cell swapped in place
   set name [$inst getName]
   lassign [$inst getLocation] x y
   set orient [$inst getOrient]
@@ -144,12 +142,12 @@ proc eco_widen {inst flag hit line} {
 # ----------------------------------------------------------------------------
 # Ranker inputs
 # ----------------------------------------------------------------------------
-# Ranker gates on the flag itself are widened. Pins that cannot be, or that
-# read the flag through repair buffers and inverters, get a gate in front:
-# a nor2b gives replaceable and not hit, and where the flag arrives
-# inverted, an or2 gives the complement, hit or not replaceable.
+# Widen the gates on the flag. Every other pin gets a gate in front, a nor2b
+# (replaceable and not hit) or, on an inverted flag, an or2 (hit or not
+# replaceable).
 set db [ord::get_db]
 for {set line 0} {$line < 32} {incr line} {
+  # Flag, hit and ranker loads
   set replaceable [eco_net "$eco_loop.replaceable\[$line\]"]
   set hit         [eco_net "$eco_loop.line_hit\[$line\]"]
   set groups      [eco_ranker_loads $replaceable 0]
@@ -157,6 +155,7 @@ for {set line 0} {$line < 32} {incr line} {
     error "stepping B patch: replaceable\[$line\] reaches no ranker pin"
   }
 
+  # Widen, then gate the rest
   set index 0
   dict for {key pins} $groups {
     lassign $key source inverted
@@ -193,7 +192,7 @@ for {set line 0} {$line < 32} {incr line} {
     incr index
   }
 }
-# Every pin that reads a flag now belongs to a cell of the patch
+# No flag pin left unpatched
 for {set line 0} {$line < 32} {incr line} {
   set replaceable [eco_net "$eco_loop.replaceable\[$line\]"]
   dict for {key pins} [eco_ranker_loads $replaceable 0] {

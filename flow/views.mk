@@ -1,19 +1,19 @@
 # ============================================================================
-# views.mk : run-time copies of the SRAM views and the flow SDC
+# views.mk : run-time copies of SRAM views and flow SDC
 # ============================================================================
 
 # ----------------------------------------------------------------------------
 # SRAM Liberty
 # ----------------------------------------------------------------------------
-# The kit's 0.04 ns transition limit on the SRAM address and mask pins is met
-# by no cell and stops repair at the slow corner. The copies drop it, and the
-# SDC bounds the transition at those pins instead.
+# Drop the kit's 0.04 ns transition limit on the SRAM address and mask pins,
+# which no cell meets and which stops repair at the slow corner. The SDC
+# bounds those pins instead.
 $(SRAM_VIEW_DIR)/%_slow.lib: $(SRAM_DIR)/lib/%.lib $(FLOW_DIR)/views.mk
 	mkdir -p $(@D)
 	sed -e '/max_transition *: *0\.04 *;/d' -e 's/^library *(\(.*\))/library (\1_slow)/' $< > $@
 
-# The fast corner reads the same typical view under a name of its own, since
-# a library name read once is not read again for another corner
+# Rename the typical view for the fast corner, since a library name read once
+# is not read again for another corner
 $(SRAM_VIEW_DIR)/%_fast.lib: $(SRAM_DIR)/lib/%.lib $(FLOW_DIR)/views.mk
 	mkdir -p $(@D)
 	sed -e '/max_transition *: *0\.04 *;/d' -e 's/^library *(\(.*\))/library (\1_fast)/' $< > $@
@@ -21,9 +21,8 @@ $(SRAM_VIEW_DIR)/%_fast.lib: $(SRAM_DIR)/lib/%.lib $(FLOW_DIR)/views.mk
 # ----------------------------------------------------------------------------
 # SRAM LEF
 # ----------------------------------------------------------------------------
-# The kit's SRAM LEF states no gate area, so antenna repair cannot see the
-# long nets into the SRAM inputs. The copy gives every input pin a gate area
-# of 0.06 um2, and antenna repair then protects those nets.
+# Give every SRAM input pin a gate area of 0.06 um2, since the kit's LEF
+# states none and antenna repair would not see the long nets into them
 $(SRAM_VIEW_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef $(FLOW_DIR)/views.mk
 	mkdir -p $(@D)
 	sed '/DIRECTION INPUT *;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@.tmp
@@ -33,12 +32,10 @@ $(SRAM_VIEW_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef $(FLOW_DIR)/views.mk
 # ----------------------------------------------------------------------------
 # Flow SDC
 # ----------------------------------------------------------------------------
-# The flow times scan_en free, so that repair buffers the scan_en tree and
-# pads the shift paths for hold. Sign-off's modes hold it by case analysis.
-# scan_mode is free as well, so that repair sizes its nets, whose slew
-# sign-off checks although they are constant in both modes. Its paths are
-# false in the flow, since the muxes before the output ports would
-# otherwise form input to output paths of 13.05 ns in a 12.5 ns cycle.
+# Free scan_en, so that repair buffers its tree and pads the shift paths for
+# hold. Free scan_mode too, so that its nets are sized for the slew that
+# sign-off checks, with its paths false, since the output muxes would
+# otherwise form 13.05 ns input to output paths in a 12.5 ns cycle.
 $(LAYOUT_SDC_FILE): $(SDC_FILE) $(FLOW_DIR)/views.mk
 	mkdir -p $(@D)
 	grep -q 'set_case_analysis .*get_ports scan_en\]' $<

@@ -2,6 +2,7 @@
 # model.mk : model checking of the fill protocol and lookup loop
 # ============================================================================
 
+# Tools and limits
 MODEL_SOURCE  := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 MODEL_BUILD   := build/model
 MODEL_THREADS := 4
@@ -11,9 +12,9 @@ MODEL_CC      ?= cc
 MODEL_CFLAGS  := -std=gnu11 -O2 -mcx16 -pthread
 
 # ----------------------------------------------------------------------------
-# Variants: source, constants overridden, expected verdict
+# Model variants
 # ----------------------------------------------------------------------------
-# A broken variant passes only when its model fails with the message given.
+# A broken variant passes only when its model fails with the expected message
 
 MODEL_VARIANTS := fill_protocol lookup_base lookup_stepping_b lookup_stepping_b_restated \
                   lookup_stepping_b_no_survivor_stall \
@@ -63,6 +64,7 @@ lookup_stepping_b_restated_first_hit_only.expect    := restated stepping B diffe
 
 .PHONY: model model-tools
 
+# Required tools
 model-tools:
 	@command -v $(RUMUR) >/dev/null 2>&1 || \
 	  { echo "model: $(RUMUR) not found; install the Debian package rumur" >&2; exit 1; }
@@ -71,8 +73,8 @@ model-tools:
 	@command -v timeout >/dev/null 2>&1 || \
 	  { echo "model: timeout not found" >&2; exit 1; }
 
-# Each constant is replaced in a copy of the model, and a constant that is
-# not found fails the build rather than checking the unchanged model.
+# Fail on a constant that is not found, since the copy would otherwise check
+# the unchanged model
 define MODEL_COPY
 $(MODEL_BUILD)/$(1).m: $(MODEL_SOURCE)/$($(1).source).m | model-tools
 	@mkdir -p $(MODEL_BUILD)
@@ -88,6 +90,7 @@ endef
 
 $(foreach variant,$(MODEL_VARIANTS),$(eval $(call MODEL_COPY,$(variant))))
 
+# Generated verifiers kept
 .SECONDARY: $(foreach variant,$(MODEL_VARIANTS),$(MODEL_BUILD)/$(variant).c $(MODEL_BUILD)/$(variant).verifier)
 
 $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
@@ -96,7 +99,7 @@ $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
 $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
 	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $<
 
-# A run that passes the time-out is a failure: the model must be cut down.
+# A run past the time-out fails, because an undecided model is no pass
 $(MODEL_BUILD)/%.verdict: $(MODEL_BUILD)/%.verifier
 	@start=$$(date +%s); \
 	timeout $(MODEL_TIMEOUT) $< > $(MODEL_BUILD)/$*.log 2>&1; status=$$?; \
@@ -118,6 +121,7 @@ $(MODEL_BUILD)/%.verdict: $(MODEL_BUILD)/%.verifier
 	fi; \
 	echo "$* $$verdict, $${states:-no} states, $$seconds s" | tee $@
 
+# All verdicts
 model: $(foreach variant,$(MODEL_VARIANTS),$(MODEL_BUILD)/$(variant).verdict)
 	@cat $^ > $(MODEL_BUILD)/verdicts.txt
 	@! grep -q " FAIL " $(MODEL_BUILD)/verdicts.txt || \

@@ -1,6 +1,7 @@
 # ============================================================================
 # check_floorplan.tcl : placed design against floorplan and scan targets
 # ============================================================================
+# Results and exit status
 set results {}
 
 proc report {name passed detail} {
@@ -23,6 +24,7 @@ proc microns {value} {
 # ============================================================================
 # Inputs
 # ============================================================================
+# Required settings
 set settings {PLACED_DEF TECH_LEF SC_LEF ADDITIONAL_LEFS DIE_AREA CORE_AREA
               MIN_ROUTING_LAYER MAX_ROUTING_LAYER IO_PLACER_H IO_PLACER_V}
 set missing {}
@@ -35,6 +37,7 @@ if {[llength $missing] > 0} {
   report inputs 0 "settings not given: $missing"
   finish
 }
+# LEFs and DEF
 foreach file [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS) $::env(PLACED_DEF)] {
   if {![file readable $file]} {
     report inputs 0 "cannot read $file"
@@ -59,6 +62,7 @@ if {$block eq "NULL"} {
 }
 report inputs 1 "[file tail $::env(PLACED_DEF)], [llength [$block getInsts]] instances"
 
+# Die figures
 set die  [$block getDieArea]
 set core [$block getCoreArea]
 set die_width  [microns [$die dx]]
@@ -69,9 +73,8 @@ set middle_y   [microns [expr {([$die yMin] + [$die yMax]) / 2}]]
 # ============================================================================
 # Outline and utilization
 # ============================================================================
-# The core is sized for 45% with cells, taps and macros, before the clock
-# tree and timing repair, which add about one point. A routed DEF is held
-# to that point more.
+# The core is sized for 45% before the clock tree and timing repair, which
+# add about one point, so a routed DEF is held to 46%
 set utilization_target    45.0
 set utilization_tolerance 2.0
 if {[info exists ::env(FLOORPLAN_STAGE)] && $::env(FLOORPLAN_STAGE) eq "routed"} {
@@ -80,10 +83,12 @@ if {[info exists ::env(FLOORPLAN_STAGE)] && $::env(FLOORPLAN_STAGE) eq "routed"}
   error "FLOORPLAN_STAGE must be placed or routed, not $::env(FLOORPLAN_STAGE)"
 }
 
+# Aspect ratio
 set ratio [expr {$die_width / $die_height}]
 report outline [expr {$ratio >= 1.8 && $ratio <= 2.2}] \
   [format "%.1f x %.1f um, %.2f:1 west to east (1.8 to 2.2)" $die_width $die_height $ratio]
 
+# Die and core settings
 set given_die  [lmap value $::env(DIE_AREA) {expr {double($value)}}]
 set given_core [lmap value $::env(CORE_AREA) {expr {double($value)}}]
 set placed_die [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {microns $value}]
@@ -95,6 +100,7 @@ foreach given [concat $given_die $given_core] placed [concat $placed_die $placed
 report area_settings [expr {[llength $given_die] == 4 && [llength $given_core] == 4 && $worst <= 2.72}] \
   [format "DIE_AREA and CORE_AREA match the layout within %.2f um (2.72)" $worst]
 
+# Cell and macro area
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -144,7 +150,7 @@ proc box_of {inst} {
   return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
 }
 
-# Centre of the placed pins whose names start with the prefix
+# Centre of pins by prefix
 proc pin_center {inst prefix} {
   set sum_x 0.0
   set sum_y 0.0
@@ -202,7 +208,7 @@ if {[llength $srams] == 10} {
   report read_ports [expr {[llength $facing] == 0}] \
     "read data pins nearer the die centre than write data pins ([lsort -unique $orients]) [join $facing {, }]"
 
-  # Channels
+  # Channels and edge strips
   set spacing_faults {}
   set count [llength $srams]
   for {set i 0} {$i < $count} {incr i} {
@@ -246,6 +252,7 @@ if {[llength $srams] == 10} {
   report edge_channels [expr {[llength $edge_faults] == 0}] \
     "motion 30 um, fill strips 80 um, no gap under 14 um [join $edge_faults {, }]"
 
+  # Top edges on the grid
   set grid_faults {}
   foreach inst $srams {
     set top [lindex [box_of $inst] 3]
@@ -257,7 +264,7 @@ if {[llength $srams] == 10} {
   report sram_top_edges [expr {[llength $grid_faults] == 0}] \
     "top edges 0.8 um above a multiple of 6.9 um [join $grid_faults {, }]"
 
-  # Soft blockages over the channels between SRAMs
+  # Soft blockages over channels
   set soft {}
   foreach blockage [$block getBlockages] {
     if {[$blockage isSoft]} {
@@ -296,11 +303,8 @@ if {[llength $srams] == 10} {
 # ============================================================================
 # East units
 # ============================================================================
-# The registers and clock gates of the interpolator and the motion output
-# keep their unit names in the flat netlist. They must lie east of the bank
-# row, and every member of the east_units group must have its centre within
-# the outline of the region. Global placement leaves some members in the
-# channels between the region's stripes, which legalization then clears.
+# Judge group members against the region's outline, not its stripes, since
+# global placement leaves some in the channels until legalization
 set east_patterns {u_interpolator.* u_motion_output.*}
 set bank_east ""
 foreach inst [dict values $banks] {
@@ -310,6 +314,7 @@ foreach inst [dict values $banks] {
   }
 }
 
+# Named east cells
 set east_count 0
 set west_cells {}
 if {$bank_east ne ""} {
@@ -327,6 +332,7 @@ if {$bank_east ne ""} {
   }
 }
 
+# Group members in the region
 set region_faults {}
 set member_count 0
 set outside 0
@@ -372,12 +378,14 @@ if {$bank_east eq ""} {
 # ============================================================================
 # Pins and layers
 # ============================================================================
+# Routing layer settings
 set tech [[ord::get_db] getTech]
 set lowest  [$tech findLayer $::env(MIN_ROUTING_LAYER)]
 set highest [$tech findLayer $::env(MAX_ROUTING_LAYER)]
 report routing_layers [expr {$::env(MIN_ROUTING_LAYER) eq "met1" && $::env(MAX_ROUTING_LAYER) eq "met4"}] \
   "signals on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER) (met1 to met4)"
 
+# Pin layer settings
 set pin_layers [concat $::env(IO_PLACER_H) $::env(IO_PLACER_V)]
 set high_pin_layers {}
 foreach name $pin_layers {
@@ -388,6 +396,7 @@ foreach name $pin_layers {
 }
 report pin_layer_settings [expr {[llength $high_pin_layers] == 0}] "pin layers $pin_layers"
 
+# Pin sides and layers
 set expected_sides {
   cmd_*     left   fabric_* left
   pred_*    right  motion_* right
@@ -462,8 +471,7 @@ if {[info exists clock_offset]} {
 # ============================================================================
 # Scan
 # ============================================================================
-# Nets are followed through buffers and inverters, which placement and
-# repair may add on any of them
+# Buffers that a trace passes
 proc is_buffer {inst} {
   return [regexp {__(buf|bufbuf|bufinv|clkbuf|clkdlybuf[0-9a-z]*|inv|clkinv|clkinvlp|dlygate[0-9a-z]*|dlymetal[0-9a-z]*)_} [[$inst getMaster] getName]]
 }
@@ -509,7 +517,7 @@ proc source_port {net {through_gates 0}} {
   return ""
 }
 
-# The AND gate of a chain's last flop and scan_mode before its scan output
+# Scan output gate
 proc is_output_gate {inst} {
   if {![string match "scan_out_gate_*" [$inst getName]]} {
     return 0
@@ -520,8 +528,7 @@ proc is_output_gate {inst} {
   return [expr {[source_port [[$inst findITerm B] getNet]] eq "scan_mode"}]
 }
 
-# Scan data loads and scan outputs reached from a net through buffers and
-# the scan output gates
+# Next scan loads and outputs
 proc scan_successors {net} {
   set loads {}
   set ports {}
@@ -554,6 +561,7 @@ proc scan_successors {net} {
   return [list $loads $ports]
 }
 
+# Scan cells and enables
 set plain_flops {}
 set scan_flops {}
 set enable_faults {}
@@ -577,6 +585,7 @@ foreach inst [$block getInsts] {
 report scan_cells [expr {[llength $plain_flops] == 0 && [llength $scan_flops] > 0 && [llength $enable_faults] == 0}] \
   "[llength $scan_flops] scan flops, [llength $plain_flops] plain flops, $gate_count clock gates, enables off scan_en: [llength $enable_faults] [lrange $enable_faults 0 3]"
 
+# Chains from scan_in
 set chain_faults {}
 set visited [dict create]
 set lengths {}
@@ -628,6 +637,7 @@ for {set index 0} {$index < 16} {incr index} {
   }
   lappend lengths $length
 }
+# Balance and unchained flops
 set unchained [expr {[llength $scan_flops] - [dict size $visited]}]
 set core_lengths [lrange $lengths 0 14]
 set longest  [tcl::mathfunc::max {*}$core_lengths]

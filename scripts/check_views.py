@@ -12,13 +12,13 @@ MODES = ["func", "shift"]
 CLOCKS = {"clk", "reg_clk"}
 SUPPLIES = {"VPWR", "VGND"}
 
-# Ports whose arcs every timing view must hold, by kind
+# Ports with required arcs
 CLOCKED_OUTPUTS = ["cmd_ready", "fabric_req_valid", "fabric_rsp_ready", "pred_valid", "pred_last",
                    "motion_valid", "reg_ack", "reg_rdata[0]"]
 CHECKED_INPUTS = ["cmd_valid", "cmd_data[0]", "fabric_req_ready", "fabric_rsp_valid", "fabric_rsp_data[0]",
                   "pred_ready", "motion_ready", "reg_req", "reg_write", "reg_addr[0]"]
 
-# A standalone SDC holds these commands alone, with object queries inside
+# Allowed SDC commands and queries
 SDC_COMMANDS = {
     "current_design", "create_clock", "create_generated_clock", "group_path", "set_case_analysis",
     "set_clock_gating_check", "set_clock_groups", "set_clock_latency", "set_clock_sense", "set_clock_transition",
@@ -35,6 +35,7 @@ SDC_QUERIES = {
     "all_clocks", "all_inputs", "all_outputs", "all_registers", "current_design", "get_cells", "get_clocks",
     "get_lib_cells", "get_lib_pins", "get_libs", "get_nets", "get_pins", "get_ports", "list",
 }
+# Forbidden commands and helpers
 FILE_COMMANDS = {"source", "read_sdc", "read_liberty", "read_verilog", "read_spef", "open", "load", "exec",
                  "package", "file", "cd", "include"}
 HELPER_NAMES = re.compile(r"\b(at_mean_arrival|mean_clock_arrival|clock_arrival)\b")
@@ -251,6 +252,7 @@ def main():
     signal_pins = {name for name, use in def_pins.items() if use not in ("POWER", "GROUND")}
     buses = {re.sub(r"\[\d+\]$", "", name) for name in signal_pins}
 
+    # Expected files
     expected = ["luma_inter.lef", "luma_inter.v", "luma_inter.gds"]
     expected += [f"luma_inter_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
     expected += [f"luma_inter_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]
@@ -260,7 +262,7 @@ def main():
     if failures:
         return 1
 
-    # Abstract
+    # LEF abstract
     macro, size, lef_pins = read_lef(views / "luma_inter.lef")
     width, height = die[2] - die[0], die[3] - die[1]
     if macro != "luma_inter":
@@ -272,7 +274,7 @@ def main():
              f"{len(lef_pins - set(def_pins))} extra, for example {sorted(set(def_pins) ^ lef_pins)[:3]}")
     print(f"lef      {macro} {size[0]} by {size[1]} um, {len(lef_pins)} pins")
 
-    # Netlist
+    # Netlist ports and cells
     module, ports = read_netlist_ports(views / "luma_inter.v")
     if module != "luma_inter" or not ports <= buses | signal_pins or not buses <= ports:
         fail(f"the netlist's module {module} has ports that differ from the DEF's")
@@ -284,7 +286,7 @@ def main():
              f"{len(instances - components)} extra, for example {sorted(components ^ instances)[:3]}")
     print(f"netlist  {len(instances)} cells, as the DEF's components")
 
-    # Layout
+    # GDS top cell
     try:
         import klayout.db as kdb
     except ImportError:
@@ -329,7 +331,7 @@ def main():
         print(f"{corner}  {len(pins)} pins, pred_valid clock-to-output at most {output_delay[corner]} ns, "
               f"{nets} nets, {total:.1f} pF of wire and pin capacitance")
 
-    # Constraints, each mode's as sign-off reads it and as read back alone
+    # Standalone and read-back constraints
     for path in sorted(views.rglob("*.sdc")):
         check_standalone_sdc(path, views)
     for mode in MODES:
@@ -384,6 +386,7 @@ def main():
     if not caps[0] > caps[1] > caps[2]:
         fail(f"extracted capacitance is not ordered maximum > nominal > minimum RC: {caps}")
 
+    # Overall verdict
     if failures:
         print(f"VIEWS FAIL: {len(failures)} failures")
         return 1

@@ -10,6 +10,7 @@ PIN_DATATYPE = 16
 DRAWING_DATATYPE = 20
 METALS = {"li1": 67, "met1": 68, "met2": 69, "met3": 70, "met4": 71, "met5": 72}
 
+# Input and output GDS
 source = os.environ.get("GDS_IN", "")
 target = os.environ.get("GDS_OUT", "")
 if not source or not target:
@@ -21,8 +22,8 @@ top = layout.top_cell()
 if top is None:
     sys.exit(f"FAIL  pin shapes: {source} has no single top cell")
 
-# The flow streams the top cell's pins on datatype 16 alone, and the DRC deck
-# reads only drawn metal, so wires that end on a pin would seem to end short
+# Copy the top cell's pin shapes to drawn metal, since the flow streams them
+# on datatype 16 alone and the DRC deck would see wires end short at the pins
 copied = 0
 for name, number in METALS.items():
     pin = layout.find_layer(number, PIN_DATATYPE)

@@ -1,6 +1,7 @@
 # ============================================================================
 # core_area.tcl : die and core for 45% utilization at 2:1
 # ============================================================================
+# Netlist and views
 foreach name {TECH_LEF SC_LEF ADDITIONAL_LEFS NETLIST} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     error "$name not given"
@@ -67,6 +68,7 @@ set core_height [expr {$rows * $row_height}]
 set die_width   [expr {ceil(($core_width + 2 * $margin_x) / $site_width) * $site_width}]
 set die_height  [expr {ceil(($core_height + 2 * $margin_y) / $row_height) * $row_height}]
 
+# Figures and settings for config.mk
 puts [format "cells           %10.0f um2 (%d flops)" $cell_area $flops]
 puts [format "scan twins      %10.0f um2" $scan_area]
 puts [format "macros          %10.0f um2" $macro_area]

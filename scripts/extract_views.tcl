@@ -8,8 +8,8 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(VIEW_DEF)
 
-# The technology LEF gives no cut resistance, so the kit's typical figures
-# in ohms are set on each cut layer before extraction
+# Set the kit's typical via resistances in ohms, since the technology LEF
+# gives none
 foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }

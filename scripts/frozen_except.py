@@ -19,7 +19,7 @@ removed = [line.strip() for line in open(arguments.removed) if line.strip()]
 if not removed:
     sys.exit("frozen_except: the ECO removed no cell")
 
-# Component names of the start DEF, with the DEF's escapes taken off
+# Start DEF components, unescaped
 components = set()
 with open(arguments.start) as start:
     inside = False
@@ -34,6 +34,7 @@ missing = [name for name in removed if name.replace("\\", "") not in components]
 if missing:
     sys.exit("frozen_except: not in the start DEF: " + ", ".join(missing[:5]))
 
+# New except list
 entries = ", ".join('"%s"' % name.replace("\\", "") for name in removed)
 lines, line = [], "except = ["
 for entry in entries.split(", "):
@@ -43,6 +44,7 @@ for entry in entries.split(", "):
     line += entry + ", "
 lines.append(line.rstrip(", ") + "]")
 
+# Except list replaced
 config = open(arguments.config).read()
 pattern = re.compile(r"^except = \[.*?\]$", re.S | re.M)
 if len(pattern.findall(config)) != 1:

@@ -8,9 +8,9 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells under a pixel are drawn only in the detailed view. Supply straps,
-# taps, fill and names would hide the logic, so they are left out, and a
-# width of 800 pixels keeps the file under 300 KB.
+# Use the detailed view, since cells under a pixel are drawn only there.
+# Straps, taps, fill and names are hidden, and 800 pixels keep the file under
+# 300 KB.
 save_image -width 800 \
   -display_option [list "Misc/Detailed view" true] \
   -display_option {Nets/Power false} \

@@ -3,12 +3,8 @@
 # prepare_lockstep.sh : current RTL and cycle reference side by side
 # ============================================================================
 # Usage: prepare_lockstep.sh REFERENCE_COMMIT OUT_DIR [REFERENCE_PATCH [CURRENT_PATCH]]
-# Writes OUT_DIR/files.f, which lists the reference RTL with every module and
-# package renamed reference_*, the current RTL with its top renamed
-# luma_inter_current, and the lockstep top that takes the name luma_inter.
-# REFERENCE_PATCH is a path in the reference commit and is read from that
-# commit, never from the working tree. CURRENT_PATCH is a file applied to the
-# working tree's RTL. An empty argument applies no patch.
+# REFERENCE_PATCH is read from the reference commit, not from the working
+# tree. An empty argument applies no patch.
 set -euo pipefail
 
 reference=$1
@@ -29,12 +25,13 @@ for file in $reference_files; do
   git show "$reference:$file" > "$out/reference/$file"
 done
 
+# Reference commit's own patch
 if [ -n "$reference_patch" ]; then
   git show "$reference:$reference_patch" > "$out/reference.patch"
   patch -p1 --no-backup-if-mismatch --batch -d "$out/reference" < "$out/reference.patch"
 fi
 
-# Every module and package of the reference gets the prefix
+# Reference names prefixed
 names=$(for file in $reference_files; do cat "$out/reference/$file"; done \
         | sed -n -E 's/^\s*(module|package)\s+([A-Za-z_][A-Za-z0-9_]*).*/\2/p' | sort -u)
 expression=""
@@ -54,11 +51,13 @@ for file in $files; do
   cp "$file" "$out/current/$file"
 done
 
+# Working tree patch
 if [ -n "$current_patch" ]; then
   cp "$current_patch" "$out/current.patch"
   patch -p1 --no-backup-if-mismatch --batch -d "$out/current" < "$out/current.patch"
 fi
 
+# Top renamed
 for file in $files; do
   sed -E -i 's/^module luma_inter\b/module luma_inter_current/' "$out/current/$file"
 done
@@ -78,4 +77,5 @@ done
   python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))'
 } > "$out/files.f"
 
+# Absolute paths
 sed -i "s|^\([^/]\)|$(pwd)/\1|" "$out/files.f"

@@ -13,6 +13,7 @@ import sys
 netlist, port, out = sys.argv[1:4]
 text = open(netlist).read()
 
+# Port list
 header = re.search(r"module\s+\w+\s*\((.*?)\);", text, re.S)
 if header is None:
     sys.exit(f"no module header in {netlist}")
@@ -22,6 +23,7 @@ if names.count(port) != 1:
 names.remove(port)
 text = text[:header.start(1)] + ",\n    ".join(names) + text[header.end(1):]
 
+# Output declaration to wire
 declaration = re.compile(r"^(\s*)output(\s+(?:wire\s+)?(?:\[[^\]]+\]\s*)?)" + re.escape(port) + r"\s*;", re.M)
 text, count = declaration.subn(lambda m: m.group(1) + "wire" + m.group(2).replace("wire", "") + port + ";", text)
 if count != 1:

@@ -1,6 +1,7 @@
 # ============================================================================
 # report_clock_tree.tcl : skew, insertion delay, port and SRAM clock arrivals
 # ============================================================================
+# Required settings
 foreach name {TECH_LEF SC_LEF ADDITIONAL_LEFS CORNER CORNER_LIBS LAYOUT_DEF TIMING_SDC SETRC_TCL PARASITICS} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     puts "FAIL  clock inputs: $name not given"
@@ -8,6 +9,7 @@ foreach name {TECH_LEF SC_LEF ADDITIONAL_LEFS CORNER CORNER_LIBS LAYOUT_DEF TIMI
   }
 }
 
+# Libraries and design
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
@@ -18,12 +20,12 @@ foreach lib $::env(CORNER_LIBS) {
 }
 read_def $::env(LAYOUT_DEF)
 
+# SDC with the built tree
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 source $::env(SETRC_TCL)
 
-# Estimates from the placement at the tree stage, or the routed design's
-# extracted SPEF
+# Placement estimate or SPEF
 if {$::env(PARASITICS) eq "placement"} {
   estimate_parasitics -placement
 } elseif {[file exists $::env(PARASITICS)]} {
@@ -33,6 +35,7 @@ if {$::env(PARASITICS) eq "placement"} {
   exit 1
 }
 
+# Failure count and helpers
 set failures 0
 proc fail {message} {
   global failures
@@ -44,7 +47,7 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# Latest rising clock arrival at a clock pin, in ns
+# Latest rising arrival in ns
 proc clock_arrival {pin} {
   return [get_property $pin arrival_max_rise]
 }
@@ -61,7 +64,7 @@ puts "design  $::env(LAYOUT_DEF)"
 # ----------------------------------------------------------------------------
 set arrivals [dict create]
 foreach clock {clk reg_clk} {
-  # A built tree leaves only buffers or inverters on the port's net
+  # Port drives the tree alone
   set direct {}
   set port_net [[[ord::get_db_block] findBTerm $clock] getNet]
   foreach pin [get_pins -quiet -of_objects [get_nets [$port_net getName]] -filter "direction == input"] {
@@ -74,6 +77,7 @@ foreach clock {clk reg_clk} {
     fail "clock $clock has no tree: its port drives [llength $direct] pins such as [lindex $direct 0]"
   }
 
+  # Register clock pins
   set pins {}
   foreach pin [get_pins -hierarchical * -filter "is_register_clock"] {
     if {$clock ni [pin_clocks $pin]} {
@@ -89,6 +93,7 @@ foreach clock {clk reg_clk} {
     fail "clock $clock reaches no register"
     continue
   }
+  # Arrivals and slews
   set values {}
   set slews {}
   foreach pin $pins {
@@ -108,8 +113,7 @@ foreach clock {clk reg_clk} {
 # ----------------------------------------------------------------------------
 # Registers behind clock gates
 # ----------------------------------------------------------------------------
-# The gated branches are balanced when their registers arrive with the
-# others, though the gates themselves are clocked earlier
+# Gated against ungated registers
 set gated [dict create]
 foreach gate [get_cells -hierarchical * -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*"] {
   foreach pin [get_fanout -from [get_pins [get_full_name $gate]/GCLK] -flat] {
@@ -137,8 +141,8 @@ if {[dict exists $clock_pins clk] && [dict size $gated] > 0} {
 # ----------------------------------------------------------------------------
 # Registers on port paths
 # ----------------------------------------------------------------------------
-# Sign-off holds these within 2% of the period or 300 ps of their clock's
-# mean arrival. The tighter of the two is checked here.
+# Check the tighter of sign-off's two limits, 2% of the period or 300 ps from
+# the clock's mean arrival
 proc clock_pins_of {pins clock} {
   set result {}
   foreach pin $pins {
@@ -155,6 +159,7 @@ proc clock_pins_of {pins clock} {
   return [lsort -unique $result]
 }
 
+# Port path endpoints
 set data_inputs {}
 foreach port [all_inputs] {
   if {[get_full_name $port] ni {clk reg_clk rst_n reg_rst_n}} {
@@ -164,6 +169,7 @@ foreach port [all_inputs] {
 set input_ends    [get_fanout -from $data_inputs -endpoints_only -flat -trace_arcs enabled]
 set output_starts [get_fanin -to [all_outputs] -startpoints_only -flat -trace_arcs enabled]
 
+# Offsets from the mean
 foreach clock {clk reg_clk} {
   if {![dict exists $clock_mean $clock]} {
     continue
@@ -197,9 +203,7 @@ foreach clock {clk reg_clk} {
 # ----------------------------------------------------------------------------
 # SRAM clocks against their registers
 # ----------------------------------------------------------------------------
-# Port 1 of each SRAM only reads, so its registers are those that capture
-# dout1. Port 0 only writes here, so its registers are those that launch its
-# address, data and controls.
+# Registers of each SRAM port
 foreach cell [get_cells -hierarchical * -filter "ref_name =~ sky130_sram_*"] {
   set name [get_full_name $cell]
   foreach port {0 1} {
@@ -221,6 +225,7 @@ foreach cell [get_cells -hierarchical * -filter "ref_name =~ sky130_sram_*"] {
   }
 }
 
+# Overall verdict
 if {$failures > 0} {
   puts "clock tree report: $failures failed"
   exit 1

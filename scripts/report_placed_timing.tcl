@@ -1,6 +1,7 @@
 # ============================================================================
 # report_placed_timing.tcl : slow-corner timing of the placed design
 # ============================================================================
+# Required settings
 foreach name {TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES PLACED_DEF TIMING_SDC SETRC_TCL} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     puts "FAIL  timing inputs: $name not given"
@@ -8,6 +9,7 @@ foreach name {TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES PLACED_DEF TIMING_S
   }
 }
 
+# Libraries, design and SDC
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
@@ -20,17 +22,17 @@ read_def $::env(PLACED_DEF)
 read_sdc $::env(TIMING_SDC)
 source $::env(SETRC_TCL)
 
-# 5% on-chip variation around the ss_100C_1v60 tables
+# 5% on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The flow repairs slew, capacitance and fanout right after global
-# placement. The same repair is made here in memory, since high-fanout nets
-# such as the reset would otherwise dominate every path.
+# Repair slew, capacitance and fanout in memory as the flow does after global
+# placement, since nets such as the reset would otherwise dominate every path
 estimate_parasitics -placement
 repair_design
 estimate_parasitics -placement
 
+# Summary and worst paths
 report_units
 report_tns
 report_wns

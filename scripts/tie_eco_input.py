@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# tie_eco_input.py : ECO netlist with one patch gate's hit input tied low
+# tie_eco_input.py : ECO netlist with one hit inverter tied low
 # ============================================================================
 """Writes a copy of the stepping B ECO netlist in which the first hit
 inverter of the patch reads a constant 0 in place of its line's hit, so that
@@ -12,8 +12,7 @@ import sys
 source, target = sys.argv[1], sys.argv[2]
 text = open(source).read()
 
-# The first of the patch's hit inverters, whose output the widened gates of
-# one line read in place of the hit
+# First patch hit inverter
 cell = re.compile(r"(sky130_fd_sc_hd__inv_\d+\s+eco_rank_hit_inverter_\d+\s*\((?:[^;]*?))"
                   r"\.A\(([^)]*)\)", re.S)
 match = cell.search(text)
@@ -21,7 +20,7 @@ if match is None:
     sys.exit("tie_eco_input: no hit inverter of the patch in " + source)
 
 text = text[:match.start()] + match.group(1) + ".A(eco_bad_low)" + text[match.end():]
-# The tie's net is declared ahead of its first use
+# Tie net and tie cell
 first_wire = re.search(r"^\s*wire\s", text, re.M).start()
 text = text[:first_wire] + "  wire eco_bad_low;\n" + text[first_wire:]
 end = text.rindex("endmodule")

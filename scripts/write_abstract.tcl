@@ -3,7 +3,7 @@
 # ============================================================================
 read_db $::env(VIEW_DB)
 
-# Obstructions cover every routing layer that the block uses, so the top
-# level routes over the block on met5 alone
+# Obstruct every routing layer that the block uses, so that the top level
+# routes over the block on met5 alone
 write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/luma_inter.lef
 write_verilog $::env(VIEW_DIR)/luma_inter.v

@@ -1,6 +1,7 @@
 # ============================================================================
 # write_mode_sdc.tcl : standalone SDC of one mode and corner
 # ============================================================================
+# Libraries, design and parasitics
 foreach lef $::env(VIEW_LEFS) {
   read_lef $lef
 }
@@ -18,12 +19,13 @@ read_spef $::env(VIEW_SPEF)
 # ----------------------------------------------------------------------------
 # Constraints as sign-off reads them
 # ----------------------------------------------------------------------------
-# The markers bound the lines that reading the SDC itself printed
+# Markers around the SDC messages
 set ::clock_tree_built 1
 puts "SDC READ START $::env(VIEW_SDC)"
 read_sdc $::env(VIEW_SDC)
 puts "SDC READ END"
 
+# Slacks for the read-back comparison
 report_worst_slack -max -digits 4 > $::env(VIEW_SLACK)
 report_worst_slack -min -digits 4 >> $::env(VIEW_SLACK)
 
@@ -33,8 +35,8 @@ report_worst_slack -min -digits 4 >> $::env(VIEW_SLACK)
 set sdc_file $::env(VIEW_SDC_OUT)
 write_sdc -no_timestamp $sdc_file
 
-# The macro derates name their cells under any library, as the mode's SDC
-# does, because a top level loads the macros' Liberty under its own names
+# Name the macro derates' cells under any library, as the mode's SDC does,
+# because a top level loads the macros' Liberty under its own names
 set stream [open $sdc_file]
 set text [read $stream]
 close $stream

@@ -4,6 +4,7 @@
 set corner  $::env(VIEW_CORNER)
 set out_dir $::env(VIEW_DIR)
 
+# Database and parasitics
 read_db $::env(VIEW_DB)
 foreach library $::env(VIEW_LIBS) {
   read_liberty $library
@@ -14,11 +15,12 @@ read_spef $out_dir/luma_inter_$corner.spef
 # ----------------------------------------------------------------------------
 # Timing model
 # ----------------------------------------------------------------------------
-# The views are written from the resolved functional SDC without its input
-# driving cell, since the model would count that cell into every arc from
-# an input and hide hold at the top level
+# Read the resolved functional SDC without its input driving cell, since the
+# model would count that cell into every input arc and hide hold at the top
+# level
 read_sdc $::env(VIEW_SDC)
 
+# Setup and hold reports
 report_checks -path_delay max -format end -group_path_count 1 > $out_dir/luma_inter_$corner.setup.txt
 report_checks -path_delay min -format end -group_path_count 1 > $out_dir/luma_inter_$corner.hold.txt
 report_worst_slack -max

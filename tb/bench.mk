@@ -7,6 +7,7 @@ BENCH_SEED    ?= 1
 BENCH_PERIOD  ?= 12.5
 BENCH_THREADS ?= 4
 
+# Sources and program
 BENCH_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 BENCH_MODELS  := $(wildcard tb/models/*.v)

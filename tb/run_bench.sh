@@ -8,15 +8,17 @@ seed=$3
 period=$4
 log=$5
 
+# Timed run
 start=$(date +%s.%N)
 "$program" +test="$test" +seed="$seed" +verilator+seed+1 +period_ns="$period" > "$log" 2>&1
 code=$?
 seconds=$(echo "$(date +%s.%N) - $start" | bc)
 
-# Verilator's own report lines follow $finish and are not the bench's
+# Skip Verilator's own report lines, which follow $finish
 last=$(grep -v -e '^- ' -e '^FIGURE ' -e '^[[:space:]]*$' "$log" | tail -n 1)
 cycles=$(sed -n 's/^luma_inter_tb: \([0-9]*\) cycles.*/\1/p' "$log" | tail -n 1)
 
+# Verdict line
 if [ $code -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
   printf '%-12s pass  %9s cycles  %6.2f s\n' "$test" "${cycles:-?}" "$seconds"
   exit 0
