@@ -9,13 +9,12 @@ luma_inter design review
 1 Findings
 ==========
 
-The plan was reviewed against the specification's requirements by working
-concrete cases through it: area and pins against the floorplan, timing
-budgets across boundaries and corners, clocks and power, and the design's own
-hazards. Every finding below carries its failing case, its severity, the fix
-now in the plan or the reason for none, and the test or run that covers it.
-
-The findings are listed in the following table.
+The implementation plan was reviewed against the specification's
+requirements by working concrete cases through it. The cases covered area
+and pins against the floorplan, timing budgets across boundaries and
+corners, clocks and power, and the hazards of the design. The findings are
+listed in the following table, with the fix now in the plan and the test or
+run that covers each.
 
 .. list-table::
    :header-rows: 1
@@ -37,8 +36,9 @@ The findings are listed in the following table.
      - The 24-cycle bound applies to the depth of the hit path: lines hit,
        no earlier subblock in the fetch and filter path, prediction port
        ready. Queued subblocks follow at 30 cycles a list. The budget is 22
-       cycles at four columns and 14 at eight (plan, section 8).
-     - Bench figure ``hit_latency_cycles`` and ``list_cycles`` of the
+       cycles at four columns and 14 at eight (implementation plan, section
+       8).
+     - Testbench figures ``hit_latency_cycles`` and ``list_cycles`` of the
        workload run.
    * - R2
      - Four 8x8 CUs of a quad split, the last angular. Its corner belongs to
@@ -48,20 +48,20 @@ The findings are listed in the following table.
      - high
      - A diagonal store keeps, for every diagonal of the CTU, the one block
        that a later CU can still name as a neighbour, corners included
-       (plan, section 4).
-     - Split-tree run of the bench, with both cases as directed tests, and
-       the motion-side unit bench.
+       (implementation plan, section 4).
+     - Split-tree run of the testbench, with both cases as directed tests,
+       and the motion-side unit testbench.
    * - R3
      - The core acknowledges a read and ``rst_n`` is asserted before the
        acknowledge reaches ``reg_clk``, so ``reg_ack`` rises with a cleared
-       read word. Or ``reg_rst_n`` clears the request after the core's first
-       synchronizer stage saw it, and the core writes cleared address and
-       data.
+       read word. In a second case, ``reg_rst_n`` clears the request after
+       the core's first synchronizer stage saw it, and the core writes
+       cleared address and data.
      - high
      - Held address, data and read words have no reset. A request cut by
        either reset completes or repeats with its own words (interface
        specification, section 2).
-     - Reset runs of the bench: each reset alone at each of the four
+     - Reset runs of the testbench: each reset alone at each of the four
        handshake phases, in mid-traffic, and an access in the first cycle
        after each reset ends.
    * - R4
@@ -75,14 +75,14 @@ The findings are listed in the following table.
    * - R5
      - The group hits candidate 0 and misses twice. With hits masked and no
        re-ranking, the misses find no victim and stall on the same
-       registered candidates every cycle: a deadlock. Re-ranking after the
-       tag compare costs time and cells inside the frozen loop.
+       registered candidates every cycle, so the loop deadlocks. Re-ranking
+       after the tag compare costs time and cells inside the frozen loop.
      - high
      - The base loop computes a hit bit per candidate in parallel with the
        32-tag compare. Stepping B ranks the remaining candidates. Its cells
        and slack were measured on the trial netlist.
-     - Lookup-pipeline model with both rules, directed replay test on both
-       revisions, and the stepping B trial record.
+     - Lookup-pipeline model with both rules, the directed replay test on
+       both revisions, and the stepping B trial record.
    * - R6
      - From a cold cache, three groups of four misses in consecutive cycles
        allocate twelve lines, because candidates skip only pending lines, so
@@ -90,7 +90,7 @@ The findings are listed in the following table.
      - high
      - The loop also waits while the outstanding lines plus the group's
        misses would exceed eight.
-     - Lookup-pipeline model, and the bench's cold-cache check of at most
+     - Lookup-pipeline model, and the testbench's cold-cache check of at most
        eight outstanding lines.
    * - R7
      - A motion SRAM at the north-west corner in R0 has its read data and
@@ -98,13 +98,14 @@ The findings are listed in the following table.
        boundary. The cache banks had 40 um gaps, and seven of eight
        read-address pins sit on each bank's east side.
      - medium
-     - Motion SRAMs north-west in MX and south-west in R0, read ports toward
-       the centre, channels of 30 um or more on their die-facing sides. 60 um
-       between banks, with the gaps carrying the read address.
+     - The motion SRAMs are placed north-west in MX and south-west in R0,
+       with their read ports toward the centre and channels of 30 um or more
+       on their die-facing sides. The banks are placed 60 um apart, and the
+       read address is routed through the gaps.
      - Floorplan check in CI (orientation, keep-outs, pin sides) and the
        placed layout's picture and slack.
    * - R8
-     - About 8,000 scan flops alone take 0.25 mm2, and with taps the first
+     - About 8,000 scan flops alone take 0.25 mm2. With taps, the first
        outline comes to about 46% by the sign-off measure.
      - medium
      - The core is sized from the measured cells, taps and macros at the
@@ -120,7 +121,7 @@ The findings are listed in the following table.
      - The PICTURE command waits for every earlier CU and fill to finish and
        then empties all 32 lines before the next lookup (interface
        specification, section 4.3).
-     - Bench run with a rewritten buffer under the same tag.
+     - Testbench run with a rewritten buffer under the same tag.
    * - R10
      - A read is finishing and the last acknowledge synchronizer stage is 1.
        ``rst_n`` falls just before the next ``reg_clk`` edge. If ``rst_n``
@@ -130,8 +131,9 @@ The findings are listed in the following table.
      - high
      - No ``reg_clk`` flop is reset by ``rst_n``. The core's acknowledge level
        falls with the core reset and reaches the port side through its
-       ordinary synchronizer (plan, section 9).
-     - Core reset run of the bench at each handshake phase; crossings check.
+       ordinary synchronizer (implementation plan, section 9).
+     - Core reset run of the testbench at each handshake phase, and the
+       crossings check.
    * - R11
      - In stepping B, pins leave fewer than eight candidates. Nine queued
        jobs pin 31 lines and only line A is free. The next job hits A and
@@ -147,20 +149,22 @@ The findings are listed in the following table.
 2 Review of the lookup loop rework
 ==================================
 
-The rework of the lookup loop for stepping B (plan, section 6.2) changes the
-architecture, so it was reviewed again against the specification's
-requirements and the changed plan. The review worked six groups of cases
-through the RTL and the restated stepping B rule: pins, the pending limit,
-picture start, reset and the pointer mask, the replay state, and the
-restated rule at its limits. It used a unit bench of the lookup loop in
-Verilator, which runs the reworked loop beside the cycle reference and
-stepping B beside its survivor-rule form, each against a model of the
-interface specification's rule (section 8.3), over 24 seeds of 200,000 to
-1,000,000 cycles with asynchronous resets. Five deliberately broken copies
-of the loop failed that bench. The bench stays outside the repository, and
-what covers each case in the project is given in the table.
+The rework of the lookup loop for stepping B (implementation plan, section
+6.2) changes the architecture, so it was reviewed again against the
+specification's requirements and the changed plan. Six groups of cases were
+worked through the RTL and the restated stepping B rule. They covered pins,
+the pending limit, picture start, reset and the pointer mask, the replay
+state, and the restated rule at its limits.
 
-The cases and their results are given in the following table.
+The review used a unit testbench of the lookup loop in Verilator. It runs
+the reworked loop beside the cycle reference, and stepping B beside its
+survivor-rule form, each against a model of the rule in the interface
+specification (section 8.3). It ran over 24 seeds of 200,000 to 1,000,000
+cycles with asynchronous resets, and five broken copies of the loop failed
+it. This unit testbench is not part of the repository.
+
+The cases, their results and what covers each in the project are given in
+the following table.
 
 .. list-table::
    :header-rows: 1
@@ -172,33 +176,33 @@ The cases and their results are given in the following table.
      - Reason
      - Covered by
    * - L1
-     - A line hit by one lookup of a group and released in the same cycle;
-       pin counts near their limit; a hit on a line that a miss of the same
-       group takes.
+     - A line hit by one lookup of a group and released in the same cycle,
+       pin counts near their limit, and a hit on a line that a miss of the
+       same group takes.
      - holds
-     - A group adds at most one pin a line and the read side releases at
-       most one; at most nine jobs can pin a line, within four bits. The
-       base revision replays the hit, and stepping B leaves the line out of
-       the ranker's input.
-     - Lockstep against the cycle reference; cache run of the bench, both
-       revisions.
+     - A group adds at most one pin to a line, and the read side releases
+       at most one. At most nine jobs can pin a line, which fits in four
+       bits. The base revision replays the hit, and stepping B leaves the
+       line out of the ranker's input.
+     - Lockstep against the cycle reference, and the testbench's cache run
+       on both revisions.
    * - L2
      - Groups of one to four misses at the pending limit of eight, with a
        fill at the same edge.
      - holds
      - The wait is pending + k > 8 for each k, and a fill counts from the
        next cycle.
-     - Lookup-pipeline model; misses run of the bench.
+     - Lookup-pipeline model and the testbench's misses run.
    * - L3
      - Picture start in the same cycle as a fire, a replay, a stall or a new
        group.
      - holds
      - Picture start waits for an idle pipeline, so none of these coincide
-       in the block; forced at the loop's ports, the registered hits are
-       zero in the next cycle, as the cleared tags are.
-     - Assertion ``line_hit_ahead``; rewrite run of the bench.
+       in the block. When they are forced at the loop's ports, the
+       registered hits are zero in the next cycle, as the cleared tags are.
+     - Assertion ``line_hit_ahead`` and the testbench's rewrite run.
    * - L4
-     - The first cycles after reset; a victim at line 31, after which the
+     - The first cycles after reset, and a victim at line 31, after which the
        pointer mask is empty.
      - holds
      - The mask resets to all ones, the pointer at line 0, and an empty mask
@@ -210,7 +214,7 @@ The cases and their results are given in the following table.
      - holds
      - The registered hits are zero during and after a replay and follow
        the next group otherwise.
-     - Assertion ``line_hit_ahead``; cache run of the bench.
+     - Assertion ``line_hit_ahead`` and the testbench's cache run.
    * - L6
      - The restated stepping B rule with k misses and 0 to 4 - k hits among
        the first candidates, fewer than four replaceable lines, no
@@ -219,17 +223,17 @@ The cases and their results are given in the following table.
      - The first k filtered candidates lie within the first four unfiltered
        ones, so victims, waits and pointer moves are those of the survivor
        rule.
-     - Model variant ``lookup_stepping_b_restated`` and its broken forms;
-       lockstep of the two stepping B forms.
+     - Model variant ``lookup_stepping_b_restated`` and its broken forms,
+       and the lockstep of the two stepping B forms.
    * - L7
      - The comment of the stepping B patch said that the ranker follows the
        tag compare.
      - minor
-     - The patch reads the registered hits, as the plan says; the comment is
+     - The patch reads the registered hits, as the plan says. The comment is
        corrected.
-     - None needed; the RTL was right.
+     - None needed, because the RTL was correct.
 
-The review did not prove the rework equal to the cycle reference formally.
-A bounded proof of the loop beside the reference reached three cycles in
-six minutes and was stopped, so the evidence is simulation and the
-arguments above.
+The rework is not formally proven equal to the cycle reference. A bounded
+proof of the loop beside the reference reached three cycles in six minutes
+and was stopped. The evidence is therefore simulation and the arguments
+above.

@@ -17,17 +17,16 @@ prediction), fetches the reference samples through an 8 KB line cache, and
 filters them into 8x8 prediction blocks for reconstruction. The motion of
 every subblock is also sent to the motion store.
 
-This document states what is seen at the ports and registers, fully enough to
-verify the block from it. Everything not stated here is free to the
-implementation. Sample values and motion are exact; the order of fabric
-requests follows timing and is free within the rules of section 8.
+The behaviour at the ports and registers is specified fully enough to verify
+the block from it, and all that is not stated is left to the implementation.
+Sample values and motion are exact. The order of fabric requests follows
+timing and is free within the rules of section 8.
 
 2 Clocks and resets
 ===================
 
-The block has two clock domains. They are asynchronous to each other.
-
-The clocks are listed in the following table.
+The block has two clock domains, which are asynchronous to each other. The
+clocks are listed in the following table.
 
 =========== ========= ============= ===========================================
 Clock       Period    Reset         Ports
@@ -37,12 +36,13 @@ Clock       Period    Reset         Ports
 =========== ========= ============= ===========================================
 
 Both resets are active low and asynchronous. Each is released inside the
-block through a two-flop reset synchronizer on its own clock. Let e1 be the
-first rising edge of a domain's clock at which its reset is sampled high. The
-domain's logic leaves reset after edge e2, and its ports can transfer from
-edge e3 on. While a domain is in reset, none of its ports accepts or offers a
-transfer: ``cmd_ready``, ``fabric_req_valid``, ``fabric_rsp_ready``,
-``pred_valid``, ``motion_valid`` and ``reg_ack`` are low.
+block through a two-flop reset synchronizer on the clock of its domain. Let
+e1 be the first rising edge of that clock at which the reset is sampled high,
+and e2 and e3 the two edges after it. The logic of the domain leaves reset
+after edge e2, and its ports can transfer from edge e3 on. While a domain
+is in reset, none of its ports accepts or offers a transfer. ``cmd_ready``,
+``fabric_req_valid``, ``fabric_rsp_ready``, ``pred_valid``, ``motion_valid``
+and ``reg_ack`` are low.
 
 2.1 Core reset (``rst_n``)
 --------------------------
@@ -54,20 +54,22 @@ store share ``rst_n``, so no return beat of a dropped request arrives after
 the reset. The first command after the reset must be a PICTURE command.
 
 ``rst_n`` does not reset any ``reg_clk`` flop. The register port keeps
-running and holds a request until the core can serve it, as follows.
+running and holds a request until the core can serve it, as follows:
 
 * A request whose ``reg_ack`` has not risen when ``rst_n`` is asserted is
   acknowledged once, without a retry by the host. The core may have
   performed it just before the reset, with its acknowledge still crossing to
-  ``reg_clk``, or performs it after the core leaves reset. In the first case
-  a write is undone by the reset and a read returns the values before it; in
-  the second a write takes effect and a read returns the values after the
-  reset. A verifier must accept both outcomes. Software writes its
-  configuration again after a core reset.
+  ``reg_clk``. In that case a write is undone by the reset, and a read
+  returns the values before it. Otherwise the core performs the request
+  after it leaves reset. A write then takes effect, and a read returns the
+  values after the reset.
 * A request whose ``reg_ack`` has already risen is complete. Its effect on a
   core register is undone by the reset. If ``reg_req`` is still high when the
   core leaves reset, the core may perform the access once more, so a write
-  may take effect again. A verifier must accept both outcomes.
+  may take effect again.
+
+In both cases a verifier must accept either outcome. Software writes its
+configuration again after a core reset.
 
 2.2 Register port reset (``reg_rst_n``)
 ---------------------------------------
@@ -76,8 +78,8 @@ running and holds a request until the core can serve it, as follows.
 keeps running. ``reg_ack`` falls, and a request in progress is abandoned. If
 that request had already reached the core, the core may still perform it, with
 the address and write data that were captured for it. The held address, write
-data and read data words have no reset, so an abandoned request never
-performs an access with cleared words. After the reset the port samples
+data and read data words have no reset, so an abandoned request cannot
+perform an access with cleared words. After the reset the port samples
 ``reg_req`` from edge e3 on. Its acknowledge waits until the core has finished
 the abandoned access.
 
@@ -199,15 +201,15 @@ Bits      Field     Meaning
 4.2 Command order
 -----------------
 
-A picture starts with a PICTURE beat. Its CUs follow in decoding order:
-CTUs of 128x128 samples in raster order, and the CUs of a CTU in the z-order
-of its coding tree of quad, binary and extended quad splits. Every CU lies
-inside the picture, and every sample of the picture belongs to exactly one
-CU, intra CUs included.
+A picture starts with a PICTURE beat, and its CUs follow in decoding order.
+The CTUs of 128x128 samples come in raster order, and the CUs of a CTU in
+the z-order of its coding tree of quad, binary and extended quad splits.
+Each CU lies inside the picture, and each sample of the picture belongs to
+exactly one CU, intra CUs included.
 
 An explicit CU is followed by one MOTION beat for each list it uses, list 0
-first. The next beat after an explicit CU that uses a list is always taken as
-that list's motion. If its opcode is not MOTION, ERROR bit 1 is set and the
+first. The beat after an explicit CU that uses a list is always taken as the
+motion of that list. If its opcode is not MOTION, ERROR bit 1 is set and the
 beat is still used as the motion. A MOTION beat that no CU expects is dropped
 and sets ERROR bit 1. An explicit CU that uses neither list has no MOTION
 beat and is processed as an intra CU.
@@ -220,8 +222,8 @@ intra CU.
 -----------
 
 A PICTURE beat is accepted at once. The block then takes no further beat
-until every earlier CU has left the prediction and motion ports, every
-fabric request has returned all its beats, and the neighbour motion has been
+until all earlier CUs have left the prediction and motion ports, all fabric
+requests have returned their beats, and the neighbour motion has been
 written. It then records the picture size and buffers and empties all 32
 cached lines, so no line of an earlier picture can hit. The first lookup of
 the new picture comes after this. The PICTURE beat is the only way to empty
@@ -250,9 +252,10 @@ that the CU does not use is unavailable, with its other fields zero.
 ---------------
 
 An angular CU of W x H samples (W and H from 8 to 64) derives the motion of
-its subblocks from an edge array E of N = 2H/4 + 1 + 2W/4 entries, taken from
-the motion field along its left and top edges. Let W4 = W/4 and H4 = H/4, and
-let the CU's top-left sample be (x0, y0).
+its subblocks from an edge array E of N = 2H/4 + 1 + 2W/4 entries. The
+entries are taken from the motion field along the left and top edges of the
+CU. Let W4 = W/4 and H4 = H/4, and let the top-left sample of the CU be
+(x0, y0).
 
 * E[i] for i from 0 to 2H4 - 1 is the left entry L[2H4 - 1 - i], where L[k]
   is the 4x4 block at (x0 - 4, y0 + 4k). Entries with k < H4 form the left
@@ -262,13 +265,17 @@ let the CU's top-left sample be (x0, y0).
   block at (x0 + 4k, y0 - 4). Entries with k < W4 form the above row and the
   others the above-right row.
 
-A position is marked available by the command as follows: L[k] with k < H4
-by left_avail, L[k] with k >= H4 when k - H4 < below_left_count, the corner
-by corner_avail, A[k] with k < W4 by above_avail, and A[k] with k >= W4 when
-k - W4 < above_right_count. An entry is available when its position is
-marked available and its motion has at least one available list. The parser
-marks a position available only when its CU has already been processed in the
-current picture.
+The command marks positions available as follows:
+
+* L[k] with k < H4 by left_avail
+* L[k] with k >= H4 when k - H4 < below_left_count
+* the corner by corner_avail
+* A[k] with k < W4 by above_avail
+* A[k] with k >= W4 when k - W4 < above_right_count
+
+An entry is available when its position is marked available and its motion
+has at least one available list. The parser marks a position available only
+when its CU has already been processed in the current picture.
 
 **Gap fill.** When no entry is available, every entry becomes list 0
 available with reference index 0 and zero motion, and list 1 unavailable.
@@ -278,7 +285,8 @@ the value of the entry just below its index, after that entry was filled.
 
 **Directions.** Let subblock (i, j) be column i and row j of the CU's 8x8
 subblocks, with x4 = 2i and y4 = 2j. Each of five directions gives the index
-of the entry that the subblock takes, as listed in the following table.
+of the entry that the subblock takes. The directions are listed in the
+following table.
 
 ========= ================= ==================================================
 Direction Name              Entry index
@@ -290,8 +298,8 @@ Direction Name              Entry index
 4         vertical-right    2H4 + 1 + min(x4 + y4 + 1, 2W4 - 1)
 ========= ================= ==================================================
 
-**Pruning.** A direction is dropped when every entry that it gives, over all
-subblocks of the CU, equals the one it gives for subblock (0, 0). Entries are
+**Pruning.** A direction is dropped when all entries that it gives, over all
+subblocks of the CU, equal the one it gives for subblock (0, 0). Entries are
 compared after gap fill, in all fields of both lists.
 
 **Selection.** The surviving directions keep the order of the table.
@@ -305,16 +313,16 @@ can therefore be uni-predicted from either list or bi-predicted.
 5.4 Subblock order
 ------------------
 
-The subblocks of a CU are processed in raster order: row 0 from left to
+The subblocks of a CU are processed in raster order, row 0 from left to
 right, then row 1, and so on. The same order holds for the motion port, for
 the prediction port and for the jobs inside the block.
 
 6 Motion port
 =============
 
-The motion port carries one beat for every 8x8 subblock of every CU, intra
-CUs included, in CU order and subblock order. The beat's fields are given in
-the following table.
+The motion port carries one beat for each 8x8 subblock of each CU, intra
+CUs included, in CU order and subblock order. The fields of a beat are given
+in the following table.
 
 ========= ============ ======================================================
 Bits      Field        Meaning
@@ -351,9 +359,9 @@ width - 1), clip(y, 0, height - 1)).
 A list with motion (mvx, mvy) and reference index r reads buffer
 b = lX_buffer[r] of the current PICTURE. The integer position of subblock
 (x8, y8) is xi = 8 x8 + (mvx >> 2) and yi = 8 y8 + (mvy >> 2), with an
-arithmetic shift, and the phases are px = mvx & 3 and py = mvy & 3. The
-8-tap filter of each phase is given in the following table; tap k applies to
-the sample at offset k - 3.
+arithmetic shift, and the phases are px = mvx & 3 and py = mvy & 3. Tap k of
+a filter applies to the sample at offset k - 3. The 8-tap filter of each
+phase is given in the following table.
 
 ===== ======================================
 Phase Taps 0 to 7
@@ -381,10 +389,10 @@ lists. An intra CU gives no prediction.
 7.4 Prediction port
 -------------------
 
-Every predicted subblock gives eight beats, rows 0 to 7 in order, in CU order
+Each predicted subblock gives eight beats, rows 0 to 7 in order, in CU order
 and subblock order. ``pred_data`` bits 8c + 7 to 8c hold the sample of column
-c. ``pred_x`` and ``pred_y`` hold the subblock's x8 and y8, ``pred_row`` the
-row, and ``pred_last`` is high on row 7.
+c. ``pred_x`` and ``pred_y`` hold x8 and y8 of the subblock, ``pred_row``
+holds the row, and ``pred_last`` is high on row 7.
 
 8 Fabric port
 =============
@@ -394,14 +402,15 @@ row, and ``pred_last`` is high on row 7.
 
 The cache holds lines of 16x16 samples of one reference buffer. Line (b, cx,
 cy) holds S_b(16 cx + u, 16 cy + v) for u and v from 0 to 15. A subblock list
-needs the lines that hold the clipped positions of its 15x15 window, columns
-xi - 3 to xi + 11 and rows yi - 3 to yi + 11: one, two or four lines.
+needs the lines that hold the clipped positions of its 15x15 window, which
+covers columns xi - 3 to xi + 11 and rows yi - 3 to yi + 11. This is one, two
+or four lines.
 
 8.2 Requests
 ------------
 
-A request carries the address of one line, laid out as in the following
-table. The fabric decodes it.
+A request carries the address of one line, which the fabric decodes. The
+address is laid out as in the following table.
 
 ========= ============ ======================================================
 Bits      Field        Meaning
@@ -418,7 +427,7 @@ order, row v = 0 first. Bits 8u + 7 to 8u of a beat hold the sample of column
 u. Lines may follow each other without a gap, and beats of a line may have
 gaps.
 
-The block keeps these rules, which a verifier checks:
+The block keeps the following rules, which a verifier checks:
 
 * Every request is for a line that a job accepted by the block needs and
   that is not in the cache at the time of the lookup.
@@ -440,14 +449,14 @@ Each job's distinct lines are looked up together, in one cycle, as a group.
 A line of the group hits when a pending or resident line holds it. The
 candidates are the first eight lines, in order from the pointer, that are
 neither pending nor pinned, taken from the state before the group. The
-group's misses, in the order of section 8.1 (left before right, top before
-bottom), take victims from the candidates.
+misses of the group, in the order of section 8.1 (left before right, top
+before bottom), take victims from the candidates.
 
 * **Base revision.** Miss m takes candidate m. When that candidate holds a
   line that the same group hits, the hit is replayed: it is looked up again
   in the next cycle, misses then, and the line is fetched again.
 * **Stepping B.** Candidates that hold a line that the group hits are left
-  out, and miss m takes the m-th of the remaining candidates. No hit is ever
+  out, and miss m takes the m-th of the remaining candidates. No hit is
   replayed.
 
 The group waits, and nothing changes, while it has more misses than victims,
@@ -482,9 +491,9 @@ takes a few cycles of both clocks.
 9.2 Registers
 -------------
 
-The registers are listed in the following table. Addresses not listed read
-zero and ignore writes. Counters count in ``clk`` cycles or events, wrap at
-2^32 and are cleared by ``rst_n``.
+Addresses not listed read zero and ignore writes. Counters count in ``clk``
+cycles or events, wrap at 2^32 and are cleared by ``rst_n``. The registers
+are listed in the following table.
 
 ======= ================= ====== =========== =================================
 Address Name              Access Reset       Contents
@@ -527,16 +536,16 @@ Bit Event
 =================
 
 **Front end.** For an explicit CU on an idle block, the job of its first
-subblock enters the lookup stage F = 3 edges after the CU's last beat is
-transferred. The lookup stage is the register that holds a group while it is
-compared with the tags.
+subblock enters the lookup stage F = 3 edges after the last beat of the CU
+is transferred. The lookup stage is the register that holds a group while it
+is compared with the tags.
 
 **Hit latency.** For a uni-predicted subblock whose lines all hit, with no
 earlier subblock in the fetch and filter path and ``pred_ready`` high, the
 hit latency is counted in edges from its entry into the lookup stage to the
 first edge at which ``pred_valid`` is sampled high for it. It is at most 24
-(23 at four filter columns). A verifier that sees only ports takes it as the
-edges from the last command beat to the first prediction row, minus F.
+(23 at four filter columns). A verifier that sees only the ports takes it as
+the edges from the last command beat to the first prediction row, minus F.
 
 **List cycles.** With lines hitting and the ports ready, the block filters
 one list of a subblock in 30 cycles at four filter columns (15 at eight).
@@ -547,7 +556,7 @@ Bi-prediction takes two lists.
 
 In scan mode (``scan_mode`` high) the reset synchronizers pass ``rst_n`` and
 ``reg_rst_n`` straight through, so the resets are controlled from the ports.
-While ``scan_en`` is high, every flop shifts in one of 16 chains, from
+While ``scan_en`` is high, each flop shifts in one of 16 chains, from
 ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 are clocked by ``clk`` and
 chain 15 by ``reg_clk``. Clock gates are enabled during shift. In the
 functional mode ``scan_out`` is low. Chain lengths are given with the

@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. models.rst : model checking of the fetch unit's fills and lookup loop
+.. models.rst : Murphi models of fetch unit fills and lookup loop
 .. ===========================================================================
 
 ==========================================
@@ -10,10 +10,10 @@ luma_inter fetch unit protocol models
 ========
 
 Two Murphi models check the fetch unit before its lookup loop is written in
-RTL. ``model/fill_protocol.m`` holds the messages between the miss queue, the
-fabric and the fill writer. ``model/lookup_pipeline.m`` holds the lookup
-pipeline cycle by cycle, with both replacement rules of the interface
-specification (section 8.3). They are checked with the rumur model checker
+RTL. ``model/fill_protocol.m`` contains the messages between the miss queue,
+the fabric and the fill writer. ``model/lookup_pipeline.m`` contains the
+lookup pipeline cycle by cycle, with both replacement rules of the interface
+specification (section 8.3). Both are checked with the rumur model checker
 by ``make model`` (``model/model.mk``), outside CI. Each run is limited to
 five minutes, and a model that needs longer must be cut down.
 
@@ -21,32 +21,38 @@ five minutes, and a model that needs longer must be cut down.
 =====================
 
 Lines are empty, pending or resident. A lookup either hits a cached line and
-pins it, or takes any line that is neither pending nor pinned as its victim,
-so the model covers every victim choice of both replacement rules. Misses
-leave the miss queue as requests. The fabric returns the lines in request
-order, one beat at a time, and the fill writer takes every beat, since
-``fabric_rsp_ready`` is always high. Jobs read their line in order, one row
-per step, and release the pin after the last row. A PICTURE command empties
-the cache when nothing is in flight.
+pins it, or takes as its victim any line that is neither pending nor
+pinned. The model therefore covers every victim choice of both replacement
+rules. Misses leave the miss queue as requests. The fabric returns the lines
+in request order, one beat at a time. The fill writer accepts each beat,
+because ``fabric_rsp_ready`` is always high. Jobs read their line in order,
+one row per step, and release the pin after the last row. A PICTURE command
+empties the cache when nothing is in flight.
 
 Any message that a state does not expect is an error. Jobs carry one line
-each, and the loop's timing, reset and the counters are left out.
+each. The loop's timing, reset and the counters are left out.
 
 3 Lookup pipeline model
 =======================
 
-One rule firing is one clock edge. Every decision reads the registered state
-and all updates land together. The model holds the tags, line states, pin
-counts, pending count and replacement pointer, the candidates with their hit
-bits, the replay register, the issue queue with its skid entry, the lookup
-stage, the read queue and read sequencer, the miss queue, the fill record and
-the fill progress. The fabric accepts requests and sends beats in free
-cycles, and the interpolator's ``seg_ready`` is free as well.
+One rule firing is one clock edge. Every decision reads the registered state,
+and all updates take effect together. The model holds the following state:
+the tags, line states, pin counts, pending count and replacement pointer, the
+candidates with their hit bits, the replay register, the issue queue with its
+skid entry, the lookup stage, the read queue and read sequencer, the miss
+queue, the fill record and the fill progress. The fabric accepts requests and
+sends beats in free cycles, and the interpolator's ``seg_ready`` is free as
+well.
 
-The sizes of both models are given in the following table. Three lines and
-four tags are the smallest size at which pins and pending lines can leave a
-group without a victim. The fill model's read queue exceeds its pending
-limit, so that the limit binds.
+A job's group of distinct lines is chosen when the job loads the lookup
+stage, because the issue queue and skid entry pass jobs on unchanged. The
+line computation, banks, aligner, interpolator, reset, PICTURE and counters
+are left out.
+
+Three lines and four tags are the smallest size at which pins and pending
+lines can leave a group without a victim. The fill model's read queue is
+deeper than its pending limit, so that the limit binds. The sizes of both
+models and of the block are given in the following table.
 
 =================== ==== ====== =====
 Parameter           Fill Lookup Block
@@ -62,25 +68,22 @@ Beats per line      2    2      16
 Segments per job    2    2      30 or 15
 =================== ==== ====== =====
 
-A job's group of distinct lines is chosen when it loads the lookup stage,
-because the issue queue and skid entry pass jobs on unchanged. The line
-computation, banks, aligner, interpolator, reset, PICTURE and counters are
-left out.
-
-Constants select the variant. ``STEPPING_B`` chooses the replacement rule.
-Stepping B is modelled in two forms. With ``RANK_SELECT`` at 1 the hit
-candidates are left out and the rest are ranked, as the interface
-specification states the rule. With ``RANK_SELECT`` at 2 the lines that the
-group hits leave the replaceable set before the ranking and miss m takes
-candidate m, which is the form of the RTL (luma_inter implementation plan,
-section 6.2). ``RANK_SELECT`` at 0, ``SURVIVOR_STALL``, ``PENDING_STALL``
-and ``HIT_FILTER`` each remove one mechanism to show that it is needed.
+Constants select the variant, and ``STEPPING_B`` selects the replacement
+rule. Stepping B is modelled in two forms. With ``RANK_SELECT`` at 1, the hit
+candidates are left out and the remaining ones are ranked, as the interface
+specification states the rule. With ``RANK_SELECT`` at 2, the lines that the
+group hits are removed from the replaceable set before the ranking, and miss
+m takes candidate m. This is the form used in the RTL (luma_inter
+implementation plan, section 6.2). ``RANK_SELECT`` at 0, ``SURVIVOR_STALL``,
+``PENDING_STALL`` and ``HIT_FILTER`` each remove one mechanism, to show that
+it is needed.
 
 4 Properties
 ============
 
-The properties are listed in the following table, by the name that a failing
-run prints. Model F is the fill protocol and model L the lookup pipeline.
+Each property is named as a failing run prints it. Model F is the fill
+protocol and model L the lookup pipeline. The properties are listed in the
+following table.
 
 ========= ============================================ ===== =================================
 Class     Property                                     Model Meaning
@@ -88,7 +91,7 @@ Class     Property                                     Model Meaning
 Ownership one line per tag                             F, L  no two lines hold one tag
 Ownership one fill per line                            F, L  a slot is filled by one line
 Ownership pins count queued reads, looked-up jobs      F, L  pins equal the jobs that hold them
-Ownership pinned lines keep their tag                  F, L  a held line is never replaced
+Ownership pinned lines keep their tag                  F, L  a pinned line is not replaced
 Ownership read of a line that is not resident,         F, L  no read of a pending line
           line left the resident state during a read
 Ownership return beat for a line that is not pending   F, L  fills write pending lines only
@@ -100,7 +103,7 @@ Limit     more than PENDING_LIMIT lines outstanding    F, L  at most the pending
 Limit     line requested while outstanding             F, L  no line is requested twice
 Limit     return beat with no line outstanding         F, L  no beat without a request
 Limit     miss without a victim                        L     every miss has its own victim
-Limit     hit replayed in stepping B                   L     stepping B never replays
+Limit     hit replayed in stepping B                   L     no replay in stepping B
 Rule      restated stepping B differs from the         L     both stepping B forms take the
           survivor rule                                      same victims and wait together
 Progress  deadlock                                     F, L  some input changes the state
@@ -109,22 +112,23 @@ Progress  fills and reads drain, jobs finish           F, L  the oldest job can 
 
 The deadlock check fails a state that every rule leaves unchanged. The
 liveness properties require that from every reachable state the work can
-drain (F), or the oldest job can reach its last read (L). The two stepping B
-forms are both computed in every state of a stepping B variant, whichever
-form drives the loop, and are compared before the clock edge.
+drain (F), or the oldest job can reach its last read (L). In every state of a
+stepping B variant, both stepping B forms are computed, whichever of them
+drives the loop, and they are compared before the clock edge.
 
-Cover points, each of which fails the run if never reached, confirm every
-stall, the skid entry, hits on pending lines, replays and left-out hits.
+Cover points confirm that each stall, the skid entry, hits on pending
+lines, replays and left-out hits are reached. A cover point that is not
+reached fails the run.
 
 5 Results
 =========
 
-The results of ``make model`` are given in the following table. It runs the
-rumur verifiers with four threads on the shared build machine. A broken
-variant passes when it fails with the expected message (``miss without a
-victim``, ``more than PENDING_LIMIT lines outstanding``, ``deadlock`` or
-``restated stepping B differs from the survivor rule``), and its state count
-is taken at the first error, so it varies between runs.
+``make model`` runs the rumur verifiers with four threads on the shared
+build machine. A broken variant passes when it fails with the expected
+message (``miss without a victim``, ``more than PENDING_LIMIT lines
+outstanding``, ``deadlock`` or ``restated stepping B differs from the
+survivor rule``). Its state count is taken at the first error, so it varies
+between runs. The results are given in the following table.
 
 ============================================ ============ ========= ============ =========
 Variant                                      Expected     States    Rules fired  Run time
@@ -140,15 +144,16 @@ lookup_stepping_b_mask_only                  deadlock     12,368    135,200     
 lookup_stepping_b_restated_first_hit_only    forms differ 7,740     60,584       below 1 s
 ============================================ ============ ========= ============ =========
 
-Both stepping B forms reach the same 285,888 states, and the comparison of
-their victims and waits holds in each of them.
+Both stepping B forms reach the same 285,888 states, and their victims and
+waits agree in each of them.
 
 6 Rules for the specification
 =============================
 
-The models needed the following rules. Rule 9 confirms the interface
-specification (section 8.3) and rule 10 the implementation plan (section
-6.2). The others are not yet stated there or in the plan.
+The models need the following rules. Rule 9 confirms the rule of the
+interface specification (section 8.3), and rule 10 that of the
+implementation plan (section 6.2). The others are not yet stated in either
+document.
 
 1. A hit whose line becomes a victim of the same group (base revision) is
    not pinned. The job keeps the pins of its first lookup in the replay
@@ -156,18 +161,18 @@ specification (section 8.3) and rule 10 the implementation plan (section
 2. The replay is looked up in the next cycle ahead of the lookup stage and
    waits under the same stalls as any group. All its lines miss, so a replay
    never replays.
-3. The loop also waits while the read queue is full, whose depth must be
-   stated. A pin count needs room for that depth plus the replay register.
-   The case of rule 9 needs nine queued jobs at full size.
+3. The loop also waits while the read queue is full. The depth of the read
+   queue must be stated. A pin count needs room for that depth plus the
+   replay register. The case of rule 9 needs nine queued jobs at full size.
 4. The issue queue pops only while the registered stall is low and the skid
    entry is empty, and the skid entry loads the lookup stage first. The
    model passes without the registered stall, which serves timing only.
 5. Hits, candidates and the pending count are taken from the registered
    state. A pin released, or a line made resident, at an edge counts from the
    next cycle. A new pin and a release of one line at the same edge add up.
-6. A line counts as pending from its lookup, while it waits in the miss
-   queue, until its last beat. The miss queue and the fill record therefore
-   need exactly eight entries each.
+6. A line counts as pending from its lookup until its last beat, including
+   while it waits in the miss queue. The miss queue and the fill record
+   therefore need exactly eight entries each.
 7. The fill record takes the victim's slot when the request is transferred,
    and the fill writer writes every beat to the slot at the head of the
    record.
@@ -182,15 +187,15 @@ specification (section 8.3) and rule 10 the implementation plan (section
     replaceable set before the ranking. Miss m then takes candidate m, and
     the group waits while it has more misses than candidates. This gives the
     victims and waits of rule 9 whenever there are at least as many
-    candidates as lines in a group, because a group with k misses hits at
-    most its size less k lines.
+    candidates as lines in a group. This holds because a group with k misses
+    hits at most its size less k lines.
 
 7 Counterexamples
 =================
 
 No error was found in the fill protocol, in either replacement rule or in
-either form of stepping B. Each broken variant gives a counterexample,
-replayed by a directed test in ``tests/cases``.
+either form of stepping B. Each broken variant gives a counterexample, which
+a directed test in ``tests/cases`` replays.
 
 7.1 Stepping B without the survivor stall
 -----------------------------------------
@@ -200,9 +205,9 @@ and B resident and unpinned in line 1. Job (D, B) then hits B and misses D.
 Line 1 is the only candidate and holds the hit, so no candidate survives,
 yet the count of candidates equals the count of misses and the loop
 proceeds with no victim. With rule 9 the group waits until job (A, C)
-releases line 0, and D takes it. The restated form with its wait taken from
-the count of replaceable lines before the hits are removed fails in the same
-state, where no replaceable line is left once B is taken out. Test:
+releases line 0, and D takes it. The restated form fails in the same state
+if its wait is taken from the count of replaceable lines before the hits are
+removed, because no replaceable line is left once B is taken out. Test:
 ``model_stepping_b_no_survivor_stall.txt``.
 
 7.2 Loop without the pending-limit stall
@@ -220,7 +225,7 @@ Test: ``model_no_pending_stall.txt``.
 With A, B and D resident and unpinned and the pointer at A, job (C, A) hits
 A and misses C. Candidate 0 holds the hit, so the masked miss has no victim
 and the group waits. Nothing else changes the registered candidates, so it
-waits for ever. Ranking the surviving candidates gives C line 1. Test:
+waits forever. Ranking the surviving candidates gives C line 1. Test:
 ``model_mask_only_deadlock.txt``.
 
 7.4 Restated stepping B with the first lookup's hit only
@@ -229,6 +234,6 @@ waits for ever. Ranking the surviving candidates gives C line 1. Test:
 Jobs (A), (A) and (B, C) leave A resident and unpinned in line 0, and B and
 C pending and pinned in lines 1 and 2, with the pointer at line 0. Job (D, A)
 then misses D and hits A with its second lookup. The survivor rule finds no
-candidate that survives and waits, but a restated form that takes out only
-the first lookup's hit ranks line 0 and gives it to D, so the hit on A would
-be replayed. Test: ``model_stepping_b_restated_first_hit_only.txt``.
+surviving candidate and waits. A restated form that takes out only the first
+lookup's hit ranks line 0 and gives it to D, so the hit on A would be
+replayed. Test: ``model_stepping_b_restated_first_hit_only.txt``.

@@ -11,31 +11,29 @@ luma_inter implementation plan
 
 ``luma_inter`` is the luma inter-prediction block of a 1080p30 AVS3 decoder,
 built in sky130hd at 80 MHz with ten SRAM macros. Its ports, formats and
-rules are in the luma_inter interface specification. This document
-is the plan of the implementation: units, internal interfaces and their
-latencies, memories, clocks, floorplan and budgets.
+rules are given in the luma_inter interface specification.
 
-The design is one flat level. A flat block lays out in minutes at this size
-and keeps the functional ECO a change of one database. Synthesis keeps the
-border of the lookup loop's candidate ranker and writes the netlist flat
-with the ranker's cells named by path, so that the ranker's inputs stand as
-nets that stepping B's patch can cut (section 6.2).
+The design is one flat level. At this size a flat block lays out in minutes,
+and the functional ECO stays a change of one database. Synthesis keeps the
+border of the candidate ranker in the lookup loop and writes the netlist
+flat, with the ranker's cells named by path. The ranker's inputs therefore
+remain as nets that the patch of stepping B can cut (section 6.2).
 
-The planned size is 44,240 cells at four filter columns, the count of the
-synthesis run that fixed the outline (Synthesis runs and the filter width,
-section 1). It replaces the earlier estimate of about 38,000 cells, with
-neither padding nor a cut in function. The locked ceiling of 76,000 cells is
-twice the earlier estimate, because synthesis settings alone move the count
-by half, and is not the planned size. The rework of the lookup loop for
-stepping B (section 6.2) adds 2,467 cells, mostly the compare of the next
-group with the line tags, for 46,707 in all (Lookup loop rework for stepping
-B, section 4).
+The planned size is 44,240 cells at four filter columns. This is the count of
+the synthesis run that fixed the outline (Synthesis runs and the filter
+width, section 1). It replaces the earlier estimate of about 38,000 cells,
+with no padding added and no function cut. The locked ceiling of 76,000
+cells is twice the earlier estimate, because synthesis settings alone move
+the count by half. It is not the planned size. The rework of the lookup loop
+for stepping B (section 6.2) adds 2,467 cells, mostly in the compare of the
+next group with the line tags, for 46,707 in all (Lookup loop rework for
+stepping B, section 4).
 
 2 Units and data flow
 =====================
 
-Data flows from west to east. Each unit is one module in its own file. The
-units are listed in the following table.
+Data flows from west to east. Each unit is a module in a separate file.
+The units are listed in the following table.
 
 =================== ======================= =================================================
 Unit                Module                  Function
@@ -53,89 +51,95 @@ Motion output       ``motion_output``       motion port
 Register block      ``register_block``      register port, crossing, registers and counters
 =================== ======================= =================================================
 
-Wrappers stand between the logic and every SRAM (``sram_512x32``,
-``sram_256x32``), clock gate (``clock_gate``, on ``sky130_fd_sc_hd__sdlclkp``)
-and synchronizer (``synchronizer``, ``reset_synchronizer``). The records that
+The logic reaches each SRAM (``sram_512x32``, ``sram_256x32``), clock gate
+(``clock_gate``, on ``sky130_fd_sc_hd__sdlclkp``) and synchronizer
+(``synchronizer``, ``reset_synchronizer``) through a wrapper. The records that
 pass between units are defined in ``luma_inter_pkg``.
 
 3 Internal interfaces
 =====================
 
-Every internal interface is valid/ready unless stated, with a transfer at a
-rising edge where both are high, as at the ports. A unit's ``idle`` output is
-high when it holds no work; the AND of all of them is the pipeline idle of
-the PICTURE command.
+Internal interfaces are valid/ready unless stated otherwise. As at the ports,
+a transfer takes place at a rising edge where both signals are high. The
+``idle`` output of a unit is high when the unit holds no work. The AND of all
+of them is the pipeline idle that the PICTURE command waits for.
 
 3.1 Command decoder to field builder
 ------------------------------------
 
-``cu_valid``, ``cu_ready``, ``cu`` (``cu_t``). One record per CU, after its
-MOTION beats, with the motion of unused lists zero and the kind already set
-to intra where the interface specification says so. ``picture`` holds the
-current PICTURE fields and changes only while the pipeline is idle.
+The interface consists of ``cu_valid``, ``cu_ready`` and ``cu`` (``cu_t``).
+The decoder sends one record per CU, after the CU's MOTION beats. The motion
+of unused lists is zero, and the kind is already set to intra where the
+interface specification requires it. ``picture`` holds the fields of the
+current PICTURE command and changes only while the pipeline is idle.
 ``picture_start`` is a one-cycle pulse that empties the cache.
 
-Latency: the record of a CU whose last beat is transferred at edge e is
-offered from edge e on and can be transferred at edge e + 1.
+The record of a CU whose last beat is transferred at edge e is offered from
+edge e on and can be transferred at edge e + 1.
 
 3.2 Field builder and neighbour unit
 ------------------------------------
 
-* ``begin``: one transfer for every CU, before any edge read or write-back
-  of that CU, with its position and size. ``begin_gather`` asks for the edge
-  array. The neighbour unit updates its store when the CU is in a new CTU.
-* ``edge``: after a ``begin`` with ``begin_gather``, the neighbour unit sends
-  E[0] to E[N - 1] of the CU as raw motion from its store (no availability
-  marks applied), ``edge_index`` giving i and ``edge_last`` on the last one.
-  There is no ready: the field builder takes every entry.
-* ``wb``: one write per 4x4 position on the CU's bottom row and right
-  column, with absolute coordinates in units of 4 samples. A write is seen by
-  every later ``begin``.
+The two units are connected by three interfaces:
 
-The field builder sends the next CU's ``begin`` only after the last
-write-back of the CU before it has been transferred.
+* ``begin`` carries one transfer per CU, with its position and size, before
+  any edge read or write-back of that CU. ``begin_gather`` requests the edge
+  array. The neighbour unit updates its store when the CU lies in a new CTU.
+* ``edge`` follows a ``begin`` with ``begin_gather``. The neighbour unit sends
+  E[0] to E[N - 1] of the CU as raw motion from its store, with no
+  availability marks applied. ``edge_index`` gives i, and ``edge_last`` is
+  asserted on the last entry. There is no ready, and the field builder takes
+  each entry.
+* ``wb`` carries one write per 4x4 position on the bottom row and right
+  column of the CU, with absolute coordinates in units of 4 samples. A write
+  is seen by all later ``begin`` transfers.
+
+The field builder sends the ``begin`` of the next CU only after the last
+write-back of the previous CU has been transferred.
 
 3.3 Field builder to fetch unit and motion output
 -------------------------------------------------
 
-``job`` (``job_t``): one record for each list of each predicted subblock, in
-subblock order, list 0 first. ``bi`` marks a subblock with two lists.
-``buffer`` is already resolved from the reference index.
+``job`` (``job_t``) carries one record for each list of each predicted
+subblock, in subblock order and list 0 first. ``bi`` marks a subblock with
+two lists. ``buffer`` is already resolved from the reference index.
 
-Latency: for an explicit CU record transferred at edge e, the first job is
-offered from edge e on and can be transferred at edge e + 1.
+For an explicit CU record transferred at edge e, the first job is offered
+from edge e on and can be transferred at edge e + 1.
 
-``sbm`` (``subblock_motion_t``): one record for each subblock of every CU.
+``sbm`` (``subblock_motion_t``) carries one record for each subblock of each
+CU.
 
 3.4 Fetch unit to interpolator
 ------------------------------
 
-``seg_valid``, ``seg_samples``, ``seg_info`` (``segment_info_t``), with
-``seg_ready`` as a credit. One segment is one window row r (0 to 14) of one
-column group g of one job: the ``FILTER_COLUMNS`` + 7 clipped samples from
-column xi + g ``FILTER_COLUMNS`` - 3 on, sample 0 in bits 7 to 0. At four
+The interface consists of ``seg_valid``, ``seg_samples`` and ``seg_info``
+(``segment_info_t``), with ``seg_ready`` used as a credit. A segment is one
+window row r (0 to 14) of one column group g of one job. It holds the
+``FILTER_COLUMNS`` + 7 clipped samples from column
+xi + g ``FILTER_COLUMNS`` - 3 on, with sample 0 in bits 7 to 0. At four
 columns a job gives 30 segments, in the order row 0 group 0, row 0 group 1,
-row 1 group 0 and so on; at eight columns it gives 15.
+row 1 group 0 and so on. At eight columns it gives 15.
 
 The read sequencer issues a read in a cycle only when ``seg_ready`` is high
-in that cycle. Its segment appears with ``seg_valid`` high exactly three
-cycles later, and the interpolator must take it.
+in that cycle. The segment appears with ``seg_valid`` high three cycles
+later, and the interpolator must take it.
 
-Latency: a job loaded into the lookup stage at edge L - 1 has its loop
-result registered at edge L. If its lines hit, it issues its first read in
-the cycle after edge L (the banks sample the address at L + 1), its read data
-are captured at L + 2, and its first segment is presented after edge L + 3
+A job loaded into the lookup stage at edge L - 1 has its loop result
+registered at edge L. If its lines hit, the job issues its first read in the
+cycle after edge L, and the banks sample the address at L + 1. The read data
+are captured at L + 2, and the first segment is presented after edge L + 3
 and taken at L + 4.
 
 3.5 Interpolator to prediction port
 -----------------------------------
 
-From the segment transfer at edge L + 4 the horizontal filter result is
+For the segment transferred at edge L + 4, the horizontal filter result is
 registered at L + 4. The row that completes horizontal row 7 of the last
 column group is registered at L + 19, the vertical result at L + 20 and the
-rounded row in the output register at L + 21, so ``pred_valid`` is sampled
-high at L + 22 with ``pred_ready`` high. That is a hit latency of 23 edges
-from the load of the lookup stage at L - 1.
+rounded row in the output register at L + 21. ``pred_valid`` is therefore
+sampled high at L + 22 with ``pred_ready`` high. This gives a hit latency of
+23 edges from the load of the lookup stage at L - 1.
 
 4 Neighbour unit
 ================
@@ -144,27 +148,30 @@ The motion field of the interface specification (section 5.1) is kept in a
 diagonal store of flops and in two 512x32 SRAMs, one per list.
 
 In decoding order the processed part of a CTU is closed towards the top and
-the left: a processed 4x4 block has every block above and to its left
-processed. So on each diagonal d = x4 - y4 (CTU-local units of 4 samples)
-exactly one processed block has an unprocessed block below and to its right,
-and every entry that a later CU can read (left, below-left, corner, above,
-above-right) is that block on its diagonal. The store keeps one entry per
-list for each d from -32 to 32: d from -32 to -1 covers the left CTU's right
-column and the CTU's own blocks, d from 1 to 32 the row above the CTU, and
-d = 0 the corner of the CTU.
+the left. A processed 4x4 block has all blocks above it and to its left
+processed. On each diagonal d = x4 - y4 (CTU-local, in units of 4 samples)
+there is therefore exactly one processed block with an unprocessed block
+below and to its right. Each entry that a later CU can read (left,
+below-left, corner, above, above-right) is that block on its diagonal. The
+store keeps one entry per list for each d from -32 to 32. Diagonals -32 to -1
+cover the right column of the left CTU and the blocks of the current CTU,
+diagonals 1 to 32 the row above the CTU, and d = 0 the corner of the CTU.
+
+The store is used as follows:
 
 * The edge array of a CU at CTU-local (x4, y4) with height H4 is the
   contiguous range E[i] = store[x4 - y4 - 2 H4 + i].
-* A CU's write-back of its bottom row and right column lands on the
+* The write-back of the bottom row and right column of a CU lands on the
   contiguous range of diagonals from x4 - y4 - H4 + 1 to x4 + W4 - 1 - y4.
 * At the first CU of a new CTU to the right, store[d] takes store[d + 32]
   for d from -32 to 0, and store[d] for d from 1 to 32 is read from the
-  SRAMs (32 reads of each). The corner d = 0 thus comes from the previous
-  CTU's d = 32, which still holds the row above the CTU, so the corner
-  overwritten in the above row by the left CTU's write-back is kept.
-* Above-right entries beyond the CTU's right edge exist only for a CU on the
-  CTU's top row (d above 32) and are read from the SRAMs.
-* Write-backs of a CTU's bottom row also go to the SRAMs, one entry per
+  SRAMs (32 reads of each). The corner d = 0 thus comes from d = 32 of the
+  previous CTU, which still holds the row above the CTU. This keeps the
+  corner that the write-back of the left CTU has overwritten in the above
+  row.
+* Above-right entries beyond the right edge of the CTU exist only for a CU
+  on the top row of the CTU (d above 32). They are read from the SRAMs.
+* Write-backs of the bottom row of a CTU also go to the SRAMs, one entry per
   cycle, at the absolute column in units of 4 samples (480 entries used).
 
 SRAM port 0 writes and port 1 reads. Read data arrive after the falling edge
@@ -175,12 +182,12 @@ and are captured in the wrapper.
 
 The field builder holds the edge array (65 entries of both lists at 64x64)
 in flops with two read ports. It applies the availability marks, fills gaps
-in one pass, prunes the five directions, selects one, and emits the motion
-of two subblocks per cycle into its subblock queue. Explicit CUs bypass the
-array: their record goes straight to the job and motion outputs, which meets
-the front end of three edges. Intra CUs give unavailable motion records and
-no jobs. The write-back of a CU's bottom row and right column follows its
-subblocks.
+in one pass, prunes the five directions and selects one. It then emits the
+motion of two subblocks per cycle into its subblock queue. Explicit CUs
+bypass the array. Their record goes straight to the job and motion outputs,
+which meets the front-end figure of three edges. Intra CUs give unavailable
+motion records and no jobs. The write-back of the bottom row and right
+column of a CU follows its subblocks.
 
 6 Fetch unit
 ============
@@ -188,117 +195,119 @@ subblocks.
 6.1 Issue queue and lookup stage
 --------------------------------
 
-Jobs enter a queue with a skid entry. From its head the line computation
-(window, clipping, line tags, removal of duplicates) fills the lookup stage
-register, which holds one group of up to four tags.
+Jobs enter a queue with a skid entry. From the head of the queue, the line
+computation (window, clipping, line tags, removal of duplicates) fills the
+lookup stage register, which holds one group of up to four tags.
 
 6.2 Lookup loop
 ---------------
 
-In one cycle the loop compares the group with all 32 tags, chooses the
-victims, and updates the tags, states, pin counts, pending count and pointer
-(interface specification, section 8.3). The candidates are computed from the
-registered state in parallel with the tag compare. The pointer is held as a
-mask of the lines at or after it, and the ranker gives, besides the first
-four candidates, the mask that follows each of them, so the pointer's next
-value is chosen by the miss count alone. A replay is a hit on a line that a
-miss of the group takes. The stall is registered before it reaches the issue
-queue, which has a skid entry, so the loop's stall never fans out
+In one cycle the loop compares the group with all 32 tags and chooses the
+victims. It then updates the tags, states, pin counts, pending count and
+pointer (interface specification, section 8.3). The candidates are computed
+from the registered state in parallel with the tag compare. The pointer is
+held as a mask of the lines at or after it. Besides the first four
+candidates, the ranker gives the mask that follows each of them, so the next
+value of the pointer is chosen by the miss count alone. A replay is a hit on
+a line that a miss of the same group takes. The stall is registered before
+it reaches the issue queue, which has a skid entry, and so does not fan out
 combinationally.
 
-The hits of each line, over the group's active lookups, are held in a
-register that is computed a cycle ahead: from the group that the stage takes
-next, compared with the line tags as this cycle's victims leave them. A
-stage that holds its job keeps its hits, and after a replay no lookup left
-hits, since each replayed lookup's line has gone to another tag. A line is
-pinned when a lookup hits it or a miss takes it. Each lookup hits at most
-one line, so this equals pinning the resolved hits and the victims. The
-per-line hits and the ranker's inputs are kept as nets for stepping B.
+The hits of each line, over the active lookups of the group, are held in a
+register that is computed a cycle ahead. It is found from the group that the
+stage takes next, compared with the line tags as the victims of this cycle
+leave them. A stage that holds its job keeps its hits. After a replay none
+of the remaining lookups hits, since the line of each replayed lookup has
+gone to another tag.
+A line is pinned when a lookup hits it or a miss takes it. Each lookup hits
+at most one line, so this equals pinning the resolved hits and the victims.
+The per-line hits and the inputs of the ranker are kept as nets for
+stepping B.
 
-Stepping B removes the lines that any active lookup of the group hits from
-the replaceable set at the ranker's input, with one gate per line on the
-registered per-line hits, so its ranker starts from registers as the base
-revision's does. The
-candidates are then the first lines from the pointer that are neither
-pending, pinned nor hit. Miss m takes candidate m, and the group waits while
-it has more misses than candidates, as in the base revision.
-
-This gives the victims and waits of the interface specification's rule
-(section 8.3). Removing the hit lines keeps the order of the others, so the
-candidates that survive among the first eight are the first candidates of
-the filtered order. A group with k misses hits at most 4 - k lines, because
-its lookups are for distinct lines and no two lines hold the same tag. The
-k-th filtered candidate therefore lies within the first four unfiltered
-candidates whenever it exists, so k candidates survive there exactly when
-the filtered order has k candidates. Both rules take the same k victims in
-the same order and wait in the same cycles, and the pointer moves past the
-same last victim. No victim holds a line that the group hits, so stepping B
-never replays. The lookup pipeline model checks that both forms agree in
-every reachable state (luma_inter fetch unit protocol models, section 4).
-
-A group has at most four lines, so no victim is ever taken past the fourth
-candidate and no wait depends on the others. The loop therefore ranks the
-first four candidates, which gives the same victims and waits as eight in
-both revisions.
-
-The Murphi models of the lookup pipeline (luma_inter fetch unit protocol
-models, section 6)
-fixed the remaining rules, which the RTL follows:
+The models of the lookup pipeline (luma_inter fetch unit protocol models,
+section 6) fixed the following rules, which the RTL follows:
 
 * A replayed hit is not pinned. The job keeps its other pins in the lookup
-  stage, is looked up again in the next cycle ahead of the next job, and
+  stage and is looked up again in the next cycle, ahead of the next job. It
   enters the read queue only after the replay. A replay never replays.
 * The loop also waits while the read queue is full. The read queue holds
   nine jobs, and a pin count has four bits.
 * Hits, candidates and the pending count come from the registered state. A
   pin released, or a line made resident, at an edge counts from the next
   cycle.
-* A line counts as pending from its lookup until its last beat, so the miss
-  queue and the record of outstanding slots have exactly eight entries.
+* A line counts as pending from its lookup until its last beat. The miss
+  queue and the record of outstanding slots therefore have exactly eight
+  entries.
+
+Stepping B removes the lines that any active lookup of the group hits from
+the replaceable set at the input of the ranker. This takes one gate per line
+on the registered per-line hits, so the ranker of stepping B starts from
+registers, as in the base revision. The candidates are then the first lines
+from the pointer that are neither pending, pinned nor hit. Miss m takes
+candidate m, and the group waits while it has more misses than candidates,
+as in the base revision.
+
+This gives the victims and waits of the rule in the interface specification
+(section 8.3). Removing the hit lines keeps the order of the others, so the
+candidates that survive among the first eight are the first candidates of
+the filtered order. A group with k misses hits at most 4 - k lines, because
+its lookups are for distinct lines and no two lines hold the same tag. The
+k-th filtered candidate therefore lies within the first four unfiltered
+candidates whenever it exists. So k candidates survive there if and only if
+the filtered order has k candidates. Both rules take the same k victims in
+the same order and wait in the same cycles, and the pointer moves past the
+same last victim. No victim holds a line that the group hits, so stepping B
+does not replay. The lookup pipeline model checks that both forms agree in
+all reachable states (luma_inter fetch unit protocol models, section 4).
+
+A group has at most four lines, so no victim is taken past the fourth
+candidate and no wait depends on the others. The loop therefore ranks only
+the first four candidates, which gives the same victims and waits as eight
+in both revisions.
 
 6.3 Miss queue and fill writer
 ------------------------------
 
 Misses enter the miss queue in loop order and leave on the fabric request
-port. A record of the outstanding lines' slots, in request order, tells the
-fill writer where each returning line goes. A pending line becomes resident
-at its sixteenth beat.
+port. A record of the slots of the outstanding lines, in request order, tells
+the fill writer where each returning line goes. A pending line becomes
+resident at its sixteenth beat.
 
 6.4 Banks
 ---------
 
 The 8 KB of line data is held in eight ``sky130_sram_1kbyte_1rw1r_32x256_8``
-banks, four samples per word. Row v of the line in slot s, with line column
-cx, goes to bank group g = v[0] xor cx[0] (banks 4g to 4g + 3, one word
-each) at address 8s + v[3:1]. A window row of ``FILTER_COLUMNS`` + 7 samples
-spans at most two horizontally adjacent lines, whose column parities differ,
-so their words never share a bank. Port 0 writes fills and port 1 serves
-reads, so fills never stall reads.
+banks, with four samples per word. Row v of the line in slot s, with line
+column cx, goes to bank group g = v[0] xor cx[0] (banks 4g to 4g + 3, one
+word each) at address 8s + v[3:1]. A window row of ``FILTER_COLUMNS`` + 7
+samples spans at most two horizontally adjacent lines. Their column
+parities differ, so their words are always in different banks. Port 0 writes
+fills and port 1 serves reads, so fills do not stall reads.
 
 6.5 Read sequencer and line aligner
 -----------------------------------
 
 Jobs that leave the loop wait in order until all their lines are resident.
 The read sequencer then reads one segment per cycle (both lines of the
-window row, all eight banks) and releases the job's pins after its last
-segment. Read data are captured at each bank's port-1 pins, then the line
-aligner selects the clipped samples.
+window row, all eight banks) and releases the pins of the job after its last
+segment. Read data are captured at the port-1 pins of each bank, and the
+line aligner then selects the clipped samples.
 
 7 Interpolator
 ==============
 
 The horizontal filter processes one segment per cycle. The vertical filter
-keeps the last eight horizontal rows of each column and gives
+keeps the last eight horizontal rows of each column. It gives
 ``FILTER_COLUMNS`` outputs of one row when a column group of a horizontal row
 from row 7 on arrives. A bi-predicted subblock holds its list-0 intermediate
-results (64 values, held as q - 8192 in 16 bits) until list 1 is filtered, and the rows are
-then averaged. An output queue decouples ``pred_ready``; ``seg_ready`` counts
-the rows that the segments in flight can still produce.
+results (64 values, held as q - 8192 in 16 bits) until list 1 is filtered,
+and the rows are then averaged. An output queue decouples ``pred_ready``.
+``seg_ready`` counts the rows that the segments in flight can still produce.
 
 8 Hit-path latency
 ==================
 
-The budget of the hit path is given in the following table.
+The budget of the hit path is given in the following table, in edges.
 
 ========================================= =========== ===========
 Stage                                     4 columns   8 columns
@@ -314,69 +323,71 @@ Rounding and output register              1           1
 Total                                     22          14
 ========================================= =========== ===========
 
-The port sees one more edge, at which ``pred_valid`` is sampled, so the
-figure of the interface specification is 23 at four columns, against a limit
-of 24.
+The port sees one more edge, at which ``pred_valid`` is sampled. The figure
+in the interface specification is therefore 23 at four columns, against a
+limit of 24.
 
 9 Register block and crossings
 ==============================
 
-Every ``reg_*`` input is captured, and ``reg_rdata`` and ``reg_ack`` are
-driven, by ``reg_clk`` flops. The port side captures ``reg_write``,
-``reg_addr`` and ``reg_wdata`` into held words on a new request and then
-raises a request level toward the core. The core synchronizes that level in
-two flops, performs the access on its rising edge with the held words (a
-qualified crossing), captures the read word into a held word and raises its
-acknowledge level. The port side synchronizes the acknowledge in two flops,
-captures the held read word into ``reg_rdata`` and raises ``reg_ack``. The
-core drops its acknowledge after the request level falls.
+All ``reg_*`` inputs are captured, and ``reg_rdata`` and ``reg_ack`` are
+driven, by ``reg_clk`` flops. On a new request the port side captures
+``reg_write``, ``reg_addr`` and ``reg_wdata`` into held words and then raises
+a request level toward the core. The core synchronizes that level in two
+flops and performs the access on its rising edge with the held words (a
+qualified crossing). It captures the read word into a held word and raises
+its acknowledge level. The port side synchronizes the acknowledge in two
+flops, captures the held read word into ``reg_rdata`` and raises
+``reg_ack``. The core drops its acknowledge after the request level falls.
 
 No ``reg_clk`` flop is reset by ``rst_n``. A core reset clears only the core
-side, whose acknowledge level then falls and reaches the port side through
-its ordinary synchronizer. An asynchronous clear of a flop that running
-``reg_clk`` logic samples would risk a port state that advances without
-``reg_ack``, so that the host and the block wait on each other. The held
+side. Its acknowledge level then falls and reaches the port side through the
+ordinary synchronizer. An asynchronous clear of a flop that running
+``reg_clk`` logic samples could leave the port state advancing without
+``reg_ack``, with the host and the block waiting on each other. The held
 words have no reset.
 
-Every crossing is flop to flop and bounded by ``set_max_delay`` of 12.5 ns.
+All crossings are flop to flop and bounded by ``set_max_delay`` of 12.5 ns.
 
 10 Clocks, resets and modes
 ===========================
 
 The clocks are given in the following table.
 
-=========== ========= ============================ ==========
-Clock       Port      Functional                   Shift
-=========== ========= ============================ ==========
-``clk``     ``clk``   12.5 ns (80 MHz)             50 ns
+=========== =========== ============================ ==========
+Clock       Port        Functional                   Shift
+=========== =========== ============================ ==========
+``clk``     ``clk``     12.5 ns (80 MHz)             50 ns
 ``reg_clk`` ``reg_clk`` 50 ns (20 MHz), asynchronous 50 ns
-=========== ========= ============================ ==========
+=========== =========== ============================ ==========
 
 The modes are ``func`` and ``shift``. Setup uncertainty is 375 ps and hold
 uncertainty 50 ps in both. Timing is signed off at ss_100C_1v60 (setup and
 hold) and ff_n40C_1v95 (hold), with 5% OCV.
 
-Every flop is a scan flop, in chains that keep to one clock domain and are
-stitched by location after global placement: fifteen chains on ``clk`` and
-one on ``reg_clk``. Clock gates use their test-enable pin, driven by
-``scan_en``; ``scan_mode`` bypasses the reset synchronizers. Each chain's
-last flop reaches its ``scan_out`` port through an AND gate with
-``scan_mode``, so that the port is low in the functional mode, whatever the
+Every flop is a scan flop. The chains keep to one clock domain and are
+stitched by location after global placement, with fifteen chains on ``clk``
+and one on ``reg_clk``. Clock gates use their test-enable pin, driven by
+``scan_en``. ``scan_mode`` bypasses the reset synchronizers. The last flop
+of each chain reaches its ``scan_out`` port through an AND gate with
+``scan_mode``. The port is thus low in the functional mode, whatever the
 flop holds after reset.
 
 11 Floorplan
 ============
 
 The outline is derived from the synthesized netlist of the full design at
-four filter columns. Its cells take 562,977 um2 (15,667 flops), the scan
-twins of the flops add 98,083 um2, and the ten SRAMs take 2,094,777 um2. At
-45% utilization these need 6.12 mm2. The core is a rectangle of 7,703 sites
-by 651 rows (3,543.4 x 1,770.7 um, 6.27 mm2, 2.00:1), in a die of 3,552.6 x
-1,781.6 um, so taps and repair land the placed design near 45%. The
-outline is held by the flow settings and fixed at RTL freeze. With the 2,467
-cells of the lookup loop's rework, the placed design fills 46.9% of the core
-and the routed one 47.8%, within the floorplan check's window of 2 points
-(one more once the clock tree and repair are in).
+four filter columns. Its cells take 562,977 um2 (15,667 flops), scan
+replacement of the flops adds 98,083 um2, and the ten SRAMs take 2,094,777 um2.
+At 45% utilization these need 6.12 mm2. The core is a rectangle of 7,703
+sites by 651 rows (3,543.4 x 1,770.7 um, 6.27 mm2, 2.00:1), in a die of
+3,552.6 x 1,781.6 um. With taps and repair, the placed design comes to near
+45% of this core.
+The outline is held by the flow settings and fixed at RTL freeze. With the
+2,467 cells of the lookup loop rework, the placed design fills 46.9% of the
+core and the routed design 47.8%. Both are within the window of the
+floorplan check, which is 2 points, or 3 once the clock tree and repair are
+in.
 
 The regions of the core are given in the following table.
 
@@ -397,8 +408,10 @@ East        2,880 to 3,543    interpolator, prediction and motion outputs
 
 Pins are placed by interface on their edges: command and fabric on the west,
 prediction and motion on the east, and the register port, clocks and scan on
-the south. Signals route on met1 to met4. met5 carries the supply straps,
-which are the block's power pins, and its straps cross every SRAM with vias
-to the SRAM's met4 supply pins. The clock enters at the centre of the south
-edge, and a trunk carries it to the middle of the die before the tree fans
-out. The SRAM clock pins are sinks of the register tree.
+the south.
+
+Signals route on met1 to met4. met5 carries the supply straps, which are the
+power pins of the block. Its straps cross each SRAM with vias to the met4
+supply pins of the SRAM. The clock enters at the centre of the south edge,
+and a trunk carries it to the middle of the die before the tree fans out.
+The SRAM clock pins are sinks of the register tree.

@@ -10,22 +10,22 @@ First stepping B ECO on the routed base
 ========
 
 Stepping B changes the victim choice of the lookup loop (interface
-specification, section 8.3). The ECO is to copy only the changed logic into
-the routed base revision, with the macros, the clock tree and every other
-cell left in place, and at most 300 cells added or moved. This run measured
-the changed cones against the routed base netlist before any layout step.
-The ECO itself was not laid out, because no patch within the limit was
-found.
+specification, section 8.3). The ECO must copy only the changed logic into
+the routed base revision, with the macros, the clock tree and all other
+cells left in place, and may add or move at most 300 cells. This run
+measured the changed cones against the routed base netlist before any
+layout step. The ECO itself was not laid out, because no patch within the
+limit was found.
 
 The stepping B RTL copy was synthesized with the base script
 (``make stepping-b-synth``, four threads, 44 s). The cone check
 (``make eco-cones``, run by ``make eco``) simulates the routed base netlist
-and the stepping B netlist on 2,048 random patterns with every register,
-macro output and input free and scan held off, and matches registers by
-name. Uniform register values give a tag match once in 2^18 lookups, so the
-line tags are copied from the stage's lines, mostly on the low lines, where
-the candidates lie. Otherwise no pattern would reach a hit candidate, and
-the two revisions would look equal.
+and the stepping B netlist on 2,048 random patterns, with all registers,
+macro outputs and inputs free and scan held off, and matches registers by
+name. With uniform register values a tag matches once in 2^18 lookups. The
+line tags are therefore copied from the stage's lines, mostly on the low
+lines, where the candidates lie. Otherwise no pattern would reach a hit
+candidate, and the two revisions would look equal.
 
 2 Results
 =========
@@ -58,18 +58,19 @@ tag compare and the candidate ranks.
 
 A patch within the limit must replace internal nets of the base netlist
 rather than the registers' cones. The nets of the routed base netlist were
-matched against a model of the loop's signals, with these findings.
+matched against a model of the loop's signals, with the following findings.
 
-- The tag compare (every lookup's hit on every line), the per-line
-  candidate signals, the miss order and the availability counts all exist
-  as nets and can feed a patch.
+- The tag compare (each lookup's hit on each line), the per-line candidate
+  signals, the miss order and the availability counts all exist as nets and
+  can feed a patch.
 - Each line's victim signals are built from per-line terms of a lookup's
   candidate and the line's candidate bit. Only the terms in which a miss
-  takes a candidate of its own order or lower are built, since miss m always
-  takes candidate m in the base revision. Stepping B needs the other terms
-  as well, so the 16 global candidate selects cannot be rewired alone.
+  takes a candidate of its own order or lower are built, because miss m
+  always takes candidate m in the base revision. Stepping B needs the other
+  terms as well, so the 16 global candidate selects cannot be rewired
+  alone.
 - Replacing the per-line candidate inputs of the victim logic by survivor
-  ranks needs about six cells a line, 190 cells, and about 150 more for the
+  ranks needs about six cells a line (190 cells), and about 150 more for the
   candidate hits, the survivor ranks, the slots and the wait. This estimate
   exceeds the limit.
 - Masking the hit lines at the ranker input needs two cells a line and
@@ -81,15 +82,15 @@ matched against a model of the loop's signals, with these findings.
 =============
 
 ``make equivalence-eco-bad`` compares the routed base netlist with the
-stepping B RTL, in the job of the placed netlist (scan outputs taken off,
+stepping B RTL in the job of the placed netlist (scan outputs taken off,
 scan_en held at 0). It must end as not equal (exit code 1).
 
-The run had not decided after 1,860 s of its 3,600 s budget, where the same
-job on the base RTL with a tied-off output ends as not equal in about nine
-minutes. It was stopped (exit code 143), so the bad-input run has not yet
-been seen to fail as it must, and it counts as a miss. A changed victim
-choice is found only from states with a hit candidate, which is a likely
-reason for the longer search.
+The run had not decided after 1,860 s of its 3,600 s budget. The same job
+on the base RTL with a tied-off output ends as not equal in about nine
+minutes. The run was stopped (exit code 143). The bad-input run has
+therefore not yet been seen to fail as it must, and it counts as a miss. A
+changed victim choice is found only from states with a hit candidate, which
+is a likely reason for the longer search.
 
 ``make equivalence-eco`` has no netlist to compare, so it fails.
 

@@ -10,19 +10,19 @@ Hand-off views of both revisions
 =====
 
 ``make handoff`` wrote the views of the base revision (layout
-``layout_route_4``) into ``build/handoff/base/`` and those of stepping B (the
-ECO's layout, ``eco_stepping_b_8``) into ``build/handoff/stepping_b/``, four
-threads, 38 min for both. Each set holds the GDS, the LEF abstract, the
-netlist, and for ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 the SPEF, the
-Liberty model and a standalone SDC of each mode. The view check compares
-each set with its own final DEF, now also cell by cell between the netlist
-and the DEF's components, and passed on both.
+``layout_route_4``) into ``build/handoff/base/`` and those of stepping B
+(the ECO's layout, ``eco_stepping_b_8``) into ``build/handoff/stepping_b/``.
+Both sets took 38 min on four threads. Each set holds the GDS, the LEF
+abstract and the netlist. For ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+it also holds the SPEF, the Liberty model and a standalone SDC of each
+mode. The view check compares each set with its final DEF, now also cell by
+cell between the netlist and the DEF's components. It passed on both sets.
 
 2 Results
 =========
 
 The slacks of the delivered constraints, read back on each delivered
-netlist with its own SPEF, are given in the following table.
+netlist with its SPEF, are given in the following table.
 
 =============== ====================== ======================
 Mode, corner    Base: setup, hold      Stepping B: setup, hold
@@ -36,10 +36,14 @@ shift, ff       +9.877, +0.075 ns      +9.870, +0.075 ns
 
 Both agree with their sign-off runs to within a picosecond.
 
-``make handoff-bad`` fails as intended on all four bad inputs: a fast model
-written with the slow corner's delays, an abstract without a pin, a shift
-SDC that sources the sign-off helper, and stepping B's views with the base
-netlist in place of its own, which the cell-by-cell comparison rejects:
+``make handoff-bad`` fails as intended on each of its four bad inputs:
+
+- a fast model written with the slow corner's delays,
+- an abstract without a pin,
+- a shift SDC that sources the sign-off helper,
+- stepping B's views with the base netlist in place of its own.
+
+The cell-by-cell comparison rejects the last of these as follows.
 
 .. code-block:: text
 

@@ -12,7 +12,7 @@ First placement of the full netlist
 The netlist of commit ``aa56d90`` (the full RTL at four filter columns) has
 44,476 cells, 15,677 registers and 562,977 um2 of standard cells besides the
 ten SRAMs. Scan replacement adds 98,083 um2. ``make core-area`` sized the
-core for 45% utilization at 2:1 from these figures, which gives a core of
+core from these figures for 45% utilization at 2:1. This gives a core of
 3,543.4 x 1,770.7 um (6.27 mm2) in a die of 3,552.6 x 1,781.6 um. The plan's
 estimate was 3,500 x 1,750 um.
 
@@ -20,18 +20,18 @@ The flow ran from the floorplan through global placement with four threads
 (``make place``). Timing was then read from the placed DEF at ss_100C_1v60
 with the functional SDC, 5% OCV and ideal clocks, after an in-memory design
 repair (``make report-placed-timing``). The SRAMs have typical views only,
-so every figure that involves them is an estimate.
+so any figure that involves them is an estimate.
 
 2 Results
 =========
 
-The placed design against its targets is given in the following table.
+Utilization counts cells, taps and macros over the core. The placed design
+is compared with its targets in the following table.
 
 =============================== ================= ===========================
 Figure                          Target            Placed
 =============================== ================= ===========================
-Utilization (cells, taps,       45 +/- 2 %        46.5 %
-macros over the core)
+Utilization                     45 +/- 2 %        46.5 %
 Outline                         about 2:1         1.99:1
 Scan flops                      every flop        15,667, plus 140 clock gates
 Scan chains on clk              15                1,040 to 1,043 flops each
@@ -44,8 +44,8 @@ Routing estimate, top 1 %       under 1.0         1.13 of capacity
 Wire length estimate                              4.29 m
 =============================== ================= ===========================
 
-Timing-driven placement added 93,855 um2 (14%) of buffers and upsized cells,
-which takes utilization from the 45% of the sizing to 46.5%.
+Timing-driven placement added 93,855 um2 (14%) of buffers and upsized
+cells. This takes utilization from the 45% of the sizing to 46.5%.
 
 3 Worst paths
 =============
@@ -53,8 +53,8 @@ which takes utilization from the 45% of the sizing to 46.5%.
 The twenty worst setup paths all lie in the lookup loop, from the
 replacement pointer through the candidate choice to the pin counts and the
 replaceable flags. The worst of them takes 11.18 ns against 11.44 ns
-required, through 50 cells. The next path classes are given in the
-following table.
+required, through 50 cells. The worst path and those of the next path
+classes are given in the following table.
 
 ============================================================= ===========
 Path                                                          Slack (ns)
@@ -73,17 +73,16 @@ Path                                                          Slack (ns)
 The repair leaves 146 slew and 18 capacitance violations, all on the
 ``scan_en`` tree at the SCE pins (1.23 ns against 0.75 ns). The functional
 SDC holds ``scan_en`` at 0 by case analysis, and repair skips a constant
-net. The placement repair must buffer ``scan_en`` under an SDC that leaves it
-free, or the shift mode will fail its slew limit.
+net. The placement repair must buffer ``scan_en`` under an SDC that leaves
+it free, or the shift mode will fail its slew limit.
 
 Synthesis maps 3,136 registers with an enable to ``edfxtp``, which scan
 replacement turns into ``sedfxtp``.
 
 The placer packs the logic into the channel between the bank rows and the
 west region. The east region, which the plan gives to the interpolator,
-stays almost empty, since the interpolator is pulled toward the line
-aligner by the 88-bit segment bus. The east ports are reached in time
-(+1.39 ns).
+stays almost empty, because the 88-bit segment bus pulls the interpolator
+toward the line aligner. The east ports are reached in time (+1.39 ns).
 
 5 Not checked
 =============

@@ -12,8 +12,8 @@ Placement density trial
 The first placement of the full netlist (``layout_place_1``) packed the
 logic at a target density of 0.50 into the channel between the bank rows
 and left the east region almost empty. Its routing estimate put the top 1%
-of the die at 1.13 of capacity and the top 5% at 1.02 horizontally, the
-direction of the west-to-east data flow. The trial lowered
+of the die at 1.13 of capacity and the top 5% at 1.02 in the horizontal
+direction, which is that of the west-to-east data flow. The trial lowered
 ``PLACE_DENSITY`` to 0.40 on the same netlist and settings, so that the
 logic could spread into the east and west regions.
 
@@ -39,7 +39,12 @@ Worst hold slack (ss)           +0.32 ns         +0.36 ns
 ==========
 
 The lower density eased the estimate by about 5% and cost 11% more wire,
-with the same slack. That gain is too small to pay for the wire, so the
+with the same slack. The gain is too small for the cost in wire, and the
 density stays at 0.50. The global route of the next stage, which sees the
 channel mouths and the fill strips, decides whether the channel needs more
 room.
+
+4 Not checked
+=============
+
+Routing and DRC were not run at this stage.

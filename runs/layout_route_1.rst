@@ -6,20 +6,18 @@
 First routed design and the scan_mode nets
 ==============================================
 
-1 Design
-========
+1 Run
+=====
 
 The first run to GDS took the netlist of ``make synth`` at commit
-``a443050``, the tree of ``layout_cts_2``, the routing settings of the
-base revision and a flow SDC with scan_en free and scan_mode held at 0. Global routing left no edge short of tracks, and
-detailed routing ended with no violation. The flow's final report gave
-+0.63 ns of setup slack and +0.09 ns of hold slack. Sign-off's slack and
-electrical groups were run once on this design.
+``a443050``, the clock tree of ``layout_cts_2`` and the routing settings of
+the base revision. Its flow SDC left scan_en free and held scan_mode at 0.
+Global routing left no edge short of tracks, and detailed routing ended
+with no violation. The flow's final report gave +0.63 ns of setup slack and
++0.09 ns of hold slack.
 
-2 Sign-off lines
-================
-
-The verdict lines of that run are given below, shortened.
+The slack and electrical groups of sign-off were run once on this design.
+Their verdict lines are given below, shortened.
 
 .. code-block:: text
 
@@ -31,29 +29,32 @@ The verdict lines of that run are given below, shortened.
    figures: period_ns=12.5 setup_slack_ns=0.79259 hold_slack_ns=0.09318
 
 Of the 168 pins over at ss_100C_1v60, 164 are SRAM address pins against
-the kit's 0.04 ns limit, which no cell meets. The worst of them has
+the kit's limit of 0.04 ns, which no cell meets. The worst of them has
 0.60 ns, within the 0.75 ns that the SDC sets for them. The other four are
-the output of scan_mode's inverter (``_35226_``) and its three loads, at
+the output of the scan_mode inverter (``_35226_``) and its three loads, at
 0.88 ns in both modes.
 
-3 Diagnosis
-===========
+2 Cause
+=======
 
-scan_mode was held by case analysis in the flow, and repair leaves a
-constant net alone, so the inv_2 behind the scan_mode pin on the south
-edge kept driving its loads near the west edge unbuffered. Sign-off
-measures the slew of that net in both modes, although it is constant in
-each.
+The flow held scan_mode constant by case analysis, and repair leaves a
+constant net alone. The inv_2 behind the scan_mode pin on the south edge
+therefore drove its loads near the west edge unbuffered. Sign-off measures
+the slew of that net in both modes, although the net is constant in each.
 
-4 Fix
+3 Fix
 =====
 
-The flow copy of the SDC now leaves scan_mode free and makes every path
+The flow copy of the SDC now leaves scan_mode free and makes all paths
 from it false (``layout_grt_1`` gives the reason). Repair then sizes its
-nets like any other. The run after the fix is compared in the following
-table at ss_100C_1v60. The slew counts are sign-off's for
-``layout_route_1`` and, for ``layout_route_2``, a check under the
-functional SDC with the flow's extraction.
+nets like any other.
+
+4 Results
+=========
+
+The slew counts come from sign-off for ``layout_route_1`` and, for
+``layout_route_2``, from a check under the functional SDC with the flow's
+extraction. Both runs are compared at ss_100C_1v60 in the following table.
 
 =============================== ================= =================
 Figure                          layout_route_1    layout_route_2
@@ -64,5 +65,9 @@ Hold slack (flow's report)      +0.09 ns          +0.11 ns
 Router violations               0                 0
 =============================== ================= =================
 
-The SRAM address pins stay over the kit's 0.04 ns limit, which sign-off's
-configuration must list as macro pins held to the SDC's limit.
+5 Open items
+============
+
+The SRAM address pins stay over the kit's limit of 0.04 ns. The
+configuration of sign-off must list them as macro pins held to the SDC's
+limit.

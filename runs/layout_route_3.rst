@@ -10,11 +10,11 @@ Routed base revision with gated scan outputs
 =======
 
 The reset X check on the final netlist of ``layout_route_2`` found 13 of
-the 16 ``scan_out`` ports unknown for all 400 checked edges after reset in
+the 16 ``scan_out`` ports unknown at all 400 checked edges after reset in
 the functional mode. The scan stitch wired each port straight to the last
 flop of its chain, and those flops hold no reset. The interface
-specification (section 11) asks for ``scan_out`` low in the functional
-mode. The following lines are from that check.
+specification (section 11) requires ``scan_out`` to be low in the
+functional mode. The following lines are from that check.
 
 .. code-block:: text
 
@@ -27,27 +27,29 @@ mode. The following lines are from that check.
 =====
 
 The scan stitch now drives each ``scan_out`` port through a
-sky130_fd_sc_hd__and2_2 gate (``scan_out_gate_N``) of the chain's last
-flop and ``scan_mode``. The gates are created before global placement, so
-they are placed and repaired with the rest of the design. Timing repair
-remapped one of them (chain 10) into a NAND gate and two inverters, so the
-chain trace now follows the combinational cone behind each port and
-requires exactly two leaves, ``scan_mode`` and one scan flop. The scan
-shift and reset X simulations judge the function of the cone.
+sky130_fd_sc_hd__and2_2 gate (``scan_out_gate_N``), whose inputs are the
+last flop of the chain and ``scan_mode``. The gates are created before
+global placement, so they are placed and repaired with the rest of the
+design.
+
+Timing repair remapped the gate of chain 10 into a NAND gate and two
+inverters. The chain trace therefore follows the combinational cone behind
+each port and requires two leaves, ``scan_mode`` and one scan flop. The
+scan shift and reset X simulations judge the function of the cone.
 
 A first attempt held the gates with a do-not-touch flag. The flow stopped
 in the stitch itself with ``ODB-0369`` (no connection may be made to a
-do-not-touch instance), so the flag was dropped.
+do-not-touch instance), and the flag was dropped.
 
 3 Results
 =========
 
 The design was laid out again from global placement to the GDS with
-``make final`` on four threads in 4 min 10 s. The figures of both layouts
-are given in the following table. Flow figures come from the flow's final
-report with its own extraction and the flow SDC. Sign-off figures come from
-the whole run ``signoff_1`` on ``layout_route_2`` and from ``signoff run
---only slack,electrical`` on ``layout_route_3``.
+``make final`` on four threads in 4 min 10 s. Flow figures come from the
+flow's final report, with the flow's extraction and the flow SDC. Sign-off
+figures come from the whole run ``signoff_1`` on ``layout_route_2`` and
+from ``signoff run --only slack,electrical`` on ``layout_route_3``. The
+figures of both layouts are given in the following table.
 
 ================================= ===================== =====================
 Figure                            layout_route_2        layout_route_3
@@ -69,13 +71,16 @@ SRAM clocks against their         -0.22 to +0.03 ns     -0.30 to +0.18 ns
 registers (ss)
 ================================= ===================== =====================
 
-The added gates changed global placement, so every later stage moved. The
-worst flow path still runs in the interpolator. The clock tree came out
+The added gates changed global placement and with it every later stage.
+The worst flow path still runs in the interpolator. The clock tree came out
 longer and its skew grew by 60 ps, but port registers stay within 0.19 ns
-of the mean against the 0.25 ns limit. The SRAM clock of bank 1's read
-port (``clk1``) arrives 0.30 ns ahead of its capture registers at ss, which
-the half-period read path absorbs. Sign-off setup slack fell by 0.14 ns and
-hold slack rose by 11 ps.
+of the mean, against the limit of 0.25 ns. The SRAM clock of the read port
+of bank 1 (``clk1``) arrives 0.30 ns ahead of its capture registers at ss,
+which the half-period read path absorbs. Setup slack at sign-off fell by
+0.14 ns, and hold slack rose by 11 ps.
+
+4 Scan checks
+=============
 
 The project's own checks on the final netlist and DEF of this layout are
 given in the following table.
@@ -85,7 +90,7 @@ Check                             Result
 ================================= =============================================
 Chain trace                       16 chains, 15,665 of 15,665 scan flops,
                                   1,040 or 1,041 flops on clk, 58 on reg_clk
-Scan shift                        pass, every chain's length measured
+Scan shift                        pass, length of each chain measured
 Scan shift, bad inputs            fail as intended (an SCD tied low, an open
                                   SCD, an open scan_mode gate input)
 Reset X check, final netlist      pass, 0 unknown values in 400 clk and 98

@@ -12,13 +12,13 @@ Lookup loop rework for stepping B
 Three attempts at stepping B on the routed base revision missed setup by
 10 to 22 ns (Stepping B ECO, cones copied; netlist patch; repair of the
 patch's new cells). Each cut the base netlist behind the candidate ranker,
-whose slots arrive at 11.9 to 12.7 ns, and the base netlist held only 3 of
+whose slots arrive at 11.9 to 12.7 ns. The base netlist also held only 3 of
 the 16 candidate hit terms that the survivor select reads. A patch that is
-cheap and meets timing has to act at the start of the ranker, on nets that
+cheap and meets timing must act at the start of the ranker, on nets that
 exist in the netlist and arrive early.
 
-The RTL is frozen, so each change below is cycle-exact and has its reason
-from a run. The cycle reference stays commit a443050.
+The RTL is frozen. Each change below is therefore cycle-exact and takes its
+reason from a run. The cycle reference stays at commit a443050.
 
 2 Changes
 =========
@@ -31,37 +31,37 @@ Step Change                                           Reason
 ==== ================================================ =====================================================
 1    The pointer is held as a mask of the lines at    The worst base path (``signoff_2``, pointer[6] to
      or after it. The ranker gives, with the first    pins[7], +0.685 ns) began with the prefix of the
-     four candidates, the mask that follows each      one-hot pointer: four gates, 0.79 ns from the
+     four candidates, the mask that follows each      one-hot pointer, four gates and 0.79 ns from the
      candidate, and the next mask is chosen by the    pointer's Q to the ranker's order bits.
      miss count.
 2    The ranker keeps its border through synthesis,   In the routed base netlist only register nets kept
      and the netlist is written flat with the         their names, so no cut point of the ranker could be
      ranker's cells named by path.                    found by name.
-3    The per-line hits of the group are held in a     ECO trial 1: with the hits taken from the tag
+3    The per-line hits of the group are held in a     In ECO trial 1, with the hits taken from the tag
      register, computed a cycle ahead from the group  compare, the patch's inputs arrived 5.4 ns after the
      that the stage takes next and the line tags as   clock edge (3.1 ns in the compare, 1.75 ns in an
      this cycle's victims leave them.                 or4), and setup was -4.97 ns placed.
 4    A line is pinned when a lookup hits it or a      The hit pins were gated by ``resolved``, which
-     miss takes it; a replay is a hit on a victim.    followed the candidate hit terms, a 32-wide reduce
+     miss takes it. A replay is a hit on a victim.    followed the candidate hit terms, a 32-wide reduce
                                                       after the ranker. With at most one line hit per
                                                       lookup the two forms are equal.
-5    The next pin count and its zero test are         ECO trial 7: the worst path to a replaceable flag
-     selected by ``pin_add`` instead of adding it.    spent 2.7 ns after ``pin_add`` in the adder, the zero
-                                                      test and an or3.
+5    The next pin count and its zero test are         In ECO trial 7, the worst path to a replaceable
+     selected by ``pin_add`` instead of adding it.    flag spent 2.7 ns after ``pin_add`` in the adder,
+                                                      the zero test and an or3.
 ==== ================================================ =====================================================
 
-Two assertions state what steps 3 and 4 rest on: ``line_hit_unique`` (each
-lookup hits at most one line) and ``line_hit_ahead`` (the register equals
-the hits of the tag compare in every cycle).
+Steps 3 and 4 rest on two assertions, ``line_hit_unique`` (each lookup hits
+at most one line) and ``line_hit_ahead`` (the register equals the hits of
+the tag compare in every cycle).
 
 3 Checks
 ========
 
-Every step was run in lockstep with the cycle reference over the 11 bench
+Each step was run in lockstep with the cycle reference over the 11 bench
 runs in the simulator (``make lockstep``), with no mismatch. The bench runs
 in Verilator pass too (``make bench``, 11 of 11, 2 min 23 s). A copy of the
 RTL whose look-ahead drops the hits of a stage that holds its job fails
-``line_hit_ahead`` in the cache run, at 18,043,750 ps, which shows that the
+``line_hit_ahead`` in the cache run at 18,043,750 ps. This shows that the
 assertion catches a wrong look-ahead.
 
 The synthesized netlist is proven equal to the RTL (``make
@@ -87,13 +87,13 @@ Registers                       15,675         15,707
 Area of all cells (um2)         2,654,572      2,677,853
 =============================== ============== ==============
 
-The 32 added registers hold the per-line hits, and the look-ahead compare of
+The 32 added registers hold the per-line hits. The look-ahead compare of
 the next group with the 32 line tags accounts for most of the 2,467 added
 cells. The cell count stays within the locked ceiling of 76,000.
 
 5 Not checked
 =============
 
-The model of the lookup pipeline models the registered hits only through
-the rule it implements, not as a register. No formal proof covers the
-look-ahead beyond the bench's assertion and the lockstep runs.
+The model of the lookup pipeline covers the registered hits only through
+the rule that it implements, not as a register. No formal proof covers
+the look-ahead beyond the bench's assertion and the lockstep runs.

@@ -10,18 +10,21 @@ First whole sign-off run of the base revision
 =====
 
 The sign-off command ran whole (``signoff run signoff/luma_inter.toml``) on
-the routed base revision of layout run ``layout_route_2`` (netlist of commit
-``a443050``), in both modes (``func``, ``shift``) at ss_100C_1v60,
-tt_025C_1v80 and ff_n40C_1v95, with extracted parasitics and 5% OCV. The
-testbench was changed while this run was under way, so the checks that build
-the bench late in the run (``gatesim``, ``power``, ``ir``) stopped on a bench
-that did not compile, and ``mutants`` drew its mutants from an earlier bench.
-The run ended SIGNOFF FAIL with 24 checks passed and ``mutants``,
-``gatesim``, ``structure``, ``power``, ``ir`` and ``record`` failed, in 4,162 s.
-Those checks, and ``structure`` after its allowances were written, were run
-again on the finished bench (``signoff run --only
-structure,gatesim,power,ir,goals --out build/signoff_rerun``), and the CI
-groups (lock, design, bench, mutants) on a clean checkout.
+the routed base revision of layout run ``layout_route_2`` (netlist of
+commit ``a443050``). Both modes (``func``, ``shift``) were timed at
+ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, with extracted parasitics and
+5% OCV. The run ended SIGNOFF FAIL after 4,162 s, with 24 checks passed and
+``mutants``, ``gatesim``, ``structure``, ``power``, ``ir`` and ``record``
+failed.
+
+The testbench was changed while this run was under way. The checks that
+build the testbench late in the run (``gatesim``, ``power``, ``ir``)
+therefore stopped on a testbench that did not compile, and ``mutants`` drew
+its mutants from an earlier testbench. The checks ``gatesim``, ``power``
+and ``ir`` were run again on the finished testbench, together with
+``structure`` once its allowances were written (``signoff run --only
+structure,gatesim,power,ir,goals --out build/signoff_rerun``). The CI
+groups (lock, design, bench, mutants) were run on a clean checkout.
 
 2 Results
 =========
@@ -33,19 +36,21 @@ Check           Verdict           Figures and notes
 =============== ================= ============================================
 lock, design    pass
 goals           pass              bench_list_cycles 30, hit latency 23
-size            pass              44,230 cells by its count, against 1.5 x 76,000
+size            pass              44,230 cells by its count, against
+                                  1.5 x 76,000
 structure       pass (rerun)      8 constant outputs and 30 unread inputs
                                   listed, each with its reason
 bench           pass              list cycles 30, hit latency 23
-coverage        pass              lines 99.9%, branches 99.6% (finished bench)
+coverage        pass              lines 99.9%, branches 99.6% (finished
+                                  testbench)
 equiv, rtl      pass              rtl: 120 of 47,798 compare points rest on
                                   20,000 random cycles
 crossings       pass              shift mode not searched
 gatesim         pass (rerun)      22 of 22 items
-mutants         fail, then pass   25 of 30 in this run; 29 of 30 and 18 of 20
-                                  with the finished bench in CI
+mutants         fail, then pass   25 of 30 in this run, then 29 of 30 and
+                                  18 of 20 with the finished testbench in CI
 power           pass (rerun)      127.5 mW, of which the SRAMs 69.7 mW (an
-                                  estimate: typical views and the stated
+                                  estimate from typical views and the stated
                                   macro power)
 ir              pass (rerun)      0.034% (0.61 mV), fed over the 65 met5 pin
                                   shapes of each rail
@@ -54,8 +59,8 @@ placement       pass
 routing         pass              0 router violations
 antenna         pass
 parasitics      pass
-slack           pass              setup +0.83 ns (func, ss), +4.47 ns
-                                  (shift, ss); hold +0.086 ns (ff, both
+slack           pass              setup +0.83 ns (func, ss) and +4.47 ns
+                                  (shift, ss), hold +0.086 ns (ff, both
                                   modes)
 clocks          pass              port registers within 2% of the period
 electrical      pass              164 SRAM address pins held to 0.75 ns
@@ -65,15 +70,16 @@ constrained     pass              rst_n and reg_rst_n timed by
 exceptions      pass
 lvs             pass              SRAMs compared at their pins
 drc             pass              the kit's deck, no marker
+record          fail              no earlier recorded run to compare with
 =============== ================= ============================================
 
-3 What is left
-==============
+3 Open items
+============
 
-No run has been recorded yet, so ``record`` failed with nothing to compare
-with. The
-next whole run, on one unchanged bench, is to give every verdict in a single
-report and be recorded with ``--record``. The project's own reset check on
-the final netlist finds ``scan_out`` unknown after reset in the functional
-mode (Scan shift and reset X checks, base revision), which the scan stitch
-must mend.
+``record`` failed because no run had been recorded yet. The next whole
+run, on one unchanged testbench, is to give every verdict in a single
+report and be recorded with ``--record``.
+
+The project's reset X check finds ``scan_out`` unknown after reset in the
+functional mode on the final netlist (Scan shift and reset X checks, base
+revision). The scan stitch must mend this.

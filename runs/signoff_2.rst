@@ -2,9 +2,9 @@
 .. signoff_2.rst : recorded whole sign-off run of the base revision
 .. ===========================================================================
 
-==============================================
+================================================
 Recorded whole sign-off run of the base revision
-==============================================
+================================================
 
 1 Run
 =====
@@ -14,8 +14,9 @@ The sign-off command ran whole and recorded its figures
 ``layout_route_3``, the base revision with gated scan outputs (netlist of
 commit ``a443050``). Both modes (``func``, ``shift``) were timed at
 ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 with extracted parasitics and
-5% OCV. The testbench and the configuration were not changed during the
-run, which took 69 min 19 s. The last lines of the report are the following.
+5% OCV. The run took 69 min 19 s, and the testbench and the configuration
+were not changed during it. The last lines of the report are the
+following.
 
 .. code-block:: text
 
@@ -45,7 +46,7 @@ coverage        pass    lines 99.9% (1,240 of 1,241), branches 99.6% (456 of
 mutants         pass    29 of 30, control 18 of 20
 crossings       pass    shift mode not searched
 equiv, rtl      pass    rtl: 120 of 47,798 compare points rest on 20,000
-                        random cycles; scan outputs not compared
+                        random cycles, scan outputs not compared
 gatesim         pass    22 of 22 items
 slack           pass    see section 3
 clocks          pass    port register skew 0.157 ns at ss (limit 0.5 ns),
@@ -65,7 +66,7 @@ corners, sdc    pass
 constrained     pass    rst_n and reg_rst_n timed by set_max_delay alone
 exceptions      pass
 lvs             pass    SRAMs compared at their pins
-drc             pass    the kit's deck, 236 rules, no marker; density not
+drc             pass    the kit's deck, 236 rules, no marker, density not
                         checked
 record          n/a     first recorded run, 15 figures in runs/signoff.csv
 =============== ======= ======================================================
@@ -96,9 +97,9 @@ address register of the register block, in both modes.
 =============
 
 Metal density was not checked by the DRC deck, and no density fill is
-inserted. SRAM timing, power and IR drop rest on typical-only views and the
-stated macro power, so they are estimates. The IR drop is fed over every
-met5 pin shape of each rail, not over the decoder's real supply points. The
-crossing check takes the reset scheme of the shift mode on its reason alone.
-The project's own checks on this layout are recorded in
+inserted. SRAM timing, power and IR drop are estimates, because they rest
+on typical-only views and the stated macro power. The IR drop is fed over
+all met5 pin shapes of each rail, not over the real supply points of the
+decoder. The crossing check takes the reset scheme of the shift mode on its
+reason alone. The project's own checks on this layout are recorded in
 ``layout_route_3``.

@@ -11,12 +11,13 @@ Recorded whole sign-off run of the reworked base
 
 The sign-off command ran whole and recorded its figures
 (``signoff run signoff/luma_inter.toml --record``, 59 min) on layout
-``layout_route_4``: the reworked lookup loop (Lookup loop rework for stepping
-B), the east region, the SRAM input buffers before global routing, wires
-over 800 um buffered, slew and load repaired with 20% margin, and the tie
-cells' padding kept in routing. Both modes were timed at ss_100C_1v60,
-tt_025C_1v80 and ff_n40C_1v95 with extracted parasitics and 5% OCV. The
-last lines of the report are the following.
+``layout_route_4``. This layout contains the reworked lookup loop (Lookup
+loop rework for stepping B), the east region and the SRAM input buffers
+before global routing. Its wires over 800 um are buffered, slew and load
+are repaired with a 20% margin, and the padding of the tie cells is kept in
+routing. Both modes were timed at ss_100C_1v60, tt_025C_1v80 and
+ff_n40C_1v95 with extracted parasitics and 5% OCV. The last lines of the
+report are the following.
 
 .. code-block:: text
 
@@ -25,10 +26,10 @@ last lines of the report are the following.
    N/A   record       15 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS luma_inter: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-Two whole runs on earlier layouts of the rework failed, the first on an
-antenna ratio at an SRAM pin and the mutants (Whole sign-off run of the
-reworked base revision), the second on four slew pins and the same mutants.
-Both causes are fixed in this layout and bench.
+Two whole runs on earlier layouts of the rework failed. The first failed on
+an antenna ratio at an SRAM pin and on the mutants (Whole sign-off run of
+the reworked base revision). The second failed on four slew pins and on
+the same mutants. Both causes are fixed in this layout and testbench.
 
 2 Results
 =========
@@ -42,12 +43,12 @@ size            pass    46,019 logic cells, 15,697 registers
 bench, goals    pass    list cycles 30 (at most 30), hit latency 23 (at most
                         24)
 coverage        pass    lines 99.9%, branches 99.6%
-mutants         pass    28 of 30 (93.3%), control 18 of 20 (90%); survivors
-                        are the ranker's count ahead at entry 50, the
-                        neighbour unit's idle term, and two field builder
-                        write enables
+mutants         pass    28 of 30 (93.3%), control 18 of 20 (90%). The
+                        survivors are the ranker's count ahead at entry 50,
+                        the neighbour unit's idle term and two field builder
+                        write enables.
 equiv, rtl      pass    rtl: 120 of 47,894 compare points rest on 20,000
-                        random cycles; scan outputs not compared
+                        random cycles, scan outputs not compared
 gatesim         pass    22 of 22 items
 slack           pass    see section 3
 clocks          pass    port register skew 0.232 ns, clock slew 101 ps
@@ -58,7 +59,7 @@ ir              pass    0.45% (8.2 mV), fed at the met5 strap ends
 routing         pass    0 violations, 4.75 m of wire, no net above met4
 antenna         pass
 lvs             pass    SRAMs compared at their pins
-drc             pass    the kit's deck, no marker; density not checked
+drc             pass    the kit's deck, no marker, density not checked
 =============== ======= ======================================================
 
 3 Slack
@@ -77,13 +78,13 @@ shift, tt       +8.489 ns    +0.140 ns
 shift, ff       +9.877 ns    +0.075 ns
 =============== ============ ============
 
-Hold at ff_n40C_1v95 keeps +0.075 ns, against +0.097 ns in the base
+Hold slack at ff_n40C_1v95 is +0.075 ns, against +0.097 ns in the base
 revision before the rework.
 
 4 Not checked
 =============
 
 Metal density was not checked by the DRC deck, and no density fill is
-inserted. SRAM timing, power and IR drop rest on typical-only views and the
-stated macro power, so they are estimates. The project's own checks on this
-layout pass (``make own-checks``).
+inserted. SRAM timing, power and IR drop are estimates, because they rest
+on typical-only views and the stated macro power. The project's own checks
+on this layout pass (``make own-checks``).

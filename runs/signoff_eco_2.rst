@@ -11,9 +11,10 @@ Recorded whole sign-off run of stepping B
 
 The sign-off command ran whole and recorded its figures
 (``signoff run signoff/luma_inter_eco.toml --record``, 65 min) on the ECO's
-layout ``eco_stepping_b_8`` (commit ``9a42f3c``), against the stepping B RTL
-and bench runs, with the routed base revision ``layout_route_4`` as the
-frozen start. The last lines of the report are the following.
+layout ``eco_stepping_b_8`` (commit ``9a42f3c``). It checked the layout
+against the stepping B RTL and testbench runs, with the routed base
+revision ``layout_route_4`` as the frozen start. The last lines of the
+report are the following.
 
 .. code-block:: text
 
@@ -30,13 +31,13 @@ The main figures are given in the following table.
 =============== ==============================================================
 Check           Figures and notes
 =============== ==============================================================
-frozen, goals   macros, clock tree, placement of every base cell, pins and
-                outline kept but for the 64 replaced ranker gates; 219 cells
-                added (limit 300)
-slack           setup +0.046 ns (func, ss), +4.478 ns (shift, ss); hold
+frozen, goals   macros, clock tree, placement of each base cell, pins and
+                outline kept but for the 64 replaced ranker gates, with 219
+                cells added (limit 300)
+slack           setup +0.046 ns (func, ss) and +4.478 ns (shift, ss), hold
                 +0.075 ns at ff_n40C_1v95
 electrical      no violation
-bench, goals    all 11 stepping B runs pass; list cycles 30, hit latency 23
+bench, goals    all 11 stepping B runs pass, list cycles 30, hit latency 23
 coverage        lines 99.5%, branches 98.5%
 mutants         28 of 30, control 18 of 20, the same survivors as the base
 equiv, rtl      pass against the stepping B RTL
@@ -45,10 +46,10 @@ routing, drc,   0 violations, DRC clean (density not checked), LVS clean,
 lvs, antenna    antennas within the rules
 =============== ==============================================================
 
-3 Not checked
-=============
+3 Caveats
+=========
 
-Metal density was not checked by the DRC deck. SRAM timing, power and IR drop
-rest on typical-only views. The setup margin of 0.046 ns is thin; the paths
-run from the hit registers through the widened ranker gates to the read
-queue.
+Metal density was not checked by the DRC deck. SRAM timing, power and IR
+drop rest on typical-only views. The setup margin of 0.046 ns is thin. The
+worst paths run from the hit registers through the widened ranker gates to
+the read queue.

@@ -11,13 +11,13 @@ IR drop fed at the met5 strap ends
 
 The recorded sign-off run ``signoff_2`` fed each supply over all 65 of its
 met5 pin shapes, along their whole length, and gave a static drop of
-0.034%. In the decoder the block's met5 straps are the only met5 over it,
-and the decoder's grid joins them at their ends, on the west and east edges
-of the core. A feed along the whole strap therefore hides the drop along
-3.5 mm of met5.
+0.034%. In the decoder, the met5 straps of the block are the only met5
+over it. The grid of the decoder joins them at their ends, on the west and
+east edges of the core. A feed along the whole strap therefore hides the
+drop along 3.5 mm of met5.
 
-2 Change
-========
+2 Fix
+=====
 
 ``scripts/power_sources.py`` reads the met5 straps of the final DEF and
 writes ``signoff/luma_inter_power.toml``, which the sign-off configuration
@@ -42,6 +42,10 @@ VSS             0.032% (0.573 mV)      0.461% (8.30 mV), at a clock leaf
 
 The power was 127.7 mW on the workload run at tt_025C_1v80 in both runs.
 The worst drop lies near the middle of the die, farthest from both strap
-ends, as expected. It is 0.47% against the limit of 3%. The figures are
-estimates, because the SRAM power is only what their typical views and the
-stated macro power give.
+ends, and is 0.47% against the limit of 3%.
+
+4 Caveats
+=========
+
+The figures are estimates, because the SRAM power is only what their
+typical views and the stated macro power give.
