@@ -17,6 +17,8 @@ at 80 MHz (``clk``) and 20 MHz (``reg_clk``) in the functional mode, and at
 the interface specification.
 
 The physical figures of the base revision are given in the following table.
+They come from synthesis of the current RTL and from the recorded sign-off
+run ``signoff_5`` on layout ``layout_route_4``.
 
 =========================== =================================================
 Figure                      Value
@@ -31,10 +33,13 @@ Supply pins                 ``VDD`` and ``VSS``, 65 met5 straps each, 1.60 um
                             east across the core
 Obstructions                all layers up to met5 over the whole die, with
                             the met5 straps as pins
-Cells                       46,707 after synthesis, 15,707 flops, 10 SRAMs
-Power (typical workload)    127.7 mW at tt_025C_1v80, with the SRAM share
+Cells                       46,707 after synthesis with the 10 SRAMs, and
+                            46,697 without them
+Flops                       15,697 scan flops, 15,639 on ``clk`` and 58 on
+                            ``reg_clk``
+Power (typical workload)    129.5 mW at tt_025C_1v80, with the SRAM share
                             estimated
-Static IR drop              0.47% (8.4 mV), with each met5 strap fed at both
+Static IR drop              0.45% (8.2 mV), with each met5 strap fed at both
                             ends
 =========================== =================================================
 
@@ -68,16 +73,25 @@ File                                Contents
 Each timing model is written in a session that loads its corner alone. It is
 built from the functional constraints without the input driving cell, so
 that the top level can add its own driver. The models include the block's
-clock tree, and clock-to-output arcs are measured from the ``clk`` pin. With
-an ideal input edge, the smallest hold margin at an input is +0.04 ns, at
-ff_n40C_1v95 on ``fabric_rsp_data``. The SRAMs have typical views only, and
-their delays are derated by 10% in both directions at all corners.
+clock tree, and clock-to-output arcs are measured from the ``clk`` pin. The
+SRAMs have typical views only, and their delays are derated by 10% in both
+directions at all corners.
+
+Two inputs miss hold at ff_n40C_1v95 when they are driven by an ideal edge,
+as in the timing models. These are ``scan_in[6]`` by 0.023 ns (at a scan
+flop's ``SCD`` pin) and ``fabric_rsp_data[10]`` by 0.006 ns. With the
+sign-off driver (``sky130_fd_sc_hd__buf_2``) every input meets hold with at
+least +0.075 ns. The models carry these hold requirements, so the top
+level's timing shows them, and its drivers and wires must add at least
+0.03 ns at these inputs. The figures are from OpenROAD's timer on the base
+revision's delivered DEF, fast SPEF and timing-model SDC, and the timer of
+the layout tool gives the same on the final database.
 
 The constraint files are plain SDC and need no other script or file. Each
 is written from the block's SDC for its mode, as sign-off reads it, in a
 timing session of that mode and corner alone on the routed layout. Port
-delays are relative to the mean clock arrival at the port registers.
-Each port delay therefore names the register nearest that mean as its
+delays are relative to the mean clock arrival over the registers of their
+clock. Each port delay therefore names the register nearest that mean as its
 reference pin (``-reference_pin``). This register differs between corners,
 which is why there is one file per corner.
 
@@ -93,20 +107,23 @@ constraints and worst slacks as the block's SDC for that mode.
 ===================
 
 ``clk`` enters at the centre of the south edge. The clock figures of the
-base revision, taken from its recorded sign-off run and the clock tree
-report of its layout, are given in the following table.
+base revision are given in the following table. They are the arrivals at
+the clock pins of the flops, SRAMs aside, in the timing of the recorded
+sign-off run ``signoff_5`` with extracted parasitics. The ECO of stepping B
+keeps the clock tree.
 
 =============================== ================= =================
 Figure                          ss_100C_1v60      ff_n40C_1v95
 =============================== ================= =================
-``clk`` insertion delay         3.67 to 4.03 ns   1.46 to 1.61 ns
-``clk`` mean at port registers  3.89 ns           1.44 ns
-``reg_clk`` insertion delay     0.54 ns           0.22 ns
+``clk`` insertion delay         3.94 to 4.55 ns   1.45 to 1.64 ns
+``clk`` mean arrival            4.28 ns           1.55 ns
+``reg_clk`` insertion delay     0.72 ns           0.28 ns
 =============================== ================= =================
 
-The top-level clock tree should reach the ``clk`` pin so that the port
-registers, about 3.9 ns later at ss_100C_1v60, meet the port budgets of the
-interface specification.
+The port registers of ``clk`` lie within 0.23 ns of its mean arrival at
+ss_100C_1v60. The top-level clock tree should reach the ``clk`` pin so that
+these registers, about 4.3 ns later at ss_100C_1v60, meet the port budgets
+of the interface specification.
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous and active low. Each is
 deasserted inside the block through a reset synchronizer on its clock, so
@@ -144,8 +161,11 @@ Figure                          Base               Stepping B
 =============================== ================== ========================
 Views                           ``build/handoff/   ``build/handoff/
                                 base/``            stepping_b/``
-Cells of the layout             the routed base    the base, 73 gates
-                                                   replaced, 155 added
+Layout                          ``layout_route_4`` ``eco_stepping_b_8``
+Cells of the layout             the routed base    the base, 64 gates
+                                                   replaced, 219 added
+Power (typical workload)        129.5 mW           129.4 mW
+                                (``signoff_5``)    (``signoff_eco_2``)
 Replays in the lookup loop      on a hit to a line none
                                 that a miss takes
 Line requests on the fabric     a replayed line is each needed line once

@@ -152,8 +152,11 @@ waits agree in each of them.
 
 The models need the following rules. Rule 9 confirms the rule of the
 interface specification (section 8.3), and rule 10 that of the
-implementation plan (section 6.2). The others are not yet stated in either
-document.
+implementation plan (section 6.2). The plan also states rules 1, 3, 5 and
+6 and the replay order of rule 2 (section 6.2), and sets the read queue of
+rule 3 to nine jobs and a pin count to four bits. Rules 4, 7 and 8 concern
+the issue queue, the fill record and the read order, which the plan
+describes only in outline (sections 6.1, 6.3 and 6.5).
 
 1. A hit whose line becomes a victim of the same group (base revision) is
    not pinned. The job keeps the pins of its first lookup in the replay

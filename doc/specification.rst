@@ -20,14 +20,21 @@ flat, with the ranker's cells named by path. The ranker's inputs therefore
 remain as nets that the patch of stepping B can cut (section 6.2).
 
 The planned size is 44,240 cells at four filter columns. This is the count of
-the synthesis run that fixed the outline (Synthesis runs and the filter
-width, section 1). It replaces the earlier estimate of about 38,000 cells,
-with no padding added and no function cut. The locked ceiling of 76,000
-cells is twice the earlier estimate, because synthesis settings alone move
-the count by half. It is not the planned size. The rework of the lookup loop
-for stepping B (section 6.2) adds 2,467 cells, mostly in the compare of the
-next group with the line tags, for 46,707 in all (Lookup loop rework for
-stepping B, section 4).
+the synthesis run at RTL freeze, commit a443050 (Synthesis runs and the
+filter width, section 1). The outline had been fixed before it from the
+netlist of commit aa56d90, which has 44,476 cells (section 11). The planned
+size replaces the earlier estimate of about 38,000 cells, with no padding
+added and no function cut. The locked ceiling of 76,000 cells is twice the
+earlier estimate, because synthesis settings alone move the count by half.
+It is not the planned size. The rework of the lookup loop for stepping B
+(section 6.2) adds 2,467 cells, mostly in the compare of the next group with
+the line tags, for 46,707 in all (Lookup loop rework for stepping B,
+section 4).
+
+These counts are those of synthesis, which include the ten SRAM macros and
+the 140 clock gates. Sign-off's size check leaves the macros out and counts
+the reworked netlist as 46,697 cells, or 46,019 once buffers and tie cells
+are also left out.
 
 2 Units and data flow
 =====================
@@ -377,7 +384,8 @@ flop holds after reset.
 ============
 
 The outline is derived from the synthesized netlist of the full design at
-four filter columns. Its cells take 562,977 um2 (15,667 flops), scan
+four filter columns, that of commit aa56d90 (First placement of the full
+netlist, section 1). Its cells take 562,977 um2 (15,667 flops), scan
 replacement of the flops adds 98,083 um2, and the ten SRAMs take 2,094,777 um2.
 At 45% utilization these need 6.12 mm2. The core is a rectangle of 7,703
 sites by 651 rows (3,543.4 x 1,770.7 um, 6.27 mm2, 2.00:1), in a die of
@@ -385,9 +393,9 @@ sites by 651 rows (3,543.4 x 1,770.7 um, 6.27 mm2, 2.00:1), in a die of
 45% of this core.
 The outline is held by the flow settings and fixed at RTL freeze. With the
 2,467 cells of the lookup loop rework, the placed design fills 46.9% of the
-core and the routed design 47.8%. Both are within the window of the
-floorplan check, which is 2 points, or 3 once the clock tree and repair are
-in.
+core and the routed design 47.7% (sign-off run signoff_5). Both are within
+the window of the floorplan check, which is 2 points, or 3 once the clock
+tree and repair are in.
 
 The regions of the core are given in the following table.
 

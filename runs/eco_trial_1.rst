@@ -13,9 +13,11 @@ Each trial applies the stepping B patch to the base revision's clock-tree
 database with all base cells held (``make eco-trial``, four threads). The
 patch's new cells are legalized with the base cells LOCKED, then sized and
 buffered with all base cells and untouched nets dont_touch. Setup is read
-at ss_100C_1v60 with placement parasitics and on global routes. For the
-reading on global routes the trial also routes the base globally first and
-routes only the touched nets again, as the ECO on the routed database does.
+at ss_100C_1v60 with placement parasitics and on global routes. Trials 1 to
+3a routed the whole patched design globally once, at the end. From
+trial 3b on, the trial (``flow/eco_trial.tcl``) routes the base globally
+first, reads the base on those routes and routes only the touched nets
+again, as the ECO on the routed database does.
 
 The aim was setup met with 0.2 ns to spare on global routes, with at most
 200 logic cells, so that repair fits inside the limit of 300 cells added or
@@ -45,10 +47,10 @@ Trial Patch and base                         Added Replaced Base, placed Patched
 ===== ====================================== ===== ======== ============ =============== ================ ============ ================
 
 Base figures on global routes come from the flow's global routing, which
-repairs timing after it, except in 3b, where the trial routes the base
-itself without repair. Two runs with the ranker's cells derated by 10% and
-15% in the flow's copy of the SDC, to leave the ranker paths a margin for
-the patch, gave -0.154 and -0.321 ns on global routes with more overflow.
+repairs timing after it, except in 3b and 3c, where the trial routes the
+base itself without repair. Two runs with the ranker's cells derated by 10%
+and 15% in the flow's copy of the SDC, to leave the ranker paths a margin
+for the patch, gave -0.154 and -0.321 ns on global routes with more overflow.
 They were not kept.
 
 3 Cause
@@ -104,11 +106,15 @@ on the same routes. A second repair of the new cells on global routes
 is not part of the trial. On the base netlist before step 5, trial 3a met
 setup with +0.149 ns.
 
-The ECO on the routed base database keeps the base's routes and repair, and
-its layout reads +0.441 ns after extraction (Stepping B ECO on the routed
-base). The global-route estimate of a fresh route of the whole design is
-pessimistic by 0.3 to 0.7 ns on these paths. Sign-off of the ECO's layout
-decides.
+The ECO on the routed base database keeps the base's routes and repair. Its
+first run, on the layout that preceded ``layout_route_4`` and with 73 gates
+replaced and 155 cells added, read +0.441 ns after the ECO script's
+extraction. That run was not kept. The global-route estimate of a fresh
+route of the whole design is pessimistic by 0.3 to 0.7 ns on these paths.
+Sign-off of the ECO's layout decides. The final ECO, ``eco_stepping_b_8``
+on ``layout_route_4``, read -0.029 ns after its first extraction, and after
+a second repair on the routed wires it read +0.046 ns at sign-off
+(Stepping B ECO on the routed base, section 2).
 
 5 Not checked
 =============

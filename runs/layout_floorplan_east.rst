@@ -59,7 +59,12 @@ their stripes, and no other cell overlapped them.
 3 Results
 =========
 
-Four runs were made on one copy of the synthesized netlist (43,525 cells).
+Four runs were made on one copy of the synthesized netlist, taken during
+the lookup loop rework after its steps 1 and 2 (Lookup loop rework for
+stepping B, section 2). It has 43,525 cells with the ten SRAMs and 15,665
+flops. It holds the pointer mask of step 1 but not yet the hit register of
+step 3, so its count matches neither the 44,240 cells of ``a443050`` nor the
+46,707 of the final rework.
 ``layout_fp0`` has no region. ``layout_fp1`` and ``layout_fp2`` have one
 box over the east region, as INCLUSIVE and SUGGESTED. ``layout_fp`` has the
 five stripes as EXCLUSIVE.
@@ -95,7 +100,9 @@ Loop density, placement            0.472       0.439       0.452       0.438
 Loop density, after the tree       0.490       0.452       0.463       0.450
 ================================== =========== =========== =========== ===========
 
-The following lines are from the floorplan check of ``layout_fp``.
+The following lines are from the floorplan check of ``layout_fp`` on the
+placed DEF, where the group has 9,191 members. The tree stage's repair
+buffers bring it to the 9,294 of section 2.
 
 .. code-block:: text
 

@@ -10,11 +10,12 @@ First placement of the full netlist
 ========
 
 The netlist of commit ``aa56d90`` (the full RTL at four filter columns) has
-44,476 cells, 15,677 registers and 562,977 um2 of standard cells besides the
-ten SRAMs. Scan replacement adds 98,083 um2. ``make core-area`` sized the
-core from these figures for 45% utilization at 2:1. This gives a core of
-3,543.4 x 1,770.7 um (6.27 mm2) in a die of 3,552.6 x 1,781.6 um. The plan's
-estimate was 3,500 x 1,750 um.
+44,476 cells and 15,677 registers, both counted by synthesis with the ten
+SRAMs, and 562,977 um2 of standard cells besides the SRAMs. The registers
+are 15,667 flops and the ten SRAMs. Scan replacement adds 98,083 um2.
+``make core-area`` sized the core from these figures for 45% utilization at
+2:1. This gives a core of 3,543.4 x 1,770.7 um (6.27 mm2) in a die of
+3,552.6 x 1,781.6 um. The plan's estimate was 3,500 x 1,750 um.
 
 The flow ran from the floorplan through global placement with four threads
 (``make place``). Timing was then read from the placed DEF at ss_100C_1v60

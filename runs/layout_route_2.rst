@@ -79,10 +79,11 @@ of their registers
 =============================== ===================== =====================
 
 The tree has 2,472 buffers and inverters on clk and 5 on reg_clk. Port
-registers lie well within the limit of 0.25 ns, which is 2% of the period.
-Each SRAM clock is within 0.22 ns of the registers that capture its read
-data or launch its write port. At tt_025C_1v80 the slowest register clock
-pin has 0.12 ns of slew, against the sign-off limit of 0.15 ns.
+registers lie well within the clock report's limit of 0.25 ns, which is 2%
+of the period and tighter than sign-off's limit of 0.5 ns. Each SRAM clock
+is within 0.22 ns of the registers that capture its read data or launch its
+write port. At tt_025C_1v80 the slowest register clock pin has 0.12 ns of
+slew, against the sign-off limit of 0.15 ns.
 
 4 Not checked
 =============

@@ -74,9 +74,10 @@ registers (ss)
 The added gates changed global placement and with it every later stage.
 The worst flow path still runs in the interpolator. The clock tree came out
 longer and its skew grew by 60 ps, but port registers stay within 0.19 ns
-of the mean, against the limit of 0.25 ns. The SRAM clock of the read port
-of bank 1 (``clk1``) arrives 0.30 ns ahead of its capture registers at ss,
-which the half-period read path absorbs. Setup slack at sign-off fell by
+of the mean, against the clock report's limit of 0.25 ns (sign-off allows
+0.5 ns). The SRAM clock of the read port of bank 1 (``clk1``) arrives
+0.30 ns ahead of its capture registers at ss, which the half-period read
+path absorbs. Setup slack at sign-off fell by
 0.14 ns, and hold slack rose by 11 ps.
 
 4 Scan checks

@@ -28,4 +28,4 @@ signoff_3,2026-12-21,signoff,0.546,,0.083,,,,"whole run on the first reworked la
 signoff_4,2026-12-21,signoff,,,,,,,"whole run after the SRAM buffers before the tree and the first bench cases: SIGNOFF FAIL, electrical (4 slew pins at 0.807 ns) and mutants (25 of 30, cases on one line only); not kept"
 eco_stepping_b_8,2026-12-21,eco,0.046,,0.075,,0,,"make eco on layout_route_4: 64 ranker gates widened, 219 cells added after repair on placement and on routed wires; router clean at the first call; setup and hold from the partial sign-off run signoff_eco_quick3, with frozen, placement, routing and antenna passing"
 signoff_5,2026-12-21,signoff,0.294,,0.075,,0,827569,"recorded whole run on layout_route_4: SIGNOFF PASS, 29 checks; mutants 28 of 30, 18 of 20; power 129.5 mW, IR 0.45% (runs/signoff_5.rst)"
-signoff_eco_2,2026-12-22,signoff,0.046,,0.075,,0,829117,"recorded whole run of stepping B on eco_stepping_b_8: SIGNOFF PASS, 30 checks; 219 cells added; power 129.4 mW (runs/signoff_eco_2.rst)"
+signoff_eco_2,2026-12-22,signoff,0.046,,0.075,,0,829121,"recorded whole run of stepping B on eco_stepping_b_8: SIGNOFF PASS, 30 checks; 219 cells added; power 129.4 mW (runs/signoff_eco_2.rst)"

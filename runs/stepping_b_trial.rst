@@ -72,10 +72,10 @@ tag enables and the replaceable flags.
 
 At 11.5 ns both revisions meet the clock with almost no slack left,
 because synthesis gives spare time back as area. Stepping B holds the same
-slack by restructuring and upsizing the longer path, which costs about 850
-cells in the loop beyond the logic itself. At an 8.0 ns clock, where both
-miss, the base loop could close at about 9.7 ns and stepping B at about
-10.5 ns.
+slack by restructuring and upsizing the longer path. The loop grows by 850
+cells, of which about 120 are the logic itself, so the restructuring and
+upsizing cost about 730 cells. At an 8.0 ns clock, where both miss, the
+base loop could close at about 9.7 ns and stepping B at about 10.5 ns.
 
 5 Placement trial
 =================
@@ -84,9 +84,11 @@ The whole design with the stepping B patch applied was synthesized and
 placed through global placement in a separate checkout of commit
 ``ee150ac``. It used the flow, floorplan and settings of the base revision
 (``make synth place``, then ``make report-placed-timing``, four threads).
-The figures of the base revision come from run ``layout_place_1``. Timing
-is at ss_100C_1v60 with 5% OCV and ideal clocks. The placed figures of
-both revisions are given in the following table.
+The slacks of the base revision come from run ``layout_place_1``, and its
+cell count from the synthesis of commit ``a443050`` (Synthesis runs and the
+filter width, section 1). Timing is at ss_100C_1v60 with 5% OCV and ideal
+clocks. The placed figures of both revisions are given in the following
+table.
 
 =============================== ========== ========== ==========
 Figure                          Base       Stepping B Change
@@ -104,6 +106,6 @@ Resynthesis of the whole design adds 1,296 cells, four times the ECO's
 limit of 300, because synthesis rebuilds and upsizes the loop around the
 longer rank select. The ECO therefore cannot take the resynthesized netlist
 as it stands. It must copy only the changed cones of the loop into the
-frozen database, as the ECO plan of the sign-off notes describes, and size
-them in place. The logic of the rank select itself is about 120 cells
-(section 3).
+frozen database and size them in place, so that the functional ECO stays
+a change of one database (luma_inter implementation plan, section 1). The
+logic of the rank select itself is about 120 cells (section 3).
