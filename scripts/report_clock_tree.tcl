@@ -141,8 +141,8 @@ if {[dict exists $clock_pins clk] && [dict size $gated] > 0} {
 # ----------------------------------------------------------------------------
 # Registers on port paths
 # ----------------------------------------------------------------------------
-# Check the tighter of sign-off's two limits, 2% of the period or 300 ps from
-# the clock's mean arrival
+# Hold port registers to the tighter of 2% of the period and 300 ps from the
+# clock's mean arrival, a project margin inside sign-off's limit
 proc clock_pins_of {pins clock} {
   set result {}
   foreach pin $pins {
