@@ -62,7 +62,7 @@ SIGNOFF_FLAGS ?=
 signoff: final
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks handoff-base
-	$(MAKE) eco stepping-b-synth
+	$(MAKE) eco stepping-b-rtl stepping-b-synth
 	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks-stepping-b equivalence-eco equivalence-eco-bad handoff-stepping-b handoff-bad
 

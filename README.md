@@ -68,9 +68,10 @@ Open:
 
 Known weaknesses:
 - Hold at ff_n40C_1v95 is thin (+0.075 ns, in both modes), and stepping B's setup margin is 0.046 ns.
+- Under an ideal input edge, as the timing models assume, `scan_in[6]` misses hold by 0.023 ns and `fabric_rsp_data[10]` by 0.006 ns at ff_n40C_1v95; with the sign-off driver every input meets hold by +0.075 ns. The top level's drivers must add at least 0.03 ns there ([doc/integration.rst](doc/integration.rst), section 2).
 - The hit register's clock arrives 0.3 to 0.5 ns after the ranker's other registers, which costs the ECO's paths; the flow does not balance it.
 - The layout tool's antenna check does not count SRAM input pins as gates, so long SRAM inputs are buffered beside their pins (404 buffers) rather than repaired by the tool.
-- Utilization is 46.9% placed and 47.8% routed, against 45% planned, after the rework added 2,467 cells to a fixed outline.
+- Utilization is 46.9% placed and 47.7% routed, against 45% planned, after the rework added 2,467 cells to a fixed outline.
 - Metal density fill is not inserted, and the DRC deck did not check density; filler cells close the rows.
 - Slack through the SRAMs, power and IR drop rest on typical-only SRAM views and are estimates.
 
@@ -109,8 +110,6 @@ Other targets are listed in the following table.
 
 ## RTL freeze and cycle reference
 
-## RTL freeze and cycle reference
-
 The RTL is frozen at commit `a443050`, whose netlist is the trial netlist of the layout runs. That commit is the cycle reference (`CYCLE_REFERENCE` in the Makefile): every later base-revision RTL must match it at every port in every cycle over the whole testbench, which `make lockstep` checks. The outline is fixed at the die and core given in the plan (section 11). Later RTL changes need a reason from a report, a review or a failing test. The rework of the lookup loop for stepping B is the only one so far, with the reason of each step in [runs/rtl_rework_1.rst](runs/rtl_rework_1.rst).
 
 ## Documents
@@ -121,6 +120,7 @@ The RTL is frozen at commit `a443050`, whose netlist is the trial netlist of the
 | [doc/interface.rst](doc/interface.rst) | ports, command and beat formats, registers, reset rules |
 | [doc/design_review.rst](doc/design_review.rst) | findings against the plan and their resolution |
 | [doc/integration.rst](doc/integration.rst) | integration notes: outline, pins, supplies, hand-off views, clocks, test |
+| [doc/release.rst](doc/release.rst) | release 1.0: the commit, the clean-checkout run, what was signed off and the deliverables |
 | [doc/models.rst](doc/models.rst) | the Murphi models of the lookup protocol |
 | [tb/README.rst](tb/README.rst) | the testbench runs |
 | [runs/](runs/) | the run table and the records of the runs that decided something |
