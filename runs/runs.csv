@@ -29,3 +29,5 @@ signoff_4,2026-12-21,signoff,,,,,,,"whole run after the SRAM buffers before the 
 eco_stepping_b_8,2026-12-21,eco,0.046,,0.075,,0,,"make eco on layout_route_4: 64 ranker gates widened, 219 cells added after repair on placement and on routed wires; router clean at the first call; setup and hold from the partial sign-off run signoff_eco_quick3, with frozen, placement, routing and antenna passing"
 signoff_5,2026-12-21,signoff,0.294,,0.075,,0,827569,"recorded whole run on layout_route_4: SIGNOFF PASS, 29 checks; mutants 28 of 30, 18 of 20; power 129.5 mW, IR 0.45% (runs/signoff_5.rst)"
 signoff_eco_2,2026-12-22,signoff,0.046,,0.075,,0,829121,"recorded whole run of stepping B on eco_stepping_b_8: SIGNOFF PASS, 30 checks; 219 cells added; power 129.4 mW (runs/signoff_eco_2.rst)"
+release_1,2026-12-22,signoff,0.294,,0.075,,0,827569,"make signoff --release on a clean clone of b1115eb: base SIGNOFF PASS (30 checks, lock and record compared), own checks and base views pass; stepping B sign-off stopped on every check, no build/stepping_b/design.json; exit 2 after 74 min; fixed in 927dd83 (runs/release_1.rst)"
+release_2,2026-12-22,signoff,0.294,,0.075,,0,827569,"release 1.0: make signoff --release on a clean clone of 927dd83: base SIGNOFF PASS 30 checks, stepping B SIGNOFF PASS 31 checks (setup +0.046 ns, hold +0.075 ns, 219 cells, area 829,121 um2), own checks, ECO equivalence and both view sets pass; exit 0 after 206 min 56 s (runs/release_1.rst)"

@@ -1,0 +1,205 @@
+.. ===========================================================================
+.. release.rst : release 1.0 of luma_inter
+.. ===========================================================================
+
+=========================
+luma_inter release 1.0
+=========================
+
+1 Release
+=========
+
+Release 1.0 delivers ``luma_inter``, the luma inter-prediction block of a
+1080p30 AVS3 decoder, in sky130hd at 80 MHz, in two revisions. The base
+revision is the block as designed. Stepping B changes the victim choice of
+the line cache (interface specification, section 8.3) through an ECO on the
+routed base database, with the same pins, outline, supply straps, clock
+tree and scan chains.
+
+The release is built from commit ``927dd83``. The tag ``v1.0`` stands on the
+commit that adds this record. The commits between the two change only
+documents and run records (section 7).
+
+Both revisions are signed off. One ``make signoff`` run from a clean
+checkout with an empty build folder ended with SIGNOFF PASS for both
+sign-off configurations, under the release bars, and every check of the
+project's own passed (section 2).
+
+2 Clean-checkout run
+====================
+
+The run was made on a fresh clone of commit ``927dd83``, with
+``build/`` an empty folder, ``HOME`` an empty temporary folder and only the
+system paths in the environment. The command was the following.
+
+.. code-block:: text
+
+   make signoff SIGNOFF_FLAGS=--release LAYOUT_THREADS=10
+
+It ran from 03:26:33 to 06:53:29 UTC (206 min 56 s) and exited with status
+0.
+The steps and their times are given in the following table.
+
+=================================== =========== =========== ============
+Step                                Start (UTC) End (UTC)   Duration
+=================================== =========== =========== ============
+Synthesis                           03:26:33    03:27:01    28 s
+Layout of the base, to GDS          03:27:01    03:31:43    4 min 42 s
+Sign-off of the base                03:31:43    04:47:03    75 min
+Own checks of the base              04:47:03    04:50:33    3 min 30 s
+Hand-off views of the base          04:50:33    05:04:31    14 min
+ECO layout, stepping B synthesis    05:04:31    05:06:25    1 min 54 s
+Sign-off of stepping B              05:06:25    06:19:23    73 min
+Stepping B checks and views         06:19:23    06:53:29    34 min
+=================================== =========== =========== ============
+
+The last row holds stepping B's own checks, the ECO's equivalence check and
+its bad input, stepping B's views and the bad inputs of the view check. The
+base revision's sign-off shared the machine with a CI trial and a check of
+the last steps on the build of the earlier attempt (Release 1.0
+clean-checkout run, section 2), which made it slower than the 59 min of
+``signoff_5``.
+
+The closing lines of the two sign-off runs are the following.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4515 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS luma_inter: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   PASS  drc          3 of 3 items passed, 4373 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS luma_inter_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The record of the run (Release 1.0 clean-checkout run) gives the figures
+of both sign-off runs against the recorded runs ``signoff_5`` and
+``signoff_eco_2``.
+
+3 Signed off
+============
+
+The sign-off command checks the function, logic, timing, layout and
+decks of each revision, and compares the main figures with the recorded
+runs. The figures of both revisions in the release run are given in the
+following table.
+
+================================ ================ ============= =============
+Figure                           Requirement      Base          Stepping B
+================================ ================ ============= =============
+Checks passed                    all that apply   30            31
+Setup slack, func, ss_100C_1v60  at least 0       +0.294 ns     +0.046 ns
+Setup slack, shift, ss_100C_1v60 at least 0       +4.479 ns     +4.478 ns
+Hold slack, ff_n40C_1v95         at least 0       +0.075 ns     +0.075 ns
+Port register skew               sign-off limit   0.232 ns      0.230 ns
+Cells added or moved by the ECO  at most 300      none          219 added
+Routed utilization               45% planned      47.7%         47.7%
+Power, typical workload          estimate         129.5 mW      129.4 mW
+Static IR drop                   at most 3%       0.45%         0.45%
+Line and branch coverage         90%              99.9%, 99.6%  99.5%, 98.5%
+Mutants caught, all and control  85% and 70%      93.3%, 90%    93.3%, 90%
+Router violations, DRC markers   none             0, 0          0, 0
+================================ ================ ============= =============
+
+In the base revision's run, the checks ``frozen``, ``rebuilt``, ``levels``
+and ``faults`` do not apply. In stepping B's run, ``rebuilt``, ``levels``
+and ``faults`` do not apply, and ``frozen`` holds the ECO to the base
+layout. The figures of both runs equal those of the recorded runs within
+the record check's 2%, and the slacks agree to the picosecond.
+
+The project's own checks passed on both layouts, and each bad input failed
+as intended. Stepping B's layout checks share the bad inputs of the base
+revision's. The checks are listed in the following table.
+
+=============================== ================ ==========================
+Check                           Base             Stepping B
+=============================== ================ ==========================
+Floorplan and scan targets      pass             pass, on the routed DEF
+Scan shift through 16 chains    pass             pass
+Reset X on the final netlist    pass             pass
+Reset X on the RTL              pass             not run
+Lockstep with ``a443050``       11 of 11 runs    not applicable
+Stepping B RTL forms lockstep   not applicable   11 of 11 runs
+ECO netlist against its RTL     not applicable   proven, bad input fails
+Views against the final DEF     pass             pass
+=============================== ================ ==========================
+
+4 Run and not run
+=================
+
+The following were not run or not checked in the release run.
+
+- Metal density is not checked by the DRC deck, and no density fill is
+  inserted. Filler cells close the rows.
+- The SRAMs are black boxes in DRC and LVS, checked at their pins only.
+- The proof of the final netlist against the RTL leaves 120 of 47,894
+  compare points of the interpolator to 20,000 random cycles, with
+  ``scan_en`` held at 0 and the scan outputs not compared. The ECO's own
+  equivalence check proves stepping B's netlist whole.
+- Power comes from a workload run without cell delays, so glitch power is
+  left out.
+- The Murphi models of the lookup protocol (``make model``) are outside
+  ``make signoff`` and CI. They ran in a build folder of their own beside
+  the release run, on the models of the release (7 min 28 s), and all nine
+  verdicts passed, the five broken variants failing as intended.
+- No hardened sub-block exists, so flat timing across a hierarchy does not
+  apply.
+
+5 Known weaknesses
+==================
+
+- Hold at ff_n40C_1v95 is thin, +0.075 ns in both modes and both revisions.
+- Stepping B's setup margin is +0.046 ns at ss_100C_1v60.
+- Under an ideal input edge, as in the timing models, ``scan_in[6]`` misses
+  hold by 0.023 ns and ``fabric_rsp_data[10]`` by 0.006 ns at ff_n40C_1v95.
+  The top level's drivers must add at least 0.03 ns there (integration
+  notes, section 2).
+- The clock of the hit register arrives 0.3 to 0.5 ns after the ranker's
+  other registers, which costs the ECO's paths.
+- Long SRAM inputs are buffered beside their pins (404 buffers), because
+  the layout tool's antenna check does not count SRAM input pins as gates.
+- Utilization is 46.9% placed and 47.7% routed against 45% planned.
+- Slack through the SRAMs, power and IR drop rest on typical-only SRAM
+  views and are estimates.
+- One mutant of the lookup loop's ranker survives the testbench (testbench
+  description, section 5).
+
+6 Deliverables
+==============
+
+``make signoff`` writes each revision's views to its own folder. The views
+of a revision must be used only with that revision's GDS and netlist. They
+are listed in the following table.
+
+=================================== ===================== =====================
+File                                Base                  Stepping B
+=================================== ===================== =====================
+Folder                              ``build/handoff/      ``build/handoff/
+                                    base/``               stepping_b/``
+``luma_inter.gds``                  layout with the SRAMs same
+``luma_inter.lef``                  abstract              same
+``luma_inter.v``                    final netlist         ECO netlist
+``luma_inter_CORNER.lib``           timing model at ss,   same
+                                    tt and ff
+``luma_inter_CORNER.spef``          parasitics at ss, tt  same
+                                    and ff
+``luma_inter_MODE_CORNER.sdc``      func and shift at ss, same
+                                    tt and ff
+=================================== ===================== =====================
+
+The integration notes give the pins, supplies, clocks, test modes and the
+differences between the revisions, among them the order of requests at the
+fabric port that stepping B changes.
+
+7 Commits after the run
+=======================
+
+The commits after ``927dd83`` up to the tag change the following files
+only. None of them is read by a build or a check.
+
+- this record and the record of the release run (Release 1.0
+  clean-checkout run),
+- the run table (``runs/runs.csv``),
+- the README.

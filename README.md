@@ -4,7 +4,7 @@
 
 ![Routed layout of the base revision](doc/layout.png)
 
-**Both revisions are signed off.** The base revision's recorded whole sign-off run ended SIGNOFF PASS with 29 checks (run `signoff_5`, [runs/signoff_5.rst](runs/signoff_5.rst)), and stepping B's with 30 (run `signoff_eco_2`, [runs/signoff_eco_2.rst](runs/signoff_eco_2.rst)). The stepping B ECO replaces 64 ranker gates and adds 219 cells within the limit of 300, moves no base cell, and its netlist is proven equal to the stepping B RTL. The project's own checks pass on both layouts, and both revisions' hand-off views are built and checked. Release 1.0 (a clean-checkout `make signoff` run, the release record and its tag) is open.
+**Both revisions are signed off, and release 1.0 is tagged `v1.0`.** One `make signoff` run from a clean checkout of commit `927dd83`, with an empty build folder, rebuilt both revisions to GDS and ended SIGNOFF PASS for both sign-off configurations under the release bars, with 30 checks for the base and 31 for stepping B, the lock and the recorded figures compared (run `release_2`, [runs/release_1.rst](runs/release_1.rst) and [doc/release.rst](doc/release.rst)). Its figures equal those of the recorded whole runs `signoff_5` (base, [runs/signoff_5.rst](runs/signoff_5.rst)) and `signoff_eco_2` (stepping B, [runs/signoff_eco_2.rst](runs/signoff_eco_2.rst)), which the tables below quote. The stepping B ECO replaces 64 ranker gates and adds 219 cells within the limit of 300, moves no base cell, and its netlist is proven equal to the stepping B RTL. The project's own checks pass on both layouts, and both revisions' hand-off views are built and checked.
 
 ## Targets and results
 
@@ -58,17 +58,17 @@ Closed:
 - Stepping B's rule is restated as the base rule on the lines that the group does not hit, with its argument in the plan (section 6.2), a model proof that both forms agree, and a lockstep of both RTL forms.
 - The interpolator and the motion output are held in the east region by a fence ([runs/layout_floorplan_east.rst](runs/layout_floorplan_east.rst)).
 - Both revisions are signed off by recorded whole runs, and both revisions' hand-off views are built and checked ([runs/handoff_2.rst](runs/handoff_2.rst)).
+- Release 1.0: a clean-checkout `make signoff` run signed off both revisions and wrote both sets of views ([runs/release_1.rst](runs/release_1.rst)); the release is recorded in [doc/release.rst](doc/release.rst) and tagged `v1.0`. The scripts and documents have had a style pass.
 - The stepping B ECO on the routed base: 64 ranker gates widened by the hit, 219 cells added, repair on placement and on the routed wires, proven equal to the stepping B RTL ([runs/eco_stepping_b_4.rst](runs/eco_stepping_b_4.rst)).
 - Equivalence targets are named by the step, the hand-off SDC is standalone for each mode, and the locked limits hold the outline.
 
 Open:
-- The clean-checkout `make signoff` run, doc/release.rst and the tag v1.0, and a style pass over scripts and documents.
 - The ECO trial on the placed base missed its aim of +0.2 ns on global routes ([runs/eco_trial_1.rst](runs/eco_trial_1.rst)); the routed ECO meets setup after repair on the routed wires, by 0.046 ns.
-- One mutant of the ranker (entry 50 of the count ahead, reached only with 29 lines unavailable) survives the bench; the check passes with 28 of 30.
+- Four mutants survive the bench, two of the 30 and two of the 20 in control logic, and the check passes with 93.3% and 90%. The one in the ranker (entry 50 of the count ahead, reached only with 29 lines unavailable) is a weakness of the bench, which no case reaches yet. The other three are believed to change no output, but the check did not decide them ([tb/README.rst](tb/README.rst), section 5).
 
 Known weaknesses:
 - Hold at ff_n40C_1v95 is thin (+0.075 ns, in both modes), and stepping B's setup margin is 0.046 ns.
-- Under an ideal input edge, as the timing models assume, `scan_in[6]` misses hold by 0.023 ns and `fabric_rsp_data[10]` by 0.006 ns at ff_n40C_1v95; with the sign-off driver every input meets hold by +0.075 ns. The top level's drivers must add at least 0.03 ns there ([doc/integration.rst](doc/integration.rst), section 2).
+- Under an ideal input edge, as the timing models assume, `scan_in[6]` misses hold by 0.023 ns and `fabric_rsp_data[10]` by 0.006 ns at ff_n40C_1v95. With the sign-off driver every input meets hold by +0.075 ns. The top level's drivers must add at least 0.03 ns there ([doc/integration.rst](doc/integration.rst), section 2).
 - The hit register's clock arrives 0.3 to 0.5 ns after the ranker's other registers, which costs the ECO's paths; the flow does not balance it.
 - The layout tool's antenna check does not count SRAM input pins as gates, so long SRAM inputs are buffered beside their pins (404 buffers) rather than repaired by the tool.
 - Utilization is 46.9% placed and 47.7% routed, against 45% planned, after the rework added 2,467 cells to a fixed outline.
@@ -92,7 +92,7 @@ Other targets are listed in the following table.
 | `make synth` | netlist in build/synth/ |
 | `make place` | placed DEF in build/layout/ |
 | `make final` | routed DEF, GDS and netlist in build/layout/final/ |
-| `make signoff` | every stage of both revisions from a clean checkout to GDS, both whole sign-off runs, the project's own checks of both and both revisions' hand-off views |
+| `make signoff` | every stage of both revisions from a clean checkout to GDS, both whole sign-off runs, the project's own checks of both, the ECO's equivalence check and both revisions' hand-off views; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make own-checks` | floorplan, lockstep, scan shift and reset X checks, each with its bad-input run |
 | `make handoff` | hand-off views of both revisions in build/handoff/base/ and build/handoff/stepping_b/: GDS, LEF abstract, netlist, and SPEF, Liberty and a standalone SDC of each mode for ss, tt and ff |
 | `make stepping-b-rtl`, `make stepping-b-synth` | the stepping B RTL (the base RTL with [eco/stepping_b.patch](eco/stepping_b.patch)) and its netlist in build/stepping_b/ |
