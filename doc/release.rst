@@ -16,9 +16,9 @@ the line cache (interface specification, section 8.3) through an ECO on the
 routed base database, with the same pins, outline, supply straps, clock
 tree and scan chains.
 
-The release is built from commit ``927dd83``. The tag ``v1.0`` stands on the
-commit that adds this record. The commits between the two change only
-documents and run records (section 7).
+Release 1.0 is named by the commit it is built from, ``927dd83``. The
+repository holds no tag for it. The commits after it change only documents
+and run records (section 7).
 
 Both revisions are signed off. One ``make signoff`` run from a clean
 checkout with an empty build folder ended with SIGNOFF PASS for both
@@ -196,8 +196,8 @@ fabric port that stepping B changes.
 7 Commits after the run
 =======================
 
-The commits after ``927dd83`` up to the tag change the following files
-only. None of them is read by a build or a check.
+The commits after ``927dd83`` up to ``55851be``, which adds this record,
+change the following files only. None of them is read by a build or a check.
 
 - this record and the record of the release run (Release 1.0
   clean-checkout run),

@@ -4,7 +4,7 @@
 
 ![Routed layout of the base revision](doc/layout.png)
 
-**Both revisions are signed off, and release 1.0 is tagged `v1.0`.** One `make signoff` run from a clean checkout of commit `927dd83`, with an empty build folder, rebuilt both revisions to GDS and ended SIGNOFF PASS for both sign-off configurations under the release bars, with 30 checks for the base and 31 for stepping B, the lock and the recorded figures compared (run `release_2`, [runs/release_1.rst](runs/release_1.rst) and [doc/release.rst](doc/release.rst)). Its figures equal those of the recorded whole runs `signoff_5` (base, [runs/signoff_5.rst](runs/signoff_5.rst)) and `signoff_eco_2` (stepping B, [runs/signoff_eco_2.rst](runs/signoff_eco_2.rst)), which the tables below quote. The stepping B ECO replaces 64 ranker gates and adds 219 cells within the limit of 300, moves no base cell, and its netlist is proven equal to the stepping B RTL. The project's own checks pass on both layouts, and both revisions' hand-off views are built and checked.
+**Both revisions are signed off as release 1.0, built from commit `927dd83`.** One `make signoff` run from a clean checkout of commit `927dd83`, with an empty build folder, rebuilt both revisions to GDS and ended SIGNOFF PASS for both sign-off configurations under the release bars, with 30 checks for the base and 31 for stepping B, the lock and the recorded figures compared (run `release_2`, [runs/release_1.rst](runs/release_1.rst) and [doc/release.rst](doc/release.rst)). Its figures equal those of the recorded whole runs `signoff_5` (base, [runs/signoff_5.rst](runs/signoff_5.rst)) and `signoff_eco_2` (stepping B, [runs/signoff_eco_2.rst](runs/signoff_eco_2.rst)), which the tables below quote. The stepping B ECO replaces 64 ranker gates and adds 219 cells within the limit of 300, moves no base cell, and its netlist is proven equal to the stepping B RTL. The project's own checks pass on both layouts, and both revisions' hand-off views are built and checked.
 
 ## Targets and results
 
@@ -58,7 +58,7 @@ Closed:
 - Stepping B's rule is restated as the base rule on the lines that the group does not hit, with its argument in the plan (section 6.2), a model proof that both forms agree, and a lockstep of both RTL forms.
 - The interpolator and the motion output are held in the east region by a fence ([runs/layout_floorplan_east.rst](runs/layout_floorplan_east.rst)).
 - Both revisions are signed off by recorded whole runs, and both revisions' hand-off views are built and checked ([runs/handoff_2.rst](runs/handoff_2.rst)).
-- Release 1.0: a clean-checkout `make signoff` run signed off both revisions and wrote both sets of views ([runs/release_1.rst](runs/release_1.rst)); the release is recorded in [doc/release.rst](doc/release.rst) and tagged `v1.0`. The scripts and documents have had a style pass.
+- Release 1.0: a clean-checkout `make signoff` run signed off both revisions and wrote both sets of views ([runs/release_1.rst](runs/release_1.rst)); the release is recorded in [doc/release.rst](doc/release.rst) by its commit, `927dd83`. The scripts and documents have had a style pass.
 - The stepping B ECO on the routed base: 64 ranker gates widened by the hit, 219 cells added, repair on placement and on the routed wires, proven equal to the stepping B RTL ([runs/eco_stepping_b_4.rst](runs/eco_stepping_b_4.rst)).
 - Equivalence targets are named by the step, the hand-off SDC is standalone for each mode, and the locked limits hold the outline.
 
@@ -78,6 +78,15 @@ Known weaknesses:
 ## Using the repository
 
 The project needs these installed tools: the sign-off command `signoff`, the synthesis, layout, simulation and equivalence tools described in [tools/README.rst](tools/README.rst), OpenROAD-flow-scripts with OpenROAD, Yosys, KLayout, Magic and Netgen, Verilator, and the sky130A PDK with the sky130 SRAM macros. `make model` also needs Debian's `rumur`.
+
+Outside CI, make needs four variables in the environment, which `.ci/run` sets to these defaults when they are unset:
+
+| Variable | CI default | Use |
+|---|---|---|
+| `PDK_ROOT` | `/opt/pdk` | folder of the installed PDKs |
+| `PDK` | `sky130A` | PDK name under `PDK_ROOT` |
+| `FLOW_HOME` | `/opt/orfs/flow` | OpenROAD-flow-scripts' flow folder |
+| `PYTHON_EXE` | `/opt/eda/bin/python3` | Python with the `klayout` module, for the GDS merge and the pin-shape copy |
 
 The test command, which CI runs through `.ci/run`, is:
 
