@@ -14,6 +14,7 @@ include tb/bench.mk
 include model/model.mk
 include eco/stepping_b.mk
 include tools/eco.mk
+include flow/power.mk
 
 # Sign-off configurations
 SIGNOFF ?= signoff

@@ -4,10 +4,14 @@
 include = ["signoff/luma_inter.limits.toml", "signoff/luma_inter_power.toml"]
 design  = "design.json"
 
+# A trial layout is measured with -D layout=FOLDER
+[vars]
+layout = "build/layout/final"
+
 [files]
 synth = "build/synth/luma_inter.v"
-def   = "build/layout/final/luma_inter.def"
-gds   = "build/layout/final/luma_inter.gds"
+def   = "$layout/luma_inter.def"
+gds   = "$layout/luma_inter.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
