@@ -93,7 +93,7 @@ export CAP_MARGIN  = 20
 # Repair antennas in the hook after global routing, with a margin that the
 # stock repair has no setting for
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/pre_global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR   = 1
 
 # Set the tie cells' padding before detailed routing too, since antenna
