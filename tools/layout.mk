@@ -35,7 +35,8 @@ STAGE_INPUTS_3_2_place_iop        = $(FLOW_DIR)/pins.tcl
 STAGE_INPUTS_3_5_place_dp         = $(FLOW_DIR)/padding.tcl
 STAGE_INPUTS_4_1_cts              = $(FLOW_DIR)/padding.tcl $(FLOW_DIR)/cts_prepare.tcl $(FLOW_DIR)/cts_repair.tcl
 STAGE_INPUTS_5_1_grt              = $(FLOW_DIR)/padding.tcl $(FLOW_DIR)/pre_global_route.tcl $(FLOW_DIR)/global_route.tcl \
-                                    $(FLOW_DIR)/sram_inputs.tcl $(FLOW_DIR)/antennas.tcl
+                                    $(FLOW_DIR)/sram_inputs.tcl $(FLOW_DIR)/post_global_route.tcl \
+                                    $(FLOW_DIR)/input_hold.tcl $(FLOW_DIR)/antennas.tcl
 
 LAYOUT_INPUTS = $(sort $(foreach stage,$(LAYOUT_STAGES),$(STAGE_INPUTS_$(stage))))
 
