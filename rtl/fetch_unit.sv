@@ -67,6 +67,7 @@ module fetch_unit
   issue_queue u_issue_queue (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .job_valid   (job_valid),
     .job_ready   (job_ready),
     .job         (job),
@@ -100,6 +101,7 @@ module fetch_unit
   lookup_loop u_lookup_loop (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .group_valid   (head_valid),
     .group         (mapped_group),
     .lookup_free   (lookup_free),
@@ -135,6 +137,7 @@ module fetch_unit
   miss_queue u_miss_queue (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .miss_valid       (miss_valid),
     .miss             (miss),
     .fabric_base      (fabric_base),
@@ -184,6 +187,7 @@ module fetch_unit
   ) u_read_sequencer (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .push             (read_push),
     .pushed_job       (read_job),
     .full             (read_full),

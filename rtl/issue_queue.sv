@@ -7,6 +7,7 @@ module issue_queue
 (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   input  logic            job_valid,
   output logic            job_ready,
@@ -75,6 +76,7 @@ module issue_queue
   logic [1:0]              count;
   logic                    skid_valid;
   queued_job_t             skid;
+  logic                    skid_clk;
   logic                    stalled;
   logic                    arrive;
   logic                    pop;
@@ -100,14 +102,40 @@ module issue_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      entry[0] <= entry[1];
-    end
-    if (arrive) begin
-      entry[write_index[0]] <= arriving;
-    end
+  // Entries, one clock gate each
+  logic        oldest_write;
+  logic        newest_write;
+  logic        oldest_clk;
+  logic        newest_clk;
+  queued_job_t oldest;
+  queued_job_t newest;
+
+  assign oldest_write = arrive & ~write_index[0];
+  assign newest_write = arrive & write_index[0];
+
+  clock_gate u_oldest_gate (
+    .clk         (clk),
+    .enable      (pop | oldest_write),
+    .test_enable (scan_en),
+    .gated_clk   (oldest_clk)
+  );
+
+  clock_gate u_newest_gate (
+    .clk         (clk),
+    .enable      (newest_write),
+    .test_enable (scan_en),
+    .gated_clk   (newest_clk)
+  );
+
+  always_ff @(posedge oldest_clk) begin
+    oldest <= oldest_write ? arriving : newest;
   end
+
+  always_ff @(posedge newest_clk) begin
+    newest <= arriving;
+  end
+
+  assign entry = {newest, oldest};
 
   // --------------------------------------------------------------------------
   // Skid entry and registered stall
@@ -122,10 +150,15 @@ module issue_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      skid <= entry[0];
-    end
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid <= entry[0];
   end
 
   assign head_valid = skid_valid | pop;

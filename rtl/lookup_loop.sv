@@ -6,6 +6,7 @@ module lookup_loop
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   input  logic                group_valid,
   input  lookup_group_t       group,
@@ -280,18 +281,55 @@ module lookup_loop
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      stage <= next_group;
+  // The stage loads only a group that it takes. An empty stage keeps its
+  // last job, which nothing reads until the next group replaces it.
+  logic stage_load;
+  logic waiting_load;
+  logic stage_clk;
+  logic waiting_clk;
+
+  assign stage_load   = advance & (from_waiting | take);
+  assign waiting_load = take & ~advance;
+
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (stage_load),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  clock_gate u_waiting_gate (
+    .clk         (clk),
+    .enable      (waiting_load),
+    .test_enable (scan_en),
+    .gated_clk   (waiting_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage <= next_group;
+  end
+
+  always_ff @(posedge waiting_clk) begin
+    waiting <= group;
+  end
+
+  // Resolved slots, one clock gate per lookup
+  for (genvar lookup = 0; lookup < 4; lookup++) begin : g_resolved
+    logic       gated_clk;
+    logic [4:0] value;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (fire & resolved[lookup]),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      value <= lookup_slot[lookup];
     end
-    if (take && !advance) begin
-      waiting <= group;
-    end
-    for (int lookup = 0; lookup < 4; lookup++) begin
-      if (fire && resolved[lookup]) begin
-        resolved_slot[lookup] <= lookup_slot[lookup];
-      end
-    end
+
+    assign resolved_slot[lookup] = value;
   end
 
   // --------------------------------------------------------------------------
@@ -394,14 +432,29 @@ module lookup_loop
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int line = 0; line < LINES; line++) begin
-      if (fire && victim[line]) begin
-        line_buffer[line] <= stage.buffer;
-        line_x[line]      <= to_right[line] ? stage.right_line : stage.left_line;
-        line_y[line]      <= to_bottom[line] ? stage.bottom_line : stage.top_line;
-      end
+  // Line tags, one clock gate per line
+  for (genvar line = 0; line < LINES; line++) begin : g_tag
+    logic       gated_clk;
+    logic [3:0] buffer;
+    logic [6:0] column;
+    logic [6:0] row;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (fire & victim[line]),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      buffer <= stage.buffer;
+      column <= to_right[line] ? stage.right_line : stage.left_line;
+      row    <= to_bottom[line] ? stage.bottom_line : stage.top_line;
     end
+
+    assign line_buffer[line] = buffer;
+    assign line_x[line]      = column;
+    assign line_y[line]      = row;
   end
 
   // --------------------------------------------------------------------------

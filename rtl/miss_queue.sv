@@ -6,6 +6,7 @@ module miss_queue
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   input  logic [3:0]          miss_valid,
   input  line_request_t [3:0] miss,
@@ -36,14 +37,28 @@ module miss_queue
   assign push_count = 3'(miss_valid[0]) + 3'(miss_valid[1]) + 3'(miss_valid[2])
                     + 3'(miss_valid[3]);
 
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < DEPTH; index++) begin
-      logic [2:0] offset;
-      offset = 3'(index) - write_pointer;
-      if (!offset[2] && miss_valid[offset[1:0]]) begin
-        entry[index] <= miss[offset[1:0]];
-      end
+  // Entries, one clock gate each
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic [2:0]    offset;
+    logic          write;
+    logic          gated_clk;
+    line_request_t value;
+
+    assign offset = 3'(index) - write_pointer;
+    assign write  = ~offset[2] & miss_valid[offset[1:0]];
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      value <= miss[offset[1:0]];
     end
+
+    assign entry[index] = value;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -65,11 +80,17 @@ module miss_queue
   // change the address of a request that is offered
   line_request_t head;
   logic [5:0]    request_base;
+  logic          base_clk;
 
-  always_ff @(posedge clk) begin
-    if (!fabric_req_valid || sent) begin
-      request_base <= fabric_base;
-    end
+  clock_gate u_base_gate (
+    .clk         (clk),
+    .enable      (~fabric_req_valid | sent),
+    .test_enable (scan_en),
+    .gated_clk   (base_clk)
+  );
+
+  always_ff @(posedge base_clk) begin
+    request_base <= fabric_base;
   end
 
   assign head             = entry[read_pointer];

@@ -9,6 +9,7 @@ module read_sequencer
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic                  push,
   input  read_job_t             pushed_job,
@@ -56,10 +57,23 @@ module read_sequencer
   assign enqueue   = push & ~bypass;
   assign next_head = (count != 4'd0) ? entry[read_pointer] : pushed_job;
 
-  always_ff @(posedge clk) begin
-    if (enqueue) begin
-      entry[write_pointer] <= pushed_job;
+  // Entries, one clock gate each
+  for (genvar index = 0; index < QUEUE_DEPTH; index++) begin : g_entry
+    logic      gated_clk;
+    read_job_t value;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (enqueue && write_pointer == 3'(index)),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      value <= pushed_job;
     end
+
+    assign entry[index] = value;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -97,11 +111,38 @@ module read_sequencer
   // A clipped row repeats the picture's top or bottom row
   assign row_step = (row >= head.top_clip_rows) & (line_row != bounds.height_last);
 
-  always_ff @(posedge clk) begin
+  // The head loads only a job that it takes. An empty head keeps its last
+  // job, which no read or release is issued from while head_valid is low.
+  logic head_load;
+  logic line_row_load;
+  logic head_clk;
+  logic line_row_clk;
+
+  assign head_load     = head_free & (dequeue | bypass);
+  assign line_row_load = head_load | (issue & last_group & row_step);
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  clock_gate u_line_row_gate (
+    .clk         (clk),
+    .enable      (line_row_load),
+    .test_enable (scan_en),
+    .gated_clk   (line_row_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head <= next_head;
+  end
+
+  always_ff @(posedge line_row_clk) begin
     if (head_free) begin
-      head     <= next_head;
       line_row <= next_head.start_row;
-    end else if (issue && last_group && row_step) begin
+    end else begin
       line_row <= line_row + 11'd1;
     end
   end
