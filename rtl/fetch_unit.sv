@@ -226,6 +226,7 @@ module fetch_unit
   for (genvar bank = 0; bank < 8; bank++) begin : gen_bank
     sram_256x32 u_bank (
       .clk           (clk),
+      .scan_en       (scan_en),
       .write_enable  (write_enable[bank]),
       .write_address (write_address),
       .write_data    (write_data[(bank % 4) * 32 +: 32]),

@@ -200,6 +200,7 @@ module neighbor_unit
 
   sram_512x32 u_above_l0 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (row_write),
     .write_address (wb_x4),
     .write_data    ({1'b0, wb_entry.l0}),
@@ -210,6 +211,7 @@ module neighbor_unit
 
   sram_512x32 u_above_l1 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (row_write),
     .write_address (wb_x4),
     .write_data    ({1'b0, wb_entry.l1}),
