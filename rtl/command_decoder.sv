@@ -6,6 +6,7 @@ module command_decoder
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        cmd_valid,
   output logic        cmd_ready,
@@ -41,8 +42,8 @@ module command_decoder
   logic       take_cu;
   logic       take_picture;
   logic       cu_complete;
+  logic       picture_load;
   cu_t        cu_decoded;
-  cu_t        cu_with_motion;
   list_motion_t beat_motion;
 
   // The synchronized reset gates the ready, so a beat can transfer at the
@@ -54,6 +55,7 @@ module command_decoder
   assign take_motion  = transfer & motion_expected;
   assign take_cu      = transfer & ~motion_expected & (opcode == OPCODE_CU);
   assign take_picture = transfer & ~motion_expected & (opcode == OPCODE_PICTURE);
+  assign picture_load = picture_wait & pipeline_idle;
 
   assign idle = ~cu_valid & ~motion_expected;
 
@@ -96,13 +98,6 @@ module command_decoder
     beat_motion.refidx = cmd_data[29:28];
     beat_motion.mvy    = cmd_data[27:14];
     beat_motion.mvx    = cmd_data[13:0];
-
-    cu_with_motion = cu;
-    if (motion_list) begin
-      cu_with_motion.explicit_motion.l1 = beat_motion;
-    end else begin
-      cu_with_motion.explicit_motion.l0 = beat_motion;
-    end
   end
 
   // A beat completes a CU when it carries no motion or is its last motion
@@ -120,16 +115,14 @@ module command_decoder
       motion_list     <= 1'b0;
       motion_second   <= 1'b0;
       cu_valid        <= 1'b0;
-      picture         <= '0;
     end else begin
       picture_start <= 1'b0;
 
       if (take_picture) begin
         picture_wait <= 1'b1;
-      end else if (picture_wait && pipeline_idle) begin
+      end else if (picture_load) begin
         picture_wait  <= 1'b0;
         picture_start <= 1'b1;
-        picture       <= picture_next;
       end
 
       if (take_cu && cu_decoded.kind == KIND_EXPLICIT) begin
@@ -153,18 +146,93 @@ module command_decoder
   // --------------------------------------------------------------------------
   // Records
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (take_picture) begin
-      picture_next.width     <= cmd_data[10:0];
-      picture_next.height    <= cmd_data[21:11];
-      picture_next.l0_buffer <= cmd_data[37:22];
-      picture_next.l1_buffer <= cmd_data[53:38];
-    end
+  // The CU record is held as its fields and its two lists, each on its own
+  // clock gate, because a MOTION beat writes only one list
+  localparam int HEADER_BITS = $bits(cu_t) - $bits(motion_t);
 
+  logic                   picture_clk;
+  logic                   picture_next_clk;
+  logic                   header_clk;
+  logic                   list0_load;
+  logic                   list0_clk;
+  logic                   list1_load;
+  logic                   list1_clk;
+  logic [HEADER_BITS-1:0] cu_header;
+  list_motion_t           cu_list0;
+  list_motion_t           cu_list1;
+
+  assign list0_load = take_cu | (take_motion & ~motion_list);
+  assign list1_load = take_cu | (take_motion & motion_list);
+  assign cu         = {cu_header, cu_list1, cu_list0};
+
+  clock_gate u_picture_gate (
+    .clk         (clk),
+    .enable      (picture_load),
+    .test_enable (scan_en),
+    .gated_clk   (picture_clk)
+  );
+
+  clock_gate u_picture_next_gate (
+    .clk         (clk),
+    .enable      (take_picture),
+    .test_enable (scan_en),
+    .gated_clk   (picture_next_clk)
+  );
+
+  clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (take_cu),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  clock_gate u_list0_gate (
+    .clk         (clk),
+    .enable      (list0_load),
+    .test_enable (scan_en),
+    .gated_clk   (list0_clk)
+  );
+
+  clock_gate u_list1_gate (
+    .clk         (clk),
+    .enable      (list1_load),
+    .test_enable (scan_en),
+    .gated_clk   (list1_clk)
+  );
+
+  always_ff @(posedge picture_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      picture <= '0;
+    end else begin
+      picture <= picture_next;
+    end
+  end
+
+  always_ff @(posedge picture_next_clk) begin
+    picture_next.width     <= cmd_data[10:0];
+    picture_next.height    <= cmd_data[21:11];
+    picture_next.l0_buffer <= cmd_data[37:22];
+    picture_next.l1_buffer <= cmd_data[53:38];
+  end
+
+  always_ff @(posedge header_clk) begin
+    cu_header <= cu_decoded[$bits(cu_t)-1 -: HEADER_BITS];
+  end
+
+  // A CU beat clears both lists
+  always_ff @(posedge list0_clk) begin
     if (take_cu) begin
-      cu <= cu_decoded;
-    end else if (take_motion) begin
-      cu <= cu_with_motion;
+      cu_list0 <= '0;
+    end else begin
+      cu_list0 <= beat_motion;
+    end
+  end
+
+  always_ff @(posedge list1_clk) begin
+    if (take_cu) begin
+      cu_list1 <= '0;
+    end else begin
+      cu_list1 <= beat_motion;
     end
   end
 

@@ -132,6 +132,7 @@ module field_builder
   state_t     state_next;
   logic       accepting;
   logic       cu_fire;
+  logic       current_clk;
   cu_t        current;
   logic [5:0] width4;
   logic [5:0] height4;
@@ -142,10 +143,15 @@ module field_builder
   assign cu_ready = accepting;
   assign cu_fire  = cu_valid & accepting;
 
-  always_ff @(posedge clk) begin
-    if (cu_fire) begin
-      current <= cu;
-    end
+  clock_gate u_current_gate (
+    .clk         (clk),
+    .enable      (cu_fire),
+    .test_enable (scan_en),
+    .gated_clk   (current_clk)
+  );
+
+  always_ff @(posedge current_clk) begin
+    current <= cu;
   end
 
   assign width4       = 6'd2 << current.log2_width;
@@ -232,6 +238,9 @@ module field_builder
   logic [4:0]              all_equal;
   logic [4:0]              member;
   logic [EDGE_ENTRIES-1:0] array_write_enable;
+  logic                    compare_load;
+  logic                    compare_clk;
+  logic                    previous_clk;
 
   always_comb begin
     if (edge_index < {1'b0, height4}) begin
@@ -268,16 +277,35 @@ module field_builder
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign compare_load = cu_fire | edge_valid;
+
+  clock_gate u_compare_gate (
+    .clk         (clk),
+    .enable      (compare_load),
+    .test_enable (scan_en),
+    .gated_clk   (compare_clk)
+  );
+
+  always_ff @(posedge compare_clk) begin
     if (cu_fire) begin
       seen      <= 1'b0;
       all_equal <= '1;
-    end else if (edge_valid) begin
-      seen            <= seen | available;
-      previous        <= fill_entry;
-      before_previous <= seen ? previous : edge_entry;
-      all_equal       <= all_equal & ~(member & {5{!pair_equal}});
+    end else begin
+      seen      <= seen | available;
+      all_equal <= all_equal & ~(member & {5{!pair_equal}});
     end
+  end
+
+  clock_gate u_previous_gate (
+    .clk         (clk),
+    .enable      (edge_valid),
+    .test_enable (scan_en),
+    .gated_clk   (previous_clk)
+  );
+
+  always_ff @(posedge previous_clk) begin
+    previous        <= fill_entry;
+    before_previous <= seen ? previous : edge_entry;
   end
 
   // --------------------------------------------------------------------------
@@ -430,6 +458,9 @@ module field_builder
   logic [1:0][6:0] stage_b_index;
   logic [8:0]      stage_b_x4;
   logic [8:0]      stage_b_y4;
+  logic            stage_a_clk;
+  logic            stage_b_load;
+  logic            stage_b_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -441,24 +472,42 @@ module field_builder
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pipe_advance) begin
-      stage_a_write_back  <= (state == STATE_WRITE_BACK);
-      stage_a_pair        <= (state == STATE_EMIT) & pair;
-      stage_a_term_first  <= direction_term(direction, sequence_x[5:1], sequence_y[5:1],
-                                            width4, height4);
-      stage_a_term_second <= direction_term(direction, sequence_x[5:1] + 5'd1, sequence_y[5:1],
-                                            width4, height4);
-      stage_a_x4          <= {current.x8, 1'b0} + {3'd0, sequence_x};
-      stage_a_y4          <= {current.y8, 1'b0} + {3'd0, sequence_y};
+  // Each stage loads only when a request enters it. The words of an empty
+  // stage are never read, since every use is qualified by its valid bit.
+  assign stage_b_load = pipe_advance & stage_a_valid;
 
-      stage_b_write_back  <= stage_a_write_back;
-      stage_b_pair        <= stage_a_pair;
-      stage_b_index[0]    <= corner_index + stage_a_term_first;
-      stage_b_index[1]    <= corner_index + stage_a_term_second;
-      stage_b_x4          <= stage_a_x4;
-      stage_b_y4          <= stage_a_y4;
-    end
+  clock_gate u_stage_a_gate (
+    .clk         (clk),
+    .enable      (request),
+    .test_enable (scan_en),
+    .gated_clk   (stage_a_clk)
+  );
+
+  clock_gate u_stage_b_gate (
+    .clk         (clk),
+    .enable      (stage_b_load),
+    .test_enable (scan_en),
+    .gated_clk   (stage_b_clk)
+  );
+
+  always_ff @(posedge stage_a_clk) begin
+    stage_a_write_back  <= (state == STATE_WRITE_BACK);
+    stage_a_pair        <= (state == STATE_EMIT) & pair;
+    stage_a_term_first  <= direction_term(direction, sequence_x[5:1], sequence_y[5:1],
+                                          width4, height4);
+    stage_a_term_second <= direction_term(direction, sequence_x[5:1] + 5'd1, sequence_y[5:1],
+                                          width4, height4);
+    stage_a_x4          <= {current.x8, 1'b0} + {3'd0, sequence_x};
+    stage_a_y4          <= {current.y8, 1'b0} + {3'd0, sequence_y};
+  end
+
+  always_ff @(posedge stage_b_clk) begin
+    stage_b_write_back <= stage_a_write_back;
+    stage_b_pair       <= stage_a_pair;
+    stage_b_index[0]   <= corner_index + stage_a_term_first;
+    stage_b_index[1]   <= corner_index + stage_a_term_second;
+    stage_b_x4         <= stage_a_x4;
+    stage_b_y4         <= stage_a_y4;
   end
 
   // --------------------------------------------------------------------------
@@ -497,6 +546,7 @@ module field_builder
   subblock_motion_t             motion_head;
   logic                         motion_pop;
   logic                         write_back_load;
+  logic                         write_back_clk;
 
   always_comb begin
     first_motion  = '0;
@@ -548,12 +598,17 @@ module field_builder
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_back_load) begin
-      wb_x4    <= stage_b_x4;
-      wb_y4    <= stage_b_y4;
-      wb_entry <= first_motion;
-    end
+  clock_gate u_write_back_gate (
+    .clk         (clk),
+    .enable      (write_back_load),
+    .test_enable (scan_en),
+    .gated_clk   (write_back_clk)
+  );
+
+  always_ff @(posedge write_back_clk) begin
+    wb_x4    <= stage_b_x4;
+    wb_y4    <= stage_b_y4;
+    wb_entry <= first_motion;
   end
 
   // --------------------------------------------------------------------------
@@ -566,6 +621,10 @@ module field_builder
   logic             job_second_valid;
   logic             job_skip;
   logic             bypass;
+  logic             job_update;
+  logic             job_clk;
+  logic             job_second_update;
+  logic             job_second_clk;
   second_job_t      job_second;
   subblock_motion_t cu_subblock;
 
@@ -600,18 +659,40 @@ module field_builder
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (job_load) begin
-      if (job_second_valid) begin
-        job <= '{buffer: job_second.buffer, mvy: job_second.mvy, mvx: job_second.mvx,
-                 x8: job_second.x8, y8: job_second.y8, list: 1'b1, bi: 1'b1};
-      end else if (bypass) begin
-        job        <= first_job(cu_subblock, picture);
-        job_second <= second_job(cu_subblock, picture);
-      end else if (job_head_valid) begin
-        job        <= first_job(job_head, picture);
-        job_second <= second_job(job_head, picture);
-      end
+  // The job word also loads when a queue head is dropped after a bypass
+  assign job_update        = job_load & (job_second_valid | bypass | job_head_valid);
+  assign job_second_update = job_load & !job_second_valid & (bypass | job_head_valid);
+
+  clock_gate u_job_gate (
+    .clk         (clk),
+    .enable      (job_update),
+    .test_enable (scan_en),
+    .gated_clk   (job_clk)
+  );
+
+  clock_gate u_job_second_gate (
+    .clk         (clk),
+    .enable      (job_second_update),
+    .test_enable (scan_en),
+    .gated_clk   (job_second_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    if (job_second_valid) begin
+      job <= '{buffer: job_second.buffer, mvy: job_second.mvy, mvx: job_second.mvx,
+               x8: job_second.x8, y8: job_second.y8, list: 1'b1, bi: 1'b1};
+    end else if (bypass) begin
+      job <= first_job(cu_subblock, picture);
+    end else begin
+      job <= first_job(job_head, picture);
+    end
+  end
+
+  always_ff @(posedge job_second_clk) begin
+    if (bypass) begin
+      job_second <= second_job(cu_subblock, picture);
+    end else begin
+      job_second <= second_job(job_head, picture);
     end
   end
 
@@ -619,6 +700,7 @@ module field_builder
   // Motion record output
   // --------------------------------------------------------------------------
   logic motion_load;
+  logic motion_clk;
 
   assign motion_load = !sbm_valid | sbm_ready;
   assign motion_pop  = motion_load & motion_head_valid;
@@ -631,10 +713,15 @@ module field_builder
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (motion_pop) begin
-      sbm <= motion_head;
-    end
+  clock_gate u_motion_gate (
+    .clk         (clk),
+    .enable      (motion_pop),
+    .test_enable (scan_en),
+    .gated_clk   (motion_clk)
+  );
+
+  always_ff @(posedge motion_clk) begin
+    sbm <= motion_head;
   end
 
   assign idle = (state == STATE_IDLE) & !job_valid & !job_second_valid & !sbm_valid

@@ -103,7 +103,8 @@ module interpolator
   // Horizontal rows
   // --------------------------------------------------------------------------
   // Every taken segment shifts its result in, so the rows of one column group
-  // sit GROUPS entries apart and entry 0 is the newest
+  // sit GROUPS entries apart and entry 0 is the newest. The horizontal stage
+  // registers load on the same gated clock.
   logic                            history_clk;
   logic [FILTER_COLUMNS-1:0][15:0] history [HISTORY_DEPTH];
 
@@ -143,7 +144,7 @@ module interpolator
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge history_clk) begin
     horizontal_row    <= seg_info.row;
     horizontal_list   <= seg_info.list;
     horizontal_bi     <= seg_info.bi;
@@ -178,6 +179,8 @@ module interpolator
     );
   end
 
+  logic                            vertical_load;
+  logic                            vertical_clk;
   logic                            vertical_valid;
   logic [FILTER_COLUMNS-1:0][15:0] vertical_q;
   logic [2:0]                      vertical_row;
@@ -187,16 +190,25 @@ module interpolator
   logic [7:0]                      vertical_x8;
   logic [7:0]                      vertical_y8;
 
+  assign vertical_load = horizontal_valid & (horizontal_row >= 4'd7);
+
+  clock_gate u_vertical_gate (
+    .clk         (clk),
+    .enable      (vertical_load),
+    .test_enable (scan_en),
+    .gated_clk   (vertical_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       vertical_valid <= 1'b0;
     end else begin
-      vertical_valid <= horizontal_valid & (horizontal_row >= 4'd7);
+      vertical_valid <= vertical_load;
     end
   end
 
   // Window row 7 + n gives output row n
-  always_ff @(posedge clk) begin
+  always_ff @(posedge vertical_clk) begin
     vertical_q    <= vertical;
     vertical_row  <= horizontal_row[2:0] + 3'd1;
     vertical_list <= horizontal_list;
@@ -207,9 +219,12 @@ module interpolator
 
   // The group bit is carried only where a row has two groups
   if (GROUPS > 1) begin : g_group_pipeline
-    always_ff @(posedge clk) begin
+    always_ff @(posedge history_clk) begin
       horizontal_group <= seg_info.group;
-      vertical_group   <= horizontal_group;
+    end
+
+    always_ff @(posedge vertical_clk) begin
+      vertical_group <= horizontal_group;
     end
   end else begin : g_single_group
     assign horizontal_group = 1'b0;
@@ -293,6 +308,7 @@ module interpolator
   ) u_queue (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .write_valid   (queue_write),
     .write_group   (vertical_group),
     .write_samples (rounded),

@@ -135,6 +135,7 @@ module luma_inter
   command_decoder u_command_decoder (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .cmd_valid      (cmd_valid),
     .cmd_ready      (cmd_ready),
     .cmd_data       (cmd_data),
@@ -260,6 +261,7 @@ module luma_inter
   motion_output u_motion_output (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .sbm_valid    (sbm_valid),
     .sbm_ready    (sbm_ready),
     .sbm          (sbm),
@@ -272,6 +274,7 @@ module luma_inter
   register_block u_register_block (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .reg_clk        (reg_clk),
     .port_rst_n     (port_rst_n),
     .reg_req        (reg_req),

@@ -6,6 +6,7 @@ module motion_output
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             sbm_valid,
   output logic             sbm_ready,
@@ -53,9 +54,22 @@ module motion_output
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_pointer] <= sbm;
+  // Entries, one clock gate each
+  for (genvar slot = 0; slot < 2; slot++) begin : g_entry
+    logic enable;
+    logic gated_clk;
+
+    assign enable = push & (write_pointer == 1'(slot));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (enable),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      entry[slot] <= sbm;
     end
   end
 

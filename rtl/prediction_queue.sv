@@ -7,6 +7,7 @@ module prediction_queue #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   input  logic                        write_valid,
   input  logic                        write_group,
@@ -84,24 +85,38 @@ module prediction_queue #(
   // Entries
   // --------------------------------------------------------------------------
   // A row at four columns is written in two halves into the entry at the
-  // write pointer, which becomes valid with its last half
-  logic [63:0] entry_data [DEPTH];
-  logic [7:0]  entry_x8   [DEPTH];
-  logic [7:0]  entry_y8   [DEPTH];
-  logic [2:0]  entry_row  [DEPTH];
+  // write pointer, which becomes valid with its last half. The gate of the
+  // last half also clocks the entry's position and row, which load with it.
+  logic [GROUP_BITS-1:0] entry_data [DEPTH][GROUPS];
+  logic [7:0]            entry_x8   [DEPTH];
+  logic [7:0]            entry_y8   [DEPTH];
+  logic [2:0]            entry_row  [DEPTH];
 
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < DEPTH; index++) begin
-      for (int group = 0; group < GROUPS; group++) begin
-        if (write_valid && write_pointer == POINTER_WIDTH'(index) && write_group == 1'(group)) begin
-          entry_data[index][group*GROUP_BITS +: GROUP_BITS] <= write_samples;
-        end
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    for (genvar group = 0; group < GROUPS; group++) begin : g_group
+      logic enable;
+      logic gated_clk;
+
+      assign enable = write_valid & (write_pointer == POINTER_WIDTH'(index))
+                    & (write_group == 1'(group));
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (enable),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        entry_data[index][group] <= write_samples;
       end
 
-      if (push && write_pointer == POINTER_WIDTH'(index)) begin
-        entry_x8[index]  <= write_x8;
-        entry_y8[index]  <= write_y8;
-        entry_row[index] <= write_row;
+      if (group == LAST_GROUP) begin : g_tags
+        always_ff @(posedge gated_clk) begin
+          entry_x8[index]  <= write_x8;
+          entry_y8[index]  <= write_y8;
+          entry_row[index] <= write_row;
+        end
       end
     end
   end
@@ -114,7 +129,9 @@ module prediction_queue #(
     pred_row  = '0;
     for (int index = 0; index < DEPTH; index++) begin
       if (read_pointer == POINTER_WIDTH'(index)) begin
-        pred_data = entry_data[index];
+        for (int group = 0; group < GROUPS; group++) begin
+          pred_data[group*GROUP_BITS +: GROUP_BITS] = entry_data[index][group];
+        end
         pred_x    = entry_x8[index];
         pred_y    = entry_y8[index];
         pred_row  = entry_row[index];

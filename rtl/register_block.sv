@@ -6,6 +6,7 @@ module register_block
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        reg_clk,
   input  logic        port_rst_n,
 
@@ -101,6 +102,7 @@ module register_block
   logic        access;
   logic        write_access;
   logic [31:0] read_word;
+  logic        read_clk;
 
   synchronizer u_request_sync (
     .clk   (clk),
@@ -120,10 +122,15 @@ module register_block
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (access) begin
-      held_read_data <= read_word;
-    end
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (access),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    held_read_data <= read_word;
   end
 
   // --------------------------------------------------------------------------
@@ -168,18 +175,31 @@ module register_block
   logic [31:0] replay_count;
   logic [31:0] stall_count;
   logic        clear_counters;
+  logic        base_write;
+  logic        base_clk;
 
   assign clear_counters = write_access & (held_address == ADDRESS_COUNTER_CONTROL) & held_write_data[0];
+  assign base_write     = write_access & (held_address == ADDRESS_FABRIC_BASE);
+
+  clock_gate u_base_gate (
+    .clk         (clk),
+    .enable      (base_write),
+    .test_enable (scan_en),
+    .gated_clk   (base_clk)
+  );
+
+  always_ff @(posedge base_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fabric_base <= '0;
+    end else begin
+      fabric_base <= held_write_data[31:26];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fabric_base <= '0;
-      error_bits  <= '0;
+      error_bits <= '0;
     end else begin
-      if (write_access && held_address == ADDRESS_FABRIC_BASE) begin
-        fabric_base <= held_write_data[31:26];
-      end
-
       if (write_access && held_address == ADDRESS_ERROR) begin
         error_bits <= (error_bits & ~held_write_data[3:0]) | error_event;
       end else begin
