@@ -43,10 +43,20 @@ module fetch_unit
   // Picture bounds
   // --------------------------------------------------------------------------
   // PICTURE fields change only while the block is idle, and the next job
-  // comes several cycles later, so a registered copy is always current
+  // comes several cycles later, so a registered copy is always current.
+  // The copy loads with picture_start, and also in reset so that it holds
+  // the bounds of the cleared fields before the first picture.
   picture_bounds_t bounds;
+  logic            bounds_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_bounds_gate (
+    .clk         (clk),
+    .enable      (picture_start | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (bounds_clk)
+  );
+
+  always_ff @(posedge bounds_clk) begin
     bounds.width_last   <= picture.width - 11'd1;
     bounds.height_last  <= picture.height - 11'd1;
     bounds.left_bound   <= -14'(picture.width) - 14'sd3;
@@ -150,6 +160,7 @@ module fetch_unit
   fill_writer u_fill_writer (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .sent             (sent),
     .sent_slot        (sent_slot),
     .sent_parity      (sent_parity),
@@ -206,6 +217,7 @@ module fetch_unit
   ) u_line_aligner (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .issue            (issue),
     .issue_offset     (issue_offset),
     .issue_left_line  (issue_left_line),

@@ -6,6 +6,7 @@ module fill_writer
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         sent,
   input  logic [4:0]   sent_slot,
@@ -32,9 +33,11 @@ module fill_writer
   // --------------------------------------------------------------------------
   // Beats arrive late in the cycle, so they are registered at the port and
   // written to the banks one cycle later. Every beat is taken from the first
-  // edge at which the core is out of reset.
+  // edge at which the core is out of reset. The data word loads only with a
+  // beat, so the banks' write data pins stay still between beats.
   logic         beat_valid;
   logic [127:0] beat_data;
+  logic         beat_clk;
 
   assign fabric_rsp_ready = rst_n;
 
@@ -46,7 +49,14 @@ module fill_writer
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (fabric_rsp_valid),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
     beat_data <= fabric_rsp_data;
   end
 
@@ -69,9 +79,18 @@ module fill_writer
 
   assign {head_slot, head_parity} = record[read_pointer];
 
-  always_ff @(posedge clk) begin
-    if (sent) begin
-      record[write_pointer] <= {sent_slot, sent_parity};
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_record
+    logic record_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (sent && write_pointer == 3'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      record[entry] <= {sent_slot, sent_parity};
     end
   end
 

@@ -10,6 +10,7 @@ module line_aligner
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   input  logic                    issue,
   input  logic signed [6:0]       issue_offset,
@@ -38,6 +39,7 @@ module line_aligner
   logic [6:0]           read_left_line;
   logic                 read_left_group;
   segment_info_t        read_info;
+  logic                 read_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -47,7 +49,14 @@ module line_aligner
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_offset     <= issue_offset;
     read_left_line  <= issue_left_line;
     read_left_group <= issue_left_group;
@@ -103,6 +112,7 @@ module line_aligner
   logic                  select_left_group;
   logic [2:0]            select_edge_word;
   segment_info_t         select_info;
+  logic                  select_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -112,7 +122,14 @@ module line_aligner
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (read_valid),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
     for (int index = 0; index < WORDS; index++) begin
       select_word[index] <= word[index] ^ {read_left_group, 2'b00};
     end
@@ -131,6 +148,7 @@ module line_aligner
   logic [7:0]                  right_edge;
   logic [WORDS-1:0][3:0][7:0]  chosen;
   logic [4*WORDS-1:0][7:0]     window;
+  logic                        segment_clk;
 
   assign left_edge  = read_data[{select_left_group, 2'b00}][7:0];
   assign right_edge = read_data[select_edge_word][31:24];
@@ -157,7 +175,14 @@ module line_aligner
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_segment_gate (
+    .clk         (clk),
+    .enable      (select_valid),
+    .test_enable (scan_en),
+    .gated_clk   (segment_clk)
+  );
+
+  always_ff @(posedge segment_clk) begin
     for (int sample = 0; sample < SAMPLES; sample++) begin
       seg_samples[sample*8 +: 8] <= window[32'(select_shift) + sample];
     end

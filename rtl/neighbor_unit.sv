@@ -57,6 +57,7 @@ module neighbor_unit
   logic       gather_pending;
   logic       begin_fire;
   logic       new_ctu;
+  logic       begin_clk;
 
   assign begin_fire = begin_valid & accepting;
   assign new_ctu    = !ctu_known
@@ -73,12 +74,17 @@ module neighbor_unit
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (begin_fire) begin
-      ctu_x          <= begin_x8[7:4];
-      ctu_y          <= begin_y8[7:4];
-      gather_pending <= begin_gather;
-    end
+  clock_gate u_begin_gate (
+    .clk         (clk),
+    .enable      (begin_fire),
+    .test_enable (scan_en),
+    .gated_clk   (begin_clk)
+  );
+
+  always_ff @(posedge begin_clk) begin
+    ctu_x          <= begin_x8[7:4];
+    ctu_y          <= begin_y8[7:4];
+    gather_pending <= begin_gather;
   end
 
   // --------------------------------------------------------------------------
@@ -107,6 +113,9 @@ module neighbor_unit
   logic              seed_valid_2;
   logic        [4:0] seed_column_1;
   logic        [4:0] seed_column_2;
+  logic              diagonal_clk;
+  logic              seed_clk_1;
+  logic              seed_clk_2;
 
   assign stream_active  = (state == STATE_STREAM);
   assign stream_at_last = (stream_index == {stream_last_quarter, 2'b00});
@@ -163,11 +172,21 @@ module neighbor_unit
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge begin_clk) begin
+    stream_last_quarter <= begin_last_quarter;
+  end
+
+  clock_gate u_diagonal_gate (
+    .clk         (clk),
+    .enable      (begin_fire | stream_active),
+    .test_enable (scan_en),
+    .gated_clk   (diagonal_clk)
+  );
+
+  always_ff @(posedge diagonal_clk) begin
     if (begin_fire) begin
-      stream_diagonal     <= begin_diagonal;
-      stream_last_quarter <= begin_last_quarter;
-    end else if (stream_active) begin
+      stream_diagonal <= begin_diagonal;
+    end else begin
       stream_diagonal <= stream_diagonal + 8'sd1;
     end
   end
@@ -233,8 +252,25 @@ module neighbor_unit
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_seed_gate_1 (
+    .clk         (clk),
+    .enable      (state == STATE_SEED),
+    .test_enable (scan_en),
+    .gated_clk   (seed_clk_1)
+  );
+
+  clock_gate u_seed_gate_2 (
+    .clk         (clk),
+    .enable      (seed_valid_1),
+    .test_enable (scan_en),
+    .gated_clk   (seed_clk_2)
+  );
+
+  always_ff @(posedge seed_clk_1) begin
     seed_column_1 <= seed_column;
+  end
+
+  always_ff @(posedge seed_clk_2) begin
     seed_column_2 <= seed_column_1;
   end
 
@@ -290,6 +326,8 @@ module neighbor_unit
   logic              stream_last_2;
   logic              stream_above_2;
   motion_t           stream_entry_2;
+  logic              stream_clk_1;
+  logic              stream_clk_2;
 
   always_comb begin
     store_read_slot = {1'b0, stream_diagonal_1[5] ^ ring_half, stream_diagonal_1[4:0]};
@@ -322,15 +360,32 @@ module neighbor_unit
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_stream_gate_1 (
+    .clk         (clk),
+    .enable      (stream_active),
+    .test_enable (scan_en),
+    .gated_clk   (stream_clk_1)
+  );
+
+  clock_gate u_stream_gate_2 (
+    .clk         (clk),
+    .enable      (stream_valid_1),
+    .test_enable (scan_en),
+    .gated_clk   (stream_clk_2)
+  );
+
+  always_ff @(posedge stream_clk_1) begin
     stream_index_1    <= stream_index;
     stream_last_1     <= stream_at_last;
     stream_diagonal_1 <= stream_diagonal;
     stream_above_1    <= (stream_diagonal > 8'sd32);
-    stream_index_2    <= stream_index_1;
-    stream_last_2     <= stream_last_1;
-    stream_above_2    <= stream_above_1;
-    stream_entry_2    <= store_read_entry;
+  end
+
+  always_ff @(posedge stream_clk_2) begin
+    stream_index_2 <= stream_index_1;
+    stream_last_2  <= stream_last_1;
+    stream_above_2 <= stream_above_1;
+    stream_entry_2 <= store_read_entry;
   end
 
   assign edge_valid = stream_valid_2;
