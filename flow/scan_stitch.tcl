@@ -45,32 +45,54 @@ proc center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Serpentine over horizontal bands
-proc band_order {flops upward} {
-  if {[llength $flops] == 0} {
+# Serpentine over horizontal bands, of points {x y item}
+proc serpentine {points upward} {
+  if {[llength $points] == 0} {
     return {}
-  }
-  set points {}
-  foreach inst $flops {
-    lappend points [concat [center $inst] [list $inst]]
   }
   set xs [lmap point $points {lindex $point 0}]
   set ys [lmap point $points {lindex $point 1}]
   set width  [expr {max(1.0, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
   set height [expr {max(1.0, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
   set bottom [tcl::mathfunc::min {*}$ys]
-  set bands  [expr {max(1, int(sqrt([llength $flops] * $height / $width) / 2))}]
+  set bands  [expr {max(1, int(sqrt([llength $points] * $height / $width) / 2))}]
 
   set keyed {}
   foreach point $points {
-    lassign $point x y inst
+    lassign $point x y item
     set band [expr {min($bands - 1, int(($y - $bottom) * $bands / $height))}]
     if {!$upward} {
       set band [expr {$bands - 1 - $band}]
     }
-    lappend keyed [list $band [expr {$band % 2 == 0 ? $x : -$x}] $inst]
+    lappend keyed [list $band [expr {$band % 2 == 0 ? $x : -$x}] $item]
   }
   return [lmap item [lsort -index 0 -integer [lsort -index 1 -integer $keyed]] {lindex $item 2}]
+}
+
+proc band_order {flops upward} {
+  return [serpentine [lmap inst $flops {concat [center $inst] [list $inst]}] $upward]
+}
+
+# Flops of one clock net follow each other, in groups ordered by their
+# centres. A shift path between two gated clocks meets their skew, and in
+# release 1.0 such paths took most of the hold buffers.
+proc clock_group_order {flops upward} {
+  set groups [dict create]
+  foreach inst $flops {
+    dict lappend groups [[$inst findITerm CLK] getNet] $inst
+  }
+  set centres {}
+  dict for {net members} $groups {
+    set xs [lmap inst $members {lindex [center $inst] 0}]
+    set ys [lmap inst $members {lindex [center $inst] 1}]
+    lappend centres [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                          [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $net]
+  }
+  set order {}
+  foreach net [serpentine $centres $upward] {
+    lappend order {*}[band_order [dict get $groups $net] $upward]
+  }
+  return $order
 }
 
 # Pin moved to a net
@@ -177,8 +199,8 @@ foreach {clock first count} $chain_plan {
     set end   [expr {$total * ($stripe + 1) / $count - 1}]
     set members [lrange $flops $start $end]
     set half [expr {[llength $members] / 2}]
-    set order [concat [band_order [lrange $members 0 [expr {$half - 1}]] 1] \
-                      [band_order [lrange $members $half end] 0]]
+    set order [concat [clock_group_order [lrange $members 0 [expr {$half - 1}]] 1] \
+                      [clock_group_order [lrange $members $half end] 0]]
     set chain {}
     foreach inst $order {
       if {[dict exists $leaders $inst]} {
