@@ -36,6 +36,10 @@ $(SRAM_VIEW_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef $(FLOW_DIR)/views.mk
 # hold. Free scan_mode too, so that its nets are sized for the slew that
 # sign-off checks, with its paths false, since the output muxes would
 # otherwise form 13.05 ns input to output paths in a 12.5 ns cycle.
+# scan_en arrives at the clock edge here rather than at the functional
+# ports' 6.25 ns. Its only timed use is the 50 ns shift mode, which gives it
+# 25 ns, and the 12.5 ns budget to the short reg_clk tree built a fast tree
+# of 1,800 buffers in the first 1.1 layouts.
 $(LAYOUT_SDC_FILE): $(SDC_FILE) $(FLOW_DIR)/views.mk
 	mkdir -p $(@D)
 	grep -q 'set_case_analysis .*get_ports scan_en\]' $<
@@ -43,6 +47,7 @@ $(LAYOUT_SDC_FILE): $(SDC_FILE) $(FLOW_DIR)/views.mk
 	sed -e '/set_case_analysis .*get_ports scan_en\]/d' \
 	    -e 's/^set_case_analysis 0 \[get_ports scan_mode\]$$/set_false_path -from [get_ports scan_mode]/' $< > $@.tmp
 	! grep -q 'set_case_analysis .*get_ports scan_' $@.tmp
+	echo 'set_input_delay {*}$$core -max 0.00 [get_ports scan_en]' >> $@.tmp
 	mv $@.tmp $@
 
 .PHONY: layout-views
