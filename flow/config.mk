@@ -66,7 +66,13 @@ export POST_PDN_TCL         = $(FLOW_DIR)/pdn_check.tcl
 # ============================================================================
 # Placement
 # ============================================================================
-export PLACE_DENSITY                 = 0.50
+# Local density 0.70: at 0.50 the cells spread wider, and the longer nets took
+# more repair buffers and a larger clock tree (release 1.1 trials)
+export PLACE_DENSITY                 = 0.70
+
+# Keep only the timing-driven repair at overflow 0.18. The pass at 0.3 sized
+# the nets of a placement still far from its end, and its buffers stayed.
+export GPL_KEEP_OVERFLOW             = 0.2
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
@@ -82,10 +88,11 @@ export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 0.10
 
-# Repair slew and load with margin, since sign-off's extraction gave up to 8%
-# more slew on long nets (0.807 ns on a 0.75 ns limit)
+# Repair slew with margin, since sign-off's extraction gave up to 8% more
+# slew on long nets (0.807 ns on a 0.75 ns limit). Load keeps 10%, which
+# covers the same 8% and saved some 11,000 um2 of buffers against 20%.
 export SLEW_MARGIN = 20
-export CAP_MARGIN  = 20
+export CAP_MARGIN  = 10
 
 # ============================================================================
 # Routing and finishing
