@@ -20,8 +20,11 @@ set_input_delay {*}$register_port -min -$ideal_edge_ns $register_inputs
 estimate_parasitics -global_routing
 report_worst_slack -min
 
+# Hold repair can leave a weak buffer at the far end of a long input wire,
+# so slew and load are repaired behind it
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement
 global_route -end_incremental
 
