@@ -8,7 +8,7 @@ FLOORPLAN_CHECK  = FLOORPLAN_STAGE=$(FLOORPLAN_STAGE) TECH_LEF=$(PLATFORM_LEF_DI
                    SC_LEF=$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd_merged.lef \
                    openroad -no_init -exit $(LAYOUT_ROOT)/scripts/check_floorplan.tcl
 
-.PHONY: check-floorplan check-floorplan-bad layout-picture report-placed-timing core-area report-clock-tree report-clock-tree-bad
+.PHONY: check-floorplan check-floorplan-bad layout-picture report-placed-timing core-area report-clock-tree report-clock-tree-bad report-clock-tree-hit-bad
 
 # Floorplan check
 check-floorplan:
@@ -73,7 +73,7 @@ report-clock-tree:
 	    SETRC_TCL=$(FLOW_HOME)/platforms/$(PLATFORM)/setRC.tcl \
 	    openroad -no_init -threads $(LAYOUT_THREADS) -exit $(LAYOUT_ROOT)/scripts/report_clock_tree.tcl \
 	    > $(CHECK_DIR)/clock_tree_$$corner.txt 2>&1; status=$$?; \
-	  grep '^corner\|^clock \|^gated\|^ports\|^sram\|^FAIL\|^clock tree report' $(CHECK_DIR)/clock_tree_$$corner.txt; \
+	  grep '^corner\|^clock \|^gated\|^ports\|^sram\|^hit \|^FAIL\|^clock tree report' $(CHECK_DIR)/clock_tree_$$corner.txt; \
 	  test $$status -eq 0 || exit 1; \
 	done
 
@@ -88,3 +88,19 @@ report-clock-tree-bad:
 	    openroad -no_init -threads $(LAYOUT_THREADS) -exit $(LAYOUT_ROOT)/scripts/report_clock_tree.tcl \
 	    > $(CHECK_DIR)/clock_tree_untreed.txt 2>&1
 	grep '^FAIL  clock clk has no tree' $(CHECK_DIR)/clock_tree_untreed.txt
+
+# Bad input, hit registers moved to the die's south-west corner, far from
+# their clock buffers
+report-clock-tree-hit-bad:
+	mkdir -p $(CHECK_DIR)
+	sed '/^ *- u_fetch_unit\.u_lookup_loop\.line_hit/s/PLACED ( [0-9]* [0-9]* )/PLACED ( 100000 100000 )/' \
+	  $(CTS_DEF) > $(CHECK_DIR)/hit_far.def
+	! cmp -s $(CTS_DEF) $(CHECK_DIR)/hit_far.def
+	! CORNER=slow CORNER_LIBS="$(SLOW_LIB_FILES)" LAYOUT_DEF=$(CHECK_DIR)/hit_far.def PARASITICS=placement \
+	    TECH_LEF=$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd.tlef \
+	    SC_LEF=$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd_merged.lef \
+	    TIMING_SDC=$(SDC_FILE) \
+	    SETRC_TCL=$(FLOW_HOME)/platforms/$(PLATFORM)/setRC.tcl \
+	    openroad -no_init -threads $(LAYOUT_THREADS) -exit $(LAYOUT_ROOT)/scripts/report_clock_tree.tcl \
+	    > $(CHECK_DIR)/clock_tree_hit_far.txt 2>&1
+	grep '^FAIL  hit ' $(CHECK_DIR)/clock_tree_hit_far.txt

@@ -225,6 +225,33 @@ foreach cell [get_cells -hierarchical * -filter "ref_name =~ sky130_sram_*"] {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Hit registers against the lookup loop
+# ----------------------------------------------------------------------------
+# The hit registers launch the stepping B ranker paths, so their clock is
+# held within 0.1 ns of the mean of the lookup loop's other registers
+set loop_pins {}
+set hit_pins  {}
+foreach name [dict keys $arrivals] {
+  if {[string match "u_fetch_unit.u_lookup_loop.line_hit*" $name]} {
+    lappend hit_pins [dict get $arrivals $name]
+  } elseif {[string match "u_fetch_unit.u_lookup_loop.*" $name] && ![string match "*.u_cell/*" $name]} {
+    lappend loop_pins [dict get $arrivals $name]
+  }
+}
+if {[llength $hit_pins] == 0 || [llength $loop_pins] == 0} {
+  fail "hit registers or lookup loop registers not found"
+} else {
+  set offset [expr {[mean $hit_pins] - [mean $loop_pins]}]
+  set line [format "hit     %-8s registers %6d  mean %6.3f, lookup loop %6d mean %6.3f, offset %+6.3f ns (limit 0.100)" \
+    clk [llength $hit_pins] [mean $hit_pins] [llength $loop_pins] [mean $loop_pins] $offset]
+  if {abs($offset) > 0.100} {
+    fail $line
+  } else {
+    puts $line
+  }
+}
+
 # Overall verdict
 if {$failures > 0} {
   puts "clock tree report: $failures failed"
