@@ -95,3 +95,16 @@ reason = "four-phase request and acknowledge levels of the register port"
 scheme = "qualified"
 from   = ["u_register_block.held_write*", "u_register_block.held_address*", "u_register_block.held_read_data*"]
 reason = "held words, stable from before the request or acknowledge level that qualifies them"
+
+# ----------------------------------------------------------------------------
+# Goals of release 1.1
+# ----------------------------------------------------------------------------
+# 8% below release 1.0's 129.5 mW on the same workload
+[[goal]]
+figure = "power_mw"
+max    = 119.0
+
+# 5% below release 1.0's 827,569 um2 of standard cells
+[[goal]]
+figure = "cell_area_um2"
+max    = 785000
