@@ -68,9 +68,13 @@ module motion_output
       .gated_clk   (gated_clk)
     );
 
+    subblock_motion_t value;
+
     always_ff @(posedge gated_clk) begin
-      entry[slot] <= sbm;
+      value <= sbm;
     end
+
+    assign entry[slot] = value;
   end
 
 endmodule

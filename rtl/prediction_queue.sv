@@ -107,16 +107,30 @@ module prediction_queue #(
         .gated_clk   (gated_clk)
       );
 
+      // Words held apart from the arrays, whose rows load on clocks of
+      // their own
+      logic [GROUP_BITS-1:0] data;
+
       always_ff @(posedge gated_clk) begin
-        entry_data[index][group] <= write_samples;
+        data <= write_samples;
       end
 
+      assign entry_data[index][group] = data;
+
       if (group == LAST_GROUP) begin : g_tags
+        logic [7:0] x8;
+        logic [7:0] y8;
+        logic [2:0] row;
+
         always_ff @(posedge gated_clk) begin
-          entry_x8[index]  <= write_x8;
-          entry_y8[index]  <= write_y8;
-          entry_row[index] <= write_row;
+          x8  <= write_x8;
+          y8  <= write_y8;
+          row <= write_row;
         end
+
+        assign entry_x8[index]  = x8;
+        assign entry_y8[index]  = y8;
+        assign entry_row[index] = row;
       end
     end
   end
