@@ -66,9 +66,9 @@ export POST_PDN_TCL         = $(FLOW_DIR)/pdn_check.tcl
 # ============================================================================
 # Placement
 # ============================================================================
-# Local density 0.70: at 0.50 the cells spread wider, and the longer nets took
+# Local density 0.65: at 0.50 the cells spread wider, and the longer nets took
 # more repair buffers and a larger clock tree (release 1.1 trials)
-export PLACE_DENSITY                 = 0.70
+export PLACE_DENSITY                 = 0.65
 
 # Keep only the timing-driven repair at overflow 0.18. The pass at 0.3 sized
 # the nets of a placement still far from its end, and its buffers stayed.
