@@ -23,7 +23,7 @@ POWER_BREAKDOWN = python3 scripts/power_breakdown.py \
                     --limits signoff/luma_inter.limits.toml \
                     $(foreach stage,$(POWER_STAGES),--stage "$(STAGE_NAME_$(stage))=$(POWER_DIR)/stages/$(stage).txt")
 
-.PHONY: power-report power-report-bad gating-coverage gating-coverage-bad
+.PHONY: power-report power-report-bad gating-coverage-bad
 
 # ----------------------------------------------------------------------------
 # Power check on the layout, then breakdown and coverage
