@@ -19,75 +19,83 @@ gds   = "build/stepping_b/layout/final/luma_inter.gds"
 [frozen]
 start  = "build/layout/final/luma_inter.def"
 keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["remap23394", "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1688_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1689_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1691_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1692_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1695_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1696_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1698_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1699_",
+except = ["remap21066", "remap21069", "remap21074", "remap21075", "remap21076", "remap21090",
+          "remap21096", "remap21097", "remap23805", "remap24901",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1580_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1581_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1586_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1587_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1590_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1591_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1594_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1595_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1600_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1601_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1603_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1604_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1607_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1608_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1610_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1611_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1616_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1617_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1619_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1620_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1623_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1624_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1626_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1627_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1631_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1632_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1633_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1636_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1638_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1639_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1641_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1642_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1650_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1651_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1703_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1704_",
           "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1706_",
           "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1707_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1745_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1746_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1769_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1770_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1772_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1773_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1776_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1777_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1779_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1780_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1787_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1788_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1790_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1791_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1820_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1821_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1822_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1823_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1827_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1829_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1834_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1835_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1840_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1904_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1917_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1918_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1920_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1921_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1939_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1940_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1944_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1945_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1947_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1948_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1953_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1954_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1956_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2034_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2038_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2079_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2080_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2082_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2087_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2088_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2089_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2090_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2092_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2093_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2095_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2096_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2452_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2808_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2839_"]
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1710_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1711_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1713_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1715_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1724_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1726_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1727_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1728_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1729_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1732_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1733_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1735_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1736_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1739_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1740_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1743_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1902_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2396_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2541_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2583_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2707_"]
 reason = "the patch replaces each two-input ranker gate that reads a replaceable flag with a three-input gate that also reads the line's hit"
 
 [[goal]]
 figure = "eco_cells"
 value  = "cells_added + cells_moved"
 max    = 300
+
+# Release 1.1: the base revision's power bound, and setup margin for the
+# patched ranker paths
+[[goal]]
+figure = "power_mw"
+max    = 119.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.10
 
 # ----------------------------------------------------------------------------
 # Modes
