@@ -20,7 +20,7 @@ HANDOFF_RC_ss_100C_1v60   = $(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre
 HANDOFF_RC_tt_025C_1v80   = $(RC_RULES_DIR)/rules.openrcx.sky130A.nom.calibre
 HANDOFF_RC_ff_n40C_1v95   = $(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre
 
-.PHONY: handoff handoff-base handoff-stepping-b handoff-bad
+.PHONY: handoff handoff-base handoff-stepping-b handoff-bad handoff-input-hold-bad handoff-input-hold-run
 
 handoff: handoff-base handoff-stepping-b
 
@@ -73,6 +73,20 @@ define handoff-views
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff-corner,$(corner),$(1),$(2),$(3)))
 	cp $(3)/luma_inter.gds $(2)/luma_inter.gds
 	python3 scripts/check_views.py $(2) $(3)/luma_inter.def
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff-input-hold,$(2),$(3),$(mode),$(2)/luma_inter_$(mode)_ff_n40C_1v95.sdc))
+endef
+
+# $(1) view folder, $(2) final folder, $(3) mode, $(4) mode SDC. Inputs
+# must meet hold at ff with an ideal edge, since the models leave the
+# driver to the top level.
+define handoff-input-hold
+	sed '/^set_driving_cell/d' $(4) > $(1)/work/input_hold_$(3).sdc
+	TECH_LEF=$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd.tlef SC_LEF=$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd_merged.lef \
+	  MACRO_LEFS="$(SRAM_LEFS)" VIEW_DEF=$(2)/luma_inter.def VIEW_LIBS="$(FAST_LIB_FILES)" \
+	  VIEW_SPEF=$(1)/luma_inter_ff_n40C_1v95.spef VIEW_SDC=$(1)/work/input_hold_$(3).sdc \
+	  openroad -no_init -threads $(LAYOUT_THREADS) -exit scripts/check_input_hold.tcl > $(1)/work/input_hold_$(3).log 2>&1; \
+	  status=$$?; grep '^PASS\|^FAIL' $(1)/work/input_hold_$(3).log; test $$status -eq 0
+
 endef
 
 # Base revision views
@@ -108,3 +122,18 @@ handoff-bad:
 	cp $(HANDOFF_BASE_DIR)/luma_inter.v $(HANDOFF_DIR)/bad_revision/luma_inter.v
 	! python3 scripts/check_views.py $(HANDOFF_DIR)/bad_revision $(ECO_FINAL)/luma_inter.def > $(HANDOFF_DIR)/bad_revision.txt
 	grep 'FAIL' $(HANDOFF_DIR)/bad_revision.txt
+
+# Bad input for the input hold check, one input arriving 1 ns before the
+# clock edge
+handoff-input-hold-bad:
+	rm -rf $(HANDOFF_DIR)/bad_input_hold
+	mkdir -p $(HANDOFF_DIR)/bad_input_hold/work
+	cp $(HANDOFF_BASE_DIR)/luma_inter_ff_n40C_1v95.spef $(HANDOFF_DIR)/bad_input_hold/
+	cp $(HANDOFF_BASE_DIR)/luma_inter_func_ff_n40C_1v95.sdc $(HANDOFF_DIR)/bad_input_hold/
+	echo 'set_input_delay -clock clk -min -1.0 -add_delay [get_ports {fabric_rsp_valid}]' \
+	  >> $(HANDOFF_DIR)/bad_input_hold/luma_inter_func_ff_n40C_1v95.sdc
+	! $(MAKE) --no-print-directory handoff-input-hold-run HOLD_VIEWS=$(HANDOFF_DIR)/bad_input_hold
+	grep '^FAIL  input_hold_func.sdc worst input hold' $(HANDOFF_DIR)/bad_input_hold/work/input_hold_func.log
+
+handoff-input-hold-run:
+	$(call handoff-input-hold,$(HOLD_VIEWS),$(HANDOFF_BASE_FINAL),func,$(HOLD_VIEWS)/luma_inter_func_ff_n40C_1v95.sdc)
