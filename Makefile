@@ -65,7 +65,7 @@ signoff: final
 	$(MAKE) own-checks handoff-base
 	$(MAKE) eco stepping-b-rtl stepping-b-synth
 	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) own-checks-stepping-b equivalence-eco equivalence-eco-bad handoff-stepping-b handoff-bad
+	$(MAKE) own-checks-stepping-b equivalence-eco equivalence-eco-bad handoff-stepping-b handoff-bad handoff-input-hold-bad
 
 # ----------------------------------------------------------------------------
 # Continuous integration
