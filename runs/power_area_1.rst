@@ -123,32 +123,44 @@ int4     d70 and stitching by clock net               84.81  795,300  47.2   429
 d80s     int4 at density 0.80                         86.72  801,452  47.3   506
 int5     int4 and the scan_en arrival                 84.60  799,587  47.2   302
 int6     int5, repair at overflow 0.18, 10% load      85.43  782,682  47.0   399
+int7     int6 with the RTL reader fix (section 6)      85.25  785,416  47.0   466
+int8     int7 at density 0.65                         85.71  779,794  46.9   655
+d75      int7 at density 0.75                         85.05  789,401  47.1   389
+margin   int8, 0.3 ns more setup uncertainty at the   84.54  789,655  47.1   -
+         lookup loop and read sequencer
 ======== ============================================ ====== ======== ====== =======
 
-Two flow settings were tried and dropped. Keeping no placement repair
-(``k0``) moved the same buffers into later stages. A power recovery pass
-after the clock-tree repair took back every move it tried. A 10% slew margin
-beside the 10% load margin gave 784,097 um2 on int6's netlist, no gain, and
-was left at 20%.
+Runs of one setting on one netlist repeat exactly (int8 and its trial
+gave the same DEF), but a change of netlist or density moves the area by
+some 5,000 um2 either way, as int6 to int8 show. Four flow settings were
+tried and dropped. Keeping no placement repair (``k0``) moved the same
+buffers into later stages. A power recovery pass after the clock-tree
+repair took back every move it tried. A 10% slew margin beside the 10% load
+margin gave 784,097 um2 on int6's netlist, no gain, and was left at 20%.
+More setup uncertainty on the lookup loop and read sequencer (``margin``)
+gave stepping B's ECO about 0.2 ns more by the flow's estimate, but cost
+9,900 um2, and int8's ECO met its goal without it.
 
 5 Result
 ========
 
-Layout ``int6`` is the release 1.1 base. The following table compares it
-with release 1.0 by origin.
+Layout ``int8`` is the release 1.1 base. Its power and area below come from
+its power report (``make power-report``), and its timing from the recorded
+whole sign-off run ``signoff_6`` on the same layout. The following table
+compares it with release 1.0 by origin.
 
 =========================== ========== ========== ======== ========
 Origin                      1.0 um2    1.1 um2    1.0 mW   1.1 mW
 =========================== ========== ========== ======== ========
-SRAM macros                 2,094,777  2,094,777  69.76    48.54
-Synthesis                   668,131    634,446    29.08    14.86
-Clock tree                  43,116     28,600     15.97    9.95
-Global placement repair     77,758     72,765     11.50    8.79
-Clock tree stage repair     25,786     28,072     2.39     1.88
-Placement repair            1,948      5,470      0.27     0.80
-Hold buffers                4,247      1,851      0.06     0.11
-SRAM input buffers          2,022      1,727      0.23     0.09
-Other repair and ports      4,560      9,750      0.28     0.42
+SRAM macros                 2,094,777  2,094,777  69.76    48.53
+Synthesis                   668,131    634,033    29.08    14.99
+Clock tree                  43,116     27,719     15.97    10.13
+Global placement repair     77,758     70,107     11.50    8.81
+Clock tree stage repair     25,786     34,203     2.39     1.97
+Placement repair            1,948      4,658      0.27     0.69
+Hold buffers                4,247      2,739      0.06     0.17
+SRAM input buffers          2,022      1,682      0.23     0.09
+Other repair and ports      4,560      4,653      0.28     0.34
 =========================== ========== ========== ======== ========
 
 The following table gives the main figures.
@@ -156,39 +168,51 @@ The following table gives the main figures.
 =============================== ============== ============== ==============
 Figure                          Target         Release 1.0    Release 1.1
 =============================== ============== ============== ==============
-Power, workload, tt_025C_1v80   at most 119.0  129.54 mW      85.43 mW
-Standard-cell area              at most 785000 827,569 um2    782,682 um2
-Utilization                     aim 46%        47.7%          47.0%
+Power, workload, tt_025C_1v80   at most 119.0  129.54 mW      85.71 mW
+Standard-cell area              at most 785000 827,569 um2    779,794 um2
+Utilization                     aim 46%        47.7%          46.9%
 Clock-gating coverage           none           68.0% (140)    93.3% (270)
-Sequential power                none           24.79 mW       10.53 mW
-Clock network power             none           16.29 mW       10.65 mW
-Setup slack (sign-off)          at least 0     +0.294 ns      +0.495 ns
-Hold slack (sign-off)           at least 0     +0.075 ns      +0.096 ns
+Sequential power                none           24.79 mW       10.55 mW
+Clock network power             none           16.29 mW       10.82 mW
+Setup slack (sign-off)          at least 0     +0.294 ns      {SETUP} ns
+Hold slack (sign-off)           at least 0     +0.075 ns      {HOLD} ns
+Input hold, ideal edge, ff      at least 0     -0.023 ns      +0.190 ns
+Stepping B setup (sign-off)     at least +0.10 +0.046 ns      {ECO_SETUP} ns
 =============================== ============== ============== ==============
 
-Setup and hold are from ``signoff run --only slack,electrical`` on int6
-(both modes, three corners), which also passed slew, capacitance and
-fanout. The hit registers' mean clock arrival lies 0.014 ns before the mean
-of the lookup loop's other registers at ss_100C_1v60 on the routed layout
-(``make report-clock-tree``). In release 1.0 the same measure gave +0.06 ns.
-The 0.3 to 0.5 ns of the stepping B records compared a late-derated launch
-with an early-derated capture. With an ideal input edge, every input meets
-hold at ff_n40C_1v95 by at least +0.165 ns on the layout's nominal
-extraction.
+The input hold figure is the hand-off check's (``make handoff-base``, both
+modes, ff_n40C_1v95 with minimum RC, the hand-off constraints without their
+driving cells). The hit registers' mean clock arrival lies 0.017 ns after
+the mean of the lookup loop's other registers at ss_100C_1v60 on the routed
+layout (``make report-clock-tree``, limit 0.1 ns). In release 1.0 the same
+measure gave +0.06 ns. The 0.3 to 0.5 ns of the stepping B records compared
+a late-derated launch with an early-derated capture.
 
-6 Open and unchecked
+6 RTL reader fix
+================
+
+The first whole sign-off run of the gated design stopped at its ``rtl``
+check, whose RTL reader could not map two memories (``$mem_v2``). The
+prediction queue and the motion output wrote their gated words as rows of a
+shared array, each row on a clock of its own, which the reader takes as a
+memory with several write clocks. The words now sit in registers of their
+own generate blocks, as the motion file's do. The netlist is the same logic
+under new register names (layout ``int7``), lockstep matches in all runs,
+and the netlist is proven equal to the RTL.
+
+7 Open and unchecked
 ====================
 
-- Utilization is 47.0% against the aim of 46%. The macros take 33.4% of the
-  core and the taps 1.1%, so the aim needs about 63,000 um2 less of
-  standard cells than int6 has.
-- The interpolator's row history and hold buffer still draw 5.3 mW of
+- Utilization is 46.9% against the aim of 46%. The macros take 33.4% of the
+  core and the taps 1.1%, so the aim needs about 57,000 um2 less of
+  standard cells than int8 has.
+- The interpolator's row history and hold buffer still draw 5.4 mW of
   sequential power. They are shift registers behind gates that are open in
   92% of cycles, and only a change of structure would reduce them.
-- The project's own clock tree report finds 35 port registers of clk more
-  than 0.25 ns from the mean arrival (-0.287 to +0.218 ns), outside the
-  project's margin. Sign-off's clocks check judges the same arrivals.
+- The project's own clock tree report finds 158 port registers of clk more
+  than 0.25 ns from the mean arrival (-0.299 to +0.106 ns), outside the
+  project's margin. Sign-off's clocks check passes them.
 - The SRAM power figures rest on typical-only views and the stated macro
-  power, as in release 1.0.
+  power, as in release 1.0. IR drop was judged by sign-off's ir check only.
 - Five mutants survive on the locked bench (27 of 30, 18 of 20). A new one
   sets the bank read gate's enable high, which no port can see.

@@ -31,3 +31,7 @@ signoff_5,2026-12-21,signoff,0.294,,0.075,,0,827569,"recorded whole run on layou
 signoff_eco_2,2026-12-22,signoff,0.046,,0.075,,0,829121,"recorded whole run of stepping B on eco_stepping_b_8: SIGNOFF PASS, 30 checks; 219 cells added; power 129.4 mW (runs/signoff_eco_2.rst)"
 release_1,2026-12-22,signoff,0.294,,0.075,,0,827569,"make signoff --release on a clean clone of b1115eb: base SIGNOFF PASS (30 checks, lock and record compared), own checks and base views pass; stepping B sign-off stopped on every check, no build/stepping_b/design.json; exit 2 after 74 min; fixed in 927dd83 (runs/release_1.rst)"
 release_2,2026-12-22,signoff,0.294,,0.075,,0,827569,"release 1.0: make signoff --release on a clean clone of 927dd83: base SIGNOFF PASS 30 checks, stepping B SIGNOFF PASS 31 checks (setup +0.046 ns, hold +0.075 ns, 219 cells, area 829,121 um2), own checks, ECO equivalence and both view sets pass; exit 0 after 206 min 56 s (runs/release_1.rst)"
+power_base,2026-12-22,power,,,,,,827569,"sign-off power check alone on release 1.0's layout rebuilt from 55851be: 129.54 mW, the same as signoff_5; broken down by class and origin (runs/power_area_1.rst)"
+int6,2026-12-22,final,0.495,,0.096,,0,782682,"gated RTL with the SRAM port gates, stitching by clock net, density 0.70, placement repair at overflow 0.18, 10% load margin: 85.43 mW; slack and electrical passed; whole sign-off stopped at the rtl check on two memories (runs/power_area_1.rst)"
+int8,2026-12-22,final,0.363,,0.119,,0,779794,"release 1.1 base on 2b7c145: RTL reader fix, density 0.65; 85.71 mW, 93.3% of flops gated (runs/power_area_1.rst)"
+signoff_6,2026-12-22,signoff,0.363,,0.119,,0,779794,"recorded whole run on int8: SIGNOFF PASS, 29 checks; mutants 28 of 30, 18 of 20; power 85.7 mW, IR 0.33% (runs/signoff_6.rst)"

@@ -1,19 +1,19 @@
 name,figure,value
 luma_inter,bench_hit_latency_cycles,23
 luma_inter,bench_list_cycles,30
-luma_inter,cell_area_um2,827569
+luma_inter,cell_area_um2,779794
 luma_inter,core_area_um2,6.27433e+06
 luma_inter,die_area_um2,6.32928e+06
-luma_inter,excepted_endpoints,2620
+luma_inter,excepted_endpoints,2624
 luma_inter,exceptions,16
-luma_inter,hold_slack_ns,0.074948
+luma_inter,hold_slack_ns,0.119122
 luma_inter,max_delays_ns,12.5
 luma_inter,period_ns,12.5
-luma_inter,power_mw,129.538
-luma_inter,setup_slack_ns,0.294229
-luma_inter,synth_cells,46697
-luma_inter,timed_endpoints,72333
-luma_inter,wire_length_um,4.74755e+06
+luma_inter,power_mw,85.709
+luma_inter,setup_slack_ns,0.36335
+luma_inter,synth_cells,45953
+luma_inter,timed_endpoints,66363
+luma_inter,wire_length_um,4.73654e+06
 luma_inter_eco,bench_hit_latency_cycles,23
 luma_inter_eco,bench_list_cycles,30
 luma_inter_eco,cell_area_um2,829121
