@@ -17,8 +17,8 @@ at 80 MHz (``clk``) and 20 MHz (``reg_clk``) in the functional mode, and at
 the interface specification.
 
 The physical figures of the base revision are given in the following table.
-They come from synthesis of the current RTL and from the recorded sign-off
-run ``signoff_5`` on layout ``layout_route_4``.
+They come from the recorded sign-off run ``signoff_6`` on the routed base
+layout ``int8``.
 
 =========================== =================================================
 Figure                      Value
@@ -33,13 +33,14 @@ Supply pins                 ``VDD`` and ``VSS``, 65 met5 straps each, 1.60 um
                             east across the core
 Obstructions                all layers up to met5 over the whole die, with
                             the met5 straps as pins
-Cells                       46,707 after synthesis with the 10 SRAMs, and
-                            46,697 without them
+Cells                       45,953 after synthesis, the 10 SRAMs included
 Flops                       15,697 scan flops, 15,639 on ``clk`` and 58 on
                             ``reg_clk``
-Power (typical workload)    129.5 mW at tt_025C_1v80, with the SRAM share
+Power (typical workload)    85.71 mW at tt_025C_1v80, with the SRAM share
                             estimated
-Static IR drop              0.45% (8.2 mV), with each met5 strap fed at both
+Worst slack                 setup +0.363 ns, hold +0.119 ns, over both modes
+                            and the three corners
+Static IR drop              0.33% (5.9 mV), with each met5 strap fed at both
                             ends
 =========================== =================================================
 
@@ -77,15 +78,14 @@ clock tree, and clock-to-output arcs are measured from the ``clk`` pin. The
 SRAMs have typical views only, and their delays are derated by 10% in both
 directions at all corners.
 
-Two inputs miss hold at ff_n40C_1v95 when they are driven by an ideal edge,
-as in the timing models. These are ``scan_in[6]`` by 0.023 ns (at a scan
-flop's ``SCD`` pin) and ``fabric_rsp_data[10]`` by 0.006 ns. With the
-sign-off driver (``sky130_fd_sc_hd__buf_2``) every input meets hold with at
-least +0.075 ns. The models carry these hold requirements, so the top
-level's timing shows them, and its drivers and wires must add at least
-0.03 ns at these inputs. The figures are from OpenROAD's timer on the base
-revision's delivered DEF, fast SPEF and timing-model SDC, and the timer of
-the layout tool gives the same on the final database.
+The layout pads the inputs for hold as if each were driven by an ideal
+edge, as in the timing models. Every input then meets hold at ff_n40C_1v95
+by at least +0.190 ns in both modes. This figure is the hand-off views'
+input hold check (``make handoff-base``), which times the fast corner's
+extraction with each mode's constraints stripped of their driving cells. With the sign-off driver
+(``sky130_fd_sc_hd__buf_2``) the inputs are covered by the worst hold slack
+of section 1. The models carry the hold requirements of the inputs, so the
+top level's timing shows them.
 
 The constraint files are plain SDC and need no other script or file. Each
 is written from the block's SDC for its mode, as sign-off reads it, in a
@@ -107,23 +107,29 @@ constraints and worst slacks as the block's SDC for that mode.
 ===================
 
 ``clk`` enters at the centre of the south edge. The clock figures of the
-base revision are given in the following table. They are the arrivals at
-the clock pins of the flops, SRAMs aside, in the timing of the recorded
-sign-off run ``signoff_5`` with extracted parasitics. The ECO of stepping B
-keeps the clock tree.
+base revision at ss_100C_1v60 are given in the following table. They are
+the arrivals at the clock pins of the flops, SRAMs aside, from the clock
+tree report (``make report-clock-tree``) on the routed layout ``int8`` with
+its extracted parasitics. The ECO of stepping B keeps the clock tree.
 
-=============================== ================= =================
-Figure                          ss_100C_1v60      ff_n40C_1v95
-=============================== ================= =================
-``clk`` insertion delay         3.94 to 4.55 ns   1.45 to 1.64 ns
-``clk`` mean arrival            4.28 ns           1.55 ns
-``reg_clk`` insertion delay     0.72 ns           0.28 ns
-=============================== ================= =================
+=============================== ==========================================
+Figure                          ss_100C_1v60
+=============================== ==========================================
+``clk`` registers               15,639, of which 14,647 are gated
+``clk`` insertion delay         4.298 to 4.834 ns, skew 0.536 ns
+``clk`` mean arrival            4.617 ns (gated 4.616 ns, ungated 4.630 ns)
+``clk`` slew at the registers   at most 0.226 ns
+``reg_clk`` registers           58
+``reg_clk`` insertion delay     0.569 to 0.573 ns
+=============================== ==========================================
 
-The port registers of ``clk`` lie within 0.23 ns of its mean arrival at
-ss_100C_1v60. The top-level clock tree should reach the ``clk`` pin so that
-these registers, about 4.3 ns later at ss_100C_1v60, meet the port budgets
-of the interface specification.
+The port registers of ``clk`` lie from 0.299 ns before to 0.106 ns after its
+mean arrival. Of these, 158 lie outside the project's margin of 0.25 ns, and
+the clock tree report marks this as a failure. Sign-off's clocks check
+passes them, with a port register skew of 0.262 ns against its limit of
+0.5 ns (``signoff_6``). The top-level clock tree should reach the ``clk``
+pin so that these registers, about 4.6 ns later at ss_100C_1v60, meet the
+port budgets of the interface specification.
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous and active low. Each is
 deasserted inside the block through a reset synchronizer on its clock, so
@@ -161,11 +167,11 @@ Figure                          Base               Stepping B
 =============================== ================== ========================
 Views                           ``build/handoff/   ``build/handoff/
                                 base/``            stepping_b/``
-Layout                          ``layout_route_4`` ``eco_stepping_b_8``
-Cells of the layout             the routed base    the base, 64 gates
-                                                   replaced, 219 added
-Power (typical workload)        129.5 mW           129.4 mW
-                                (``signoff_5``)    (``signoff_eco_2``)
+Layout                          ``int8``           ``eco_stepping_b_9``
+Cells of the layout             the routed base    the base, 69 gates
+                                                   replaced, 163 added
+Power (typical workload)        85.71 mW           85.46 mW
+                                (``signoff_6``)    (``signoff_eco_3``)
 Replays in the lookup loop      on a hit to a line none
                                 that a miss takes
 Line requests on the fabric     a replayed line is each needed line once

@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. release.rst : release 1.0 of luma_inter
+.. release.rst : releases 1.0 and 1.1 of luma_inter
 .. ===========================================================================
 
-=========================
-luma_inter release 1.0
-=========================
+=======================
+luma_inter releases
+=======================
 
 1 Release
 =========
@@ -203,3 +203,46 @@ change the following files only. None of them is read by a build or a check.
   clean-checkout run),
 - the run table (``runs/runs.csv``),
 - the README.
+
+8 Release 1.1
+=============
+
+Release 1.1 recovers power and area in both revisions at unchanged
+function, with the same pins, outline, supply straps and port timing. The
+RTL gains 130 clock gates on existing enables, among them one for each SRAM
+port, the scan chains are stitched by clock net, and the layout is placed
+and repaired with new settings (Power and area recovery for release 1.1).
+Every RTL change matches the cycle reference ``a443050`` at every port in
+every cycle of every bench run, and stepping B is made anew by an ECO on the
+release 1.1 base.
+
+Both revisions are signed off by recorded whole runs on commit
+``2b7c145``, stepping B with the frozen check's exceptions of ``cb222bb``.
+They are ``signoff_6`` for the base (Recorded whole sign-off run of the
+release 1.1 base) and ``signoff_eco_3`` for stepping B (Recorded whole
+sign-off run of stepping B on the 1.1 base). The clean-checkout release run
+of release 1.1 has not been made yet.
+
+The figures of both releases are given in the following table.
+
+=============================== ============== ============== ==============
+Figure                          Target         Release 1.0    Release 1.1
+=============================== ============== ============== ==============
+Base power, workload            at most 119.0  129.5 mW       85.7 mW
+Base standard-cell area         at most 785000 827,569 um2    779,794 um2
+Base utilization                aim 46%        47.7%          46.9%
+Base setup, ss_100C_1v60        at least 0     +0.294 ns      +0.363 ns
+Base hold, ff_n40C_1v95         at least 0     +0.075 ns      +0.119 ns
+Input hold, ideal edge, ff      at least 0     -0.023 ns      +0.190 ns
+Stepping B setup                at least +0.10 +0.046 ns      +0.120 ns
+Stepping B hold                 at least 0     +0.075 ns      +0.119 ns
+Stepping B power                at most 119.0  129.4 mW       85.5 mW
+Stepping B cells added          at most 300    219            163
+=============================== ============== ============== ==============
+
+The utilization aim of 46% is missed by 0.9 points. The macros take 33.4%
+of the core, and the aim needs about 57,000 um2 less of standard cells. The
+other weaknesses of release 1.0 in section 5 change as follows. Hold is
++0.119 ns, every input meets hold with an ideal edge, and the hit
+registers' clock lies within 0.02 ns of the lookup loop's mean. Four mutants
+survive and one is set aside (testbench description, section 5).

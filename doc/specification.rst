@@ -31,10 +31,12 @@ It is not the planned size. The rework of the lookup loop for stepping B
 the line tags, for 46,707 in all (Lookup loop rework for stepping B,
 section 4).
 
-These counts are those of synthesis, which include the ten SRAM macros and
-the 140 clock gates. Sign-off's size check leaves the macros out and counts
-the reworked netlist as 46,697 cells, or 46,019 once buffers and tie cells
-are also left out.
+These counts are those of synthesis before release 1.1, which include the
+ten SRAM macros and the 140 clock gates of release 1.0. Sign-off's size check
+left the macros out and counted the reworked netlist as 46,697 cells, or
+46,019 once buffers and tie cells were also left out. With the 270 clock
+gates of release 1.1 (section 10), synthesis gives 45,953 cells, the ten
+SRAM macros included (sign-off run signoff_6).
 
 2 Units and data flow
 =====================
@@ -231,6 +233,13 @@ at most one line, so this equals pinning the resolved hits and the victims.
 The per-line hits and the inputs of the ranker are kept as nets for
 stepping B.
 
+The hit registers (``line_hit``) launch the ranker paths of stepping B. Their
+mean clock arrival must therefore lie within 0.1 ns of the mean over the
+other registers of the lookup loop. On the routed layout int8 at
+ss_100C_1v60 the hit registers arrive at 4.731 ns on average and the others
+at 4.714 ns, an offset of +0.017 ns (Power and area recovery for release
+1.1, section 5).
+
 The models of the lookup pipeline (luma_inter fetch unit protocol models,
 section 6) fixed the following rules, which the RTL follows:
 
@@ -372,11 +381,25 @@ The modes are ``func`` and ``shift``. Setup uncertainty is 375 ps and hold
 uncertainty 50 ps in both. Timing is signed off at ss_100C_1v60 (setup and
 hold) and ff_n40C_1v95 (hold), with 5% OCV.
 
-Every flop is a scan flop. The chains keep to one clock domain and are
-stitched by location after global placement, with fifteen chains on ``clk``
-and one on ``reg_clk``. Clock gates use their test-enable pin, driven by
-``scan_en``. ``scan_mode`` bypasses the reset synchronizers. The last flop
-of each chain reaches its ``scan_out`` port through an AND gate with
+The design contains 270 clock gates, each a ``clock_gate`` wrapper whose
+test-enable pin is driven by ``scan_en``. Flop arrays, line tags and queues
+are gated per entry or row, and pipeline stages per stage, by the enables
+that already load them. Each SRAM port has a gate of its own, so that the
+port is clocked only in cycles where its select is asserted. This is needed
+because the macro's Liberty charges clock-pin energy on every edge, whether
+the port is selected or not. On the routed layout int8, 14,647 of the 15,697
+flops (93.3%) are behind a gate (Power and area recovery for release 1.1,
+section 5).
+
+Every flop is a scan flop. The chains keep to one clock domain, with fifteen
+chains on ``clk`` and one on ``reg_clk``, and are stitched after global
+placement. Each chain takes a stripe of the core by location. Within each
+half of a stripe, the flops of one clock net, and so of one gate, follow each
+other, and the groups are taken in serpentine order of their centres. A
+shift path between two gated clocks has to meet the skew between them, and
+stitching by location alone crossed between gates on most links and needed
+hold buffers there. ``scan_mode`` bypasses the reset synchronizers. The last
+flop of each chain reaches its ``scan_out`` port through an AND gate with
 ``scan_mode``. The port is thus low in the functional mode, whatever the
 flop holds after reset.
 
@@ -392,10 +415,15 @@ sites by 651 rows (3,543.4 x 1,770.7 um, 6.27 mm2, 2.00:1), in a die of
 3,552.6 x 1,781.6 um. With taps and repair, the placed design comes to near
 45% of this core.
 The outline is held by the flow settings and fixed at RTL freeze. With the
-2,467 cells of the lookup loop rework, the placed design fills 46.9% of the
-core and the routed design 47.7% (sign-off run signoff_5). Both are within
-the window of the floorplan check, which is 2 points, or 3 once the clock
-tree and repair are in.
+lookup loop rework and the clock gates of release 1.1, the routed base
+layout int8 holds 779,794 um2 of standard cells and fills 46.9% of the core,
+against the plan of 45% and an aim of 46% (Power and area recovery for
+release 1.1, sections 5 and 7). This is within the window of the floorplan
+check, which is 2 points, or 3 once the clock tree and repair are in. The
+aim would need about 57,000 um2 less of standard cells.
+
+Global placement runs at a local density of 0.65. At 0.50 the cells spread
+wider, and the longer nets took more repair buffers and a larger clock tree.
 
 The regions of the core are given in the following table.
 
@@ -422,4 +450,4 @@ Signals route on met1 to met4. met5 carries the supply straps, which are the
 power pins of the block. Its straps cross each SRAM with vias to the met4
 supply pins of the SRAM. The clock enters at the centre of the south edge,
 and a trunk carries it to the middle of the die before the tree fans out.
-The SRAM clock pins are sinks of the register tree.
+The clock gates of the SRAM ports are sinks of the register tree.

@@ -174,10 +174,10 @@ Utilization                     aim 46%        47.7%          46.9%
 Clock-gating coverage           none           68.0% (140)    93.3% (270)
 Sequential power                none           24.79 mW       10.55 mW
 Clock network power             none           16.29 mW       10.82 mW
-Setup slack (sign-off)          at least 0     +0.294 ns      {SETUP} ns
-Hold slack (sign-off)           at least 0     +0.075 ns      {HOLD} ns
+Setup slack (sign-off)          at least 0     +0.294 ns      +0.363 ns
+Hold slack (sign-off)           at least 0     +0.075 ns      +0.119 ns
 Input hold, ideal edge, ff      at least 0     -0.023 ns      +0.190 ns
-Stepping B setup (sign-off)     at least +0.10 +0.046 ns      {ECO_SETUP} ns
+Stepping B setup (sign-off)     at least +0.10 +0.046 ns      +0.120 ns
 =============================== ============== ============== ==============
 
 The input hold figure is the hand-off check's (``make handoff-base``, both

@@ -35,3 +35,5 @@ power_base,2026-12-22,power,,,,,,827569,"sign-off power check alone on release 1
 int6,2026-12-22,final,0.495,,0.096,,0,782682,"gated RTL with the SRAM port gates, stitching by clock net, density 0.70, placement repair at overflow 0.18, 10% load margin: 85.43 mW; slack and electrical passed; whole sign-off stopped at the rtl check on two memories (runs/power_area_1.rst)"
 int8,2026-12-22,final,0.363,,0.119,,0,779794,"release 1.1 base on 2b7c145: RTL reader fix, density 0.65; 85.71 mW, 93.3% of flops gated (runs/power_area_1.rst)"
 signoff_6,2026-12-22,signoff,0.363,,0.119,,0,779794,"recorded whole run on int8: SIGNOFF PASS, 29 checks; mutants 28 of 30, 18 of 20; power 85.7 mW, IR 0.33% (runs/signoff_6.rst)"
+eco_stepping_b_9,2026-12-22,eco,0.120,,0.119,,0,781250,"make eco on int8: 69 ranker gates widened, 163 cells added after repair on placement and on routed wires; router clean at the first call; the same DEF with six and ten threads"
+signoff_eco_3,2026-12-22,signoff,0.120,,0.119,,0,781250,"recorded whole run of stepping B on eco_stepping_b_9: SIGNOFF PASS, 30 checks; 163 cells added; power 85.5 mW; mutants 26 of 30, 18 of 20 (runs/signoff_eco_3.rst)"
