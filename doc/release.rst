@@ -220,8 +220,14 @@ Both revisions are signed off by recorded whole runs on commit
 ``2b7c145``, stepping B with the frozen check's exceptions of ``cb222bb``.
 They are ``signoff_6`` for the base (Recorded whole sign-off run of the
 release 1.1 base) and ``signoff_eco_3`` for stepping B (Recorded whole
-sign-off run of stepping B on the 1.1 base). The clean-checkout release run
-of release 1.1 has not been made yet.
+sign-off run of stepping B on the 1.1 base). Release 1.1 is named by
+commit ``451dc91``, which adds these records. One ``make signoff`` run from
+a clean checkout of that commit, with an empty build folder and under the
+release bars, ended with SIGNOFF PASS for both sign-off configurations, 30
+checks for the base and 31 for stepping B, with the lock and the recorded
+figures compared, and every check of the project's own passed (Release 1.1
+clean-checkout run). The commits after ``451dc91`` change only documents
+and run records.
 
 The figures of both releases are given in the following table.
 

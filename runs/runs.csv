@@ -37,3 +37,4 @@ int8,2026-12-22,final,0.363,,0.119,,0,779794,"release 1.1 base on 2b7c145: RTL r
 signoff_6,2026-12-22,signoff,0.363,,0.119,,0,779794,"recorded whole run on int8: SIGNOFF PASS, 29 checks; mutants 28 of 30, 18 of 20; power 85.7 mW, IR 0.33% (runs/signoff_6.rst)"
 eco_stepping_b_9,2026-12-22,eco,0.120,,0.119,,0,781250,"make eco on int8: 69 ranker gates widened, 163 cells added after repair on placement and on routed wires; router clean at the first call; the same DEF with six and ten threads"
 signoff_eco_3,2026-12-22,signoff,0.120,,0.119,,0,781250,"recorded whole run of stepping B on eco_stepping_b_9: SIGNOFF PASS, 30 checks; 163 cells added; power 85.5 mW; mutants 26 of 30, 18 of 20 (runs/signoff_eco_3.rst)"
+release_3,2026-12-22,signoff,0.363,,0.119,,0,779794,"release 1.1: make signoff --release on a clean clone of 451dc91: base SIGNOFF PASS 30 checks, stepping B SIGNOFF PASS 31 checks (setup +0.120 ns, 163 cells, 85.5 mW), lock and record compared, own checks, ECO equivalence and both view sets pass; exit 0 after 100 min 36 s (runs/release_3.rst)"

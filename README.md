@@ -4,7 +4,7 @@
 
 ![Routed layout of the base revision](doc/layout.png)
 
-**Release 1.1 recovers power and area at unchanged function, and both of its revisions are signed off by recorded whole runs.** The block draws 85.7 mW on the bench's workload instead of release 1.0's 129.5 mW, and its standard cells cover 779,794 um2 instead of 827,569 um2. The clean-checkout `make signoff SIGNOFF_FLAGS=--release` run of the release 1.1 commit has not been run yet, so release 1.1 is not yet released. Release 1.0 is built from commit `927dd83` and recorded in [doc/release.rst](doc/release.rst).
+**Release 1.1 recovers power and area at unchanged function, and both of its revisions are signed off.** The block draws 85.7 mW on the bench's workload instead of release 1.0's 129.5 mW, and its standard cells cover 779,794 um2 instead of 827,569 um2. One `make signoff SIGNOFF_FLAGS=--release` run from a clean checkout of commit `451dc91`, with an empty build folder, rebuilt both revisions to GDS and ended SIGNOFF PASS for both sign-off configurations under the release bars, with 30 checks for the base and 31 for stepping B, the lock and the recorded figures compared, in 100 min 36 s (run `release_3`, [runs/release_3.rst](runs/release_3.rst) and [doc/release.rst](doc/release.rst), section 8). Release 1.1 is named by that commit. Release 1.0 is built from commit `927dd83`.
 
 Release 1.1 takes 130 more clock gates on existing enables (270 in all, 93.3% of the flops behind a gate), clocks each SRAM port only in the cycles that use it, stitches the scan chains by clock net, and places and repairs with settings found on routed trials ([runs/power_area_1.rst](runs/power_area_1.rst)). Every RTL change matches the cycle reference `a443050` at every port in every cycle of every bench run, and each netlist is proven equal to its RTL. Stepping B is made anew by an ECO on the release 1.1 base.
 
@@ -58,6 +58,7 @@ Figures that involve the SRAMs rest on their typical-only Liberty views, so slac
 ## Closed and open
 
 Closed:
+- Release 1.1: a clean-checkout `make signoff` run under the release bars signed off both revisions, passed every own check and wrote both sets of views ([runs/release_3.rst](runs/release_3.rst)).
 - Release 1.1's power and area recovery: the power and area breakdown by class and origin and the clock-gating coverage are measured by the project's own scripts (`make power-report`), the causes are found in release 1.0's layout, and each fix was judged on routed trials ([runs/power_area_1.rst](runs/power_area_1.rst)).
 - Every input meets hold at ff with an ideal input edge, so the timing models ask no driver delay of the top level; the hand-off views check it.
 - The hit registers' clock lies 0.017 ns from the mean of the lookup loop's other registers (`make report-clock-tree`, held within 0.1 ns). The 0.3 to 0.5 ns of the release 1.0 records compared a late-derated launch with an early-derated capture.
@@ -66,7 +67,6 @@ Closed:
 - Release 1.0: a clean-checkout `make signoff` run signed off both revisions and wrote both sets of views ([runs/release_1.rst](runs/release_1.rst)); the release is recorded in [doc/release.rst](doc/release.rst) by its commit, `927dd83`.
 
 Open:
-- The clean-checkout release run of release 1.1 has not been run.
 - Utilization is 46.9% routed against the aim of 46%. The macros take 33.4% of the core, and the aim needs about 57,000 um2 less of standard cells ([runs/power_area_1.rst](runs/power_area_1.rst), section 7).
 - Four mutants survive the bench, two of the 30 and two of the 20 in control logic, and a fifth is set aside by sign-off's rule; the check passes with 93.3% and 90%. The one in the ranker (entry 50 of the count ahead) is a weakness of the bench, which no case reaches yet. The one in the read sequencer turns on a bank's read clock in a cycle that reads nothing, which no port can see. The other two are believed to change no output, but the check did not decide them ([tb/README.rst](tb/README.rst), section 5).
 
