@@ -21,6 +21,20 @@ SIGNOFF ?= signoff
 CONFIG     := signoff/luma_inter.toml
 ECO_CONFIG := signoff/luma_inter_eco.toml
 
+# Speed grades: the 90 MHz grade's design files take clk's period from its
+# limits
+GRADE_90_LIMITS := signoff/luma_inter_90.limits.toml
+CONFIG_90       := signoff/luma_inter_90.toml
+ECO_CONFIG_90   := signoff/luma_inter_eco_90.toml
+GRADE_90_JSON   := build/grade_90/design.json
+
+$(GRADE_90_JSON): design.json $(GRADE_90_LIMITS) scripts/speed_grade.py
+	mkdir -p $(@D)
+	python3 scripts/speed_grade.py $(GRADE_90_LIMITS) --design $< $@
+
+$(STEPPING_B_DIR)/design_90.json: $(STEPPING_B_JSON) $(GRADE_90_LIMITS) scripts/speed_grade.py
+	python3 scripts/speed_grade.py $(GRADE_90_LIMITS) --design $< $@
+
 # Lockstep references, good and bad
 CYCLE_REFERENCE        := a443050
 LOCKSTEP_BAD_REFERENCE := aa56d90

@@ -5,7 +5,13 @@
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
-create_clock -name clk     -period 12.5 [get_ports clk]
+# The speed grade's core period comes from the run (CORE_PERIOD_NS), else the
+# 80 MHz grade's 12.5 ns
+set core_period 12.5
+if {[info exists ::env(CORE_PERIOD_NS)]} {
+  set core_period $::env(CORE_PERIOD_NS)
+}
+create_clock -name clk     -period $core_period [get_ports clk]
 create_clock -name reg_clk -period 50.0 [get_ports reg_clk]
 
 set_clock_uncertainty -setup 0.375 [all_clocks]
@@ -46,29 +52,34 @@ set_max_transition 0.75 [current_design]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-set_input_delay  {*}$core -max 4.40 [get_ports {cmd_valid cmd_data*}]
+# Port budgets are shares of the core period, rounded up to the picosecond
+proc budget {share period} {
+  expr {ceil($share * $period * 10.0 - 1e-6) / 1000.0}
+}
+
+set_input_delay  {*}$core -max [budget 35.2 $core_period] [get_ports {cmd_valid cmd_data*}]
 set_input_delay  {*}$core -min 0.00 [get_ports {cmd_valid cmd_data*}]
-set_output_delay {*}$core -max 4.40 [get_ports cmd_ready]
+set_output_delay {*}$core -max [budget 35.2 $core_period] [get_ports cmd_ready]
 set_output_delay {*}$core -min 0.00 [get_ports cmd_ready]
 
-set_input_delay  {*}$core -max 6.25 [get_ports fabric_req_ready]
+set_input_delay  {*}$core -max [budget 50.0 $core_period] [get_ports fabric_req_ready]
 set_input_delay  {*}$core -min 0.00 [get_ports fabric_req_ready]
-set_output_delay {*}$core -max 6.25 [get_ports {fabric_req_valid fabric_req_addr*}]
+set_output_delay {*}$core -max [budget 50.0 $core_period] [get_ports {fabric_req_valid fabric_req_addr*}]
 set_output_delay {*}$core -min 0.00 [get_ports {fabric_req_valid fabric_req_addr*}]
 
-set_input_delay  {*}$core -max 6.80 [get_ports {fabric_rsp_valid fabric_rsp_data*}]
+set_input_delay  {*}$core -max [budget 54.4 $core_period] [get_ports {fabric_rsp_valid fabric_rsp_data*}]
 set_input_delay  {*}$core -min 0.00 [get_ports {fabric_rsp_valid fabric_rsp_data*}]
-set_output_delay {*}$core -max 6.80 [get_ports fabric_rsp_ready]
+set_output_delay {*}$core -max [budget 54.4 $core_period] [get_ports fabric_rsp_ready]
 set_output_delay {*}$core -min 0.00 [get_ports fabric_rsp_ready]
 
-set_input_delay  {*}$core -max 5.00 [get_ports pred_ready]
+set_input_delay  {*}$core -max [budget 40.0 $core_period] [get_ports pred_ready]
 set_input_delay  {*}$core -min 0.00 [get_ports pred_ready]
-set_output_delay {*}$core -max 5.00 [get_ports {pred_valid pred_data* pred_x* pred_y* pred_row* pred_last}]
+set_output_delay {*}$core -max [budget 40.0 $core_period] [get_ports {pred_valid pred_data* pred_x* pred_y* pred_row* pred_last}]
 set_output_delay {*}$core -min 0.00 [get_ports {pred_valid pred_data* pred_x* pred_y* pred_row* pred_last}]
 
-set_input_delay  {*}$core -max 6.25 [get_ports motion_ready]
+set_input_delay  {*}$core -max [budget 50.0 $core_period] [get_ports motion_ready]
 set_input_delay  {*}$core -min 0.00 [get_ports motion_ready]
-set_output_delay {*}$core -max 6.25 [get_ports {motion_valid motion_data*}]
+set_output_delay {*}$core -max [budget 50.0 $core_period] [get_ports {motion_valid motion_data*}]
 set_output_delay {*}$core -min 0.00 [get_ports {motion_valid motion_data*}]
 
 # Scan chains 0 to 14 shift on clk, chain 15 on reg_clk
@@ -79,9 +90,9 @@ for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_scan_out "scan_out\[$chain\]"
 }
 
-set_input_delay  {*}$core -max 6.25 [get_ports $core_scan_in]
+set_input_delay  {*}$core -max [budget 50.0 $core_period] [get_ports $core_scan_in]
 set_input_delay  {*}$core -min 0.00 [get_ports $core_scan_in]
-set_output_delay {*}$core -max 6.25 [get_ports $core_scan_out]
+set_output_delay {*}$core -max [budget 50.0 $core_period] [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0.00 [get_ports $core_scan_out]
 
 # ----------------------------------------------------------------------------
@@ -108,7 +119,7 @@ set cleared_pins [all_registers -async_pins]
 # rst_n and reg_rst_n are asynchronous to both clocks. They clear the reset
 # synchronizers, which release on their own clock edge, so the paths keep a
 # bound on their delay and no hold check.
-set_max_delay 12.5 -ignore_clock_latency -from $resets -to $cleared_pins
+set_max_delay $core_period -ignore_clock_latency -from $resets -to $cleared_pins
 set_false_path -hold -from $resets -to $cleared_pins
 
 # ----------------------------------------------------------------------------
@@ -121,10 +132,10 @@ set core_to_port [get_cells {u_register_block.acknowledge_level* u_register_bloc
 # clk. The words are stable from before the level rises until the core has
 # acknowledged, and the level passes a two-flop synchronizer, so each path
 # needs only a bound on its delay.
-set_max_delay 12.5 -ignore_clock_latency -from $port_to_core -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from $port_to_core -to [get_clocks clk]
 set_false_path -hold -from $port_to_core -to [get_clocks clk]
 
 # The acknowledge level and the held read word go back from clk to reg_clk
 # under the same rule
-set_max_delay 12.5 -ignore_clock_latency -from $core_to_port -to [get_clocks reg_clk]
+set_max_delay $core_period -ignore_clock_latency -from $core_to_port -to [get_clocks reg_clk]
 set_false_path -hold -from $core_to_port -to [get_clocks reg_clk]

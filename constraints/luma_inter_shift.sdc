@@ -5,6 +5,13 @@
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
+# The speed grade's core period (CORE_PERIOD_NS, else the 80 MHz grade's
+# 12.5 ns) bounds the resets and crossings here too, since the limits hold
+# every mode's longest max delay to it
+set core_period 12.5
+if {[info exists ::env(CORE_PERIOD_NS)]} {
+  set core_period $::env(CORE_PERIOD_NS)
+}
 create_clock -name clk     -period 50.0 [get_ports clk]
 create_clock -name reg_clk -period 50.0 [get_ports reg_clk]
 
@@ -80,7 +87,7 @@ set cleared_pins [all_registers -async_pins]
 # shift, so the paths to the flops keep a bound on their delay and no hold
 # check. rst_n also reaches fabric_rsp_ready here, a path from port to port
 # that the bound leaves out.
-set_max_delay 12.5 -ignore_clock_latency -from $resets -to $cleared_pins
+set_max_delay $core_period -ignore_clock_latency -from $resets -to $cleared_pins
 set_false_path -hold -from $resets -to $cleared_pins
 
 # ----------------------------------------------------------------------------
@@ -93,10 +100,10 @@ set core_to_port [get_cells {u_register_block.acknowledge_level* u_register_bloc
 # clk. The words are stable from before the level rises until the core has
 # acknowledged, and the level passes a two-flop synchronizer, so each path
 # needs only a bound on its delay.
-set_max_delay 12.5 -ignore_clock_latency -from $port_to_core -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from $port_to_core -to [get_clocks clk]
 set_false_path -hold -from $port_to_core -to [get_clocks clk]
 
 # The acknowledge level and the held read word go back from clk to reg_clk
 # under the same rule
-set_max_delay 12.5 -ignore_clock_latency -from $core_to_port -to [get_clocks reg_clk]
+set_max_delay $core_period -ignore_clock_latency -from $core_to_port -to [get_clocks reg_clk]
 set_false_path -hold -from $core_to_port -to [get_clocks reg_clk]
