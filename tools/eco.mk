@@ -73,7 +73,7 @@ $(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/inputs.sha256
 # Write the removed cells into the ECO's sign-off configuration as the
 # frozen check's exceptions
 $(ECO_FROZEN): $(ECO_RESULTS)/6_final.def scripts/frozen_except.py
-	python3 scripts/frozen_except.py --config signoff/luma_inter_eco.toml \
+	python3 scripts/frozen_except.py --config signoff/luma_inter_eco_frozen.toml \
 	  --start $(LAYOUT_FINAL)/luma_inter.def --removed $(ECO_RESULTS)/removed.txt
 	cp $(ECO_RESULTS)/removed.txt $@
 
