@@ -60,15 +60,15 @@ early: place
 # Whole sign-off with own checks
 # ----------------------------------------------------------------------------
 # Own checks of the base
-own-checks: check-floorplan check-floorplan-bad lockstep lockstep-bad lockstep-stepping-b lockstep-stepping-b-bad scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad reset-xcheck-netlist reset-xcheck-netlist-bad
+own-checks: check-floorplan check-floorplan-bad lockstep lockstep-bad lockstep-stepping-b lockstep-stepping-b-bad scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad reset-xcheck-netlist reset-xcheck-netlist-bad scan-enable scan-enable-bad
 
 # Stepping B layout checks
 ECO_CHECKS = CHECKS_DIR=build/own_checks_stepping_b FINAL_NETLIST=$(ECO_FINAL)/luma_inter.v \
-             FINAL_DEF=$(ECO_FINAL)/luma_inter.def PLACED_DEF=$(ECO_FINAL)/luma_inter.def \
-             FLOORPLAN_STAGE=routed
+             FINAL_DEF=$(ECO_FINAL)/luma_inter.def FINAL_SPEF=$(ECO_FINAL)/luma_inter.spef \
+             PLACED_DEF=$(ECO_FINAL)/luma_inter.def FLOORPLAN_STAGE=routed
 
 own-checks-stepping-b: eco
-	$(MAKE) $(ECO_CHECKS) check-floorplan scan-shift reset-xcheck-netlist
+	$(MAKE) $(ECO_CHECKS) check-floorplan scan-shift reset-xcheck-netlist scan-enable
 
 # A release run sets SIGNOFF_FLAGS=--release, under which an open item fails
 SIGNOFF_FLAGS ?=

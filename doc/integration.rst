@@ -149,6 +149,31 @@ In the shift mode, ``scan_mode`` and ``scan_en`` are high and both resets
 pass straight from their ports. Shifting runs at 50 ns on both clocks. In
 the functional mode both signals are low, and all ``scan_out`` bits are low.
 
+The top level must drive ``scan_en`` so that it arrives at the block's pin
+within 25 ns after ``clk``, the shift mode's input budget, counted from the
+mean ``clk`` arrival like the other port delays (section 2). Each change of
+``scan_en`` must then settle at the SCE pin of every scan flop and clock
+gate, with that pin's setup time, before the first capture edge 50 ns after
+the launching edge. Both sign-off modes hold ``scan_en`` constant and do not
+time this transition. It is checked by ``make scan-enable``, which times the
+shift constraints with ``scan_en`` free at ss_100C_1v60 on the routed layout
+and its extracted parasitics, and which fails if any SCE pin is not reached.
+
+The figures of the release 1.1 layouts, built from commit ``451dc91``, are
+given in the following table. Times are measured from the ``clk`` edge at
+the block's pin.
+
+=============================== ================== ========================
+Figure                          Base               Stepping B
+=============================== ================== ========================
+SCE pins timed                  15,697 scan flops, 15,697 scan flops,
+                                270 clock gates    270 clock gates
+``scan_en`` at its pin, 25 ns   29.617 ns          29.619 ns
+after the mean ``clk`` arrival
+Latest arrival at an SCE pin    38.704 ns          38.704 ns
+Worst setup slack               +14.607 ns         +14.607 ns
+=============================== ================== ========================
+
 5 Revisions
 ===========
 

@@ -8,7 +8,8 @@ FLOORPLAN_CHECK  = FLOORPLAN_STAGE=$(FLOORPLAN_STAGE) TECH_LEF=$(PLATFORM_LEF_DI
                    SC_LEF=$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd_merged.lef \
                    openroad -no_init -exit $(LAYOUT_ROOT)/scripts/check_floorplan.tcl
 
-.PHONY: check-floorplan check-floorplan-bad layout-picture report-placed-timing core-area report-clock-tree report-clock-tree-bad report-clock-tree-hit-bad
+.PHONY: check-floorplan check-floorplan-bad layout-picture report-placed-timing core-area report-clock-tree report-clock-tree-bad report-clock-tree-hit-bad \
+        scan-enable scan-enable-bad
 
 # Floorplan check
 check-floorplan:
@@ -104,3 +105,31 @@ report-clock-tree-hit-bad:
 	    openroad -no_init -threads $(LAYOUT_THREADS) -exit $(LAYOUT_ROOT)/scripts/report_clock_tree.tcl \
 	    > $(CHECK_DIR)/clock_tree_hit_far.txt 2>&1
 	grep '^FAIL  hit ' $(CHECK_DIR)/clock_tree_hit_far.txt
+
+# scan_en in the shift mode at the slow corner
+FINAL_SPEF      ?= $(LAYOUT_FINAL)/luma_inter.spef
+SCAN_ENABLE_DIR  = $(CHECKS_DIR)/scan_enable
+SCAN_ENABLE      = TECH_LEF=$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd.tlef \
+                   SC_LEF=$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd_merged.lef \
+                   MACRO_LEFS="$(SRAM_LEFS)" CORNER_LIBS="$(SLOW_LIB_FILES)" LAYOUT_SPEF=$(FINAL_SPEF) \
+                   SHIFT_SDC=$(LAYOUT_ROOT)/constraints/luma_inter_shift.sdc \
+                   openroad -no_init -threads $(LAYOUT_THREADS) -exit $(LAYOUT_ROOT)/scripts/check_scan_enable.tcl
+
+# A warning while reading the layout fails the run too
+scan-enable: $(SRAM_SLOW_LIBS) $(SRAM_LEFS)
+	mkdir -p $(SCAN_ENABLE_DIR)
+	LAYOUT_DEF=$(FINAL_DEF) CHECK_OUT=$(SCAN_ENABLE_DIR) $(SCAN_ENABLE) > $(SCAN_ENABLE_DIR)/scan_enable.log 2>&1; \
+	  status=$$?; grep '^clk period\|^scan_en at\|^latest\|^worst\|^PASS\|^FAIL' $(SCAN_ENABLE_DIR)/scan_enable.log; \
+	  test $$status -eq 0
+	! grep -i '^\[warning\|^\[error\|^warning\|^error' $(SCAN_ENABLE_DIR)/scan_enable.log
+
+# Bad input, the first SCE pin in the DEF's nets left open
+scan-enable-bad: $(SRAM_SLOW_LIBS) $(SRAM_LEFS)
+	mkdir -p $(SCAN_ENABLE_DIR)_bad
+	sed '0,/ SCE )/{s/ ( [^ ()]* SCE )//}' $(FINAL_DEF) > $(SCAN_ENABLE_DIR)_bad/luma_inter.def
+	! cmp -s $(FINAL_DEF) $(SCAN_ENABLE_DIR)_bad/luma_inter.def
+	! LAYOUT_DEF=$(SCAN_ENABLE_DIR)_bad/luma_inter.def CHECK_OUT=$(SCAN_ENABLE_DIR)_bad $(SCAN_ENABLE) \
+	  > $(SCAN_ENABLE_DIR)_bad/scan_enable.log 2>&1
+	pin=$$(grep -o -m 1 ' ( [^ ()]* SCE )' $(FINAL_DEF) | head -n 1 | sed 's/^ ( \([^ ]*\) SCE )$$/\1/; s/\\//g'); \
+	  grep '^FAIL  scan_en: scan_en reaches ' $(SCAN_ENABLE_DIR)_bad/scan_enable.log | grep -F "not $$pin/SCE"
+	grep '^FAIL  scan_en: [0-9]* scan flop and [0-9]* clock gate SCE pins' $(SCAN_ENABLE_DIR)_bad/scan_enable.log

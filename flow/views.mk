@@ -36,10 +36,12 @@ $(SRAM_VIEW_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef $(FLOW_DIR)/views.mk
 # hold. Free scan_mode too, so that its nets are sized for the slew that
 # sign-off checks, with its paths false, since the output muxes would
 # otherwise form 13.05 ns input to output paths in a 12.5 ns cycle.
-# scan_en arrives at the clock edge here rather than at the functional
-# ports' 6.25 ns. Its only timed use is the 50 ns shift mode, which gives it
-# 25 ns, and the 12.5 ns budget to the short reg_clk tree built a fast tree
-# of 1,800 buffers in the first 1.1 layouts.
+# scan_en is timed here against clk with a maximum input delay of 0 rather
+# than the functional ports' budget, because with 6.25 ns the 12.5 ns window
+# to the short reg_clk tree made repair build a fast tree of 1,800 buffers in
+# the first 1.1 layouts. Both sign-off modes hold scan_en constant and do not
+# time it. Its transition in the 50 ns shift mode, within 25 ns of clk, is
+# checked on the routed layout by make scan-enable.
 $(LAYOUT_SDC_FILE): $(SDC_FILE) $(FLOW_DIR)/views.mk
 	mkdir -p $(@D)
 	grep -q 'set_case_analysis .*get_ports scan_en\]' $<
@@ -48,6 +50,9 @@ $(LAYOUT_SDC_FILE): $(SDC_FILE) $(FLOW_DIR)/views.mk
 	    -e 's/^set_case_analysis 0 \[get_ports scan_mode\]$$/set_false_path -from [get_ports scan_mode]/' $< > $@.tmp
 	! grep -q 'set_case_analysis .*get_ports scan_' $@.tmp
 	echo 'set_input_delay {*}$$core -max 0.00 [get_ports scan_en]' >> $@.tmp
+	echo '# scan_en is timed against clk alone, since at 11.111 ns clk and the' >> $@.tmp
+	echo '# 50 ns reg_clk share no period and its paths to reg_clk look 5 ns late' >> $@.tmp
+	echo 'set_false_path -from [get_ports scan_en] -to [get_clocks reg_clk]' >> $@.tmp
 	mv $@.tmp $@
 
 .PHONY: layout-views

@@ -104,17 +104,18 @@ Other targets are listed in the following table.
 | `make place` | placed DEF in build/layout/ |
 | `make final` | routed DEF, GDS and netlist in build/layout/final/ |
 | `make signoff` | every stage of both revisions from a clean checkout to GDS, both whole sign-off runs, the project's own checks of both, the ECO's equivalence check and both revisions' hand-off views; `SIGNOFF_FLAGS=--release` applies the release bars |
-| `make own-checks` | floorplan, lockstep, scan shift and reset X checks, each with its bad-input run |
+| `make own-checks` | floorplan, lockstep, scan shift, reset X and scan_en arrival checks, each with its bad-input run |
 | `make handoff` | hand-off views of both revisions in build/handoff/base/ and build/handoff/stepping_b/: GDS, LEF abstract, netlist, and SPEF, Liberty and a standalone SDC of each mode for ss, tt and ff |
 | `make stepping-b-rtl`, `make stepping-b-synth` | the stepping B RTL (the base RTL with [eco/stepping_b.patch](eco/stepping_b.patch)) and its netlist in build/stepping_b/ |
 | `make eco-trial` | the stepping B patch on the base's clock-tree database, with setup on placement and global routes |
 | `make eco` | the stepping B ECO on the routed base database, in build/stepping_b/layout/ |
 | `make equivalence-eco`, `make equivalence-eco-bad` | equivalence of the ECO's netlist with the stepping B RTL, and its run on a copy with one hit inverter tied low |
-| `make own-checks-stepping-b` | floorplan, scan shift and netlist reset checks on the ECO's layout |
+| `make own-checks-stepping-b` | floorplan, scan shift, netlist reset and scan_en arrival checks on the ECO's layout |
 | `make lockstep-stepping-b` | the current stepping B RTL beside its survivor-rule form over every stepping B bench run |
 | `make model` | the Murphi models of the fill protocol and the lookup pipeline (outside CI, about five minutes) |
 | `make lockstep` | every bench run on the current RTL beside the cycle reference |
 | `make scan-shift` | shift through every scan chain of the final netlist |
+| `make scan-enable` | the arrival of scan_en at the SCE pin of every scan flop and clock gate under the shift constraints at ss_100C_1v60, on the routed layout; `make scan-enable-bad` opens one SCE pin, which must fail |
 | `make bench` | every bench run in Verilator |
 | `make power-report` | the power check of sign-off on the routed layout, broken down by class and origin, and the clock-gating coverage by unit, in build/power/; `make power-report-bad` and `make gating-coverage-bad` run the scripts on broken inputs |
 | `make report-clock-tree` | insertion delay, skew, port register and SRAM clock arrivals and the hit registers' offset; `make report-clock-tree-hit-bad` moves the hit registers away, which must fail |
