@@ -15,6 +15,7 @@ include model/model.mk
 include eco/stepping_b.mk
 include tools/eco.mk
 include flow/power.mk
+include tests/tests.mk
 
 # Sign-off configurations
 SIGNOFF ?= signoff
@@ -84,4 +85,4 @@ signoff: final
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: synth equivalence-synth place equivalence-place early check-floorplan check-floorplan-bad signoff-function lockstep lockstep-bad lockstep-stepping-b lockstep-stepping-b-bad reset-xcheck reset-xcheck-bad
+ci: synth equivalence-synth place equivalence-place early check-floorplan check-floorplan-bad signoff-function lockstep lockstep-bad lockstep-stepping-b lockstep-stepping-b-bad reset-xcheck reset-xcheck-bad unit-tests unit-tests-mutants
