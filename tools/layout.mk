@@ -55,8 +55,10 @@ stage-sum = (for file in $(STAGE_INPUTS_$(1)); do \
 # Bound the skew tightly, since laypnr's tree builder otherwise spends it on
 # timing and the port budgets count from the mean arrival. -no_tree_balance
 # stops reg_clk's tree from waiting 1.8 ns for clk's over crossings that the
-# SDC already exempts.
-LAYPNR_CTS_ARGS = -max_skew 0.15 -no_tree_balance
+# SDC already exempts. -clone_clock_gates puts copies of a clock gate beside
+# the groups of its registers, so that the subtrees behind the gates are
+# short and the trunk is balanced at the gates' inputs.
+LAYPNR_CTS_ARGS = -max_skew 0.15 -no_tree_balance -clone_clock_gates
 
 # Mark the inputs and the netlist and SDC copies old (-o), so that a stage is
 # redone only when its database is removed or an earlier one is newer. The
