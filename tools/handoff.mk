@@ -6,6 +6,10 @@ HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES   := func shift
 RC_RULES_DIR    := $(PDK_ROOT)/sky130A/libs.tech/openlane
 
+# Core period of each speed grade, from its limits
+GRADE_80_PERIOD := $(shell python3 scripts/speed_grade.py signoff/luma_inter.limits.toml)
+GRADE_90_PERIOD := $(shell python3 scripts/speed_grade.py signoff/luma_inter_90.limits.toml)
+
 # Base revision sources
 HANDOFF_BASE_DB    ?= $(LAYOUT_RESULTS)/6_final.odb
 HANDOFF_BASE_FINAL ?= $(LAYOUT_FINAL)
@@ -27,11 +31,11 @@ handoff: handoff-base handoff-stepping-b
 # Hand-off LEFs
 HANDOFF_LEFS = $(PLATFORM_LEF_DIR)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF_DIR)/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)
 
-# $(1) corner, $(2) mode, $(3) view folder, $(4) final folder. The resolved
-# SDC is read back alone on the delivered netlist, which must give the same
-# constraints and slacks.
+# $(1) corner, $(2) mode, $(3) view folder, $(4) final folder, $(5) core
+# period. The resolved SDC is read back alone on the delivered netlist, which
+# must give the same constraints and slacks.
 define handoff-mode-sdc
-	VIEW_LEFS="$(HANDOFF_LEFS)" VIEW_DEF=$(4)/luma_inter.def VIEW_LIBS="$(HANDOFF_LIBS_$(1))" \
+	CORE_PERIOD_NS=$(5) VIEW_LEFS="$(HANDOFF_LEFS)" VIEW_DEF=$(4)/luma_inter.def VIEW_LIBS="$(HANDOFF_LIBS_$(1))" \
 	  VIEW_SPEF=$(3)/luma_inter_$(1).spef VIEW_SDC=constraints/luma_inter_$(2).sdc \
 	  VIEW_SDC_OUT=$(3)/luma_inter_$(2)_$(1).sdc VIEW_SLACK=$(3)/work/sdc_$(2)_$(1).source.txt \
 	  openroad -no_init -threads $(LAYOUT_THREADS) -exit scripts/write_mode_sdc.tcl > $(3)/work/sdc_$(2)_$(1).source.log 2>&1 \
@@ -44,17 +48,18 @@ define handoff-mode-sdc
 
 endef
 
-# $(1) corner, $(2) database, $(3) view folder, $(4) final folder. Extract
-# with OpenROAD, because laypnr's own extraction gave 0.33 ns less setup
-# slack than sign-off's. Write one corner a session, because with several
-# corners loaded the fast view gets the slow clock-to-output.
+# $(1) corner, $(2) database, $(3) view folder, $(4) final folder, $(5) core
+# period, $(6) view folder of another grade whose parasitics serve, or
+# empty. Extract with OpenROAD, because laypnr's own extraction gave 0.33 ns
+# less setup slack than sign-off's. Write one corner a session, because with
+# several corners loaded the fast view gets the slow clock-to-output.
 define handoff-corner
-	TECH_LEF=$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd.tlef SC_LEF=$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd_merged.lef \
+	$(if $(6),cp $(6)/luma_inter_$(1).spef $(3)/luma_inter_$(1).spef,TECH_LEF=$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd.tlef SC_LEF=$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd_merged.lef \
 	  MACRO_LEFS="$(SRAM_LEFS)" VIEW_DEF=$(4)/luma_inter.def VIEW_CORNER=$(1) \
 	  VIEW_RC_RULES=$(HANDOFF_RC_$(1)) VIEW_SPEF=$(3)/luma_inter_$(1).spef \
 	  openroad -no_init -threads $(LAYOUT_THREADS) -exit scripts/extract_views.tcl > $(3)/extract_$(1).log 2>&1 \
-	  || (tail -20 $(3)/extract_$(1).log; exit 1)
-	$(foreach mode,$(HANDOFF_MODES),$(call handoff-mode-sdc,$(1),$(mode),$(3),$(4)))
+	  || (tail -20 $(3)/extract_$(1).log; exit 1))
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff-mode-sdc,$(1),$(mode),$(3),$(4),$(5)))
 	sed '/^set_driving_cell/d' $(3)/luma_inter_func_$(1).sdc > $(3)/work/luma_inter_func_views_$(1).sdc
 	! grep -q set_driving_cell $(3)/work/luma_inter_func_views_$(1).sdc
 	VIEW_DB=$(2) VIEW_DIR=$(3) VIEW_CORNER=$(1) VIEW_LIBS="$(HANDOFF_LIBS_$(1))" \
@@ -64,13 +69,14 @@ define handoff-corner
 
 endef
 
-# $(1) database, $(2) view folder, $(3) final folder
+# $(1) database, $(2) view folder, $(3) final folder, $(4) core period, $(5)
+# view folder of another grade whose parasitics serve, or empty
 define handoff-views
 	rm -rf $(2)
 	mkdir -p $(2)/work
 	VIEW_DB=$(1) VIEW_DIR=$(2) $(OPENROAD_EXE) -no_init -exit scripts/write_abstract.tcl > $(2)/abstract.log 2>&1 \
 	  || (tail -20 $(2)/abstract.log; exit 1)
-	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff-corner,$(corner),$(1),$(2),$(3)))
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff-corner,$(corner),$(1),$(2),$(3),$(4),$(5)))
 	cp $(3)/luma_inter.gds $(2)/luma_inter.gds
 	python3 scripts/check_views.py $(2) $(3)/luma_inter.def
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff-input-hold,$(2),$(3),$(mode),$(2)/luma_inter_$(mode)_ff_n40C_1v95.sdc))
@@ -91,13 +97,15 @@ endef
 
 # Base revision views
 handoff-base: final
-	$(call handoff-views,$(HANDOFF_BASE_DB),$(HANDOFF_BASE_DIR),$(HANDOFF_BASE_FINAL))
+	$(call handoff-views,$(HANDOFF_BASE_DB),$(HANDOFF_BASE_DIR),$(HANDOFF_BASE_FINAL),$(GRADE_80_PERIOD),)
+	$(call handoff-views,$(HANDOFF_BASE_DB),$(HANDOFF_BASE_DIR)_90,$(HANDOFF_BASE_FINAL),$(GRADE_90_PERIOD),$(HANDOFF_BASE_DIR))
 
 # Stepping B views
 HANDOFF_STEPPING_B_DIR := $(HANDOFF_DIR)/stepping_b
 
 handoff-stepping-b: eco
-	$(call handoff-views,$(ECO_RESULTS)/6_final.odb,$(HANDOFF_STEPPING_B_DIR),$(ECO_FINAL))
+	$(call handoff-views,$(ECO_RESULTS)/6_final.odb,$(HANDOFF_STEPPING_B_DIR),$(ECO_FINAL),$(GRADE_80_PERIOD),)
+	$(call handoff-views,$(ECO_RESULTS)/6_final.odb,$(HANDOFF_STEPPING_B_DIR)_90,$(ECO_FINAL),$(GRADE_90_PERIOD),$(HANDOFF_STEPPING_B_DIR))
 
 # Four bad view sets
 HANDOFF_BAD_CASES = bad_corner bad_pin bad_sdc bad_revision
