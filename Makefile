@@ -53,15 +53,16 @@ signoff-function:
 power-sources: final
 	python3 scripts/power_sources.py $(LAYOUT_FINAL)/luma_inter.def > signoff/luma_inter_power.toml
 
-# Early check on placement
-early: place
+# Early check on placement at both speed grades
+early: place $(GRADE_90_JSON)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF)
+	$(SIGNOFF) run $(CONFIG_90) --early $(PLACED_DEF)
 
 # ----------------------------------------------------------------------------
 # Whole sign-off with own checks
 # ----------------------------------------------------------------------------
 # Own checks of the base
-own-checks: check-floorplan check-floorplan-bad lockstep lockstep-bad lockstep-stepping-b lockstep-stepping-b-bad scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad reset-xcheck-netlist reset-xcheck-netlist-bad scan-enable scan-enable-bad
+own-checks: check-floorplan check-floorplan-bad lockstep lockstep-bad lockstep-stepping-b lockstep-stepping-b-bad scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad reset-xcheck-netlist reset-xcheck-netlist-bad scan-enable scan-enable-bad bench-90 bench-90-bad
 
 # Stepping B layout checks
 ECO_CHECKS = CHECKS_DIR=build/own_checks_stepping_b FINAL_NETLIST=$(ECO_FINAL)/luma_inter.v \
@@ -71,18 +72,40 @@ ECO_CHECKS = CHECKS_DIR=build/own_checks_stepping_b FINAL_NETLIST=$(ECO_FINAL)/l
 own-checks-stepping-b: eco
 	$(MAKE) $(ECO_CHECKS) check-floorplan scan-shift reset-xcheck-netlist scan-enable
 
-# A release run sets SIGNOFF_FLAGS=--release, under which an open item fails
-SIGNOFF_FLAGS ?=
+# A release run sets SIGNOFF_FLAGS=--release, under which an open item fails.
+# The 90 MHz runs take SIGNOFF_FLAGS_90, which a 90 MHz miss on the pending
+# list leaves empty.
+SIGNOFF_FLAGS    ?=
+SIGNOFF_FLAGS_90 ?= $(SIGNOFF_FLAGS)
+SIGNOFF_JOBS     ?= 7
 
-# Both revisions with hand-off views
-signoff: final
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS)
+# Both grades of one layout side by side: $(1) 80 MHz configuration, $(2)
+# 90 MHz configuration. A 90 MHz failure is kept in a status file and fails
+# make only after every 80 MHz run.
+define signoff-grades
+	mkdir -p build/signoff
+	rm -f build/signoff/$(notdir $(basename $(2))).status
+	$(SIGNOFF) run $(2) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS_90) > build/signoff/$(notdir $(basename $(2))).log 2>&1 & \
+	  grade_90=$$!; \
+	  $(SIGNOFF) run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; \
+	  wait $$grade_90; echo $$? > build/signoff/$(notdir $(basename $(2))).status; \
+	  cat build/signoff/$(notdir $(basename $(2))).log; \
+	  test $$status -eq 0
+endef
+
+# Both revisions at both grades with hand-off views
+signoff: final $(GRADE_90_JSON)
+	$(call signoff-grades,$(CONFIG),$(CONFIG_90))
 	$(MAKE) own-checks handoff-base
-	$(MAKE) eco stepping-b-rtl stepping-b-synth
-	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
+	$(MAKE) eco stepping-b-rtl stepping-b-synth $(STEPPING_B_DIR)/design_90.json
+	$(call signoff-grades,$(ECO_CONFIG),$(ECO_CONFIG_90))
 	$(MAKE) own-checks-stepping-b equivalence-eco equivalence-eco-bad handoff-stepping-b handoff-bad handoff-input-hold-bad
+	for config in $(CONFIG_90) $(ECO_CONFIG_90); do \
+	  echo "$$config exit $$(cat build/signoff/$$(basename $$config .toml).status)"; \
+	  test "$$(cat build/signoff/$$(basename $$config .toml).status)" = 0 || exit 1; \
+	done
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: synth equivalence-synth place equivalence-place early check-floorplan check-floorplan-bad signoff-function lockstep lockstep-bad lockstep-stepping-b lockstep-stepping-b-bad reset-xcheck reset-xcheck-bad unit-tests unit-tests-mutants
+ci: synth equivalence-synth place equivalence-place early check-floorplan check-floorplan-bad signoff-function lockstep lockstep-bad lockstep-stepping-b lockstep-stepping-b-bad reset-xcheck reset-xcheck-bad unit-tests unit-tests-mutants bench-90 bench-90-bad

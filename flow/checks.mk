@@ -9,7 +9,7 @@ FLOORPLAN_CHECK  = FLOORPLAN_STAGE=$(FLOORPLAN_STAGE) TECH_LEF=$(PLATFORM_LEF_DI
                    openroad -no_init -exit $(LAYOUT_ROOT)/scripts/check_floorplan.tcl
 
 .PHONY: check-floorplan check-floorplan-bad layout-picture report-placed-timing core-area report-clock-tree report-clock-tree-bad report-clock-tree-hit-bad \
-        scan-enable scan-enable-bad
+        scan-enable scan-enable-bad report-setup-units
 
 # Floorplan check
 check-floorplan:
@@ -74,7 +74,7 @@ report-clock-tree:
 	    SETRC_TCL=$(FLOW_HOME)/platforms/$(PLATFORM)/setRC.tcl \
 	    openroad -no_init -threads $(LAYOUT_THREADS) -exit $(LAYOUT_ROOT)/scripts/report_clock_tree.tcl \
 	    > $(CHECK_DIR)/clock_tree_$$corner.txt 2>&1; status=$$?; \
-	  grep '^corner\|^clock \|^gated\|^ports\|^sram\|^hit \|^FAIL\|^clock tree report' $(CHECK_DIR)/clock_tree_$$corner.txt; \
+	  grep '^corner\|^clock \|^levels\|^gated\|^ports\|^sram\|^hit \|^FAIL\|^clock tree report' $(CHECK_DIR)/clock_tree_$$corner.txt; \
 	  test $$status -eq 0 || exit 1; \
 	done
 
@@ -133,3 +133,17 @@ scan-enable-bad: $(SRAM_SLOW_LIBS) $(SRAM_LEFS)
 	pin=$$(grep -o -m 1 ' ( [^ ()]* SCE )' $(FINAL_DEF) | head -n 1 | sed 's/^ ( \([^ ]*\) SCE )$$/\1/; s/\\//g'); \
 	  grep '^FAIL  scan_en: scan_en reaches ' $(SCAN_ENABLE_DIR)_bad/scan_enable.log | grep -F "not $$pin/SCE"
 	grep '^FAIL  scan_en: [0-9]* scan flop and [0-9]* clock gate SCE pins' $(SCAN_ENABLE_DIR)_bad/scan_enable.log
+
+# Setup endpoints by unit and slack band on the routed layout at ss, against
+# the grade of CORE_PERIOD_NS
+SETUP_SPEF  ?= $(FINAL_SPEF)
+SLACK_BELOW ?= 0.0
+
+report-setup-units: $(SRAM_SLOW_LIBS) $(SRAM_LEFS)
+	mkdir -p $(CHECK_DIR)
+	LAYOUT_DEF=$(FINAL_DEF) PARASITICS=$(SETUP_SPEF) SLACK_BELOW=$(SLACK_BELOW) CORNER_LIBS="$(SLOW_LIB_FILES)" \
+	  TECH_LEF=$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd.tlef SC_LEF=$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd_merged.lef \
+	  ADDITIONAL_LEFS="$(SRAM_LEFS)" TIMING_SDC=$(SDC_FILE) \
+	  openroad -no_init -threads $(LAYOUT_THREADS) -exit $(LAYOUT_ROOT)/scripts/report_setup_units.tcl \
+	  > $(CHECK_DIR)/setup_units.txt 2>&1; status=$$?; \
+	  grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components' $(CHECK_DIR)/setup_units.txt; test $$status -eq 0

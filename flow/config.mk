@@ -17,6 +17,12 @@ export SDC_FILE            ?= $(PROJECT_DIR)/constraints/luma_inter_func.sdc
 # Flow SDC with scan_en free
 export LAYOUT_SDC_FILE = $(PROJECT_DIR)/build/layout/views/luma_inter_flow.sdc
 
+# Close the layout at the 90 MHz grade's core period, which the SDC reads.
+# The 80 MHz grade signs off the same layout.
+ifndef CORE_PERIOD_NS
+export CORE_PERIOD_NS := $(shell python3 $(PROJECT_DIR)/scripts/speed_grade.py $(PROJECT_DIR)/signoff/luma_inter_90.limits.toml)
+endif
+
 # ============================================================================
 # Macros and corners
 # ============================================================================

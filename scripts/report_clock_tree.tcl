@@ -111,6 +111,63 @@ foreach clock {clk reg_clk} {
 }
 
 # ----------------------------------------------------------------------------
+# Levels of the clk tree
+# ----------------------------------------------------------------------------
+# Walk the clock nets from the port, counting the cells on the way to each
+# register clock pin. Clock gates count as a level.
+set block [ord::get_db_block]
+set frontier [list [list [[$block findBTerm clk] getNet] 0]]
+set sink_levels {}
+set gate_levels {}
+set tree_cells 0
+set single_load 0
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach item $frontier {
+    lassign $item net level
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin  [get_pins -quiet "[get_full_name [get_cells [$inst getName]]]/[[$iterm getMTerm] getName]"]
+      if {[[$inst getMaster] isBlock] || ($pin ne "" && [get_property $pin is_register_clock])} {
+        lappend sink_levels $level
+        continue
+      }
+      incr tree_cells
+      if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+        lappend gate_levels [expr {$level + 1}]
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set loads 0
+          foreach load [[$output getNet] getITerms] {
+            if {[$load isInputSignal]} {
+              incr loads
+            }
+          }
+          if {$loads == 1} {
+            incr single_load
+          }
+          lappend next [list [$output getNet] [expr {$level + 1}]]
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+if {[llength $sink_levels] == 0} {
+  fail "clk tree walk reached no register"
+} else {
+  puts [format "levels  %-8s sinks %6d  levels %d to %d, mean %5.2f; %d tree cells, %d with a single load; gates at levels %s to %s" \
+    clk [llength $sink_levels] [tcl::mathfunc::min {*}$sink_levels] [tcl::mathfunc::max {*}$sink_levels] \
+    [mean $sink_levels] $tree_cells $single_load \
+    [expr {[llength $gate_levels] ? [tcl::mathfunc::min {*}$gate_levels] : "-"}] \
+    [expr {[llength $gate_levels] ? [tcl::mathfunc::max {*}$gate_levels] : "-"}]]
+}
+
+# ----------------------------------------------------------------------------
 # Registers behind clock gates
 # ----------------------------------------------------------------------------
 # Gated against ungated registers
