@@ -92,7 +92,9 @@ export PRE_DETAIL_PLACE_TCL          = $(FLOW_DIR)/padding.tcl
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN      = 0.10
+# Hold margin 0.08 ns: at 0.10 sign-off read +0.105 to +0.119 ns at ff, and
+# the 90 MHz layouts took up to 4,800 um2 of hold buffers
+export HOLD_SLACK_MARGIN      = 0.08
 
 # Repair slew with margin, since sign-off's extraction gave up to 8% more
 # slew on long nets (0.807 ns on a 0.75 ns limit). Load keeps 10%, which

@@ -15,6 +15,10 @@ foreach lib $::env(FAST_LIB_FILES) {
 }
 read_db $::env(BASE_ODB)
 read_sdc $::env(BASE_SDC)
+
+# The base closed the paths from the replaceable flags with the patch's cost
+# in hand, and the patched paths are timed without that margin
+unset_path_exceptions -setup -from [get_cells u_fetch_unit.u_lookup_loop.replaceable*] -to [concat [all_registers] [get_cells -hierarchical -filter {ref_name =~ sky130_fd_sc_hd__sdlclkp*}]]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set db    [ord::get_db]

@@ -42,6 +42,8 @@ $(SRAM_VIEW_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef $(FLOW_DIR)/views.mk
 # the first 1.1 layouts. Both sign-off modes hold scan_en constant and do not
 # time it. Its transition in the 50 ns shift mode, within 25 ns of clk, is
 # checked on the routed layout by make scan-enable.
+STEPPING_B_MARGIN ?= 0.8
+
 $(LAYOUT_SDC_FILE): $(SDC_FILE) $(FLOW_DIR)/views.mk
 	mkdir -p $(@D)
 	grep -q 'set_case_analysis .*get_ports scan_en\]' $<
@@ -53,6 +55,10 @@ $(LAYOUT_SDC_FILE): $(SDC_FILE) $(FLOW_DIR)/views.mk
 	echo '# scan_en is timed against clk alone, since at 11.111 ns clk and the' >> $@.tmp
 	echo '# 50 ns reg_clk share no period and its paths to reg_clk look 5 ns late' >> $@.tmp
 	echo 'set_false_path -from [get_ports scan_en] -to [get_clocks reg_clk]' >> $@.tmp
+	echo '# The stepping B ECO puts a gate after each replaceable flag ahead of the' >> $@.tmp
+	echo '# ranker, which costs up to 0.72 ns at 90 MHz, so the base closes the' >> $@.tmp
+	echo '# paths from the flags to registers, SRAMs and clock gates with that in hand' >> $@.tmp
+	echo 'set_max_delay [expr {$$core_period - $(STEPPING_B_MARGIN)}] -from [get_cells u_fetch_unit.u_lookup_loop.replaceable*] -to [concat [all_registers] [get_cells -hierarchical -filter {ref_name =~ sky130_fd_sc_hd__sdlclkp*}]]' >> $@.tmp
 	mv $@.tmp $@
 
 .PHONY: layout-views
