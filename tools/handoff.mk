@@ -78,7 +78,7 @@ define handoff-views
 	  || (tail -20 $(2)/abstract.log; exit 1)
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff-corner,$(corner),$(1),$(2),$(3),$(4),$(5)))
 	cp $(3)/luma_inter.gds $(2)/luma_inter.gds
-	python3 scripts/check_views.py $(2) $(3)/luma_inter.def
+	python3 scripts/check_views.py --period $(4) $(2) $(3)/luma_inter.def
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff-input-hold,$(2),$(3),$(mode),$(2)/luma_inter_$(mode)_ff_n40C_1v95.sdc))
 endef
 
@@ -115,20 +115,20 @@ handoff-bad:
 	cp -r $(HANDOFF_BASE_DIR) $(HANDOFF_DIR)/bad_corner
 	sed 's/^library (luma_inter_ss_100C_1v60)/library (luma_inter_ff_n40C_1v95)/' \
 	  $(HANDOFF_BASE_DIR)/luma_inter_ss_100C_1v60.lib > $(HANDOFF_DIR)/bad_corner/luma_inter_ff_n40C_1v95.lib
-	! python3 scripts/check_views.py $(HANDOFF_DIR)/bad_corner $(HANDOFF_BASE_FINAL)/luma_inter.def > $(HANDOFF_DIR)/bad_corner.txt
+	! python3 scripts/check_views.py --period $(GRADE_80_PERIOD) $(HANDOFF_DIR)/bad_corner $(HANDOFF_BASE_FINAL)/luma_inter.def > $(HANDOFF_DIR)/bad_corner.txt
 	grep 'FAIL clock-to-output of pred_valid is not ordered' $(HANDOFF_DIR)/bad_corner.txt
 	cp -r $(HANDOFF_BASE_DIR) $(HANDOFF_DIR)/bad_pin
 	sed '/^  PIN pred_last$$/,/^  END pred_last$$/d' $(HANDOFF_BASE_DIR)/luma_inter.lef > $(HANDOFF_DIR)/bad_pin/luma_inter.lef
-	! python3 scripts/check_views.py $(HANDOFF_DIR)/bad_pin $(HANDOFF_BASE_FINAL)/luma_inter.def > $(HANDOFF_DIR)/bad_pin.txt
+	! python3 scripts/check_views.py --period $(GRADE_80_PERIOD) $(HANDOFF_DIR)/bad_pin $(HANDOFF_BASE_FINAL)/luma_inter.def > $(HANDOFF_DIR)/bad_pin.txt
 	grep 'FAIL the LEF pins differ' $(HANDOFF_DIR)/bad_pin.txt
 	cp -r $(HANDOFF_BASE_DIR) $(HANDOFF_DIR)/bad_sdc
 	cp constraints/luma_inter_shift.sdc $(HANDOFF_DIR)/bad_sdc/luma_inter_shift_tt_025C_1v80.sdc
-	! python3 scripts/check_views.py $(HANDOFF_DIR)/bad_sdc $(HANDOFF_BASE_FINAL)/luma_inter.def > $(HANDOFF_DIR)/bad_sdc.txt
+	! python3 scripts/check_views.py --period $(GRADE_80_PERIOD) $(HANDOFF_DIR)/bad_sdc $(HANDOFF_BASE_FINAL)/luma_inter.def > $(HANDOFF_DIR)/bad_sdc.txt
 	grep 'FAIL luma_inter_shift_tt_025C_1v80.sdc line [0-9]* sources or opens a file (source)' $(HANDOFF_DIR)/bad_sdc.txt
 	grep 'FAIL luma_inter_shift_tt_025C_1v80.sdc line [0-9]* names the path /opt/signoff/sdc.tcl, outside' $(HANDOFF_DIR)/bad_sdc.txt
 	cp -r $(HANDOFF_STEPPING_B_DIR) $(HANDOFF_DIR)/bad_revision
 	cp $(HANDOFF_BASE_DIR)/luma_inter.v $(HANDOFF_DIR)/bad_revision/luma_inter.v
-	! python3 scripts/check_views.py $(HANDOFF_DIR)/bad_revision $(ECO_FINAL)/luma_inter.def > $(HANDOFF_DIR)/bad_revision.txt
+	! python3 scripts/check_views.py --period $(GRADE_80_PERIOD) $(HANDOFF_DIR)/bad_revision $(ECO_FINAL)/luma_inter.def > $(HANDOFF_DIR)/bad_revision.txt
 	grep 'FAIL' $(HANDOFF_DIR)/bad_revision.txt
 
 # Bad input for the input hold check, one input arriving 1 ns before the
