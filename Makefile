@@ -77,20 +77,17 @@ own-checks-stepping-b: eco
 # list leaves empty.
 SIGNOFF_FLAGS    ?=
 SIGNOFF_FLAGS_90 ?= $(SIGNOFF_FLAGS)
-SIGNOFF_JOBS     ?= 7
+SIGNOFF_JOBS     ?= 12
 
-# Both grades of one layout side by side: $(1) 80 MHz configuration, $(2)
+# Both grades of one layout, one after the other, since two whole runs side
+# by side ran out of the machine's 47 GB: $(1) 80 MHz configuration, $(2)
 # 90 MHz configuration. A 90 MHz failure is kept in a status file and fails
 # make only after every 80 MHz run.
 define signoff-grades
+	$(SIGNOFF) run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	mkdir -p build/signoff
-	rm -f build/signoff/$(notdir $(basename $(2))).status
-	$(SIGNOFF) run $(2) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS_90) > build/signoff/$(notdir $(basename $(2))).log 2>&1 & \
-	  grade_90=$$!; \
-	  $(SIGNOFF) run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; \
-	  wait $$grade_90; echo $$? > build/signoff/$(notdir $(basename $(2))).status; \
-	  cat build/signoff/$(notdir $(basename $(2))).log; \
-	  test $$status -eq 0
+	$(SIGNOFF) run $(2) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS_90); \
+	  echo $$? > build/signoff/$(notdir $(basename $(2))).status
 endef
 
 # Both revisions at both grades with hand-off views

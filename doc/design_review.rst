@@ -237,3 +237,55 @@ The rework is not formally proven equal to the cycle reference. A bounded
 proof of the loop beside the reference reached three cycles in six minutes
 and was stopped. The evidence is therefore simulation and the arguments
 above.
+
+3 Review of the 90 MHz speed grade plan
+=======================================
+
+The plan for the 90 MHz grade of both revisions was reviewed against the
+specification's requirements before the work started. Four faults were
+found and fixed in the plan. They are listed in the following table with
+the run or test that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The 90 MHz limits bound the longest ``set_max_delay`` of every mode
+       to 11.111 ns, and both mode files bounded the reset and register
+       port crossings at 12.5 ns, the shift mode included. The 90 MHz
+       ``sdc`` check would fail in the shift mode.
+     - high
+     - Both mode files bound the resets and crossings at the grade's core
+       period, which the run gives as ``CORE_PERIOD_NS``.
+     - The ``sdc`` check of the 90 MHz configurations (longest max delay
+       11.111 ns), first in the timing run on the release 1.1 layout.
+   * - G2
+     - Both grades sign off the same layout, and an area bar for each
+       grade could pass one and fail the other on one layout.
+     - medium
+     - One bar of 800,000 um2 of standard cells stands in both base
+       configurations, with the reason beside it.
+     - The ``goals`` check of both base configurations.
+   * - G3
+     - ``--release`` fails on any open item. A 90 MHz miss listed as open
+       would stop ``make signoff`` before the 80 MHz runs of stepping B.
+     - medium
+     - The 90 MHz runs take ``SIGNOFF_FLAGS_90``, empty while a 90 MHz item
+       is open, and each follows the 80 MHz run of the same layout. Their
+       exit status fails make only after every 80 MHz run.
+     - ``make signoff``, whose 90 MHz runs end SIGNOFF OPEN while the
+       testbench item on the pending list stands.
+   * - G4
+     - Stepping B caught 26 of 30 drawn mutants, exactly the bar, so one
+       more survivor in a redraw of the re-based patch would fail it.
+     - medium
+     - Each survivor of both revisions has a unit testbench in ``tests/``
+       that fails with the mutant applied, landed before the ECO was
+       redone.
+     - ``make unit-tests-mutants`` in CI.

@@ -370,12 +370,37 @@ All crossings are flop to flop and bounded by ``set_max_delay`` of 12.5 ns.
 
 The clocks are given in the following table.
 
-=========== =========== ============================ ==========
-Clock       Port        Functional                   Shift
-=========== =========== ============================ ==========
-``clk``     ``clk``     12.5 ns (80 MHz)             50 ns
-``reg_clk`` ``reg_clk`` 50 ns (20 MHz), asynchronous 50 ns
-=========== =========== ============================ ==========
+=========== =========== ============================== ==========
+Clock       Port        Functional                     Shift
+=========== =========== ============================== ==========
+``clk``     ``clk``     12.5 ns (80 MHz) or 11.111 ns  50 ns
+                        (90 MHz), by speed grade
+``reg_clk`` ``reg_clk`` 50 ns (20 MHz), asynchronous   50 ns
+=========== =========== ============================== ==========
+
+The block is delivered in two speed grades, which sign off the same layout.
+The grade sets the core period, and with it the port budgets of ``clk``,
+which are shares of the period. Both mode constraint files read the period
+from the variable ``CORE_PERIOD_NS`` of the run and compute each budget as
+its share, rounded up to the picosecond. The bound on the reset and
+register-port crossings is one core period in both modes. The register
+port and the shift mode keep their own 50 ns clocks and 25 ns budgets. The
+budgets of each grade are given in the following table.
+
+==================================== ====== ============ ============
+``clk`` ports                        Share  80 MHz (ns)  90 MHz (ns)
+==================================== ====== ============ ============
+Command (``cmd_*``)                  35.2%  4.400        3.912
+Fabric request (``fabric_req_*``)    50.0%  6.250        5.556
+Fabric return (``fabric_rsp_*``)     54.4%  6.800        6.045
+Prediction (``pred_*``)              40.0%  5.000        4.445
+Motion (``motion_*``)                50.0%  6.250        5.556
+Scan in the functional mode          50.0%  6.250        5.556
+Reset and crossing bound             100%   12.500       11.111
+==================================== ====== ============ ============
+
+The layout is closed at 90 MHz. Synthesis and the flow read the 90 MHz
+period, and the hand-off views are written for both grades.
 
 The modes are ``func`` and ``shift``. Setup uncertainty is 375 ps and hold
 uncertainty 50 ps in both. Timing is signed off at ss_100C_1v60 (setup and

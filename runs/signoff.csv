@@ -1,19 +1,34 @@
 name,figure,value
 luma_inter,bench_hit_latency_cycles,23
 luma_inter,bench_list_cycles,30
-luma_inter,cell_area_um2,779794
+luma_inter,cell_area_um2,798729
 luma_inter,core_area_um2,6.27433e+06
 luma_inter,die_area_um2,6.32928e+06
 luma_inter,excepted_endpoints,2624
 luma_inter,exceptions,16
-luma_inter,hold_slack_ns,0.119122
+luma_inter,hold_slack_ns,0.111639
 luma_inter,max_delays_ns,12.5
 luma_inter,period_ns,12.5
-luma_inter,power_mw,85.709
-luma_inter,setup_slack_ns,0.36335
-luma_inter,synth_cells,45953
-luma_inter,timed_endpoints,66363
-luma_inter,wire_length_um,4.73654e+06
+luma_inter,power_mw,87.116
+luma_inter,setup_slack_ns,1.04957
+luma_inter,synth_cells,47506
+luma_inter,timed_endpoints,66503
+luma_inter,wire_length_um,4.72295e+06
+luma_inter_90,bench_hit_latency_cycles,23
+luma_inter_90,bench_list_cycles,30
+luma_inter_90,cell_area_um2,798729
+luma_inter_90,core_area_um2,6.27433e+06
+luma_inter_90,die_area_um2,6.32928e+06
+luma_inter_90,excepted_endpoints,2624
+luma_inter_90,exceptions,16
+luma_inter_90,hold_slack_ns,0.111639
+luma_inter_90,max_delays_ns,11.111
+luma_inter_90,period_ns,11.111
+luma_inter_90,power_mw,98.8414
+luma_inter_90,setup_slack_ns,0.244123
+luma_inter_90,synth_cells,47506
+luma_inter_90,timed_endpoints,66503
+luma_inter_90,wire_length_um,4.72295e+06
 luma_inter_eco,bench_hit_latency_cycles,23
 luma_inter_eco,bench_list_cycles,30
 luma_inter_eco,cell_area_um2,781249

@@ -177,11 +177,19 @@ def check_standalone_sdc(path, views):
     return found
 
 
-def read_sdc_facts(path):
-    """Clock periods and case analysis values of an SDC, as plain lines give them"""
+def read_sdc_facts(path, core_period=None):
+    """Clock periods and case analysis values of an SDC, as plain lines give
+    them; a period of $core_period takes the speed grade's"""
     text = Path(path).read_text()
-    periods = {name: float(period) for name, period in re.findall(
-        r"^create_clock -name (\S+)\s+-period ([\d.]+)", text, re.M)}
+    periods = {}
+    for name, period in re.findall(r"^create_clock -name (\S+)\s+-period (\S+)", text, re.M):
+        if period == "$core_period":
+            if core_period is None:
+                fail(f"{Path(path).name} takes the core period, and no --period is given")
+                continue
+            periods[name] = core_period
+        else:
+            periods[name] = float(period)
     cases = {port: int(value) for value, port in re.findall(
         r"^set_case_analysis (\d) \[get_ports \{?([\w\[\]]+)\}?\]", text, re.M)}
     propagated = set(re.findall(r"^set_propagated_clock \[get_clocks \{(\S+)\}\]", text, re.M))
@@ -244,6 +252,7 @@ def main():
     parser.add_argument("view_dir")
     parser.add_argument("def_file")
     parser.add_argument("--constraints", default="constraints")
+    parser.add_argument("--period", type=float, help="core period of the views' speed grade, ns")
     arguments = parser.parse_args()
     views = Path(arguments.view_dir)
     work = views / "work"
@@ -335,7 +344,7 @@ def main():
     for path in sorted(views.rglob("*.sdc")):
         check_standalone_sdc(path, views)
     for mode in MODES:
-        periods, cases, _ = read_sdc_facts(Path(arguments.constraints) / f"luma_inter_{mode}.sdc")
+        periods, cases, _ = read_sdc_facts(Path(arguments.constraints) / f"luma_inter_{mode}.sdc", arguments.period)
         texts = []
         for corner in CORNERS:
             name = f"luma_inter_{mode}_{corner}.sdc"

@@ -8,67 +8,56 @@
 [frozen]
 start  = "build/layout/final/luma_inter.def"
 keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["remap21066", "remap21069", "remap21074", "remap21075", "remap21076", "remap21090",
-          "remap21096", "remap21097", "remap23805", "remap24901",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1580_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1581_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1586_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1587_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1590_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1591_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1594_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1595_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1600_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1601_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1603_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1604_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1607_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1608_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1610_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1611_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1616_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1617_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1619_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1620_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1623_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1624_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1626_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1627_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1631_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1632_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1633_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1636_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1638_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1639_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1641_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1642_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1650_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1651_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1703_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1704_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1706_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1707_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1710_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1711_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1713_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1715_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1724_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1726_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1727_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1728_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1729_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1732_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1733_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1735_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1736_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1739_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1740_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1743_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1902_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2396_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2541_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2583_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2707_"]
+except = ["u_fetch_unit.u_lookup_loop.u_candidate_ranker._1910_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1911_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1913_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1914_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1918_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1921_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1935_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1936_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1943_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1944_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1946_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1947_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1951_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1952_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1953_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1954_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1961_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1964_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1978_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1981_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1988_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1989_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1991_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1992_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2018_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2019_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2021_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2022_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2025_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2026_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2028_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2029_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2046_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2047_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2049_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2050_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2065_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2066_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2067_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2068_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2142_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2216_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2222_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2285_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2290_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2305_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2368_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2740_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2748_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2973_"]
 reason = "the patch replaces each two-input ranker gate that reads a replaceable flag with a three-input gate that also reads the line's hit"
 
 [[goal]]

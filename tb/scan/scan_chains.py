@@ -11,6 +11,7 @@ OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "HI", "LO", "COUT", "SUM"}
 INVERTING = re.compile(r"^sky130_fd_sc_hd__(inv|clkinv|clkinvlp|bufinv|clkdlyinv\w*)_\d+$")
 SEQUENTIAL = re.compile(r"^sky130_fd_sc_hd__(s?e?df\w*|dl\w*latch\w*|dlx\w*|dlr\w*|sdlclkp|dlclkp)_\d+$")
 MAX_CONE_GATES = 16
+MAX_CONE_BUFFERS = 64
 PASSING = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|bufbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
 
 
@@ -104,6 +105,7 @@ class Netlist:
     def cone_leaves(self, net, index):
         leaves = set()
         gates = 0
+        buffers = 0
         stack = [net]
         seen = set()
         while stack:
@@ -119,9 +121,15 @@ class Netlist:
             if inst == "PIN" or SEQUENTIAL.match(master) or not master.startswith("sky130_fd_sc_hd__"):
                 leaves.add(driver)
                 continue
-            gates += 1
-            if gates > MAX_CONE_GATES:
-                fail(f"the cone of scan_out[{index}] has more than {MAX_CONE_GATES} gates")
+            # Buffers and inverters of repair, such as scan_mode's tree, count apart
+            if PASSING.match(master) or INVERTING.match(master):
+                buffers += 1
+                if buffers > MAX_CONE_BUFFERS:
+                    fail(f"the cone of scan_out[{index}] has more than {MAX_CONE_BUFFERS} buffers")
+            else:
+                gates += 1
+                if gates > MAX_CONE_GATES:
+                    fail(f"the cone of scan_out[{index}] has more than {MAX_CONE_GATES} gates")
             stack.extend(self.pin_nets[(inst, input_pin)] for input_pin in self.inputs.get(inst, ()))
         return leaves
 
