@@ -140,6 +140,65 @@ proc eco_widen {inst flag hit line} {
 }
 
 # ----------------------------------------------------------------------------
+# Scan inputs taken off the ranker
+# ----------------------------------------------------------------------------
+# Repair can feed a scan flop's SCD from a ranker inverter on a flag, through
+# its buffers. The patch changes those cells, so each such SCD pin is moved
+# to the flag itself, with an inverter of its own where the path inverted.
+set db [ord::get_db]
+set eco_flags {}
+for {set line 0} {$line < 32} {incr line} {
+  dict set eco_flags [[eco_net "$eco_loop.replaceable\[$line\]"] getId] $line
+}
+foreach inst [$block getInsts] {
+  if {![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set scan_in [$inst findITerm SCD]
+  if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
+    continue
+  }
+  # Back through buffers and inverters to a flag
+  set net [$scan_in getNet]
+  set inverted 0
+  set through_ranker 0
+  while {![dict exists $eco_flags [$net getId]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    set kind [eco_kind $cell]
+    if {$kind eq "other"} {
+      break
+    }
+    if {[string first $eco_ranker [$cell getName]] == 0} {
+      set through_ranker 1
+    }
+    if {$kind eq "inverter"} {
+      set inverted [expr {!$inverted}]
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  if {![dict exists $eco_flags [$net getId]] || !$through_ranker} {
+    continue
+  }
+  set line [dict get $eco_flags [$net getId]]
+  $scan_in disconnect
+  if {$inverted} {
+    set scan_net [odb::dbNet_create $block "eco_scan_replaceable_$line"]
+    set inverter [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__inv_1] "eco_scan_inv_$line"]
+    [$inverter findITerm A] connect $net
+    [$inverter findITerm Y] connect $scan_net
+    $scan_in connect $scan_net
+    lappend new_cells $inverter
+  } else {
+    $scan_in connect $net
+  }
+  puts "stepping B patch: [$inst getName] SCD taken from replaceable\[$line\][expr {$inverted ? " through an inverter" : ""}]"
+}
+
+# ----------------------------------------------------------------------------
 # Ranker inputs
 # ----------------------------------------------------------------------------
 # Widen the gates on the flag. Every other pin gets a gate in front, a nor2b
