@@ -12,13 +12,15 @@ luma_inter integration notes
 ``luma_inter`` is delivered as a hard block in sky130hd that contains ten
 SRAM macros. Its signals are routed on met1 to met4, and its supply straps
 run on met5, the decoder's power layer. The block is signed off standalone
-at 80 MHz (``clk``) and 20 MHz (``reg_clk``) in the functional mode, and at
-20 MHz in the shift mode. The ports, protocols and registers are given in
+at 80 MHz or 90 MHz (``clk``, by speed grade) and 20 MHz (``reg_clk``) in
+the functional mode, and at 20 MHz in the shift mode. Both grades sign off
+the same layout, which is closed at 90 MHz, and their port budgets are the
+same shares of the period (plan, section 10). The ports, protocols and registers are given in
 the interface specification.
 
-The physical figures of the base revision are given in the following table.
-They come from the recorded sign-off run ``signoff_6`` on the routed base
-layout ``int8``.
+The physical figures of the release 1.2 base revision are given in the
+following table. They come from the recorded sign-off runs ``signoff_7``
+(80 MHz) and ``signoff_90_1`` (90 MHz) on the routed base layout ``t90_l``.
 
 =========================== =================================================
 Figure                      Value
@@ -33,15 +35,16 @@ Supply pins                 ``VDD`` and ``VSS``, 65 met5 straps each, 1.60 um
                             east across the core
 Obstructions                all layers up to met5 over the whole die, with
                             the met5 straps as pins
-Cells                       45,953 after synthesis, the 10 SRAMs included
+Cells                       47,506 after synthesis, the 10 SRAMs included
 Flops                       15,697 scan flops, 15,639 on ``clk`` and 58 on
                             ``reg_clk``
-Power (typical workload)    85.71 mW at tt_025C_1v80, with the SRAM share
-                            estimated
-Worst slack                 setup +0.363 ns, hold +0.119 ns, over both modes
-                            and the three corners
-Static IR drop              0.33% (5.9 mV), with each met5 strap fed at both
-                            ends
+Power (typical workload)    87.12 mW at 80 MHz and 98.84 mW at 90 MHz, at
+                            tt_025C_1v80, with the SRAM share estimated
+Worst slack                 setup +1.050 ns at 80 MHz and +0.244 ns at
+                            90 MHz, hold +0.112 ns, over both modes and the
+                            three corners
+Static IR drop              0.33% (5.9 mV) at 80 MHz and 0.37% (6.7 mV) at
+                            90 MHz, with each met5 strap fed at both ends
 =========================== =================================================
 
 The top level connects ``VDD`` and ``VSS`` at both ends of the met5 straps,
@@ -51,7 +54,10 @@ on the west and east edges of the core, and routes nothing over the block.
 ================
 
 ``make handoff`` writes the views of a routed revision to
-``build/handoff/REVISION/``. The views are listed in the following table.
+``build/handoff/REVISION/`` for the 80 MHz grade and to
+``build/handoff/REVISION_90/`` for the 90 MHz grade. The two sets share the
+layout, netlist, abstract and parasitics, and differ in their constraints
+and timing models. The views are listed in the following table.
 
 =================================== =========================================
 File                                Contents
@@ -80,7 +86,7 @@ directions at all corners.
 
 The layout pads the inputs for hold as if each were driven by an ideal
 edge, as in the timing models. Every input then meets hold at ff_n40C_1v95
-by at least +0.190 ns in both modes. This figure is the hand-off views'
+by at least +0.199 ns in both modes and both grades. This figure is the hand-off views'
 input hold check (``make handoff-base``), which times the fast corner's
 extraction with each mode's constraints stripped of their driving cells. With the sign-off driver
 (``sky130_fd_sc_hd__buf_2``) the inputs are covered by the worst hold slack
@@ -109,27 +115,30 @@ constraints and worst slacks as the block's SDC for that mode.
 ``clk`` enters at the centre of the south edge. The clock figures of the
 base revision at ss_100C_1v60 are given in the following table. They are
 the arrivals at the clock pins of the flops, SRAMs aside, from the clock
-tree report (``make report-clock-tree``) on the routed layout ``int8`` with
+tree report (``make report-clock-tree``) on the routed layout ``t90_l`` with
 its extracted parasitics. The ECO of stepping B keeps the clock tree.
 
 =============================== ==========================================
 Figure                          ss_100C_1v60
 =============================== ==========================================
 ``clk`` registers               15,639, of which 14,647 are gated
-``clk`` insertion delay         4.298 to 4.834 ns, skew 0.536 ns
-``clk`` mean arrival            4.617 ns (gated 4.616 ns, ungated 4.630 ns)
-``clk`` slew at the registers   at most 0.226 ns
+``clk`` insertion delay         4.530 to 5.136 ns, skew 0.606 ns
+``clk`` mean arrival            4.906 ns (gated 4.905 ns, ungated 4.934 ns)
+``clk`` slew at the registers   at most 0.229 ns
+``clk`` levels                  16 to 21 cells from the port, 340 clock
+                                gates
 ``reg_clk`` registers           58
-``reg_clk`` insertion delay     0.569 to 0.573 ns
+``reg_clk`` insertion delay     0.728 to 0.735 ns
 =============================== ==========================================
 
-The port registers of ``clk`` lie from 0.299 ns before to 0.106 ns after its
-mean arrival. Of these, 158 lie outside the project's margin of 0.25 ns, and
-the clock tree report marks this as a failure. Sign-off's clocks check
-passes them, with a port register skew of 0.262 ns against its limit of
-0.5 ns (``signoff_6``). The top-level clock tree should reach the ``clk``
-pin so that these registers, about 4.6 ns later at ss_100C_1v60, meet the
-port budgets of the interface specification.
+The port registers of ``clk`` lie from 0.270 ns before to 0.220 ns after its
+mean arrival. Of these, 160 lie outside the project's margin of 0.222 ns at
+90 MHz (2% of the period), and the clock tree report marks this as a
+failure. Sign-off's clocks check passes them, with a port register skew of
+0.299 ns against its limit of 0.5 ns (``signoff_7``, ``signoff_90_1``). The
+top-level clock tree should reach the ``clk`` pin so that these registers,
+about 4.9 ns later at ss_100C_1v60, meet the port budgets of the plan
+(section 10).
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous and active low. Each is
 deasserted inside the block through a reset synchronizer on its clock, so
@@ -160,7 +169,9 @@ shift constraints with ``scan_en`` free at ss_100C_1v60 on the routed layout
 and its extracted parasitics, and which fails if any SCE pin is not reached.
 
 The figures of the release 1.1 layouts, built from commit ``451dc91``, are
-given in the following table. Times are measured from the ``clk`` edge at
+given in the following table. On the release 1.2 base the latest arrival is
+39.155 ns and the worst slack +13.236 ns, over 15,697 scan flops and 340
+clock gates. Times are measured from the ``clk`` edge at
 the block's pin.
 
 =============================== ================== ========================

@@ -252,3 +252,25 @@ other weaknesses of release 1.0 in section 5 change as follows. Hold is
 +0.119 ns, every input meets hold with an ideal edge, and the hit
 registers' clock lies within 0.02 ns of the lookup loop's mean. Four mutants
 survive and one is set aside (testbench description, section 5).
+
+9 Release 1.2
+=============
+
+Release 1.2 adds a 90 MHz speed grade of both revisions, with the same
+function, cycle counts, outline, layers and pins. One layout serves both
+grades. It is closed at 90 MHz, with clock gates copied beside their
+registers and 0.8 ns in hand on the paths that stepping B's patch
+lengthens, and no RTL change (90 MHz speed grade, first closure runs).
+
+Release 1.2 is not released yet. The base revision's recorded whole runs
+``signoff_7`` (80 MHz, SIGNOFF PASS, 29 checks) and ``signoff_90_1`` (90 MHz,
+SIGNOFF OPEN) are made, on the layout of commit ``f0c1ec0``. The 90 MHz run
+passes every check but the locked testbench's ``test=core_reset`` run and
+the three checks that depend on it, which fail on a fault of the bench's
+register host at 11.111 ns and stand on the pending list. Stepping B's
+80 MHz run ``signoff_eco_4`` (SIGNOFF PASS, 30 checks, 216 cells added) is
+recorded. Its 90 MHz run, the project's own ECO equivalence proof on this
+base and the clean-checkout ``make signoff`` run of the release commit are
+still to be made. The release run is
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_FLAGS_90= LAYOUT_THREADS=10``,
+since the 90 MHz runs end SIGNOFF OPEN while the testbench item stands.

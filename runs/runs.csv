@@ -38,3 +38,14 @@ signoff_6,2026-12-22,signoff,0.363,,0.119,,0,779794,"recorded whole run on int8:
 eco_stepping_b_9,2026-12-22,eco,0.120,,0.119,,0,781250,"make eco on int8: 69 ranker gates widened, 163 cells added after repair on placement and on routed wires; router clean at the first call; the same DEF with six and ten threads"
 signoff_eco_3,2026-12-22,signoff,0.120,,0.119,,0,781250,"recorded whole run of stepping B on eco_stepping_b_9: SIGNOFF PASS, 30 checks; 163 cells added; power 85.5 mW; mutants 26 of 30, 18 of 20 (runs/signoff_eco_3.rst)"
 release_3,2026-12-22,signoff,0.363,,0.119,,0,779794,"release 1.1: make signoff --release on a clean clone of 451dc91: base SIGNOFF PASS 30 checks, stepping B SIGNOFF PASS 31 checks (setup +0.120 ns, 163 cells, 85.5 mW), lock and record compared, own checks, ECO equivalence and both view sets pass; exit 0 after 100 min 36 s (runs/release_3.rst)"
+measure_90,2026-12-23,signoff,-1.026,-79.54,0.119,,,779794,"release 1.1 layout (451dc91) timed at 90 MHz, --only timing: 290 of 32180 endpoints miss, worst stage[47] to event_replay[1]; sdc, clocks, constrained, exceptions pass (runs/speed_grade_1.rst)"
+t90_a,2026-12-23,final,0.07,,,,0,802975,"flow and synthesis at 11.111 ns, release 1.1 settings; sign-off slack +0.126 ns at 90 MHz"
+t90_b,2026-12-23,final,0.16,,,,0,791701,"t90_a with -clone_clock_gates; sign-off slack +0.140 ns; whole 90 MHz run: all but the testbench items pass up to LVS, stopped in DRC by the machine's memory; ECO -0.535 ns by the flow"
+t90_c,2026-12-23,final,0.45,,,,0,801733,"t90_a on the 80 MHz netlist; sign-off slack +0.529 ns"
+t90_g,2026-12-23,final,-2.38,,,,0,804908,"t90_b with 0.8 ns in hand on all paths from the replaceable flags (ports too); ECO +0.061 ns by the flow"
+t90_i,2026-12-23,final,-0.06,,,,0,801560,"margin to registers, SRAMs and clock gates; ECO -0.038 ns by the flow"
+t90_j,2026-12-23,final,0.07,,,,0,800901,"t90_i with a tree that ignores timing; ECO +0.083 ns"
+t90_l,2026-12-23,final,-0.06,,,,0,798729,"t90_i with hold margin 0.08 ns: release 1.2 base; WNS under the flow's margin; ECO +0.064 ns, 233 cells by the flow"
+signoff_90_1,2026-12-23,signoff,0.244,,0.112,,0,798729,"recorded whole 90 MHz run on t90_l: SIGNOFF OPEN, 25 passed, open bench, coverage, mutants, gatesim (testbench fault); power 98.8 mW, IR 0.37% (runs/speed_grade_1.rst)"
+signoff_7,2026-12-23,signoff,1.050,,0.112,,0,798729,"recorded whole 80 MHz run on t90_l: SIGNOFF PASS, 29 checks; power 87.1 mW; mutants 28 of 30, 18 of 20 (runs/speed_grade_1.rst)"
+signoff_eco_4,2026-12-23,signoff,1.049,,0.112,,0,800811,"recorded whole 80 MHz run of stepping B on t90_l after the patch moved the SCD pin off the ranker: SIGNOFF PASS, 30 checks; 216 cells added; power 86.9 mW (runs/speed_grade_1.rst)"

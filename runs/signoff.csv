@@ -31,17 +31,17 @@ luma_inter_90,timed_endpoints,66503
 luma_inter_90,wire_length_um,4.72295e+06
 luma_inter_eco,bench_hit_latency_cycles,23
 luma_inter_eco,bench_list_cycles,30
-luma_inter_eco,cell_area_um2,781249
+luma_inter_eco,cell_area_um2,800811
 luma_inter_eco,core_area_um2,6.27433e+06
 luma_inter_eco,die_area_um2,6.32928e+06
-luma_inter_eco,eco_cells,163
+luma_inter_eco,eco_cells,216
 luma_inter_eco,excepted_endpoints,2624
 luma_inter_eco,exceptions,16
-luma_inter_eco,hold_slack_ns,0.119122
+luma_inter_eco,hold_slack_ns,0.111639
 luma_inter_eco,max_delays_ns,12.5
 luma_inter_eco,period_ns,12.5
-luma_inter_eco,power_mw,85.4636
-luma_inter_eco,setup_slack_ns,0.120357
-luma_inter_eco,synth_cells,46001
-luma_inter_eco,timed_endpoints,66363
-luma_inter_eco,wire_length_um,4.7471e+06
+luma_inter_eco,power_mw,86.883
+luma_inter_eco,setup_slack_ns,1.0492
+luma_inter_eco,synth_cells,48092
+luma_inter_eco,timed_endpoints,66503
+luma_inter_eco,wire_length_um,4.74238e+06

@@ -235,6 +235,24 @@ at +0.105 to +0.119 ns with 0.10. Layout ``t90_l`` met 800,000 um2 with the
 ECO at +0.064 ns and 233 cells added, and is the release 1.2 base. Its
 layout in ``build/layout/final/`` is byte-identical to the trial's.
 
+The floorplan check and the scan trace of the first ECO on ``t90_l`` found
+scan chain 10 passing through a widened ranker gate:
+
+.. code-block:: text
+
+   SCAN TRACE FAIL: chain 10 passes through
+   u_fetch_unit.u_lookup_loop.u_candidate_ranker._1935__eco (sky130_fd_sc_hd__nand2b_4) pin Y
+
+Repair had fed the SCD pin of ``pins[43]`` from the ranker's inverter on
+``replaceable[11]``, through its buffers, and the patch widened that
+inverter into a gate with the hit, so the chain shifted ``replaceable and
+not hit``. Sign-off does not trace chains, and passed that layout. The patch
+now moves any SCD pin that is fed through a ranker cell back to the flag
+itself, with an inverter of its own where the path inverted, before it
+widens the gates. On ``t90_l`` it moved that one pin directly, the ECO added
+229 cells, its setup at 90 MHz came to +0.081 ns by the flow's estimate,
+and all 16 chains trace.
+
 4 Clock tree
 ============
 
@@ -312,3 +330,84 @@ waits for a count of finished accesses and the host clears its result one
 reg_clk edge later, and runs all 22 runs of both revisions at 11.111 ns:
 all pass. ``make bench-90-bad`` runs the locked bench at 11.111 ns and
 requires the failure above.
+
+6 Recorded runs
+===============
+
+The whole sign-off runs of layout ``t90_l`` and its ECO were recorded
+(``--record``) one at a time, because two side by side ran out of the
+machine's 47 GB. The first 80 MHz run beside the 90 MHz one was killed by
+the kernel, and so was the unrecorded whole run of ``t90_b`` in its DRC
+step. The stepping B GDS of the first ECO run had been merged with a layer
+file that named another trial's views, and its LVS found the SRAMs out of
+place. The GDS was merged again, LVS passed alone, and the recorded runs
+were made on it, the stepping B run after the patch's scan fix of section
+3. Stepping B's 90 MHz run was still running when this record was written.
+The results are given in the following table, with
+release 1.1's recorded runs beside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - Base, 80 MHz (``signoff_7``)
+     - Base, 90 MHz (``signoff_90_1``)
+     - Stepping B, 80 MHz (``signoff_eco_4``)
+     - Release 1.1 base (``signoff_6``)
+   * - Verdict
+     - PASS, 29 checks
+     - OPEN: bench, coverage, mutants, gatesim
+     - PASS, 30 checks
+     - PASS, 29 checks
+   * - Setup, func, ss_100C_1v60
+     - +1.050 ns
+     - +0.244 ns
+     - +1.049 ns
+     - +0.363 ns
+   * - Hold, ff_n40C_1v95
+     - +0.112 ns
+     - +0.112 ns
+     - +0.112 ns
+     - +0.119 ns
+   * - Power, workload
+     - 87.12 mW
+     - 98.84 mW
+     - 86.88 mW
+     - 85.71 mW
+   * - Clock network power
+     - 12.08 mW
+     - 13.58 mW
+     - --
+     - 10.82 mW
+   * - Standard-cell area
+     - 798,729 um2
+     - 798,729 um2
+     - 800,811 um2
+     - 779,794 um2
+   * - Utilization
+     - 47.2%
+     - 47.2%
+     - --
+     - 46.9%
+   * - Port register skew, clock slew at tt
+     - 0.299 ns, 139.8 ps
+     - 0.299 ns, 139.8 ps
+     - 0.298 ns
+     - 0.262 ns, 137.5 ps
+   * - IR drop
+     - 0.33%
+     - 0.37%
+     - 0.33%
+     - 0.33%
+   * - ECO cells
+     - --
+     - --
+     - 216 added, none moved
+     - --
+
+The clock network's power at 80 MHz rose from 10.82 to 12.08 mW, with the
+tree's own cells from 27,719 to 29,595 um2, since the release 1.2 tree
+is deeper (section 4). The power report of the release 1.2 base by origin
+gives 11.21 mW to the clock tree and 8.96 mW to the buffers of global
+placement's repair (``make power-report``).

@@ -1,81 +1,86 @@
 # luma_inter
 
-`luma_inter` is the luma inter-prediction block of a 1080p30 AVS3 decoder. It takes coding-unit commands from the syntax parser, derives the motion of every 8x8 subblock (explicit motion or angular motion vector prediction), fetches reference samples through an 8 KB, 32-line, fully associative line cache, and filters them with 8-tap quarter-sample filters into 8x8 predictions for reconstruction. Every subblock's motion also leaves for the motion store. The block is built in sky130hd at 80 MHz as one flat level with ten SRAM macros, four filter columns wide, and is delivered in two revisions: the base revision and stepping B, whose line cache leaves hit lines out of its victim choice and which is made by an ECO on the base layout.
+`luma_inter` is the luma inter-prediction block of a 1080p30 AVS3 decoder. It takes coding-unit commands from the syntax parser, derives the motion of every 8x8 subblock (explicit motion or angular motion vector prediction), fetches reference samples through an 8 KB, 32-line, fully associative line cache, and filters them with 8-tap quarter-sample filters into 8x8 predictions for reconstruction. Every subblock's motion also leaves for the motion store. The block is built in sky130hd as one flat level with ten SRAM macros, four filter columns wide, and is delivered in two revisions: the base revision and stepping B, whose line cache leaves hit lines out of its victim choice and which is made by an ECO on the base layout. Both revisions come in two speed grades, 80 MHz and 90 MHz, which share one layout.
 
 ![Routed layout of the base revision](doc/layout.png)
 
-**Release 1.1 recovers power and area at unchanged function, and both of its revisions are signed off.** The block draws 85.7 mW on the bench's workload instead of release 1.0's 129.5 mW, and its standard cells cover 779,794 um2 instead of 827,569 um2. One `make signoff SIGNOFF_FLAGS=--release` run from a clean checkout of commit `451dc91`, with an empty build folder, rebuilt both revisions to GDS and ended SIGNOFF PASS for both sign-off configurations under the release bars, with 30 checks for the base and 31 for stepping B, the lock and the recorded figures compared, in 100 min 36 s (run `release_3`, [runs/release_3.rst](runs/release_3.rst) and [doc/release.rst](doc/release.rst), section 8). Release 1.1 is named by that commit. Release 1.0 is built from commit `927dd83`.
+**Release 1.2 adds a 90 MHz speed grade of both revisions on one layout, and is not yet released.** The layout is closed at 90 MHz (11.111 ns) and signs off both grades. The base revision gives SIGNOFF PASS at 80 MHz and SIGNOFF OPEN at 90 MHz, where every check passes but the locked testbench's `test=core_reset` run, which fails at 11.111 ns on a fault of the bench's register host and stands on the pending list with its four dependent items (section "Closed and open"). No clean-checkout release run of release 1.2 has been made yet. Release 1.1, signed off at 80 MHz by the clean-checkout run `release_3` of commit `451dc91` ([runs/release_3.rst](runs/release_3.rst), [doc/release.rst](doc/release.rst), section 8), stays the released version and builds from that commit. Release 1.0 is built from commit `927dd83`.
 
-Release 1.1 takes 130 more clock gates on existing enables (270 in all, 93.3% of the flops behind a gate), clocks each SRAM port only in the cycles that use it, stitches the scan chains by clock net, and places and repairs with settings found on routed trials ([runs/power_area_1.rst](runs/power_area_1.rst)). Every RTL change matches the cycle reference `a443050` at every port in every cycle of every bench run, and each netlist is proven equal to its RTL. Stepping B is made anew by an ECO on the release 1.1 base.
+Release 1.2 needs no RTL change. Synthesis and the flow read the 90 MHz period, the tree builder copies clock gates beside their registers, and the base closes the paths that stepping B's patch lengthens with 0.8 ns in hand, so that the ECO also meets 90 MHz ([runs/speed_grade_1.rst](runs/speed_grade_1.rst)). The port budgets of both grades are shares of the period, derived in the plan (section 10).
 
 ## Targets and results
 
 The targets of the specification's requirements are compared with the measured results in the following tables. Every figure names its run; the runs are recorded in [runs/](runs/), and the commit that a run was made from is given in its record.
 
-The base revision's release 1.1 figures come from its recorded whole sign-off run `signoff_6` on layout `int8` ([runs/signoff_6.rst](runs/signoff_6.rst)), and release 1.0's from `signoff_5`, unless the run column says otherwise.
+The base revision's release 1.2 figures come from its recorded whole sign-off runs `signoff_7` (80 MHz) and `signoff_90_1` (90 MHz) on layout `t90_l`, and release 1.1's from `signoff_6` at 80 MHz, unless the run column says otherwise.
 
-| Target | Requirement | Release 1.1 | Release 1.0 | Run (1.1) |
-|---|---|---|---|---|
-| Power on the bench workload, tt_025C_1v80 | at most 119.0 mW (release 1.1) | 85.7 mW | 129.5 mW | `signoff_6`, `power`, `goals` |
-| Standard-cell area | at most 785,000 um2 (release 1.1) | 779,794 um2 | 827,569 um2 | `signoff_6`, `placement`, `goals` |
-| Utilization (cells, taps and macros over the core) | 45% planned, 46% aimed | 46.9% routed | 47.7% routed | `make power-report` on `int8` |
-| Clock-gating coverage | none | 93.3% of 15,697 flops, 270 gates | 68.0%, 140 gates | `make power-report` on `int8` |
-| Setup at ss_100C_1v60, 5% OCV, 375 ps uncertainty | 12.5 ns, slack >= 0 | +0.363 ns (func), +5.054 ns (shift) | +0.294 ns, +4.479 ns | `signoff_6`, `slack` |
-| Hold at every corner, 50 ps uncertainty | slack >= 0 | +0.119 ns at ff_n40C_1v95 (both modes) | +0.075 ns | `signoff_6`, `slack` |
-| Input hold with an ideal input edge, ff_n40C_1v95 | slack >= 0 (release 1.1) | +0.190 ns (both modes) | -0.023 ns | `make handoff-base` |
-| Port budgets and skew at port registers | locked limits | met, port register skew 0.262 ns | met, 0.232 ns | `signoff_6`, `sdc`, `clocks` |
-| Slew, capacitance, fanout | Liberty and SDC limits | no violation | no violation | `signoff_6`, `electrical` |
-| Cycles per list, lines hitting | at most 30 | 30 | 30 | `signoff_6`, `goals` |
-| Hit-path latency | at most 24 cycles | 23 | 23 | `signoff_6`, `goals` |
-| Cells | planned 44,240 at four columns; locked ceiling 76,000 | 45,953 after synthesis | 46,707 | `signoff_6`, `size` |
-| Outline | about 2:1, long west to east; die area 6,320,000 to 6,340,000 um2 | die 3,552.6 x 1,781.6 um (6,329,277 um2), 1.99:1 | the same | `signoff_6`, `goals` |
-| Static IR drop per rail | at most 3% | 0.33% (5.9 mV) at 85.7 mW, estimate | 0.45% | `signoff_6`, `ir` |
-| Signal layers | met1 to met4 | met1 to met4, met5 supply only | the same | `signoff_6`, `routing` |
-| DRC and LVS | clean | DRC clean (kit deck, density not checked); LVS clean | clean | `signoff_6`, `drc`, `lvs` |
-| Coverage | 90% of lines and branches | 99.9% lines, 99.5% branches | 99.9%, 99.6% | `signoff_6`, `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 90% | 93.3%, 90% | `signoff_6`, `mutants` |
-| Cycle match with the cycle reference `a443050` | every port, every cycle, every bench run | 11 of 11 runs match | 11 of 11 | `make lockstep` (CI) |
-| Hand-off views | GDS, LEF, netlist, Liberty and SPEF at three corners, SDC per mode | built and checked against the final DEF; four bad inputs fail | built, three bad inputs | `make handoff-base`, `make handoff-bad`, `make handoff-input-hold-bad` |
+| Target | Requirement | 1.2 at 80 MHz | 1.2 at 90 MHz | 1.1 at 80 MHz | Run (1.2) |
+|---|---|---|---|---|---|
+| Verdict | SIGNOFF PASS | PASS, 29 checks | OPEN: bench, coverage, mutants, gatesim (testbench fault, pending) | PASS, 29 checks | `signoff_7`, `signoff_90_1` |
+| Power on the bench workload, tt_025C_1v80 | at most 119.0 mW | 87.1 mW | 98.8 mW | 85.7 mW | `power`, `goals` |
+| Clock network power | none | 12.08 mW | 13.58 mW | 10.82 mW | `power` |
+| Standard-cell area, one layout for both grades | at most 800,000 um2 (1.2), aim 785,000 | 798,729 um2 | the same layout | 779,794 um2 | `placement`, `goals` |
+| Utilization (cells, taps and macros over the core) | 45% planned, 46% aimed | 47.2% | the same | 46.9% | `placement` |
+| Setup at ss_100C_1v60, 5% OCV, 375 ps uncertainty | slack >= 0 | +1.050 ns (func), +5.121 ns (shift) | +0.244 ns (func), +3.732 ns (shift) | +0.363 ns, +5.054 ns | `slack` |
+| Hold at every corner, 50 ps uncertainty | slack >= 0 | +0.112 ns at ff_n40C_1v95 | +0.112 ns | +0.119 ns | `slack` |
+| Port budgets (shares of the period at 90 MHz) and port register skew | locked limits | met, port register skew 0.299 ns | met, 0.299 ns | met, 0.262 ns | `sdc`, `clocks` |
+| Clock slew at tt | at most 150 ps | 139.8 ps | 139.8 ps | 137.5 ps | `clocks` |
+| Slew, capacitance, fanout | Liberty and SDC limits | no violation | no violation | no violation | `electrical` |
+| Cycles per list, hit-path latency | at most 30, at most 24 cycles | 30, 23 | 30, 23 | 30, 23 | `goals` |
+| Cells | locked ceiling 76,000 | 47,506 after synthesis | the same | 45,953 | `size` |
+| Outline | die area 6,320,000 to 6,340,000 um2 | 3,552.6 x 1,781.6 um (6,329,277 um2) | the same | the same | `goals` |
+| Static IR drop per rail | at most 3% | 0.33% (5.9 mV), estimate | 0.37% (6.7 mV), estimate | 0.33% | `ir` |
+| DRC, LVS, routing, antennas | clean, met1 to met4 | clean (density not checked), 0 router violations | clean | clean | `drc`, `lvs`, `routing`, `antenna` |
+| Coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.9% lines, 99.5% branches; 93.3%, 90% | not judged (testbench fault) | 99.9%, 99.5%; 93.3%, 90% | `coverage`, `mutants` |
+| Function at 90 MHz | every bench run passes | -- | 22 of 22 runs of both revisions pass on a copy of the bench with the host fault mended; the locked bench fails `core_reset` | -- | `make bench-90`, `make bench-90-bad` |
+| Cycle match with the cycle reference `a443050` | every port, every cycle, every bench run | 11 of 11 runs match | the same RTL | 11 of 11 | `make lockstep` (CI) |
+| Input hold with an ideal input edge, ff_n40C_1v95 | slack >= 0 | +0.199 ns (both modes) | +0.199 ns (both modes) | +0.190 ns | `make handoff-base` |
+| Hand-off views | GDS, LEF, netlist, Liberty and SPEF at three corners, SDC per mode, for each grade | built and checked against the final DEF in build/handoff/base/ | built and checked in build/handoff/base_90/ | built, 80 MHz only | `make handoff-base` |
+| scan_en at the SCE pins of 15,697 scan flops and 340 clock gates, shift mode, ss_100C_1v60 | within the 25 ns budget and the 50 ns period | latest 39.155 ns, slack +13.236 ns | the same layout | +14.607 ns (measured on 1.1) | `make scan-enable` |
 
-Stepping B's release 1.1 figures come from its recorded whole sign-off run `signoff_eco_3` on the ECO's layout of the release 1.1 base ([runs/signoff_eco_3.rst](runs/signoff_eco_3.rst)), and release 1.0's from `signoff_eco_2`, unless the run column says otherwise.
+Stepping B's release 1.2 figures come from its recorded whole sign-off run `signoff_eco_4` (80 MHz) on the ECO's layout of the release 1.2 base, the 90 MHz run `signoff_eco_90_1` being unfinished at this commit, and release 1.1's from `signoff_eco_3`, unless the run column says otherwise.
 
-| Target | Requirement | Release 1.1 | Release 1.0 | Run (1.1) |
-|---|---|---|---|---|
-| Function | the stepping B victim rule (interface specification, section 8.3), cycle by cycle | both stepping B RTL forms run in lockstep over all 11 bench runs; all 11 `_stepping_b` bench runs pass | the same | `make lockstep-stepping-b`, `signoff_eco_3`, `bench` |
-| Equivalence of the layout's netlist with the stepping B RTL | proven | EQUIVALENT (exit 0); a copy with one hit inverter tied low fails | the same | `make equivalence-eco`, `make equivalence-eco-bad` |
-| ECO size | at most 300 cells added or moved | 163 added (69 ranker gates replaced), no base cell moved | 219 added | `signoff_eco_3`, `goals`, `frozen` |
-| Setup at ss_100C_1v60 | slack >= +0.10 ns (release 1.1) | +0.120 ns (func) | +0.046 ns | `signoff_eco_3`, `slack`, `goals` |
-| Hold | slack >= 0 | +0.119 ns at ff_n40C_1v95 | +0.075 ns | `signoff_eco_3`, `slack` |
-| Power | at most 119.0 mW (release 1.1) | 85.5 mW | 129.4 mW | `signoff_eco_3`, `power`, `goals` |
-| Static IR drop | at most 3% | 0.33% (5.9 mV) at 85.5 mW, estimate | 0.45% | `signoff_eco_3`, `ir` |
-| DRC, LVS, routing, antennas | clean, met1 to met4 | DRC clean (density not checked), LVS clean, 0 router violations | clean | `signoff_eco_3` |
-| Coverage, mutants | 90%; 85% and 70% | 99.5% lines, 98.6% branches; 86.7% and 90% | 99.5%, 98.5%; 93.3%, 90% | `signoff_eco_3` |
-| Floorplan, scan shift through 16 chains, reset X on the netlist | pass | pass | pass | `make own-checks-stepping-b` |
-| Hand-off views | as the base revision's | built and checked, input hold with an ideal edge met | built and checked | `make handoff-stepping-b` |
+| Target | Requirement | 1.2 at 80 MHz | 1.2 at 90 MHz | 1.1 at 80 MHz | Run (1.2) |
+|---|---|---|---|---|---|
+| Verdict | SIGNOFF PASS | PASS, 30 checks | not yet recorded (running at this commit) | PASS, 30 checks | `signoff_eco_4` |
+| Function | the stepping B victim rule (interface specification, section 8.3), cycle by cycle | both stepping B RTL forms run in lockstep over all 11 bench runs; all 11 `_stepping_b` bench runs pass | 11 of 11 `_stepping_b` runs pass at 11.111 ns on the mended bench | the same | `make lockstep-stepping-b`, `bench`, `make bench-90` |
+| Equivalence of the layout's netlist with the stepping B RTL | proven | sign-off's `equiv` passes; the project's own equivalence run had not decided after 780 s of its 3,600 s budget at this commit | the same netlist | EQUIVALENT (exit 0) | `signoff_eco_4`, `make equivalence-eco` |
+| ECO size | at most 300 cells added or moved | 216 added, none moved, no base cell moved | the same layout | 163 added | `goals`, `frozen` |
+| Setup at ss_100C_1v60 | at least +0.10 ns at 80 MHz, at least 0 at 90 MHz | +1.049 ns (func) | +0.081 ns by the flow's estimate; sign-off run not yet recorded | +0.120 ns | `slack`, `goals` |
+| Hold | slack >= 0 | +0.112 ns at ff_n40C_1v95 | +0.120 ns by the flow's estimate | +0.119 ns | `slack` |
+| Power | at most 119.0 mW | 86.9 mW | not yet recorded | 85.5 mW | `power`, `goals` |
+| Static IR drop | at most 3% | 0.33% (5.9 mV), estimate | not yet recorded | 0.33% | `ir` |
+| DRC, LVS, routing, antennas | clean, met1 to met4 | clean (density not checked), 0 router violations | the same layout | clean | `drc`, `lvs` |
+| Coverage, mutants | 90%; 85% and 70% | 99.5% lines, 98.6% branches; 86.7% and 90% | not judged (testbench fault) | 99.5%, 98.6%; 86.7%, 90% | `coverage`, `mutants` |
+| Floorplan, scan shift through 16 chains, reset X on the netlist, scan_en arrival | pass | pass (scan_en slack +13.236 ns) | the same layout | pass | `make own-checks-stepping-b` |
+| Hand-off views | as the base revision's | built and checked in build/handoff/stepping_b/, input hold with an ideal edge +0.199 ns | built and checked in build/handoff/stepping_b_90/, +0.199 ns | built and checked | `make handoff-stepping-b` |
 
 Figures that involve the SRAMs rest on their typical-only Liberty views, so slack through the SRAMs, power and IR drop are estimates.
 
 ## Closed and open
 
 Closed:
-- Release 1.1: a clean-checkout `make signoff` run under the release bars signed off both revisions, passed every own check and wrote both sets of views ([runs/release_3.rst](runs/release_3.rst)).
-- Release 1.1's power and area recovery: the power and area breakdown by class and origin and the clock-gating coverage are measured by the project's own scripts (`make power-report`), the causes are found in release 1.0's layout, and each fix was judged on routed trials ([runs/power_area_1.rst](runs/power_area_1.rst)).
-- Every input meets hold at ff with an ideal input edge, so the timing models ask no driver delay of the top level; the hand-off views check it.
-- The hit registers' clock lies 0.017 ns from the mean of the lookup loop's other registers (`make report-clock-tree`, held within 0.1 ns). The 0.3 to 0.5 ns of the release 1.0 records compared a late-derated launch with an early-derated capture.
-- The lookup loop was reworked, cycle-exactly, so that stepping B's change is a gate per line at the ranker's input ([runs/rtl_rework_1.rst](runs/rtl_rework_1.rst)). Stepping B's rule is restated as the base rule on the lines that the group does not hit, with a model proof that both forms agree and a lockstep of both RTL forms.
-- The interpolator and the motion output are held in the east region by a fence ([runs/layout_floorplan_east.rst](runs/layout_floorplan_east.rst)).
-- Release 1.0: a clean-checkout `make signoff` run signed off both revisions and wrote both sets of views ([runs/release_1.rst](runs/release_1.rst)); the release is recorded in [doc/release.rst](doc/release.rst) by its commit, `927dd83`.
+- The 90 MHz grade's limits are copied from the lock as they stand, with sign-off configurations of both revisions at 90 MHz beside the 80 MHz ones. Both mode constraint files take the core period from the run, compute the port budgets as shares of it, and bound the resets and crossings at it in both modes ([doc/specification.rst](doc/specification.rst), section 10).
+- Release 1.1's layout was measured at 90 MHz: setup -1.026 ns, 290 endpoints, by unit and slack band ([runs/speed_grade_1.rst](runs/speed_grade_1.rst), section 1). The layout flow closes 90 MHz without RTL changes.
+- scan_en's transition in the shift mode is checked on the routed layout to every SCE pin (`make scan-enable`, with a bad input), and the integration notes state its requirement ([runs/scan_enable_1.rst](runs/scan_enable_1.rst)).
+- Every mutant survivor of both revisions has a unit testbench in `tests/` that fails with the mutant applied (`make unit-tests-mutants`, in CI; [tb/README.rst](tb/README.rst), section 6).
+- The four faults of the speed grade's plan are in the design review (section 3).
+- Release 1.1 and release 1.0, each signed off by a clean-checkout run ([runs/release_3.rst](runs/release_3.rst), [runs/release_1.rst](runs/release_1.rst)).
 
 Open:
-- Utilization is 46.9% routed against the aim of 46%. The macros take 33.4% of the core, and the aim needs about 57,000 um2 less of standard cells ([runs/power_area_1.rst](runs/power_area_1.rst), section 7).
-- Four mutants survive the bench, two of the 30 and two of the 20 in control logic, and a fifth is set aside by sign-off's rule; the check passes with 93.3% and 90%. The one in the ranker (entry 50 of the count ahead) is a weakness of the bench, which no case reaches yet. The one in the read sequencer turns on a bank's read clock in a cycle that reads nothing, which no port can see. The other two are believed to change no output, but the check did not decide them ([tb/README.rst](tb/README.rst), section 5).
+- Stepping B's recorded 90 MHz run `signoff_eco_90_1` was running at this commit; its setup at 90 MHz stands at +0.081 ns by the flow's estimate only. The project's own equivalence check of the ECO netlist (`make equivalence-eco`) had not decided after 780 s of its 3,600 s budget; an earlier run on the first ECO of this base was stopped undecided after 2,460 s, while sign-off's `equiv` passes on the ECO (`signoff_eco_4`). Its bad-input run was not made on this base.
+- The release 1.2 clean-checkout run (`make signoff SIGNOFF_FLAGS=--release SIGNOFF_FLAGS_90= LAYOUT_THREADS=10`) has not been made. Since the whole runs must go one at a time on this machine, it will take about four hours.
+- At 90 MHz the locked testbench fails its `test=core_reset` run: a caller of the bench's register host can miss the end of its own access when the next access takes the host over in the same timestep, and then returns the next access's word. The block returned the right word at its port. The bench is locked, so `bench`, `coverage`, `mutants` and `gatesim` of both 90 MHz configurations stand in signoff/pending, and `make bench-90` runs all 22 runs of both revisions at 11.111 ns on a copy with the host mended (all pass); `make bench-90-bad` shows the locked bench failing ([runs/speed_grade_1.rst](runs/speed_grade_1.rst), section 5).
+- The clock tree was not redesigned. The tree builder's trunk is a binary tree from the die's centre whose branches turn back at the quadrant centres; at 90 MHz the release 1.2 tree has 16 to 21 levels and a mean insertion delay of 4.906 ns, against 15 to 19 and 4.617 ns in release 1.1. Gate copies beside their registers (`-clone_clock_gates`) are in; a trunk balanced at the gate inputs is not built ([runs/speed_grade_1.rst](runs/speed_grade_1.rst), section 4).
+- Standard-cell area is 798,729 um2, within the bar of 800,000 um2 and above the aim of 785,000 um2. The 0.8 ns margin that stepping B's ECO needs costs about 7,000 um2. Utilization is 47.2% routed against the aim of 46%.
+- The project's own clock tree report holds port registers within 0.222 ns of the mean at 90 MHz, and 160 port registers of `clk` lie outside it (-0.270 to +0.220 ns at ss_100C_1v60), against 309 on release 1.1's layout at 90 MHz. They are registers of gated branches that the tree balances only to its 0.15 ns bound plus routing; sign-off's clocks check passes them with 0.299 ns against 0.5 ns.
 
 Known weaknesses:
-- The project's own clock tree report holds port registers within 0.25 ns of the mean arrival, and 158 port registers of `clk` lie outside it (-0.299 to +0.106 ns at ss_100C_1v60); sign-off's clocks check passes them with 0.262 ns against its 0.5 ns.
-- The interpolator's row history and hold buffer are shift registers whose gates are open in 92% of cycles, and still draw 5.4 mW of sequential power.
+- The interpolator's row history and hold buffer are shift registers whose gates are open in 92% of cycles.
 - The layout tool's antenna check does not count SRAM input pins as gates, so long SRAM inputs are buffered beside their pins rather than repaired by the tool.
 - Metal density fill is not inserted, and the DRC deck did not check density; filler cells close the rows.
 - Slack through the SRAMs, power and IR drop rest on typical-only SRAM views and are estimates.
+- The layout's area and clock tree move by up to 10,000 um2 and 1.1 ns with small changes of constraint, so settings were judged on routed results, one at a time.
 
 ## Using the repository
 
@@ -94,7 +99,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It synthesizes the design and proves the netlist equal to the RTL, runs the layout flow through global placement and proves the placed netlist equal to the RTL, runs `signoff run --early` on the placed DEF and the floorplan check (with a run on a corrupted copy that must fail), runs the sign-off groups `lock`, `design`, `bench`, `coverage` and `mutants`, runs every bench run in lockstep against the cycle reference (with an older RTL that must mismatch), runs both stepping B forms in lockstep over every stepping B bench run (with a broken patch that must mismatch), and runs the four-state reset check (with a broken copy that must fail).
+It synthesizes the design and proves the netlist equal to the RTL, runs the layout flow through global placement and proves the placed netlist equal to the RTL, runs `signoff run --early` on the placed DEF at both grades and the floorplan check (with a run on a corrupted copy that must fail), runs the sign-off groups `lock`, `design`, `bench`, `coverage` and `mutants`, runs every bench run in lockstep against the cycle reference (with an older RTL that must mismatch), runs both stepping B forms in lockstep over every stepping B bench run (with a broken patch that must mismatch), runs the four-state reset check (with a broken copy that must fail), runs the unit testbenches of the mutant survivors (each with its mutant applied, which must fail), and runs every bench run of both revisions at 11.111 ns on the mended copy of the bench (with the locked bench, which must fail).
 
 Other targets are listed in the following table.
 
@@ -103,9 +108,9 @@ Other targets are listed in the following table.
 | `make synth` | netlist in build/synth/ |
 | `make place` | placed DEF in build/layout/ |
 | `make final` | routed DEF, GDS and netlist in build/layout/final/ |
-| `make signoff` | every stage of both revisions from a clean checkout to GDS, both whole sign-off runs, the project's own checks of both, the ECO's equivalence check and both revisions' hand-off views; `SIGNOFF_FLAGS=--release` applies the release bars |
-| `make own-checks` | floorplan, lockstep, scan shift, reset X and scan_en arrival checks, each with its bad-input run |
-| `make handoff` | hand-off views of both revisions in build/handoff/base/ and build/handoff/stepping_b/: GDS, LEF abstract, netlist, and SPEF, Liberty and a standalone SDC of each mode for ss, tt and ff |
+| `make signoff` | every stage of both revisions from a clean checkout to GDS, the whole sign-off runs of both revisions at both grades (one after the other), the project's own checks of both, the ECO's equivalence check and both revisions' hand-off views at both grades; `SIGNOFF_FLAGS=--release` applies the release bars, and `SIGNOFF_FLAGS_90` (by default the same) those of the 90 MHz runs, whose failure fails make only after every 80 MHz run |
+| `make own-checks` | floorplan, lockstep, scan shift, reset X, scan_en arrival and 90 MHz bench checks, each with its bad-input run |
+| `make handoff` | hand-off views of both revisions at 80 MHz in build/handoff/base/ and build/handoff/stepping_b/, and at 90 MHz in build/handoff/base_90/ and build/handoff/stepping_b_90/: GDS, LEF abstract, netlist, and SPEF, Liberty and a standalone SDC of each mode for ss, tt and ff |
 | `make stepping-b-rtl`, `make stepping-b-synth` | the stepping B RTL (the base RTL with [eco/stepping_b.patch](eco/stepping_b.patch)) and its netlist in build/stepping_b/ |
 | `make eco-trial` | the stepping B patch on the base's clock-tree database, with setup on placement and global routes |
 | `make eco` | the stepping B ECO on the routed base database, in build/stepping_b/layout/ |
@@ -117,8 +122,11 @@ Other targets are listed in the following table.
 | `make scan-shift` | shift through every scan chain of the final netlist |
 | `make scan-enable` | the arrival of scan_en at the SCE pin of every scan flop and clock gate under the shift constraints at ss_100C_1v60, on the routed layout; `make scan-enable-bad` opens one SCE pin, which must fail |
 | `make bench` | every bench run in Verilator |
+| `make bench-90`, `make bench-90-bad` | every bench run of both revisions at 11.111 ns on a copy of the bench with the register host's fault mended ([tests/cases/bench_host_result_kept.patch](tests/cases/bench_host_result_kept.patch)), and the locked bench's `core_reset` run at 11.111 ns, which must fail |
+| `make unit-tests`, `make unit-tests-mutants` | the unit testbenches of tests/unit/ on the RTL, and each with its mutant survivor applied, which must fail |
+| `make report-setup-units` | setup endpoints of the routed layout by unit and slack band at ss_100C_1v60, at the grade of `CORE_PERIOD_NS` (90 MHz unless given) |
 | `make power-report` | the power check of sign-off on the routed layout, broken down by class and origin, and the clock-gating coverage by unit, in build/power/; `make power-report-bad` and `make gating-coverage-bad` run the scripts on broken inputs |
-| `make report-clock-tree` | insertion delay, skew, port register and SRAM clock arrivals and the hit registers' offset; `make report-clock-tree-hit-bad` moves the hit registers away, which must fail |
+| `make report-clock-tree` | insertion delay, skew, levels, port register and SRAM clock arrivals and the hit registers' offset; `make report-clock-tree-hit-bad` moves the hit registers away, which must fail |
 | `make handoff-input-hold-bad` | the input hold check of the hand-off views on a constraint with one input 1 ns early, which must fail |
 
 `build/` may be a link to a cache folder; a clean checkout rebuilds every result from committed files.
@@ -135,7 +143,7 @@ The RTL is frozen at commit `a443050`, whose netlist is the trial netlist of the
 | [doc/interface.rst](doc/interface.rst) | ports, command and beat formats, registers, reset rules |
 | [doc/design_review.rst](doc/design_review.rst) | findings against the plan and their resolution |
 | [doc/integration.rst](doc/integration.rst) | integration notes: outline, pins, supplies, hand-off views, clocks, test |
-| [doc/release.rst](doc/release.rst) | release 1.0: the commit, the clean-checkout run, what was signed off and the deliverables; the state of release 1.1 |
+| [doc/release.rst](doc/release.rst) | release 1.0: the commit, the clean-checkout run, what was signed off and the deliverables; release 1.1; the state of release 1.2 |
 | [doc/models.rst](doc/models.rst) | the Murphi models of the lookup protocol |
 | [tb/README.rst](tb/README.rst) | the testbench runs |
 | [runs/](runs/) | the run table and the records of the runs that decided something |
