@@ -268,9 +268,11 @@ SIGNOFF OPEN) are made, on the layout of commit ``f0c1ec0``. The 90 MHz run
 passes every check but the locked testbench's ``test=core_reset`` run and
 the three checks that depend on it, which fail on a fault of the bench's
 register host at 11.111 ns and stand on the pending list. Stepping B's
-80 MHz run ``signoff_eco_4`` (SIGNOFF PASS, 30 checks, 216 cells added) is
-recorded. Its 90 MHz run, the project's own ECO equivalence proof on this
-base and the clean-checkout ``make signoff`` run of the release commit are
-still to be made. The release run is
+runs ``signoff_eco_4`` (80 MHz) and ``signoff_eco_90_1`` (90 MHz) are
+recorded, both SIGNOFF PASS with 30 checks and 216 cells added, setup
++1.049 ns and +0.244 ns. The project's own equivalence check of the ECO gave
+no answer within its budget and stands on the pending list, and the
+clean-checkout ``make signoff`` run of the release commit is still to be
+made. The release run is
 ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_FLAGS_90= LAYOUT_THREADS=10``,
 since the 90 MHz runs end SIGNOFF OPEN while the testbench item stands.

@@ -45,3 +45,19 @@ luma_inter_eco,setup_slack_ns,1.0492
 luma_inter_eco,synth_cells,48092
 luma_inter_eco,timed_endpoints,66503
 luma_inter_eco,wire_length_um,4.74238e+06
+luma_inter_eco_90,bench_hit_latency_cycles,23
+luma_inter_eco_90,bench_list_cycles,30
+luma_inter_eco_90,cell_area_um2,800811
+luma_inter_eco_90,core_area_um2,6.27433e+06
+luma_inter_eco_90,die_area_um2,6.32928e+06
+luma_inter_eco_90,eco_cells,216
+luma_inter_eco_90,excepted_endpoints,2624
+luma_inter_eco_90,exceptions,16
+luma_inter_eco_90,hold_slack_ns,0.111639
+luma_inter_eco_90,max_delays_ns,11.111
+luma_inter_eco_90,period_ns,11.111
+luma_inter_eco_90,power_mw,98.1902
+luma_inter_eco_90,setup_slack_ns,0.243948
+luma_inter_eco_90,synth_cells,48092
+luma_inter_eco_90,timed_endpoints,66503
+luma_inter_eco_90,wire_length_um,4.74238e+06

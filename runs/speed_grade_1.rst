@@ -342,8 +342,10 @@ step. The stepping B GDS of the first ECO run had been merged with a layer
 file that named another trial's views, and its LVS found the SRAMs out of
 place. The GDS was merged again, LVS passed alone, and the recorded runs
 were made on it, the stepping B run after the patch's scan fix of section
-3. Stepping B's 90 MHz run was still running when this record was written.
-The results are given in the following table, with
+3. Stepping B's 90 MHz run ``signoff_eco_90_1`` also gave SIGNOFF PASS with
+30 checks: setup +0.244 ns, hold +0.112 ns, 98.19 mW, 216 cells added. The
+project's own equivalence check of the ECO (``make equivalence-eco``) gave
+no answer within its 3,600 s budget (exit 2). The results are given in the following table, with
 release 1.1's recorded runs beside them.
 
 .. list-table::

@@ -4,7 +4,7 @@
 
 ![Routed layout of the base revision](doc/layout.png)
 
-**Release 1.2 adds a 90 MHz speed grade of both revisions on one layout, and is not yet released.** The layout is closed at 90 MHz (11.111 ns) and signs off both grades. The base revision gives SIGNOFF PASS at 80 MHz and SIGNOFF OPEN at 90 MHz, where every check passes but the locked testbench's `test=core_reset` run, which fails at 11.111 ns on a fault of the bench's register host and stands on the pending list with its four dependent items (section "Closed and open"). No clean-checkout release run of release 1.2 has been made yet. Release 1.1, signed off at 80 MHz by the clean-checkout run `release_3` of commit `451dc91` ([runs/release_3.rst](runs/release_3.rst), [doc/release.rst](doc/release.rst), section 8), stays the released version and builds from that commit. Release 1.0 is built from commit `927dd83`.
+**Release 1.2 adds a 90 MHz speed grade of both revisions on one layout, and is not yet released.** The layout is closed at 90 MHz (11.111 ns) and signs off both grades. Stepping B gives SIGNOFF PASS at both grades. The base revision gives SIGNOFF PASS at 80 MHz and SIGNOFF OPEN at 90 MHz, where every check passes but the locked testbench's `test=core_reset` run, which fails at 11.111 ns on a fault of the bench's register host and stands on the pending list with its four dependent items (section "Closed and open"). No clean-checkout release run of release 1.2 has been made yet. Release 1.1, signed off at 80 MHz by the clean-checkout run `release_3` of commit `451dc91` ([runs/release_3.rst](runs/release_3.rst), [doc/release.rst](doc/release.rst), section 8), stays the released version and builds from that commit. Release 1.0 is built from commit `927dd83`.
 
 Release 1.2 needs no RTL change. Synthesis and the flow read the 90 MHz period, the tree builder copies clock gates beside their registers, and the base closes the paths that stepping B's patch lengthens with 0.8 ns in hand, so that the ECO also meets 90 MHz ([runs/speed_grade_1.rst](runs/speed_grade_1.rst)). The port budgets of both grades are shares of the period, derived in the plan (section 10).
 
@@ -38,20 +38,20 @@ The base revision's release 1.2 figures come from its recorded whole sign-off ru
 | Hand-off views | GDS, LEF, netlist, Liberty and SPEF at three corners, SDC per mode, for each grade | built and checked against the final DEF in build/handoff/base/ | built and checked in build/handoff/base_90/ | built, 80 MHz only | `make handoff-base` |
 | scan_en at the SCE pins of 15,697 scan flops and 340 clock gates, shift mode, ss_100C_1v60 | within the 25 ns budget and the 50 ns period | latest 39.155 ns, slack +13.236 ns | the same layout | +14.607 ns (measured on 1.1) | `make scan-enable` |
 
-Stepping B's release 1.2 figures come from its recorded whole sign-off run `signoff_eco_4` (80 MHz) on the ECO's layout of the release 1.2 base, the 90 MHz run `signoff_eco_90_1` being unfinished at this commit, and release 1.1's from `signoff_eco_3`, unless the run column says otherwise.
+Stepping B's release 1.2 figures come from its recorded whole sign-off run `signoff_eco_4` (80 MHz) and `signoff_eco_90_1` (90 MHz) on the ECO's layout of the release 1.2 base, and release 1.1's from `signoff_eco_3`, unless the run column says otherwise.
 
 | Target | Requirement | 1.2 at 80 MHz | 1.2 at 90 MHz | 1.1 at 80 MHz | Run (1.2) |
 |---|---|---|---|---|---|
-| Verdict | SIGNOFF PASS | PASS, 30 checks | not yet recorded (running at this commit) | PASS, 30 checks | `signoff_eco_4` |
+| Verdict | SIGNOFF PASS | PASS, 30 checks | PASS, 30 checks | PASS, 30 checks | `signoff_eco_4` |
 | Function | the stepping B victim rule (interface specification, section 8.3), cycle by cycle | both stepping B RTL forms run in lockstep over all 11 bench runs; all 11 `_stepping_b` bench runs pass | 11 of 11 `_stepping_b` runs pass at 11.111 ns on the mended bench | the same | `make lockstep-stepping-b`, `bench`, `make bench-90` |
-| Equivalence of the layout's netlist with the stepping B RTL | proven | sign-off's `equiv` passes; the project's own equivalence run had not decided after 780 s of its 3,600 s budget at this commit | the same netlist | EQUIVALENT (exit 0) | `signoff_eco_4`, `make equivalence-eco` |
+| Equivalence of the layout's netlist with the stepping B RTL | proven | sign-off's `equiv` passes; the project's own equivalence run gave no answer within its 3,600 s budget (exit 2, pending) | sign-off's `equiv` passes | EQUIVALENT (exit 0) | `signoff_eco_4`, `make equivalence-eco` |
 | ECO size | at most 300 cells added or moved | 216 added, none moved, no base cell moved | the same layout | 163 added | `goals`, `frozen` |
-| Setup at ss_100C_1v60 | at least +0.10 ns at 80 MHz, at least 0 at 90 MHz | +1.049 ns (func) | +0.081 ns by the flow's estimate; sign-off run not yet recorded | +0.120 ns | `slack`, `goals` |
-| Hold | slack >= 0 | +0.112 ns at ff_n40C_1v95 | +0.120 ns by the flow's estimate | +0.119 ns | `slack` |
-| Power | at most 119.0 mW | 86.9 mW | not yet recorded | 85.5 mW | `power`, `goals` |
-| Static IR drop | at most 3% | 0.33% (5.9 mV), estimate | not yet recorded | 0.33% | `ir` |
+| Setup at ss_100C_1v60 | at least +0.10 ns at 80 MHz, at least 0 at 90 MHz | +1.049 ns (func) | +0.244 ns (func) | +0.120 ns | `slack`, `goals` |
+| Hold | slack >= 0 | +0.112 ns at ff_n40C_1v95 | +0.112 ns | +0.119 ns | `slack` |
+| Power | at most 119.0 mW | 86.9 mW | 98.2 mW | 85.5 mW | `power`, `goals` |
+| Static IR drop | at most 3% | 0.33% (5.9 mV), estimate | estimate, passes | 0.33% | `ir` |
 | DRC, LVS, routing, antennas | clean, met1 to met4 | clean (density not checked), 0 router violations | the same layout | clean | `drc`, `lvs` |
-| Coverage, mutants | 90%; 85% and 70% | 99.5% lines, 98.6% branches; 86.7% and 90% | not judged (testbench fault) | 99.5%, 98.6%; 86.7%, 90% | `coverage`, `mutants` |
+| Coverage, mutants | 90%; 85% and 70% | 99.5% lines, 98.6% branches; 86.7% and 90% | passes (the stepping B bench runs pass at 11.111 ns) | 99.5%, 98.6%; 86.7%, 90% | `coverage`, `mutants` |
 | Floorplan, scan shift through 16 chains, reset X on the netlist, scan_en arrival | pass | pass (scan_en slack +13.236 ns) | the same layout | pass | `make own-checks-stepping-b` |
 | Hand-off views | as the base revision's | built and checked in build/handoff/stepping_b/, input hold with an ideal edge +0.199 ns | built and checked in build/handoff/stepping_b_90/, +0.199 ns | built and checked | `make handoff-stepping-b` |
 
@@ -68,7 +68,7 @@ Closed:
 - Release 1.1 and release 1.0, each signed off by a clean-checkout run ([runs/release_3.rst](runs/release_3.rst), [runs/release_1.rst](runs/release_1.rst)).
 
 Open:
-- Stepping B's recorded 90 MHz run `signoff_eco_90_1` was running at this commit; its setup at 90 MHz stands at +0.081 ns by the flow's estimate only. The project's own equivalence check of the ECO netlist (`make equivalence-eco`) had not decided after 780 s of its 3,600 s budget; an earlier run on the first ECO of this base was stopped undecided after 2,460 s, while sign-off's `equiv` passes on the ECO (`signoff_eco_4`). Its bad-input run was not made on this base.
+- The project's own equivalence check of the ECO netlist (`make equivalence-eco`) gave no answer within its 3,600 s budget on the release 1.2 ECO (exit 2), and stands in signoff/pending; sign-off's `equiv` passes on the ECO at both grades. Its bad-input run was not made on this base.
 - The release 1.2 clean-checkout run (`make signoff SIGNOFF_FLAGS=--release SIGNOFF_FLAGS_90= LAYOUT_THREADS=10`) has not been made. Since the whole runs must go one at a time on this machine, it will take about four hours.
 - At 90 MHz the locked testbench fails its `test=core_reset` run: a caller of the bench's register host can miss the end of its own access when the next access takes the host over in the same timestep, and then returns the next access's word. The block returned the right word at its port. The bench is locked, so `bench`, `coverage`, `mutants` and `gatesim` of both 90 MHz configurations stand in signoff/pending, and `make bench-90` runs all 22 runs of both revisions at 11.111 ns on a copy with the host mended (all pass); `make bench-90-bad` shows the locked bench failing ([runs/speed_grade_1.rst](runs/speed_grade_1.rst), section 5).
 - The clock tree was not redesigned. The tree builder's trunk is a binary tree from the die's centre whose branches turn back at the quadrant centres; at 90 MHz the release 1.2 tree has 16 to 21 levels and a mean insertion delay of 4.906 ns, against 15 to 19 and 4.617 ns in release 1.1. Gate copies beside their registers (`-clone_clock_gates`) are in; a trunk balanced at the gate inputs is not built ([runs/speed_grade_1.rst](runs/speed_grade_1.rst), section 4).
