@@ -105,6 +105,15 @@ eco: $(ECO_FINAL)/luma_inter.gds
 # ----------------------------------------------------------------------------
 # Equivalence of the ECO's netlist with the stepping B RTL
 # ----------------------------------------------------------------------------
+# Two legs. The direct proof of the routed ECO netlist against the RTL gave
+# no answer within 3,600 s on the release 1.2 base, whose tree builder
+# copies clock gates: eqcheck found no partner for the 70 copies, and the
+# data cones behind them stayed open. Leg one proves the stepping B RTL
+# equal to its synthesized netlist with registers free; leg two proves that
+# netlist equal to the ECO's routed netlist register by register (mode
+# strict), taking the tree builder's copies of a clock gate as copies
+# (cloned_gates: allow). Scan is off and scan_out is taken off both sides.
+
 # $(1) netlist, $(2) real folder. Take the hints from the stepping B
 # synthesis, which keeps the base structure, since the base synthesis' own
 # stages left the interpolator's points undecided.
@@ -123,6 +132,20 @@ define eco-eqcheck
 	  tail -5 eqcheck.log; echo "eqcheck exit $$(cat status)"
 endef
 
+# $(1) routed netlist, $(2) real folder: leg two against the stepping B
+# synthesized netlist
+define eco-eqcheck-paired
+	rm -rf $(2)
+	mkdir -p $(2)/in
+	python3 scripts/remove_output_port.py $(ECO_SYNTH_NETLIST) scan_out $(2)/in/golden.v
+	python3 scripts/remove_output_port.py $(1) scan_out $(2)/in/luma_inter.v
+	cp $(SLOW_LIB) $(SRAM_LIBS) $(2)/in/
+	sed -e 's/^budget_wall_s: .*/budget_wall_s: $(ECO_EQCHECK_BUDGET)/' \
+	    tools/eqcheck_paired.yaml > $(2)/job.yaml
+	cd $(2) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; echo $$? > status; \
+	  tail -5 eqcheck.log; echo "eqcheck exit $$(cat status)"
+endef
+
 # Equivalence run settings
 ECO_EQCHECK_BUDGET := 3600
 ECO_FINAL_NETLIST  := $(ECO_FINAL)/luma_inter.v
@@ -132,14 +155,18 @@ EQCHECK_ECO_BAD    := $(BUILD_DIR)/stepping_b/eqcheck_eco_bad
 .PHONY: equivalence-eco equivalence-eco-bad
 
 equivalence-eco: $(ECO_FINAL_NETLIST) $(ECO_SYNTH_NETLIST)
-	$(call eco-eqcheck,$(ECO_FINAL_NETLIST),$(EQCHECK_ECO))
-	test "$$(cat $(EQCHECK_ECO)/status)" -eq 0
+	rm -rf $(EQCHECK_ECO)
+	$(call eco-eqcheck,$(ECO_SYNTH_NETLIST),$(EQCHECK_ECO)/synth)
+	$(call eco-eqcheck-paired,$(ECO_FINAL_NETLIST),$(EQCHECK_ECO)/layout)
+	test "$$(cat $(EQCHECK_ECO)/synth/status)" -eq 0
+	test "$$(cat $(EQCHECK_ECO)/layout/status)" -eq 0
 
-# Bad input with one hit inverter tied low. Expect exit 2 rather than 1,
-# since eqcheck finds the difference but no run to it from its free start.
+# Bad input for leg two with one hit inverter tied low. eqcheck lists the
+# points that differ and ends with exit 2, since the changed enable leaves
+# the copies of a clock gate without a partner.
 equivalence-eco-bad: $(ECO_FINAL_NETLIST) $(ECO_SYNTH_NETLIST)
 	mkdir -p $(ECO_DIR)/bad
 	python3 scripts/tie_eco_input.py $(ECO_FINAL_NETLIST) $(ECO_DIR)/bad/luma_inter.v
-	$(call eco-eqcheck,$(ECO_DIR)/bad/luma_inter.v,$(EQCHECK_ECO_BAD))
+	$(call eco-eqcheck-paired,$(ECO_DIR)/bad/luma_inter.v,$(EQCHECK_ECO_BAD))
 	test "$$(cat $(EQCHECK_ECO_BAD)/status)" -ne 0
-	grep -m 1 'diagnosis: suspect: eco_rank_hit_inverter_' $(EQCHECK_ECO_BAD)/eqcheck.log
+	grep -m 1 'diagnosis: points that differ' $(EQCHECK_ECO_BAD)/eqcheck.log | cut -c 1-300
