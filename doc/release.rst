@@ -270,8 +270,9 @@ the three checks that depend on it, which fail on a fault of the bench's
 register host at 11.111 ns and stand on the pending list. Stepping B's
 runs ``signoff_eco_4`` (80 MHz) and ``signoff_eco_90_1`` (90 MHz) are
 recorded, both SIGNOFF PASS with 30 checks and 216 cells added, setup
-+1.049 ns and +0.244 ns. The project's own equivalence check of the ECO gave
-no answer within its budget and stands on the pending list, and the
++1.049 ns and +0.244 ns. The project's own equivalence check proves the
+ECO's routed netlist equal to the stepping B RTL in two legs (90 MHz speed grade, first closure
+runs, section 7), and the
 clean-checkout ``make signoff`` run of the release commit is still to be
 made. The release run is
 ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_FLAGS_90= LAYOUT_THREADS=10``,

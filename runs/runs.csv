@@ -50,3 +50,4 @@ signoff_90_1,2026-12-23,signoff,0.244,,0.112,,0,798729,"recorded whole 90 MHz ru
 signoff_7,2026-12-23,signoff,1.050,,0.112,,0,798729,"recorded whole 80 MHz run on t90_l: SIGNOFF PASS, 29 checks; power 87.1 mW; mutants 28 of 30, 18 of 20 (runs/speed_grade_1.rst)"
 signoff_eco_4,2026-12-23,signoff,1.049,,0.112,,0,800811,"recorded whole 80 MHz run of stepping B on t90_l after the patch moved the SCD pin off the ranker: SIGNOFF PASS, 30 checks; 216 cells added; power 86.9 mW (runs/speed_grade_1.rst)"
 signoff_eco_90_1,2026-12-23,signoff,0.244,,0.112,,0,800811,"recorded whole 90 MHz run of stepping B on t90_l: SIGNOFF PASS, 30 checks; 216 cells added; power 98.2 mW; the stepping B bench runs pass at 11.111 ns (runs/speed_grade_1.rst)"
+equiv_eco_13,2026-12-23,equivalence,,,,,,,"make equivalence-eco on the ECO of signoff_eco_4: the stepping B RTL against its synthesized netlist EQUIVALENT (exit 0, 26 s), that netlist against the routed ECO netlist register by register with clock-gate copies taken as copies EQUIVALENT (exit 0, 6 s); bad input exit 2 (runs/speed_grade_1.rst, section 7)"

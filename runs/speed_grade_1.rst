@@ -413,3 +413,44 @@ tree's own cells from 27,719 to 29,595 um2, since the release 1.2 tree
 is deeper (section 4). The power report of the release 1.2 base by origin
 gives 11.21 mW to the clock tree and 8.96 mW to the buffers of global
 placement's repair (``make power-report``).
+
+7 ECO equivalence in two legs
+=============================
+
+On the release 1.2 ECO the direct proof of the routed netlist against the
+stepping B RTL, as release 1.1 made it, gave no answer within 3,600 s
+(exit 2). Its diagnosis found no partner for 70 copies of clock gates that
+the tree builder made beside their registers (``-clone_clock_gates``), and
+115 data points behind them stayed undecided. ``make equivalence-eco`` now
+proves the same claim in two legs, run on the ECO of section 6
+(``equiv_eco_13``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 15 15
+
+   * - Leg
+     - Claim
+     - Result
+     - Wall time
+   * - Stepping B RTL against its synthesized netlist
+     - mode replace, registers free, scan_en held at 0
+     - EQUIVALENT (exit 0)
+     - 26 s
+   * - Synthesized netlist against the routed ECO netlist
+     - mode strict, register by register, copies of a clock gate taken as
+       copies (``cloned_gates: allow``), scan_en held at 0
+     - EQUIVALENT (exit 0)
+     - 6 s
+   * - Bad input: routed ECO netlist with one hit inverter tied low, leg two
+     - as leg two
+     - exit 2, 1,377 points that differ
+     - 279 s
+
+The bad input does not end with exit 1: the changed enable leaves the
+copies of a clock gate without a partner, and the verdict is an
+unmatched-register one that lists the points that differ. The check
+passes only on exit 0 of both legs, and fails on any other exit.
+``cloned_gates: allow`` takes a copy of a clock gate to power up as its
+original does; a gate's latch is transparent while the clock is low, so
+both hold the same enable from the first low phase on.

@@ -44,7 +44,7 @@ Stepping B's release 1.2 figures come from its recorded whole sign-off run `sign
 |---|---|---|---|---|---|
 | Verdict | SIGNOFF PASS | PASS, 30 checks | PASS, 30 checks | PASS, 30 checks | `signoff_eco_4` |
 | Function | the stepping B victim rule (interface specification, section 8.3), cycle by cycle | both stepping B RTL forms run in lockstep over all 11 bench runs; all 11 `_stepping_b` bench runs pass | 11 of 11 `_stepping_b` runs pass at 11.111 ns on the mended bench | the same | `make lockstep-stepping-b`, `bench`, `make bench-90` |
-| Equivalence of the layout's netlist with the stepping B RTL | proven | sign-off's `equiv` passes; the project's own equivalence run gave no answer within its 3,600 s budget (exit 2, pending) | sign-off's `equiv` passes | EQUIVALENT (exit 0) | `signoff_eco_4`, `make equivalence-eco` |
+| Equivalence of the layout's netlist with the stepping B RTL | proven | EQUIVALENT (exit 0) in two legs: the RTL against its synthesized netlist, then that netlist against the routed ECO netlist register by register; sign-off's `equiv` passes | sign-off's `equiv` passes on the same layout | EQUIVALENT (exit 0) | `signoff_eco_4`, `make equivalence-eco` |
 | ECO size | at most 300 cells added or moved | 216 added, none moved, no base cell moved | the same layout | 163 added | `goals`, `frozen` |
 | Setup at ss_100C_1v60 | at least +0.10 ns at 80 MHz, at least 0 at 90 MHz | +1.049 ns (func) | +0.244 ns (func) | +0.120 ns | `slack`, `goals` |
 | Hold | slack >= 0 | +0.112 ns at ff_n40C_1v95 | +0.112 ns | +0.119 ns | `slack` |
@@ -63,12 +63,12 @@ Closed:
 - The 90 MHz grade's limits are copied from the lock as they stand, with sign-off configurations of both revisions at 90 MHz beside the 80 MHz ones. Both mode constraint files take the core period from the run, compute the port budgets as shares of it, and bound the resets and crossings at it in both modes ([doc/specification.rst](doc/specification.rst), section 10).
 - Release 1.1's layout was measured at 90 MHz: setup -1.026 ns, 290 endpoints, by unit and slack band ([runs/speed_grade_1.rst](runs/speed_grade_1.rst), section 1). The layout flow closes 90 MHz without RTL changes.
 - scan_en's transition in the shift mode is checked on the routed layout to every SCE pin (`make scan-enable`, with a bad input), and the integration notes state its requirement ([runs/scan_enable_1.rst](runs/scan_enable_1.rst)).
+- The ECO netlist is proven equal to the stepping B RTL (`make equivalence-eco`, exit 0) in two legs, since the direct proof gave no answer within 3,600 s on the release 1.2 ECO, whose tree builder copies clock gates: the RTL against its synthesized netlist with registers free, then that netlist against the routed ECO netlist register by register with the copies of a clock gate taken as copies. Its bad input (one hit inverter tied low) fails with exit 2, an unmatched-register verdict that lists 1,377 points that differ, not with exit 1 ([runs/speed_grade_1.rst](runs/speed_grade_1.rst), section 7).
 - Every mutant survivor of both revisions has a unit testbench in `tests/` that fails with the mutant applied (`make unit-tests-mutants`, in CI; [tb/README.rst](tb/README.rst), section 6).
 - The four faults of the speed grade's plan are in the design review (section 3).
 - Release 1.1 and release 1.0, each signed off by a clean-checkout run ([runs/release_3.rst](runs/release_3.rst), [runs/release_1.rst](runs/release_1.rst)).
 
 Open:
-- The project's own equivalence check of the ECO netlist (`make equivalence-eco`) gave no answer within its 3,600 s budget on the release 1.2 ECO (exit 2), and stands in signoff/pending; sign-off's `equiv` passes on the ECO at both grades. Its bad-input run was not made on this base.
 - The release 1.2 clean-checkout run (`make signoff SIGNOFF_FLAGS=--release SIGNOFF_FLAGS_90= LAYOUT_THREADS=10`) has not been made. Since the whole runs must go one at a time on this machine, it will take about four hours.
 - At 90 MHz the locked testbench fails its `test=core_reset` run: a caller of the bench's register host can miss the end of its own access when the next access takes the host over in the same timestep, and then returns the next access's word. The block returned the right word at its port. The bench is locked, so `bench`, `coverage`, `mutants` and `gatesim` of both 90 MHz configurations stand in signoff/pending, and `make bench-90` runs all 22 runs of both revisions at 11.111 ns on a copy with the host mended (all pass); `make bench-90-bad` shows the locked bench failing ([runs/speed_grade_1.rst](runs/speed_grade_1.rst), section 5).
 - The clock tree was not redesigned. The tree builder's trunk is a binary tree from the die's centre whose branches turn back at the quadrant centres; at 90 MHz the release 1.2 tree has 16 to 21 levels and a mean insertion delay of 4.906 ns, against 15 to 19 and 4.617 ns in release 1.1. Gate copies beside their registers (`-clone_clock_gates`) are in; a trunk balanced at the gate inputs is not built ([runs/speed_grade_1.rst](runs/speed_grade_1.rst), section 4).
