@@ -454,3 +454,10 @@ passes only on exit 0 of both legs, and fails on any other exit.
 ``cloned_gates: allow`` takes a copy of a clock gate to power up as its
 original does; a gate's latch is transparent while the clock is low, so
 both hold the same enable from the first low phase on.
+
+Three direct proofs of the routed ECO netlist against the RTL with the
+copies allowed were also run, on three threads each: mode replace with
+``cloned_gates: allow``, the same with ``clock_gates: as_enables``, and
+register by register. All three were still searching when they were
+stopped after 1,500 to 1,560 s, to free the machine for the release run,
+so the direct proof stays undecided and the check uses the two legs.
