@@ -262,18 +262,21 @@ grades. It is closed at 90 MHz, with clock gates copied beside their
 registers and 0.8 ns in hand on the paths that stepping B's patch
 lengthens, and no RTL change (90 MHz speed grade, first closure runs).
 
-Release 1.2 is not released yet. The base revision's recorded whole runs
-``signoff_7`` (80 MHz, SIGNOFF PASS, 29 checks) and ``signoff_90_1`` (90 MHz,
-SIGNOFF OPEN) are made, on the layout of commit ``f0c1ec0``. The 90 MHz run
-passes every check but the locked testbench's ``test=core_reset`` run and
-the three checks that depend on it, which fail on a fault of the bench's
-register host at 11.111 ns and stand on the pending list. Stepping B's
-runs ``signoff_eco_4`` (80 MHz) and ``signoff_eco_90_1`` (90 MHz) are
-recorded, both SIGNOFF PASS with 30 checks and 216 cells added, setup
-+1.049 ns and +0.244 ns. The project's own equivalence check proves the
-ECO's routed netlist equal to the stepping B RTL in two legs (90 MHz speed grade, first closure
-runs, section 7), and the
-clean-checkout ``make signoff`` run of the release commit is still to be
-made. The release run is
-``make signoff SIGNOFF_FLAGS=--release SIGNOFF_FLAGS_90= LAYOUT_THREADS=10``,
-since the 90 MHz runs end SIGNOFF OPEN while the testbench item stands.
+Release 1.2 is released by the clean-checkout run ``release_4`` of commit
+``78cb524`` (Release 1.2 clean-checkout run), which rebuilt both revisions
+and ran ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_FLAGS_90=
+LAYOUT_THREADS=10`` in 192 min with exit status 0. Both revisions give
+SIGNOFF PASS at 80 MHz under the release bars (30 and 31 checks), and
+stepping B gives SIGNOFF PASS at 90 MHz (31 checks). The base revision's
+90 MHz run ends SIGNOFF OPEN, so that grade of the base is delivered but
+not signed off: it passes every check but the locked testbench's
+``test=core_reset`` run and the three checks that depend on it, which fail
+on a fault of the bench's register host at 11.111 ns and stand on the
+pending list. Every figure of the four runs equals that of the recorded
+runs ``signoff_7``, ``signoff_90_1``, ``signoff_eco_4`` and
+``signoff_eco_90_1``: setup +1.050 and +0.244 ns for the base, +1.049 and
++0.244 ns for stepping B, hold +0.112 ns, 216 cells added by the ECO. The
+project's own checks of both revisions pass, the ECO's routed netlist is
+proven equal to the stepping B RTL in two legs (90 MHz speed grade, first
+closure runs, section 7), and the view sets of both revisions at both
+grades are built and checked.

@@ -51,3 +51,4 @@ signoff_7,2026-12-23,signoff,1.050,,0.112,,0,798729,"recorded whole 80 MHz run o
 signoff_eco_4,2026-12-23,signoff,1.049,,0.112,,0,800811,"recorded whole 80 MHz run of stepping B on t90_l after the patch moved the SCD pin off the ranker: SIGNOFF PASS, 30 checks; 216 cells added; power 86.9 mW (runs/speed_grade_1.rst)"
 signoff_eco_90_1,2026-12-23,signoff,0.244,,0.112,,0,800811,"recorded whole 90 MHz run of stepping B on t90_l: SIGNOFF PASS, 30 checks; 216 cells added; power 98.2 mW; the stepping B bench runs pass at 11.111 ns (runs/speed_grade_1.rst)"
 equiv_eco_13,2026-12-23,equivalence,,,,,,,"make equivalence-eco on the ECO of signoff_eco_4: the stepping B RTL against its synthesized netlist EQUIVALENT (exit 0, 26 s), that netlist against the routed ECO netlist register by register with clock-gate copies taken as copies EQUIVALENT (exit 0, 6 s); bad input exit 2 (runs/speed_grade_1.rst, section 7)"
+release_4,2026-12-23,signoff,1.050,,0.112,,0,798729,"release 1.2: make signoff on a clean clone of 78cb524, 192 min, exit 0: base 80 MHz SIGNOFF PASS 30 checks (--release), base 90 MHz SIGNOFF OPEN on the pending testbench items, stepping B SIGNOFF PASS 31 checks at 80 MHz (--release) and 90 MHz; figures equal signoff_7, signoff_90_1, signoff_eco_4, signoff_eco_90_1 (runs/release_4.rst)"

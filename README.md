@@ -4,7 +4,7 @@
 
 ![Routed layout of the base revision](doc/layout.png)
 
-**Release 1.2 adds a 90 MHz speed grade of both revisions on one layout, and is not yet released.** The layout is closed at 90 MHz (11.111 ns) and signs off both grades. Stepping B gives SIGNOFF PASS at both grades. The base revision gives SIGNOFF PASS at 80 MHz and SIGNOFF OPEN at 90 MHz, where every check passes but the locked testbench's `test=core_reset` run, which fails at 11.111 ns on a fault of the bench's register host and stands on the pending list with its four dependent items (section "Closed and open"). No clean-checkout release run of release 1.2 has been made yet. Release 1.1, signed off at 80 MHz by the clean-checkout run `release_3` of commit `451dc91` ([runs/release_3.rst](runs/release_3.rst), [doc/release.rst](doc/release.rst), section 8), stays the released version and builds from that commit. Release 1.0 is built from commit `927dd83`.
+**Release 1.2 adds a 90 MHz speed grade of both revisions on one layout, and is released by the clean-checkout run `release_4` of commit `78cb524` (exit 0, 192 min; [runs/release_4.rst](runs/release_4.rst), [doc/release.rst](doc/release.rst), section 9).** The layout is closed at 90 MHz (11.111 ns) and signs off both grades. Both revisions give SIGNOFF PASS at 80 MHz under the release bars, and stepping B gives SIGNOFF PASS at 90 MHz. The base revision's 90 MHz grade ends SIGNOFF OPEN and is not signed off: every check passes but the locked testbench's `test=core_reset` run, which fails at 11.111 ns on a fault of the bench's register host and stands on the pending list with its four dependent items (section "Closed and open"). Release 1.1, signed off at 80 MHz by the clean-checkout run `release_3` of commit `451dc91` ([runs/release_3.rst](runs/release_3.rst)), stays buildable from that commit. Release 1.0 is built from commit `927dd83`.
 
 Release 1.2 needs no RTL change. Synthesis and the flow read the 90 MHz period, the tree builder copies clock gates beside their registers, and the base closes the paths that stepping B's patch lengthens with 0.8 ns in hand, so that the ECO also meets 90 MHz ([runs/speed_grade_1.rst](runs/speed_grade_1.rst)). The port budgets of both grades are shares of the period, derived in the plan (section 10).
 
@@ -66,10 +66,10 @@ Closed:
 - The ECO netlist is proven equal to the stepping B RTL (`make equivalence-eco`, exit 0) in two legs, since the direct proof gave no answer within 3,600 s on the release 1.2 ECO, whose tree builder copies clock gates: the RTL against its synthesized netlist with registers free, then that netlist against the routed ECO netlist register by register with the copies of a clock gate taken as copies. Its bad input (one hit inverter tied low) fails with exit 2, an unmatched-register verdict that lists 1,377 points that differ, not with exit 1 ([runs/speed_grade_1.rst](runs/speed_grade_1.rst), section 7).
 - Every mutant survivor of both revisions has a unit testbench in `tests/` that fails with the mutant applied (`make unit-tests-mutants`, in CI; [tb/README.rst](tb/README.rst), section 6).
 - The four faults of the speed grade's plan are in the design review (section 3).
+- Release 1.2 by the clean-checkout run `release_4` of commit `78cb524`: both revisions SIGNOFF PASS at 80 MHz with `--release`, stepping B SIGNOFF PASS at 90 MHz, the base SIGNOFF OPEN at 90 MHz on the testbench items alone, every own check and all four view sets passing, the bad inputs failing, and every figure equal to the recorded runs' ([runs/release_4.rst](runs/release_4.rst)).
 - Release 1.1 and release 1.0, each signed off by a clean-checkout run ([runs/release_3.rst](runs/release_3.rst), [runs/release_1.rst](runs/release_1.rst)).
 
 Open:
-- The release 1.2 clean-checkout run (`make signoff SIGNOFF_FLAGS=--release SIGNOFF_FLAGS_90= LAYOUT_THREADS=10`) has not been made. Since the whole runs must go one at a time on this machine, it will take about four hours.
 - At 90 MHz the locked testbench fails its `test=core_reset` run: a caller of the bench's register host can miss the end of its own access when the next access takes the host over in the same timestep, and then returns the next access's word. The block returned the right word at its port. The bench is locked, so `bench`, `coverage`, `mutants` and `gatesim` of both 90 MHz configurations stand in signoff/pending, and `make bench-90` runs all 22 runs of both revisions at 11.111 ns on a copy with the host mended (all pass); `make bench-90-bad` shows the locked bench failing ([runs/speed_grade_1.rst](runs/speed_grade_1.rst), section 5).
 - The clock tree was not redesigned. The tree builder's trunk is a binary tree from the die's centre whose branches turn back at the quadrant centres; at 90 MHz the release 1.2 tree has 16 to 21 levels and a mean insertion delay of 4.906 ns, against 15 to 19 and 4.617 ns in release 1.1. Gate copies beside their registers (`-clone_clock_gates`) are in; a trunk balanced at the gate inputs is not built ([runs/speed_grade_1.rst](runs/speed_grade_1.rst), section 4).
 - Standard-cell area is 798,729 um2, within the bar of 800,000 um2 and above the aim of 785,000 um2. The 0.8 ns margin that stepping B's ECO needs costs about 7,000 um2. Utilization is 47.2% routed against the aim of 46%.
