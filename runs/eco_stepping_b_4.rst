@@ -70,42 +70,29 @@ netlist passes ``cache_stepping_b``, the run whose cases fix the victim
 choice.
 
 The equivalence check proves the layout's netlist equal to the stepping B
-RTL (``make equivalence-eco``, 2 min 8 s):
-
-.. code-block:: text
-
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of
-   mode replace, with registers free (not paired one to one), assuming inputs
-   held at constants: scan_en=0
+RTL (``make equivalence-eco``, 2 min 8 s), with exit 0, registers matched
+freely and scan_en held at 0. The closing lines of this and the following
+equivalence runs are kept with the log excerpts in tools/.
 
 The check needs the stages of the stepping B synthesis, built like the base
 netlist, as hints. With the stages of the base synthesis, whose reference
 names differ, the interpolator's arithmetic points stayed undecided after
 3,600 s. A copy with the input of one hit inverter tied low
 (``make equivalence-eco-bad``) fails after 14 min (exit 2), and the
-difference is traced to that inverter:
-
-.. code-block:: text
-
-   diagnosis: points that differ, with registers paired by name or
-   behaviour (12): _16554_[0]:data, _16556_[0]:data, ...
-   diagnosis: suspect: eco_rank_hit_inverter_10 (sky130_fd_sc_hd__inv_2)
-   net eco_rank_hit_not_10
+difference is traced to that inverter: 12 points differ, and the cell
+named as the suspect is ``eco_rank_hit_inverter_10`` on net
+``eco_rank_hit_not_10``.
 
 3 A pin the first patch missed
 ==============================
 
 The first version of the patch found the ranker's pins by the cells' path
 names. Its layout passed ``cache_stepping_b`` at gate level, but the
-equivalence check ended undecided (exit 2) after 19 minutes:
-
-.. code-block:: text
-
-   diagnosis: points that differ, with registers paired by name or
-   behaviour (117): _16559_[1]:data, _16563_[97]:data, ...
-   diagnosis: suspect: u_fetch_unit.u_lookup_loop.event_misses[1]$_DFF_PP0_
-   diagnosis: no trace: no run was found that reaches a case in which the
-   designs part; 79 registers of the golden stayed unknown
+equivalence check ended undecided (exit 2) after 19 minutes. It found 117
+points that differ, named the miss count register
+``u_fetch_unit.u_lookup_loop.event_misses[1]`` as a suspect, and found no
+run from reset that reaches a difference, with 79 registers of the
+reference left unknown.
 
 The unproven points (the miss count, the line tags, the miss queue) share
 the ranker's cone and nothing else, so the cause lay in the ranker's

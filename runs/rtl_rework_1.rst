@@ -69,13 +69,8 @@ RTL whose look-ahead drops the hits of a stage that holds its job fails
 assertion catches a wrong look-ahead.
 
 The synthesized netlist is proven equal to the RTL (``make
-equivalence-synth``, 69 s including synthesis):
-
-.. code-block:: text
-
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of
-   mode replace, with registers free (not paired one to one), assuming inputs
-   held at constants: scan_en=0
+equivalence-synth``, 69 s including synthesis), with exit 0, registers
+matched freely and scan_en held at 0.
 
 4 Figures
 =========

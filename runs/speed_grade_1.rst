@@ -419,7 +419,7 @@ placement's repair (``make power-report``).
 
 On the release 1.2 ECO the direct proof of the routed netlist against the
 stepping B RTL, as release 1.1 made it, gave no answer within 3,600 s
-(exit 2). Its diagnosis found no partner for 70 copies of clock gates that
+(exit 2). It found no partner for 70 copies of clock gates that
 the tree builder made beside their registers (``-clone_clock_gates``), and
 115 data points behind them stayed undecided. ``make equivalence-eco`` now
 proves the same claim in two legs, run on the ECO of section 6
@@ -434,12 +434,12 @@ proves the same claim in two legs, run on the ECO of section 6
      - Result
      - Wall time
    * - Stepping B RTL against its synthesized netlist
-     - mode replace, registers free, scan_en held at 0
+     - registers matched freely, scan_en held at 0
      - EQUIVALENT (exit 0)
      - 26 s
    * - Synthesized netlist against the routed ECO netlist
-     - mode strict, register by register, copies of a clock gate taken as
-       copies (``cloned_gates: allow``), scan_en held at 0
+     - register by register, each copy of a clock gate taken as a copy of
+       its original, scan_en held at 0
      - EQUIVALENT (exit 0)
      - 6 s
    * - Bad input: routed ECO netlist with one hit inverter tied low, leg two
@@ -448,16 +448,16 @@ proves the same claim in two legs, run on the ECO of section 6
      - 279 s
 
 The bad input does not end with exit 1: the changed enable leaves the
-copies of a clock gate without a partner, and the verdict is an
-unmatched-register one that lists the points that differ. The check
+copies of a clock gate without a partner, and the check ends undecided
+for want of a partner while it lists the points that differ. The check
 passes only on exit 0 of both legs, and fails on any other exit.
-``cloned_gates: allow`` takes a copy of a clock gate to power up as its
+Taking a copy of a clock gate as a copy assumes that it powers up as its
 original does; a gate's latch is transparent while the clock is low, so
 both hold the same enable from the first low phase on.
 
 Three direct proofs of the routed ECO netlist against the RTL with the
-copies allowed were also run, on three threads each: mode replace with
-``cloned_gates: allow``, the same with ``clock_gates: as_enables``, and
-register by register. All three were still searching when they were
+copies allowed were also run, on three threads each: with registers
+matched freely, the same with the clock gates read as enables, and register
+by register. All three were still searching when they were
 stopped after 1,500 to 1,560 s, to free the machine for the release run,
 so the direct proof stays undecided and the check uses the two legs.

@@ -63,7 +63,7 @@ Closed:
 - The 90 MHz grade's limits are copied from the lock as they stand, with sign-off configurations of both revisions at 90 MHz beside the 80 MHz ones. Both mode constraint files take the core period from the run, compute the port budgets as shares of it, and bound the resets and crossings at it in both modes ([doc/specification.rst](doc/specification.rst), section 10).
 - Release 1.1's layout was measured at 90 MHz: setup -1.026 ns, 290 endpoints, by unit and slack band ([runs/speed_grade_1.rst](runs/speed_grade_1.rst), section 1). The layout flow closes 90 MHz without RTL changes.
 - scan_en's transition in the shift mode is checked on the routed layout to every SCE pin (`make scan-enable`, with a bad input), and the integration notes state its requirement ([runs/scan_enable_1.rst](runs/scan_enable_1.rst)).
-- The ECO netlist is proven equal to the stepping B RTL (`make equivalence-eco`, exit 0) in two legs, since the direct proof gave no answer within 3,600 s on the release 1.2 ECO, whose tree builder copies clock gates: the RTL against its synthesized netlist with registers free, then that netlist against the routed ECO netlist register by register with the copies of a clock gate taken as copies. Its bad input (one hit inverter tied low) fails with exit 2, an unmatched-register verdict that lists 1,377 points that differ, not with exit 1 ([runs/speed_grade_1.rst](runs/speed_grade_1.rst), section 7).
+- The ECO netlist is proven equal to the stepping B RTL (`make equivalence-eco`, exit 0) in two legs, since the direct proof gave no answer within 3,600 s on the release 1.2 ECO, whose tree builder copies clock gates: the RTL against its synthesized netlist with registers free, then that netlist against the routed ECO netlist register by register with the copies of a clock gate taken as copies. Its bad input (one hit inverter tied low) fails with exit 2 (undecided, since the copies of a clock gate then have no partner, with 1,377 points that differ listed), not with exit 1 ([runs/speed_grade_1.rst](runs/speed_grade_1.rst), section 7).
 - Every mutant survivor of both revisions has a unit testbench in `tests/` that fails with the mutant applied (`make unit-tests-mutants`, in CI; [tb/README.rst](tb/README.rst), section 6).
 - The four faults of the speed grade's plan are in the design review (section 3).
 - Release 1.2 by the clean-checkout run `release_4` of commit `78cb524`: both revisions SIGNOFF PASS at 80 MHz with `--release`, stepping B SIGNOFF PASS at 90 MHz, the base SIGNOFF OPEN at 90 MHz on the testbench items alone, every own check and all four view sets passing, the bad inputs failing, and every figure equal to the recorded runs' ([runs/release_4.rst](runs/release_4.rst)).
