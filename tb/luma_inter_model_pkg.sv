@@ -15,7 +15,7 @@ package luma_inter_model_pkg;
   localparam int LINE_SIZE       = 16;
   localparam int LINE_BEATS      = 16;
   localparam int MAX_OUTSTANDING = 8;
-  localparam int MAX_EDGE        = 65;
+  localparam int MAX_EDGE        = 129;
 
   // ==========================================================================
   // Commands
@@ -114,7 +114,6 @@ package luma_inter_model_pkg;
 
   localparam int ERROR_OPCODE      = 0;
   localparam int ERROR_MOTION_BEAT = 1;
-  localparam int ERROR_ANGULAR     = 2;
   localparam int ERROR_FABRIC_BEAT = 3;
 
   function automatic bit register_listed(bit [7:0] address);
@@ -309,7 +308,7 @@ package luma_inter_model_pkg;
     model_motion_t edge_entry [MAX_EDGE];
     bit            edge_available [MAX_EDGE];
     model_motion_t subblock [16][16];
-    int            intermediate [2][8][8];
+    int            list_sample [2][8][8];
     int            horizontal [15][8];
 
     function new();
@@ -438,10 +437,6 @@ package luma_inter_model_pkg;
         error_bits[ERROR_OPCODE] = 1'b1;
         kind = KIND_INTRA;
       end
-      if (kind == KIND_ANGULAR && (columns > 8 || rows > 8)) begin
-        error_bits[ERROR_ANGULAR] = 1'b1;
-        kind = KIND_INTRA;
-      end
       if (kind == KIND_EXPLICIT && beat[25:24] == 2'b00) kind = KIND_INTRA;
 
       // Subblock motion
@@ -475,14 +470,38 @@ package luma_inter_model_pkg;
       return field[y / 4][x / 4];
     endfunction
 
-    function int direction_entry(int direction, int w4, int h4, int x4, int y4);
+    // Motion vector angular prediction of the AVS3 standard. Of the m = w4 + h4
+    // left entries, entry m - 1 - k is the block at (x0 - 4, y0 + 4k), so the
+    // bottom one comes first. The corner is entry m, and entry m + 1 + k is the
+    // above block at (x0 + 4k, y0 - 4).
+    function int direction_entry(int direction, int m, int i, int j);
       case (direction)
-        0:       return 2 * h4 - 1 - y4;
-        1:       return 2 * h4 + 1 + x4;
-        2:       return 2 * h4 - 1 - (x4 + y4 + 1 < 2 * h4 - 1 ? x4 + y4 + 1 : 2 * h4 - 1);
-        3:       return 2 * h4 + x4 - y4;
-        default: return 2 * h4 + 1 + (x4 + y4 + 1 < 2 * w4 - 1 ? x4 + y4 + 1 : 2 * w4 - 1);
+        0:       return m - 1 - 2 * j;
+        1:       return m + 1 + 2 * i;
+        2:       return m + 2 * i - 2 * j;
+        3:       return m - 3 - 2 * i - 2 * j;
+        default: return m + 3 + 2 * i + 2 * j;
       endcase
+    endfunction
+
+    function void take_entry(int index, int x, int y, bit marked);
+      edge_entry[index]     = field_at(x, y);
+      edge_available[index] = marked && motion_used(edge_entry[index]);
+    endfunction
+
+    function bit entries_differ(int a, int b);
+      return edge_available[a] && edge_available[b] && edge_entry[a] != edge_entry[b];
+    endfunction
+
+    // An entry before the first available one takes list 0 with zero motion,
+    // a later one the entry before it
+    function bit fill_entry(int index, bit found);
+      model_motion_t zero;
+      if (edge_available[index]) return 1'b1;
+      zero          = MOTION_NONE;
+      zero.l0.avail = 1'b1;
+      edge_entry[index] = found ? edge_entry[index - 1] : zero;
+      return 1'b1;
     endfunction
 
     function void derive_angular(bit [63:0] beat);
@@ -490,18 +509,21 @@ package luma_inter_model_pkg;
       int y0;
       int w4;
       int h4;
-      int entries;
-      int first;
+      int m;
+      int stride_x;
+      int stride_y;
+      bit kept [5];
       int survivors [$];
       int count;
       int select;
       int chosen;
+      bit found;
       bit left_avail;
       bit above_avail;
       bit corner_avail;
       int below_left_count;
       int above_right_count;
-      model_motion_t fill;
+      model_motion_t zero;
 
       x0                = 8 * int'(beat[7:0]);
       y0                = 8 * int'(beat[15:8]);
@@ -512,72 +534,58 @@ package luma_inter_model_pkg;
       corner_avail      = beat[31];
       below_left_count  = int'(beat[36:32]);
       above_right_count = int'(beat[41:37]);
-      entries           = 2 * h4 + 1 + 2 * w4;
+      m                 = w4 + h4;
+      stride_x          = w4 / 2;
+      stride_y          = h4 / 2;
 
-      // Edge array and availability
-      for (int i = 0; i < 2 * h4; i++) begin
-        int k;
-        bit marked;
-        k      = 2 * h4 - 1 - i;
-        marked = k < h4 ? left_avail : (k - h4) < below_left_count;
-        edge_entry[i]     = field_at(x0 - 4, y0 + 4 * k);
-        edge_available[i] = marked && motion_used(edge_entry[i]);
+      // Neighbour array, with the left side only past the picture's left edge
+      // and the top side only below its top edge
+      for (int i = 0; i <= 2 * m; i++) begin
+        edge_entry[i]     = MOTION_NONE;
+        edge_available[i] = 1'b0;
       end
-      edge_entry[2 * h4]     = field_at(x0 - 4, y0 - 4);
-      edge_available[2 * h4] = corner_avail && motion_used(edge_entry[2 * h4]);
-      for (int k = 0; k < 2 * w4; k++) begin
-        bit marked;
-        marked = k < w4 ? above_avail : (k - w4) < above_right_count;
-        edge_entry[2 * h4 + 1 + k]     = field_at(x0 + 4 * k, y0 - 4);
-        edge_available[2 * h4 + 1 + k] = marked && motion_used(edge_entry[2 * h4 + 1 + k]);
-      end
+      if (x0 > 0)
+        for (int k = 0; k < m; k++)
+          take_entry(m - 1 - k, x0 - 4, y0 + 4 * k, k < h4 ? left_avail : (k - h4) < below_left_count);
+      if (x0 > 0 && y0 > 0) take_entry(m, x0 - 4, y0 - 4, corner_avail);
+      if (y0 > 0)
+        for (int k = 0; k < m; k++)
+          take_entry(m + 1 + k, x0 + 4 * k, y0 - 4, k < w4 ? above_avail : (k - w4) < above_right_count);
 
-      // Gap fill
-      first = -1;
-      for (int i = 0; i < entries; i++)
-        if (first < 0 && edge_available[i]) first = i;
-      if (first < 0) begin
-        fill           = MOTION_NONE;
-        fill.l0.avail  = 1'b1;
-        for (int i = 0; i < entries; i++) edge_entry[i] = fill;
-      end else begin
-        for (int i = 0; i < first; i++) edge_entry[i] = edge_entry[first];
-        for (int i = first + 1; i < entries; i++)
-          if (!edge_available[i]) edge_entry[i] = edge_entry[i - 1];
-      end
+      // Directions kept, from pairs of unfilled entries
+      kept[0] = x0 > 0 && entries_differ(m - 1, m - 1 - stride_y);
+      kept[1] = y0 > 0 && entries_differ(m + 1, m + 1 + stride_x);
+      kept[2] = x0 > 0 && y0 > 0 && (entries_differ(m - 1, m) || entries_differ(m + 1, m));
+      kept[3] = x0 > 0 && (entries_differ(m - 1 - stride_y, m - 1 - h4)
+                           || entries_differ(m - 1 - h4, m - 1 - h4 - stride_x));
+      kept[4] = y0 > 0 && (entries_differ(m + 1 + stride_x, m + 1 + w4)
+                           || entries_differ(m + 1 + w4, m + 1 + w4 + stride_y));
 
-      // Pruning
-      for (int direction = 0; direction < 5; direction++) begin
-        bit            varies;
-        int            index;
-        model_motion_t origin;
-        varies = 1'b0;
-        index  = direction_entry(direction, w4, h4, 0, 0);
-        origin = edge_entry[index];
-        for (int j = 0; j < h4 / 2; j++)
-          for (int i = 0; i < w4 / 2; i++) begin
-            index = direction_entry(direction, w4, h4, 2 * i, 2 * j);
-            if (edge_entry[index] != origin) varies = 1'b1;
-          end
-        if (varies) survivors.push_back(direction);
-      end
+      // Gap fill, left side from the bottom up, corner, top side
+      found = 1'b0;
+      if (x0 > 0)
+        for (int i = 0; i < m; i++) found = fill_entry(i, found);
+      if (x0 > 0 && y0 > 0) found = fill_entry(m, found);
+      if (y0 > 0)
+        for (int i = m + 1; i <= 2 * m; i++) found = fill_entry(i, found);
 
       // Selection
+      for (int direction = 0; direction < 5; direction++)
+        if (kept[direction]) survivors.push_back(direction);
       if (survivors.size() == 0) begin
+        zero          = MOTION_NONE;
+        zero.l0.avail = 1'b1;
         for (int j = 0; j < h4 / 2; j++)
           for (int i = 0; i < w4 / 2; i++)
-            subblock[j][i] = edge_entry[2 * h4];
+            subblock[j][i] = zero;
         return;
       end
       count  = survivors.size();
       select = int'(beat[28:26]) < count ? int'(beat[28:26]) : count - 1;
       chosen = survivors[select];
       for (int j = 0; j < h4 / 2; j++)
-        for (int i = 0; i < w4 / 2; i++) begin
-          int index;
-          index          = direction_entry(chosen, w4, h4, 2 * i, 2 * j);
-          subblock[j][i] = edge_entry[index];
-        end
+        for (int i = 0; i < w4 / 2; i++)
+          subblock[j][i] = edge_entry[direction_entry(chosen, m, i, j)];
     endfunction
 
     // ------------------------------------------------------------------------
@@ -609,7 +617,7 @@ package luma_inter_model_pkg;
           int vertical;
           vertical = 0;
           for (int k = 0; k < 8; k++) vertical += FILTER_TAPS[py][k] * horizontal[n + k][c];
-          intermediate[slot][n][c] = (vertical + 32) >>> 6;
+          list_sample[slot][n][c] = clip((vertical + 2048) >>> 12, 0, 255);
         end
     endfunction
 
@@ -667,9 +675,8 @@ package luma_inter_model_pkg;
         row.motion   = motion;
         for (int c = 0; c < 8; c++) begin
           int value;
-          value = bi ? (intermediate[0][n][c] + intermediate[1][n][c] + 64) >>> 7
-                     : (intermediate[0][n][c] + 32) >>> 6;
-          row.data[8 * c +: 8] = 8'(clip(value, 0, 255));
+          value = bi ? (list_sample[0][n][c] + list_sample[1][n][c] + 1) >>> 1 : list_sample[0][n][c];
+          row.data[8 * c +: 8] = 8'(value);
         end
         prediction_queue.push_back(row);
       end

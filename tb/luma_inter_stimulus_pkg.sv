@@ -250,8 +250,12 @@ package luma_inter_stimulus_pkg;
       cu.corner_avail      = is_coded(r.x - 4, r.y - 4);
       cu.below_left_count  = 0;
       cu.above_right_count = 0;
-      while (cu.below_left_count < h4 && is_coded(r.x - 4, r.y + 4 * (h4 + cu.below_left_count))) cu.below_left_count++;
-      while (cu.above_right_count < w4 && is_coded(r.x + 4 * (w4 + cu.above_right_count), r.y - 4)) cu.above_right_count++;
+      // The below-left column is w4 entries long and the above-right row h4,
+      // and a count field holds at most 31
+      while (cu.below_left_count < w4 && cu.below_left_count < 31
+             && is_coded(r.x - 4, r.y + 4 * (h4 + cu.below_left_count))) cu.below_left_count++;
+      while (cu.above_right_count < h4 && cu.above_right_count < 31
+             && is_coded(r.x + 4 * (w4 + cu.above_right_count), r.y - 4)) cu.above_right_count++;
       if (random_range(0, 99) < policy.drop_percent) cu.left_avail = 1'b0;
       if (random_range(0, 99) < policy.drop_percent) cu.above_avail = 1'b0;
       if (random_range(0, 99) < policy.drop_percent) cu.corner_avail = 1'b0;
@@ -323,7 +327,6 @@ package luma_inter_stimulus_pkg;
       model_motion_t motion;
       kind = pick('{policy.intra, policy.explicit_uni, policy.explicit_bi, policy.angular});
       if (policy.inter_on_border_only && !touches_border(r)) kind = 0;
-      if (kind == 3 && (r.w > 64 || r.h > 64)) kind = 1;
       if (kind == 0) begin
         send_plain(r, KIND_INTRA);
         return;

@@ -218,6 +218,7 @@ module luma_inter_tb;
   bit        host_abandon       = 1'b0;
   bit        host_busy          = 1'b0;
   bit        host_done          = 1'b0;
+  int        host_finished      = 0;
   bit        host_write         = 1'b0;
   bit [7:0]  host_address       = '0;
   bit [31:0] host_data          = '0;
@@ -569,14 +570,14 @@ module luma_inter_tb;
     int waited;
     forever begin
       wait (host_busy);
-      host_done      = 1'b0;
-      host_read_data = '0;
       waited         = 0;
 
       forever begin
         @(negedge reg_clk);
         if (reg_rst_n && port_edge >= 2 && !reg_ack && !host_abandon) break;
       end
+      host_done      = 1'b0;
+      host_read_data = '0;
       #1.0;
 
       if (!host_abandon) begin
@@ -608,18 +609,21 @@ module luma_inter_tb;
         end
         host_done = 1'b1;
       end
+      host_finished++;
       host_busy = 1'b0;
     end
   end
 
   task automatic register_access(input bit write, input bit [7:0] address, input bit [31:0] data,
                                  output bit [31:0] read_data, output bit done);
+    int ticket;
     wait (!host_busy);
     host_write   = write;
     host_address = address;
     host_data    = data;
+    ticket       = host_finished;
     host_busy    = 1'b1;
-    wait (!host_busy);
+    wait (host_finished != ticket);
     read_data = host_read_data;
     done      = host_done;
   endtask
@@ -1730,14 +1734,12 @@ module luma_inter_tb;
     end
     wait_quiet();
 
-    // Angular CUs beyond 64 samples
+    // Angular CUs of 128 samples set no error
     stimulus.new_random_picture(256, 128);
     stimulus.send_angular(region(0, 0, 128, 128));
-    expect_error(4'b0100, "angular CU of 128x128");
-    clear_errors(4'b0100);
+    expect_error(4'b0000, "angular CU of 128x128");
     stimulus.send_angular(region(128, 0, 64, 128));
-    expect_error(4'b0100, "angular CU of 64x128");
-    clear_errors(4'b0100);
+    expect_error(4'b0000, "angular CU of 64x128");
     stimulus.send_angular(region(192, 0, 64, 64));
     stimulus.send_angular(region(192, 64, 64, 64));
     expect_error(4'b0000, "angular CU of 64x64");
