@@ -289,3 +289,51 @@ the run or test that covers each.
        that fails with the mutant applied, landed before the ECO was
        redone.
      - ``make unit-tests-mutants`` in CI.
+
+4 Review of the standard's angular prediction
+=============================================
+
+The field builder and the neighbour unit follow the AVS3 standard's motion
+vector angular prediction for angular CUs up to 128x128 (interface
+specification, section 5.3). The edge grows to 2M + 1 entries, M = W/4 +
+H/4, and the field builder reads it twice, keeping only the chosen
+direction's entries in 31 slots (plan, sections 4 and 5). The plan was
+reviewed against the specification's requirements and the rule. Three faults
+were found in the plan text and fixed. They are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The plan loaded the row above the CTU only at a new CTU to the
+       right. An angular 128x64 CU at (0, 128) of a 1920x1088 picture would
+       read A[0] = store[1] from the last CTU of the row above, and the
+       next CTU's corner would come from a store never loaded.
+     - medium
+     - The plan states the load at the first CU of every new CTU, which is
+       what the neighbour unit does.
+     - The testbench's ``trees`` and ``workload`` runs, whose pictures
+       have several CTU rows.
+   * - A2
+     - The plan gave above-right diagonals up to 94, which would address
+       SRAM column 541 of a 512-word macro.
+     - low
+     - A CU lies inside its CTU, so the edge's diagonals run from -64 to
+       64 and the column stays within 511. The plan states the range.
+     - A calculation over every CU size and position in the review. No
+       test targets the largest column.
+   * - A3
+     - The plan did not say what an angular CU with no kept direction, or
+       an index past the last kept direction, gives.
+     - low
+     - The plan states both cases as the interface specification gives
+       them.
+     - ``field_builder_tb``, directed cases with none kept and indices 0 to
+       7.

@@ -48,7 +48,7 @@ The units are listed in the following table.
 Unit                Module                  Function
 =================== ======================= =================================================
 Command decoder     ``command_decoder``     command port, PICTURE handling, CU records
-Field builder       ``field_builder``       edge array, gap fill, pruning, subblock motion,
+Field builder       ``field_builder``       edge passes, gap fill, pruning, subblock motion,
                                             jobs, neighbour write-back
 Neighbour unit      ``neighbor_unit``       diagonal store of the CTU's edge motion, above row
                                             in two 512x32 SRAMs
@@ -92,13 +92,14 @@ edge e on and can be transferred at edge e + 1.
 The two units are connected by three interfaces:
 
 * ``begin`` carries one transfer per CU, with its position and size, before
-  any edge read or write-back of that CU. ``begin_gather`` requests the edge
-  array. The neighbour unit updates its store when the CU lies in a new CTU.
+  any edge read or write-back of that CU, and a second transfer for an
+  angular CU. ``begin_gather`` requests the CU's edge. The neighbour unit
+  updates its store when the CU lies in a new CTU.
 * ``edge`` follows a ``begin`` with ``begin_gather``. The neighbour unit sends
-  E[0] to E[N - 1] of the CU as raw motion from its store, with no
-  availability marks applied. ``edge_index`` gives i, and ``edge_last`` is
-  asserted on the last entry. There is no ready, and the field builder takes
-  each entry.
+  E[0] to E[2M] of the CU, M = W/4 + H/4, as raw motion from its store, with
+  no availability marks applied. ``edge_index`` (8 bits) gives i, and
+  ``edge_last`` is asserted on the last entry. There is no ready, and the
+  field builder takes each entry.
 * ``wb`` carries one write per 4x4 position on the bottom row and right
   column of the CU, with absolute coordinates in units of 4 samples. A write
   is seen by all later ``begin`` transfers.
@@ -168,18 +169,24 @@ diagonals 1 to 32 the row above the CTU, and d = 0 the corner of the CTU.
 
 The store is used as follows:
 
-* The edge array of a CU at CTU-local (x4, y4) with height H4 is the
-  contiguous range E[i] = store[x4 - y4 - 2 H4 + i].
+* The edge of a W x H CU at CTU-local (x4, y4) is the contiguous range
+  E[i] = store[x4 - y4 - M + i] for i from 0 to 2M, with M = W/4 + H/4 (at
+  most 64). Entry M - 1 - k is the left block k, entry M the corner and entry
+  M + 1 + k the above block k of the interface specification (section 5.3).
+  Diagonals below -32 lie below the CTU and are never marked available.
 * The write-back of the bottom row and right column of a CU lands on the
   contiguous range of diagonals from x4 - y4 - H4 + 1 to x4 + W4 - 1 - y4.
-* At the first CU of a new CTU to the right, store[d] takes store[d + 32]
-  for d from -32 to 0, and store[d] for d from 1 to 32 is read from the
-  SRAMs (32 reads of each). The corner d = 0 thus comes from d = 32 of the
+* At the first CU of every new CTU, store[d] takes store[d + 32] for d from
+  -32 to 0, and store[d] for d from 1 to 32 is read from the SRAMs (32 reads
+  of each). The corner d = 0 thus comes from d = 32 of the
   previous CTU, which still holds the row above the CTU. This keeps the
   corner that the write-back of the left CTU has overwritten in the above
   row.
-* Above-right entries beyond the right edge of the CTU exist only for a CU
-  on the top row of the CTU (d above 32). They are read from the SRAMs.
+* Above-right entries beyond the right edge of the CTU are available only
+  for a CU on the top row of the CTU (d above 32). They are read from the
+  SRAMs at column 32 X + d - 1 of CTU column X. Since a CU lies inside its
+  CTU, the edge's diagonals run from -64 to 64 and the column stays within
+  511.
 * Write-backs of the bottom row of a CTU also go to the SRAMs, one entry per
   cycle, at the absolute column in units of 4 samples (480 entries used).
 
@@ -189,12 +196,23 @@ and are captured in the wrapper.
 5 Field builder
 ===============
 
-The field builder holds the edge array (65 entries of both lists at 64x64)
-in flops with two read ports. It applies the availability marks, fills gaps
-in one pass, prunes the five directions and selects one. It then emits the
-motion of two subblocks per cycle into its subblock queue. Explicit CUs
-bypass the array. Their record goes straight to the job and motion outputs,
-which meets the front-end figure of three edges. Intra CUs give unavailable
+The field builder reads the edge of an angular CU twice. In the first pass
+it applies the availability marks and compares the nine entries that decide
+the kept directions (left H/4 + W/8, left H/4, left H/8, left 0, corner,
+above 0, above W/8, above W/4 and above W/4 + H/8), each with the one before
+it, since every pair of the interface specification (section 5.3) is a pair
+of neighbours in this chain. It then selects the direction. In the second
+pass it fills the gaps in entry order and keeps only the entries that the
+chosen direction reads. A direction reads entries of one parity in one run,
+at most W/8 + H/8 - 1 of them, so the kept entries fit 31 slots of both
+lists in flops with two read ports, against the 129 entries of a whole edge
+at 128x128. With no kept direction, every subblock takes list 0 with
+reference index 0 and zero motion without reading the slots, and an index
+past the last kept direction selects the last one. It then emits the motion
+of two subblocks per cycle into its subblock queue. The second pass adds
+2M + 4 cycles to the start of an angular CU. Explicit CUs bypass the slots.
+Their record goes straight to the job and motion outputs, which meets the
+front-end figure of three edges. Intra CUs give unavailable
 motion records and no jobs. The write-back of the bottom row and right
 column of a CU follows its subblocks.
 

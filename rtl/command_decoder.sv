@@ -23,7 +23,6 @@ module command_decoder
   output logic        event_cu,
   output logic        error_opcode,
   output logic        error_motion,
-  output logic        error_angular,
   output logic        idle
 );
 
@@ -77,10 +76,6 @@ module command_decoder
     cu_decoded.above_right_count = cmd_data[41:37];
 
     if (cmd_data[23:22] == 2'd3) begin
-      cu_decoded.kind = KIND_INTRA;
-    end
-
-    if (cmd_data[23:22] == KIND_ANGULAR && (cmd_data[18:16] > 3'd3 || cmd_data[21:19] > 3'd3)) begin
       cu_decoded.kind = KIND_INTRA;
     end
 
@@ -244,15 +239,12 @@ module command_decoder
       event_cu      <= 1'b0;
       error_opcode  <= 1'b0;
       error_motion  <= 1'b0;
-      error_angular <= 1'b0;
     end else begin
       event_cu      <= take_cu;
       error_opcode  <= (transfer & ~motion_expected & (opcode == 2'd3))
                      | (take_cu & (cmd_data[23:22] == 2'd3));
       error_motion  <= (take_motion & (opcode != OPCODE_MOTION))
                      | (transfer & ~motion_expected & (opcode == OPCODE_MOTION));
-      error_angular <= take_cu & (cmd_data[23:22] == KIND_ANGULAR)
-                     & (cmd_data[18:16] > 3'd3 || cmd_data[21:19] > 3'd3);
     end
   end
 

@@ -24,7 +24,7 @@ module field_builder
   output logic             begin_gather,
 
   input  logic             edge_valid,
-  input  logic [6:0]       edge_index,
+  input  logic [7:0]       edge_index,
   input  motion_t          edge_entry,
   input  logic             edge_last,
 
@@ -45,20 +45,21 @@ module field_builder
   output logic             idle
 );
 
-  localparam int      EDGE_ENTRIES   = 65;
+  localparam int      SLOTS          = 31;
   localparam motion_t DEFAULT_MOTION = motion_t'({31'd0, 1'b1, 30'd0});
 
-  localparam logic [2:0] DIRECTION_HORIZONTAL     = 3'd0;
-  localparam logic [2:0] DIRECTION_VERTICAL       = 3'd1;
-  localparam logic [2:0] DIRECTION_HORIZONTAL_UP  = 3'd2;
-  localparam logic [2:0] DIRECTION_DIAGONAL       = 3'd3;
-  localparam logic [2:0] DIRECTION_VERTICAL_RIGHT = 3'd4;
-  localparam logic [2:0] DIRECTION_NONE           = 3'd5;
+  localparam logic [2:0] DIRECTION_HORIZONTAL      = 3'd0;
+  localparam logic [2:0] DIRECTION_VERTICAL        = 3'd1;
+  localparam logic [2:0] DIRECTION_HORIZONTAL_UP   = 3'd2;
+  localparam logic [2:0] DIRECTION_HORIZONTAL_DOWN = 3'd3;
+  localparam logic [2:0] DIRECTION_VERTICAL_RIGHT  = 3'd4;
+  localparam logic [2:0] DIRECTION_NONE            = 3'd5;
 
   typedef enum logic [2:0] {
     STATE_IDLE,
-    STATE_GATHER,
+    STATE_DECIDE,
     STATE_SELECT,
+    STATE_COLLECT,
     STATE_EMIT,
     STATE_WRITE_BACK,
     STATE_DRAIN
@@ -102,26 +103,18 @@ module field_builder
     return result;
   endfunction
 
-  // Entry offset from the corner E[2H4], modulo 128 because the sum with
-  // 2H4 always lands in 0 to 64
-  function automatic logic [6:0] direction_term(
+  // Slot of subblock (column, row) in the kept entries of a direction
+  function automatic logic [4:0] direction_slot(
     logic [2:0] direction,
     logic [4:0] column,
     logic [4:0] row,
-    logic [5:0] width4,
     logic [5:0] height4
   );
-    logic [5:0] sum;
-    sum = {1'b0, column} + {1'b0, row};
     case (direction)
-      DIRECTION_HORIZONTAL:     return -7'd1 - {1'b0, row, 1'b0};
-      DIRECTION_VERTICAL:       return 7'd1 + {1'b0, column, 1'b0};
-      DIRECTION_HORIZONTAL_UP:  return (sum + 6'd1 >= height4) ? -{height4, 1'b0}
-                                                              : -7'd2 - {sum, 1'b0};
-      DIRECTION_DIAGONAL:       return {1'b0, column, 1'b0} - {1'b0, row, 1'b0};
-      DIRECTION_VERTICAL_RIGHT: return (sum + 6'd1 >= width4) ? {width4, 1'b0}
-                                                             : 7'd2 + {sum, 1'b0};
-      default:                  return 7'd0;
+      DIRECTION_HORIZONTAL:    return row;
+      DIRECTION_VERTICAL:      return column;
+      DIRECTION_HORIZONTAL_UP: return column - row + height4[5:1] - 5'd1;
+      default:                 return column + row;
     endcase
   endfunction
 
@@ -136,7 +129,7 @@ module field_builder
   cu_t        current;
   logic [5:0] width4;
   logic [5:0] height4;
-  logic [6:0] corner_index;
+  logic [6:0] sides;
   logic       angular;
   logic       explicit;
 
@@ -154,19 +147,26 @@ module field_builder
     current <= cu;
   end
 
-  assign width4       = 6'd2 << current.log2_width;
-  assign height4      = 6'd2 << current.log2_height;
-  assign corner_index = {height4, 1'b0};
-  assign angular      = (current.kind == KIND_ANGULAR);
-  assign explicit     = (current.kind == KIND_EXPLICIT);
+  assign width4   = 6'd2 << current.log2_width;
+  assign height4  = 6'd2 << current.log2_height;
+  assign sides    = {1'b0, width4} + {1'b0, height4};
+  assign angular  = (current.kind == KIND_ANGULAR);
+  assign explicit = (current.kind == KIND_EXPLICIT);
 
   // --------------------------------------------------------------------------
   // Neighbour unit start
   // --------------------------------------------------------------------------
+  // An angular CU reads its edge twice: the first stream decides the kept
+  // directions, the second fills the gaps and keeps the chosen direction's
+  // entries.
+  logic decide_end;
+
+  assign decide_end = (state == STATE_DECIDE) & edge_valid & edge_last;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       begin_valid <= 1'b0;
-    end else if (cu_fire) begin
+    end else if (cu_fire || decide_end) begin
       begin_valid <= 1'b1;
     end else if (begin_ready) begin
       begin_valid <= 1'b0;
@@ -180,132 +180,106 @@ module field_builder
   assign begin_gather      = angular;
 
   // --------------------------------------------------------------------------
-  // Availability and pruning bounds
+  // Edge entries
   // --------------------------------------------------------------------------
-  // A direction survives when an entry between its prune_low and prune_high,
-  // of its parity, differs from the entry two places below
-  logic [6:0] below_left_start;
-  logic [6:0] above_right_start;
-  logic [7:0] above_right_end;
-  logic [6:0] prune_low  [5];
-  logic [6:0] prune_high [5];
+  // Entry sides - 1 - k is the left block k, entry sides the corner and
+  // entry sides + 1 + k the above block k. A side exists only inside the
+  // picture, and its entries count only where the CU beat marks them.
+  logic [7:0] below_left_start;
+  logic [7:0] above_right_start;
+  logic [8:0] above_right_end;
+  logic       left_exists;
+  logic       above_exists;
+  logic       mark;
+  logic       available;
+
+  assign below_left_start  = ({2'd0, width4} > {3'd0, current.below_left_count})
+                           ? {2'd0, width4} - {3'd0, current.below_left_count} : 8'd0;
+  assign above_right_start = {1'b0, sides} + {2'd0, width4} + 8'd1;
+  assign above_right_end   = {1'b0, above_right_start} + {4'd0, current.above_right_count};
+  assign left_exists       = (current.x8 != 8'd0);
+  assign above_exists      = (current.y8 != 8'd0);
 
   always_comb begin
-    logic [6:0] height;
-    logic [6:0] width;
-    logic [6:0] across;
-    logic [6:0] reach_left;
-    logic [6:0] reach_above;
-    height      = {1'b0, height4};
-    width       = {1'b0, width4};
-    across      = width + height - 7'd3;
-    reach_left  = (across < corner_index - 7'd1) ? across : corner_index - 7'd1;
-    reach_above = (across < {width4, 1'b0} - 7'd1) ? across : {width4, 1'b0} - 7'd1;
-
-    below_left_start  = (height > {2'd0, current.below_left_count})
-                      ? height - {2'd0, current.below_left_count} : 7'd0;
-    above_right_start = corner_index + 7'd1 + width;
-    above_right_end   = {1'b0, above_right_start} + {3'd0, current.above_right_count};
-
-    prune_low[0]  = height + 7'd3;
-    prune_high[0] = corner_index - 7'd1;
-    prune_low[1]  = corner_index + 7'd3;
-    prune_high[1] = corner_index + width - 7'd1;
-    prune_low[2]  = corner_index + 7'd1 - reach_left;
-    prune_high[2] = corner_index - 7'd2;
-    prune_low[3]  = height + 7'd4;
-    prune_high[3] = corner_index + width - 7'd2;
-    prune_low[4]  = corner_index + 7'd4;
-    prune_high[4] = corner_index + 7'd1 + reach_above;
-  end
-
-  // --------------------------------------------------------------------------
-  // Edge array load, gap fill and pruning
-  // --------------------------------------------------------------------------
-  // Entries arrive in index order. An available entry is stored as it is,
-  // a later gap takes the entry below, and the leading gaps are written
-  // together when the first available entry (or the last entry) arrives.
-  // Pruning compares each entry with the one two places below, which covers
-  // every direction because each takes entries of one parity in a range.
-  logic                    mark;
-  logic                    available;
-  logic                    broadcast;
-  logic                    seen;
-  logic                    pair_equal;
-  motion_t                 fill_entry;
-  motion_t                 previous;
-  motion_t                 before_previous;
-  logic [4:0]              all_equal;
-  logic [4:0]              member;
-  logic [EDGE_ENTRIES-1:0] array_write_enable;
-  logic                    compare_load;
-  logic                    compare_clk;
-  logic                    previous_clk;
-
-  always_comb begin
-    if (edge_index < {1'b0, height4}) begin
-      mark = (edge_index >= below_left_start);
-    end else if (edge_index < corner_index) begin
-      mark = current.left_avail;
-    end else if (edge_index == corner_index) begin
-      mark = current.corner_avail;
+    if (edge_index < {2'd0, width4}) begin
+      mark = left_exists & (edge_index >= below_left_start);
+    end else if (edge_index < {1'b0, sides}) begin
+      mark = left_exists & current.left_avail;
+    end else if (edge_index == {1'b0, sides}) begin
+      mark = left_exists & above_exists & current.corner_avail;
     end else if (edge_index < above_right_start) begin
-      mark = current.above_avail;
+      mark = above_exists & current.above_avail;
     end else begin
-      mark = ({1'b0, edge_index} < above_right_end);
+      mark = above_exists & ({1'b0, edge_index} < above_right_end);
     end
   end
 
-  assign available  = mark & (edge_entry.l0.avail | edge_entry.l1.avail);
-  assign broadcast  = !seen & (available | edge_last);
-  assign fill_entry = available ? edge_entry : (seen ? previous : DEFAULT_MOTION);
-  assign pair_equal = !seen | (available ? (edge_entry == before_previous)
-                                         : (previous == before_previous));
+  assign available = mark & (edge_entry.l0.avail | edge_entry.l1.avail);
+
+  // --------------------------------------------------------------------------
+  // Kept directions
+  // --------------------------------------------------------------------------
+  // The pairs of every direction form one chain of nine probe entries in
+  // index order: left H/4 + W/8, left H/4, left H/8, left 0, corner, above 0,
+  // above W/8, above W/4 and above W/4 + H/8. Each probe is compared with the
+  // probe before it, before the gap fill.
+  logic [3:0] probe;
+  logic [7:0] probe_index;
+  logic       probe_hit;
+  logic       probe_differs;
+  logic [2:0] probe_direction;
+  motion_t    probe_entry;
+  logic       probe_available;
+  logic [4:0] kept;
+  logic       probe_load;
+  logic       probe_clk;
 
   always_comb begin
-    for (int direction = 0; direction < 5; direction++) begin
-      member[direction] = (edge_index >= prune_low[direction])
-                        & (edge_index <= prune_high[direction])
-                        & (edge_index[0] == (direction < 2));
-    end
+    case (probe)
+      4'd0:    probe_index = {3'd0, width4[5:1]} - 8'd1;
+      4'd1:    probe_index = {2'd0, width4} - 8'd1;
+      4'd2:    probe_index = {1'b0, sides} - {3'd0, height4[5:1]} - 8'd1;
+      4'd3:    probe_index = {1'b0, sides} - 8'd1;
+      4'd4:    probe_index = {1'b0, sides};
+      4'd5:    probe_index = {1'b0, sides} + 8'd1;
+      4'd6:    probe_index = {1'b0, sides} + {3'd0, width4[5:1]} + 8'd1;
+      4'd7:    probe_index = above_right_start;
+      default: probe_index = above_right_start + {3'd0, height4[5:1]};
+    endcase
+
+    case (probe)
+      4'd1, 4'd2: probe_direction = DIRECTION_HORIZONTAL_DOWN;
+      4'd3:       probe_direction = DIRECTION_HORIZONTAL;
+      4'd4, 4'd5: probe_direction = DIRECTION_HORIZONTAL_UP;
+      4'd6:       probe_direction = DIRECTION_VERTICAL;
+      default:    probe_direction = DIRECTION_VERTICAL_RIGHT;
+    endcase
   end
 
-  always_comb begin
-    for (int slot = 0; slot < EDGE_ENTRIES; slot++) begin
-      array_write_enable[slot] = edge_valid
-                               & ((edge_index == 7'(slot)) | (broadcast & (7'(slot) < edge_index)));
-    end
-  end
+  assign probe_hit     = (state == STATE_DECIDE) & edge_valid & (edge_index == probe_index);
+  assign probe_differs = available & probe_available & (edge_entry != probe_entry);
+  assign probe_load    = cu_fire | probe_hit;
 
-  assign compare_load = cu_fire | edge_valid;
-
-  clock_gate u_compare_gate (
+  clock_gate u_probe_gate (
     .clk         (clk),
-    .enable      (compare_load),
+    .enable      (probe_load),
     .test_enable (scan_en),
-    .gated_clk   (compare_clk)
+    .gated_clk   (probe_clk)
   );
 
-  always_ff @(posedge compare_clk) begin
+  always_ff @(posedge probe_clk) begin
     if (cu_fire) begin
-      seen      <= 1'b0;
-      all_equal <= '1;
+      probe           <= '0;
+      probe_available <= 1'b0;
+      kept            <= '0;
     end else begin
-      seen      <= seen | available;
-      all_equal <= all_equal & ~(member & {5{!pair_equal}});
+      probe           <= probe + 4'd1;
+      probe_entry     <= edge_entry;
+      probe_available <= available;
+      if (probe != 4'd0 && probe_differs) begin
+        kept[probe_direction] <= 1'b1;
+      end
     end
-  end
-
-  clock_gate u_previous_gate (
-    .clk         (clk),
-    .enable      (edge_valid),
-    .test_enable (scan_en),
-    .gated_clk   (previous_clk)
-  );
-
-  always_ff @(posedge previous_clk) begin
-    previous        <= fill_entry;
-    before_previous <= seen ? previous : edge_entry;
   end
 
   // --------------------------------------------------------------------------
@@ -321,7 +295,7 @@ module field_builder
     found          = 1'b0;
     position       = 3'd0;
     for (int candidate = 0; candidate < 5; candidate++) begin
-      if (!all_equal[candidate]) begin
+      if (kept[candidate]) begin
         if (!found) begin
           direction_pick = 3'(candidate);
         end
@@ -333,9 +307,90 @@ module field_builder
     end
   end
 
+  // Entries of the chosen direction, as a run of one parity from slot_base
+  // upwards or downwards
+  logic       slot_descending;
+  logic [7:0] slot_base;
+  logic [5:0] slot_count;
+
   always_ff @(posedge clk) begin
     if (state == STATE_SELECT) begin
       direction <= direction_pick;
+      case (direction_pick)
+        DIRECTION_HORIZONTAL: begin
+          slot_descending <= 1'b1;
+          slot_base       <= {1'b0, sides} - 8'd1;
+          slot_count      <= {1'b0, height4[5:1]};
+        end
+        DIRECTION_VERTICAL: begin
+          slot_descending <= 1'b0;
+          slot_base       <= {1'b0, sides} + 8'd1;
+          slot_count      <= {1'b0, width4[5:1]};
+        end
+        DIRECTION_HORIZONTAL_UP: begin
+          slot_descending <= 1'b0;
+          slot_base       <= {2'd0, width4} + 8'd2;
+          slot_count      <= sides[6:1] - 6'd1;
+        end
+        DIRECTION_HORIZONTAL_DOWN: begin
+          slot_descending <= 1'b1;
+          slot_base       <= {1'b0, sides} - 8'd3;
+          slot_count      <= sides[6:1] - 6'd1;
+        end
+        default: begin
+          slot_descending <= 1'b0;
+          slot_base       <= {1'b0, sides} + 8'd3;
+          slot_count      <= (direction_pick == DIRECTION_VERTICAL_RIGHT) ? sides[6:1] - 6'd1 : 6'd0;
+        end
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Gap fill and kept entries
+  // --------------------------------------------------------------------------
+  // An entry before the first available one takes list 0 with zero motion,
+  // a later one the entry before it. Entries of a missing side are never
+  // available and never read, so they run through the fill unchanged.
+  logic             seen;
+  motion_t          previous;
+  motion_t          fill_entry;
+  logic signed [8:0] slot_offset;
+  logic             slot_member;
+  logic [4:0]       slot;
+  logic [SLOTS-1:0] array_write_enable;
+  logic             collecting;
+  logic             fill_load;
+  logic             fill_clk;
+
+  assign collecting  = (state == STATE_COLLECT) & edge_valid;
+  assign fill_entry  = available ? edge_entry : (seen ? previous : DEFAULT_MOTION);
+  assign slot_offset = slot_descending ? $signed({1'b0, slot_base}) - $signed({1'b0, edge_index})
+                                       : $signed({1'b0, edge_index}) - $signed({1'b0, slot_base});
+  assign slot_member = (slot_offset >= 0) & !slot_offset[0] & (slot_offset[8:1] < {2'd0, slot_count});
+  assign slot        = slot_offset[5:1];
+
+  always_comb begin
+    for (int index = 0; index < SLOTS; index++) begin
+      array_write_enable[index] = collecting & slot_member & (slot == 5'(index));
+    end
+  end
+
+  assign fill_load = (state == STATE_SELECT) | collecting;
+
+  clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (fill_load),
+    .test_enable (scan_en),
+    .gated_clk   (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk) begin
+    if (state == STATE_SELECT) begin
+      seen <= 1'b0;
+    end else begin
+      seen     <= seen | available;
+      previous <= fill_entry;
     end
   end
 
@@ -404,16 +459,21 @@ module field_builder
     case (state)
       STATE_IDLE: begin
         if (cu_fire) begin
-          state_next = (cu.kind == KIND_ANGULAR) ? STATE_GATHER : STATE_EMIT;
+          state_next = (cu.kind == KIND_ANGULAR) ? STATE_DECIDE : STATE_EMIT;
         end
       end
-      STATE_GATHER: begin
+      STATE_DECIDE: begin
         if (edge_valid && edge_last) begin
           state_next = STATE_SELECT;
         end
       end
       STATE_SELECT: begin
-        state_next = STATE_EMIT;
+        state_next = STATE_COLLECT;
+      end
+      STATE_COLLECT: begin
+        if (edge_valid && edge_last) begin
+          state_next = STATE_EMIT;
+        end
       end
       STATE_EMIT: begin
         if (request && emit_last) begin
@@ -449,13 +509,12 @@ module field_builder
   // --------------------------------------------------------------------------
   logic            stage_a_write_back;
   logic            stage_a_pair;
-  logic [6:0]      stage_a_term_first;
-  logic [6:0]      stage_a_term_second;
+  logic [1:0][4:0] stage_a_slot;
   logic [8:0]      stage_a_x4;
   logic [8:0]      stage_a_y4;
   logic            stage_b_write_back;
   logic            stage_b_pair;
-  logic [1:0][6:0] stage_b_index;
+  logic [1:0][4:0] stage_b_slot;
   logic [8:0]      stage_b_x4;
   logic [8:0]      stage_b_y4;
   logic            stage_a_clk;
@@ -493,10 +552,8 @@ module field_builder
   always_ff @(posedge stage_a_clk) begin
     stage_a_write_back  <= (state == STATE_WRITE_BACK);
     stage_a_pair        <= (state == STATE_EMIT) & pair;
-    stage_a_term_first  <= direction_term(direction, sequence_x[5:1], sequence_y[5:1],
-                                          width4, height4);
-    stage_a_term_second <= direction_term(direction, sequence_x[5:1] + 5'd1, sequence_y[5:1],
-                                          width4, height4);
+    stage_a_slot[0]     <= direction_slot(direction, sequence_x[5:1], sequence_y[5:1], height4);
+    stage_a_slot[1]     <= direction_slot(direction, sequence_x[5:1] + 5'd1, sequence_y[5:1], height4);
     stage_a_x4          <= {current.x8, 1'b0} + {3'd0, sequence_x};
     stage_a_y4          <= {current.y8, 1'b0} + {3'd0, sequence_y};
   end
@@ -504,27 +561,26 @@ module field_builder
   always_ff @(posedge stage_b_clk) begin
     stage_b_write_back <= stage_a_write_back;
     stage_b_pair       <= stage_a_pair;
-    stage_b_index[0]   <= corner_index + stage_a_term_first;
-    stage_b_index[1]   <= corner_index + stage_a_term_second;
+    stage_b_slot       <= stage_a_slot;
     stage_b_x4         <= stage_a_x4;
     stage_b_y4         <= stage_a_y4;
   end
 
   // --------------------------------------------------------------------------
-  // Edge array
+  // Kept entries of the chosen direction
   // --------------------------------------------------------------------------
   motion_t [1:0] array_entry;
 
   motion_file #(
-    .ENTRIES    (EDGE_ENTRIES),
+    .ENTRIES    (SLOTS),
     .READ_PORTS (2),
-    .INDEX_BITS (7)
+    .INDEX_BITS (5)
   ) u_edge_array (
     .clk          (clk),
     .scan_en      (scan_en),
     .write_enable (array_write_enable),
     .write_entry  (fill_entry),
-    .read_index   (stage_b_index),
+    .read_index   (stage_b_slot),
     .read_entry   (array_entry)
   );
 
@@ -551,7 +607,10 @@ module field_builder
   always_comb begin
     first_motion  = '0;
     second_motion = '0;
-    if (angular) begin
+    if (angular && direction == DIRECTION_NONE) begin
+      first_motion  = DEFAULT_MOTION;
+      second_motion = DEFAULT_MOTION;
+    end else if (angular) begin
       first_motion  = array_entry[0];
       second_motion = array_entry[1];
     end else if (explicit) begin
@@ -732,10 +791,7 @@ module field_builder
   // --------------------------------------------------------------------------
   always_comb begin
     if (rst_n && edge_valid) begin
-      edge_only_when_gathering : assert final (state == STATE_GATHER);
-    end
-    if (rst_n && cu_fire && cu.kind == KIND_ANGULAR) begin
-      angular_within_64 : assert final (cu.log2_width <= 3'd3 && cu.log2_height <= 3'd3);
+      edge_only_when_gathering : assert final (state == STATE_DECIDE || state == STATE_COLLECT);
     end
     if (rst_n && cu_fire && cu.kind == KIND_EXPLICIT) begin
       explicit_uses_a_list : assert final (cu.explicit_motion.l0.avail | cu.explicit_motion.l1.avail);

@@ -91,7 +91,7 @@ module luma_inter
   logic [2:0]       begin_log2_height;
   logic             begin_gather;
   logic             edge_valid;
-  logic [6:0]       edge_index;
+  logic [7:0]       edge_index;
   motion_t          edge_entry;
   logic             edge_last;
   logic             wb_valid;
@@ -126,6 +126,9 @@ module luma_inter
   logic             filter_idle;
   logic             motion_idle;
 
+  // ERROR bit 2 has no event
+  assign error_flags[2] = 1'b0;
+
   assign pipeline_idle = decoder_idle & builder_idle & neighbor_idle & fetch_idle
                        & filter_idle & motion_idle;
 
@@ -148,7 +151,6 @@ module luma_inter
     .event_cu       (event_cu),
     .error_opcode   (error_flags[ERROR_OPCODE]),
     .error_motion   (error_flags[ERROR_MOTION_BEAT]),
-    .error_angular  (error_flags[ERROR_ANGULAR]),
     .idle           (decoder_idle)
   );
 

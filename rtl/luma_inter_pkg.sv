@@ -86,7 +86,6 @@ package luma_inter_pkg;
   // --------------------------------------------------------------------------
   localparam int ERROR_OPCODE      = 0;
   localparam int ERROR_MOTION_BEAT = 1;
-  localparam int ERROR_ANGULAR     = 2;
   localparam int ERROR_FILL        = 3;
 
 endpackage

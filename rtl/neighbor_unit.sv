@@ -17,7 +17,7 @@ module neighbor_unit
   input  logic       begin_gather,
 
   output logic       edge_valid,
-  output logic [6:0] edge_index,
+  output logic [7:0] edge_index,
   output motion_t    edge_entry,
   output logic       edge_last,
 
@@ -90,14 +90,16 @@ module neighbor_unit
   // --------------------------------------------------------------------------
   // Edge stream geometry
   // --------------------------------------------------------------------------
+  // The stream starts at the lowest below-left entry, W/4 + H/4 diagonals
+  // below the CU's corner
   logic signed [7:0] begin_diagonal;
-  logic        [4:0] begin_last_quarter;
+  logic        [5:0] begin_last_quarter;
 
   always_comb begin
+    begin_last_quarter = (6'd1 << begin_log2_height) + (6'd1 << begin_log2_width);
     begin_diagonal     = $signed({3'd0, begin_x8[3:0], 1'b0})
                        - $signed({3'd0, begin_y8[3:0], 1'b0})
-                       - $signed(8'd4 << begin_log2_height);
-    begin_last_quarter = (5'd1 << begin_log2_height) + (5'd1 << begin_log2_width);
+                       - $signed({1'b0, begin_last_quarter, 1'b0});
   end
 
   // --------------------------------------------------------------------------
@@ -105,8 +107,8 @@ module neighbor_unit
   // --------------------------------------------------------------------------
   logic              stream_active;
   logic signed [7:0] stream_diagonal;
-  logic        [6:0] stream_index;
-  logic        [4:0] stream_last_quarter;
+  logic        [7:0] stream_index;
+  logic        [5:0] stream_last_quarter;
   logic              stream_at_last;
   logic        [4:0] seed_column;
   logic              seed_valid_1;
@@ -167,7 +169,7 @@ module neighbor_unit
       if (begin_fire) begin
         stream_index <= '0;
       end else if (stream_active) begin
-        stream_index <= stream_index + 7'd1;
+        stream_index <= stream_index + 8'd1;
       end
     end
   end
@@ -319,12 +321,12 @@ module neighbor_unit
   // Store and edge stream
   // --------------------------------------------------------------------------
   logic              stream_valid_1;
-  logic        [6:0] stream_index_1;
+  logic        [7:0] stream_index_1;
   logic              stream_last_1;
   logic signed [7:0] stream_diagonal_1;
   logic              stream_above_1;
   logic              stream_valid_2;
-  logic        [6:0] stream_index_2;
+  logic        [7:0] stream_index_2;
   logic              stream_last_2;
   logic              stream_above_2;
   motion_t           stream_entry_2;
@@ -403,9 +405,6 @@ module neighbor_unit
   always_comb begin
     if (rst_n && begin_valid) begin
       begin_apart_from_write_back : assert final (!wb_valid);
-    end
-    if (rst_n && begin_fire && begin_gather) begin
-      gather_within_64 : assert final (begin_log2_width <= 3'd3 && begin_log2_height <= 3'd3);
     end
   end
 
