@@ -38,11 +38,11 @@ module interpolator
   localparam int QUEUE_DEPTH    = (GROUPS == 1) ? 7 : 6;
   localparam int RESERVED_WIDTH = $clog2(QUEUE_DEPTH + 1);
 
-  // q reaches 33150 at half-sample phases, which does not fit 16 bits, so it
-  // is held as q - 8192 and the bias is taken back in the output rounding
-  localparam int Q_BIAS         = 8192;
-  localparam int VERTICAL_ROUND = 32 - Q_BIAS * 64;
-  localparam int OUTPUT_ROUND   = 2 * Q_BIAS + 64;
+  // The vertical rounding constant also subtracts 128 samples, because the
+  // vertical sum reaches 2121600 and would overflow its 22-bit adder. The
+  // rounded result is then a sample less 128, in 10 signed bits.
+  localparam int SAMPLE_BIAS    = 128;
+  localparam int VERTICAL_ROUND = 2048 - SAMPLE_BIAS * 4096;
 
   // --------------------------------------------------------------------------
   // Segment credit
@@ -156,7 +156,8 @@ module interpolator
   // --------------------------------------------------------------------------
   // Vertical pass
   // --------------------------------------------------------------------------
-  logic [FILTER_COLUMNS-1:0][15:0] vertical;
+  logic [FILTER_COLUMNS-1:0][9:0] vertical;
+  logic [FILTER_COLUMNS-1:0][7:0] vertical_sample;
 
   for (genvar column = 0; column < FILTER_COLUMNS; column++) begin : g_vertical
     logic [7:0][15:0] column_rows;
@@ -170,19 +171,30 @@ module interpolator
       .SAMPLE_SIGNED (1'b1),
       .SUM_WIDTH     (22),
       .ROUNDING      (VERTICAL_ROUND),
-      .SHIFT         (6),
-      .RESULT_WIDTH  (16)
+      .SHIFT         (12),
+      .RESULT_WIDTH  (10)
     ) u_filter (
       .phase   (horizontal_frac_y),
       .samples (column_rows),
       .result  (vertical[column])
     );
+
+    // Sample clip, with the bias taken back by flipping bit 7
+    always_comb begin
+      if ($signed(vertical[column]) < -10'sd128) begin
+        vertical_sample[column] = 8'd0;
+      end else if ($signed(vertical[column]) > 10'sd127) begin
+        vertical_sample[column] = 8'd255;
+      end else begin
+        vertical_sample[column] = {~vertical[column][7], vertical[column][6:0]};
+      end
+    end
   end
 
   logic                            vertical_load;
   logic                            vertical_clk;
   logic                            vertical_valid;
-  logic [FILTER_COLUMNS-1:0][15:0] vertical_q;
+  logic [FILTER_COLUMNS-1:0][7:0]  list_sample;
   logic [2:0]                      vertical_row;
   logic                            vertical_group;
   logic                            vertical_list;
@@ -209,7 +221,7 @@ module interpolator
 
   // Window row 7 + n gives output row n
   always_ff @(posedge vertical_clk) begin
-    vertical_q    <= vertical;
+    list_sample   <= vertical_sample;
     vertical_row  <= horizontal_row[2:0] + 3'd1;
     vertical_list <= horizontal_list;
     vertical_bi   <= horizontal_bi;
@@ -239,7 +251,7 @@ module interpolator
   // the vertical register
   logic                            hold_clk;
   logic                            hold_shift;
-  logic [FILTER_COLUMNS-1:0][15:0] hold [HOLD_DEPTH];
+  logic [FILTER_COLUMNS-1:0][7:0]  hold [HOLD_DEPTH];
   logic                            hold_full;
   logic                            queue_write;
 
@@ -254,7 +266,7 @@ module interpolator
   );
 
   always_ff @(posedge hold_clk) begin
-    hold[0] <= vertical_q;
+    hold[0] <= list_sample;
     for (int index = 1; index < HOLD_DEPTH; index++) begin
       hold[index] <= hold[index-1];
     end
@@ -273,27 +285,20 @@ module interpolator
   end
 
   // --------------------------------------------------------------------------
-  // Rounding and bi-prediction average
+  // Bi-prediction average
   // --------------------------------------------------------------------------
-  logic [FILTER_COLUMNS*8-1:0] rounded;
+  // A uni-predicted row averages its samples with themselves
+  logic [FILTER_COLUMNS*8-1:0] averaged;
 
   always_comb begin
     for (int column = 0; column < FILTER_COLUMNS; column++) begin
-      logic signed [15:0] partner;
-      logic signed [17:0] total;
-      logic signed [10:0] scaled;
+      logic [7:0] partner;
+      logic [8:0] total;
 
-      partner = vertical_bi ? hold[HOLD_DEPTH-1][column] : vertical_q[column];
-      total   = 18'(partner) + 18'(signed'(vertical_q[column])) + 18'(OUTPUT_ROUND);
-      scaled  = total[17:7];
+      partner = vertical_bi ? hold[HOLD_DEPTH-1][column] : list_sample[column];
+      total   = 9'(partner) + 9'(list_sample[column]) + 9'd1;
 
-      if (scaled < 0) begin
-        rounded[column*8 +: 8] = 8'd0;
-      end else if (scaled > 255) begin
-        rounded[column*8 +: 8] = 8'd255;
-      end else begin
-        rounded[column*8 +: 8] = scaled[7:0];
-      end
+      averaged[column*8 +: 8] = total[8:1];
     end
   end
 
@@ -311,7 +316,7 @@ module interpolator
     .scan_en       (scan_en),
     .write_valid   (queue_write),
     .write_group   (vertical_group),
-    .write_samples (rounded),
+    .write_samples (averaged),
     .write_x8      (vertical_x8),
     .write_y8      (vertical_y8),
     .write_row     (vertical_row),
