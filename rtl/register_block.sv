@@ -61,6 +61,21 @@ module register_block
     .q     (acknowledge_seen)
   );
 
+  // port_idle stands for ~request_level & ~reg_ack and resets low, so that a
+  // port reset can only lower the load of the held words, which the core may
+  // still use for an abandoned access. acknowledge_seen is high only after the
+  // core has performed its access.
+  logic request_start;
+  logic request_done;
+  logic request_level_next;
+  logic acknowledge_next;
+  logic port_idle;
+
+  assign request_start      = port_idle & request_seen & ~acknowledge_seen;
+  assign request_done       = request_level & acknowledge_seen;
+  assign request_level_next = request_start | (request_level & ~acknowledge_seen);
+  assign acknowledge_next   = request_done | (reg_ack & request_seen);
+
   // A new request starts only once the core has dropped the acknowledge of
   // the one before, which may be an access abandoned by a port reset
   always_ff @(posedge reg_clk or negedge port_rst_n) begin
@@ -68,27 +83,23 @@ module register_block
       request_seen  <= 1'b0;
       request_level <= 1'b0;
       reg_ack       <= 1'b0;
+      port_idle     <= 1'b0;
       reg_rdata     <= '0;
     end else begin
-      request_seen <= reg_req;
+      request_seen  <= reg_req;
+      request_level <= request_level_next;
+      reg_ack       <= acknowledge_next;
+      port_idle     <= ~request_level_next & ~acknowledge_next;
 
-      if (!request_level && !reg_ack && request_seen && !acknowledge_seen) begin
-        request_level <= 1'b1;
-      end else if (request_level && acknowledge_seen) begin
-        request_level <= 1'b0;
-        reg_ack       <= 1'b1;
-        if (!held_write) begin
-          reg_rdata <= held_read_data;
-        end
-      end else if (reg_ack && !request_seen) begin
-        reg_ack <= 1'b0;
+      if (request_done && !held_write) begin
+        reg_rdata <= held_read_data;
       end
     end
   end
 
   // Held words carry no reset, so an abandoned access never uses cleared words
   always_ff @(posedge reg_clk) begin
-    if (!request_level && !reg_ack && request_seen && !acknowledge_seen) begin
+    if (request_start) begin
       held_write      <= reg_write;
       held_address    <= reg_addr;
       held_write_data <= reg_wdata;
@@ -99,6 +110,7 @@ module register_block
   // Core side (clk)
   // ==========================================================================
   logic        request_synced;
+  logic        request_idle;
   logic        access;
   logic        write_access;
   logic [31:0] read_word;
@@ -111,14 +123,20 @@ module register_block
     .q     (request_synced)
   );
 
-  assign access       = request_synced & ~acknowledge_level;
+  // request_idle stands for ~acknowledge_level and resets low, so that a core
+  // reset can only lower the read gate enable and the write strobes. A reset
+  // that cleared acknowledge_level before request_synced would otherwise clock
+  // held_read_data while the counters clear.
+  assign access       = request_synced & request_idle;
   assign write_access = access & held_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acknowledge_level <= 1'b0;
+      request_idle      <= 1'b0;
     end else begin
       acknowledge_level <= request_synced;
+      request_idle      <= ~request_synced;
     end
   end
 
