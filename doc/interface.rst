@@ -80,8 +80,9 @@ that request had already reached the core, the core may still perform it, with
 the address and write data that were captured for it. The held address, write
 data and read data words have no reset, so an abandoned request cannot
 perform an access with cleared words. After the reset the port samples
-``reg_req`` from edge e3 on. Its acknowledge waits until the core has finished
-the abandoned access.
+``reg_req`` from edge e3 on. A ``reg_req`` still high at e3 is taken as a new
+request, so the access may be performed twice. Its acknowledge waits until the
+core has finished the abandoned access.
 
 3 Ports
 =======
@@ -149,7 +150,8 @@ Opcode  Name      Meaning
 0       PICTURE   start of a picture, with its size and reference buffers
 1       CU        one coding unit
 2       MOTION    the motion of one list of the explicit CU before it
-3       reserved  dropped, and ERROR bit 0 is set
+3       reserved  dropped, and ERROR bit 0 is set, unless the beat is
+                  taken as motion (section 4.2)
 ======= ========= ===========================================================
 
 The fields of a PICTURE beat are given in the following table.
@@ -178,12 +180,14 @@ Bits      Field              Meaning
 23:22     kind               0 intra, 1 explicit, 2 angular, 3 reserved
 25:24     lists              explicit CUs: bit 24 list 0 used, bit 25 list 1
                              used
-28:26     angular_index      angular CUs: which surviving direction is used
-29        left_avail         angular CUs: the left column is available
-30        above_avail        angular CUs: the above row is available
-31        corner_avail       angular CUs: the above-left entry is available
-36:32     below_left_count   angular CUs: available below-left entries
-41:37     above_right_count  angular CUs: available above-right entries
+28:26     angular_index      angular CUs: which kept direction is used
+29        left_avail         angular CUs: marks the left column
+30        above_avail        angular CUs: marks the above row
+31        corner_avail       angular CUs: marks the above-left corner
+36:32     below_left_count   angular CUs: number of below-left entries marked,
+                             at most 31 of the W/4 (section 5.3)
+41:37     above_right_count  angular CUs: number of above-right entries marked,
+                             at most 31 of the H/4 (section 5.3)
 61:42     reserved           ignored
 ========= ================== ================================================
 
@@ -209,26 +213,26 @@ exactly one CU, intra CUs included.
 
 An explicit CU is followed by one MOTION beat for each list it uses, list 0
 first. The beat after an explicit CU that uses a list is always taken as the
-motion of that list. If its opcode is not MOTION, ERROR bit 1 is set and the
-beat is still used as the motion. A MOTION beat that no CU expects is dropped
-and sets ERROR bit 1. An explicit CU that uses neither list has no MOTION
-beat and is processed as an intra CU.
+motion of that list. If its opcode is not MOTION, as for a PICTURE, CU or
+reserved beat, ERROR bit 1 is set and no other bit. The beat is still used
+as the motion. A MOTION beat that no CU expects is dropped and sets ERROR
+bit 1. An explicit CU that uses neither list has no MOTION beat and is
+processed as an intra CU.
 
-A CU of kind 3 sets ERROR bit 0 and is processed as an intra CU. An angular
-CU wider or taller than 64 samples sets ERROR bit 2 and is processed as an
-intra CU.
+A CU of kind 3 sets ERROR bit 0 and is processed as an intra CU.
 
 4.3 PICTURE
 -----------
 
-A PICTURE beat is accepted at once. The block then takes no further beat
-until all earlier CUs have left the prediction and motion ports, all fabric
-requests have returned their beats, and the neighbour motion has been
-written. It then records the picture size and buffers and empties all 32
-cached lines, so no line of an earlier picture can hit. The first lookup of
-the new picture comes after this. The PICTURE beat is the only way to empty
-the cache, and it must be sent whenever a reference buffer has been
-rewritten or a reference index names another buffer.
+A PICTURE beat is accepted like any other beat, without waiting for earlier
+CUs to finish. The block then takes no further beat until all earlier CUs
+have left the prediction and motion ports, all fabric requests have returned
+their beats, and the neighbour motion has been written. It then records the
+picture size and buffers and empties all 32 cached lines, so no line of an
+earlier picture can hit. The first lookup of the new picture comes after
+this. The PICTURE beat is the only way to empty the cache, and it must be
+sent whenever a reference buffer has been rewritten or a reference index
+names another buffer.
 
 5 Motion derivation
 ===================
@@ -251,64 +255,86 @@ that the CU does not use is unavailable, with its other fields zero.
 5.3 Angular CUs
 ---------------
 
-An angular CU of W x H samples (W and H from 8 to 64) derives the motion of
-its subblocks from an edge array E of N = 2H/4 + 1 + 2W/4 entries. The
-entries are taken from the motion field along the left and top edges of the
-CU. Let W4 = W/4 and H4 = H/4, and let the top-left sample of the CU be
-(x0, y0).
+An angular CU of W x H samples at (x0, y0), with W and H from 8 to 128,
+derives the motion of its subblocks by the motion vector angular prediction
+of the AVS3 standard. Let M = W/4 + H/4, and let subblock (i, j) be column i
+and row j of the CU's 8x8 subblocks.
 
-* E[i] for i from 0 to 2H4 - 1 is the left entry L[2H4 - 1 - i], where L[k]
-  is the 4x4 block at (x0 - 4, y0 + 4k). Entries with k < H4 form the left
-  column and the others the below-left column.
-* E[2H4] is the corner, the 4x4 block at (x0 - 4, y0 - 4).
-* E[2H4 + 1 + k] for k from 0 to 2W4 - 1 is the above entry A[k], the 4x4
-  block at (x0 + 4k, y0 - 4). Entries with k < W4 form the above row and the
-  others the above-right row.
+**Entries.** The prediction reads up to 2M + 1 entries from the motion
+field, each the 4x4 block at one position along the left or top edge of the
+CU. For k from 0 to M - 1 the entries are laid out as in the following
+table.
 
-The command marks positions available as follows:
+========== ======== =================== =====================================
+Entry      Block    Position            Exists when
+========== ======== =================== =====================================
+M - 1 - k  L[k]     (x0 - 4, y0 + 4k)   x0 > 0
+M          corner   (x0 - 4, y0 - 4)    x0 > 0 and y0 > 0
+M + 1 + k  A[k]     (x0 + 4k, y0 - 4)   y0 > 0
+========== ======== =================== =====================================
 
-* L[k] with k < H4 by left_avail
-* L[k] with k >= H4 when k - H4 < below_left_count
-* the corner by corner_avail
-* A[k] with k < W4 by above_avail
-* A[k] with k >= W4 when k - W4 < above_right_count
+L[0] to L[H/4 - 1] form the left column and the others the below-left column,
+which is therefore W/4 entries long. A[0] to A[W/4 - 1] form the above row and
+the others the above-right row, which is H/4 entries long. The marks of the CU
+beat apply to the entries as follows:
 
-An entry is available when its position is marked available and its motion
-has at least one available list. The parser marks a position available only
-when its CU has already been processed in the current picture.
+* left_avail marks L[0] to L[H/4 - 1]
+* below_left_count marks that many entries from L[H/4] on
+* corner_avail marks the corner
+* above_avail marks A[0] to A[W/4 - 1]
+* above_right_count marks that many entries from A[W/4] on
 
-**Gap fill.** When no entry is available, every entry becomes list 0
-available with reference index 0 and zero motion, and list 1 unavailable.
-Otherwise each unavailable entry before the first available one takes the
-value of the first available entry, and each later unavailable entry takes
-the value of the entry just below its index, after that entry was filled.
+An entry is available when it exists, is marked and holds motion (at least
+one available list). The parser marks an entry only when its CU has already
+been processed in the current picture.
 
-**Directions.** Let subblock (i, j) be column i and row j of the CU's 8x8
-subblocks, with x4 = 2i and y4 = 2j. Each of five directions gives the index
-of the entry that the subblock takes. The directions are listed in the
-following table.
+**Directions.** Each of the five directions gives the entry that subblock
+(i, j) takes. The directions are listed in order in the following table.
 
-========= ================= ==================================================
-Direction Name              Entry index
-========= ================= ==================================================
-0         horizontal        2H4 - 1 - y4
-1         vertical          2H4 + 1 + x4
-2         horizontal-up     2H4 - 1 - min(x4 + y4 + 1, 2H4 - 1)
-3         diagonal          2H4 + x4 - y4
-4         vertical-right    2H4 + 1 + min(x4 + y4 + 1, 2W4 - 1)
-========= ================= ==================================================
+========= ================= =================================================
+Direction Name              Entry of subblock (i, j)
+========= ================= =================================================
+0         horizontal        L[2j]
+1         vertical          A[2i]
+2         horizontal-up     entry M + 2i - 2j, the corner when i = j
+3         horizontal-down   L[2i + 2j + 2]
+4         vertical-right    A[2i + 2j + 2]
+========= ================= =================================================
 
-**Pruning.** A direction is dropped when all entries that it gives, over all
-subblocks of the CU, equal the one it gives for subblock (0, 0). Entries are
-compared after gap fill, in all fields of both lists.
+**Pruning.** A direction is kept when one of its pairs of entries differs.
+The pairs are judged before the gap fill. A pair differs when both entries
+are available and their motion differs in a field of either list. The pairs
+of each direction are given in the following table.
 
-**Selection.** The surviving directions keep the order of the table.
-angular_index selects the surviving direction with that position. An index
-beyond the last survivor selects the last survivor. When no direction
-survives, every subblock takes E[2H4].
+========= ================== =================================================
+Direction Condition          Pairs
+========= ================== =================================================
+0         x0 > 0             L[0] and L[H/8]
+1         y0 > 0             A[0] and A[W/8]
+2         x0 > 0 and y0 > 0  L[0] and the corner, or A[0] and the corner
+3         x0 > 0             L[H/8] and L[H/4], or L[H/4] and L[H/4 + W/8]
+4         y0 > 0             A[W/8] and A[W/4], or A[W/4] and A[W/4 + H/8]
+========= ================== =================================================
 
-Each subblock takes the whole entry, both lists. Subblocks of one angular CU
-can therefore be uni-predicted from either list or bi-predicted.
+**Gap fill.** The gap fill then runs in entry order over the entries that
+exist, that is the left entries from the bottom up, then the corner, then
+the above entries from the left. An unavailable entry before the first
+available one takes list 0 with reference index 0 and zero motion, with
+list 1 unused. A later unavailable entry takes the entry just before it, as
+filled.
+
+**Selection.** angular_index selects the kept direction at that position,
+counted from 0 in the order of the table. Each subblock takes the whole
+entry, both lists, so subblocks of one angular CU can be uni-predicted from
+either list or bi-predicted.
+
+The standard's parser sends no index beyond the last kept direction and no
+angular CU without a kept direction. For a larger index the block selects
+the last kept direction. With no direction kept, every subblock takes list 0
+with reference index 0 and zero motion.
+
+Angular CUs of every size up to 128x128 are derived this way, and an 8x8
+angular CU follows the same rule.
 
 5.4 Subblock order
 ------------------
@@ -374,17 +400,20 @@ Phase Taps 0 to 7
 
 For window rows r from 0 to 14 and columns c from 0 to 7 the horizontal pass
 gives h(r, c) = sum over k of tap(px, k) S(xi + c + k - 3, yi + r - 3), kept
-exactly (16 bits, two's complement). For rows n and columns c from 0 to 7 the
-vertical pass gives v(n, c) = sum over k of tap(py, k) h(n + k, c), also
-exact. The list's intermediate result is q(n, c) = (v(n, c) + 32) >> 6, with
-an arithmetic shift. It lies between -16830 and 33150, so it needs 17 bits.
+exact. For rows n and columns c from 0 to 7 the vertical pass gives
+v(n, c) = sum over k of tap(py, k) h(n + k, c), also exact.
+
+Each list of a subblock is rounded and clipped to an 8-bit sample on its own,
+p(n, c) = clip((v(n, c) + 2048) >> 12, 0, 255), with an arithmetic shift.
+This equals the standard's (sum + 32) >> 6 where one phase is fractional, and
+a copy of the reference sample where neither is.
 
 7.3 Output
 ----------
 
-A uni-predicted subblock gives p = clip((q + 32) >> 6, 0, 255). A
-bi-predicted subblock gives p = clip((q0 + q1 + 64) >> 7, 0, 255) from its two
-lists. An intra CU gives no prediction.
+A uni-predicted subblock outputs p of its list. A bi-predicted subblock
+outputs (p0 + p1 + 1) >> 1, where p0 is the sample of list 0 and p1 that of
+list 1. An intra CU gives no prediction.
 
 7.4 Prediction port
 -------------------
@@ -431,8 +460,9 @@ The block keeps the following rules, which a verifier checks:
 
 * Every request is for a line that a job accepted by the block needs and
   that is not in the cache at the time of the lookup.
-* At most eight lines are outstanding. A line is outstanding from its
-  request until its sixteenth beat.
+* At most eight lines are outstanding. A line is outstanding from the edge
+  that transfers its request until its sixteenth beat, so a beat at that edge
+  is its first.
 * A line is never requested while it is outstanding.
 
 ``fabric_rsp_ready`` is high whenever the core is out of reset. A beat that
@@ -446,11 +476,12 @@ complete) or resident, and has a pin count of accepted jobs that have yet to
 read it. A replacement pointer names one line.
 
 Each job's distinct lines are looked up together, in one cycle, as a group.
-A line of the group hits when a pending or resident line holds it. The
-candidates are the first eight lines, in order from the pointer, that are
-neither pending nor pinned, taken from the state before the group. The
-misses of the group, in the order of section 8.1 (left before right, top
-before bottom), take victims from the candidates.
+The group of list 0 of a subblock is looked up before that of list 1. A line
+of the group hits when a pending or resident line holds it. The candidates
+are the first eight lines, in order from the pointer, that are neither
+pending nor pinned, taken from the state before the group. The misses take
+victims from the candidates in the order top-left, top-right, bottom-left,
+bottom-right.
 
 * **Base revision.** Miss m takes candidate m. When that candidate holds a
   line that the same group hits, the hit is replayed: it is looked up again
@@ -502,11 +533,14 @@ Address Name              Access Reset       Contents
 0x04    STATUS            RO     0x00000001  bit 0: the core is idle
 0x08    FABRIC_BASE       RW     0x00000000  bits 31:26 give request address
                                              bits 31:26; other bits read 0
-0x0C    ERROR             W1C    0x00000000  bits 3:0 sticky, section 9.3
-0x10    CU_COUNT          RO     0           CU beats accepted
+0x0C    ERROR             W1C    0x00000000  bits 0, 1 and 3 sticky
+                                             (section 9.3)
+0x10    CU_COUNT          RO     0           CU beats accepted as commands
+                                             (a beat taken as motion is not
+                                             counted)
 0x14    SUBBLOCK_COUNT    RO     0           prediction beats with pred_last
-0x18    HIT_COUNT         RO     0           lookups that hit, replays not
-                                             counted
+0x18    HIT_COUNT         RO     0           lookups that hit and are not
+                                             replayed
 0x1C    MISS_COUNT        RO     0           lines requested
 0x20    REPLAY_COUNT      RO     0           lookups replayed
 0x24    STALL_COUNT       RO     0           cycles a group waited for
@@ -516,6 +550,10 @@ Address Name              Access Reset       Contents
 ======= ================= ====== =========== =================================
 
 The idle bit is high when no command, job, fill or output is in progress.
+An explicit CU whose MOTION beats have not all arrived is in progress.
+
+A write to FABRIC_BASE applies to the requests offered after the core
+performs it. A request already offered keeps its address.
 
 9.3 Errors
 ----------
@@ -526,9 +564,9 @@ and cleared by writing 1 to it.
 === ========================================================================
 Bit Event
 === ========================================================================
-0   reserved opcode, or a CU of kind 3
+0   a reserved beat not taken as motion, or a CU of kind 3
 1   a MOTION beat that no CU expects, or another beat where one is expected
-2   an angular CU wider or taller than 64 samples
+2   no event, reads 0
 3   a fabric return beat with no line outstanding
 === ========================================================================
 
@@ -556,7 +594,8 @@ Bi-prediction takes two lists.
 
 In scan mode (``scan_mode`` high) the reset synchronizers pass ``rst_n`` and
 ``reg_rst_n`` straight through, so the resets are controlled from the ports.
-While ``scan_en`` is high, each flop shifts in one of 16 chains, from
+The ports can then transfer from the first edge at which the reset is sampled
+high. While ``scan_en`` is high, each flop shifts in one of 16 chains, from
 ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 are clocked by ``clk`` and
 chain 15 by ``reg_clk``. Clock gates are enabled during shift. In the
 functional mode ``scan_out`` is low. Chain lengths are given with the
