@@ -8,56 +8,63 @@
 [frozen]
 start  = "build/layout/final/luma_inter.def"
 keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["u_fetch_unit.u_lookup_loop.u_candidate_ranker._1910_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1911_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1913_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1914_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1918_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1921_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1935_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1936_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1943_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1944_",
+except = ["u_fetch_unit.u_lookup_loop.u_candidate_ranker._1769_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1770_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1773_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1778_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1779_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1781_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1782_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1785_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1786_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1788_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1789_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1819_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1838_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1852_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1869_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1873_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1876_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1877_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1884_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1886_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1888_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1889_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1891_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1892_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1897_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1898_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1900_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1901_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1905_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1908_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1924_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1925_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1927_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1928_",
           "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1946_",
           "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1947_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1951_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1952_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1953_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1954_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1961_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1964_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1978_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1981_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1988_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1989_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1991_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1992_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2018_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2019_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2021_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2022_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2025_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2026_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2028_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2029_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2046_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2047_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2049_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2050_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2065_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2066_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2067_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2068_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2142_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2216_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2222_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2285_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2290_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2305_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2368_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2740_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2748_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2973_"]
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1949_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1950_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1974_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1975_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1976_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2086_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2089_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2091_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2092_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2109_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2111_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2114_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2140_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2218_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2219_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2229_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2230_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2232_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2233_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2331_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2818_"]
 reason = "the patch replaces each two-input ranker gate that reads a replaceable flag with a three-input gate that also reads the line's hit"
 
 [[goal]]
