@@ -2,15 +2,20 @@
 # ============================================================================
 # prepare_lockstep.sh : current RTL and cycle reference side by side
 # ============================================================================
-# Usage: prepare_lockstep.sh REFERENCE_COMMIT OUT_DIR [REFERENCE_PATCH [CURRENT_PATCH]]
+# Usage: prepare_lockstep.sh REFERENCE_COMMIT OUT_DIR [REFERENCE_PATCH
+#        [CURRENT_PATCH [REFERENCE_MENDS [BENCH_PATCH]]]]
 # REFERENCE_PATCH is read from the reference commit, not from the working
-# tree. An empty argument applies no patch.
+# tree. REFERENCE_MENDS is a working-tree patch applied to the reference after
+# REFERENCE_PATCH, and BENCH_PATCH is applied to a copy of the testbench. An
+# empty argument applies no patch.
 set -euo pipefail
 
 reference=$1
 out=$2
 reference_patch=${3:-}
 current_patch=${4:-}
+reference_mends=${5:-}
+bench_patch=${6:-}
 
 rm -rf "$out"
 mkdir -p "$out/reference" "$out/current"
@@ -29,6 +34,12 @@ done
 if [ -n "$reference_patch" ]; then
   git show "$reference:$reference_patch" > "$out/reference.patch"
   patch -p1 --no-backup-if-mismatch --batch -d "$out/reference" < "$out/reference.patch"
+fi
+
+# Working tree mends of the reference
+if [ -n "$reference_mends" ]; then
+  cp "$reference_mends" "$out/reference_mends.patch"
+  patch -p1 --no-backup-if-mismatch --batch -d "$out/reference" < "$out/reference_mends.patch"
 fi
 
 # Reference names prefixed
@@ -63,6 +74,20 @@ for file in $files; do
 done
 
 # ----------------------------------------------------------------------------
+# Testbench, as it stands or as a patched copy
+# ----------------------------------------------------------------------------
+bench_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+if [ -n "$bench_patch" ]; then
+  for file in $bench_files; do
+    mkdir -p "$out/bench/$(dirname "$file")"
+    cp "$file" "$out/bench/$file"
+  done
+  cp "$bench_patch" "$out/bench.patch"
+  patch -p1 --no-backup-if-mismatch --batch -d "$out/bench" < "$out/bench.patch"
+  bench_files=$(for file in $bench_files; do echo "$out/bench/$file"; done)
+fi
+
+# ----------------------------------------------------------------------------
 # File list
 # ----------------------------------------------------------------------------
 {
@@ -74,7 +99,9 @@ done
     echo "$out/current/$file"
   done
   echo tb/lockstep/luma_inter_lockstep.sv
-  python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))'
+  for file in $bench_files; do
+    echo "$file"
+  done
 } > "$out/files.f"
 
 # Absolute paths
