@@ -39,10 +39,10 @@ endef
 
 unit-tests-mutants: unit-tests $(STEPPING_B_DIR)/rtl.stamp
 	$(call unit-mutant,candidate_ranker_4,candidate_ranker,rtl)
-	$(call unit-mutant,read_sequencer_28,read_sequencer,rtl)
-	$(call unit-mutant,miss_queue_94,miss_queue,rtl)
+	$(call unit-mutant,read_sequencer_29,read_sequencer,rtl)
+	$(call unit-mutant,miss_queue_95,miss_queue,rtl)
 	$(call unit-mutant,field_builder_90,field_builder,rtl)
-	$(call unit-mutant,lookup_loop_stepping_b_10,lookup_loop,$(STEPPING_B_DIR)/rtl,+stepping_b)
+	$(call unit-mutant,lookup_loop_stepping_b_8,lookup_loop,$(STEPPING_B_DIR)/rtl,+stepping_b)
 
 # ============================================================================
 # Top-level bench on a mended copy
@@ -111,8 +111,17 @@ $(BENCH_MENDED_JSON): design.json $(BENCH_MENDED_SOURCES) $(BENCH_MENDED_PATCH)
 	  design["bench"]["files"] = [sys.argv[2] + "/" + name for name in design["bench"]["files"]]; \
 	  json.dump(design, open(sys.argv[1], "w"), indent=2)' $@ $(BENCH_MENDED_DIR)/sources
 
-.PHONY: signoff-mended
+$(BENCH_MENDED_DIR)/design_stepping_b.json: $(BENCH_MENDED_JSON) $(STEPPING_B_JSON)
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[2])); \
+	  design["bench"]["files"] = json.load(open(sys.argv[3]))["bench"]["files"]; \
+	  json.dump(design, open(sys.argv[1], "w"), indent=2)' $@ $(STEPPING_B_JSON) $(BENCH_MENDED_JSON)
+
+.PHONY: signoff-mended signoff-mended-stepping-b
 
 signoff-mended: $(BENCH_MENDED_JSON)
 	$(SIGNOFF) run signoff/luma_inter_mended.toml --only bench,coverage,mutants \
 	  --out $(BENCH_MENDED_DIR)/signoff -j 4
+
+signoff-mended-stepping-b: $(BENCH_MENDED_DIR)/design_stepping_b.json
+	$(SIGNOFF) run signoff/luma_inter_eco_mended.toml --only bench,coverage,mutants \
+	  --out $(BENCH_MENDED_DIR)/signoff_stepping_b -j 4
