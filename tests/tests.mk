@@ -5,7 +5,8 @@ UNIT_DIR     ?= build/unit
 UNIT_THREADS ?= 4
 UNIT_RUN     := UNIT_THREADS=$(UNIT_THREADS) sh tests/run_unit.sh
 
-UNIT_BENCHES := candidate_ranker read_sequencer miss_queue field_builder lookup_loop register_block interpolator
+UNIT_BENCHES := candidate_ranker read_sequencer miss_queue field_builder lookup_loop register_block interpolator \
+                luma_inter_cases
 
 .PHONY: unit-tests unit-tests-mutants
 
