@@ -11,41 +11,64 @@ luma_inter integration notes
 
 ``luma_inter`` is delivered as a hard block in sky130hd that contains ten
 SRAM macros. Its signals are routed on met1 to met4, and its supply straps
-run on met5, the decoder's power layer. The block is signed off standalone
-at 80 MHz or 90 MHz (``clk``, by speed grade) and 20 MHz (``reg_clk``) in
-the functional mode, and at 20 MHz in the shift mode. Both grades sign off
-the same layout, which is closed at 90 MHz, and their port budgets are the
-same shares of the period (plan, section 10). The ports, protocols and registers are given in
-the interface specification.
+run on met5, the decoder's power layer. The block is timed standalone at
+80 MHz or 90 MHz (``clk``, by speed grade) and 20 MHz (``reg_clk``) in the
+functional mode, and at 20 MHz in the shift mode. Both grades use the same
+layout, which is closed at 90 MHz, and their port budgets are the same
+shares of the period (plan, section 10). The ports, protocols and registers
+are given in the interface specification. The current design is not
+released, because its sign-off runs end SIGNOFF OPEN on the locked
+testbench's errors run (luma_inter releases, section 10).
 
-The physical figures of the release 1.2 base revision are given in the
-following table. They come from the recorded sign-off runs ``signoff_7``
-(80 MHz) and ``signoff_90_1`` (90 MHz) on the routed base layout ``t90_l``.
+The block follows the AVS3 standard's prediction rules. Software and
+verification models at the top level must assume the following:
+
+* Each list of a subblock is rounded and clipped to an 8-bit sample on its
+  own, and a bi-predicted subblock gives (p0 + p1 + 1) >> 1 of the two
+  samples (interface specification, sections 7.2 and 7.3).
+* Angular CUs of every size from 8x8 to 128x128 derive their motion by the
+  standard's motion vector angular prediction. The CU beat marks a
+  below-left column of W/4 entries and an above-right row of H/4 entries,
+  and the parser marks only entries of CUs already processed in the picture
+  (interface specification, section 5.3).
+* ERROR bit 2 has no event and reads 0, so an angular CU of 128 samples
+  raises no error (interface specification, section 9.3).
+
+The physical figures of the base revision are given in the following table.
+They come from the sign-off runs ``signoff_8`` (80 MHz) and ``signoff_90_2``
+(90 MHz) on the routed base layout ``layout_std_1``, and the cell count from
+synthesis run ``synth_standard_1``.
 
 =========================== =================================================
 Figure                      Value
 =========================== =================================================
 Die                         3,552.58 x 1,781.60 um, origin at (0, 0)
 Core                        (4.60, 5.44) to (3,547.98, 1,776.16) um
-Signal pins                 met2 (south edge) and met3 (west and east edges),
-                            on the sides given in the interface
+Signal pins                 509 pins on met2 (south edge) and met3 (west and
+                            east edges), on the sides given in the interface
                             specification (section 3)
 Supply pins                 ``VDD`` and ``VSS``, 65 met5 straps each, 1.60 um
                             wide at a pitch of 27.20 um, running west to
                             east across the core
 Obstructions                all layers up to met5 over the whole die, with
                             the met5 straps as pins
-Cells                       47,506 after synthesis, the 10 SRAMs included
-Flops                       15,697 scan flops, 15,639 on ``clk`` and 58 on
+Cells                       42,086 after synthesis, the 10 SRAMs included
+Flops                       13,062 scan flops, 13,003 on ``clk`` and 59 on
                             ``reg_clk``
-Power (typical workload)    87.12 mW at 80 MHz and 98.84 mW at 90 MHz, at
+Standard-cell area          698,464 um2, and 45.6% of the core with the
+                            macros
+Power (typical workload)    85.77 mW at 80 MHz and 96.25 mW at 90 MHz, at
                             tt_025C_1v80, with the SRAM share estimated
-Worst slack                 setup +1.050 ns at 80 MHz and +0.244 ns at
-                            90 MHz, hold +0.112 ns, over both modes and the
+Worst slack                 setup +1.372 ns at 80 MHz and +0.379 ns at
+                            90 MHz, hold +0.083 ns, over both modes and the
                             three corners
-Static IR drop              0.33% (5.9 mV) at 80 MHz and 0.37% (6.7 mV) at
+Static IR drop              0.33% (5.9 mV) at 80 MHz and 0.37% (6.6 mV) at
                             90 MHz, with each met5 strap fed at both ends
 =========================== =================================================
+
+The worst hold figure is a removal check at ff_n40C_1v95, from the register
+port's reset synchronizer to the reset pin of ``request_seen`` in the
+register block. The worst data hold slack is +0.112 ns.
 
 The top level connects ``VDD`` and ``VSS`` at both ends of the met5 straps,
 on the west and east edges of the core, and routes nothing over the block.
@@ -86,9 +109,10 @@ directions at all corners.
 
 The layout pads the inputs for hold as if each were driven by an ideal
 edge, as in the timing models. Every input then meets hold at ff_n40C_1v95
-by at least +0.199 ns in both modes and both grades. This figure is the hand-off views'
-input hold check (``make handoff-base``), which times the fast corner's
-extraction with each mode's constraints stripped of their driving cells. With the sign-off driver
+by at least +0.200 ns in both modes, at both grades and in both revisions.
+This figure is the hand-off views' input hold check (run ``handoff_std_1``),
+which times the fast corner's extraction with each mode's constraints
+stripped of their driving cells. With the sign-off driver
 (``sky130_fd_sc_hd__buf_2``) the inputs are covered by the worst hold slack
 of section 1. The models carry the hold requirements of the inputs, so the
 top level's timing shows them.
@@ -113,46 +137,64 @@ constraints and worst slacks as the block's SDC for that mode.
 ===================
 
 ``clk`` enters at the centre of the south edge. The clock figures of the
-base revision at ss_100C_1v60 are given in the following table. They are
-the arrivals at the clock pins of the flops, SRAMs aside, from the clock
-tree report (``make report-clock-tree``) on the routed layout ``t90_l`` with
-its extracted parasitics. The ECO of stepping B keeps the clock tree.
+base revision are given in the following table. They are the arrivals at
+the clock pins of the flops, SRAMs aside, from the clock tree report
+(``make report-clock-tree``) on the clock tree database of layout
+``layout_std_1``, with wire parasitics estimated from placement. The ECO of
+stepping B keeps the clock tree.
 
-=============================== ==========================================
-Figure                          ss_100C_1v60
-=============================== ==========================================
-``clk`` registers               15,639, of which 14,647 are gated
-``clk`` insertion delay         4.530 to 5.136 ns, skew 0.606 ns
-``clk`` mean arrival            4.906 ns (gated 4.905 ns, ungated 4.934 ns)
-``clk`` slew at the registers   at most 0.229 ns
-``clk`` levels                  16 to 21 cells from the port, 340 clock
-                                gates
-``reg_clk`` registers           58
-``reg_clk`` insertion delay     0.728 to 0.735 ns
-=============================== ==========================================
+=============================== ===================== =====================
+Figure                          ss_100C_1v60          ff_n40C_1v95
+=============================== ===================== =====================
+``clk`` registers               13,003, of which      the same
+                                11,995 are gated
+``clk`` insertion delay         4.287 to 4.553 ns,    1.662 to 1.817 ns,
+                                skew 0.266 ns         skew 0.155 ns
+``clk`` mean arrival            4.394 ns (gated       1.731 ns (gated
+                                4.392 ns, ungated     1.732 ns, ungated
+                                4.422 ns)             1.721 ns)
+``clk`` slew at the registers   at most 0.164 ns      at most 0.081 ns
+``clk`` levels                  13 to 16 cells from   the same
+                                the port, mean 14.15,
+                                clock gates at levels
+                                9 to 16
+``reg_clk`` registers           59                    59
+``reg_clk`` insertion delay     0.850 to 0.877 ns     0.347 to 0.368 ns
+=============================== ===================== =====================
 
-The port registers of ``clk`` lie from 0.270 ns before to 0.220 ns after its
-mean arrival. Of these, 160 lie outside the project's margin of 0.222 ns at
-90 MHz (2% of the period), and the clock tree report marks this as a
-failure. Sign-off's clocks check passes them, with a port register skew of
-0.299 ns against its limit of 0.5 ns (``signoff_7``, ``signoff_90_1``). The
-top-level clock tree should reach the ``clk`` pin so that these registers,
-about 4.9 ns later at ss_100C_1v60, meet the port budgets of the plan
-(section 10).
+In the same report the 1,133 port registers of ``clk`` lie from 0.107 ns
+before to 0.081 ns after its mean arrival at ss_100C_1v60, and from
+0.041 ns before to 0.035 ns after it at ff_n40C_1v95. All of them are
+within the project's margin of 0.222 ns at 90 MHz (2% of the period). The
+54 port registers of ``reg_clk`` lie within 0.018 ns of their mean. The
+clock pins of the SRAM ports arrive from 0.209 ns before to 0.206 ns after
+the mean of the registers that they launch to or capture from at
+ss_100C_1v60, and from 0.139 ns before to 0.120 ns after it at
+ff_n40C_1v95.
+
+On the routed layout with extracted parasitics, sign-off's clocks check
+gives a mean ``clk`` arrival of 4.071 ns at ss_100C_1v60 and a port
+register skew of 0.230 ns against its limit of 0.5 ns at both grades
+(``signoff_8``, ``signoff_90_2``). The earliest port register there lies
+just outside the project's margin. The top-level clock tree should reach
+the ``clk`` pin so that the port registers, about 4.1 ns later at
+ss_100C_1v60, meet the port budgets of the plan (section 10).
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous and active low. Each is
 deasserted inside the block through a reset synchronizer on its clock, so
 the top level needs no release timing. Their only timing constraint is a
-maximum delay of one ``clk`` period.
+maximum delay of one ``clk`` period. A register read that the core performs
+just before a core reset returns the values before the reset (interface
+specification, section 2.1).
 
 4 Test
 ======
 
 Scan uses 16 chains of mux-D scan flops, from ``scan_in[k]`` to
-``scan_out[k]``. Fifteen chains are on ``clk`` with 1,042 to 1,044 flops
-each, and one is on ``reg_clk`` with 58 flops. The chain order is set by the
+``scan_out[k]``. Fifteen chains are on ``clk`` with 866 to 869 flops each,
+and one is on ``reg_clk`` with 59 flops. The chain order is set by the
 layout. The chain lengths are checked by a scan shift simulation of the
-final netlist.
+final netlist (own checks of ``layout_std_1``).
 
 In the shift mode, ``scan_mode`` and ``scan_en`` are high and both resets
 pass straight from their ports. Shifting runs at 50 ns on both clocks. In
@@ -168,22 +210,19 @@ time this transition. It is checked by ``make scan-enable``, which times the
 shift constraints with ``scan_en`` free at ss_100C_1v60 on the routed layout
 and its extracted parasitics, and which fails if any SCE pin is not reached.
 
-The figures of the release 1.1 layouts, built from commit ``451dc91``, are
-given in the following table. On the release 1.2 base the latest arrival is
-39.155 ns and the worst slack +13.236 ns, over 15,697 scan flops and 340
-clock gates. Times are measured from the ``clk`` edge at
+The figures of the base layout ``layout_std_1`` from its own checks are
+given in the following table. Times are measured from the ``clk`` edge at
 the block's pin.
 
-=============================== ================== ========================
-Figure                          Base               Stepping B
-=============================== ================== ========================
-SCE pins timed                  15,697 scan flops, 15,697 scan flops,
-                                270 clock gates    270 clock gates
-``scan_en`` at its pin, 25 ns   29.617 ns          29.619 ns
+=============================== ==========================================
+Figure                          Base
+=============================== ==========================================
+SCE pins timed                  13,062 scan flops, 272 clock gates
+``scan_en`` at its pin, 25 ns   29.055 ns
 after the mean ``clk`` arrival
-Latest arrival at an SCE pin    38.704 ns          38.704 ns
-Worst setup slack               +14.607 ns         +14.607 ns
-=============================== ================== ========================
+Latest arrival at an SCE pin    36.243 ns
+Worst setup slack               +15.283 ns
+=============================== ==========================================
 
 5 Revisions
 ===========
@@ -196,18 +235,22 @@ specification, section 8.3) through an ECO on the base layout. The ranker of
 its lookup loop leaves out the lines that the group hits. No other function
 changes. The register map, formats and port protocols are the same.
 
-The differences are given in the following table.
+The differences are given in the following table. Setup slack and power
+come from the sign-off runs ``signoff_8`` and ``signoff_90_2`` for the base
+and ``signoff_eco_5`` and ``signoff_eco_90_2`` for stepping B.
 
 =============================== ================== ========================
 Figure                          Base               Stepping B
 =============================== ================== ========================
 Views                           ``build/handoff/   ``build/handoff/
                                 base/``            stepping_b/``
-Layout                          ``int8``           ``eco_stepping_b_9``
-Cells of the layout             the routed base    the base, 69 gates
-                                                   replaced, 163 added
-Power (typical workload)        85.71 mW           85.46 mW
-                                (``signoff_6``)    (``signoff_eco_3``)
+Layout                          ``layout_std_1``   ``eco_stepping_b_10``
+Cells of the layout             the routed base    the base, 57 gates
+                                                   replaced, 179 added
+Setup slack at 80 MHz           +1.372 ns          +1.383 ns
+Setup slack at 90 MHz           +0.379 ns          +0.158 ns
+Power at 80 MHz                 85.77 mW           85.83 mW
+Power at 90 MHz                 96.25 mW           96.25 mW
 Replays in the lookup loop      on a hit to a line none
                                 that a miss takes
 Line requests on the fabric     a replayed line is each needed line once

@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. release.rst : releases 1.0 and 1.1 of luma_inter
+.. release.rst : release records and current state of luma_inter
 .. ===========================================================================
 
 =======================
@@ -17,11 +17,11 @@ routed base database, with the same pins, outline, supply straps, clock
 tree and scan chains.
 
 Release 1.0 is named by the commit it is built from, ``927dd83``. The
-repository holds no tag for it. The commits after it change only documents
-and run records (section 7).
+repository holds no tag for it. The commits after it up to ``55851be``
+change only documents and run records (section 7).
 
-Both revisions are signed off. One ``make signoff`` run from a clean
-checkout with an empty build folder ended with SIGNOFF PASS for both
+Both revisions of release 1.0 were signed off. One ``make signoff`` run from
+a clean checkout with an empty build folder ended with SIGNOFF PASS for both
 sign-off configurations, under the release bars, and every check of the
 project's own passed (section 2).
 
@@ -226,7 +226,7 @@ a clean checkout of that commit, with an empty build folder and under the
 release bars, ended with SIGNOFF PASS for both sign-off configurations, 30
 checks for the base and 31 for stepping B, with the lock and the recorded
 figures compared, and every check of the project's own passed (Release 1.1
-clean-checkout run). The commits after ``451dc91`` change only documents
+clean-checkout run). The next commit, ``c0fcb86``, changes only documents
 and run records.
 
 The figures of both releases are given in the following table.
@@ -280,3 +280,125 @@ project's own checks of both revisions pass, the ECO's routed netlist is
 proven equal to the stepping B RTL in two legs (90 MHz speed grade, first
 closure runs, section 7), and the view sets of both revisions at both
 grades are built and checked.
+
+10 Current design
+=================
+
+The current design follows the AVS3 standard's sample rounding and motion
+vector angular prediction, and a register read across a core reset keeps
+its word. These changes are made by commits ``9a5f15d`` to ``1ba7419``
+(Standard's sample rounding and angular prediction, and a reset read).
+Release 1.2's RTL does not follow the standard's rounding and angular
+prediction. Its prediction samples and the motion of its angular CUs can
+differ from the standard's, and every run of the locked testbench fails on
+it (run ``bench_standard_1``).
+
+The current design is not released. No configuration gives SIGNOFF PASS,
+because all four whole sign-off runs end SIGNOFF OPEN on the locked
+testbench's errors run, and no clean-checkout release run was made. At its
+"all events" step that run expects ERROR bit 2 after an angular CU of
+128x128, which the bench's own model and the interface specification
+(section 9.3) leave without an event. It fails in the bench, coverage,
+mutant and gate-level simulation checks, which stand on the pending list.
+Every other check of the four runs passes.
+
+The figures of the four whole runs are given in the following table. The
+runs wrote their figures to the record instead of comparing them (Recorded
+whole sign-off runs of the standard's design).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Figure
+     - Base, 80 MHz
+     - Base, 90 MHz
+     - Stepping B, 80 MHz
+     - Stepping B, 90 MHz
+   * - Run
+     - ``signoff_8``
+     - ``signoff_90_2``
+     - ``signoff_eco_5``
+     - ``signoff_eco_90_2``
+   * - Verdict
+     - SIGNOFF OPEN, 25 passed
+     - SIGNOFF OPEN, 25 passed
+     - SIGNOFF OPEN, 26 passed
+     - SIGNOFF OPEN, 26 passed
+   * - Setup, ss_100C_1v60 (func)
+     - +1.372 ns
+     - +0.379 ns
+     - +1.383 ns
+     - +0.158 ns
+   * - Hold and removal, ff_n40C_1v95
+     - +0.083 ns
+     - +0.083 ns
+     - +0.083 ns
+     - +0.083 ns
+   * - Power, bench workload
+     - 85.773 mW
+     - 96.248 mW
+     - 85.831 mW
+     - 96.247 mW
+   * - Standard-cell area
+     - 698,464 um2
+     - 698,464 um2
+     - 700,330 um2
+     - 700,330 um2
+   * - Cells after synthesis, SRAMs aside
+     - 42,076
+     - 42,076
+     - 42,832
+     - 42,832
+   * - ECO cells added
+     - --
+     - --
+     - 179
+     - 179
+   * - Static IR drop
+     - 0.33%
+     - 0.37%
+     - 0.33%
+     - 0.37%
+   * - List cycles, hit latency
+     - 30, 23
+     - 30, 23
+     - 30, 23
+     - 30, 23
+
+The worst hold figure is a removal check of the register block's reset. The
+worst data hold slack is +0.112 ns.
+
+The checks outside sign-off are given in the following table. Each passed,
+and each bad input that was run failed as intended.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 42 24
+
+   * - Check
+     - Result
+     - Run
+   * - Bench, coverage and mutants of the base on the testbench copy of the
+       errors run
+     - 15 of 15 runs, 99.92% lines, 99.54% branches, mutants 93.3% and 90%
+     - ``signoff_mended_1``
+   * - The same for stepping B
+     - 15 of 15 runs, 99.53% lines, 98.63% branches, mutants 90% and 90%
+     - ``signoff_mended_sb_1``
+   * - Own checks of the base: floorplan, lockstep with both cycle
+       references, scan shift, reset X, scan_en arrival, bench runs on the
+       copy
+     - pass, 44 of 44 bench runs of both revisions at both grades
+     - own checks of ``layout_std_1``
+   * - ECO netlist against the stepping B RTL
+     - EQUIVALENT in both legs (exit 0), bad input exit 2
+     - ``equiv_eco_14``
+   * - Hand-off views of both revisions at both grades
+     - VIEWS PASS on all four sets, input hold +0.200 ns
+     - ``handoff_std_1``
+
+Stepping B's own layout checks (floorplan, scan shift, netlist reset X and
+scan_en arrival, ``make own-checks-stepping-b``) passed on the new ECO layout
+with a scan_en slack of +15.279 ns, and the bad view sets
+(``make handoff-bad handoff-input-hold-bad``) failed as they must.

@@ -52,3 +52,18 @@ signoff_eco_4,2026-12-23,signoff,1.049,,0.112,,0,800811,"recorded whole 80 MHz r
 signoff_eco_90_1,2026-12-23,signoff,0.244,,0.112,,0,800811,"recorded whole 90 MHz run of stepping B on t90_l: SIGNOFF PASS, 30 checks; 216 cells added; power 98.2 mW; the stepping B bench runs pass at 11.111 ns (runs/speed_grade_1.rst)"
 equiv_eco_13,2026-12-23,equivalence,,,,,,,"make equivalence-eco on the ECO of signoff_eco_4: the stepping B RTL against its synthesized netlist EQUIVALENT (exit 0, 26 s), that netlist against the routed ECO netlist register by register with clock-gate copies taken as copies EQUIVALENT (exit 0, 6 s); bad input exit 2 (runs/speed_grade_1.rst, section 7)"
 release_4,2026-12-23,signoff,1.050,,0.112,,0,798729,"release 1.2: make signoff on a clean clone of 78cb524, 192 min, exit 0: base 80 MHz SIGNOFF PASS 30 checks (--release), base 90 MHz SIGNOFF OPEN on the pending testbench items, stepping B SIGNOFF PASS 31 checks at 80 MHz (--release) and 90 MHz; figures equal signoff_7, signoff_90_1, signoff_eco_4, signoff_eco_90_1 (runs/release_4.rst)"
+bench_standard_1,2026-12-23,bench,,,,,,,"make bench on the release 1.2 RTL (d358f05) with the new locked testbench: 11 of 11 runs fail at 12.5 ns, BENCH FAIL prediction row mismatch (runs/standard_mends_1.rst)"
+bench_standard_2,2026-12-23,bench,,,,,,,"make bench on the mended RTL (9a5f15d to 1ba7419): 10 of 11 runs pass; errors fails at the bench's own model check at its 'all events' step, which expects ERROR bit 2 (runs/standard_mends_1.rst)"
+synth_standard_1,2026-12-23,synthesis,,,,,,2573685,"mended RTL at 11.111 ns: 42,086 cells and 13,072 registers with the 10 SRAMs (13,062 scan flops); area includes the SRAMs (runs/standard_mends_1.rst)"
+layout_std_1,2026-12-23,final,0.17,0.00,,,0,698464,"make final on synth_standard_1 with the release 1.2 flow and floorplan, 4 min 7 s at 10 threads; setup from the flow's final report at 90 MHz; router clean; area is sign-off's standard-cell area (signoff_8)"
+eco_stepping_b_10,2026-12-23,eco,0.158,,0.083,,0,700330,"make eco on layout_std_1, 1 min 19 s: 57 ranker gates replaced, 141 cells added after repair on placement, 188 after sizing on the routed wires (179 by sign-off's frozen check); router clean at the first call; setup and hold at 90 MHz from se_eco90_1; area from signoff_eco_5"
+se90_1,2026-12-23,signoff,0.379,,0.083,,,,"luma_inter_90 --only slack,electrical on layout_std_1: both pass; hold is a removal check at ff, data hold +0.112 ns"
+se_eco90_1,2026-12-23,signoff,0.158,,0.083,,,,"luma_inter_eco_90 --only slack,electrical,frozen on eco_stepping_b_10: all three pass, frozen with the 57 excepted ranker gates"
+signoff_mended_1,2026-12-23,signoff,,,,,,,"make signoff-mended on the mended RTL: bench 15 of 15 on the testbench copy of the errors run, coverage 99.92% lines and 99.54% branches, mutants 28 of 30 (93.3%) and control 18 of 20 (90%) (runs/standard_mends_1.rst)"
+signoff_mended_sb_1,2026-12-23,signoff,,,,,,,"make signoff-mended-stepping-b: bench 15 of 15 on the copy, coverage 99.53% lines and 98.63% branches, mutants 27 of 30 (90%) and control 18 of 20 (90%) (runs/standard_mends_1.rst)"
+equiv_eco_14,2026-12-23,equivalence,,,,,,,"make equivalence-eco on eco_stepping_b_10, 1 min 20 s: the stepping B RTL against its synthesized netlist EQUIVALENT (exit 0), that netlist against the routed ECO netlist register by register with clock-gate copies taken as copies EQUIVALENT (exit 0); equivalence-eco-bad exit 2 with 1,429 points that differ"
+handoff_std_1,2026-12-23,handoff,,,0.200,,,,"make handoff-base (20.5 min) and make handoff-stepping-b (19.1 min) on layout_std_1 and eco_stepping_b_10: VIEWS PASS for all four sets at 80 and 90 MHz; input hold with an ideal edge at ff +0.200 ns in both modes on every set; the bad view sets were not run"
+signoff_8,2026-12-23,signoff,1.372,,0.083,,0,698464,"recorded whole 80 MHz run on layout_std_1: SIGNOFF OPEN, 25 passed, open bench, coverage, mutants, gatesim (locked testbench's errors run); power 85.8 mW, IR 0.33%; hold is a removal check, data hold +0.112 ns (runs/signoff_standard_1.rst)"
+signoff_90_2,2026-12-23,signoff,0.379,,0.083,,0,698464,"recorded whole 90 MHz run on layout_std_1: SIGNOFF OPEN, 25 passed, open bench, coverage, mutants, gatesim (locked testbench's errors run); power 96.2 mW, IR 0.37% (runs/signoff_standard_1.rst)"
+signoff_eco_5,2026-12-23,signoff,1.383,,0.083,,0,700330,"recorded whole 80 MHz run of stepping B on eco_stepping_b_10: SIGNOFF OPEN, 26 passed, open bench, coverage, mutants, gatesim (locked testbench's errors run); frozen passes with 179 cells added and the 57 excepted ranker gates removed; power 85.8 mW (runs/signoff_standard_1.rst)"
+signoff_eco_90_2,2026-12-23,signoff,0.158,,0.083,,0,700330,"recorded whole 90 MHz run of stepping B on eco_stepping_b_10: SIGNOFF OPEN, 26 passed, open bench, coverage, mutants, gatesim (locked testbench's errors run); 179 cells added; power 96.2 mW; worst path from a hit register to a read sequencer clock gate (runs/signoff_standard_1.rst)"

@@ -2,9 +2,9 @@
 .. standard_mends_1.rst : standard's rounding and angular prediction
 .. ===========================================================================
 
-==================================================================
+===================================================================
 Standard's sample rounding and angular prediction, and a reset read
-==================================================================
+===================================================================
 
 1 Failures
 ==========
@@ -106,13 +106,13 @@ and ``field_builder_tb`` (the standard's rule with a neighbour model that
 follows write-backs).
 
 Synthesis of the mended RTL (run ``synth_standard_1``) against release 1.2
-is given in the following table. The field builder's 31 slots replace the
+is given in the following table, with cells as sign-off's size check counts them. The field builder's 31 slots replace the
 65-entry edge array, and the hold buffer halves.
 
 ======================= ============ ============
 Figure                  Release 1.2  Mended
 ======================= ============ ============
-Cells                   47,506       42,086
+Cells                   47,506       42,076
 Registers               15,707       13,072
 ======================= ============ ============
 

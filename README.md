@@ -42,17 +42,17 @@ Stepping B's figures come from its whole sign-off runs `signoff_eco_5` (80 MHz) 
 
 | Target | Requirement | 80 MHz | 90 MHz | Release 1.2 at 80 / 90 MHz | Run |
 |---|---|---|---|---|---|
-| Verdict | SIGNOFF PASS | «E80_VERDICT» | «E90_VERDICT» | PASS / PASS | `signoff_eco_5`, `signoff_eco_90_2` |
+| Verdict | SIGNOFF PASS | OPEN: bench, coverage, mutants, gatesim (testbench fault, pending); 26 checks pass | OPEN: the same four items; 26 checks pass | PASS / PASS | `signoff_eco_5`, `signoff_eco_90_2` |
 | Function | the stepping B victim rule (interface specification, section 8.3), cycle by cycle | both stepping B RTL forms run in lockstep over all 11 bench runs; 10 of 11 locked `_stepping_b` runs, 22 of 22 on the copy at both grades | the same | 11 of 11 | `make lockstep-stepping-b`, `bench`, `make bench-mended` |
-| Equivalence of the layout's netlist with the stepping B RTL | proven | EQUIVALENT (exit 0) in two legs: the RTL against its synthesized netlist, then that netlist against the routed ECO netlist register by register; «E80_EQUIV» | «E90_EQUIV» | EQUIVALENT | `equiv_eco_14`, `make equivalence-eco` |
-| ECO size | at most 300 cells added or moved | 188 added, none moved, 57 ranker gates resized in place | the same layout | 216 added | `goals`, `frozen` |
-| Setup at ss_100C_1v60 | at least +0.10 ns at 80 MHz, at least 0 at 90 MHz | «E80_SETUP» | «E90_SETUP» | +1.049 / +0.244 ns | `slack`, `goals` |
-| Hold | slack >= 0 | «E80_HOLD» | «E90_HOLD» | +0.112 ns | `slack` |
-| Power | at most 119.0 mW | «E80_POWER» | «E90_POWER» | 86.9 / 98.2 mW | `power`, `goals` |
-| Static IR drop | at most 3% | «E80_IR» | «E90_IR» | 0.33% | `ir` |
-| DRC, LVS, routing, antennas | clean, met1 to met4 | «E80_PHYS» | the same layout | clean | `drc`, `lvs` |
+| Equivalence of the layout's netlist with the stepping B RTL | proven | EQUIVALENT (exit 0) in two legs: the RTL against its synthesized netlist, then that netlist against the routed ECO netlist register by register; sign-off's `equiv` passes | sign-off's `equiv` passes on the same layout | EQUIVALENT | `equiv_eco_14`, `make equivalence-eco` |
+| ECO size | at most 300 cells added or moved | 179 added or moved by sign-off's count; base cells keep their places but for 57 ranker gates resized in place | the same layout | 216 added | `goals`, `frozen` |
+| Setup at ss_100C_1v60 | at least +0.10 ns at 80 MHz, at least 0 at 90 MHz | +1.383 ns (func) | +0.158 ns (func) | +1.049 / +0.244 ns | `slack`, `goals` |
+| Hold | slack >= 0 | +0.083 ns at ff_n40C_1v95 | +0.083 ns | +0.112 ns | `slack` |
+| Power | at most 119.0 mW | 85.8 mW | 96.2 mW | 86.9 / 98.2 mW | `power`, `goals` |
+| Static IR drop | at most 3% | 0.33% (5.9 mV), estimate | 0.37% (6.6 mV), estimate | 0.33% | `ir` |
+| DRC, LVS, routing, antennas | clean, met1 to met4 | clean (density not checked), 0 router violations | the same layout | clean | `drc`, `lvs` |
 | Coverage, mutants | 90%; 85% and 70% | not judged on the locked bench; on the copy 99.53% lines, 98.63% branches, 90% and 90% | the same RTL | 99.5%, 98.6%; 86.7%, 90% | `coverage`, `mutants`, `make signoff-mended-stepping-b` |
-| Floorplan, scan shift through 16 chains, reset X on the netlist, scan_en arrival | pass | «E_OWN» | the same layout | pass | `make own-checks-stepping-b` |
+| Floorplan, scan shift through 16 chains, reset X on the netlist, scan_en arrival | pass | pass (scan_en slack +15.279 ns, latest arrival 36.246 ns) | the same layout | pass | `make own-checks-stepping-b` |
 | Hand-off views | as the base revision's | built and checked in build/handoff/stepping_b/, input hold with an ideal edge +0.200 ns | built and checked in build/handoff/stepping_b_90/, +0.200 ns | built and checked | `make handoff-stepping-b` |
 
 Figures that involve the SRAMs rest on their typical-only Liberty views, so slack through the SRAMs, power and IR drop are estimates.
@@ -64,7 +64,7 @@ Closed:
 - Angular CUs up to 128x128 follow the standard's motion vector angular prediction, and ERROR bit 2 has no event (interface specification, sections 5.3 and 9.3). The field builder reads the edge twice and keeps only the chosen direction's entries, which the design review's section 4 covers. `tests/unit/field_builder_tb.sv` checks the rule with a neighbour model that follows every write-back and fails on the former rule. `tests/unit/luma_inter_cases_tb.sv` drives the directed cases of tests/cases/ (the angular CU at (16, 16) for each direction and with a half-marked below-left column, and a bi-predicted 8x8 CU) at the ports and fails on the former RTL with 122 errors.
 - A read that the core performed before a core reset returns its own word: the read gate's enable can no longer pulse while a reset asserts (`tests/unit/register_block_tb.sv` clears the reset flops in each order around a clock edge and fails on the former enable).
 - The cycle reference is compared with the same mends applied ([tests/cases/cycle_reference_mends.patch](tests/cases/cycle_reference_mends.patch)). The patch brings the reference's rounding, field builder, neighbour unit and command decoder to the standard and leaves its lookup loop and fetch path as the commit has them, since the comparison is there to show the lookup loop cycle-exact. Without the patch every run mismatches from 3.2 us.
-- The base revision was laid out again from the mended RTL (42,076 cells after synthesis against 47,506) with the flow and floorplan unchanged, and stepping B's ECO was redone on it within its limits. Standard-cell area fell to 698,464 um2, below the aim of 785,000 um2, and the clock tree to 13 to 16 levels with a mean insertion delay of 4.394 ns at ss_100C_1v60, with every port register within the own report's 0.222 ns margin (`make report-clock-tree`).
+- The base revision was laid out again from the mended RTL (42,076 cells after synthesis against 47,506) with the flow and floorplan unchanged, and stepping B's ECO was redone on it within its limits. Standard-cell area fell to 698,464 um2, below the aim of 785,000 um2, and the clock tree to 13 to 16 levels (16 to 21 in release 1.2).
 - Every ECO script and patch in the tree runs on the new layout; none is left over from an earlier one.
 - The interface specification states the ten points that a reader had to guess (register port reset with `reg_req` held, a beat taken as motion, PICTURE acceptance, a return beat at the request edge, victim and list order, CU_COUNT, HIT_COUNT, FABRIC_BASE writes in traffic, the idle bit and the first transfer in scan mode).
 - Every mutant survivor of both revisions in the draw on the testbench copy has a unit testbench in `tests/` that fails with the mutant applied (`make unit-tests-mutants`, in CI; [tb/README.rst](tb/README.rst), section 6).
@@ -73,7 +73,7 @@ Closed:
 
 Open:
 - The locked testbench's `errors` run stops at its own model check for any RTL. At its "all events" step it expects ERROR bit 2 after an angular CU of 128x128, which its own reference model, like the interface specification (section 9.3), leaves without an event (`BENCH FAIL bench set-up: error model out of step`). `bench`, `coverage`, `mutants` and `gatesim` of all four configurations therefore stand in signoff/pending, and sign-off's coverage and mutant checks cannot judge the RTL. In their place, `make bench-mended` runs every run of both revisions at both grades on a copy of the bench whose one change is that expectation ([tests/cases/bench_errors_all_events.patch](tests/cases/bench_errors_all_events.patch); 44 of 44 pass), `make signoff-mended` and `make signoff-mended-stepping-b` run sign-off's bench, coverage and mutants on the copy (all pass), and `make bench-mended-bad` shows the locked run failing. A fix needs a change to the locked bench.
-- The clock tree was not redesigned: the tree builder's trunk and gate copies are as in release 1.2, and a trunk balanced at the gate inputs is not built.
+- The clock tree was not redesigned: the tree builder's trunk and gate copies are as in release 1.2, and a trunk balanced at the gate inputs is not built. On the routed base layout the project's own clock tree report gives a mean `clk` insertion delay of 4.055 ns and a skew of 0.517 ns at ss_100C_1v60, and one port register of `clk` lies outside its 0.222 ns margin (port registers from -0.238 to +0.109 ns of the mean), so that report fails; sign-off's clocks check passes the port registers with 0.230 ns against 0.5 ns ([doc/integration.rst](doc/integration.rst), section 3).
 - The ECO equivalence check's bad input ends with exit 2 (the copies of a clock gate then have no partner, with 1,429 points that differ listed), not exit 1 ([runs/speed_grade_1.rst](runs/speed_grade_1.rst), section 7).
 - The register mend is covered by its unit testbench, not by a proof. A reset that asserts within the setup window of the access edge itself can still catch the held word mid-reset.
 - Survivor 90 of the mutant draw changes only when the second edge stream of an angular CU starts, and the locked bench's stimulus does not reach the one case where that changes motion; the unit testbench catches it through the field builder's own assertion.
