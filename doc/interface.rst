@@ -491,7 +491,9 @@ bottom-right.
   replayed.
 
 The group waits, and nothing changes, while it has more misses than victims,
-or while the outstanding lines plus its misses would exceed eight. A victim
+or while the outstanding lines plus its misses would exceed eight. The group
+also waits while nine jobs that have been looked up have yet to finish reading
+their lines. A victim
 becomes pending with its new line, and is pinned by the group. Each hit is
 pinned. The pointer moves to the line after the last victim. A pin is
 released when the job has read its last row. A pending line becomes resident

@@ -333,9 +333,8 @@ line aligner then selects the clipped samples.
 The horizontal filter processes one segment per cycle. The vertical filter
 keeps the last eight horizontal rows of each column. It gives
 ``FILTER_COLUMNS`` outputs of one row when a column group of a horizontal row
-from row 7 on arrives. A bi-predicted subblock holds its list-0 intermediate
-results (64 values, held as q - 8192 in 16 bits) until list 1 is filtered,
-and the rows are then averaged. An output queue decouples ``pred_ready``.
+from row 7 on arrives. A bi-predicted subblock holds the 64 samples of list 0
+(8 bits each) until list 1 is filtered, and the rows are then averaged. An output queue decouples ``pred_ready``.
 ``seg_ready`` counts the rows that the segments in flight can still produce.
 
 8 Hit-path latency
