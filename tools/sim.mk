@@ -33,21 +33,19 @@ endef
 
 # The references take the AVS3 sample rounding and angular motion of the
 # current RTL from a patch in the working tree, so that a mismatch points at
-# the lookup loop or the fetch path. The runs use a bench copy whose errors
-# run expects ERROR bit 2 clear after an angular CU of 128 samples.
-LOCKSTEP_MENDS       := tests/cases/cycle_reference_mends.patch
-LOCKSTEP_BENCH_PATCH := tests/cases/bench_errors_all_events.patch
+# the lookup loop or the fetch path.
+LOCKSTEP_MENDS := tests/cases/cycle_reference_mends.patch
 
 # Lockstep on every bench run
 lockstep:
 	scripts/prepare_lockstep.sh $(CYCLE_REFERENCE) $(LOCKSTEP_DIR) '' '' \
-	  $(LOCKSTEP_MENDS) $(LOCKSTEP_BENCH_PATCH)
+	  $(LOCKSTEP_MENDS)
 	$(call lockstep-runs,$(LOCKSTEP_DIR),$(BENCH_RUNS))
 
 # Bad input, older reset timing
 lockstep-bad:
 	scripts/prepare_lockstep.sh $(LOCKSTEP_BAD_REFERENCE) $(LOCKSTEP_DIR)_bad '' '' \
-	  $(LOCKSTEP_MENDS) $(LOCKSTEP_BENCH_PATCH)
+	  $(LOCKSTEP_MENDS)
 	$(call poppy-run,$(LOCKSTEP_DIR)_bad/files.f,+test=workload,$(LOCKSTEP_DIR)_bad/workload.log); \
 	  code=$$?; test $$code -ne 0
 	grep -m 1 'LOCKSTEP MISMATCH' $(LOCKSTEP_DIR)_bad/workload.log
@@ -63,13 +61,13 @@ STEPPING_B_BAD_PATCH := tests/cases/stepping_b_first_lookup_hits.patch
 
 lockstep-stepping-b:
 	scripts/prepare_lockstep.sh $(STEPPING_B_REFERENCE) $(LOCKSTEP_DIR)_stepping_b \
-	  eco/stepping_b.patch eco/stepping_b.patch $(LOCKSTEP_MENDS) $(LOCKSTEP_BENCH_PATCH)
+	  eco/stepping_b.patch eco/stepping_b.patch $(LOCKSTEP_MENDS)
 	$(call lockstep-runs,$(LOCKSTEP_DIR)_stepping_b,$(STEPPING_B_RUNS))
 
 # Bad input, first-lookup hits only
 lockstep-stepping-b-bad:
 	scripts/prepare_lockstep.sh $(STEPPING_B_REFERENCE) $(LOCKSTEP_DIR)_stepping_b_bad \
-	  eco/stepping_b.patch $(STEPPING_B_BAD_PATCH) $(LOCKSTEP_MENDS) $(LOCKSTEP_BENCH_PATCH)
+	  eco/stepping_b.patch $(STEPPING_B_BAD_PATCH) $(LOCKSTEP_MENDS)
 	$(call poppy-run,$(LOCKSTEP_DIR)_stepping_b_bad/files.f,+test=cache_stepping_b,$(LOCKSTEP_DIR)_stepping_b_bad/cache_stepping_b.log); \
 	  code=$$?; test $$code -ne 0
 	grep -m 1 'LOCKSTEP MISMATCH' $(LOCKSTEP_DIR)_stepping_b_bad/cache_stepping_b.log
