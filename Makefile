@@ -62,7 +62,7 @@ early: place $(GRADE_90_JSON)
 # Whole sign-off with own checks
 # ----------------------------------------------------------------------------
 # Own checks of the base
-own-checks: check-floorplan check-floorplan-bad lockstep lockstep-bad lockstep-stepping-b lockstep-stepping-b-bad scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad reset-xcheck-netlist reset-xcheck-netlist-bad scan-enable scan-enable-bad bench-mended bench-mended-bad
+own-checks: check-floorplan check-floorplan-bad lockstep lockstep-bad lockstep-stepping-b lockstep-stepping-b-bad scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad reset-xcheck-netlist reset-xcheck-netlist-bad scan-enable scan-enable-bad
 
 # Stepping B layout checks
 ECO_CHECKS = CHECKS_DIR=build/own_checks_stepping_b FINAL_NETLIST=$(ECO_FINAL)/luma_inter.v \
@@ -105,4 +105,4 @@ signoff: final $(GRADE_90_JSON)
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: synth equivalence-synth place equivalence-place early check-floorplan check-floorplan-bad signoff-function lockstep lockstep-bad lockstep-stepping-b lockstep-stepping-b-bad reset-xcheck reset-xcheck-bad unit-tests unit-tests-mutants bench-mended bench-mended-bad
+ci: synth equivalence-synth place equivalence-place early check-floorplan check-floorplan-bad signoff-function lockstep lockstep-bad lockstep-stepping-b lockstep-stepping-b-bad reset-xcheck reset-xcheck-bad unit-tests unit-tests-mutants

@@ -279,8 +279,8 @@ the run or test that covers each.
      - The 90 MHz runs take ``SIGNOFF_FLAGS_90``, empty while a 90 MHz item
        is open, and each follows the 80 MHz run of the same layout. Their
        exit status fails make only after every 80 MHz run.
-     - ``make signoff``, whose 90 MHz runs end SIGNOFF OPEN while the
-       testbench item on the pending list stands.
+     - ``make signoff``, whose 90 MHz runs end SIGNOFF OPEN while a 90 MHz
+       item stands on the pending list.
    * - G4
      - Stepping B caught 26 of 30 drawn mutants, exactly the bar, so one
        more survivor in a redraw of the re-based patch would fail it.

@@ -17,8 +17,7 @@ functional mode, and at 20 MHz in the shift mode. Both grades use the same
 layout, which is closed at 90 MHz, and their port budgets are the same
 shares of the period (plan, section 10). The ports, protocols and registers
 are given in the interface specification. The current design is not
-released, because its sign-off runs end SIGNOFF OPEN on the locked
-testbench's errors run (luma_inter releases, section 10).
+released (luma_inter releases, section 10).
 
 The block follows the AVS3 standard's prediction rules. Software and
 verification models at the top level must assume the following:

@@ -3,11 +3,10 @@
 # prepare_lockstep.sh : current RTL and cycle reference side by side
 # ============================================================================
 # Usage: prepare_lockstep.sh REFERENCE_COMMIT OUT_DIR [REFERENCE_PATCH
-#        [CURRENT_PATCH [REFERENCE_MENDS [BENCH_PATCH]]]]
+#        [CURRENT_PATCH [REFERENCE_MENDS]]]
 # REFERENCE_PATCH is read from the reference commit, not from the working
 # tree. REFERENCE_MENDS is a working-tree patch applied to the reference after
-# REFERENCE_PATCH, and BENCH_PATCH is applied to a copy of the testbench. An
-# empty argument applies no patch.
+# REFERENCE_PATCH. An empty argument applies no patch.
 set -euo pipefail
 
 reference=$1
@@ -15,7 +14,6 @@ out=$2
 reference_patch=${3:-}
 current_patch=${4:-}
 reference_mends=${5:-}
-bench_patch=${6:-}
 
 rm -rf "$out"
 mkdir -p "$out/reference" "$out/current"
@@ -74,20 +72,6 @@ for file in $files; do
 done
 
 # ----------------------------------------------------------------------------
-# Testbench, as it stands or as a patched copy
-# ----------------------------------------------------------------------------
-bench_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-if [ -n "$bench_patch" ]; then
-  for file in $bench_files; do
-    mkdir -p "$out/bench/$(dirname "$file")"
-    cp "$file" "$out/bench/$file"
-  done
-  cp "$bench_patch" "$out/bench.patch"
-  patch -p1 --no-backup-if-mismatch --batch -d "$out/bench" < "$out/bench.patch"
-  bench_files=$(for file in $bench_files; do echo "$out/bench/$file"; done)
-fi
-
-# ----------------------------------------------------------------------------
 # File list
 # ----------------------------------------------------------------------------
 {
@@ -99,9 +83,7 @@ fi
     echo "$out/current/$file"
   done
   echo tb/lockstep/luma_inter_lockstep.sv
-  for file in $bench_files; do
-    echo "$file"
-  done
+  python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))'
 } > "$out/files.f"
 
 # Absolute paths

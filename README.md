@@ -4,7 +4,7 @@
 
 ![Routed layout of the base revision](doc/layout.png)
 
-**The RTL follows the AVS3 standard's sample rounding and angular motion prediction, and a register read that the core performed before a core reset returns its own word ([runs/standard_mends_1.rst](runs/standard_mends_1.rst)).** The base revision was laid out again from the mended RTL with the unchanged flow, and stepping B's ECO was redone on it. Whole sign-off runs of both revisions at both grades pass every check but four: `bench`, `coverage`, `mutants` and `gatesim` fail only on the locked testbench's `errors` run, which stops at the bench's own model check (section "Closed and open"). The four runs therefore end SIGNOFF OPEN, and neither revision is signed off. No release has been made of this design.
+**The RTL follows the AVS3 standard's sample rounding and angular motion prediction, and a register read that the core performed before a core reset returns its own word ([runs/standard_mends_1.rst](runs/standard_mends_1.rst)).** The base revision was laid out again from the mended RTL with the unchanged flow, and stepping B's ECO was redone on it. Whole sign-off runs of both revisions at both grades pass every check but `bench`, `coverage`, `mutants` and `gatesim`, which are open (section "Closed and open"). Neither revision is signed off. No release has been made of this design.
 
 Release 1.2 (commit `78cb524`), release 1.1 (`451dc91`) and release 1.0 (`927dd83`) stay buildable from their commits ([doc/release.rst](doc/release.rst)). Their RTL does not follow the standard's rounding and angular prediction.
 
@@ -16,7 +16,7 @@ The base revision's figures come from its whole sign-off runs `signoff_8` (80 MH
 
 | Target | Requirement | 80 MHz | 90 MHz | Release 1.2 at 80 / 90 MHz | Run |
 |---|---|---|---|---|---|
-| Verdict | SIGNOFF PASS | OPEN: bench, coverage, mutants, gatesim (testbench fault, pending); 25 checks pass | OPEN: the same four items; 25 checks pass | PASS / OPEN | `signoff_8`, `signoff_90_2` |
+| Verdict | SIGNOFF PASS | OPEN with 25 checks passed (bench, coverage, mutants and gatesim open) | the same | PASS / OPEN | `signoff_8`, `signoff_90_2` |
 | Power on the bench workload, tt_025C_1v80 | at most 119.0 mW | 85.8 mW | 96.2 mW | 87.1 / 98.8 mW | `power`, `goals` |
 | Clock network power | none | 11.79 mW | 13.30 mW | 12.08 / 13.58 mW | `power` |
 | Standard-cell area, one layout for both grades | at most 800,000 um2, aim 785,000 | 698,464 um2 | the same layout | 798,729 um2 | `placement`, `goals` |
@@ -31,8 +31,8 @@ The base revision's figures come from its whole sign-off runs `signoff_8` (80 MH
 | Outline | die area 6,320,000 to 6,340,000 um2 | 3,552.6 x 1,781.6 um (6,329,277 um2) | the same | the same | `goals` |
 | Static IR drop per rail | at most 3% | 0.33% (5.9 mV), estimate | 0.37% (6.6 mV), estimate | 0.33% / 0.37% | `ir` |
 | DRC, LVS, routing, antennas | clean, met1 to met4 | clean (density not checked), 0 router violations | the same layout | clean | `drc`, `lvs`, `routing`, `antenna` |
-| Function | every bench run passes | 10 of 11 locked runs; `errors` stops at the bench's own check; 44 of 44 runs of both revisions at both grades on the copy | 10 of 11 locked runs at 11.111 ns, `errors` as at 80 MHz; the copy as at 80 MHz | 11 of 11 | `bench`, `make bench-mended` |
-| Coverage, mutants | 90%; 85% of 30, 70% of 20 | not judged on the locked bench; on the copy 99.92% lines, 99.54% branches, 93.3% and 90% | the same RTL | 99.9%, 99.5%; 93.3%, 90% | `coverage`, `mutants`, `make signoff-mended` |
+| Function | every bench run passes | 10 of 11 runs pass, `errors` not yet recorded on the current bench | the same at 11.111 ns | 11 of 11 | `bench` |
+| Coverage, mutants | 90%; 85% of 30, 70% of 20 | not yet run on the current bench | the same RTL | 99.9%, 99.5%; 93.3%, 90% | `coverage`, `mutants` |
 | Cycle match with the cycle reference `a443050`, with the standard's mends applied to it | every port, every cycle, every bench run | 11 of 11 runs match | the same RTL | 11 of 11 (without mends) | `make lockstep` (CI) |
 | Input hold with an ideal input edge, ff_n40C_1v95 | slack >= 0 | +0.200 ns (both modes) | +0.200 ns (both modes) | +0.199 ns | `make handoff-base` |
 | Hand-off views | GDS, LEF, netlist, Liberty and SPEF at three corners, SDC per mode, for each grade | built and checked against the final DEF in build/handoff/base/ | built and checked in build/handoff/base_90/ | built and checked | `make handoff-base` |
@@ -42,8 +42,8 @@ Stepping B's figures come from its whole sign-off runs `signoff_eco_5` (80 MHz) 
 
 | Target | Requirement | 80 MHz | 90 MHz | Release 1.2 at 80 / 90 MHz | Run |
 |---|---|---|---|---|---|
-| Verdict | SIGNOFF PASS | OPEN: bench, coverage, mutants, gatesim (testbench fault, pending); 26 checks pass | OPEN: the same four items; 26 checks pass | PASS / PASS | `signoff_eco_5`, `signoff_eco_90_2` |
-| Function | the stepping B victim rule (interface specification, section 8.3), cycle by cycle | both stepping B RTL forms run in lockstep over all 11 bench runs; 10 of 11 locked `_stepping_b` runs, 22 of 22 on the copy at both grades | the same | 11 of 11 | `make lockstep-stepping-b`, `bench`, `make bench-mended` |
+| Verdict | SIGNOFF PASS | OPEN with 26 checks passed (bench, coverage, mutants and gatesim open) | the same | PASS / PASS | `signoff_eco_5`, `signoff_eco_90_2` |
+| Function | the stepping B victim rule (interface specification, section 8.3), cycle by cycle | both stepping B RTL forms run in lockstep over all 11 bench runs; 10 of 11 `_stepping_b` runs pass, `errors_stepping_b` not yet recorded on the current bench | the same | 11 of 11 | `make lockstep-stepping-b`, `bench` |
 | Equivalence of the layout's netlist with the stepping B RTL | proven | EQUIVALENT (exit 0) in two legs: the RTL against its synthesized netlist, then that netlist against the routed ECO netlist register by register; sign-off's `equiv` passes | sign-off's `equiv` passes on the same layout | EQUIVALENT | `equiv_eco_14`, `make equivalence-eco` |
 | ECO size | at most 300 cells added or moved | 179 added or moved by sign-off's count; base cells keep their places but for 57 ranker gates resized in place | the same layout | 216 added | `goals`, `frozen` |
 | Setup at ss_100C_1v60 | at least +0.10 ns at 80 MHz, at least 0 at 90 MHz | +1.383 ns (func) | +0.158 ns (func) | +1.049 / +0.244 ns | `slack`, `goals` |
@@ -51,7 +51,7 @@ Stepping B's figures come from its whole sign-off runs `signoff_eco_5` (80 MHz) 
 | Power | at most 119.0 mW | 85.8 mW | 96.2 mW | 86.9 / 98.2 mW | `power`, `goals` |
 | Static IR drop | at most 3% | 0.33% (5.9 mV), estimate | 0.37% (6.6 mV), estimate | 0.33% | `ir` |
 | DRC, LVS, routing, antennas | clean, met1 to met4 | clean (density not checked), 0 router violations | the same layout | clean | `drc`, `lvs` |
-| Coverage, mutants | 90%; 85% and 70% | not judged on the locked bench; on the copy 99.53% lines, 98.63% branches, 90% and 90% | the same RTL | 99.5%, 98.6%; 86.7%, 90% | `coverage`, `mutants`, `make signoff-mended-stepping-b` |
+| Coverage, mutants | 90%; 85% and 70% | not yet run on the current bench | the same RTL | 99.5%, 98.6%; 86.7%, 90% | `coverage`, `mutants` |
 | Floorplan, scan shift through 16 chains, reset X on the netlist, scan_en arrival | pass | pass (scan_en slack +15.279 ns, latest arrival 36.246 ns) | the same layout | pass | `make own-checks-stepping-b` |
 | Hand-off views | as the base revision's | built and checked in build/handoff/stepping_b/, input hold with an ideal edge +0.200 ns | built and checked in build/handoff/stepping_b_90/, +0.200 ns | built and checked | `make handoff-stepping-b` |
 
@@ -67,12 +67,12 @@ Closed:
 - The base revision was laid out again from the mended RTL (42,076 cells after synthesis against 47,506) with the flow and floorplan unchanged, and stepping B's ECO was redone on it within its limits. Standard-cell area fell to 698,464 um2, below the aim of 785,000 um2, and the clock tree to 13 to 16 levels (16 to 21 in release 1.2).
 - Every ECO script and patch in the tree runs on the new layout; none is left over from an earlier one.
 - The interface specification states the ten points that a reader had to guess (register port reset with `reg_req` held, a beat taken as motion, PICTURE acceptance, a return beat at the request edge, victim and list order, CU_COUNT, HIT_COUNT, FABRIC_BASE writes in traffic, the idle bit and the first transfer in scan mode).
-- Every mutant survivor of both revisions in the draw on the testbench copy has a unit testbench in `tests/` that fails with the mutant applied (`make unit-tests-mutants`, in CI; [tb/README.rst](tb/README.rst), section 6).
+- Every mutant survivor of both revisions in sign-off's draw has a unit testbench in `tests/` that fails with the mutant applied (`make unit-tests-mutants`, in CI; [tb/README.rst](tb/README.rst), section 6).
 - The locked testbench's register host keeps each access's result, so the `core_reset` run passes at 11.111 ns and the former stand-in for it is gone.
 - Releases 1.0 to 1.2, each by a clean-checkout run ([runs/release_1.rst](runs/release_1.rst), [runs/release_3.rst](runs/release_3.rst), [runs/release_4.rst](runs/release_4.rst)).
 
 Open:
-- The locked testbench's `errors` run stops at its own model check for any RTL. At its "all events" step it expects ERROR bit 2 after an angular CU of 128x128, which its own reference model, like the interface specification (section 9.3), leaves without an event (`BENCH FAIL bench set-up: error model out of step`). `bench`, `coverage`, `mutants` and `gatesim` of all four configurations therefore stand in signoff/pending, and sign-off's coverage and mutant checks cannot judge the RTL. In their place, `make bench-mended` runs every run of both revisions at both grades on a copy of the bench whose one change is that expectation ([tests/cases/bench_errors_all_events.patch](tests/cases/bench_errors_all_events.patch); 44 of 44 pass), `make signoff-mended` and `make signoff-mended-stepping-b` run sign-off's bench, coverage and mutants on the copy (all pass), and `make bench-mended-bad` shows the locked run failing. A fix needs a change to the locked bench.
+- Sign-off's `bench`, `coverage`, `mutants` and `gatesim` of all four configurations must be run again on the locked testbench, whose `errors` run expects ERROR bits 0, 1 and 3 after an angular CU of 128x128 (interface specification, section 9.3). Until then the coverage and mutant figures of the current RTL are not known.
 - The clock tree was not redesigned: the tree builder's trunk and gate copies are as in release 1.2, and a trunk balanced at the gate inputs is not built. On the routed base layout the project's own clock tree report gives a mean `clk` insertion delay of 4.055 ns and a skew of 0.517 ns at ss_100C_1v60, and one port register of `clk` lies outside its 0.222 ns margin (port registers from -0.238 to +0.109 ns of the mean), so that report fails; sign-off's clocks check passes the port registers with 0.230 ns against 0.5 ns ([doc/integration.rst](doc/integration.rst), section 3).
 - The ECO equivalence check's bad input ends with exit 2 (the copies of a clock gate then have no partner, with 1,429 points that differ listed), not exit 1 ([runs/speed_grade_1.rst](runs/speed_grade_1.rst), section 7).
 - The register mend is covered by its unit testbench, not by a proof. A reset that asserts within the setup window of the access edge itself can still catch the held word mid-reset.
@@ -102,7 +102,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It synthesizes the design and proves the netlist equal to the RTL, runs the layout flow through global placement and proves the placed netlist equal to the RTL, runs `signoff run --early` on the placed DEF at both grades and the floorplan check (with a run on a corrupted copy that must fail), runs the sign-off groups `lock`, `design`, `bench`, `coverage` and `mutants`, runs every bench run in lockstep against the cycle reference with the standard's mends applied to it (with an older RTL that must mismatch), runs both stepping B forms in lockstep over every stepping B bench run (with a broken patch that must mismatch), runs the four-state reset check (with a broken copy that must fail), runs the unit testbenches (those of the mutant survivors also with their mutant applied, which must fail), and runs every bench run of both revisions at both grades on the copy of the bench with the `errors` run's expectation mended (with the locked `errors` run, which must fail).
+It synthesizes the design and proves the netlist equal to the RTL, runs the layout flow through global placement and proves the placed netlist equal to the RTL, runs `signoff run --early` on the placed DEF at both grades and the floorplan check (with a run on a corrupted copy that must fail), runs the sign-off groups `lock`, `design`, `bench`, `coverage` and `mutants`, runs every bench run in lockstep against the cycle reference with the standard's mends applied to it (with an older RTL that must mismatch), runs both stepping B forms in lockstep over every stepping B bench run (with a broken patch that must mismatch), runs the four-state reset check (with a broken copy that must fail), and runs the unit testbenches (those of the mutant survivors also with their mutant applied, which must fail).
 
 Other targets are listed in the following table.
 
@@ -112,7 +112,7 @@ Other targets are listed in the following table.
 | `make place` | placed DEF in build/layout/ |
 | `make final` | routed DEF, GDS and netlist in build/layout/final/ |
 | `make signoff` | every stage of both revisions from a clean checkout to GDS, the whole sign-off runs of both revisions at both grades (one after the other), the project's own checks of both, the ECO's equivalence check and both revisions' hand-off views at both grades; `SIGNOFF_FLAGS=--release` applies the release bars, and `SIGNOFF_FLAGS_90` (by default the same) those of the 90 MHz runs, whose failure fails make only after every 80 MHz run |
-| `make own-checks` | floorplan, lockstep, scan shift, reset X, scan_en arrival and testbench copy checks, each with its bad-input run |
+| `make own-checks` | floorplan, lockstep, scan shift, reset X and scan_en arrival checks, each with its bad-input run |
 | `make handoff` | hand-off views of both revisions at 80 MHz in build/handoff/base/ and build/handoff/stepping_b/, and at 90 MHz in build/handoff/base_90/ and build/handoff/stepping_b_90/: GDS, LEF abstract, netlist, and SPEF, Liberty and a standalone SDC of each mode for ss, tt and ff |
 | `make stepping-b-rtl`, `make stepping-b-synth` | the stepping B RTL (the base RTL with [eco/stepping_b.patch](eco/stepping_b.patch)) and its netlist in build/stepping_b/ |
 | `make eco-trial` | the stepping B patch on the base's clock-tree database, with setup on placement and global routes |
@@ -121,12 +121,10 @@ Other targets are listed in the following table.
 | `make own-checks-stepping-b` | floorplan, scan shift, netlist reset and scan_en arrival checks on the ECO's layout |
 | `make lockstep-stepping-b` | the current stepping B RTL beside its survivor-rule form over every stepping B bench run |
 | `make model` | the Murphi models of the fill protocol and the lookup pipeline (outside CI, about five minutes) |
-| `make lockstep` | every bench run on the current RTL beside the cycle reference with [tests/cases/cycle_reference_mends.patch](tests/cases/cycle_reference_mends.patch) applied, on the testbench copy |
+| `make lockstep` | every bench run on the current RTL beside the cycle reference with [tests/cases/cycle_reference_mends.patch](tests/cases/cycle_reference_mends.patch) applied |
 | `make scan-shift` | shift through every scan chain of the final netlist |
 | `make scan-enable` | the arrival of scan_en at the SCE pin of every scan flop and clock gate under the shift constraints at ss_100C_1v60, on the routed layout; `make scan-enable-bad` opens one SCE pin, which must fail |
 | `make bench` | every bench run in Verilator |
-| `make bench-mended`, `make bench-mended-bad` | every bench run of both revisions at 12.5 ns and 11.111 ns on a copy of the bench with the `errors` run's expectation mended ([tests/cases/bench_errors_all_events.patch](tests/cases/bench_errors_all_events.patch)), and the locked bench's `errors` run, which must fail |
-| `make signoff-mended`, `make signoff-mended-stepping-b` | sign-off's `bench`, `coverage` and `mutants` of each revision on the testbench copy, in build/bench_mended/ |
 | `make unit-tests`, `make unit-tests-mutants` | the unit testbenches of tests/unit/ on the RTL, and those of the mutant survivors with their mutant applied, which must fail |
 | `make report-setup-units` | setup endpoints of the routed layout by unit and slack band at ss_100C_1v60, at the grade of `CORE_PERIOD_NS` (90 MHz unless given) |
 | `make power-report` | the power check of sign-off on the routed layout, broken down by class and origin, and the clock-gating coverage by unit, in build/power/; `make power-report-bad` and `make gating-coverage-bad` run the scripts on broken inputs |
