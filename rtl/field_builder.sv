@@ -33,6 +33,7 @@ module field_builder
   output logic [8:0]       wb_x4,
   output logic [8:0]       wb_y4,
   output motion_t          wb_entry,
+  output logic [1:0]       wb_run,
 
   output logic             job_valid,
   input  logic             job_ready,
@@ -62,7 +63,8 @@ module field_builder
     STATE_COLLECT,
     STATE_EMIT,
     STATE_WRITE_BACK,
-    STATE_DRAIN
+    STATE_DRAIN,
+    STATE_RESOLVE
   } state_t;
 
   // --------------------------------------------------------------------------
@@ -132,6 +134,11 @@ module field_builder
   logic [6:0] sides;
   logic       angular;
   logic       explicit;
+  logic       single_pass;
+  logic       resolve;
+  logic       resolve_load;
+  logic       resolve_final;
+  logic       resolved_valid;
 
   assign cu_ready = accepting;
   assign cu_fire  = cu_valid & accepting;
@@ -153,15 +160,21 @@ module field_builder
   assign angular  = (current.kind == KIND_ANGULAR);
   assign explicit = (current.kind == KIND_EXPLICIT);
 
+  // An edge of at most 31 entries fits the slot array, so it is kept whole
+  // from one stream. An 8x8 CU has one subblock and resolves straight after
+  // that stream.
+  assign single_pass = (sides < 7'd16);
+  assign resolve     = (current.log2_width == 3'd0) & (current.log2_height == 3'd0);
+
   // --------------------------------------------------------------------------
   // Neighbour unit start
   // --------------------------------------------------------------------------
-  // An angular CU reads its edge twice: the first stream decides the kept
-  // directions, the second fills the gaps and keeps the chosen direction's
-  // entries.
+  // An angular CU with a longer edge reads it twice: the first stream
+  // decides the kept directions, the second fills the gaps and keeps the
+  // chosen direction's entries.
   logic decide_end;
 
-  assign decide_end = (state == STATE_DECIDE) & edge_valid & edge_last;
+  assign decide_end = (state == STATE_DECIDE) & edge_valid & edge_last & !single_pass;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -363,7 +376,12 @@ module field_builder
   logic             fill_load;
   logic             fill_clk;
 
+  logic             filling;
+  logic             whole_write;
+
   assign collecting  = (state == STATE_COLLECT) & edge_valid;
+  assign whole_write = (state == STATE_DECIDE) & edge_valid & single_pass;
+  assign filling     = collecting | whole_write;
   assign fill_entry  = available ? edge_entry : (seen ? previous : DEFAULT_MOTION);
   assign slot_offset = slot_descending ? $signed({1'b0, slot_base}) - $signed({1'b0, edge_index})
                                        : $signed({1'b0, edge_index}) - $signed({1'b0, slot_base});
@@ -372,11 +390,12 @@ module field_builder
 
   always_comb begin
     for (int index = 0; index < SLOTS; index++) begin
-      array_write_enable[index] = collecting & slot_member & (slot == 5'(index));
+      array_write_enable[index] = (collecting & slot_member & (slot == 5'(index)))
+                                | (whole_write & (edge_index[4:0] == 5'(index)));
     end
   end
 
-  assign fill_load = (state == STATE_SELECT) | collecting;
+  assign fill_load = cu_fire | (state == STATE_SELECT) | filling;
 
   clock_gate u_fill_gate (
     .clk         (clk),
@@ -386,7 +405,7 @@ module field_builder
   );
 
   always_ff @(posedge fill_clk) begin
-    if (state == STATE_SELECT) begin
+    if (cu_fire || state == STATE_SELECT) begin
       seen <= 1'b0;
     end else begin
       seen     <= seen | available;
@@ -409,7 +428,8 @@ module field_builder
   logic       emit_last;
   logic       write_back_last;
 
-  assign issuing         = (state == STATE_EMIT) | ((state == STATE_WRITE_BACK) & !begin_valid);
+  assign issuing         = ((state == STATE_EMIT) & !resolved_valid)
+                         | ((state == STATE_WRITE_BACK) & !begin_valid);
   assign request         = issuing & pipe_advance;
   assign pair            = (width4 != 6'd2);
   assign step            = pair ? 6'd4 : 6'd2;
@@ -464,11 +484,16 @@ module field_builder
       end
       STATE_DECIDE: begin
         if (edge_valid && edge_last) begin
-          state_next = STATE_SELECT;
+          state_next = resolve ? STATE_RESOLVE : STATE_SELECT;
         end
       end
       STATE_SELECT: begin
-        state_next = STATE_COLLECT;
+        state_next = single_pass ? STATE_EMIT : STATE_COLLECT;
+      end
+      STATE_RESOLVE: begin
+        if (resolve_load && resolve_final) begin
+          state_next = STATE_IDLE;
+        end
       end
       STATE_COLLECT: begin
         if (edge_valid && edge_last) begin
@@ -549,11 +574,29 @@ module field_builder
     .gated_clk   (stage_b_clk)
   );
 
+  // A whole edge is kept by entry index, a collected one by kept position
+  function automatic logic [4:0] array_slot(
+    logic [4:0] position,
+    logic       whole,
+    logic       descending,
+    logic [4:0] base
+  );
+    if (!whole) begin
+      return position;
+    end else if (descending) begin
+      return base - {position[3:0], 1'b0};
+    end else begin
+      return base + {position[3:0], 1'b0};
+    end
+  endfunction
+
   always_ff @(posedge stage_a_clk) begin
     stage_a_write_back  <= (state == STATE_WRITE_BACK);
     stage_a_pair        <= (state == STATE_EMIT) & pair;
-    stage_a_slot[0]     <= direction_slot(direction, sequence_x[5:1], sequence_y[5:1], height4);
-    stage_a_slot[1]     <= direction_slot(direction, sequence_x[5:1] + 5'd1, sequence_y[5:1], height4);
+    stage_a_slot[0]     <= array_slot(direction_slot(direction, sequence_x[5:1], sequence_y[5:1], height4),
+                                      single_pass, slot_descending, slot_base[4:0]);
+    stage_a_slot[1]     <= array_slot(direction_slot(direction, sequence_x[5:1] + 5'd1, sequence_y[5:1], height4),
+                                      single_pass, slot_descending, slot_base[4:0]);
     stage_a_x4          <= {current.x8, 1'b0} + {3'd0, sequence_x};
     stage_a_y4          <= {current.y8, 1'b0} + {3'd0, sequence_y};
   end
@@ -569,7 +612,23 @@ module field_builder
   // --------------------------------------------------------------------------
   // Kept entries of the chosen direction
   // --------------------------------------------------------------------------
-  motion_t [1:0] array_entry;
+  motion_t [1:0]   array_entry;
+  logic [1:0][4:0] array_read;
+  logic [4:0]      resolve_slot;
+
+  // The kept entry of an 8x8 CU, by direction
+  always_comb begin
+    case (direction_pick)
+      DIRECTION_HORIZONTAL:      resolve_slot = 5'd3;
+      DIRECTION_VERTICAL:        resolve_slot = 5'd5;
+      DIRECTION_HORIZONTAL_UP:   resolve_slot = 5'd4;
+      DIRECTION_HORIZONTAL_DOWN: resolve_slot = 5'd1;
+      default:                   resolve_slot = 5'd7;
+    endcase
+  end
+
+  assign array_read[0] = (state == STATE_RESOLVE) ? resolve_slot : stage_b_slot[0];
+  assign array_read[1] = stage_b_slot[1];
 
   motion_file #(
     .ENTRIES    (SLOTS),
@@ -580,9 +639,56 @@ module field_builder
     .scan_en      (scan_en),
     .write_enable (array_write_enable),
     .write_entry  (fill_entry),
-    .read_index   (stage_b_slot),
+    .read_index   (array_read),
     .read_entry   (array_entry)
   );
+
+  // --------------------------------------------------------------------------
+  // 8x8 angular CUs
+  // --------------------------------------------------------------------------
+  // The one subblock's motion is written back as one run over the CU's three
+  // diagonals and waits for the queue in a register of its own, so the next
+  // CU can start at once. On the bottom row of a CTU the second block takes
+  // a beat of its own for the above-row SRAMs.
+  subblock_motion_t resolved;
+  motion_t          resolve_motion;
+  logic             resolve_second;
+  logic             resolve_entry_load;
+  logic             resolve_clk;
+  logic             write_resolved;
+
+  assign resolve_motion     = (direction_pick == DIRECTION_NONE) ? DEFAULT_MOTION : array_entry[0];
+  assign resolve_final      = resolve_second | (current.y8[3:0] != 4'hF);
+  assign resolve_load       = (state == STATE_RESOLVE) & (!wb_valid | wb_ready)
+                            & (resolve_second | !resolved_valid | write_resolved);
+  assign resolve_entry_load = resolve_load & !resolve_second;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resolve_second <= 1'b0;
+      resolved_valid <= 1'b0;
+    end else begin
+      if (resolve_load) begin
+        resolve_second <= !resolve_final;
+      end
+      if (resolve_entry_load) begin
+        resolved_valid <= 1'b1;
+      end else if (write_resolved) begin
+        resolved_valid <= 1'b0;
+      end
+    end
+  end
+
+  clock_gate u_resolve_gate (
+    .clk         (clk),
+    .enable      (resolve_entry_load),
+    .test_enable (scan_en),
+    .gated_clk   (resolve_clk)
+  );
+
+  always_ff @(posedge resolve_clk) begin
+    resolved <= '{x8: current.x8, y8: current.y8, motion: resolve_motion};
+  end
 
   // --------------------------------------------------------------------------
   // Subblock queue and write-back
@@ -624,6 +730,7 @@ module field_builder
   assign write_second    = write_first & stage_b_pair;
   assign write_back_load = stage_b_valid & stage_b_write_back & (!wb_valid | wb_ready);
   assign pipe_advance    = !stage_b_valid | write_first | write_back_load;
+  assign write_resolved  = resolved_valid & (queue_space != '0) & !write_first;
 
   assign first_entry  = '{x8: stage_b_x4[8:1],        y8: stage_b_y4[8:1], motion: first_motion};
   assign second_entry = '{x8: stage_b_x4[8:1] + 8'd1, y8: stage_b_y4[8:1], motion: second_motion};
@@ -634,9 +741,9 @@ module field_builder
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
-    .write_first       (write_first),
+    .write_first       (write_first | write_resolved),
     .write_second      (write_second),
-    .first_entry       (first_entry),
+    .first_entry       (write_resolved ? resolved : first_entry),
     .second_entry      (second_entry),
     .space             (queue_space),
     .job_head_valid    (job_head_valid),
@@ -650,7 +757,7 @@ module field_builder
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wb_valid <= 1'b0;
-    end else if (write_back_load) begin
+    end else if (write_back_load || resolve_load) begin
       wb_valid <= 1'b1;
     end else if (wb_ready) begin
       wb_valid <= 1'b0;
@@ -659,15 +766,24 @@ module field_builder
 
   clock_gate u_write_back_gate (
     .clk         (clk),
-    .enable      (write_back_load),
+    .enable      (write_back_load | resolve_load),
     .test_enable (scan_en),
     .gated_clk   (write_back_clk)
   );
 
+  // A resolved CU writes from its bottom-left block up to its top-right one
   always_ff @(posedge write_back_clk) begin
-    wb_x4    <= stage_b_x4;
-    wb_y4    <= stage_b_y4;
-    wb_entry <= first_motion;
+    if (state == STATE_RESOLVE) begin
+      wb_x4    <= {current.x8, resolve_second};
+      wb_y4    <= {current.y8, 1'b1};
+      wb_entry <= resolve_motion;
+      wb_run   <= resolve_second ? 2'd0 : 2'd2;
+    end else begin
+      wb_x4    <= stage_b_x4;
+      wb_y4    <= stage_b_y4;
+      wb_entry <= first_motion;
+      wb_run   <= 2'd0;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -690,7 +806,7 @@ module field_builder
   assign cu_subblock = '{x8: cu.x8, y8: cu.y8, motion: cu.explicit_motion};
   assign job_load    = !job_valid | job_ready;
   assign bypass      = cu_fire & (cu.kind == KIND_EXPLICIT) & job_load
-                     & !job_second_valid & !job_head_valid & !job_skip;
+                     & !job_second_valid & !job_head_valid & !job_skip & !resolved_valid;
   assign job_pop     = job_load & !job_second_valid & job_head_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -784,7 +900,7 @@ module field_builder
   end
 
   assign idle = (state == STATE_IDLE) & !job_valid & !job_second_valid & !sbm_valid
-              & !job_head_valid & !motion_head_valid;
+              & !job_head_valid & !motion_head_valid & !resolved_valid;
 
   // --------------------------------------------------------------------------
   // Checks

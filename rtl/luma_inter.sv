@@ -99,6 +99,7 @@ module luma_inter
   logic [8:0]       wb_x4;
   logic [8:0]       wb_y4;
   motion_t          wb_entry;
+  logic [1:0]       wb_run;
 
   logic             job_valid;
   logic             job_ready;
@@ -178,6 +179,7 @@ module luma_inter
     .wb_x4             (wb_x4),
     .wb_y4             (wb_y4),
     .wb_entry          (wb_entry),
+    .wb_run            (wb_run),
     .job_valid         (job_valid),
     .job_ready         (job_ready),
     .job               (job),
@@ -207,6 +209,7 @@ module luma_inter
     .wb_x4             (wb_x4),
     .wb_y4             (wb_y4),
     .wb_entry          (wb_entry),
+    .wb_run            (wb_run),
     .idle              (neighbor_idle)
   );
 

@@ -26,6 +26,7 @@ module neighbor_unit
   input  logic [8:0] wb_x4,
   input  logic [8:0] wb_y4,
   input  motion_t    wb_entry,
+  input  logic [1:0] wb_run,
 
   output logic       idle
 );
@@ -193,7 +194,8 @@ module neighbor_unit
     end
   end
 
-  assign begin_ready = accepting;
+  // A write-back beat goes first, since both use the store's write bus
+  assign begin_ready = accepting & !wb_valid;
   assign wb_ready    = accepting;
 
   // --------------------------------------------------------------------------
@@ -312,9 +314,22 @@ module neighbor_unit
     end
   end
 
+  // A write-back run also takes the next one or two diagonals
+  logic [5:0] run_slot_1;
+  logic [5:0] run_slot_2;
+
+  assign run_slot_1 = store_write_slot[5:0] + 6'd1;
+  assign run_slot_2 = store_write_slot[5:0] + 6'd2;
+
   always_comb begin
     store_write_enable = '0;
     store_write_enable[store_write_slot] = store_write;
+    if (wb_fire && wb_run != 2'd0) begin
+      store_write_enable[{1'b0, run_slot_1}] = 1'b1;
+    end
+    if (wb_fire && wb_run == 2'd2) begin
+      store_write_enable[{1'b0, run_slot_2}] = 1'b1;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -403,8 +418,8 @@ module neighbor_unit
   // Checks
   // --------------------------------------------------------------------------
   always_comb begin
-    if (rst_n && begin_valid) begin
-      begin_apart_from_write_back : assert final (!wb_valid);
+    if (rst_n && wb_fire && wb_run != 2'd0) begin
+      run_inside_ring : assert final (!(begin_fire && new_ctu) && !seed_valid_2 && wb_run != 2'd3);
     end
   end
 

@@ -37,6 +37,7 @@ module field_builder_tb;
   logic [8:0]       wb_x4;
   logic [8:0]       wb_y4;
   motion_t          wb_entry;
+  logic [1:0]       wb_run;
   logic             job_valid;
   logic             job_ready;
   job_t             job;
@@ -69,6 +70,7 @@ module field_builder_tb;
     .wb_x4             (wb_x4),
     .wb_y4             (wb_y4),
     .wb_entry          (wb_entry),
+    .wb_run            (wb_run),
     .job_valid         (job_valid),
     .job_ready         (job_ready),
     .job               (job),
@@ -470,6 +472,11 @@ module field_builder_tb;
       record.y8 = '0;
     end
 
+    // Some 8x8 CUs on the bottom row of a CTU, which takes a second beat
+    if (record.log2_width == 0 && record.log2_height == 0 && random_below(4) == 0) begin
+      record.y8 = record.y8 | 8'hF;
+    end
+
     if (record.kind == KIND_EXPLICIT) begin
       record.explicit_motion = random_motion();
     end
@@ -634,6 +641,8 @@ module field_builder_tb;
   subblock_motion_t expected_motion[$];
   int               expected_number[$];
   motion_t          expected_write_back[int];
+  motion_t          write_back_set[int];
+  bit               second_beat_seen;
   int               errors;
   int               cycle;
   int               cus_accepted;
@@ -728,14 +737,101 @@ module field_builder_tb;
     int height4;
     width4  = 2 << record.log2_width;
     height4 = 2 << record.log2_height;
+    write_back_set.delete();
+    second_beat_seen = 1'b0;
     for (int x = 0; x < width4; x++) begin
       for (int y = 0; y < height4; y++) begin
         if (x == width4 - 1 || y == height4 - 1) begin
           int key;
           key = ((2 * int'(record.x8) + x) << 9) | (2 * int'(record.y8) + y);
           expected_write_back[key] = values[(y / 2) * (width4 / 2) + x / 2];
+          write_back_set[key]      = expected_write_back[key];
         end
       end
+    end
+  endfunction
+
+  function automatic bit resolved_cu(input cu_t record);
+    return record.kind == KIND_ANGULAR && record.log2_width == 0 && record.log2_height == 0;
+  endfunction
+
+  function automatic bit ctu_bottom_row(input cu_t record);
+    return (int'(record.y8) + (1 << record.log2_height)) % 16 == 0;
+  endfunction
+
+  // One block of a write-back beat, already known to be in the set
+  function automatic void write_block(input int x4, input int y4);
+    int key;
+    key = (x4 << 9) | y4;
+    if (expected_write_back.exists(key)) begin
+      if (wb_entry !== expected_write_back[key]) begin
+        report($sformatf("write-back at %0d,%0d: %h, expected %h", x4, y4, wb_entry,
+                         expected_write_back[key]));
+      end
+      expected_write_back.delete(key);
+    end else if (wb_entry !== write_back_set[key]) begin
+      report($sformatf("repeated write-back at %0d,%0d: %h, expected %h", x4, y4, wb_entry,
+                       write_back_set[key]));
+    end
+    field[y4][x4] = wb_entry;
+  endfunction
+
+  // A beat with run k also writes the next k blocks of the set, along the
+  // bottom row to the right and then up the right column
+  function automatic void take_write_back();
+    int x4;
+    int y4;
+    int right;
+    int bottom;
+
+    x4     = int'(wb_x4);
+    y4     = int'(wb_y4);
+    right  = 2 * int'(current_cu.x8) + (2 << current_cu.log2_width) - 1;
+    bottom = 2 * int'(current_cu.y8) + (2 << current_cu.log2_height) - 1;
+    if (wb_run == 2'd3 || (wb_run != 2'd0 && !resolved_cu(current_cu))) begin
+      report($sformatf("write-back at %0d,%0d with run %0d from CU %0d of %0dx%0d kind %0d", x4,
+                       y4, wb_run, current_number, 8 << current_cu.log2_width,
+                       8 << current_cu.log2_height, current_cu.kind));
+    end
+    if (!write_back_set.exists((x4 << 9) | y4)) begin
+      report($sformatf("write-back at %0d,%0d not due", x4, y4));
+      field[y4][x4] = wb_entry;
+      return;
+    end
+
+    if (resolved_cu(current_cu) && wb_run == 2'd0 && x4 == right && y4 == bottom) begin
+      second_beat_seen = 1'b1;
+    end
+    write_block(x4, y4);
+    for (int step = 0; step < int'(wb_run); step++) begin
+      if (y4 == bottom && x4 < right) begin
+        x4 += 1;
+      end else if (x4 == right && y4 > bottom + 1 - (2 << current_cu.log2_height)) begin
+        y4 -= 1;
+      end else begin
+        report($sformatf("write-back run %0d from %0d,%0d leaves the set of CU %0d", wb_run,
+                         wb_x4, wb_y4, current_number));
+        break;
+      end
+      write_block(x4, y4);
+    end
+  endfunction
+
+  // The above-row SRAMs take one block per beat, so an 8x8 CU on the bottom
+  // row of a CTU must send its bottom-right block in a beat of its own
+  // besides the run
+  function automatic void close_write_backs();
+    if (cus_begun == 0 || !resolved_cu(current_cu)) begin
+      return;
+    end
+    if (!ctu_bottom_row(current_cu)) begin
+      resolved_elsewhere += 1;
+    end else if (second_beat_seen) begin
+      resolved_bottom += 1;
+    end else begin
+      report($sformatf("8x8 CU %0d at %0d,%0d on a CTU bottom row: no beat of its own at %0d,%0d",
+                       current_number, current_cu.x8, current_cu.y8, 2 * current_cu.x8 + 1,
+                       2 * current_cu.y8 + 1));
     end
   endfunction
 
@@ -749,6 +845,8 @@ module field_builder_tb;
   int gap_taken;
   int first_column_marked;
   int first_row_marked;
+  int resolved_bottom;
+  int resolved_elsewhere;
 
   function automatic void cover_angular(input cu_t record);
     int m;
@@ -824,7 +922,8 @@ module field_builder_tb;
   // A begin with gather set is answered by its whole edge, in index order,
   // from the field. Entries that do not exist carry a different random word
   // in each stream. Like the neighbour unit, the model takes a new begin or
-  // a write-back only with no stream due beyond its last two entries.
+  // a write-back only with no stream due beyond its last two entries, and a
+  // valid write-back holds off the begin.
   motion_t stream_list[$][$];
   int      stream_delay[$];
   int      stream_next;
@@ -835,6 +934,9 @@ module field_builder_tb;
   bit      between_streams;
   cu_t     current_cu;
   int      current_number;
+  logic    begin_accepting;
+
+  assign begin_ready = begin_accepting & !wb_valid;
 
   function automatic void push_stream(input cu_t request);
     motion_t stream[$];
@@ -931,10 +1033,13 @@ module field_builder_tb;
       cu_t record;
       record = begin_list.pop_front();
       if (expected_write_back.size() != 0) begin
-        report($sformatf("begin with %0d write-backs of the CU before still due",
-                         expected_write_back.size()));
+        int key;
+        void'(expected_write_back.first(key));
+        report($sformatf("begin with %0d write-backs of the CU before still due, first at %0d,%0d",
+                         expected_write_back.size(), key >> 9, key & 511));
         expected_write_back.delete();
       end
+      close_write_backs();
       if (!begin_matches(record)) begin
         report($sformatf("begin %0d,%0d %0d %0d gather %b for CU %0d at %0d,%0d %0d %0d kind %0d",
                          begin_x8, begin_y8, begin_log2_width, begin_log2_height, begin_gather,
@@ -942,8 +1047,8 @@ module field_builder_tb;
                          record.kind));
       end
       first_begin(record);
-      second_begin_due = (record.kind == KIND_ANGULAR);
-      between_streams  = (record.kind == KIND_ANGULAR);
+      second_begin_due = (record.kind == KIND_ANGULAR) && left_count(record) >= 16;
+      between_streams  = second_begin_due;
     end
 
     // The stream follows the begin as the design gave it
@@ -969,10 +1074,11 @@ module field_builder_tb;
         accept_cu(cu_list.pop_front());
       end
 
-      // Begin, never beside a write-back. An angular CU has no write-back
-      // from its first begin to the first entry of its second stream.
-      if (begin_valid && wb_valid) begin
-        report("begin while a write-back is valid");
+      // Begin, never taken beside a write-back. An angular CU with two
+      // streams has no write-back from its first begin to the first entry of
+      // its second stream.
+      if (begin_valid && begin_ready && wb_valid) begin
+        report($sformatf("begin taken beside the write-back at %0d,%0d", wb_x4, wb_y4));
       end
       if (between_streams && wb_valid) begin
         report($sformatf("write-back at %0d,%0d between the streams of angular CU %0d", wb_x4,
@@ -987,18 +1093,7 @@ module field_builder_tb;
 
       // Write-backs, which also change the field
       if (wb_valid && wb_ready) begin
-        int key;
-        key = (int'(wb_x4) << 9) | int'(wb_y4);
-        if (!expected_write_back.exists(key)) begin
-          report($sformatf("write-back at %0d,%0d not due", wb_x4, wb_y4));
-        end else begin
-          if (wb_entry !== expected_write_back[key]) begin
-            report($sformatf("write-back at %0d,%0d: %h, expected %h", wb_x4, wb_y4, wb_entry,
-                             expected_write_back[key]));
-          end
-          expected_write_back.delete(key);
-        end
-        field[wb_y4][wb_x4] = wb_entry;
+        take_write_back();
       end
 
       // Jobs
@@ -1070,7 +1165,7 @@ module field_builder_tb;
 
     quiet = (stream_list.size() == 0)
          || (stream_list.size() == 1 && stream_list[0].size() - stream_next <= 2);
-    begin_ready <= quiet && (random_below(100) < ready_percent);
+    begin_accepting <= quiet && (random_below(100) < ready_percent);
     wb_ready    <= quiet && (random_below(100) < ready_percent);
     job_ready   <= (random_below(100) < ready_percent);
     sbm_ready   <= (random_below(100) < ready_percent);
@@ -1082,7 +1177,7 @@ module field_builder_tb;
   function automatic bit busy();
     return cu_list.size() != 0 || begin_list.size() != 0 || second_begin_due
         || stream_list.size() != 0 || pending_cu.size() != 0 || expected_motion.size() != 0
-        || expected_jobs.size() != 0 || expected_write_back.size() != 0 || !idle;
+        || expected_jobs.size() != 0 || expected_write_back.size() != 0 || wb_valid || !idle;
   endfunction
 
   function automatic void check_coverage();
@@ -1109,6 +1204,10 @@ module field_builder_tb;
       report($sformatf("coverage: %0d sizes, %0d leading and %0d later gaps taken, %0d first column and %0d first row CUs marked",
                        sizes, leading_taken, gap_taken, first_column_marked, first_row_marked));
     end
+    if (resolved_bottom < 5 || resolved_elsewhere < 20) begin
+      report($sformatf("coverage: 8x8 angular CUs, %0d with a second beat on a CTU bottom row, %0d elsewhere",
+                       resolved_bottom, resolved_elsewhere));
+    end
   endfunction
 
   initial begin
@@ -1134,9 +1233,12 @@ module field_builder_tb;
     gap_taken           = 0;
     first_column_marked = 0;
     first_row_marked    = 0;
+    resolved_bottom     = 0;
+    resolved_elsewhere  = 0;
+    second_beat_seen    = 1'b0;
     cu_valid            = 1'b0;
     cu                  = '0;
-    begin_ready         = 1'b0;
+    begin_accepting     = 1'b0;
     edge_valid          = 1'b0;
     edge_index          = '0;
     edge_entry          = '0;
@@ -1187,6 +1289,7 @@ module field_builder_tb;
         break;
       end
     end
+    close_write_backs();
     check_coverage();
 
     $display("field_builder_tb: %0d CUs in %0d cycles, directions taken %0d %0d %0d %0d %0d, none %0d",
@@ -1195,6 +1298,8 @@ module field_builder_tb;
     $display("field_builder_tb: CUs with 0 to 5 directions kept %0d %0d %0d %0d %0d %0d, leading gaps taken %0d, later gaps taken %0d",
              kept_count[0], kept_count[1], kept_count[2], kept_count[3], kept_count[4],
              kept_count[5], leading_taken, gap_taken);
+    $display("field_builder_tb: 8x8 angular CUs %0d on a CTU bottom row, %0d elsewhere",
+             resolved_bottom, resolved_elsewhere);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
