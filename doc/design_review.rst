@@ -337,3 +337,63 @@ table.
        them.
      - ``field_builder_tb``, directed cases with none kept and indices 0 to
        7.
+
+5 Review of the one-pass angular field builder
+==============================================
+
+With the edge read twice (section 4), an 8x8 angular CU took 32 cycles of
+the field builder and a 16x8 or 8x16 CU 42, against the 15 and 30 cycles of
+their subblocks at eight filter columns. The field builder now keeps a whole
+edge of at most 31 entries from one stream, and an 8x8 CU resolves its one
+subblock and writes back its three diagonals in one transfer (plan, sections
+3.2, 4 and 5). The changed plan was reviewed against the list cycles of the
+specification's requirements and of the interface specification (section
+10), with the time per CU counted edge by edge for 8x8 CUs. The faults found
+in the plan text and fixed are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - Angular CUs of 8x8, 16x8 and 8x16 missed the list cycles (32.0
+       cycles per subblock at both column counts for 8x8, 20.9 and 21.4 at
+       eight columns for 16x8 and 8x16).
+     - high
+     - One pass for an edge that fits the slots, and the 8x8 CU resolved
+       straight after its stream with a write-back run.
+     - ``luma_inter_cycles_tb``, ten CU sizes at four and eight columns.
+   * - B2
+     - The next CU's ``begin`` is offered one cycle after the 8x8 CU's
+       write-back. If the neighbour unit took both in one cycle, a new
+       CTU's corner copy would take the store's write bus and the
+       write-back would be lost.
+     - medium
+     - The neighbour unit holds ``begin_ready`` low while ``wb_valid`` is
+       high.
+     - ``field_builder_tb`` (a begin is never taken beside a write-back,
+       and every write-back of a CU comes before the next begin), the
+       testbench's ``trees`` and ``workload`` runs.
+   * - B3
+     - A write-back run writes the SRAMs only at its own column. An 8x8 CU
+       on the bottom row of a CTU would leave its right bottom block out of
+       the SRAMs, and the CTU row below would read a stale above entry.
+     - medium
+     - Such a CU sends its right bottom block again in a transfer of its
+       own.
+     - ``field_builder_tb``, which reports the missing transfer on a copy
+       of the RTL without it.
+   * - B4
+     - While the resolved subblock waits for the queue, the next explicit
+       CU could load its first job straight from the CU record and overtake
+       it.
+     - medium
+     - The job bypass and the emission of a later CU wait until the
+       resolved subblock has entered the queue.
+     - ``field_builder_tb`` random traffic with the job and motion sides
+       held back.

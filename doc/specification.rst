@@ -93,8 +93,9 @@ The two units are connected by three interfaces:
 
 * ``begin`` carries one transfer per CU, with its position and size, before
   any edge read or write-back of that CU, and a second transfer for an
-  angular CU. ``begin_gather`` requests the CU's edge. The neighbour unit
-  updates its store when the CU lies in a new CTU.
+  angular CU with M = W/4 + H/4 of 16 or more. ``begin_gather`` requests the
+  CU's edge. The neighbour unit updates its store when the CU lies in a new
+  CTU.
 * ``edge`` follows a ``begin`` with ``begin_gather``. The neighbour unit sends
   E[0] to E[2M] of the CU, M = W/4 + H/4, as raw motion from its store, with
   no availability marks applied. ``edge_index`` (8 bits) gives i, and
@@ -102,10 +103,14 @@ The two units are connected by three interfaces:
   field builder takes each entry.
 * ``wb`` carries one write per 4x4 position on the bottom row and right
   column of the CU, with absolute coordinates in units of 4 samples. A write
-  is seen by all later ``begin`` transfers.
+  is seen by all later ``begin`` transfers. ``wb_run`` (0 or 2) also writes
+  the entry to the next one or two diagonals, which an 8x8 angular CU uses
+  to write its three diagonals in one transfer.
 
-The field builder sends the ``begin`` of the next CU only after the last
-write-back of the previous CU has been transferred.
+The field builder transfers the ``begin`` of the next CU only after the last
+write-back of the previous CU. The neighbour unit holds ``begin_ready`` low
+while ``wb_valid`` is high, so a ``begin`` can be offered beside the last
+write-back and is taken in the next cycle.
 
 3.3 Field builder to fetch unit and motion output
 -------------------------------------------------
@@ -188,7 +193,9 @@ The store is used as follows:
   CTU, the edge's diagonals run from -64 to 64 and the column stays within
   511.
 * Write-backs of the bottom row of a CTU also go to the SRAMs, one entry per
-  cycle, at the absolute column in units of 4 samples (480 entries used).
+  cycle, at the absolute column in units of 4 samples (480 entries used). A
+  run writes the SRAMs only at its own column, so an 8x8 CU on the bottom
+  row of a CTU sends its second bottom block in a transfer of its own.
 
 SRAM port 0 writes and port 1 reads. Read data arrive after the falling edge
 and are captured in the wrapper.
@@ -196,25 +203,56 @@ and are captured in the wrapper.
 5 Field builder
 ===============
 
-The field builder reads the edge of an angular CU twice. In the first pass
-it applies the availability marks and compares the nine entries that decide
-the kept directions (left H/4 + W/8, left H/4, left H/8, left 0, corner,
-above 0, above W/8, above W/4 and above W/4 + H/8), each with the one before
-it, since every pair of the interface specification (section 5.3) is a pair
-of neighbours in this chain. It then selects the direction. In the second
-pass it fills the gaps in entry order and keeps only the entries that the
-chosen direction reads. A direction reads entries of one parity in one run,
-at most W/8 + H/8 - 1 of them, so the kept entries fit 31 slots of both
-lists in flops with two read ports, against the 129 entries of a whole edge
-at 128x128. With no kept direction, every subblock takes list 0 with
-reference index 0 and zero motion without reading the slots, and an index
-past the last kept direction selects the last one. It then emits the motion
-of two subblocks per cycle into its subblock queue. The second pass adds
-2M + 4 cycles to the start of an angular CU. Explicit CUs bypass the slots.
-Their record goes straight to the job and motion outputs, which meets the
-front-end figure of three edges. Intra CUs give unavailable
-motion records and no jobs. The write-back of the bottom row and right
-column of a CU follows its subblocks.
+The field builder applies the availability marks to the edge of an angular
+CU and compares the nine entries that decide the kept directions (left
+H/4 + W/8, left H/4, left H/8, left 0, corner, above 0, above W/8, above W/4
+and above W/4 + H/8), each with the one before it, since every pair of the
+interface specification (section 5.3) is a pair of neighbours in this chain.
+It then selects the direction. The gap fill runs over the same stream in
+entry order. The filled entries are kept in 31 slots of both lists in flops
+with two read ports, against the 129 entries of a whole edge at 128x128.
+
+* **One pass.** When the edge fits the slots (M below 16, so 2M + 1 is at
+  most 31), every filled entry is kept at its own index in the first
+  stream, and each subblock reads the entry of the chosen direction from
+  there.
+* **Two passes.** A longer edge is read a second time. That pass fills the
+  gaps again and keeps only the entries that the chosen direction reads. A
+  direction reads entries of one parity in one run, at most W/8 + H/8 - 1 of
+  them. The second pass adds 2M + 4 cycles to the start of the CU.
+
+With no kept direction, every subblock takes list 0 with reference index 0
+and zero motion without reading the slots, and an index past the last kept
+direction selects the last one. The field builder then emits the motion of
+two subblocks per cycle into its subblock queue, and the write-back of the
+bottom row and right column of the CU follows its subblocks. Explicit CUs
+bypass the slots. Their record goes straight to the job and motion outputs,
+which meets the front-end figure of three edges. Intra CUs give unavailable
+motion records and no jobs.
+
+An 8x8 angular CU has one subblock. In the cycle after its last edge entry
+the field builder reads the entry of the chosen direction, loads it into a
+register of its own that waits for the subblock queue, and loads one
+write-back with a run of 2 from the CU's bottom-left block. It takes the
+next CU in the following cycle. The time per CU is given in the following
+table, in cycles from the transfer of one CU at edge e.
+
+============ ================================================================
+Edge         Step
+============ ================================================================
+e + 1        ``begin`` transferred
+e + 4        edge entry 0 (neighbour unit state, store read, output register)
+e + 12       edge entry 8, the last
+e + 13       kept entry read, write-back and subblock registers loaded
+e + 14       write-back transferred, next CU transferred
+============ ================================================================
+
+An 8x8 angular CU thus takes 14 cycles, within the 15 cycles of one list at
+eight filter columns. On the bottom row of a CTU the second SRAM write adds
+one cycle. A 16x8 or 8x16 CU (M = 6, 13 entries, six write-backs) takes
+about 28 cycles in one pass against the 30 of its two subblocks, and the
+two-pass CUs (M of 16 or more) have at least eight subblocks, so their
+second pass stays within the filter time of the CU.
 
 6 Fetch unit
 ============
