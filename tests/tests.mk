@@ -43,4 +43,5 @@ unit-tests-mutants: unit-tests $(STEPPING_B_DIR)/rtl.stamp
 	$(call unit-mutant,read_sequencer_29,read_sequencer,rtl)
 	$(call unit-mutant,miss_queue_95,miss_queue,rtl)
 	$(call unit-mutant,field_builder_90,field_builder,rtl)
+	$(call unit-mutant,motion_file_19,field_builder,rtl)
 	$(call unit-mutant,lookup_loop_stepping_b_8,lookup_loop,$(STEPPING_B_DIR)/rtl,+stepping_b)
