@@ -16,8 +16,9 @@ run on met5, the decoder's power layer. The block is timed standalone at
 functional mode, and at 20 MHz in the shift mode. Both grades use the same
 layout, which is closed at 90 MHz, and their port budgets are the same
 shares of the period (plan, section 10). The ports, protocols and registers
-are given in the interface specification. The current design is not
-released (luma_inter releases, section 10).
+are given in the interface specification. The current design is
+signed off except for stepping B at 90 MHz, and is not released (luma_inter
+releases, section 10).
 
 The block follows the AVS3 standard's prediction rules. Software and
 verification models at the top level must assume the following:
@@ -34,9 +35,9 @@ verification models at the top level must assume the following:
   raises no error (interface specification, section 9.3).
 
 The physical figures of the base revision are given in the following table.
-They come from the sign-off runs ``signoff_8`` (80 MHz) and ``signoff_90_2``
-(90 MHz) on the routed base layout ``layout_std_1``, and the cell count from
-synthesis run ``synth_standard_1``.
+They come from the sign-off runs ``signoff_9`` (80 MHz) and ``signoff_90_3``
+(90 MHz) on the routed base layout ``layout_cycles_1``, and the cell count
+from synthesis run ``synth_cycles_1``.
 
 =========================== =================================================
 Figure                      Value
@@ -51,23 +52,21 @@ Supply pins                 ``VDD`` and ``VSS``, 65 met5 straps each, 1.60 um
                             east across the core
 Obstructions                all layers up to met5 over the whole die, with
                             the met5 straps as pins
-Cells                       42,086 after synthesis, the 10 SRAMs included
-Flops                       13,062 scan flops, 13,003 on ``clk`` and 59 on
+Cells                       42,831 after synthesis, the 10 SRAMs included
+Flops                       13,144 scan flops, 13,085 on ``clk`` and 59 on
                             ``reg_clk``
-Standard-cell area          698,464 um2, and 45.6% of the core with the
+Standard-cell area          699,540 um2, and 45.6% of the core with the
                             macros
-Power (typical workload)    85.77 mW at 80 MHz and 96.25 mW at 90 MHz, at
+Power (typical workload)    85.30 mW at 80 MHz and 95.32 mW at 90 MHz, at
                             tt_025C_1v80, with the SRAM share estimated
-Worst slack                 setup +1.372 ns at 80 MHz and +0.379 ns at
-                            90 MHz, hold +0.083 ns, over both modes and the
+Worst slack                 setup +1.284 ns at 80 MHz and +0.429 ns at
+                            90 MHz, hold +0.102 ns, over both modes and the
                             three corners
 Static IR drop              0.33% (5.9 mV) at 80 MHz and 0.37% (6.6 mV) at
                             90 MHz, with each met5 strap fed at both ends
 =========================== =================================================
 
-The worst hold figure is a removal check at ff_n40C_1v95, from the register
-port's reset synchronizer to the reset pin of ``request_seen`` in the
-register block. The worst data hold slack is +0.112 ns.
+The worst hold figure is at ff_n40C_1v95 in both modes.
 
 The top level connects ``VDD`` and ``VSS`` at both ends of the met5 straps,
 on the west and east edges of the core, and routes nothing over the block.
@@ -139,44 +138,45 @@ constraints and worst slacks as the block's SDC for that mode.
 base revision are given in the following table. They are the arrivals at
 the clock pins of the flops, SRAMs aside, from the clock tree report
 (``make report-clock-tree``) on the clock tree database of layout
-``layout_std_1``, with wire parasitics estimated from placement. The ECO of
+``layout_cycles_1``, with wire parasitics estimated from placement. The ECO of
 stepping B keeps the clock tree.
 
 =============================== ===================== =====================
 Figure                          ss_100C_1v60          ff_n40C_1v95
 =============================== ===================== =====================
-``clk`` registers               13,003, of which      the same
-                                11,995 are gated
-``clk`` insertion delay         4.287 to 4.553 ns,    1.662 to 1.817 ns,
-                                skew 0.266 ns         skew 0.155 ns
-``clk`` mean arrival            4.394 ns (gated       1.731 ns (gated
-                                4.392 ns, ungated     1.732 ns, ungated
-                                4.422 ns)             1.721 ns)
-``clk`` slew at the registers   at most 0.164 ns      at most 0.081 ns
-``clk`` levels                  13 to 16 cells from   the same
-                                the port, mean 14.15,
+``clk`` registers               13,085, of which      the same
+                                12,075 are gated
+``clk`` insertion delay         4.030 to 4.294 ns,    1.599 to 1.724 ns,
+                                skew 0.264 ns         skew 0.124 ns
+``clk`` mean arrival            4.109 ns (gated       1.649 ns (gated
+                                4.108 ns, ungated     1.648 ns, ungated
+                                4.118 ns)             1.660 ns)
+``clk`` slew at the registers   at most 0.170 ns      at most 0.085 ns
+``clk`` levels                  15 to 17 cells from   the same
+                                the port, mean 16.12,
                                 clock gates at levels
-                                9 to 16
+                                11 to 16
 ``reg_clk`` registers           59                    59
-``reg_clk`` insertion delay     0.850 to 0.877 ns     0.347 to 0.368 ns
+``reg_clk`` insertion delay     1.008 to 1.017 ns     0.399 to 0.415 ns
 =============================== ===================== =====================
 
-In the same report the 1,133 port registers of ``clk`` lie from 0.107 ns
-before to 0.081 ns after its mean arrival at ss_100C_1v60, and from
-0.041 ns before to 0.035 ns after it at ff_n40C_1v95. All of them are
+In the same report the 1,136 port registers of ``clk`` lie from 0.064 ns
+before to 0.185 ns after its mean arrival at ss_100C_1v60, and from
+0.029 ns before to 0.071 ns after it at ff_n40C_1v95. All of them are
 within the project's margin of 0.222 ns at 90 MHz (2% of the period). The
-54 port registers of ``reg_clk`` lie within 0.018 ns of their mean. The
-clock pins of the SRAM ports arrive from 0.209 ns before to 0.206 ns after
+53 port registers of ``reg_clk`` lie within 0.007 ns of their mean. The
+clock pins of the SRAM ports arrive from 0.268 ns before to 0.204 ns after
 the mean of the registers that they launch to or capture from at
-ss_100C_1v60, and from 0.139 ns before to 0.120 ns after it at
+ss_100C_1v60, and from 0.156 ns before to 0.083 ns after it at
 ff_n40C_1v95.
 
 On the routed layout with extracted parasitics, sign-off's clocks check
-gives a mean ``clk`` arrival of 4.071 ns at ss_100C_1v60 and a port
-register skew of 0.230 ns against its limit of 0.5 ns at both grades
-(``signoff_8``, ``signoff_90_2``). The earliest port register there lies
-just outside the project's margin. The top-level clock tree should reach
-the ``clk`` pin so that the port registers, about 4.1 ns later at
+gives a mean ``clk`` arrival of 3.827 ns at ss_100C_1v60 and a port
+register skew of 0.190 ns against its limit of 0.5 ns at both grades
+(``signoff_9``, ``signoff_90_3``). The project's own report on the routed
+layout places the port registers from 0.206 ns before to 0.143 ns after
+the mean, inside its margin. The top-level clock tree should reach the
+``clk`` pin so that the port registers, about 3.8 ns later at
 ss_100C_1v60, meet the port budgets of the plan (section 10).
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous and active low. Each is
@@ -190,10 +190,10 @@ specification, section 2.1).
 ======
 
 Scan uses 16 chains of mux-D scan flops, from ``scan_in[k]`` to
-``scan_out[k]``. Fifteen chains are on ``clk`` with 866 to 869 flops each,
+``scan_out[k]``. Fifteen chains are on ``clk`` with 872 or 873 flops each,
 and one is on ``reg_clk`` with 59 flops. The chain order is set by the
 layout. The chain lengths are checked by a scan shift simulation of the
-final netlist (own checks of ``layout_std_1``).
+final netlist (own checks of ``layout_cycles_1``).
 
 In the shift mode, ``scan_mode`` and ``scan_en`` are high and both resets
 pass straight from their ports. Shifting runs at 50 ns on both clocks. In
@@ -209,18 +209,18 @@ time this transition. It is checked by ``make scan-enable``, which times the
 shift constraints with ``scan_en`` free at ss_100C_1v60 on the routed layout
 and its extracted parasitics, and which fails if any SCE pin is not reached.
 
-The figures of the base layout ``layout_std_1`` from its own checks are
+The figures of the base layout ``layout_cycles_1`` from its own checks are
 given in the following table. Times are measured from the ``clk`` edge at
 the block's pin.
 
 =============================== ==========================================
 Figure                          Base
 =============================== ==========================================
-SCE pins timed                  13,062 scan flops, 272 clock gates
-``scan_en`` at its pin, 25 ns   29.055 ns
+SCE pins timed                  13,144 scan flops, 258 clock gates
+``scan_en`` at its pin, 25 ns   28.829 ns
 after the mean ``clk`` arrival
-Latest arrival at an SCE pin    36.243 ns
-Worst setup slack               +15.283 ns
+Latest arrival at an SCE pin    36.448 ns
+Worst setup slack               +16.053 ns
 =============================== ==========================================
 
 5 Revisions
@@ -235,26 +235,26 @@ its lookup loop leaves out the lines that the group hits. No other function
 changes. The register map, formats and port protocols are the same.
 
 The differences are given in the following table. Setup slack and power
-come from the sign-off runs ``signoff_8`` and ``signoff_90_2`` for the base
-and ``signoff_eco_5`` and ``signoff_eco_90_2`` for stepping B.
+come from the sign-off runs ``signoff_9`` and ``signoff_90_3`` for the base
+and ``signoff_eco_6`` and ``signoff_eco_90_3`` for stepping B.
 
-=============================== ================== ========================
-Figure                          Base               Stepping B
-=============================== ================== ========================
-Views                           ``build/handoff/   ``build/handoff/
-                                base/``            stepping_b/``
-Layout                          ``layout_std_1``   ``eco_stepping_b_10``
-Cells of the layout             the routed base    the base, 57 gates
-                                                   replaced, 179 added
-Setup slack at 80 MHz           +1.372 ns          +1.383 ns
-Setup slack at 90 MHz           +0.379 ns          +0.158 ns
-Power at 80 MHz                 85.77 mW           85.83 mW
-Power at 90 MHz                 96.25 mW           96.25 mW
-Replays in the lookup loop      on a hit to a line none
+=============================== ==================== ========================
+Figure                          Base                 Stepping B
+=============================== ==================== ========================
+Views                           ``build/handoff/     ``build/handoff/
+                                base/``              stepping_b/``
+Layout                          ``layout_cycles_1``  ``eco_stepping_b_11``
+Cells of the layout             the routed base      the base, 43 gates
+                                                     removed, 132 added
+Setup slack at 80 MHz           +1.284 ns            +1.267 ns
+Setup slack at 90 MHz           +0.429 ns            +0.122 ns
+Power at 80 MHz                 85.30 mW             85.81 mW
+Power at 90 MHz                 95.32 mW             96.77 mW
+Replays in the lookup loop      on a hit to a line   none
                                 that a miss takes
-Line requests on the fabric     a replayed line is each needed line once
-                                requested twice    per stay in the cache
-=============================== ================== ========================
+Line requests on the fabric     a replayed line is   each needed line once
+                                requested twice      per stay in the cache
+=============================== ==================== ========================
 
 A group can hit a line that one of its misses would take. The base
 revision then replays the hit and requests that line again on the fabric

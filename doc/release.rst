@@ -286,22 +286,24 @@ grades are built and checked.
 
 The current design follows the AVS3 standard's sample rounding and motion
 vector angular prediction, and a register read across a core reset keeps
-its word. These changes are made by commits ``9a5f15d`` to ``1ba7419``
-(Standard's sample rounding and angular prediction, and a reset read).
-Release 1.2's RTL does not follow the standard's rounding and angular
-prediction. Its prediction samples and the motion of its angular CUs can
-differ from the standard's, and every run of the locked testbench fails on
-it (run ``bench_standard_1``).
+its word (commits ``9a5f15d`` to ``1ba7419``). Its field builder keeps an
+angular CU's edge of at most 31 entries from one stream and resolves an 8x8
+angular CU straight after it, so angular CUs of every size meet the list
+cycles (commit ``ea52cd6``). Release 1.2's RTL does not follow the
+standard's rounding and angular prediction. Its prediction samples and the
+motion of its angular CUs can differ from the standard's, and every run of
+the locked testbench fails on it (run ``bench_standard_1``).
 
-The current design is not released, and no clean-checkout release run was
-made. Every check of the four whole sign-off runs passes but the bench,
-coverage, mutant and gate-level simulation checks, which must be run again
-on the locked testbench. Its errors run expects ERROR bits 0, 1 and 3 after
-an angular CU of 128x128 (interface specification, section 9.3).
+The whole sign-off runs of the base revision at both grades and of stepping
+B at 80 MHz end SIGNOFF PASS, judged with the locked testbench as it stands.
+Stepping B at 90 MHz ends SIGNOFF FAIL on the mutant check alone: the
+testbench catches 25 of 30 mutants of the all draw, one fewer than the 26
+required, and the item stands on the pending list. The current design is
+not released, because no clean-checkout release run was made.
 
 The figures of the four whole runs are given in the following table. The
-runs wrote their figures to the record instead of comparing them (Recorded
-whole sign-off runs of the standard's design).
+runs wrote their figures to the record instead of comparing them (List
+cycles of angular CUs, layout and sign-off, section 4).
 
 .. list-table::
    :header-rows: 1
@@ -313,58 +315,67 @@ whole sign-off runs of the standard's design).
      - Stepping B, 80 MHz
      - Stepping B, 90 MHz
    * - Run
-     - ``signoff_8``
-     - ``signoff_90_2``
-     - ``signoff_eco_5``
-     - ``signoff_eco_90_2``
+     - ``signoff_9``
+     - ``signoff_90_3``
+     - ``signoff_eco_6``
+     - ``signoff_eco_90_3``
    * - Verdict
-     - SIGNOFF OPEN, 25 passed
-     - SIGNOFF OPEN, 25 passed
-     - SIGNOFF OPEN, 26 passed
-     - SIGNOFF OPEN, 26 passed
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF FAIL, 29 passed, mutants 83.3%
    * - Setup, ss_100C_1v60 (func)
-     - +1.372 ns
-     - +0.379 ns
-     - +1.383 ns
-     - +0.158 ns
+     - +1.284 ns
+     - +0.429 ns
+     - +1.267 ns
+     - +0.122 ns
    * - Hold and removal, ff_n40C_1v95
-     - +0.083 ns
-     - +0.083 ns
-     - +0.083 ns
-     - +0.083 ns
+     - +0.102 ns
+     - +0.102 ns
+     - +0.102 ns
+     - +0.102 ns
    * - Power, bench workload
-     - 85.773 mW
-     - 96.248 mW
-     - 85.831 mW
-     - 96.247 mW
+     - 85.301 mW
+     - 95.321 mW
+     - 85.815 mW
+     - 96.774 mW
    * - Standard-cell area
-     - 698,464 um2
-     - 698,464 um2
-     - 700,330 um2
-     - 700,330 um2
+     - 699,540 um2
+     - 699,540 um2
+     - 700,178 um2
+     - 700,178 um2
    * - Cells after synthesis, SRAMs aside
-     - 42,076
-     - 42,076
-     - 42,832
-     - 42,832
+     - 42,821
+     - 42,821
+     - 42,835
+     - 42,835
    * - ECO cells added
      - --
      - --
-     - 179
-     - 179
+     - 132
+     - 132
    * - Static IR drop
      - 0.33%
      - 0.37%
      - 0.33%
      - 0.37%
+   * - Coverage, lines and branches
+     - 100%, 99.79%
+     - 100%, 99.79%
+     - 99.62%, 98.93%
+     - 99.62%, 98.93%
+   * - Mutants, all and control draws
+     - 90%, 90%
+     - 86.7%, 90%
+     - 86.7%, 90%
+     - 83.3%, 90%
    * - List cycles, hit latency
      - 30, 23
      - 30, 23
      - 30, 23
      - 30, 23
 
-The worst hold figure is a removal check of the register block's reset. The
-worst data hold slack is +0.112 ns.
+The worst hold figure is a removal check of the register block's reset.
 
 The checks outside sign-off are given in the following table. Each passed,
 and each bad input that was run failed as intended.
@@ -379,15 +390,19 @@ and each bad input that was run failed as intended.
    * - Own checks of the base: floorplan, lockstep with both cycle
        references, scan shift, reset X, scan_en arrival
      - pass
-     - own checks of ``layout_std_1``
+     - own checks of ``layout_cycles_1``
+   * - List cycles of angular CUs of ten sizes at four and eight filter
+       columns
+     - 30.00 and 15.00 for every size
+     - ``cycles_after_1``
    * - ECO netlist against the stepping B RTL
      - EQUIVALENT in both legs (exit 0), bad input exit 2
-     - ``equiv_eco_14``
+     - ``equiv_eco_15``
    * - Hand-off views of both revisions at both grades
-     - VIEWS PASS on all four sets, input hold +0.200 ns
-     - ``handoff_std_1``
+     - VIEWS PASS on all four sets, input hold +0.207 ns
+     - ``handoff_cycles_1``
 
 Stepping B's own layout checks (floorplan, scan shift, netlist reset X and
 scan_en arrival, ``make own-checks-stepping-b``) passed on the new ECO layout
-with a scan_en slack of +15.279 ns, and the bad view sets
+with a scan_en slack of +15.905 ns, and the bad view sets
 (``make handoff-bad handoff-input-hold-bad``) failed as they must.

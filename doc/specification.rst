@@ -249,8 +249,8 @@ e + 14       write-back transferred, next CU transferred
 
 An 8x8 angular CU thus takes 14 cycles, within the 15 cycles of one list at
 eight filter columns. On the bottom row of a CTU the second SRAM write adds
-one cycle. A 16x8 or 8x16 CU (M = 6, 13 entries, six write-backs) takes
-about 28 cycles in one pass against the 30 of its two subblocks, and the
+one cycle. A 16x8 CU (M = 6, 13 entries, six write-backs) takes 27 cycles
+in one pass and an 8x16 CU 28, against the 30 of their two subblocks, and the
 two-pass CUs (M of 16 or more) have at least eight subblocks, so their
 second pass stays within the filter time of the CU.
 

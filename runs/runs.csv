@@ -67,3 +67,19 @@ signoff_8,2026-12-23,signoff,1.372,,0.083,,0,698464,"recorded whole 80 MHz run o
 signoff_90_2,2026-12-23,signoff,0.379,,0.083,,0,698464,"recorded whole 90 MHz run on layout_std_1: SIGNOFF OPEN, 25 passed, open bench, coverage, mutants, gatesim (locked testbench's errors run); power 96.2 mW, IR 0.37% (runs/signoff_standard_1.rst)"
 signoff_eco_5,2026-12-23,signoff,1.383,,0.083,,0,700330,"recorded whole 80 MHz run of stepping B on eco_stepping_b_10: SIGNOFF OPEN, 26 passed, open bench, coverage, mutants, gatesim (locked testbench's errors run); frozen passes with 179 cells added and the 57 excepted ranker gates removed; power 85.8 mW (runs/signoff_standard_1.rst)"
 signoff_eco_90_2,2026-12-23,signoff,0.158,,0.083,,0,700330,"recorded whole 90 MHz run of stepping B on eco_stepping_b_10: SIGNOFF OPEN, 26 passed, open bench, coverage, mutants, gatesim (locked testbench's errors run); 179 cells added; power 96.2 mW; worst path from a hit register to a read sequencer clock gate (runs/signoff_standard_1.rst)"
+cycles_before_1,2026-12-24,unit,,,,,,,"luma_inter_cycles_tb on the RTL of 3eeeb81 (two edge passes): 4 of 20 measurements fail, 8x8 at 32.00 cycles at four and eight filter columns, 16x8 at 20.94 and 8x16 at 21.43 at eight (runs/angular_cycles_1.rst)"
+cycles_after_1,2026-12-24,unit,,,,,,,"luma_inter_cycles_tb on the RTL of ea52cd6 (one-pass field builder): all 20 pass, every size at 30.00 and 15.00 cycles"
+bench_cycles_1,2026-12-24,bench,,,,,,,"make bench at 12.5 ns on ea52cd6 with the locked testbench as it stands: 11 of 11 pass, errors run 41,410 cycles"
+unit_cycles_1,2026-12-24,unit,,,,,,,"make unit-tests unit-tests-mutants on ea52cd6: 10 benches pass, the mutant cases fail as they must; the field builder bench reports each of three broken copies of the RTL"
+synth_cycles_1,2026-12-24,synth,,,,,,,"make synth on ea52cd6: 42,831 cells, 13,144 registers; 11.11 ns clock estimated missed by 0.62 ns at the port path, as before"
+layout_cycles_1,2026-12-24,final,0.43,0.00,0.102,,0,699540,"make final on synth_cycles_1 with the unchanged flow and floorplan, 4 min 36 s at eight threads; router clean; setup and hold at 90 MHz from se90_2; area from signoff_9"
+se90_2,2026-12-24,signoff,0.429,,0.102,,,,"luma_inter_90 --only slack,electrical on layout_cycles_1: both pass"
+function_cycles_1,2026-12-24,signoff,,,,,,,"luma_inter --only lock,design,bench,coverage,mutants on ea52cd6: all pass, coverage 100% lines and 99.79% branches, mutants 27 of 30 and 18 of 20"
+eco_stepping_b_11,2026-12-24,eco,,,0.102,,0,700178,"make eco on layout_cycles_1, about 1.5 min: the patch adds 81 cells and removes 43, 132 added after repair and routed sizing; router clean at the first call; area from signoff_eco_6"
+equiv_eco_15,2026-12-24,equivalence,,,,,,,"make equivalence-eco on eco_stepping_b_11, 49 s: both legs EQUIVALENT (exit 0); equivalence-eco-bad exit 2 with 1,286 points that differ"
+handoff_cycles_1,2026-12-24,handoff,,,0.207,,,,"make handoff-base (18.3 min) and make handoff-stepping-b (19.6 min): VIEWS PASS for all four sets; input hold with an ideal edge at ff +0.207 ns in both modes on every set; handoff-bad and handoff-input-hold-bad fail as they must"
+signoff_9,2026-12-24,signoff,1.284,,0.102,,0,699540,"recorded whole 80 MHz run on layout_cycles_1: SIGNOFF PASS, 29 passed; power 85.3 mW, IR 0.33%; coverage 100%/99.79%, mutants 90%/90% (runs/angular_cycles_1.rst)"
+signoff_90_3,2026-12-24,signoff,0.429,,0.102,,0,699540,"recorded whole 90 MHz run on layout_cycles_1: SIGNOFF PASS, 29 passed; power 95.3 mW, IR 0.37%; mutants 86.7%/90% (runs/angular_cycles_1.rst)"
+signoff_eco_6,2026-12-24,signoff,1.267,,0.102,,0,700178,"recorded whole 80 MHz run of stepping B on eco_stepping_b_11: SIGNOFF PASS, 30 passed; frozen passes with 132 cells added and 43 removed; power 85.8 mW; coverage 99.62%/98.93%, mutants 86.7%/90% (runs/angular_cycles_1.rst)"
+fb_cadence_1,2026-12-24,unit,,,,,,,"a copy of luma_inter_cycles_tb with a probe at the field builder's CU input, eight filter columns, on ea52cd6: a new angular CU every 14 cycles for 8x8, 27 for 16x8, 28 for 8x16 and 34 for 16x16 while the subblock queue has room; the copy is not kept"
+signoff_eco_90_3,2026-12-24,signoff,0.122,,0.102,,0,700178,"recorded whole 90 MHz run of stepping B on eco_stepping_b_11: SIGNOFF FAIL, 29 passed, failed mutants (25 of 30 of the all draw, 83.3% against 85%); the item stands in signoff/pending; power 96.8 mW, IR 0.37% (runs/angular_cycles_1.rst)"

@@ -4,7 +4,7 @@
 
 ![Routed layout of the base revision](doc/layout.png)
 
-**The RTL follows the AVS3 standard's sample rounding and angular motion prediction, and a register read that the core performed before a core reset returns its own word ([runs/standard_mends_1.rst](runs/standard_mends_1.rst)).** The base revision was laid out again from the mended RTL with the unchanged flow, and stepping B's ECO was redone on it. Whole sign-off runs of both revisions at both grades pass every check but `bench`, `coverage`, `mutants` and `gatesim`, which are open (section "Closed and open"). Neither revision is signed off. No release has been made of this design.
+**The RTL follows the AVS3 standard's sample rounding and angular motion prediction ([runs/standard_mends_1.rst](runs/standard_mends_1.rst)), and angular CUs of every size meet the list cycles of 30 and 15 ([runs/angular_cycles_1.rst](runs/angular_cycles_1.rst)).** The base revision was laid out again from this RTL with the unchanged flow and floorplan, and stepping B's ECO was redone on it. Whole sign-off runs of the base revision at both grades and of stepping B at 80 MHz end SIGNOFF PASS. Stepping B at 90 MHz fails only on sign-off's mutant check, where the locked testbench catches 25 of 30 mutants of the all draw against the 26 required. That item stands in signoff/pending, so stepping B's 90 MHz grade is not signed off (section "Closed and open"). No release has been made of this design.
 
 Release 1.2 (commit `78cb524`), release 1.1 (`451dc91`) and release 1.0 (`927dd83`) stay buildable from their commits ([doc/release.rst](doc/release.rst)). Their RTL does not follow the standard's rounding and angular prediction.
 
@@ -12,59 +12,62 @@ Release 1.2 (commit `78cb524`), release 1.1 (`451dc91`) and release 1.0 (`927dd8
 
 The targets of the specification's requirements are compared with the measured results in the following tables. Every figure names its run; the runs are recorded in [runs/](runs/), and the commit that a run was made from is given in its record.
 
-The base revision's figures come from its whole sign-off runs `signoff_8` (80 MHz) and `signoff_90_2` (90 MHz) on layout `layout_std_1`, and release 1.2's from `signoff_7` and `signoff_90_1`, unless the run column says otherwise ([runs/signoff_standard_1.rst](runs/signoff_standard_1.rst)).
+The base revision's figures come from its whole sign-off runs `signoff_9` (80 MHz) and `signoff_90_3` (90 MHz) on layout `layout_cycles_1`, and release 1.2's from `signoff_7` and `signoff_90_1`, unless the run column says otherwise ([runs/angular_cycles_1.rst](runs/angular_cycles_1.rst)).
 
 | Target | Requirement | 80 MHz | 90 MHz | Release 1.2 at 80 / 90 MHz | Run |
 |---|---|---|---|---|---|
-| Verdict | SIGNOFF PASS | OPEN with 25 checks passed (bench, coverage, mutants and gatesim open) | the same | PASS / OPEN | `signoff_8`, `signoff_90_2` |
-| Power on the bench workload, tt_025C_1v80 | at most 119.0 mW | 85.8 mW | 96.2 mW | 87.1 / 98.8 mW | `power`, `goals` |
-| Clock network power | none | 11.79 mW | 13.30 mW | 12.08 / 13.58 mW | `power` |
-| Standard-cell area, one layout for both grades | at most 800,000 um2, aim 785,000 | 698,464 um2 | the same layout | 798,729 um2 | `placement`, `goals` |
+| Verdict | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks | PASS / OPEN | `signoff_9`, `signoff_90_3` |
+| Power on the bench workload, tt_025C_1v80 | at most 119.0 mW | 85.3 mW | 95.3 mW | 87.1 / 98.8 mW | `power`, `goals` |
+| Clock network power | none | 10.02 mW | 11.25 mW | 12.08 / 13.58 mW | `power` |
+| Standard-cell area, one layout for both grades | at most 800,000 um2, aim 785,000 | 699,540 um2 | the same layout | 798,729 um2 | `placement`, `goals` |
 | Utilization (cells, taps and macros over the core) | 45% planned, 46% aimed | 45.6% | the same | 47.2% | `placement` |
-| Setup at ss_100C_1v60, 5% OCV, 375 ps uncertainty | slack >= 0 | +1.372 ns (func), +6.288 ns (shift) | +0.379 ns (func), +4.899 ns (shift) | +1.050 / +0.244 ns (func) | `slack` |
-| Hold at every corner, 50 ps uncertainty | slack >= 0 | +0.083 ns at ff_n40C_1v95 | +0.083 ns | +0.112 ns | `slack` |
-| Port budgets (shares of the period at 90 MHz) and port register skew | locked limits | met, port register skew 0.230 ns | met, 0.230 ns | met, 0.299 ns | `sdc`, `clocks` |
-| Clock slew at tt | at most 150 ps | 113.0 ps | 113.0 ps | 139.8 ps | `clocks` |
+| Setup at ss_100C_1v60, 5% OCV, 375 ps uncertainty | slack >= 0 | +1.284 ns (func), +6.532 ns (shift) | +0.429 ns (func), +5.143 ns (shift) | +1.050 / +0.244 ns (func) | `slack` |
+| Hold at every corner, 50 ps uncertainty | slack >= 0 | +0.102 ns at ff_n40C_1v95 | +0.102 ns | +0.112 ns | `slack` |
+| Port budgets (shares of the period at 90 MHz) and port register skew | locked limits | met, port register skew 0.190 ns | met, 0.190 ns | met, 0.299 ns | `sdc`, `clocks` |
+| Clock slew at tt | at most 150 ps | 120.1 ps | 120.1 ps | 139.8 ps | `clocks` |
 | Slew, capacitance, fanout | Liberty and SDC limits | no violation | no violation | no violation | `electrical` |
 | Cycles per list, hit-path latency | at most 30, at most 24 cycles | 30, 23 | 30, 23 | 30, 23 | `goals` |
-| Cells | locked ceiling 76,000 | 42,076 after synthesis | the same | 47,506 | `size` |
+| Cycles per list of angular CUs of ten sizes, on resident lines | at most 30 at four filter columns, 15 at eight | 30.00 at four and 15.00 at eight for every size | the same RTL | 30.1 / 21.1 for 8x8 | `luma_inter_cycles_tb` (CI) |
+| Cells | locked ceiling 76,000 | 42,821 after synthesis | the same | 47,506 | `size` |
 | Outline | die area 6,320,000 to 6,340,000 um2 | 3,552.6 x 1,781.6 um (6,329,277 um2) | the same | the same | `goals` |
 | Static IR drop per rail | at most 3% | 0.33% (5.9 mV), estimate | 0.37% (6.6 mV), estimate | 0.33% / 0.37% | `ir` |
 | DRC, LVS, routing, antennas | clean, met1 to met4 | clean (density not checked), 0 router violations | the same layout | clean | `drc`, `lvs`, `routing`, `antenna` |
-| Function | every bench run passes | 10 of 11 runs pass, `errors` not yet recorded on the current bench | the same at 11.111 ns | 11 of 11 | `bench` |
-| Coverage, mutants | 90%; 85% of 30, 70% of 20 | not yet run on the current bench | the same RTL | 99.9%, 99.5%; 93.3%, 90% | `coverage`, `mutants` |
+| Function | every bench run passes | 11 of 11, and the synthesized and routed netlists | 11 of 11 at 11.111 ns | 11 of 11 | `bench`, `gatesim` |
+| Coverage, mutants | 90%; 85% of 30, 70% of 20 | 100% lines, 99.79% branches; 90% and 90% | 100%, 99.79%; 86.7% and 90% | 99.9%, 99.5%; 93.3%, 90% | `coverage`, `mutants` |
 | Cycle match with the cycle reference `a443050`, with the standard's mends applied to it | every port, every cycle, every bench run | 11 of 11 runs match | the same RTL | 11 of 11 (without mends) | `make lockstep` (CI) |
-| Input hold with an ideal input edge, ff_n40C_1v95 | slack >= 0 | +0.200 ns (both modes) | +0.200 ns (both modes) | +0.199 ns | `make handoff-base` |
+| Input hold with an ideal input edge, ff_n40C_1v95 | slack >= 0 | +0.207 ns (both modes) | +0.207 ns (both modes) | +0.199 ns | `make handoff-base` |
 | Hand-off views | GDS, LEF, netlist, Liberty and SPEF at three corners, SDC per mode, for each grade | built and checked against the final DEF in build/handoff/base/ | built and checked in build/handoff/base_90/ | built and checked | `make handoff-base` |
-| scan_en at the SCE pins of 13,062 scan flops and 272 clock gates, shift mode, ss_100C_1v60 | within the 25 ns budget and the 50 ns period | latest 36.243 ns, slack +15.283 ns | the same layout | +13.236 ns | `make scan-enable` |
+| scan_en at the SCE pins of 13,144 scan flops and 258 clock gates, shift mode, ss_100C_1v60 | within the 25 ns budget and the 50 ns period | latest 36.448 ns, slack +16.053 ns | the same layout | +13.236 ns | `make scan-enable` |
 
-Stepping B's figures come from its whole sign-off runs `signoff_eco_5` (80 MHz) and `signoff_eco_90_2` (90 MHz) on the ECO's layout of the new base, and release 1.2's from `signoff_eco_4` and `signoff_eco_90_1`, unless the run column says otherwise.
+Stepping B's figures come from its whole sign-off runs `signoff_eco_6` (80 MHz) and `signoff_eco_90_3` (90 MHz) on the ECO's layout `eco_stepping_b_11` of the new base, and release 1.2's from `signoff_eco_4` and `signoff_eco_90_1`, unless the run column says otherwise.
 
 | Target | Requirement | 80 MHz | 90 MHz | Release 1.2 at 80 / 90 MHz | Run |
 |---|---|---|---|---|---|
-| Verdict | SIGNOFF PASS | OPEN with 26 checks passed (bench, coverage, mutants and gatesim open) | the same | PASS / PASS | `signoff_eco_5`, `signoff_eco_90_2` |
-| Function | the stepping B victim rule (interface specification, section 8.3), cycle by cycle | both stepping B RTL forms run in lockstep over all 11 bench runs; 10 of 11 `_stepping_b` runs pass, `errors_stepping_b` not yet recorded on the current bench | the same | 11 of 11 | `make lockstep-stepping-b`, `bench` |
-| Equivalence of the layout's netlist with the stepping B RTL | proven | EQUIVALENT (exit 0) in two legs: the RTL against its synthesized netlist, then that netlist against the routed ECO netlist register by register; sign-off's `equiv` passes | sign-off's `equiv` passes on the same layout | EQUIVALENT | `equiv_eco_14`, `make equivalence-eco` |
-| ECO size | at most 300 cells added or moved | 179 added or moved by sign-off's count; base cells keep their places but for 57 ranker gates resized in place | the same layout | 216 added | `goals`, `frozen` |
-| Setup at ss_100C_1v60 | at least +0.10 ns at 80 MHz, at least 0 at 90 MHz | +1.383 ns (func) | +0.158 ns (func) | +1.049 / +0.244 ns | `slack`, `goals` |
-| Hold | slack >= 0 | +0.083 ns at ff_n40C_1v95 | +0.083 ns | +0.112 ns | `slack` |
-| Power | at most 119.0 mW | 85.8 mW | 96.2 mW | 86.9 / 98.2 mW | `power`, `goals` |
-| Static IR drop | at most 3% | 0.33% (5.9 mV), estimate | 0.37% (6.6 mV), estimate | 0.33% | `ir` |
+| Verdict | SIGNOFF PASS | PASS, 30 checks | FAIL on `mutants` alone (83.3% of the all draw against 85%), 29 checks passed; the item stands in signoff/pending | PASS / PASS | `signoff_eco_6`, `signoff_eco_90_3` |
+| Function | the stepping B victim rule (interface specification, section 8.3), cycle by cycle | both stepping B RTL forms run in lockstep over all 11 bench runs; 11 of 11 `_stepping_b` runs pass, and the synthesized and routed netlists | the same at 11.111 ns | 11 of 11 | `make lockstep-stepping-b`, `bench`, `gatesim` |
+| Equivalence of the layout's netlist with the stepping B RTL | proven | EQUIVALENT (exit 0) in two legs: the RTL against its synthesized netlist, then that netlist against the routed ECO netlist register by register; sign-off's `equiv` passes | sign-off's `equiv` passes on the same layout | EQUIVALENT | `equiv_eco_15`, `make equivalence-eco` |
+| ECO size | at most 300 cells added or moved | 132 added by sign-off's count; base cells keep their places but for 43 ranker gates removed | the same layout | 216 added | `goals`, `frozen` |
+| Setup at ss_100C_1v60 | at least +0.10 ns at 80 MHz, at least 0 at 90 MHz | +1.267 ns (func) | +0.122 ns (func) | +1.049 / +0.244 ns | `slack`, `goals` |
+| Hold | slack >= 0 | +0.102 ns at ff_n40C_1v95 | +0.102 ns | +0.112 ns | `slack` |
+| Power | at most 119.0 mW | 85.8 mW | 96.8 mW | 86.9 / 98.2 mW | `power`, `goals` |
+| Static IR drop | at most 3% | 0.33% (5.9 mV), estimate | 0.37% (6.7 mV), estimate | 0.33% | `ir` |
 | DRC, LVS, routing, antennas | clean, met1 to met4 | clean (density not checked), 0 router violations | the same layout | clean | `drc`, `lvs` |
-| Coverage, mutants | 90%; 85% and 70% | not yet run on the current bench | the same RTL | 99.5%, 98.6%; 86.7%, 90% | `coverage`, `mutants` |
-| Floorplan, scan shift through 16 chains, reset X on the netlist, scan_en arrival | pass | pass (scan_en slack +15.279 ns, latest arrival 36.246 ns) | the same layout | pass | `make own-checks-stepping-b` |
-| Hand-off views | as the base revision's | built and checked in build/handoff/stepping_b/, input hold with an ideal edge +0.200 ns | built and checked in build/handoff/stepping_b_90/, +0.200 ns | built and checked | `make handoff-stepping-b` |
+| Coverage, mutants | 90%; 85% and 70% | 99.62% lines, 98.93% branches; 86.7% and 90% | 99.62%, 98.93%; 83.3% (miss) and 90% | 99.5%, 98.6%; 86.7%, 90% | `coverage`, `mutants` |
+| Floorplan, scan shift through 16 chains, reset X on the netlist, scan_en arrival | pass | pass (scan_en slack +15.905 ns, latest arrival 36.598 ns) | the same layout | pass | `make own-checks-stepping-b` |
+| Hand-off views | as the base revision's | built and checked in build/handoff/stepping_b/, input hold with an ideal edge +0.207 ns | built and checked in build/handoff/stepping_b_90/, +0.207 ns | built and checked | `make handoff-stepping-b` |
 
 Figures that involve the SRAMs rest on their typical-only Liberty views, so slack through the SRAMs, power and IR drop are estimates.
 
 ## Closed and open
 
 Closed:
+- Angular CUs of every size meet the list cycles of the specification's requirements (30 cycles per list at four filter columns, 15 at eight; interface specification, section 10). An edge of at most 31 entries is kept whole from one stream, and an 8x8 angular CU resolves its one subblock straight after that stream and writes back its three diagonals in one transfer (plan, section 5; design review, section 5). `tests/unit/luma_inter_cycles_tb.sv` measures ten CU sizes at both column counts from [tests/cases/angular_cycles.txt](tests/cases/angular_cycles.txt) and fails on the former field builder (8x8 at 32.0 cycles, 16x8 and 8x16 at 20.9 and 21.4 at eight columns).
+- Sign-off's `bench`, `coverage`, `mutants` and `gatesim` judge the locked testbench itself, whose `errors` run passes, and no pending row stands for the testbench.
 - Prediction rounding follows the standard: each list of a subblock is rounded and clipped to a sample on its own, and bi-prediction averages the two samples (interface specification, sections 7.2 and 7.3). `tests/unit/interpolator_tb.sv` holds the three worked cases of [tests/cases/interpolator_rounding.txt](tests/cases/interpolator_rounding.txt) and fails on the former rounding.
-- Angular CUs up to 128x128 follow the standard's motion vector angular prediction, and ERROR bit 2 has no event (interface specification, sections 5.3 and 9.3). The field builder reads the edge twice and keeps only the chosen direction's entries, which the design review's section 4 covers. `tests/unit/field_builder_tb.sv` checks the rule with a neighbour model that follows every write-back and fails on the former rule. `tests/unit/luma_inter_cases_tb.sv` drives the directed cases of tests/cases/ (the angular CU at (16, 16) for each direction and with a half-marked below-left column, and a bi-predicted 8x8 CU) at the ports and fails on the former RTL with 122 errors.
+- Angular CUs up to 128x128 follow the standard's motion vector angular prediction, and ERROR bit 2 has no event (interface specification, sections 5.3 and 9.3). A longer edge is read twice and only the chosen direction's entries are kept, which the design review's section 4 covers. `tests/unit/field_builder_tb.sv` checks the rule with a neighbour model that follows every write-back and fails on the former rule. `tests/unit/luma_inter_cases_tb.sv` drives the directed cases of tests/cases/ (the angular CU at (16, 16) for each direction and with a half-marked below-left column, and a bi-predicted 8x8 CU) at the ports and fails on the former RTL with 122 errors.
 - A read that the core performed before a core reset returns its own word: the read gate's enable can no longer pulse while a reset asserts (`tests/unit/register_block_tb.sv` clears the reset flops in each order around a clock edge and fails on the former enable).
-- The cycle reference is compared with the same mends applied ([tests/cases/cycle_reference_mends.patch](tests/cases/cycle_reference_mends.patch)). The patch brings the reference's rounding, field builder, neighbour unit and command decoder to the standard and leaves its lookup loop and fetch path as the commit has them, since the comparison is there to show the lookup loop cycle-exact. Without the patch every run mismatches from 3.2 us.
-- The base revision was laid out again from the mended RTL (42,076 cells after synthesis against 47,506) with the flow and floorplan unchanged, and stepping B's ECO was redone on it within its limits. Standard-cell area fell to 698,464 um2, below the aim of 785,000 um2, and the clock tree to 13 to 16 levels (16 to 21 in release 1.2).
+- The cycle reference is compared with the same mends applied ([tests/cases/cycle_reference_mends.patch](tests/cases/cycle_reference_mends.patch)). The patch brings the reference's rounding, field builder, neighbour unit and command decoder to the current RTL and leaves its lookup loop and fetch path as the commit has them, since the comparison is there to show the lookup loop cycle-exact. Without the patch every run mismatches from 3.2 us.
+- The base revision was laid out again from the current RTL (42,821 cells after synthesis against 47,506 in release 1.2) with the flow and floorplan unchanged, and stepping B's ECO was redone on it within its limits. Standard-cell area is 699,540 um2, below the aim of 785,000 um2, and the clock tree has 15 to 17 levels (16 to 21 in release 1.2). The project's own clock tree report passes on the clock-tree database and on the routed layout, where the port registers of `clk` lie from 0.206 ns before to 0.143 ns after the mean arrival of 3.829 ns at ss_100C_1v60, inside the 0.222 ns margin.
 - Every ECO script and patch in the tree runs on the new layout; none is left over from an earlier one.
 - The interface specification states the ten points that a reader had to guess (register port reset with `reg_req` held, a beat taken as motion, PICTURE acceptance, a return beat at the request edge, victim and list order, CU_COUNT, HIT_COUNT, FABRIC_BASE writes in traffic, the idle bit and the first transfer in scan mode).
 - Every mutant survivor of both revisions in sign-off's draw has a unit testbench in `tests/` that fails with the mutant applied (`make unit-tests-mutants`, in CI; [tb/README.rst](tb/README.rst), section 6).
@@ -72,13 +75,16 @@ Closed:
 - Releases 1.0 to 1.2, each by a clean-checkout run ([runs/release_1.rst](runs/release_1.rst), [runs/release_3.rst](runs/release_3.rst), [runs/release_4.rst](runs/release_4.rst)).
 
 Open:
-- Sign-off's `bench`, `coverage`, `mutants` and `gatesim` of all four configurations must be run again on the locked testbench, whose `errors` run expects ERROR bits 0, 1 and 3 after an angular CU of 128x128 (interface specification, section 9.3). Until then the coverage and mutant figures of the current RTL are not known.
-- The clock tree was not redesigned: the tree builder's trunk and gate copies are as in release 1.2, and a trunk balanced at the gate inputs is not built. On the routed base layout the project's own clock tree report gives a mean `clk` insertion delay of 4.055 ns and a skew of 0.517 ns at ss_100C_1v60, and one port register of `clk` lies outside its 0.222 ns margin (port registers from -0.238 to +0.109 ns of the mean), so that report fails; sign-off's clocks check passes the port registers with 0.230 ns against 0.5 ns ([doc/integration.rst](doc/integration.rst), section 3).
-- The ECO equivalence check's bad input ends with exit 2 (the copies of a clock gate then have no partner, with 1,429 points that differ listed), not exit 1 ([runs/speed_grade_1.rst](runs/speed_grade_1.rst), section 7).
+- Stepping B at 90 MHz misses sign-off's mutant bar: the locked testbench catches 25 of 30 mutants of the all draw (83.3%, at least 85% required, run `signoff_eco_90_3`), and the item stands in signoff/pending. Survivor 19 (bit 11 of slot 22 of the field builder's slot array stuck at 1) is caught by the same testbench at 12.5 ns and by the field builder's unit testbench, but at 11.111 ns no run of the locked testbench reads that slot with the bit clear. Survivor 24 is taken as equivalent, and survivors 4, 8 and 29 are those of earlier draws ([tb/README.rst](tb/README.rst), section 5).
+- No release has been made of the current design: the clean-checkout release run (`make signoff` with `SIGNOFF_FLAGS=--release`, about three hours) was not made.
+- The clock tree was not redesigned: the tree builder's trunk and gate copies are as in release 1.2, and a trunk balanced at the gate inputs is not built. The project's own clock tree report passes on the current layout, but on the previous one, from the same flow, one port register lay 0.238 ns from the mean, outside the 0.222 ns margin, so the margin is not held by design.
+- The ECO equivalence check's bad input ends with exit 2 (the copies of a clock gate then have no partner, with 1,286 points that differ listed), not exit 1 ([runs/speed_grade_1.rst](runs/speed_grade_1.rst), section 7).
 - The register mend is covered by its unit testbench, not by a proof. A reset that asserts within the setup window of the access edge itself can still catch the held word mid-reset.
-- Survivor 90 of the mutant draw changes only when the second edge stream of an angular CU starts, and the locked bench's stimulus does not reach the one case where that changes motion; the unit testbench catches it through the field builder's own assertion.
+- Survivor 90 of the mutant draw changes only when the second edge stream of an angular CU with M of 16 or more starts, and the locked bench's stimulus does not reach the one case where that changes motion; the unit testbench catches it through the field builder's own assertion.
+- Survivor 24 (`neighbor_idle` stuck at 1 in `pipeline_idle`) is taken as equivalent by reasoning that no proof has checked, and has no test ([tb/README.rst](tb/README.rst), section 5). Survivor 19 of the 90 MHz draw, a motion bit of one field builder slot, is caught by the field builder's unit testbench.
 
 Known weaknesses:
+- An 8x8 angular CU takes 14 of the 15 cycles of a list at eight filter columns in the field builder, and 15 on the bottom row of a CTU, so the margin is one cycle or none (plan, section 5). A 16x8 CU takes 27 of its 30 cycles and an 8x16 CU 28, measured at the field builder's CU input in a probed copy of the cycles testbench (run `fb_cadence_1`).
 - The interpolator's row history and hold buffer are shift registers whose gates are open in most cycles.
 - The layout tool's antenna check does not count SRAM input pins as gates, so long SRAM inputs are buffered beside their pins rather than repaired by the tool.
 - Metal density fill is not inserted, and the DRC deck did not check density; filler cells close the rows.
