@@ -6,7 +6,7 @@
 module luma_inter_cases_tb;
 
   localparam string CASE_FOLDER     = "tests/cases";
-  localparam int    CASES           = 6;
+  localparam int    CASES           = 7;
   localparam int    CASE_CYCLES     = 200000;
   localparam int    SHOWN_ERRORS    = 12;
   localparam int    SHOWN_SAMPLES   = 16;
@@ -20,6 +20,7 @@ module luma_inter_cases_tb;
     "angular_horizontal",
     "angular_vertical",
     "angular_below_left_gap",
+    "angular_long_vertical_right",
     "bipred_rounding"
   };
 
@@ -39,8 +40,12 @@ module luma_inter_cases_tb;
   logic clk     = 1'b0;
   logic reg_clk = 1'b0;
 
+  // Sign-off appends the clock period as +period_ns
+  real period_ns = 12.5;
+
   initial begin
-    forever #6.25 clk = ~clk;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
   end
 
   initial begin
