@@ -72,3 +72,14 @@ reason = "four-phase request and acknowledge levels of the register port"
 scheme = "qualified"
 from   = ["u_register_block.held_write*", "u_register_block.held_address*", "u_register_block.held_read_data*"]
 reason = "held words, stable from before the request or acknowledge level that qualifies them"
+
+# ----------------------------------------------------------------------------
+# Extra bench
+# ----------------------------------------------------------------------------
+# The directed cases at the ports, among them a 64x128 angular CU whose
+# last subblock reads the field builder's slot 22. Sign-off does not count
+# it at a release.
+[[extra_bench]]
+top      = "luma_inter_cases_tb"
+files    = ["tests/unit/luma_inter_cases_tb.sv"]
+plusargs = ["+cases=all"]
