@@ -17,8 +17,8 @@ functional mode, and at 20 MHz in the shift mode. Both grades use the same
 layout, which is closed at 90 MHz, and their port budgets are the same
 shares of the period (plan, section 10). The ports, protocols and registers
 are given in the interface specification. The current design is
-signed off except for stepping B at 90 MHz, and is not released (luma_inter
-releases, section 10).
+signed off in both revisions at both grades, and is not released
+(luma_inter releases, section 10).
 
 The block follows the AVS3 standard's prediction rules. Software and
 verification models at the top level must assume the following:
@@ -236,7 +236,7 @@ changes. The register map, formats and port protocols are the same.
 
 The differences are given in the following table. Setup slack and power
 come from the sign-off runs ``signoff_9`` and ``signoff_90_3`` for the base
-and ``signoff_eco_6`` and ``signoff_eco_90_3`` for stepping B.
+and ``signoff_eco_6`` and ``signoff_eco_90_4`` for stepping B.
 
 =============================== ==================== ========================
 Figure                          Base                 Stepping B

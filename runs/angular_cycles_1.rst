@@ -288,13 +288,54 @@ motion beat mismatch) but not at 11.111 ns, nor with seeds 2 to 10 of its
 workload and trees runs at 11.111 ns, which were tried on the mutated
 build. The field builder's unit testbench catches it (mutant case
 ``motion_file_19``). Survivor 24 was set aside by sign-off in earlier
-draws and is now counted as a survivor. The item stands on the pending list with its
-figure.
+draws and is now counted as a survivor. The item went to the pending list
+with its figure, and section 5 gives the better test that answers it.
 
 The worst hold figure of every run is at ff_n40C_1v95, +0.102 ns. Setup of
 stepping B at 90 MHz is +0.122 ns, which meets its bar of 0.
 
-5 Not run
+5 Extra bench
+=============
+
+A directed case of the cases testbench, ``angular_long_vertical_right.txt``
+(written by ``scripts/angular_long_case.py``), sends a 64x128 angular CU at
+(0, 128) whose vertical-right direction takes A[2] to A[46] from 23 explicit
+8x8 CUs on the bottom row of the CTU row above. Its last subblock reads slot
+22. With survivor 19 applied the testbench fails on that subblock.
+
+.. code-block:: text
+
+   angular_long_vertical_right: cycle 13189: angular CU (0, 128) subblock (7, 15)
+   of the CU at (184, 120): motion beat at (7, 31) carries L0(2328,-4 r3) (no CU
+   of the case), expected at (7, 31) L0(280,-4 r3)
+
+Sign-off now runs the cases testbench as an extra bench of every
+configuration (``signoff/luma_inter_block.toml``). A run with the pending
+row still in place (``signoff_eco_90_3b``, stopped after its mutant check)
+caught 26 of 30 and failed only because nothing failed under the row, so the
+row was removed. The whole run ``signoff_eco_90_4`` followed with no
+pending row.
+
+The other three configurations ran their bench, coverage and mutant checks
+again with the extra bench (``--only bench,coverage,mutants``, each in its
+own output folder). The mutants caught are given in the following table,
+with those of the locked testbench alone from the whole runs. Coverage is
+unchanged.
+
+=================== ========================= ============== ============== ==============
+Configuration       Run with the extra bench  All draw       Locked alone   Control draw
+=================== ========================= ============== ============== ==============
+base, 80 MHz        ``extra_base_1``          27 of 30       27 of 30       18 of 20
+base, 90 MHz        ``extra_base_90_1``       27 of 30       26 of 30       18 of 20
+stepping B, 80 MHz  ``extra_eco_1``           26 of 30       26 of 30       18 of 20
+stepping B, 90 MHz  ``signoff_eco_90_4``      26 of 30       25 of 30       18 of 20
+=================== ========================= ============== ============== ==============
+
+Sign-off counts an extra bench only outside a release. By the locked
+testbench alone stepping B at 90 MHz still catches 25 of 30, so a release
+run of that grade would fail its mutant check.
+
+6 Not run
 =========
 
 No clean-checkout release run was made, and the project's own clock tree

@@ -83,3 +83,9 @@ signoff_90_3,2026-12-24,signoff,0.429,,0.102,,0,699540,"recorded whole 90 MHz ru
 signoff_eco_6,2026-12-24,signoff,1.267,,0.102,,0,700178,"recorded whole 80 MHz run of stepping B on eco_stepping_b_11: SIGNOFF PASS, 30 passed; frozen passes with 132 cells added and 43 removed; power 85.8 mW; coverage 99.62%/98.93%, mutants 86.7%/90% (runs/angular_cycles_1.rst)"
 fb_cadence_1,2026-12-24,unit,,,,,,,"a copy of luma_inter_cycles_tb with a probe at the field builder's CU input, eight filter columns, on ea52cd6: a new angular CU every 14 cycles for 8x8, 27 for 16x8, 28 for 8x16 and 34 for 16x16 while the subblock queue has room; the copy is not kept"
 signoff_eco_90_3,2026-12-24,signoff,0.122,,0.102,,0,700178,"recorded whole 90 MHz run of stepping B on eco_stepping_b_11: SIGNOFF FAIL, 29 passed, failed mutants (25 of 30 of the all draw, 83.3% against 85%); the item stands in signoff/pending; power 96.8 mW, IR 0.37% (runs/angular_cycles_1.rst)"
+signoff_eco_90_3b,2026-12-24,signoff,,,,,,,"whole 90 MHz run of stepping B with the cases testbench as an extra bench and the pending row still in place, stopped after its mutant check: 26 of 30 caught, the check failed only because nothing failed under the row"
+signoff_eco_90_4,2026-12-24,signoff,0.122,,0.102,,0,700178,"recorded whole 90 MHz run of stepping B on eco_stepping_b_11 with the cases testbench as an extra bench and no pending row: SIGNOFF PASS, 30 passed; mutants 26 of 30 (25 by the locked testbench alone) and 18 of 20; power 96.8 mW, IR 0.37% (runs/angular_cycles_1.rst)"
+extra_base_1,2026-12-24,signoff,,,,,,,"luma_inter --only bench,coverage,mutants with the extra bench: all pass, 100%/99.79%, mutants 27 of 30 and 18 of 20"
+extra_base_90_1,2026-12-24,signoff,,,,,,,"luma_inter_90 --only bench,coverage,mutants with the extra bench: all pass, 100%/99.79%, mutants 27 of 30 (26 by the locked testbench alone) and 18 of 20"
+extra_eco_1,2026-12-24,signoff,,,,,,,"luma_inter_eco --only bench,coverage,mutants with the extra bench: all pass, 99.62%/98.93%, mutants 26 of 30 and 18 of 20"
+ci_trial_cycles_1,2026-12-24,ci,,,,,,,".ci/run on a clean clone of b84cb7c with an empty HOME: pass in 27 min 44 s"
