@@ -21,6 +21,8 @@ unit-tests: $(STEPPING_B_DIR)/rtl.stamp
 	done; \
 	$(UNIT_RUN) lookup_loop $(STEPPING_B_DIR)/rtl $(UNIT_DIR)/lookup_loop_stepping_b pass +stepping_b \
 	  || status=1; \
+	$(UNIT_RUN) luma_inter_cycles rtl $(UNIT_DIR)/luma_inter_cycles_large pass \
+	  +case=tests/cases/angular_cycles_large.txt || status=1; \
 	exit $$status
 
 # ============================================================================

@@ -5,10 +5,10 @@
 
 module luma_inter_cycles_tb;
 
-  localparam string CASE_FILE      = "tests/cases/angular_cycles.txt";
+  localparam string DEFAULT_CASE   = "tests/cases/angular_cycles.txt";
   localparam int    UNITS          = 2;
   localparam int    COLUMN_COUNTS [UNITS] = '{4, 8};
-  localparam int    PHASE_CYCLES   = 20000;
+  localparam int    PHASE_CYCLES   = 100000;
   localparam int    SHOWN_ERRORS   = 12;
   localparam int    LINE_SIZE      = 16;
   localparam int    LINE_BEATS     = 16;
@@ -47,11 +47,13 @@ module luma_inter_cycles_tb;
     area_t area;
     int    mvx;
     int    mvy;
+    int    motion_first;
   } explicit_cu_t;
 
   typedef struct {
     area_t area;
     bit    angular;
+    int    motion_first;
   } plan_cu_t;
 
   typedef struct {
@@ -60,16 +62,20 @@ module luma_inter_cycles_tb;
     bit       angular;
   } subblock_t;
 
+  string        case_file;
   int           picture_width;
   int           picture_height;
   explicit_cu_t explicit_cus [$];
   area_t        regions [$];
   real          limits [int];
   area_t        sizes [$];
+  bit           above_marks [$];
   plan_cu_t     plan [$];
   int           plan_first [$];
   int           plan_count [$];
   int           angular_subblocks [$];
+  bit [61:0]    motions [$];
+  bit           resident_lines [int];
 
   int           line_number;
   int           setup_errors;
@@ -77,9 +83,9 @@ module luma_inter_cycles_tb;
   function automatic void setup_error(input string text);
     setup_errors += 1;
     if (line_number > 0) begin
-      $display("ERROR: bench set-up, %s line %0d: %s", CASE_FILE, line_number, text);
+      $display("ERROR: bench set-up, %s line %0d: %s", case_file, line_number, text);
     end else begin
-      $display("ERROR: bench set-up, %s: %s", CASE_FILE, text);
+      $display("ERROR: bench set-up, %s: %s", case_file, text);
     end
   endfunction
 
@@ -118,10 +124,10 @@ module luma_inter_cycles_tb;
       region = stack.pop_back();
 
       if (region.width == width && region.height == height) begin
-        plan.push_back('{area: region, angular: 1'b1});
+        plan.push_back('{area: region, angular: 1'b1, motion_first: 0});
         count += (width / 8) * (height / 8);
       end else if (region.width < width || region.height < height) begin
-        plan.push_back('{area: region, angular: 1'b0});
+        plan.push_back('{area: region, angular: 1'b0, motion_first: 0});
       end else if (region.width > width && region.height > height && region.width == region.height) begin
         for (int quad = 3; quad >= 0; quad--) begin
           stack.push_back('{x: region.x + (quad % 2) * region.width / 2,
@@ -151,9 +157,14 @@ module luma_inter_cycles_tb;
   endfunction
 
   // --------------------------------------------------------------------------
-  // Case file
+  // Lines and motion
   // --------------------------------------------------------------------------
-  function automatic void check_explicit(input explicit_cu_t cu, ref bit lines [int]);
+  function automatic int field_key(input int x8, input int y8);
+    return y8 * 256 + x8;
+  endfunction
+
+  // Lines holding the clipped 15x15 window of one subblock
+  function automatic void add_window(input int x8, input int y8, input bit [61:0] motion, ref bit lines [int]);
     int xi;
     int yi;
     int left;
@@ -161,39 +172,126 @@ module luma_inter_cycles_tb;
     int top;
     int bottom;
 
-    if (cu.area.x % 8 != 0 || cu.area.y % 8 != 0 || cu.area.x + 8 > picture_width
-        || cu.area.y + 8 > picture_height) begin
-      setup_error("explicit CU outside the picture or off the 8-sample grid");
-    end
-    if (cu.mvx % 4 != 0 || cu.mvy % 4 != 0) setup_error("motion is not whole-sample");
-
-    xi     = cu.area.x + (cu.mvx >>> 2);
-    yi     = cu.area.y + (cu.mvy >>> 2);
+    xi     = 8 * x8 + (int'($signed(motion[13:0])) >>> 2);
+    yi     = 8 * y8 + (int'($signed(motion[27:14])) >>> 2);
     left   = clip(xi - 3, 0, picture_width - 1) / LINE_SIZE;
     right  = clip(xi + 11, 0, picture_width - 1) / LINE_SIZE;
     top    = clip(yi - 3, 0, picture_height - 1) / LINE_SIZE;
     bottom = clip(yi + 11, 0, picture_height - 1) / LINE_SIZE;
-    if (left != right || top != bottom) begin
-      setup_error("window spans more than one line");
-    end else if (lines.exists(top * 128 + left)) begin
-      setup_error($sformatf("line (%0d, %0d) taken by an earlier CU", left, top));
+    for (int line_y = top; line_y <= bottom; line_y++) begin
+      for (int line_x = left; line_x <= right; line_x++) lines[line_y * 128 + line_x] = 1'b1;
     end
-    lines[top * 128 + left] = 1'b1;
+  endfunction
+
+  // Above entry at one subblock column, zero where it is unmarked, missing
+  // or intra
+  function automatic bit [61:0] above_entry(ref bit [61:0] field [int], input bit marked, input int x8,
+                                            input int y8);
+    if (!marked || y8 < 0 || !field.exists(field_key(x8, y8))) return '0;
+    return field[field_key(x8, y8)];
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Angular motion of one size
+  // --------------------------------------------------------------------------
+  // The only marks the case file can set are the above row's, so the vertical
+  // direction is the only one that can be kept. A[2i] falls in subblock
+  // column i of the row above, and the gap fill gives it the last available
+  // entry from A[0] on, or zero motion of list 0 before the first.
+  function automatic void derive(input int index);
+    bit [61:0] field [int];
+    bit [61:0] filled [$];
+    bit [61:0] entry;
+    bit [61:0] first;
+    bit [61:0] middle;
+    bit [61:0] motion;
+    bit        kept;
+    bit        lines [int];
+    area_t     area;
+    int        row;
+    int        x8;
+    int        y8;
+
+    foreach (explicit_cus[cu]) begin
+      area = explicit_cus[cu].area;
+      for (int j = 0; j < area.height / 8; j++) begin
+        for (int i = 0; i < area.width / 8; i++) begin
+          field[field_key(area.x / 8 + i, area.y / 8 + j)] = list0_motion(explicit_cus[cu].mvx,
+                                                                         explicit_cus[cu].mvy);
+        end
+      end
+    end
+
+    for (int cu = plan_first[index]; cu < plan_first[index] + plan_count[index]; cu++) begin
+      area = plan[cu].area;
+      row  = area.y / 8 - 1;
+      plan[cu].motion_first = motions.size();
+
+      // Above row after the gap fill
+      filled.delete();
+      motion = list0_motion(0, 0);
+      for (int i = 0; i < area.width / 8; i++) begin
+        entry = above_entry(field, above_marks[index], area.x / 8 + i, row);
+        if (entry != '0) motion = entry;
+        filled.push_back(motion);
+      end
+
+      // Pruning on A[0] and A[W/8]
+      first  = above_entry(field, above_marks[index], area.x / 8, row);
+      middle = above_entry(field, above_marks[index], area.x / 8 + area.width / 16, row);
+      kept   = first != '0 && middle != '0 && first != middle;
+
+      for (int j = 0; j < area.height / 8; j++) begin
+        for (int i = 0; i < area.width / 8; i++) begin
+          x8     = area.x / 8 + i;
+          y8     = area.y / 8 + j;
+          motion = !plan[cu].angular ? 62'd0 : kept ? filled[i] : list0_motion(0, 0);
+          motions.push_back(motion);
+          field[field_key(x8, y8)] = motion;
+          if (plan[cu].angular) add_window(x8, y8, motion, lines);
+        end
+      end
+    end
+
+    foreach (lines[key]) begin
+      if (!resident_lines.exists(key)) begin
+        setup_error($sformatf("%0dx%0d: angular subblocks read line (%0d, %0d), which no explicit CU fetches",
+                              sizes[index].width, sizes[index].height, key % 128, key / 128));
+        break;
+      end
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Case file
+  // --------------------------------------------------------------------------
+  function automatic void check_explicit(input explicit_cu_t cu);
+    if (cu.area.x % 8 != 0 || cu.area.y % 8 != 0 || cu.area.x + cu.area.width > picture_width
+        || cu.area.y + cu.area.height > picture_height) begin
+      setup_error("explicit CU outside the picture or off the 8-sample grid");
+    end
+    if (cu.mvx % 4 != 0 || cu.mvy % 4 != 0) setup_error("motion is not whole-sample");
+
+    for (int j = 0; j < cu.area.height / 8; j++) begin
+      for (int i = 0; i < cu.area.width / 8; i++) begin
+        motions.push_back(list0_motion(cu.mvx, cu.mvy));
+        add_window(cu.area.x / 8 + i, cu.area.y / 8 + j, list0_motion(cu.mvx, cu.mvy), resident_lines);
+      end
+    end
   endfunction
 
   function automatic void load_case();
     int    file;
     string text;
     string word;
-    int    values [4];
+    string mark;
+    int    values [6];
     int    count;
     int    columns;
     real   limit;
     int    covered;
-    int    picture_lines;
-    bit    lines [int];
 
-    file = $fopen(CASE_FILE, "r");
+    file = $fopen(case_file, "r");
     if (file == 0) begin
       setup_error("cannot open the case file");
       return;
@@ -219,11 +317,14 @@ module luma_inter_cycles_tb;
           if (count != 3) setup_error("picture needs width and height");
         end
         "explicit": begin
-          count = $sscanf(text, "%s %d %d %d %d", word, values[0], values[1], values[2], values[3]);
-          if (count != 5) setup_error("explicit needs x, y, mvx and mvy");
-          explicit_cus.push_back('{area: '{x: values[0], y: values[1], width: 8, height: 8},
-                                   mvx: values[2], mvy: values[3]});
-          check_explicit(explicit_cus[explicit_cus.size() - 1], lines);
+          count = $sscanf(text, "%s %d %d %d %d %d %d", word, values[0], values[1], values[2], values[3],
+                          values[4], values[5]);
+          if (count != 7) setup_error("explicit needs x, y, width, height, mvx and mvy");
+          void'(log2_size(values[2]));
+          void'(log2_size(values[3]));
+          explicit_cus.push_back('{area: '{x: values[0], y: values[1], width: values[2], height: values[3]},
+                                   mvx: values[4], mvy: values[5], motion_first: motions.size()});
+          check_explicit(explicit_cus[explicit_cus.size() - 1]);
         end
         "region": begin
           count = $sscanf(text, "%s %d %d %d %d", word, values[0], values[1], values[2], values[3]);
@@ -240,28 +341,32 @@ module luma_inter_cycles_tb;
         "angular": begin
           count = $sscanf(text, "%s %d %d", word, values[0], values[1]);
           if (count != 3) setup_error("angular needs width and height");
+
+          // The simulator's scan gives -1, not 3, where the mark is left out
+          if ($sscanf(text, "%s %d %d %s", word, values[0], values[1], mark) != 4) mark = "";
+          if (mark != "" && mark != "above") setup_error($sformatf("unknown mark '%s'", mark));
           void'(log2_size(values[0]));
           void'(log2_size(values[1]));
           sizes.push_back('{x: 0, y: 0, width: values[0], height: values[1]});
+          above_marks.push_back(mark == "above");
         end
         default: setup_error($sformatf("unknown line '%s'", word));
       endcase
     end
     $fclose(file);
 
-    // Whole picture covered, and every line of it made resident
-    line_number   = 0;
-    covered       = 64 * explicit_cus.size();
+    // Whole picture covered, and the explicit lines fit the cache
+    line_number = 0;
+    covered     = 0;
+    foreach (explicit_cus[index]) covered += explicit_cus[index].area.width * explicit_cus[index].area.height;
     foreach (regions[index]) covered += regions[index].width * regions[index].height;
     if (covered != picture_width * picture_height) begin
       setup_error($sformatf("CUs and regions cover %0d of %0d samples", covered,
                             picture_width * picture_height));
     end
-    picture_lines = ((picture_width + LINE_SIZE - 1) / LINE_SIZE)
-                  * ((picture_height + LINE_SIZE - 1) / LINE_SIZE);
-    if (picture_lines > CACHE_LINES || lines.size() != picture_lines) begin
-      setup_error($sformatf("explicit CUs fetch %0d lines, the picture has %0d and the cache %0d",
-                            lines.size(), picture_lines, CACHE_LINES));
+    if (resident_lines.size() > CACHE_LINES) begin
+      setup_error($sformatf("explicit CUs fetch %0d lines, the cache holds %0d", resident_lines.size(),
+                            CACHE_LINES));
     end
     foreach (COLUMN_COUNTS[index]) begin
       if (!limits.exists(COLUMN_COUNTS[index])) begin
@@ -270,7 +375,10 @@ module luma_inter_cycles_tb;
     end
     if (sizes.size() == 0) setup_error("no angular size");
 
-    foreach (sizes[index]) tile(sizes[index].width, sizes[index].height);
+    foreach (sizes[index]) begin
+      tile(sizes[index].width, sizes[index].height);
+      derive(index);
+    end
   endfunction
 
   // --------------------------------------------------------------------------
@@ -286,7 +394,8 @@ module luma_inter_cycles_tb;
     return beat;
   endfunction
 
-  function automatic bit [63:0] cu_beat(input area_t area, input bit [1:0] kind, input bit [1:0] lists);
+  function automatic bit [63:0] cu_beat(input area_t area, input bit [1:0] kind, input bit [1:0] lists,
+                                        input bit above);
     bit [63:0] beat;
     beat        = '0;
     beat[7:0]   = 8'(area.x / 8);
@@ -295,6 +404,7 @@ module luma_inter_cycles_tb;
     beat[21:19] = 3'(log2_size(area.height));
     beat[23:22] = kind;
     beat[25:24] = lists;
+    beat[30]    = above;
     beat[63:62] = 2'd1;
     return beat;
   endfunction
@@ -393,6 +503,7 @@ module luma_inter_cycles_tb;
     longint    outstanding_due [$];
     int        outstanding_beats;
     longint    first_rows [$];
+    bit [15:0] first_places [$];
     int        next_row;
     bit        angular_phase;
     string     phase_name;
@@ -402,6 +513,8 @@ module luma_inter_cycles_tb;
     bit        finished;
     real       averages [$];
     int        gaps [$];
+    int        largest_gaps [$];
+    bit [15:0] largest_places [$];
 
     function automatic void report(input string text);
       errors += 1;
@@ -410,14 +523,14 @@ module luma_inter_cycles_tb;
       end
     endfunction
 
-    function automatic void add_cu(input area_t area, input bit [1:0] kind, input bit [61:0] motion);
+    function automatic void add_cu(input area_t area, input bit [1:0] kind, input int motion_first);
       for (int j = 0; j < area.height / 8; j++) begin
         for (int i = 0; i < area.width / 8; i++) begin
           bit [7:0] x8;
           bit [7:0] y8;
           x8 = 8'(area.x / 8 + i);
           y8 = 8'(area.y / 8 + j);
-          expected_motion.push_back({x8, y8, motion});
+          expected_motion.push_back({x8, y8, motions[motion_first + j * (area.width / 8) + i]});
           if (kind != 2'd0) expected_subblocks.push_back('{x8: x8, y8: y8, angular: kind == 2'd2});
         end
       end
@@ -471,7 +584,10 @@ module luma_inter_cycles_tb;
               report($sformatf("row %0d of subblock (%0d, %0d) last %b, expected row %0d of (%0d, %0d)",
                                pred_row, pred_x, pred_y, pred_last, next_row, subblock.x8, subblock.y8));
             end
-            if (next_row == 0 && subblock.angular) first_rows.push_back(cycle);
+            if (next_row == 0 && subblock.angular) begin
+              first_rows.push_back(cycle);
+              first_places.push_back({subblock.x8, subblock.y8});
+            end
             next_row += 1;
             if (next_row == 8) begin
               next_row = 0;
@@ -542,30 +658,33 @@ module luma_inter_cycles_tb;
     endtask
 
     task automatic run_size(input int index, output bit stopped);
-      area_t size;
+      area_t     size;
+      int        largest;
+      bit [15:0] place;
       size = sizes[index];
 
-      // Explicit CUs, one line each
+      // Explicit CUs filling the lines
       phase_name    = $sformatf("%0dx%0d explicit CUs", size.width, size.height);
       angular_phase = 1'b0;
       commands.push_back(picture_beat());
       foreach (explicit_cus[cu]) begin
-        commands.push_back(cu_beat(explicit_cus[cu].area, 2'd1, 2'b01));
+        commands.push_back(cu_beat(explicit_cus[cu].area, 2'd1, 2'b01, 1'b0));
         commands.push_back(motion_beat(explicit_cus[cu].mvx, explicit_cus[cu].mvy));
-        add_cu(explicit_cus[cu].area, 2'd1, list0_motion(explicit_cus[cu].mvx, explicit_cus[cu].mvy));
+        add_cu(explicit_cus[cu].area, 2'd1, explicit_cus[cu].motion_first);
       end
       drain(stopped);
       if (stopped) return;
 
-      // Angular CUs with nothing marked take zero motion of list 0
+      // Angular CUs
       phase_name    = $sformatf("%0dx%0d angular CUs", size.width, size.height);
       angular_phase = 1'b1;
       first_rows.delete();
+      first_places.delete();
       for (int cu = plan_first[index]; cu < plan_first[index] + plan_count[index]; cu++) begin
         bit [1:0] kind;
         kind = plan[cu].angular ? 2'd2 : 2'd0;
-        commands.push_back(cu_beat(plan[cu].area, kind, 2'b00));
-        add_cu(plan[cu].area, kind, plan[cu].angular ? list0_motion(0, 0) : 62'd0);
+        commands.push_back(cu_beat(plan[cu].area, kind, 2'b00, plan[cu].angular && above_marks[index]));
+        add_cu(plan[cu].area, kind, plan[cu].motion_first);
       end
       drain(stopped);
       angular_phase = 1'b0;
@@ -575,6 +694,16 @@ module luma_inter_cycles_tb;
         report($sformatf("%0d angular subblocks measured, %0d sent", first_rows.size(),
                          angular_subblocks[index]));
       end
+      largest = 0;
+      place   = '0;
+      for (int row = 1; row < first_rows.size(); row++) begin
+        if (first_rows[row] - first_rows[row - 1] > largest) begin
+          largest = int'(first_rows[row] - first_rows[row - 1]);
+          place   = first_places[row];
+        end
+      end
+      largest_gaps.push_back(largest);
+      largest_places.push_back(place);
       if (first_rows.size() >= 2) begin
         gaps.push_back(first_rows.size() - 1);
         averages.push_back(real'(first_rows[first_rows.size() - 1] - first_rows[0])
@@ -607,29 +736,36 @@ module luma_inter_cycles_tb;
   // --------------------------------------------------------------------------
   // Verdict
   // --------------------------------------------------------------------------
+  // The largest gap between first rows is shown with the subblock that
+  // ends it, and is not judged
   function automatic void show(input int index, input int columns, input bit measured, input real average,
-                               input int gap_count, input bit pass);
+                               input int gap_count, input int largest, input bit [15:0] place, input bit pass);
     string name;
     name = $sformatf("%0dx%0d", sizes[index].width, sizes[index].height);
     if (!measured) begin
-      $display("angular %-6s %0d columns  not measured              limit %5.2f  FAIL",
+      $display("angular %-7s %0d columns  not measured                                        limit %5.2f  FAIL",
                name, columns, limits[columns]);
     end else begin
-      $display("angular %-6s %0d columns  %5.2f cycles over %3d gaps  limit %5.2f  %s",
-               name, columns, average, gap_count, limits[columns], pass ? "PASS" : "FAIL");
+      $display("angular %-7s %0d columns  %5.2f cycles over %4d gaps  largest %3d before (%0d, %0d)  limit %5.2f  %s",
+               name, columns, average, gap_count, largest, place[15:8], place[7:0], limits[columns],
+               pass ? "PASS" : "FAIL");
     end
   endfunction
 
   // Failures are collected in a queue. The simulator's optimizer folded a
   // plain counter incremented in the loop below to zero at the verdict.
   initial begin
-    int    errors;
-    string failed [$];
-    bit    measured [UNITS];
-    real   average [UNITS];
-    int    gap_count [UNITS];
-    bit    pass;
+    int        errors;
+    string     failed [$];
+    bit        measured [UNITS];
+    real       average [UNITS];
+    int        gap_count [UNITS];
+    int        largest [UNITS];
+    bit [15:0] place [UNITS];
+    bit        pass;
     setup_errors = 0;
+    if (!$value$plusargs("case=%s", case_file)) case_file = DEFAULT_CASE;
+    $display("case %s", case_file);
     load_case();
 
     if (setup_errors == 0) begin
@@ -653,13 +789,18 @@ module luma_inter_cycles_tb;
         average[1]   = measured[1] ? units[1].averages[index] : 0.0;
         gap_count[0] = measured[0] ? units[0].gaps[index] : 0;
         gap_count[1] = measured[1] ? units[1].gaps[index] : 0;
+        largest[0]   = measured[0] ? units[0].largest_gaps[index] : 0;
+        largest[1]   = measured[1] ? units[1].largest_gaps[index] : 0;
+        place[0]     = measured[0] ? units[0].largest_places[index] : '0;
+        place[1]     = measured[1] ? units[1].largest_places[index] : '0;
         for (int unit = 0; unit < UNITS; unit++) begin
           pass = measured[unit] && average[unit] <= limits[COLUMN_COUNTS[unit]];
           if (!pass) begin
             failed.push_back($sformatf("%0dx%0d at %0d columns", sizes[index].width, sizes[index].height,
                                        COLUMN_COUNTS[unit]));
           end
-          show(index, COLUMN_COUNTS[unit], measured[unit], average[unit], gap_count[unit], pass);
+          show(index, COLUMN_COUNTS[unit], measured[unit], average[unit], gap_count[unit], largest[unit],
+               place[unit], pass);
         end
       end
     end
