@@ -22,6 +22,7 @@ module field_builder
   output logic [2:0]       begin_log2_width,
   output logic [2:0]       begin_log2_height,
   output logic             begin_gather,
+  output logic             begin_probe,
 
   input  logic             edge_valid,
   input  logic [7:0]       edge_index,
@@ -169,9 +170,10 @@ module field_builder
   // --------------------------------------------------------------------------
   // Neighbour unit start
   // --------------------------------------------------------------------------
-  // An angular CU with a longer edge reads it twice: the first stream
-  // decides the kept directions, the second fills the gaps and keeps the
-  // chosen direction's entries.
+  // An angular CU with a longer edge reads it twice. The first stream brings
+  // only the nine probe entries that decide the kept directions, the second
+  // the whole edge, which fills the gaps and keeps the chosen direction's
+  // entries.
   logic decide_end;
 
   assign decide_end = (state == STATE_DECIDE) & edge_valid & edge_last & !single_pass;
@@ -191,6 +193,7 @@ module field_builder
   assign begin_log2_width  = current.log2_width;
   assign begin_log2_height = current.log2_height;
   assign begin_gather      = angular;
+  assign begin_probe       = angular & !single_pass & (state == STATE_DECIDE);
 
   // --------------------------------------------------------------------------
   // Edge entries
@@ -247,19 +250,9 @@ module field_builder
   logic       probe_load;
   logic       probe_clk;
 
-  always_comb begin
-    case (probe)
-      4'd0:    probe_index = {3'd0, width4[5:1]} - 8'd1;
-      4'd1:    probe_index = {2'd0, width4} - 8'd1;
-      4'd2:    probe_index = {1'b0, sides} - {3'd0, height4[5:1]} - 8'd1;
-      4'd3:    probe_index = {1'b0, sides} - 8'd1;
-      4'd4:    probe_index = {1'b0, sides};
-      4'd5:    probe_index = {1'b0, sides} + 8'd1;
-      4'd6:    probe_index = {1'b0, sides} + {3'd0, width4[5:1]} + 8'd1;
-      4'd7:    probe_index = above_right_start;
-      default: probe_index = above_right_start + {3'd0, height4[5:1]};
-    endcase
+  assign probe_index = edge_probe_index(probe, width4, height4);
 
+  always_comb begin
     case (probe)
       4'd1, 4'd2: probe_direction = DIRECTION_HORIZONTAL_DOWN;
       4'd3:       probe_direction = DIRECTION_HORIZONTAL;

@@ -90,6 +90,7 @@ module luma_inter
   logic [2:0]       begin_log2_width;
   logic [2:0]       begin_log2_height;
   logic             begin_gather;
+  logic             begin_probe;
   logic             edge_valid;
   logic [7:0]       edge_index;
   motion_t          edge_entry;
@@ -170,6 +171,7 @@ module luma_inter
     .begin_log2_width  (begin_log2_width),
     .begin_log2_height (begin_log2_height),
     .begin_gather      (begin_gather),
+    .begin_probe       (begin_probe),
     .edge_valid        (edge_valid),
     .edge_index        (edge_index),
     .edge_entry        (edge_entry),
@@ -200,6 +202,7 @@ module luma_inter
     .begin_log2_width  (begin_log2_width),
     .begin_log2_height (begin_log2_height),
     .begin_gather      (begin_gather),
+    .begin_probe       (begin_probe),
     .edge_valid        (edge_valid),
     .edge_index        (edge_index),
     .edge_entry        (edge_entry),

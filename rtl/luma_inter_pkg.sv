@@ -88,4 +88,30 @@ package luma_inter_pkg;
   localparam int ERROR_MOTION_BEAT = 1;
   localparam int ERROR_FILL        = 3;
 
+  // --------------------------------------------------------------------------
+  // Probe entries of an angular edge
+  // --------------------------------------------------------------------------
+  // Edge index of each of the nine entries that decide the kept directions
+  function automatic logic [7:0] edge_probe_index(
+    logic [3:0] probe,
+    logic [5:0] width4,
+    logic [5:0] height4
+  );
+    logic [7:0] sides;
+    logic [7:0] above_right;
+    sides       = {2'd0, width4} + {2'd0, height4};
+    above_right = sides + {2'd0, width4} + 8'd1;
+    case (probe)
+      4'd0:    return {3'd0, width4[5:1]} - 8'd1;
+      4'd1:    return {2'd0, width4} - 8'd1;
+      4'd2:    return {2'd0, width4} + {3'd0, height4[5:1]} - 8'd1;
+      4'd3:    return sides - 8'd1;
+      4'd4:    return sides;
+      4'd5:    return sides + 8'd1;
+      4'd6:    return sides + {3'd0, width4[5:1]} + 8'd1;
+      4'd7:    return above_right;
+      default: return above_right + {3'd0, height4[5:1]};
+    endcase
+  endfunction
+
 endpackage

@@ -15,6 +15,7 @@ module neighbor_unit
   input  logic [2:0] begin_log2_width,
   input  logic [2:0] begin_log2_height,
   input  logic       begin_gather,
+  input  logic       begin_probe,
 
   output logic       edge_valid,
   output logic [7:0] edge_index,
@@ -91,13 +92,19 @@ module neighbor_unit
   // --------------------------------------------------------------------------
   // Edge stream geometry
   // --------------------------------------------------------------------------
-  // The stream starts at the lowest below-left entry, W/4 + H/4 diagonals
-  // below the CU's corner
+  // Entry 0 is the lowest below-left entry, W/4 + H/4 diagonals below the
+  // CU's corner. A probe stream brings the nine probe entries alone.
   logic signed [7:0] begin_diagonal;
   logic        [5:0] begin_last_quarter;
+  logic        [5:0] begin_width4;
+  logic        [5:0] begin_height4;
+  logic        [7:0] begin_index;
 
   always_comb begin
     begin_last_quarter = (6'd1 << begin_log2_height) + (6'd1 << begin_log2_width);
+    begin_width4       = 6'd2 << begin_log2_width;
+    begin_height4      = 6'd2 << begin_log2_height;
+    begin_index        = begin_probe ? edge_probe_index(4'd0, begin_width4, begin_height4) : 8'd0;
     begin_diagonal     = $signed({3'd0, begin_x8[3:0], 1'b0})
                        - $signed({3'd0, begin_y8[3:0], 1'b0})
                        - $signed({1'b0, begin_last_quarter, 1'b0});
@@ -109,8 +116,14 @@ module neighbor_unit
   logic              stream_active;
   logic signed [7:0] stream_diagonal;
   logic        [7:0] stream_index;
+  logic        [7:0] stream_index_next;
   logic        [5:0] stream_last_quarter;
   logic              stream_at_last;
+  logic              stream_probe;
+  logic        [3:0] stream_probe_count;
+  logic        [2:0] stream_log2_width;
+  logic        [2:0] stream_log2_height;
+  logic signed [7:0] stream_origin;
   logic        [4:0] seed_column;
   logic              seed_valid_1;
   logic              seed_valid_2;
@@ -121,7 +134,17 @@ module neighbor_unit
   logic              seed_clk_2;
 
   assign stream_active  = (state == STATE_STREAM);
-  assign stream_at_last = (stream_index == {stream_last_quarter, 2'b00});
+  assign stream_at_last = stream_probe ? (stream_probe_count == 4'd8)
+                                       : (stream_index == {stream_last_quarter, 2'b00});
+
+  always_comb begin
+    stream_index_next = stream_index + 8'd1;
+    if (stream_probe) begin
+      stream_index_next = edge_probe_index(stream_probe_count + 4'd1,
+                                           6'd2 << stream_log2_width,
+                                           6'd2 << stream_log2_height);
+    end
+  end
 
   always_comb begin
     state_next = state;
@@ -157,8 +180,9 @@ module neighbor_unit
     if (!rst_n) begin
       state        <= STATE_IDLE;
       accepting    <= 1'b0;
-      seed_column  <= '0;
-      stream_index <= '0;
+      seed_column        <= '0;
+      stream_index       <= '0;
+      stream_probe_count <= '0;
     end else begin
       state     <= state_next;
       accepting <= (state_next == STATE_IDLE);
@@ -168,15 +192,21 @@ module neighbor_unit
       end
 
       if (begin_fire) begin
-        stream_index <= '0;
+        stream_index       <= begin_index;
+        stream_probe_count <= '0;
       end else if (stream_active) begin
-        stream_index <= stream_index + 8'd1;
+        stream_index       <= stream_index_next;
+        stream_probe_count <= stream_probe_count + 4'd1;
       end
     end
   end
 
   always_ff @(posedge begin_clk) begin
     stream_last_quarter <= begin_last_quarter;
+    stream_probe        <= begin_probe;
+    stream_log2_width   <= begin_log2_width;
+    stream_log2_height  <= begin_log2_height;
+    stream_origin       <= begin_diagonal;
   end
 
   clock_gate u_diagonal_gate (
@@ -188,9 +218,9 @@ module neighbor_unit
 
   always_ff @(posedge diagonal_clk) begin
     if (begin_fire) begin
-      stream_diagonal <= begin_diagonal;
+      stream_diagonal <= begin_diagonal + $signed(begin_index);
     end else begin
-      stream_diagonal <= stream_diagonal + 8'sd1;
+      stream_diagonal <= stream_origin + $signed(stream_index_next);
     end
   end
 

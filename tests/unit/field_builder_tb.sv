@@ -28,6 +28,7 @@ module field_builder_tb;
   logic [2:0]       begin_log2_width;
   logic [2:0]       begin_log2_height;
   logic             begin_gather;
+  logic             begin_probe;
   logic             edge_valid;
   logic [7:0]       edge_index;
   motion_t          edge_entry;
@@ -61,6 +62,7 @@ module field_builder_tb;
     .begin_log2_width  (begin_log2_width),
     .begin_log2_height (begin_log2_height),
     .begin_gather      (begin_gather),
+    .begin_probe       (begin_probe),
     .edge_valid        (edge_valid),
     .edge_index        (edge_index),
     .edge_entry        (edge_entry),
@@ -271,6 +273,26 @@ module field_builder_tb;
       x4 = 2 * int'(record.x8) + index - m - 1;
       y4 = 2 * int'(record.y8) - 1;
     end
+  endfunction
+
+  // An angular CU whose edge does not fit the slots reads it twice
+  function automatic bit two_pass(input cu_t record);
+    return record.kind == KIND_ANGULAR && left_count(record) >= 16;
+  endfunction
+
+  // Probe entries in index order: L[H/4 + W/8], L[H/4], L[H/8], L[0], the
+  // corner, A[0], A[W/8], A[W/4] and A[W/4 + H/8]
+  function automatic void probe_entries(input cu_t record, output int indices[$]);
+    int m;
+    int width4;
+    int height4;
+    m       = left_count(record);
+    width4  = 2 << record.log2_width;
+    height4 = 2 << record.log2_height;
+    indices = {left_entry(m, height4 + width4 / 2), left_entry(m, height4),
+               left_entry(m, height4 / 2), left_entry(m, 0), m, above_entry(m, 0),
+               above_entry(m, width4 / 2), above_entry(m, width4),
+               above_entry(m, width4 + height4 / 2)};
   endfunction
 
   // --------------------------------------------------------------------------
@@ -847,6 +869,7 @@ module field_builder_tb;
   int first_row_marked;
   int resolved_bottom;
   int resolved_elsewhere;
+  int probe_begins;
 
   function automatic void cover_angular(input cu_t record);
     int m;
@@ -919,12 +942,14 @@ module field_builder_tb;
   // --------------------------------------------------------------------------
   // Neighbour unit model
   // --------------------------------------------------------------------------
-  // A begin with gather set is answered by its whole edge, in index order,
-  // from the field. Entries that do not exist carry a different random word
-  // in each stream. Like the neighbour unit, the model takes a new begin or
-  // a write-back only with no stream due beyond its last two entries, and a
-  // valid write-back holds off the begin.
+  // A begin with gather set is answered from the field by its whole edge in
+  // index order, or with begin_probe also set by the nine probe entries
+  // alone, each at its index on the edge. Entries that do not exist carry a
+  // different random word in each stream. Like the neighbour unit, the model
+  // takes a new begin or a write-back only with no stream due beyond its last
+  // two entries, and a valid write-back holds off the begin.
   motion_t stream_list[$][$];
+  int      stream_index_list[$][$];
   int      stream_delay[$];
   int      stream_next;
   int      edge_gap_percent;
@@ -938,9 +963,20 @@ module field_builder_tb;
 
   assign begin_ready = begin_accepting & !wb_valid;
 
-  function automatic void push_stream(input cu_t request);
+  function automatic void push_stream(input cu_t request, input bit probe);
     motion_t stream[$];
-    for (int index = 0; index <= 2 * left_count(request); index++) begin
+    int      indices[$];
+    if (probe) begin
+      probe_entries(request, indices);
+    end else begin
+      for (int index = 0; index <= 2 * left_count(request); index++) begin
+        indices.push_back(index);
+      end
+    end
+
+    foreach (indices[position]) begin
+      int index;
+      index = indices[position];
       if (entry_exists(request, index)) begin
         int x4;
         int y4;
@@ -951,6 +987,7 @@ module field_builder_tb;
       end
     end
     stream_list.push_back(stream);
+    stream_index_list.push_back(indices);
     stream_delay.push_back(random_below(start_delay_limit + 1));
   endfunction
 
@@ -1017,10 +1054,19 @@ module field_builder_tb;
         && begin_gather === (record.kind == KIND_ANGULAR);
   endfunction
 
+  function automatic void check_probe(input bit expected, input string which, input int number);
+    if (begin_probe !== expected) begin
+      report($sformatf("begin_probe %b on the %s begin of CU %0d, expected %b", begin_probe,
+                       which, number, expected));
+    end
+    probe_begins += int'(expected);
+  endfunction
+
   function automatic void take_begin();
     cu_t request;
 
     if (second_begin_due) begin
+      check_probe(1'b0, "second", current_number);
       if (!begin_matches(current_cu)) begin
         report($sformatf("second begin %0d,%0d %0d %0d gather %b for angular CU %0d at %0d,%0d",
                          begin_x8, begin_y8, begin_log2_width, begin_log2_height, begin_gather,
@@ -1046,8 +1092,9 @@ module field_builder_tb;
                          cus_begun, record.x8, record.y8, record.log2_width, record.log2_height,
                          record.kind));
       end
+      check_probe(two_pass(record), "first", cus_begun);
       first_begin(record);
-      second_begin_due = (record.kind == KIND_ANGULAR) && left_count(record) >= 16;
+      second_begin_due = two_pass(record);
       between_streams  = second_begin_due;
     end
 
@@ -1058,7 +1105,7 @@ module field_builder_tb;
       request.y8             = begin_y8;
       request.log2_width     = (begin_log2_width <= 3'd4) ? begin_log2_width : 3'd4;
       request.log2_height    = (begin_log2_height <= 3'd4) ? begin_log2_height : 3'd4;
-      push_stream(request);
+      push_stream(request, begin_probe === 1'b1);
     end
   endfunction
 
@@ -1147,12 +1194,13 @@ module field_builder_tb;
     if (stream_list.size() != 0 && stream_delay[0] == 0
         && random_below(100) >= edge_gap_percent) begin
       edge_valid  <= 1'b1;
-      edge_index  <= 8'(stream_next);
+      edge_index  <= 8'(stream_index_list[0][stream_next]);
       edge_entry  <= stream_list[0][stream_next];
       edge_last   <= (stream_next == stream_list[0].size() - 1);
       stream_next += 1;
       if (stream_next == stream_list[0].size()) begin
         void'(stream_list.pop_front());
+        void'(stream_index_list.pop_front());
         void'(stream_delay.pop_front());
         stream_next = 0;
       end
@@ -1180,6 +1228,28 @@ module field_builder_tb;
         || expected_jobs.size() != 0 || expected_write_back.size() != 0 || wb_valid || !idle;
   endfunction
 
+  // The package's probe indices at every size, once
+  function automatic void compare_probe_rule();
+    for (int log2_width = 0; log2_width < 5; log2_width++) begin
+      for (int log2_height = 0; log2_height < 5; log2_height++) begin
+        cu_t record;
+        int  indices[$];
+        record             = '0;
+        record.log2_width  = 3'(log2_width);
+        record.log2_height = 3'(log2_height);
+        probe_entries(record, indices);
+        foreach (indices[probe]) begin
+          int index;
+          index = int'(edge_probe_index(4'(probe), 6'(2 << log2_width), 6'(2 << log2_height)));
+          if (index != indices[probe]) begin
+            report($sformatf("edge_probe_index gives %0d for probe %0d of %0dx%0d, expected %0d",
+                             index, probe, 8 << log2_width, 8 << log2_height, indices[probe]));
+          end
+        end
+      end
+    end
+  endfunction
+
   function automatic void check_coverage();
     int sizes;
     sizes = 0;
@@ -1203,6 +1273,9 @@ module field_builder_tb;
         || first_row_marked < 5) begin
       report($sformatf("coverage: %0d sizes, %0d leading and %0d later gaps taken, %0d first column and %0d first row CUs marked",
                        sizes, leading_taken, gap_taken, first_column_marked, first_row_marked));
+    end
+    if (probe_begins < 20) begin
+      report($sformatf("coverage: %0d probe streams", probe_begins));
     end
     if (resolved_bottom < 5 || resolved_elsewhere < 20) begin
       report($sformatf("coverage: 8x8 angular CUs, %0d with a second beat on a CTU bottom row, %0d elsewhere",
@@ -1235,6 +1308,7 @@ module field_builder_tb;
     first_row_marked    = 0;
     resolved_bottom     = 0;
     resolved_elsewhere  = 0;
+    probe_begins        = 0;
     second_beat_seen    = 1'b0;
     cu_valid            = 1'b0;
     cu                  = '0;
@@ -1257,6 +1331,7 @@ module field_builder_tb;
       picture.l1_buffer[index] = 4'(next_random());
     end
     fill_field();
+    compare_probe_rule();
 
     rst_n = 1'b0;
     repeat (3) @(posedge clk);
@@ -1298,8 +1373,8 @@ module field_builder_tb;
     $display("field_builder_tb: CUs with 0 to 5 directions kept %0d %0d %0d %0d %0d %0d, leading gaps taken %0d, later gaps taken %0d",
              kept_count[0], kept_count[1], kept_count[2], kept_count[3], kept_count[4],
              kept_count[5], leading_taken, gap_taken);
-    $display("field_builder_tb: 8x8 angular CUs %0d on a CTU bottom row, %0d elsewhere",
-             resolved_bottom, resolved_elsewhere);
+    $display("field_builder_tb: 8x8 angular CUs %0d on a CTU bottom row, %0d elsewhere, probe streams %0d",
+             resolved_bottom, resolved_elsewhere, probe_begins);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
