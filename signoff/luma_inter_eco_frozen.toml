@@ -8,49 +8,46 @@
 [frozen]
 start  = "build/layout/final/luma_inter.def"
 keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["u_fetch_unit.u_lookup_loop.u_candidate_ranker._1719_",
+except = ["u_fetch_unit.u_lookup_loop.u_candidate_ranker._1708_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1713_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1716_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1717_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1719_",
           "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1720_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1725_",
           "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1731_",
           "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1732_",
           "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1734_",
           "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1735_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1738_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1739_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1741_",
           "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1742_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1743_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1747_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1748_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1750_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1751_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1759_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1760_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1764_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1765_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1767_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1768_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1778_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1779_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1781_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1749_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1776_",
           "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1782_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1783_",
           "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1785_",
           "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1786_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1788_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1789_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1794_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1795_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1797_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1798_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1803_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1805_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1806_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1810_",
           "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1811_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1816_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1824_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1825_",
           "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1826_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1827_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1829_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1830_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1832_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1833_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2060_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2605_",
-          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2816_"]
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1857_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1858_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1860_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1861_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1906_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1915_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1916_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1917_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1918_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._1997_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2113_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2191_",
+          "u_fetch_unit.u_lookup_loop.u_candidate_ranker._2196_"]
 reason = "the patch replaces each two-input ranker gate that reads a replaceable flag with a three-input gate that also reads the line's hit"
 
 [[goal]]
