@@ -397,3 +397,45 @@ in the plan text and fixed are listed in the following table.
        resolved subblock has entered the queue.
      - ``field_builder_tb`` random traffic with the job and motion sides
        held back.
+
+6 Review of the probe stream
+============================
+
+Back-to-back angular CUs of 128x128 gave 15.14 cycles per subblock at eight
+filter columns, since the filter waited 44 cycles at each change of CU. The
+field builder now takes only the nine probe entries in the first stream of a
+two-pass CU, and the neighbour unit walks their indices (plan, sections 4
+and 5). The changed plan was reviewed against the list cycles of the
+interface specification (section 10), with the stretch without emission at
+a change of CU counted against the subblocks held in the subblock queue and
+the fetch path. The faults found in the plan text and fixed are listed in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The plan held the second pass of a two-pass CU within the filter time
+       of the whole CU. The figure that matters is the stretch without
+       emission at a change of CU (366 cycles for 128x128 at a new CTU)
+       against the 322 cycles of filtering held at eight columns.
+     - high
+     - The plan compares the stretch with the held filtering and gives the
+       steps of a 128x128 CU. The first stream brings the nine probe
+       entries alone, which leaves a stretch of 245 cycles.
+     - ``luma_inter_cycles_tb``, five back-to-back 128x128 CUs at four and
+       eight columns.
+
+The changed plan also states two rules of the new stream, which the field
+builder's unit testbench checks. ``begin_probe`` is asserted only on the
+first begin of a CU with M of 16 or more, since a single-pass CU keeps its
+whole edge in the slots. Each probe entry carries its index on the whole
+edge, and the second stream starts at index 0 as before. The testbench fails
+on copies of the RTL that hold ``begin_probe`` low, raise it on the second
+begin, or move one probe index.

@@ -179,6 +179,9 @@ The store is used as follows:
   most 64). Entry M - 1 - k is the left block k, entry M the corner and entry
   M + 1 + k the above block k of the interface specification (section 5.3).
   Diagonals below -32 lie below the CTU and are never marked available.
+* A ``begin`` with ``begin_probe`` asserted streams only the nine probe
+  entries of the field builder (section 5), in index order and each with its
+  index on the edge, one a cycle.
 * The write-back of the bottom row and right column of a CU lands on the
   contiguous range of diagonals from x4 - y4 - H4 + 1 to x4 + W4 - 1 - y4.
 * At the first CU of every new CTU, store[d] takes store[d + 32] for d from
@@ -216,10 +219,11 @@ with two read ports, against the 129 entries of a whole edge at 128x128.
   most 31), every filled entry is kept at its own index in the first
   stream, and each subblock reads the entry of the chosen direction from
   there.
-* **Two passes.** A longer edge is read a second time. That pass fills the
-  gaps again and keeps only the entries that the chosen direction reads. A
-  direction reads entries of one parity in one run, at most W/8 + H/8 - 1 of
-  them. The second pass adds 2M + 4 cycles to the start of the CU.
+* **Two passes.** For a longer edge the first stream brings only the nine
+  probe entries, at their edge indices, and the direction is chosen from
+  them. The second stream brings the whole edge, fills the gaps and keeps
+  only the entries that the chosen direction reads. A direction reads
+  entries of one parity in one run, at most W/8 + H/8 - 1 of them.
 
 With no kept direction, every subblock takes list 0 with reference index 0
 and zero motion without reading the slots, and an index past the last kept
@@ -250,9 +254,31 @@ e + 14       write-back transferred, next CU transferred
 An 8x8 angular CU thus takes 14 cycles, within the 15 cycles of one list at
 eight filter columns. On the bottom row of a CTU the second SRAM write adds
 one cycle. A 16x8 CU (M = 6, 13 entries, six write-backs) takes 27 cycles
-in one pass and an 8x16 CU 28, against the 30 of their two subblocks, and the
-two-pass CUs (M of 16 or more) have at least eight subblocks, so their
-second pass stays within the filter time of the CU.
+in one pass and an 8x16 CU 28, against the 30 of their two subblocks.
+
+A two-pass CU emits nothing from its transfer until its first subblock
+enters the queue, 2M + 21 cycles later inside a CTU. At a change of CU the
+write-back of the CU before and, at a new CTU, the seed of the store come on
+top. This stretch must stay within the filtering that the subblock queue and
+the fetch path hold, which is 322 cycles at eight filter columns, about 21
+subblocks. The following table gives the steps of the largest CU, 128x128
+at a new CTU, in cycles from its transfer at edge e, as measured at the
+field builder in the list-cycles testbench (``luma_inter_cycles_tb``, case
+of back-to-back 128x128 CUs, run ``fb_stretch_1``).
+
+============ ================================================================
+Edge         Step
+============ ================================================================
+e + 1        ``begin`` of the probe stream, seed of the store
+e + 47       direction chosen after the nine probe entries
+e + 48       second stream started
+e + 179      emission started
+e + 183      first subblock enters the queue
+============ ================================================================
+
+From the last subblock of one such CU entering the queue to the first of the
+next, 245 cycles pass, against the 322 held, so the filter never waits. At
+four filter columns the held subblocks last twice as long.
 
 6 Fetch unit
 ============
