@@ -89,3 +89,16 @@ extra_base_1,2026-12-24,signoff,,,,,,,"luma_inter --only bench,coverage,mutants 
 extra_base_90_1,2026-12-24,signoff,,,,,,,"luma_inter_90 --only bench,coverage,mutants with the extra bench: all pass, 100%/99.79%, mutants 27 of 30 (26 by the locked testbench alone) and 18 of 20"
 extra_eco_1,2026-12-24,signoff,,,,,,,"luma_inter_eco --only bench,coverage,mutants with the extra bench: all pass, 99.62%/98.93%, mutants 26 of 30 and 18 of 20"
 ci_trial_cycles_1,2026-12-24,ci,,,,,,,".ci/run on a clean clone of b84cb7c with an empty HOME: pass in 27 min 44 s"
+cycles_large_before_1,2026-12-24,unit,,,,,,,"luma_inter_cycles_tb +case=tests/cases/angular_cycles_large.txt on the RTL of 4218a6c: 30.00 at four filter columns, 15.14 at eight (largest spacing 59 at each change of CU): BENCH FAIL as it must"
+fb_stretch_1,2026-12-24,unit,,,,,,,"a copy of luma_inter_cycles_tb with a probe at the field builder, on d9f3be5: 245 cycles between the last subblock of a 128x128 CU and the first of the next at a new CTU; first subblock 2M + 21 cycles after the CU inside a CTU; the copy is not kept"
+cycles_after_2,2026-12-24,unit,,,,,,,"luma_inter_cycles_tb on d9f3be5: ten sizes 30.00 and 15.00, five 128x128 CUs 30.00 and 15.00 (largest spacing 15)"
+synth_probe_1,2026-12-24,synth,,,,,,,"make synth on d9f3be5: 43,586 cells, 13,163 registers"
+layout_probe_1,2026-12-24,final,1.422,,0.090,,0,705972,"make final on d9f3be5 at four threads, 4 min 27 s; router 0 violations; slack and hold from signoff_10"
+eco_stepping_b_12,2026-12-24,eco,,,,,0,706880,"make eco on layout_probe_1: patch 87 added and 40 removed, 131 added after sizing, router clean at call 1"
+equiv_eco_16,2026-12-24,equivalence,,,,,,,"make equivalence-eco on eco_stepping_b_12: both legs exit 0; equivalence-eco-bad exit 2, 1,396 points that differ"
+handoff_probe_1,2026-12-24,handoff,,,0.165,,,,"make handoff-base (19.3 min) and make handoff-stepping-b (21.2 min): VIEWS PASS for all four sets; input hold with an ideal edge at ff +0.165 ns; handoff-bad and handoff-input-hold-bad fail as they must"
+clock_probe_1,2026-12-24,clock,,,,,,,"make report-clock-tree on the clock tree database and on the routed layout of layout_probe_1: passes; routed mean 3.976 ns, port registers -0.175 to +0.123 ns, 14 to 18 levels"
+signoff_10,2026-12-24,signoff,1.422,,0.090,,0,705972,"recorded whole 80 MHz run on layout_probe_1: SIGNOFF PASS, 29 passed; power 87.1 mW, IR 0.33%; coverage 100%/99.79%, mutants 27 of 30 and 19 of 20 (runs/angular_cycles_2.rst)"
+signoff_90_4,2026-12-24,signoff,0.100,,0.090,,0,705972,"recorded whole 90 MHz run on layout_probe_1: SIGNOFF PASS, 29 passed; power 96.3 mW, IR 0.37%; mutants 27 of 30 (26 by the locked testbench alone) (runs/angular_cycles_2.rst)"
+signoff_eco_7,2026-12-24,signoff,1.027,,0.090,,0,706880,"recorded whole 80 MHz run of stepping B on eco_stepping_b_12: SIGNOFF FAIL, 29 passed, electrical fails (7 ECO gate inputs at 0.880 ns slew against 0.75 ns); 126 ECO cells; power 85.7 mW; mutants 26 of 30 (runs/angular_cycles_2.rst)"
+signoff_eco_90_5,2026-12-24,signoff,-0.362,,0.090,,0,706880,"recorded whole 90 MHz run of stepping B on eco_stepping_b_12: SIGNOFF FAIL, 28 passed, electrical as signoff_eco_7 and setup -0.362 ns (31 endpoints); power 97.3 mW; mutants 26 of 30, 25 by the locked testbench alone (runs/angular_cycles_2.rst)"
