@@ -35,9 +35,9 @@ verification models at the top level must assume the following:
   raises no error (interface specification, section 9.3).
 
 The physical figures of the base revision are given in the following table.
-They come from the sign-off runs ``signoff_9`` (80 MHz) and ``signoff_90_3``
-(90 MHz) on the routed base layout ``layout_cycles_1``, and the cell count
-from synthesis run ``synth_cycles_1``.
+They come from the sign-off runs ``signoff_10`` (80 MHz) and ``signoff_90_4``
+(90 MHz) on the routed base layout ``layout_probe_1``, and the cell count
+from synthesis run ``synth_probe_1``.
 
 =========================== =================================================
 Figure                      Value
@@ -52,17 +52,17 @@ Supply pins                 ``VDD`` and ``VSS``, 65 met5 straps each, 1.60 um
                             east across the core
 Obstructions                all layers up to met5 over the whole die, with
                             the met5 straps as pins
-Cells                       42,831 after synthesis, the 10 SRAMs included
-Flops                       13,144 scan flops, 13,085 on ``clk`` and 59 on
+Cells                       43,586 after synthesis, the 10 SRAMs included
+Flops                       13,163 scan flops, 13,104 on ``clk`` and 59 on
                             ``reg_clk``
-Standard-cell area          699,540 um2, and 45.6% of the core with the
+Standard-cell area          705,972 um2, and 45.8% of the core with the
                             macros
-Power (typical workload)    85.30 mW at 80 MHz and 95.32 mW at 90 MHz, at
+Power (typical workload)    87.11 mW at 80 MHz and 96.34 mW at 90 MHz, at
                             tt_025C_1v80, with the SRAM share estimated
-Worst slack                 setup +1.284 ns at 80 MHz and +0.429 ns at
-                            90 MHz, hold +0.102 ns, over both modes and the
+Worst slack                 setup +1.422 ns at 80 MHz and +0.100 ns at
+                            90 MHz, hold +0.090 ns, over both modes and the
                             three corners
-Static IR drop              0.33% (5.9 mV) at 80 MHz and 0.37% (6.6 mV) at
+Static IR drop              0.33% (6.0 mV) at 80 MHz and 0.37% (6.6 mV) at
                             90 MHz, with each met5 strap fed at both ends
 =========================== =================================================
 
@@ -138,45 +138,46 @@ constraints and worst slacks as the block's SDC for that mode.
 base revision are given in the following table. They are the arrivals at
 the clock pins of the flops, SRAMs aside, from the clock tree report
 (``make report-clock-tree``) on the clock tree database of layout
-``layout_cycles_1``, with wire parasitics estimated from placement. The ECO of
+``layout_probe_1``, with wire parasitics estimated from placement (run
+``clock_probe_1``). The ECO of
 stepping B keeps the clock tree.
 
 =============================== ===================== =====================
 Figure                          ss_100C_1v60          ff_n40C_1v95
 =============================== ===================== =====================
-``clk`` registers               13,085, of which      the same
-                                12,075 are gated
-``clk`` insertion delay         4.030 to 4.294 ns,    1.599 to 1.724 ns,
-                                skew 0.264 ns         skew 0.124 ns
-``clk`` mean arrival            4.109 ns (gated       1.649 ns (gated
-                                4.108 ns, ungated     1.648 ns, ungated
-                                4.118 ns)             1.660 ns)
-``clk`` slew at the registers   at most 0.170 ns      at most 0.085 ns
-``clk`` levels                  15 to 17 cells from   the same
-                                the port, mean 16.12,
+``clk`` registers               13,104, of which      the same
+                                12,090 are gated
+``clk`` insertion delay         4.223 to 4.457 ns,    1.649 to 1.790 ns,
+                                skew 0.233 ns         skew 0.141 ns
+``clk`` mean arrival            4.320 ns (gated       1.720 ns (gated
+                                4.318 ns, ungated     1.719 ns, ungated
+                                4.344 ns)             1.733 ns)
+``clk`` slew at the registers   at most 0.199 ns      at most 0.101 ns
+``clk`` levels                  14 to 18 cells from   the same
+                                the port, mean 15.36,
                                 clock gates at levels
-                                11 to 16
+                                11 to 18
 ``reg_clk`` registers           59                    59
-``reg_clk`` insertion delay     1.008 to 1.017 ns     0.399 to 0.415 ns
+``reg_clk`` insertion delay     1.127 to 1.137 ns     0.436 to 0.443 ns
 =============================== ===================== =====================
 
-In the same report the 1,136 port registers of ``clk`` lie from 0.064 ns
-before to 0.185 ns after its mean arrival at ss_100C_1v60, and from
-0.029 ns before to 0.071 ns after it at ff_n40C_1v95. All of them are
+In the same report the 1,134 port registers of ``clk`` lie from 0.058 ns
+before to 0.117 ns after its mean arrival at ss_100C_1v60, and from
+0.061 ns before to 0.059 ns after it at ff_n40C_1v95. All of them are
 within the project's margin of 0.222 ns at 90 MHz (2% of the period). The
 53 port registers of ``reg_clk`` lie within 0.007 ns of their mean. The
-clock pins of the SRAM ports arrive from 0.268 ns before to 0.204 ns after
+clock pins of the SRAM ports arrive from 0.081 ns before to 0.295 ns after
 the mean of the registers that they launch to or capture from at
-ss_100C_1v60, and from 0.156 ns before to 0.083 ns after it at
+ss_100C_1v60, and from 0.072 ns before to 0.086 ns after it at
 ff_n40C_1v95.
 
 On the routed layout with extracted parasitics, sign-off's clocks check
-gives a mean ``clk`` arrival of 3.827 ns at ss_100C_1v60 and a port
-register skew of 0.190 ns against its limit of 0.5 ns at both grades
-(``signoff_9``, ``signoff_90_3``). The project's own report on the routed
-layout places the port registers from 0.206 ns before to 0.143 ns after
+gives a mean ``clk`` arrival of 3.975 ns at ss_100C_1v60 and a port
+register skew of 0.168 ns against its limit of 0.5 ns at both grades
+(``signoff_10``, ``signoff_90_4``). The project's own report on the routed
+layout places the port registers from 0.175 ns before to 0.123 ns after
 the mean, inside its margin. The top-level clock tree should reach the
-``clk`` pin so that the port registers, about 3.8 ns later at
+``clk`` pin so that the port registers, about 4.0 ns later at
 ss_100C_1v60, meet the port budgets of the plan (section 10).
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous and active low. Each is
@@ -190,10 +191,10 @@ specification, section 2.1).
 ======
 
 Scan uses 16 chains of mux-D scan flops, from ``scan_in[k]`` to
-``scan_out[k]``. Fifteen chains are on ``clk`` with 872 or 873 flops each,
+``scan_out[k]``. Fifteen chains are on ``clk`` with 873 to 875 flops each,
 and one is on ``reg_clk`` with 59 flops. The chain order is set by the
 layout. The chain lengths are checked by a scan shift simulation of the
-final netlist (own checks of ``layout_cycles_1``).
+final netlist (own checks of ``layout_probe_1``).
 
 In the shift mode, ``scan_mode`` and ``scan_en`` are high and both resets
 pass straight from their ports. Shifting runs at 50 ns on both clocks. In
@@ -209,18 +210,18 @@ time this transition. It is checked by ``make scan-enable``, which times the
 shift constraints with ``scan_en`` free at ss_100C_1v60 on the routed layout
 and its extracted parasitics, and which fails if any SCE pin is not reached.
 
-The figures of the base layout ``layout_cycles_1`` from its own checks are
+The figures of the base layout ``layout_probe_1`` from its own checks are
 given in the following table. Times are measured from the ``clk`` edge at
 the block's pin.
 
 =============================== ==========================================
 Figure                          Base
 =============================== ==========================================
-SCE pins timed                  13,144 scan flops, 258 clock gates
-``scan_en`` at its pin, 25 ns   28.829 ns
+SCE pins timed                  13,163 scan flops, 357 clock gates
+``scan_en`` at its pin, 25 ns   28.976 ns
 after the mean ``clk`` arrival
-Latest arrival at an SCE pin    36.448 ns
-Worst setup slack               +16.053 ns
+Latest arrival at an SCE pin    36.941 ns
+Worst setup slack               +14.272 ns
 =============================== ==========================================
 
 5 Revisions
@@ -235,21 +236,23 @@ its lookup loop leaves out the lines that the group hits. No other function
 changes. The register map, formats and port protocols are the same.
 
 The differences are given in the following table. Setup slack and power
-come from the sign-off runs ``signoff_9`` and ``signoff_90_3`` for the base
-and ``signoff_eco_6`` and ``signoff_eco_90_4`` for stepping B.
+come from the sign-off runs ``signoff_10`` and ``signoff_90_4`` for the base
+and ``signoff_eco_7`` and ``signoff_eco_90_5`` for stepping B. Stepping B's
+sign-off fails at both grades on the slew at seven inputs of its ECO gates,
+and at 90 MHz on setup, so its views are not signed off.
 
 =============================== ==================== ========================
 Figure                          Base                 Stepping B
 =============================== ==================== ========================
 Views                           ``build/handoff/     ``build/handoff/
                                 base/``              stepping_b/``
-Layout                          ``layout_cycles_1``  ``eco_stepping_b_11``
-Cells of the layout             the routed base      the base, 43 gates
-                                                     removed, 132 added
-Setup slack at 80 MHz           +1.284 ns            +1.267 ns
-Setup slack at 90 MHz           +0.429 ns            +0.122 ns
-Power at 80 MHz                 85.30 mW             85.81 mW
-Power at 90 MHz                 95.32 mW             96.77 mW
+Layout                          ``layout_probe_1``   ``eco_stepping_b_12``
+Cells of the layout             the routed base      the base, 40 gates
+                                                     removed, 126 added
+Setup slack at 80 MHz           +1.422 ns            +1.027 ns
+Setup slack at 90 MHz           +0.100 ns            -0.362 ns
+Power at 80 MHz                 87.11 mW             85.68 mW
+Power at 90 MHz                 96.34 mW             97.28 mW
 Replays in the lookup loop      on a hit to a line   none
                                 that a miss takes
 Line requests on the fabric     a replayed line is   each needed line once

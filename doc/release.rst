@@ -288,23 +288,25 @@ The current design follows the AVS3 standard's sample rounding and motion
 vector angular prediction, and a register read across a core reset keeps
 its word (commits ``9a5f15d`` to ``1ba7419``). Its field builder keeps an
 angular CU's edge of at most 31 entries from one stream and resolves an 8x8
-angular CU straight after it, so angular CUs of every size meet the list
-cycles (commit ``ea52cd6``). Release 1.2's RTL does not follow the
+angular CU straight after it (commit ``ea52cd6``), and its first stream of
+a longer edge brings only the nine probe entries (commit ``d9f3be5``), so
+angular CUs of every size up to 128x128 meet the list cycles. Release 1.2's RTL does not follow the
 standard's rounding and angular prediction. Its prediction samples and the
 motion of its angular CUs can differ from the standard's, and every run of
 the locked testbench fails on it (run ``bench_standard_1``).
 
-All four whole sign-off runs of the current design end SIGNOFF PASS, with
-the locked testbench as it stands and no pending row. Stepping B at 90 MHz
-meets its mutant bar only with the cases testbench, which sign-off runs as
-an extra bench and does not count at a release. By the locked testbench
-alone it catches 25 of 30 mutants of the all draw, one fewer than the 26
-required, so a release run of that grade would fail. The current design is
-not released, because no clean-checkout release run was made.
+The whole sign-off runs of the base revision end SIGNOFF PASS at both grades
+with the locked testbench as it stands. Stepping B's runs fail at both
+grades: seven inputs of its ECO gates in the candidate ranker are over the
+slew limit, and at 90 MHz setup misses by 0.362 ns. These items stand in
+``signoff/pending``. By the locked testbench alone stepping B at 90 MHz also
+catches 25 of 30 mutants of the all draw, one fewer than the 26 required at
+a release. The current design is not released, because stepping B is not
+signed off and no clean-checkout release run was made.
 
 The figures of the four whole runs are given in the following table. The
 runs wrote their figures to the record instead of comparing them (List
-cycles of angular CUs, layout and sign-off, section 4).
+cycles of 128x128 angular CUs and sign-off, section 4).
 
 .. list-table::
    :header-rows: 1
@@ -316,45 +318,45 @@ cycles of angular CUs, layout and sign-off, section 4).
      - Stepping B, 80 MHz
      - Stepping B, 90 MHz
    * - Run
-     - ``signoff_9``
-     - ``signoff_90_3``
-     - ``signoff_eco_6``
-     - ``signoff_eco_90_4``
+     - ``signoff_10``
+     - ``signoff_90_4``
+     - ``signoff_eco_7``
+     - ``signoff_eco_90_5``
    * - Verdict
      - SIGNOFF PASS, 29 passed
      - SIGNOFF PASS, 29 passed
-     - SIGNOFF PASS, 30 passed
-     - SIGNOFF PASS, 30 passed
+     - SIGNOFF FAIL, 29 passed, electrical failed
+     - SIGNOFF FAIL, 28 passed, electrical and slack failed
    * - Setup, ss_100C_1v60 (func)
-     - +1.284 ns
-     - +0.429 ns
-     - +1.267 ns
-     - +0.122 ns
+     - +1.422 ns
+     - +0.100 ns
+     - +1.027 ns
+     - -0.362 ns
    * - Hold and removal, ff_n40C_1v95
-     - +0.102 ns
-     - +0.102 ns
-     - +0.102 ns
-     - +0.102 ns
+     - +0.090 ns
+     - +0.090 ns
+     - +0.090 ns
+     - +0.090 ns
    * - Power, bench workload
-     - 85.301 mW
-     - 95.321 mW
-     - 85.815 mW
-     - 96.774 mW
+     - 87.111 mW
+     - 96.336 mW
+     - 85.679 mW
+     - 97.281 mW
    * - Standard-cell area
-     - 699,540 um2
-     - 699,540 um2
-     - 700,178 um2
-     - 700,178 um2
+     - 705,972 um2
+     - 705,972 um2
+     - 706,880 um2
+     - 706,880 um2
    * - Cells after synthesis, SRAMs aside
-     - 42,821
-     - 42,821
-     - 42,835
-     - 42,835
+     - 43,576
+     - 43,576
+     - 43,367
+     - 43,367
    * - ECO cells added
      - --
      - --
-     - 132
-     - 132
+     - 126
+     - 126
    * - Static IR drop
      - 0.33%
      - 0.37%
@@ -363,13 +365,13 @@ cycles of angular CUs, layout and sign-off, section 4).
    * - Coverage, lines and branches
      - 100%, 99.79%
      - 100%, 99.79%
-     - 99.62%, 98.93%
-     - 99.62%, 98.93%
+     - 99.63%, 98.93%
+     - 99.63%, 98.93%
    * - Mutants, all and control draws
-     - 90%, 90%
-     - 86.7%, 90% (90% with the extra bench)
-     - 86.7%, 90%
-     - 86.7%, 90% (83.3% by the locked testbench alone)
+     - 90%, 95%
+     - 90%, 95% (86.7% by the locked testbench alone)
+     - 86.7%, 95%
+     - 86.7%, 95% (83.3% by the locked testbench alone)
    * - List cycles, hit latency
      - 30, 23
      - 30, 23
@@ -391,19 +393,19 @@ and each bad input that was run failed as intended.
    * - Own checks of the base: floorplan, lockstep with both cycle
        references, scan shift, reset X, scan_en arrival
      - pass
-     - own checks of ``layout_cycles_1``
-   * - List cycles of angular CUs of ten sizes at four and eight filter
-       columns
+     - own checks of ``layout_probe_1``
+   * - List cycles of angular CUs of ten sizes, and of five back-to-back
+       128x128 CUs, at four and eight filter columns
      - 30.00 and 15.00 for every size
-     - ``cycles_after_1``
+     - ``cycles_after_2``
    * - ECO netlist against the stepping B RTL
      - EQUIVALENT in both legs (exit 0), bad input exit 2
-     - ``equiv_eco_15``
+     - ``equiv_eco_16``
    * - Hand-off views of both revisions at both grades
-     - VIEWS PASS on all four sets, input hold +0.207 ns
-     - ``handoff_cycles_1``
+     - VIEWS PASS on all four sets, input hold +0.165 ns
+     - ``handoff_probe_1``
 
 Stepping B's own layout checks (floorplan, scan shift, netlist reset X and
 scan_en arrival, ``make own-checks-stepping-b``) passed on the new ECO layout
-with a scan_en slack of +15.905 ns, and the bad view sets
+with a scan_en slack of +14.274 ns, and the bad view sets
 (``make handoff-bad handoff-input-hold-bad``) failed as they must.
