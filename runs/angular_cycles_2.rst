@@ -138,5 +138,7 @@ alone.
 5 What was not run
 ==================
 
-No release run was made, and the whole CI was tried once on commit
-``8148938``.
+No release run was made. The whole CI ran once on a clean clone of commit
+``8148938`` with an empty HOME and passed in 30 min 30 s (run
+``ci_trial_probe_1``). Stepping B's repair step was not mended, and no
+sign-off run was made after the trial described in the README.

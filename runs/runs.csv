@@ -102,3 +102,4 @@ signoff_10,2026-12-24,signoff,1.422,,0.090,,0,705972,"recorded whole 80 MHz run 
 signoff_90_4,2026-12-24,signoff,0.100,,0.090,,0,705972,"recorded whole 90 MHz run on layout_probe_1: SIGNOFF PASS, 29 passed; power 96.3 mW, IR 0.37%; mutants 27 of 30 (26 by the locked testbench alone) (runs/angular_cycles_2.rst)"
 signoff_eco_7,2026-12-24,signoff,1.027,,0.090,,0,706880,"recorded whole 80 MHz run of stepping B on eco_stepping_b_12: SIGNOFF FAIL, 29 passed, electrical fails (7 ECO gate inputs at 0.880 ns slew against 0.75 ns); 126 ECO cells; power 85.7 mW; mutants 26 of 30 (runs/angular_cycles_2.rst)"
 signoff_eco_90_5,2026-12-24,signoff,-0.362,,0.090,,0,706880,"recorded whole 90 MHz run of stepping B on eco_stepping_b_12: SIGNOFF FAIL, 28 passed, electrical as signoff_eco_7 and setup -0.362 ns (31 endpoints); power 97.3 mW; mutants 26 of 30, 25 by the locked testbench alone (runs/angular_cycles_2.rst)"
+ci_trial_probe_1,2026-12-24,ci,,,,,,,".ci/run on a clean clone of 8148938 with an empty HOME: pass in 30 min 30 s; unit tests include the 128x128 cycles case"
