@@ -140,5 +140,7 @@ alone.
 
 No release run was made. The whole CI ran once on a clean clone of commit
 ``8148938`` with an empty HOME and passed in 30 min 30 s (run
-``ci_trial_probe_1``). Stepping B's repair step was not mended, and no
-sign-off run was made after the trial described in the README.
+``ci_trial_probe_1``). Stepping B's repair step was not mended. A trial
+that ran ``repair_design`` before the setup repair on the routed wires added
+no cell (still 131 after sizing), so it was not kept and no sign-off run was
+made on it.

@@ -78,7 +78,7 @@ Closed:
 - Releases 1.0 to 1.2, each by a clean-checkout run ([runs/release_1.rst](runs/release_1.rst), [runs/release_3.rst](runs/release_3.rst), [runs/release_4.rst](runs/release_4.rst)).
 
 Open:
-- Stepping B is not signed off at either grade (runs `signoff_eco_7` and `signoff_eco_90_5`). Seven `A_N` inputs of the ECO's gates in the candidate ranker see 0.880 ns of slew at ss_100C_1v60 against 0.75 ns, and at 90 MHz 31 paths from the hit registers miss setup by up to 0.362 ns through them. The ECO's repair leaves the base nets that now drive the added gates unbuffered. The items stand in `signoff/pending`; the repair step was not mended and the ECO not redone.
+- Stepping B is not signed off at either grade (runs `signoff_eco_7` and `signoff_eco_90_5`). Seven `A_N` inputs of the ECO's gates in the candidate ranker see 0.880 ns of slew at ss_100C_1v60 against 0.75 ns, and at 90 MHz 31 paths from the hit registers miss setup by up to 0.362 ns through them. The ECO's repair leaves the base nets that now drive the added gates unbuffered. The items stand in `signoff/pending`. A trial with slew repair on the routed wires added no cell and was not kept, so the repair step is not mended ([runs/angular_cycles_2.rst](runs/angular_cycles_2.rst), section 5).
 - At a release sign-off counts the locked testbench alone, under which stepping B at 90 MHz catches 25 of 30 mutants of the all draw (83.3% against 85%, runs `signoff_eco_90_4` and `signoff_eco_90_5`), so a release run of that grade would fail its mutant check. Survivor 19 (bit 11 of slot 22 of the field builder's slot array stuck at 1) escapes every run of the locked testbench at 11.111 ns, and the cases testbench's 64x128 angular case catches it, as does the field builder's unit testbench. Survivor 24 (25 in the current draw) is taken as equivalent, and survivors 4, 8 and 29 are those of earlier draws (4, 8 and 30 in the current draw) ([tb/README.rst](tb/README.rst), section 5).
 - No release has been made of the current design: the clean-checkout release run (`make signoff` with `SIGNOFF_FLAGS=--release`, about three hours) was not made.
 - The clock tree was not redesigned: the tree builder's trunk and gate copies are as in release 1.2, and a trunk balanced at the gate inputs is not built. The project's own clock tree report passes on the current layout, but on the previous one, from the same flow, one port register lay 0.238 ns from the mean, outside the 0.222 ns margin, so the margin is not held by design.
